@@ -1,0 +1,15 @@
+module wve_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK(clk),
+    .ENA(en),
+    .SE(test_en),
+    .GCLK(gclk)
+  );
+
+endmodule
