@@ -1,0 +1,202 @@
+`timescale 1ns/1ps
+
+module verify_tb;
+
+  localparam int MAX_VECTORS = 1000;
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic [1:0]   phase = 2'd0;
+  logic         in_valid = 1'b0;
+  logic         in_first = 1'b0;
+  logic [35:0]  read_data = '0;
+  logic [35:0]  expect_data = '0;
+  logic         done;
+  logic         pass;
+  logic [63:0]  mask;
+
+  wve_verify dut (
+    .clk         (clk),
+    .rst         (rst),
+    .phase       (phase),
+    .in_valid    (in_valid),
+    .in_first    (in_first),
+    .read_data   (read_data),
+    .expect_data (expect_data),
+    .done        (done),
+    .pass        (pass),
+    .mask        (mask)
+  );
+
+  always #0.4165 clk = !clk;
+
+  always @(posedge clk)
+    phase <= phase + 2'd1;
+
+  longint cycle = 0;
+
+  always @(posedge clk)
+    cycle++;
+
+  // vectors
+  logic [575:0] read_back [MAX_VECTORS];
+  logic [575:0] expected [MAX_VECTORS];
+  logic         passes [MAX_VECTORS];
+  logic [63:0]  masks [MAX_VECTORS];
+  int           vector_count = 0;
+
+  task automatic load_vectors(input string path);
+    int    handle;
+    string text;
+    logic [575:0] in_read;
+    logic [575:0] in_expected;
+    int    out_pass;
+    logic [63:0]  out_mask;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("FAIL cannot open %s", path);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    while ($fgets(text, handle) > 0) begin
+      if (text.len() < 2 || text[0] == "#")
+        continue;
+      if ($sscanf(text, "%h %h %d %h", in_read, in_expected, out_pass, out_mask) != 4) begin
+        $display("FAIL unreadable vector line: %s", text);
+        $display("0 passed, 1 failed");
+        $finish;
+      end
+      read_back[vector_count] = in_read;
+      expected[vector_count] = in_expected;
+      passes[vector_count] = out_pass != 0;
+      masks[vector_count] = out_mask;
+      vector_count++;
+    end
+    $fclose(handle);
+  endtask
+
+  int     passed = 0;
+  int     failed = 0;
+  int     corrupt = -1;
+  int     expect_index [$];
+  longint expect_last [$];
+  int     latency = -1;
+
+  task automatic fail(input string text);
+    failed++;
+    if (failed <= 12)
+      $display("FAIL cycle %0d: %s", cycle, text);
+  endtask
+
+  // beats change on the falling edge and are sampled on the rising edge
+  task automatic send_line(input int index);
+    for (int beat = 0; beat < 16; beat++) begin
+      in_valid = 1'b1;
+      in_first = beat == 0;
+      read_data = read_back[index][36 * beat +: 36];
+      expect_data = expected[index][36 * beat +: 36];
+      if (beat == 15) begin
+        expect_index.push_back(index);
+        expect_last.push_back(cycle);
+      end
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    in_first = 1'b0;
+    read_data = 'x;
+    expect_data = 'x;
+  endtask
+
+  task automatic wait_phase(input int wanted);
+    while (int'(phase) != wanted)
+      @(negedge clk);
+  endtask
+
+  task automatic run_pass(input int start_phase, input bit random_gaps);
+    wait_phase(start_phase);
+    for (int index = 0; index < vector_count; index++) begin
+      send_line(index);
+      if (random_gaps)
+        repeat (2 * $urandom_range(0, 5))
+          @(negedge clk);
+    end
+  endtask
+
+  // done lasts one clk_dfi cycle and changes at ck_phase 0 or 2
+  logic previous_done = 1'b0;
+  logic previous_pass;
+  logic [63:0] previous_mask;
+  int   done_cycles = 0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (phase[0]) begin
+        if (done !== previous_done || (done && (pass !== previous_pass || mask !== previous_mask)))
+          fail("output changed outside ck_phase 0 or 2");
+      end else if (done) begin
+        if (expect_index.size() == 0) begin
+          fail("done with no line");
+        end else begin
+          int index;
+          int measured;
+          logic wanted_pass;
+          index = expect_index.pop_front();
+          measured = int'(cycle - expect_last.pop_front());
+          if (latency < 0)
+            latency = measured;
+          else if (measured != latency)
+            fail($sformatf("latency %0d, earlier %0d", measured, latency));
+          wanted_pass = passes[index];
+          if (index == corrupt)
+            wanted_pass = !wanted_pass;
+          if (pass === wanted_pass && mask === masks[index])
+            passed++;
+          else
+            fail($sformatf("vector %0d: pass %b mask %h, expected %b %h", index, pass, mask, wanted_pass,
+                           masks[index]));
+        end
+      end
+      if (done)
+        done_cycles++;
+      else if (previous_done && done_cycles != 2)
+        fail($sformatf("done held %0d cycles", done_cycles));
+      if (!done)
+        done_cycles = 0;
+    end
+    previous_done = done;
+    previous_pass = pass;
+    previous_mask = mask;
+  end
+
+  initial begin
+    string path;
+    if (!$value$plusargs("vectors=%s", path))
+      path = "tests/cases/codec_verify.txt";
+    void'($value$plusargs("corrupt=%d", corrupt));
+    load_vectors(path);
+    @(negedge clk);
+    repeat (5)
+      @(negedge clk);
+    rst = 1'b0;
+    run_pass(0, 1'b0);
+    run_pass(2, 1'b0);
+    run_pass(0, 1'b1);
+    repeat (20)
+      @(negedge clk);
+    if (expect_index.size() != 0)
+      fail($sformatf("%0d lines never finished", expect_index.size()));
+    if (latency > 8)
+      fail($sformatf("last beat to done %0d clk_ck, over 8", latency));
+    $display("last beat in to done %0d clk_ck", latency);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("FAIL watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
