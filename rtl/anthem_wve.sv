@@ -172,7 +172,7 @@ module anthem_wve (
   // decoder
   logic         decode_in_valid;
   logic         decode_in_first;
-  logic [35:0]  read_beat;
+  logic [35:0]  decode_in_data;
   logic         decode_out_valid;
   logic [1:0]   decode_out_quarter;
   logic [143:0] decode_out_data;
@@ -181,7 +181,8 @@ module anthem_wve (
   // verify
   logic         verify_in_valid;
   logic         verify_in_first;
-  logic [35:0]  expect_beat;
+  logic [35:0]  verify_in_read;
+  logic [35:0]  verify_in_expect;
   logic         verify_done;
   logic         verify_pass;
   logic [63:0]  verify_mask;
@@ -419,14 +420,14 @@ module anthem_wve (
     .beat_data           (beat_data),
     .beat_mask           (beat_mask),
     .decode_valid        (decode_in_valid),
+    .decode_first        (decode_in_first),
+    .decode_data         (decode_in_data),
     .verify_valid        (verify_in_valid),
-    .beat_first          (decode_in_first),
-    .read_beat           (read_beat),
-    .expect_beat         (expect_beat),
+    .verify_first        (verify_in_first),
+    .verify_read         (verify_in_read),
+    .verify_expect       (verify_in_expect),
     .event_stray_beat    (event_stray_beat)
   );
-
-  assign verify_in_first = decode_in_first;
 
   wve_decoder u_decoder (
     .clk         (clk_ck),
@@ -434,7 +435,7 @@ module anthem_wve (
     .phase       (ck_phase),
     .in_valid    (decode_in_valid),
     .in_first    (decode_in_first),
-    .in_data     (read_beat),
+    .in_data     (decode_in_data),
     .out_valid   (decode_out_valid),
     .out_quarter (decode_out_quarter),
     .out_data    (decode_out_data),
@@ -447,8 +448,8 @@ module anthem_wve (
     .phase       (ck_phase),
     .in_valid    (verify_in_valid),
     .in_first    (verify_in_first),
-    .read_data   (read_beat),
-    .expect_data (expect_beat),
+    .read_data   (verify_in_read),
+    .expect_data (verify_in_expect),
     .done        (verify_done),
     .pass        (verify_pass),
     .mask        (verify_mask)

@@ -34,12 +34,14 @@ module wve_dfi_gear (
   input  logic [71:0] beat_data,
   input  logic [7:0]  beat_mask,
 
-  // read beats to the codec (clk_ck)
+  // read beats to the decoder and the verify comparator (clk_ck)
   output logic        decode_valid,
+  output logic        decode_first,
+  output logic [35:0] decode_data,
   output logic        verify_valid,
-  output logic        beat_first,
-  output logic [35:0] read_beat,
-  output logic [35:0] expect_beat,
+  output logic        verify_first,
+  output logic [35:0] verify_read,
+  output logic [35:0] verify_expect,
 
   output logic        event_stray_beat
 );
@@ -115,55 +117,63 @@ module wve_dfi_gear (
     end
   end
 
-  // clk_ck side: take each clk_dfi beat in its first clk_ck cycle, then send it as two beats
+  // clk_ck side: each clk_dfi beat is taken in its first clk_ck cycle and sent as two beats
   logic        early;
-  logic        held_valid;
-  logic        held_first;
-  logic        held_verify;
-  logic [35:0] held_read_low;
-  logic [35:0] held_expect_low;
-  logic [35:0] held_read_high;
-  logic [35:0] held_expect_high;
+  logic        beat_valid;
+  logic        beat_first;
+  logic        beat_verify;
+  logic [35:0] beat_read;
+  logic [35:0] beat_expect;
+  logic [35:0] high_read;
+  logic [35:0] high_expect;
 
   assign early = !ck_phase[0];
 
   always_ff @(posedge clk_ck) begin
     if (rst_ck) begin
-      held_valid <= 1'b0;
-      held_first <= 1'b0;
-      held_verify <= 1'b0;
-      decode_valid <= 1'b0;
-      verify_valid <= 1'b0;
+      beat_valid <= 1'b0;
       beat_first <= 1'b0;
+      beat_verify <= 1'b0;
     end else if (early) begin
-      held_valid <= captured;
-      held_first <= captured_first;
-      held_verify <= captured_verify;
+      beat_valid <= captured;
+      beat_first <= captured_first;
+      beat_verify <= captured_verify;
+    end else begin
       beat_first <= 1'b0;
-    end else begin
-      decode_valid <= held_valid && !held_verify;
-      verify_valid <= held_valid && held_verify;
-      beat_first <= held_first;
     end
   end
 
   always_ff @(posedge clk_ck) begin
     if (early) begin
-      read_beat <= held_read_high;
-      expect_beat <= held_expect_high;
-      held_read_high <= captured_data[71:36];
-      held_expect_high <= expected_data[71:36];
+      beat_read <= captured_data[35:0];
+      beat_expect <= expected_data[35:0];
+      high_read <= captured_data[71:36];
+      high_expect <= expected_data[71:36];
     end else begin
-      read_beat <= held_read_low;
-      expect_beat <= held_expect_low;
+      beat_read <= high_read;
+      beat_expect <= high_expect;
+    end
+  end
+
+  // verify takes the beats at once, to keep the verify turnaround short
+  assign verify_valid = beat_valid && beat_verify;
+  assign verify_first = beat_first;
+  assign verify_read = beat_read;
+  assign verify_expect = beat_expect;
+
+  // the decoder takes them one clk_ck later, so that a line starts at ck_phase 0 or 2
+  always_ff @(posedge clk_ck) begin
+    if (rst_ck) begin
+      decode_valid <= 1'b0;
+      decode_first <= 1'b0;
+    end else begin
+      decode_valid <= beat_valid && !beat_verify;
+      decode_first <= beat_first && !beat_verify;
     end
   end
 
   always_ff @(posedge clk_ck) begin
-    if (early) begin
-      held_read_low <= captured_data[35:0];
-      held_expect_low <= expected_data[35:0];
-    end
+    decode_data <= beat_read;
   end
 
 endmodule

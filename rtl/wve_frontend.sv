@@ -108,6 +108,7 @@ module wve_frontend (
   logic         write_ready;
   logic         write_accept;
   logic         first_accept;
+  logic         last_accept;
   logic [255:0] stage_low;
   logic [255:0] stage_high;
   logic [27:0]  stage_addr;
@@ -119,9 +120,10 @@ module wve_frontend (
   logic         older_read_same_line;
   logic         encode_busy;
 
-  assign fe_wr_ready = write_ready && !chan_stop;
+  assign fe_wr_ready = write_ready && free_valid && !chan_stop;
   assign write_accept = fe_wr_valid && fe_wr_ready;
   assign first_accept = write_accept && stage_state != STAGE_LOW;
+  assign last_accept = write_accept && stage_state == STAGE_LOW;
   assign stage_waiting = stage_state == STAGE_LOW || stage_state == STAGE_FULL;
 
   assign alloc = stage_state == STAGE_FULL
@@ -408,7 +410,8 @@ module wve_frontend (
         entry_checked[result_entry] <= 1'b1;
         entry_hit[result_entry] <= query_hit;
       end
-      if (first_accept) begin
+      // a write is accepted with its second beat; reads queued before then are older
+      if (last_accept) begin
         entry_before_write <= entry_valid;
       end
       if (alloc) begin
@@ -420,8 +423,7 @@ module wve_frontend (
         entry_checked[tail] <= 1'b0;
         entry_hit[tail] <= alloc && fe_rd_addr == stage_addr;
         entry_before_write[tail] <= 1'b0;
-        entry_after_write[tail] <= !alloc && ((stage_waiting && fe_rd_addr == stage_addr)
-                                   || (first_accept && fe_rd_addr == fe_wr_addr));
+        entry_after_write[tail] <= !alloc && (stage_state == STAGE_FULL || last_accept) && fe_rd_addr == stage_addr;
         entry_epoch[tail] <= ~entry_epoch[tail];
         tail <= tail + 2'd1;
       end
@@ -454,7 +456,7 @@ module wve_frontend (
   assign offer_ok = entry_valid[offer_entry]
                  && entry_checked[offer_entry]
                  && !entry_hit[offer_entry]
-                 && !(entry_after_write[offer_entry] && stage_waiting)
+                 && !(entry_after_write[offer_entry] && stage_state == STAGE_FULL)
                  && !alloc
                  && room;
 

@@ -167,8 +167,13 @@ module wve_sched (
   logic [1:0]  verify_head;
   logic [1:0]  verify_tail;
   logic [2:0]  verify_count;
+  logic [3:0]  verify_passed [VERIFY_QUEUE];
   logic [1:0]  retries [64];
-  logic        exhausted;
+  logic [1:0]  head_retries;
+
+  // rewrites decided and not yet offered back as ready
+  logic [3:0]  transit_count;
+  logic [3:0]  transit_passed;
   logic [3:0]  credits;
 
   // device timing
@@ -189,9 +194,15 @@ module wve_sched (
   logic batch_idle;
   logic close;
 
+  // reads are counted from the verify read command of a line that may need a rewrite
   always_comb begin
     pass_limit_hit = 1'b0;
-    reads_blocked = 1'b0;
+    reads_blocked = transit_count != 4'd0 && transit_passed >= read_pass_limit;
+    for (int i = 0; i < VERIFY_QUEUE; i++) begin
+      if (3'(i) < verify_count && verify_passed[2'(verify_head + 2'(i))] >= read_pass_limit) begin
+        reads_blocked = 1'b1;
+      end
+    end
     for (int i = 0; i < BATCH; i++) begin
       if (4'(i) < pending_count) begin
         if (pending_rewrite[i] && pending_passed[i] >= read_pass_limit) begin
@@ -291,7 +302,7 @@ module wve_sched (
       pending_slot[pending_count[2:0]] <= slot_offer_slot;
       pending_addr[pending_count[2:0]] <= slot_offer_addr;
       pending_rewrite[pending_count[2:0]] <= slot_offer_rewrite;
-      pending_passed[pending_count[2:0]] <= '0;
+      pending_passed[pending_count[2:0]] <= slot_offer_rewrite ? transit_passed + 4'(issue_read) : '0;
     end
   end
 
@@ -435,8 +446,8 @@ module wve_sched (
 
   assign decision = verified;
   assign decision_slot = verify_slot[verify_head];
-  assign decision_rewrite = !verified_pass && !exhausted;
-  assign decision_fail = !verified_pass && exhausted;
+  assign decision_rewrite = !verified_pass && head_retries < retry_limit;
+  assign decision_fail = !verified_pass && head_retries >= retry_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -444,7 +455,9 @@ module wve_sched (
       verify_tail <= '0;
       verify_count <= '0;
       credits <= 4'(RESPONSE_CREDITS);
-      exhausted <= 1'b0;
+      head_retries <= '0;
+      transit_count <= '0;
+      transit_passed <= '0;
     end else begin
       if (issue_verify) begin
         verify_tail <= verify_tail + 2'd1;
@@ -454,13 +467,27 @@ module wve_sched (
       end
       verify_count <= verify_count + 3'(issue_verify) - 3'(decision);
       credits <= credits - 4'(issue_verify) + 4'(decision && decision_rewrite) + 4'(popped);
-      exhausted <= retries[verify_slot[decision ? verify_head + 2'd1 : verify_head]] >= retry_limit;
+      head_retries <= retries[verify_slot[decision ? verify_head + 2'd1 : verify_head]];
+      transit_count <= transit_count + 4'(decision && decision_rewrite) - 4'(take_slot && slot_offer_rewrite);
+      if (decision && decision_rewrite && transit_count == 4'd0) begin
+        transit_passed <= verify_passed[verify_head] + 4'(issue_read);
+      end else if (transit_count == 4'd0) begin
+        transit_passed <= '0;
+      end else if (issue_read && transit_passed != 4'hf) begin
+        transit_passed <= transit_passed + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < VERIFY_QUEUE; i++) begin
+      if (issue_read && verify_passed[i] != 4'hf) begin
+        verify_passed[i] <= verify_passed[i] + 4'd1;
+      end
+    end
     if (issue_verify) begin
       verify_slot[verify_tail] <= batch_slot[verify_index[2:0]];
+      verify_passed[verify_tail] <= '0;
     end
     if (issue_write && !batch_rewrite[write_index[2:0]]) begin
       retries[batch_slot[write_index[2:0]]] <= '0;

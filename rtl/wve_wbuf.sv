@@ -95,34 +95,177 @@ module wve_wbuf (
     mask_written_slot <= decision_slot;
   end
 
-  wve_slots u_slots (
-    .clk            (clk_fe),
-    .rst            (rst_fe),
-    .free_valid     (free_valid),
-    .free_slot      (free_slot),
-    .alloc          (alloc),
-    .alloc_addr     (alloc_addr),
-    .alloc_tag      (alloc_tag),
-    .occupancy_high (occupancy_high),
-    .query_addr     (query_addr),
-    .query_hit      (query_hit),
-    .code_written   (code_written),
-    .code_slot      (code_written_slot),
-    .mask_written   (mask_written),
-    .mask_slot      (mask_written_slot),
-    .retire         (decision_valid && !decision_rewrite),
-    .retire_slot    (decision_slot),
-    .retire_fail_in (decision_fail),
-    .retire_valid   (retire_valid),
-    .retire_fail    (retire_fail),
-    .retire_tag     (retire_tag),
-    .offer_valid    (offer_valid),
-    .offer_seq      (offer_seq),
-    .offer_slot     (offer_slot),
-    .offer_addr     (offer_addr),
-    .offer_rewrite  (offer_rewrite),
-    .offer_take     (offer_take)
-  );
+  // slot states
+  localparam int HIGH_WATER = 48;
+
+  logic              retire;
+  logic [63:0]       live;
+  logic [63:0]       ready;
+  logic [63:0]       rewrite;
+  logic [27:0]       address [64];
+  logic [7:0]        tag [64];
+  logic [6:0]        occupied;
+  logic [63:0]       live_next;
+  logic              take_held;
+  logic [5:0]        last_pick;
+
+  assign retire = decision_valid && !decision_rewrite;
+
+  // slot tables
+  always_ff @(posedge clk_fe) begin
+    if (alloc) begin
+      address[free_slot] <= alloc_addr;
+      tag[free_slot] <= alloc_tag;
+    end
+  end
+
+  always_comb begin
+    live_next = live;
+    if (alloc) begin
+      live_next[free_slot] = 1'b1;
+    end
+    if (retire) begin
+      live_next[decision_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      live <= '0;
+      occupied <= '0;
+    end else begin
+      live <= live_next;
+      occupied <= occupied + 7'(alloc) - 7'(retire);
+    end
+  end
+
+  // lowest free slot, from the next state so that it never repeats
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      free_valid <= 1'b0;
+      free_slot <= '0;
+    end else begin
+      free_valid <= ~&live_next;
+      free_slot <= '0;
+      for (int i = 63; i >= 0; i--) begin
+        if (!live_next[i]) begin
+          free_slot <= 6'(i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      occupancy_high <= 1'b0;
+    end else begin
+      occupancy_high <= occupied >= 7'(HIGH_WATER);
+    end
+  end
+
+  // address match against live slots
+  logic [63:0] match;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      match[i] = live[i] && address[i] == query_addr;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      query_hit <= 1'b0;
+    end else begin
+      query_hit <= |match;
+    end
+  end
+
+  // retirement and its write response
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire;
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (retire) begin
+      retire_fail <= decision_fail;
+      retire_tag <= tag[decision_slot];
+    end
+  end
+
+  // round-robin offer of ready slots
+  logic        taken;
+  logic [63:0] candidates;
+  logic [63:0] ahead;
+  logic        pick_valid;
+  logic [5:0]  pick;
+
+  // take crosses from clk_dfi into take_held before any logic uses it
+  assign taken = take_held && offer_valid;
+
+  always_comb begin
+    candidates = ready;
+    if (taken) begin
+      candidates[offer_slot] = 1'b0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      ahead[i] = candidates[i] && 6'(i) > last_pick;
+    end
+    pick_valid = |candidates;
+    pick = '0;
+    for (int i = 63; i >= 0; i--) begin
+      if (candidates[i]) begin
+        pick = 6'(i);
+      end
+    end
+    for (int i = 63; i >= 0; i--) begin
+      if (ahead[i]) begin
+        pick = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (rst_fe) begin
+      ready <= '0;
+      rewrite <= '0;
+      take_held <= 1'b0;
+      offer_valid <= 1'b0;
+      offer_seq <= 1'b0;
+      last_pick <= '0;
+    end else begin
+      take_held <= offer_take;
+      if (taken) begin
+        ready[offer_slot] <= 1'b0;
+      end
+      if (code_written) begin
+        ready[code_written_slot] <= 1'b1;
+        rewrite[code_written_slot] <= 1'b0;
+      end
+      if (mask_written) begin
+        ready[mask_written_slot] <= 1'b1;
+        rewrite[mask_written_slot] <= 1'b1;
+      end
+      if (taken || !offer_valid) begin
+        offer_valid <= pick_valid;
+        if (pick_valid) begin
+          offer_seq <= ~offer_seq;
+          last_pick <= pick;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (taken || !offer_valid) begin
+      offer_slot <= pick;
+      offer_addr <= address[pick];
+      offer_rewrite <= rewrite[pick];
+    end
+  end
 
   // slot read port registers in the spine
   logic       read_enable;
