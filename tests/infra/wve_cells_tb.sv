@@ -105,7 +105,7 @@ module wve_cells_tb;
     check(sync_q === 1'b0, "synchronizer reset");
 
     $display("%0d passed, %0d failed", passed, failed);
-    $finish(0);
+    $finish;
   end
 
 endmodule

@@ -251,7 +251,7 @@ module wve_clkgen_tb;
     #20000;
     $display("FAIL: watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
-    $finish(0);
+    $finish;
   end
 
   // restart check: record the clk_fe rise that follows a phy_sync edge
@@ -369,7 +369,7 @@ module wve_clkgen_tb;
     check(rise_ck_min == 10 && rise_ck_max == 13, "rst_ck release range");
     check(rise_chan_stop_min == 17 && rise_chan_stop_max == 20, "chan_stop release range");
     $display("%0d passed, %0d failed", passed, failed);
-    $finish(0);
+    $finish;
   end
 
 endmodule

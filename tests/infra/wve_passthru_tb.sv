@@ -50,7 +50,7 @@ module wve_passthru_tb;
       sent.push_back(pt_in);
     end
     $display("%0d passed, %0d failed", passed, failed);
-    $finish(0);
+    $finish;
   end
 
 endmodule
