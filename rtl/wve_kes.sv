@@ -82,13 +82,17 @@ module wve_kes (
   logic            busy;
   logic            update_phase;
 
-  logic [9:0] discrepancy;
-  logic       take_update;
+  // the five locator products serve the discrepancy, then the update (with gamma)
+  logic [4:0][9:0] product;
+  logic [9:0]      discrepancy;
+  logic            take_update;
 
   always_comb begin
     discrepancy = '0;
-    for (int i = 0; i < 5; i++)
-      discrepancy ^= gf_multiply(locator[i], window[i]);
+    for (int i = 0; i < 5; i++) begin
+      product[i] = gf_multiply(locator[i], update_phase ? gamma : window[i]);
+      discrepancy ^= product[i];
+    end
   end
 
   assign take_update = delta != 10'd0 && {1'b0, degree} <= {2'b00, step};
@@ -124,7 +128,7 @@ module wve_kes (
       update_phase <= 1'b1;
     end else if (busy) begin
       for (int i = 0; i < 5; i++)
-        locator[i] <= gf_multiply(gamma, locator[i]) ^ (i == 0 ? 10'd0 : gf_multiply(delta, previous[i - 1]));
+        locator[i] <= product[i] ^ (i == 0 ? 10'd0 : gf_multiply(delta, previous[i - 1]));
       if (take_update) begin
         previous <= {locator[3:0], 10'd0};
         degree <= 3'(2 * step + 1) - degree;
