@@ -1,5 +1,5 @@
 CODEC_BUILD := $(BUILD)/codec
-CODEC_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+CODEC_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
 CODEC_CASES := tests/cases/codec_encoder.txt tests/cases/codec_decoder.txt tests/cases/codec_verify.txt
 CODEC_DECODER_FILES := tests/codec/clock_gate_model.sv rtl/wve_syndrome.sv rtl/wve_kes.sv rtl/wve_chien.sv \
 	rtl/wve_correct.sv rtl/wve_decoder.sv tests/codec/decoder_tb.sv

@@ -108,6 +108,8 @@ module wve_encoder (
     else if (phase == 2'd0)
       start_landed <= start;
 
+  start_spacing: assert property (@(posedge clk) disable iff (rst) !(start_landed && phase == 2'd1) || chunk == 3'd0);
+
   // seven chunks from ck_phase 1 to the following ck_phase 3, highest powers first
   logic                                encoding;
   logic                                last_chunk;

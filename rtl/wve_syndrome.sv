@@ -57,6 +57,8 @@ module wve_syndrome (
     end
   end
 
+  line_framing: assert property (@(posedge clk) disable iff (rst) !in_valid || (in_first == (beats_seen == 4'd0)));
+
   // S1, S3, S5, S7 accumulate while the line arrives; they are read in the done cycle
   for (genvar j = 0; j < 4; j++) begin : g_power
     localparam logic [9:0][45:0] UPDATE = beat_matrix(2 * j + 1);

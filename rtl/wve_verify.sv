@@ -29,85 +29,58 @@ module wve_verify (
     return {several[0], any[0]};
   endfunction
 
-  // per beat: four group flags and the class of its difference
+  // every beat is folded into the line state in its own cycle
   logic [35:0] difference;
   logic [3:0]  beat_groups;
+  logic [1:0]  beat_class;
   logic [3:0]  beats_seen;
   logic [3:0]  beat_number;
-  logic        beat_valid;
-  logic        beat_first;
-  logic        beat_last;
-  logic        beat_any;
-  logic        beat_several;
-  logic [3:0]  groups;
-
-  assign difference = read_data ^ expect_data;
-  assign beat_number = in_first ? 4'd0 : beats_seen;
-
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    assign beat_groups[g] = |difference[9 * g +: 9];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beats_seen <= 4'd0;
-      beat_valid <= 1'b0;
-      beat_last <= 1'b0;
-    end else begin
-      if (in_valid)
-        beats_seen <= beat_number + 4'd1;
-      beat_valid <= in_valid;
-      beat_last <= in_valid && beat_number == 4'd15;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beat_first <= in_first;
-    groups <= beat_groups;
-    {beat_several, beat_any} <= count_class(difference);
-  end
-
-  // line accumulation; the mask fills from the top, beat j ending in bits 4j + 3 .. 4j
+  logic        line_end;
   logic        line_any;
   logic        line_several;
   logic [63:0] line_mask;
   logic        any_next;
   logic        several_next;
-  logic        complete;
-  logic        waiting;
 
-  assign any_next = beat_any || (!beat_first && line_any);
-  assign several_next = beat_several || (!beat_first && (line_several || (line_any && beat_any)));
+  assign difference = read_data ^ expect_data;
+  assign beat_class = count_class(difference);
+  assign beat_number = in_first ? 4'd0 : beats_seen;
+  assign line_end = in_valid && beat_number == 4'd15;
 
-  always_ff @(posedge clk)
-    if (beat_valid) begin
-      line_any <= any_next;
-      line_several <= several_next;
-      line_mask <= {groups, line_mask[63:4]};
-    end
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    assign beat_groups[g] = |difference[9 * g +: 9];
+  end
+
+  assign any_next = beat_class[0] || (!in_first && line_any);
+  assign several_next = beat_class[1] || (!in_first && (line_several || (line_any && beat_class[0])));
 
   always_ff @(posedge clk)
     if (rst)
-      complete <= 1'b0;
-    else
-      complete <= beat_valid && beat_last;
+      beats_seen <= 4'd0;
+    else if (in_valid)
+      beats_seen <= beat_number + 4'd1;
 
+  // the mask fills from the top, so beat j ends in bits 4j + 3 .. 4j
   always_ff @(posedge clk)
-    if (complete) begin
-      pass <= !line_several;
-      mask <= line_mask;
+    if (in_valid) begin
+      line_any <= any_next;
+      line_several <= several_next;
+      line_mask <= {beat_groups, line_mask[63:4]};
     end
 
-  // done for one clk_dfi cycle, changing at ck_phase 0 or 2
   always_ff @(posedge clk)
-    if (rst) begin
+    if (line_end) begin
+      pass <= !several_next;
+      mask <= {beat_groups, line_mask[63:4]};
+    end
+
+  // done for one clk_dfi cycle; lines start at ck_phase 0 or 2, so they end at ck_phase 1 or 3
+  always_ff @(posedge clk)
+    if (rst)
       done <= 1'b0;
-      waiting <= 1'b0;
-    end else if (phase[0]) begin
-      done <= complete || waiting;
-      waiting <= 1'b0;
-    end else begin
-      waiting <= waiting || complete;
-    end
+    else if (phase[0])
+      done <= line_end;
+
+  line_end_phase: assert property (@(posedge clk) disable iff (rst) !line_end || phase[0]);
 
 endmodule
