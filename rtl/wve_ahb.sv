@@ -150,7 +150,7 @@ module wve_ahb (
   );
 
   assign config_idle = config_req == config_ack_seen;
-  assign config_send = config_pending & config_idle & ~channel_reset_seen;
+  assign config_send = hresetn & config_pending & config_idle & ~channel_reset_seen;
 
   // the request toggle rests at 0 while the channel is in reset, matching
   // the channel's acknowledge, and the limits are sent again afterwards

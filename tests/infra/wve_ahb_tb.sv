@@ -321,12 +321,24 @@ module wve_ahb_tb;
     return seen === old_value || seen === {old_value[5:2], retry} || seen === {read_pass, retry} || seen === 6'b1000_11;
   endfunction
 
-  always @(dut.config_held) begin
-    held_change_time = $realtime;
+  logic [5:0] last_held;
+  logic [95:0] last_snapshot;
+
+  // the held registers change only on edges of their own clocks
+  always @(posedge hclk_root) begin
+    #0.01;
+    if (dut.config_held !== last_held) begin
+      held_change_time = $realtime - 0.01;
+      last_held = dut.config_held;
+    end
   end
 
-  always @(dut.snapshot) begin
-    snapshot_change_time = $realtime;
+  always @(posedge clk_dfi) begin
+    #0.01;
+    if (dut.snapshot !== last_snapshot) begin
+      snapshot_change_time = $realtime - 0.01;
+      last_snapshot = dut.snapshot;
+    end
   end
 
   // the held registers must be stable for a full period of the capturing clock before a capture
@@ -643,13 +655,16 @@ module wve_ahb_tb;
       logic [5:0] old_value;
       old_value = channel_value;
       new_retry = 2'(delay % 3);
-      new_read_pass = 4'((delay + 1) % 8);
+      new_read_pass = (delay % 2 == 1) ? old_value[5:2] : 4'((delay + 1) % 8);
       seen_values.delete();
       seen_values.push_back(channel_value);
       drive_events = 1'b1;
+      // one write or two, so that the request toggle rests at either level
       list.delete();
       list.push_back(make(1'b1, RETRY_LIMIT, 32'(new_retry)));
-      list.push_back(make(1'b1, READ_PASS_LIMIT, 32'(new_read_pass)));
+      if (delay % 2 == 0) begin
+        list.push_back(make(1'b1, READ_PASS_LIMIT, 32'(new_read_pass)));
+      end
       bus(list);
       repeat (delay) @(posedge hclk);
       fork
