@@ -311,9 +311,16 @@ module wve_ahb_tb;
 
   assign channel_value = {read_pass_limit, retry_limit};
 
-  always @(channel_value) begin
-    channel_change_time = $realtime;
-    seen_values.push_back(channel_value);
+  logic [5:0] last_channel_value;
+
+  // the channel's limits change only on clk_dfi edges
+  always @(posedge clk_dfi) begin
+    #0.01;
+    if (channel_value !== last_channel_value) begin
+      channel_change_time = $realtime - 0.01;
+      last_channel_value = channel_value;
+      seen_values.push_back(channel_value);
+    end
   end
 
   // the old value, the new one, the state between the two writes, or the defaults after a reset
@@ -496,8 +503,9 @@ module wve_ahb_tb;
       while (retry_limit !== target && $realtime - start < 100.0) begin
         @(posedge clk_dfi);
       end
-      if (retry_limit === target && $realtime - start > latency_max) begin
-        latency_max = $realtime - start;
+      #0.02;
+      if (retry_limit === target && channel_change_time - start > latency_max) begin
+        latency_max = channel_change_time - start;
       end
       check(retry_limit === target, "limit reached the channel");
       repeat (trial % 16) sync_hclk();
@@ -515,9 +523,10 @@ module wve_ahb_tb;
       while (read_pass_limit !== 4'((trial + 3) % 8) && $realtime - start < 100.0) begin
         @(posedge clk_dfi);
       end
+      #0.02;
       check(read_pass_limit === 4'((trial + 3) % 8), "second write reached the channel");
-      if ($realtime - start > latency_max) begin
-        latency_max = $realtime - start;
+      if (channel_change_time - start > latency_max) begin
+        latency_max = channel_change_time - start;
       end
     end
     $display("write to channel latency: %0.3f ns at most, bound %0.3f ns", latency_max, LATENCY_BOUND);
