@@ -83,24 +83,22 @@ module wve_encoder (
 
   localparam logic [39:0][116:0] UPDATE = chunk_matrix();
 
-  // landing registers, loaded at ck_phase 0 while no line is being encoded
-  logic [2:0]    chunk;
-  logic          start_landed;
-  logic          landing_clock;
-  logic [535:0]  message_landed;
-  logic [5:0]    slot_landed;
+  // the landing register takes the staged message at ck_phase 0 while idle, then shifts one chunk a cycle,
+  // highest powers first; its clock runs only for those cycles
+  logic [2:0]                       chunk;
+  logic                             encoding;
+  logic                             last_chunk;
+  logic                             start_landed;
+  logic                             landing_clock;
+  logic [CHUNKS*CHUNK_BITS-1:0]     message_landed;
+  logic [5:0]                       slot_landed;
+  logic [CHUNK_BITS-1:0]            chunk_bits;
+  logic [39:0]                      remainder;
+  logic [39:0]                      feedback;
+  logic [39:0]                      remainder_next;
 
-  wve_clock_gate u_landing_gate (
-    .clk     (clk),
-    .en      (rst || (phase == 2'd0 && chunk == 3'd0)),
-    .test_en (scan_en),
-    .gclk    (landing_clock)
-  );
-
-  always_ff @(posedge landing_clock) begin
-    message_landed <= message;
-    slot_landed <= slot;
-  end
+  assign encoding = (start_landed && phase == 2'd1) || chunk != 3'd0;
+  assign last_chunk = chunk == 3'(CHUNKS - 1);
 
   always_ff @(posedge clk)
     if (rst)
@@ -108,21 +106,27 @@ module wve_encoder (
     else if (phase == 2'd0)
       start_landed <= start;
 
+  wve_clock_gate u_landing_gate (
+    .clk     (clk),
+    .en      (rst || phase == 2'd0 || encoding),
+    .test_en (scan_en),
+    .gclk    (landing_clock)
+  );
+
+  always_ff @(posedge landing_clock)
+    if (encoding)
+      message_landed <= message_landed >> CHUNK_BITS;
+    else
+      message_landed <= {message, PADDING'(0)};
+
+  always_ff @(posedge clk)
+    if (phase == 2'd0 && !encoding)
+      slot_landed <= slot;
+
   start_spacing: assert property (@(posedge clk) disable iff (rst) !(start_landed && phase == 2'd1) || chunk == 3'd0);
 
-  // seven chunks from ck_phase 1 to the following ck_phase 3, highest powers first
-  logic                                encoding;
-  logic                                last_chunk;
-  logic [CHUNKS-1:0][CHUNK_BITS-1:0]   chunks;
-  logic [CHUNK_BITS-1:0]               chunk_bits;
-  logic [39:0]                         remainder;
-  logic [39:0]                         feedback;
-  logic [39:0]                         remainder_next;
-
-  assign encoding = (start_landed && phase == 2'd1) || chunk != 3'd0;
-  assign last_chunk = chunk == 3'(CHUNKS - 1);
-  assign chunks = {message_landed, PADDING'(0)};
-  assign chunk_bits = chunks[chunk];
+  // seven chunks from ck_phase 1 to the following ck_phase 3
+  assign chunk_bits = message_landed[CHUNK_BITS-1:0];
   assign feedback = chunk == 3'd0 ? 40'd0 : remainder;
 
   for (genvar k = 0; k < 40; k++) begin : g_remainder
