@@ -33,7 +33,8 @@ module wve_correct #(
     return slot == 2'(SLOTS - 1) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  // line buffer: three lines in flight, one gated 36-bit word per beat
+  // line buffer, one gated 36-bit word per beat. Three lines are enough: quarter q of a line is read before beat
+  // 4q of the line three places later arrives, because lines are at least max(16, ceil(576 / N)) cycles apart.
   logic [3:0]                  beats_seen;
   logic [3:0]                  beat_number;
   logic [1:0]                  write_slot;
@@ -72,7 +73,8 @@ module wve_correct #(
     end
   end
 
-  // error masks, filled by the chien search in bit order and used in turn
+  // error masks, filled by the chien search in bit order and used in turn. The last quarter of a line is read no
+  // later than the edge at which the line two places later starts filling the same mask.
   logic [1:0][MASK_BITS-1:0] mask;
   logic                      fill_select;
   logic                      fill_now;
