@@ -1,0 +1,23 @@
+.PHONY: model
+
+MODEL_DIR := $(BUILD)/model
+MODEL_CHECK := model/murphi/check.sh
+MESSAGES := model/murphi/wve_messages.m
+PIPELINE := model/murphi/wve_pipeline.m
+
+# protocol models, outside CI; each broken rule must give its counterexample
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed"; exit 1; }
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages pass
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-first-plan deadlock \
+	    CLOSE_ON_HELD_WRITE=false CLOSE_ON_HEAD_READ=false CLOSE_ON_PASSED=false CLOSE_ON_IDLE=false
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-no-idle-close deadlock CLOSE_ON_IDLE=false
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-no-read-hold "read returned another write's data" \
+	    HOLD_AFTER_READ=false
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-host-waits-any deadlock HOST_WAITS_ANY_WRITE=true
+	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline pass
+	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot register loaded a stale rewrite mask" \
+	    READY_FROM_FLAG=false
+	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-idle-close "violated" CLOSE_ON_IDLE=false
+	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-read-hold "read returned another write's data" \
+	    HOLD_AFTER_READ=false
