@@ -111,7 +111,7 @@ module wve_correct #(
 
   assign status_now = line_done ? found_status : line_status;
 
-  // quarter stream, changing at the start of ck_phase 0
+  // quarter stream, changing at the start of ck_phase 1 and held for one clk_fe period
   logic         sending;
   logic         load;
   logic [1:0]   quarter;
@@ -120,7 +120,7 @@ module wve_correct #(
   logic [143:0] quarter_data;
   logic [143:0] quarter_mask;
 
-  assign load = phase == 2'd3 && (sending || pending || line_done);
+  assign load = phase == 2'd0 && (sending || pending || line_done);
   assign quarter_data = stored[read_slot][4 * quarter +: 4];
   assign quarter_mask = mask[read_select][144 * quarter +: 144];
 
@@ -137,7 +137,7 @@ module wve_correct #(
         pending <= 1'b0;
       else if (line_done)
         pending <= 1'b1;
-      if (phase == 2'd3)
+      if (phase == 2'd0)
         out_valid <= load;
       if (load) begin
         sending <= quarter != 2'd3;

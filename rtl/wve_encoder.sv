@@ -83,10 +83,11 @@ module wve_encoder (
 
   localparam logic [39:0][116:0] UPDATE = chunk_matrix();
 
-  // the landing register takes the staged message at ck_phase 0 while idle, then shifts one chunk a cycle,
+  // the landing register takes the staged message at the end of ck_phase 0, then shifts one chunk a cycle,
   // highest powers first; its clock runs only for those cycles
   logic [2:0]                       chunk;
   logic                             encoding;
+  logic                             shifting;
   logic                             last_chunk;
   logic                             start_landed;
   logic                             landing_clock;
@@ -97,8 +98,11 @@ module wve_encoder (
   logic [39:0]                      feedback;
   logic [39:0]                      remainder_next;
 
-  assign encoding = (start_landed && phase == 2'd1) || chunk != 3'd0;
+  // encoding waits for ck_phase 2, so the seventh chunk ends on the edge that starts ck_phase 1 and the result
+  // never changes on a clk_fe edge
+  assign encoding = (start_landed && phase == 2'd2) || chunk != 3'd0;
   assign last_chunk = chunk == 3'(CHUNKS - 1);
+  assign shifting = encoding && !last_chunk;
 
   always_ff @(posedge clk)
     if (rst)
@@ -108,24 +112,25 @@ module wve_encoder (
 
   wve_clock_gate u_landing_gate (
     .clk     (clk),
-    .en      (rst || phase == 2'd0 || encoding),
+    .en      (rst || phase == 2'd0 || shifting),
     .test_en (scan_en),
     .gclk    (landing_clock)
   );
 
+  // the last chunk is read in ck_phase 0, so the next message can land behind it
   always_ff @(posedge landing_clock)
-    if (encoding)
+    if (shifting)
       message_landed <= message_landed >> CHUNK_BITS;
     else
       message_landed <= {message, PADDING'(0)};
 
   always_ff @(posedge clk)
-    if (phase == 2'd0 && !encoding)
+    if (phase == 2'd0 && !shifting)
       slot_landed <= slot;
 
-  start_spacing: assert property (@(posedge clk) disable iff (rst) !(start_landed && phase == 2'd1) || chunk == 3'd0);
+  start_spacing: assert property (@(posedge clk) disable iff (rst) !(start_landed && phase == 2'd2) || chunk == 3'd0);
 
-  // seven chunks from ck_phase 1 to the following ck_phase 3
+  // seven chunks from ck_phase 2 to the next ck_phase 0
   assign chunk_bits = message_landed[CHUNK_BITS-1:0];
   assign feedback = chunk == 3'd0 ? 40'd0 : remainder;
 
@@ -143,11 +148,11 @@ module wve_encoder (
     if (encoding)
       remainder <= remainder_next;
 
-  // result held for one clk_fe period
+  // result from the start of ck_phase 1, held for one clk_fe period
   always_ff @(posedge clk)
     if (rst)
       done <= 1'b0;
-    else if (phase == 2'd3)
+    else if (phase == 2'd0)
       done <= encoding && last_chunk;
 
   always_ff @(posedge clk)

@@ -68,18 +68,26 @@ module wve_verify (
       line_mask <= {beat_groups, line_mask[63:4]};
     end
 
-  always_ff @(posedge clk)
-    if (line_end) begin
-      pass <= !several_next;
-      mask <= {beat_groups, line_mask[63:4]};
-    end
+  // result one cycle after the last beat, at the start of ck_phase 1 or 3, held for one clk_dfi cycle
+  logic line_ended;
 
-  // done for one clk_dfi cycle; lines start at ck_phase 0 or 2, so they end at ck_phase 1 or 3
+  always_ff @(posedge clk)
+    if (rst)
+      line_ended <= 1'b0;
+    else
+      line_ended <= line_end;
+
   always_ff @(posedge clk)
     if (rst)
       done <= 1'b0;
-    else if (phase[0])
-      done <= line_end;
+    else if (!phase[0])
+      done <= line_ended;
+
+  always_ff @(posedge clk)
+    if (line_ended) begin
+      pass <= !line_several;
+      mask <= line_mask;
+    end
 
   line_end_phase: assert property (@(posedge clk) disable iff (rst) !line_end || phase[0]);
 

@@ -36,6 +36,9 @@ module decoder_tb;
     .out_status  (out_status)
   );
 
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam realtime SAMPLE_DELAY = 0.733;
+
   always #0.4165 clk = !clk;
 
   always @(posedge clk)
@@ -80,7 +83,7 @@ module decoder_tb;
 
   // expected lines in output order
   int           expect_index [$];
-  longint       expect_start [$];
+  longint       expect_launch [$];
   int           expect_phase [$];
   int           passed = 0;
   int           failed = 0;
@@ -94,18 +97,23 @@ module decoder_tb;
       $display("FAIL cycle %0d: %s", cycle, text);
   endtask
 
-  // stimulus changes on the falling edge, the design samples on the rising edge
+  // the beats come from clk_ck registers: each task step ends a little after a clk_ck edge
+  task automatic next_cycle();
+    @(posedge clk);
+    #DRIVE_DELAY;
+  endtask
+
   task automatic send_line(input int index);
     for (int beat = 0; beat < 16; beat++) begin
       if (beat == 0) begin
         expect_index.push_back(index);
-        expect_start.push_back(cycle);
+        expect_launch.push_back(cycle);
         expect_phase.push_back(int'(phase));
       end
       in_valid = 1'b1;
       in_first = beat == 0;
       in_data = received[index][36 * beat +: 36];
-      @(negedge clk);
+      next_cycle();
     end
     in_valid = 1'b0;
     in_first = 1'b0;
@@ -114,12 +122,12 @@ module decoder_tb;
 
   task automatic idle(input int cycles);
     for (int i = 0; i < cycles; i++)
-      @(negedge clk);
+      next_cycle();
   endtask
 
   task automatic wait_phase(input int wanted);
     while (int'(phase) != wanted)
-      @(negedge clk);
+      next_cycle();
   endtask
 
   // run: back to back from ck_phase 0, back to back from ck_phase 2, then random even gaps
@@ -137,7 +145,8 @@ module decoder_tb;
   always @(posedge clk)
     cycle++;
 
-  // output checks, sampled on the falling edge
+  // outputs are sampled a little before every clk_ck edge; they may change only at the start of ck_phase 1, and
+  // clk_fe takes them at the edges that begin ck_phase 0
   logic         previous_valid = 1'b0;
   logic [1:0]   previous_quarter;
   logic [143:0] previous_data;
@@ -146,14 +155,13 @@ module decoder_tb;
   logic [575:0] assembled;
   logic [1:0]   line_status;
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #SAMPLE_DELAY;
     if (!rst) begin
-      if (phase != 2'd0) begin
-        if (out_valid !== previous_valid ||
-            (out_valid && (out_quarter !== previous_quarter || out_data !== previous_data ||
-                           out_status !== previous_status)))
-          fail("output changed outside ck_phase 0");
-      end else if (out_valid) begin
+      if (phase != 2'd1 && (out_valid !== previous_valid || out_quarter !== previous_quarter ||
+                            out_data !== previous_data || out_status !== previous_status))
+        fail($sformatf("output changed at the start of ck_phase %0d", phase));
+      if (phase == 2'd3 && out_valid) begin
         if (out_quarter !== 2'(quarters_seen))
           fail($sformatf("quarter %0d where %0d was due", out_quarter, quarters_seen));
         if (quarters_seen == 0) begin
@@ -161,7 +169,7 @@ module decoder_tb;
             fail("line out with none sent");
           end else begin
             int measured;
-            measured = int'(cycle - expect_start[0]);
+            measured = int'(cycle + 1 - expect_launch[0]);
             if (latency[expect_phase[0]] < 0)
               latency[expect_phase[0]] = measured;
             else if (latency[expect_phase[0]] != measured)
@@ -179,7 +187,7 @@ module decoder_tb;
             int index;
             logic [575:0] wanted;
             index = expect_index.pop_front();
-            void'(expect_start.pop_front());
+            void'(expect_launch.pop_front());
             void'(expect_phase.pop_front());
             wanted = corrected[index];
             if (index == corrupt)
@@ -192,7 +200,7 @@ module decoder_tb;
             end
           end
         end
-      end else if (quarters_seen != 0) begin
+      end else if (phase == 2'd3 && quarters_seen != 0) begin
         fail("line stopped after a partial output");
         quarters_seen = 0;
       end
@@ -211,8 +219,7 @@ module decoder_tb;
       path = "tests/cases/codec_decoder.txt";
     void'($value$plusargs("corrupt=%d", corrupt));
     load_vectors(path);
-    @(negedge clk);
-    idle(5);
+    idle(6);
     rst = 1'b0;
     idle(3);
     run_pass(0, 1'b0);
@@ -223,7 +230,7 @@ module decoder_tb;
       fail($sformatf("%0d lines never came out", expect_index.size()));
     if (latency[0] < 0 || latency[2] < 0)
       fail("a start phase was not measured");
-    $display("CHIEN_POSITIONS %0d: first beat in to first quarter out %0d clk_ck from ck_phase 0, %0d from ck_phase 2",
+    $display("CHIEN_POSITIONS %0d: first beat in to first quarter at clk_fe %0d clk_ck from ck_phase 0, %0d from ck_phase 2",
              CHIEN_POSITIONS, latency[0], latency[2]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

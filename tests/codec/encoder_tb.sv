@@ -27,6 +27,9 @@ module encoder_tb;
     .done_slot (done_slot)
   );
 
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam realtime SAMPLE_DELAY = 0.733;
+
   always #0.4165 clk = !clk;
 
   always @(posedge clk)
@@ -72,7 +75,7 @@ module encoder_tb;
   int     failed = 0;
   int     corrupt = -1;
   int     expect_index [$];
-  longint expect_start [$];
+  longint expect_launch [$];
   int     latency = -1;
 
   task automatic fail(input string text);
@@ -81,41 +84,42 @@ module encoder_tb;
       $display("FAIL cycle %0d: %s", cycle, text);
   endtask
 
-  // start, message and slot behave as clk_fe registers: they change with the edge that begins ck_phase 0
+  // start, message and slot are clk_fe registers: they change a little after the edge that begins ck_phase 0
   task automatic wait_fe_edge();
-    do
+    do begin
       @(posedge clk);
-    while (phase != 2'd3);
+      #DRIVE_DELAY;
+    end while (phase != 2'd0);
   endtask
 
   task automatic send(input int index, input int gap);
     wait_fe_edge();
-    start <= 1'b1;
-    message <= messages[index];
-    slot <= 6'(index);
+    start = 1'b1;
+    message = messages[index];
+    slot = 6'(index);
     expect_index.push_back(index);
+    expect_launch.push_back(cycle);
     wait_fe_edge();
-    start <= 1'b0;
-    message <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
-                $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-    slot <= 6'($urandom);
+    start = 1'b0;
+    message = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+               $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    slot = 6'($urandom);
     for (int i = 1; i < gap; i++)
       wait_fe_edge();
   endtask
 
-  // checks on the falling edge
-  logic       previous_done = 1'b0;
+  // outputs are sampled a little before every clk_ck edge; they may change only at the start of ck_phase 1, and
+  // clk_fe takes them at the edges that begin ck_phase 0
+  logic        previous_done = 1'b0;
   logic [39:0] previous_parity;
-  logic [5:0] previous_slot;
+  logic [5:0]  previous_slot;
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #SAMPLE_DELAY;
     if (!rst) begin
-      if (phase == 2'd0 && start)
-        expect_start.push_back(cycle);
-      if (phase != 2'd0) begin
-        if (done !== previous_done || (done && (parity !== previous_parity || done_slot !== previous_slot)))
-          fail("output changed outside ck_phase 0");
-      end else if (done) begin
+      if (phase != 2'd1 && (done !== previous_done || parity !== previous_parity || done_slot !== previous_slot))
+        fail($sformatf("output changed at the start of ck_phase %0d", phase));
+      if (phase == 2'd3 && done) begin
         if (expect_index.size() == 0) begin
           fail("done with no start");
         end else begin
@@ -123,7 +127,7 @@ module encoder_tb;
           int measured;
           logic [39:0] wanted;
           index = expect_index.pop_front();
-          measured = int'(cycle - expect_start.pop_front());
+          measured = int'(cycle + 1 - expect_launch.pop_front());
           if (latency < 0)
             latency = measured;
           else if (measured != latency)
@@ -151,7 +155,8 @@ module encoder_tb;
     load_vectors(path);
     repeat (6)
       @(posedge clk);
-    rst <= 1'b0;
+    #DRIVE_DELAY;
+    rst = 1'b0;
     for (int index = 0; index < vector_count; index++)
       send(index, 2);
     for (int index = 0; index < vector_count; index++)
@@ -162,7 +167,7 @@ module encoder_tb;
       fail($sformatf("%0d starts never completed", expect_index.size()));
     if (latency > 12)
       fail($sformatf("latency %0d clk_ck is over three clk_fe cycles", latency));
-    $display("start to done %0d clk_ck", latency);
+    $display("start to done at clk_fe %0d clk_ck", latency);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -28,6 +28,9 @@ module verify_tb;
     .mask        (mask)
   );
 
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam realtime SAMPLE_DELAY = 0.733;
+
   always #0.4165 clk = !clk;
 
   always @(posedge clk)
@@ -79,7 +82,7 @@ module verify_tb;
   int     failed = 0;
   int     corrupt = -1;
   int     expect_index [$];
-  longint expect_last [$];
+  longint expect_launch [$];
   int     latency = -1;
 
   task automatic fail(input string text);
@@ -88,7 +91,12 @@ module verify_tb;
       $display("FAIL cycle %0d: %s", cycle, text);
   endtask
 
-  // beats change on the falling edge and are sampled on the rising edge
+  // the beats come from clk_ck registers: each task step ends a little after a clk_ck edge
+  task automatic next_cycle();
+    @(posedge clk);
+    #DRIVE_DELAY;
+  endtask
+
   task automatic send_line(input int index);
     for (int beat = 0; beat < 16; beat++) begin
       in_valid = 1'b1;
@@ -97,9 +105,9 @@ module verify_tb;
       expect_data = expected[index][36 * beat +: 36];
       if (beat == 15) begin
         expect_index.push_back(index);
-        expect_last.push_back(cycle);
+        expect_launch.push_back(cycle);
       end
-      @(negedge clk);
+      next_cycle();
     end
     in_valid = 1'b0;
     in_first = 1'b0;
@@ -109,7 +117,7 @@ module verify_tb;
 
   task automatic wait_phase(input int wanted);
     while (int'(phase) != wanted)
-      @(negedge clk);
+      next_cycle();
   endtask
 
   task automatic run_pass(input int start_phase, input bit random_gaps);
@@ -118,22 +126,23 @@ module verify_tb;
       send_line(index);
       if (random_gaps)
         repeat (2 * $urandom_range(0, 5))
-          @(negedge clk);
+          next_cycle();
     end
   endtask
 
-  // done lasts one clk_dfi cycle and changes at ck_phase 0 or 2
-  logic previous_done = 1'b0;
-  logic previous_pass;
+  // outputs are sampled a little before every clk_ck edge; they may change only at the start of ck_phase 1 or 3,
+  // and clk_dfi takes them at the edges that begin ck_phase 0 and 2
+  logic        previous_done = 1'b0;
+  logic        previous_pass;
   logic [63:0] previous_mask;
-  int   done_cycles = 0;
+  int          done_cycles = 0;
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
+    #SAMPLE_DELAY;
     if (!rst) begin
-      if (phase[0]) begin
-        if (done !== previous_done || (done && (pass !== previous_pass || mask !== previous_mask)))
-          fail("output changed outside ck_phase 0 or 2");
-      end else if (done) begin
+      if (!phase[0] && (done !== previous_done || pass !== previous_pass || mask !== previous_mask))
+        fail($sformatf("output changed at the start of ck_phase %0d", phase));
+      if (phase[0] && done) begin
         if (expect_index.size() == 0) begin
           fail("done with no line");
         end else begin
@@ -141,7 +150,7 @@ module verify_tb;
           int measured;
           logic wanted_pass;
           index = expect_index.pop_front();
-          measured = int'(cycle - expect_last.pop_front());
+          measured = int'(cycle + 1 - expect_launch.pop_front());
           if (latency < 0)
             latency = measured;
           else if (measured != latency)
@@ -174,20 +183,19 @@ module verify_tb;
       path = "tests/cases/codec_verify.txt";
     void'($value$plusargs("corrupt=%d", corrupt));
     load_vectors(path);
-    @(negedge clk);
-    repeat (5)
-      @(negedge clk);
+    repeat (6)
+      next_cycle();
     rst = 1'b0;
     run_pass(0, 1'b0);
     run_pass(2, 1'b0);
     run_pass(0, 1'b1);
     repeat (20)
-      @(negedge clk);
+      next_cycle();
     if (expect_index.size() != 0)
       fail($sformatf("%0d lines never finished", expect_index.size()));
     if (latency > 8)
       fail($sformatf("last beat to done %0d clk_ck, over 8", latency));
-    $display("last beat in to done %0d clk_ck", latency);
+    $display("last beat in to done at clk_dfi %0d clk_ck", latency);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
