@@ -68,27 +68,32 @@ module wve_verify (
       line_mask <= {beat_groups, line_mask[63:4]};
     end
 
-  // result one cycle after the last beat, at the start of ck_phase 1 or 3, held for one clk_dfi cycle
+  // the result changes only at the start of ck_phase 1 or 3, held for one clk_dfi cycle. A line that ends in
+  // ck_phase 1 or 3 leaves one cycle later, from the line state.
+  logic result_now;
   logic line_ended;
+
+  assign result_now = line_end && !phase[0];
 
   always_ff @(posedge clk)
     if (rst)
       line_ended <= 1'b0;
     else
-      line_ended <= line_end;
+      line_ended <= line_end && phase[0];
 
   always_ff @(posedge clk)
     if (rst)
       done <= 1'b0;
     else if (!phase[0])
-      done <= line_ended;
+      done <= result_now || line_ended;
 
   always_ff @(posedge clk)
-    if (line_ended) begin
+    if (result_now) begin
+      pass <= !several_next;
+      mask <= {beat_groups, line_mask[63:4]};
+    end else if (line_ended) begin
       pass <= !line_several;
       mask <= line_mask;
     end
-
-  line_end_phase: assert property (@(posedge clk) disable iff (rst) !line_end || phase[0]);
 
 endmodule

@@ -83,7 +83,9 @@ module verify_tb;
   int     corrupt = -1;
   int     expect_index [$];
   longint expect_launch [$];
-  int     latency = -1;
+  int     expect_parity [$];
+  int     start_parity;
+  int     latency [2] = '{-1, -1};
 
   task automatic fail(input string text);
     failed++;
@@ -101,11 +103,14 @@ module verify_tb;
     for (int beat = 0; beat < 16; beat++) begin
       in_valid = 1'b1;
       in_first = beat == 0;
+      if (beat == 0)
+        start_parity = int'(phase[0]);
       read_data = read_back[index][36 * beat +: 36];
       expect_data = expected[index][36 * beat +: 36];
       if (beat == 15) begin
         expect_index.push_back(index);
         expect_launch.push_back(cycle);
+        expect_parity.push_back(start_parity);
       end
       next_cycle();
     end
@@ -120,12 +125,13 @@ module verify_tb;
       next_cycle();
   endtask
 
+  // lines may start in any ck_phase; the random gaps mix the phases
   task automatic run_pass(input int start_phase, input bit random_gaps);
     wait_phase(start_phase);
     for (int index = 0; index < vector_count; index++) begin
       send_line(index);
       if (random_gaps)
-        repeat (2 * $urandom_range(0, 5))
+        repeat ($urandom_range(0, 10))
           next_cycle();
     end
   endtask
@@ -147,14 +153,16 @@ module verify_tb;
           fail("done with no line");
         end else begin
           int index;
+          int parity;
           int measured;
           logic wanted_pass;
           index = expect_index.pop_front();
+          parity = expect_parity.pop_front();
           measured = int'(cycle + 1 - expect_launch.pop_front());
-          if (latency < 0)
-            latency = measured;
-          else if (measured != latency)
-            fail($sformatf("latency %0d, earlier %0d", measured, latency));
+          if (latency[parity] < 0)
+            latency[parity] = measured;
+          else if (measured != latency[parity])
+            fail($sformatf("latency %0d, earlier %0d", measured, latency[parity]));
           wanted_pass = passes[index];
           if (index == corrupt)
             wanted_pass = !wanted_pass;
@@ -187,15 +195,20 @@ module verify_tb;
       next_cycle();
     rst = 1'b0;
     run_pass(0, 1'b0);
+    run_pass(1, 1'b0);
     run_pass(2, 1'b0);
+    run_pass(3, 1'b0);
     run_pass(0, 1'b1);
     repeat (20)
       next_cycle();
     if (expect_index.size() != 0)
       fail($sformatf("%0d lines never finished", expect_index.size()));
-    if (latency > 8)
-      fail($sformatf("last beat to done %0d clk_ck, over 8", latency));
-    $display("last beat in to done at clk_dfi %0d clk_ck", latency);
+    for (int parity = 0; parity < 2; parity++)
+      if (latency[parity] < 0 || latency[parity] > 8)
+        fail($sformatf("last beat to done %0d clk_ck for lines from ck_phase %0d or %0d", latency[parity], parity,
+                       parity + 2));
+    $display("last beat in to done at clk_dfi %0d clk_ck for lines from ck_phase 0 or 2, %0d from ck_phase 1 or 3",
+             latency[0], latency[1]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
