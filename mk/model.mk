@@ -18,6 +18,7 @@ model:
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline pass
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot register loaded a stale rewrite mask" \
 	    READY_FROM_FLAG=false
-	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-idle-close "violated" CLOSE_ON_IDLE=false
+	MODEL_FAIL_THREADS=2 $(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-idle-close "violated" \
+	    CLOSE_ON_IDLE=false
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-read-hold "read returned another write's data" \
 	    HOLD_AFTER_READ=false

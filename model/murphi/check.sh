@@ -20,9 +20,9 @@ for setting in "$@"; do
     sed -i "s/^  $switch: .*;/  $switch: $value;/" "$dir/$name.m"
 done
 
-# failing runs use one thread, so that the trace is a shortest one
+# failing runs use one thread unless told otherwise, so that the trace is a shortest one
 if [ "$expect" != pass ]; then
-    threads=1
+    threads=${MODEL_FAIL_THREADS:-1}
 fi
 
 rumur --threads "$threads" --deadlock-detection stuck -o "$dir/$name.c" "$dir/$name.m" > "$dir/$name.rumur.log" 2>&1 \

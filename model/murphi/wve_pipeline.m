@@ -18,7 +18,7 @@ const
   WRITE_TO_READ: 18;
   READ_TO_WRITE: 12;
   VERIFY_DECISION: 23;
-  READ_TO_RETURN: 32;
+  READ_TO_RETURN: 44;
   IDLE_LIMIT: 16;
   ENCODE_CYCLES: 2;
   VERIFIES_IN_FLIGHT: 2;
@@ -37,7 +37,7 @@ type
   Attempts: 0..RETRY_LIMIT;
   Passed: 0..PASS_LIMIT;
   Index: 0..7;
-  Timer: 0..40;
+  Timer: 0..READ_TO_RETURN;
   WriteTimer: 0..WRITE_TO_READ;
   ReadTimer: 0..READ_TO_WRITE;
   IdleTimer: 0..IDLE_LIMIT;
