@@ -1,0 +1,175 @@
+Anthem-WVE design review
+========================
+
+The specification was reviewed before design work by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every row below was shown with a failing case, and the specification was fixed as stated. Testbench runs are
+named by their ``+test=`` name. The run names are provisional, and the table will be checked against the
+testbench when its runs are complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Two writes to line A, then a stream of reads. The second write is held at the head of the only write
+       channel, a batch of three never fills, A never retires, and the write channel hangs. A read to A
+       blocks the read queue the same way.
+     - high
+     - A batch closes at once when a held write or the head read matches a live slot, at the high-water mark,
+       or when the oldest ready write has seen eight reads pass. A head read waiting on a live slot counts as
+       no read ready.
+     - Murphi message model (run with these rules removed), ``dr1_same_line`` with a completion bound
+   * - DR-2
+     - A read issued just before rst_n falls returns its burst 20 to 36 clk_ck later. After a 16-cycle reset
+       that burst is framed as the next read's line, a clean codeword of the wrong address, and every later
+       read returns the line before it.
+     - high
+     - Channel reset of at least 96 clk_ck. The read gearbox takes beats only in cycles in which it drives
+       dfi_rddata_en, and drops and counts every other valid beat.
+     - ``resets`` (read burst in flight at the minimum length, read in the first clk_fe cycle after),
+       ``error_counts`` (unsolicited beats)
+   * - DR-3
+     - Each macro column is a 140 um block that only M6 crosses, with at most about 1,800 usable tracks. The
+       first floorplan sent about 1,970 wires west across it (slot read, staged line, corrected line, parity,
+       mask, control), so global routing overflows there.
+     - high
+     - Slot register and write gearbox in the spine, so one 72-bit beat with 8 mask bits goes west. Encoder
+       east beside the staging registers, corrected line as a 144-bit stream, write data as one 256-bit beat.
+       Fewer than 600 wires over each column.
+     - flow: first global route of the designed floorplan, congestion map and overflow in ``runs/``
+   * - DR-4
+     - On a quiet channel a rewrite is issued within two clk_dfi cycles of its decision, while its mask
+       reaches macro 9 through clk_fe four cycles later, so the rewrite uses the previous mask. The macro's
+       Liberty view has no wclk-to-rclk arc, so timing analysis cannot see it.
+     - medium
+     - A slot is ready for a first write or a rewrite only by a clk_fe-side flag set one cycle after its
+       parity or mask word is written.
+     - ``verify_fail`` (one failing write on an idle channel, device model checks the rewritten groups),
+       Murphi pipeline model
+   * - DR-5
+     - dfi_wrdata_mask = 1 means a group is not written. Driving the stored mask directly writes every group
+       but the failed ones, and a first write with all ones writes nothing. A device model written from the
+       same text shares the error.
+     - medium
+     - Macro 9 stores 1 for a group to rewrite. dfi_wrdata_mask is its inverse on a rewrite and all zeros on
+       a first write.
+     - ``verify_fail``, with the device model written from the DFI meaning
+   * - DR-6
+     - With a plain two-bit counter, clk_fe can rise on a falling edge of clk_dfi. Paths from clk_dfi to
+       clk_fe then have 833 ps, while generated clocks with default edges time them at 1,667 ps.
+     - medium
+     - Every clk_fe rising edge is a clk_dfi rising edge. The generated clocks' -edges state the phase, and
+       clk_dfi to clk_fe pairs are in the crossing rules and the crossing report.
+     - clock-generator unit bench (edge alignment after phy_sync), ``phy_sync``, crossing report rows
+       clk_dfi to clk_fe
+   * - DR-7
+     - With ahb_hresetn through a two-stage synchronizer, the hclk registers stay in reset for two edges
+       after it rises while hreadyout completes transfers sampled there, so an early retry-limit write is
+       lost.
+     - medium
+     - ahb_hresetn is deasserted synchronously to hclk, as AHB defines, and is the hclk domain's synchronous
+       reset, timed within the AHB budget.
+     - ``ahb_registers`` (write and read in the first hclk cycle after ahb_hresetn rises)
+   * - DR-8
+     - After a channel reset alone the scheduler returns to the default limits, and a reload happens only if
+       the toggle's parity differs from its reset value, so the limit in use depends on how many writes came
+       before.
+     - medium
+     - Each side sends its values again when either reset ends. The limit registers saturate at three
+       rewrites and eight reads.
+     - ``resets`` and ``ahb_registers`` (limit written twice, each domain reset alone, limit in use checked
+       by rewrite count and read passing)
+   * - DR-9
+     - A divider restart in mid-count makes one clk_fe period 2.5 ns against the 3.333 ns that timing
+       analysis assumes.
+     - medium
+     - phy_sync is registered at the pin and acts only while the channel reset is asserted. It is required
+       inside that reset after power-up and after scan.
+     - ``phy_sync`` (pulse outside reset leaves the periods unchanged, pulse inside sets the phase)
+   * - DR-10
+     - Ready writes are never issued when traffic stops, or when reads are blocked by a full return buffer
+       whose data the host may withhold until those writes respond, because no closing rule of DR-1 becomes
+       true.
+     - high
+     - Closing rule 5: a batch closes when no read has issued for 16 clk_dfi cycles while a slot is ready.
+     - ``idle_write``, Murphi message and pipeline models (runs with rule 5 removed)
+   * - DR-11
+     - One retirement releases a waiting read and a held write to the same line with no order between them,
+       so the read can return data from before or after the write whatever the order of acceptance.
+     - medium
+     - The one accepted first goes first: a read accepted before the held write issues before the write takes
+       a slot.
+     - ``ordering``, Murphi message model
+   * - DR-12
+     - A channel reset during a write burst clears the data and mask registers in mid-burst and stores an
+       all-zero line, a valid codeword that reads back clean.
+     - high
+     - No new command after chan_stop, write bursts drain before rst_dfi (eight clk_fe cycles), and the
+       minimum channel reset is recomputed with the drain.
+     - ``resets`` (reset in each cycle of a write burst, then a read of the line)
+   * - DR-13
+     - A phy_sync pulse early in the channel reset is ignored before the clk_ck domain is in reset, or a
+       pulse in running logic shortens a divided cycle.
+     - medium
+     - phy_sync acts only while the clk_ck-domain reset is asserted. The legal window is from 60 clk_ck after
+       rst_n falls until rst_n rises.
+     - ``phy_sync`` (pulses before, inside and after the window)
+   * - DR-14
+     - An AHB reset during a configuration transfer changes the value the channel is sampling and leaves a
+       corrupted limit in use.
+     - medium
+     - The held register is outside the AHB reset and is not loaded during it, transfers are acknowledged,
+       and the minimum AHB reset is 8 hclk cycles.
+     - ``ahb_registers`` (AHB reset of minimum length in each cycle of a transfer)
+   * - DR-15
+     - A read to line A, then a write to A while the read is still queued. The write takes a slot, the read
+       waits on it and returns the new data, although it was accepted first.
+     - high
+     - A write is held while a read to its line accepted before it is still in the read queue.
+     - ``ordering``, Murphi message and pipeline models (runs without the hold)
+   * - DR-16
+     - A host that withholds read data until the response of a write accepted after that read hangs the
+       channel. The write is held behind an earlier read that needs a return-buffer entry, and every entry
+       holds withheld data.
+     - medium
+     - None in the design. The interface requires that read data waits only for writes accepted before the
+       read, and that write responses never wait for read data.
+     - Murphi message model (host waiting on any write), ``ordering`` with a host that keeps the rule
+   * - L-1
+     - The front end could accept a request for a cycle after the codec enters reset.
+     - low
+     - One synchronizer in clk_fe with a timed distribution. The ready outputs fall one clk_fe cycle before
+       the front end enters reset.
+     - ``resets`` (requests held valid across each reset)
+   * - L-2
+     - Registers behind a closed clock gate miss a synchronous reset.
+     - low
+     - Clock-gate enables are forced to 1 while their domain is in reset.
+     - ``resets`` from a random start state, four-state reset simulation
+   * - L-3
+     - The macros' 50 ps clock lead would use most of the 80 ps crossing skew.
+     - low
+     - Lead limited to 30 ps, the rest of the macros' hold met by buffers in the spine.
+     - flow: crossing report after clock tree synthesis
+   * - L-4
+     - The read return buffer could be too shallow for one read per 16 clk_ck.
+     - low
+     - Six lines, from the 95-cycle life of an entry at one read per 16 cycles.
+     - ``sustained_reads`` (figure read_cycles_per_line)
+   * - L-5
+     - phy_sync has about 140 ps inside the block.
+     - low
+     - Registered at the pin.
+     - flow: port budget check in sign-off timing
+   * - L-6
+     - With CHIEN_POSITIONS below 36, reads run slower than one line per 16 clk_ck.
+     - low
+     - The read goal follows the parameter, max(16, ceil(576 / N)) cycles a line, and the scheduler spaces
+       reads by that amount.
+     - ``sustained_reads`` at the chosen parameter
