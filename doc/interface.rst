@@ -296,6 +296,14 @@ stray DFI read beat                     dropped and counted in STRAY_BEATS
 fe_wr_last out of place                 beat taken at its position, counted in FRAME_ERRORS
 limit written while a line is in        the limit in force at each verify decision applies
 retry
+channel reset between the two beats of  the line is discarded and gets no response
+a write
+channel reset while a response or read  fe_wrsp_valid or fe_rdata_valid falls and the response or line
+data beat is offered                    is lost
+channel reset during a DFI write burst  the burst completes with its own data and mask
+AHB reset during a register transfer    the transfer is abandoned; a limit in use is never a mix of two
+                                        values
+phy_sync outside its legal window       ignored; the divided clocks keep their period and phase
 ======================================= =================================================================
 
 Resets
@@ -324,8 +332,8 @@ arrive while the channel is in reset are dropped. After an AHB reset, a transfer
 first hclk cycle with ahb_hresetn high completes normally.
 
 After a channel reset, the host must re-issue every write that had no response. Its line then holds either the
-content before the write or the written codeword. It never holds a partial or all-zero line written by the
-reset.
+content before the write or the written codeword, possibly with the bit errors that a rewrite would have
+removed. It never holds a partial or all-zero line written by the reset.
 
 Registers
 ---------
