@@ -1,0 +1,70 @@
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_THREADS ?= 8
+FLOW_SOURCES ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+
+# the platform overwrites DONT_USE_CELLS, so it is given here: DFFHQx4 has no scan twin, and RVT is loaded only
+# for the port driver that the constraints name
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_ROOT=$(CURDIR) \
+	FLOW_SOURCES="$(FLOW_SOURCES)" \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+	LOG_DIR=$(abspath $(FLOW_LOGS)) \
+	REPORTS_DIR=$(abspath $(FLOW_REPORTS)) \
+	OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+FLOW_OPENROAD = env PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) REPORTS_DIR=$(abspath $(FLOW_REPORTS)) \
+	LOG_DIR=$(abspath $(FLOW_LOGS)) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
+	openroad -exit -no_init -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan place grt check-floorplan early flow-clean
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+grt: $(FLOW_RESULTS)/3_grt.odb
+
+# each stage reruns when its own scripts change; the stages after it follow by date
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) flow/config.mk flow/constraints/func.sdc flow/constraints/shift.sdc flow/check_constraints.tcl
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+	$(ORFS) vars
+	FLOW_MODE=func $(FLOW_OPENROAD) flow/check_constraints.tcl > $(FLOW_LOGS)/1_check_func.log 2>&1 || \
+		(tail -20 $(FLOW_LOGS)/1_check_func.log; exit 1)
+	FLOW_MODE=shift $(FLOW_OPENROAD) flow/check_constraints.tcl > $(FLOW_LOGS)/1_check_shift.log 2>&1 || \
+		(tail -20 $(FLOW_LOGS)/1_check_shift.log; exit 1)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/setup.tcl flow/outline.tcl flow/scan_swap.tcl \
+		flow/floorplan.tcl flow/pdn.tcl flow/supply_check.tcl
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/3_grt.odb: $(FLOW_RESULTS)/3_place.odb flow/grt.tcl flow/congestion_image.tcl
+	$(FLOW_OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/3_grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_grt.log; exit 1)
+	FLOW_IMAGE=$(abspath $(FLOW_REPORTS))/3_grt_congestion.png QT_QPA_PLATFORM=offscreen \
+		$(subst -exit,-gui -exit,$(FLOW_OPENROAD)) flow/congestion_image.tcl > $(FLOW_LOGS)/3_grt_image.log 2>&1
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_OPENROAD) scripts/check_floorplan.tcl $(abspath $<)
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/anthem_wve.toml --early $<
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_BUILD)/objects
+
+flow-vars:
+	$(ORFS) vars
