@@ -6,9 +6,10 @@ CONTROL_SMOKE_FILES := tests/models/AO22x1_ASAP7_75t_L.sv tests/models/ICGx1_ASA
 
 .PHONY: smoke
 
-# bring-up bench of the top: one write with its verify, reads, and a rewrite, against a simple dfi responder
+# bring-up bench of the top against a simple dfi responder: a write with its verify, reads, rewrites,
+# then sustained reads and a 2:1 mix measured against the throughput targets
 smoke: $(CONTROL_BUILD)/smoke/sim
-	@timeout 120 $(CONTROL_BUILD)/smoke/sim > $(CONTROL_BUILD)/smoke.log 2>&1; \
+	@timeout 300 $(CONTROL_BUILD)/smoke/sim +throughput > $(CONTROL_BUILD)/smoke.log 2>&1; \
 	code=$$?; \
 	grep -v '^-' $(CONTROL_BUILD)/smoke.log; \
 	[ $$code -eq 0 ] && [ "$$(grep -v '^-' $(CONTROL_BUILD)/smoke.log | tail -n 1)" = "SMOKE PASS" ]

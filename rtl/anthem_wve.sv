@@ -196,6 +196,7 @@ module anthem_wve (
   logic         write_held;
   logic         head_blocked;
   logic         response_pop;
+  logic         return_free;
 
   // scheduler to write buffer
   logic         offer_valid;
@@ -285,6 +286,7 @@ module anthem_wve (
     .write_held          (write_held),
     .head_blocked        (head_blocked),
     .response_pop        (response_pop),
+    .return_free         (return_free),
     .event_corrected     (event_corrected),
     .event_uncorrectable (event_uncorrectable),
     .event_frame_error   (event_frame_error)
@@ -367,6 +369,7 @@ module anthem_wve (
     .head_blocked     (head_blocked),
     .occupancy_high   (occupancy_high),
     .response_pop     (response_pop),
+    .return_free      (return_free),
     .verify_done      (verify_done),
     .verify_pass      (verify_pass),
     .verify_mask      (verify_mask),

@@ -69,6 +69,7 @@ module wve_frontend (
   output logic           write_held,
   output logic           head_blocked,
   output logic           response_pop,
+  output logic           return_free,
 
   // counter events
   output logic           event_corrected,
@@ -78,7 +79,8 @@ module wve_frontend (
 
   localparam int QUEUE_DEPTH = 4;
   localparam int FORWARD_DEPTH = 4;
-  localparam int RETURN_LINES = 6;
+  localparam int RETURN_LINES = 7;
+  localparam int TAG_DEPTH = 12;
   localparam int RESPONSE_DEPTH = 8;
 
   typedef enum logic [2:0] {
@@ -444,13 +446,13 @@ module wve_frontend (
   end
 
   // offer of the oldest eligible read
-  logic [2:0] reserved;
+  logic [3:0] tags_held;
   logic       room;
   logic [1:0] offer_entry;
   logic       offer_ok;
 
-  // a reserved line and a forward entry for the read about to be offered
-  assign room = reserved + 3'(read_pop) < 3'(RETURN_LINES)
+  // room for the tag and the forward entry of the read about to be offered
+  assign room = tags_held + 4'(read_pop) < 4'(TAG_DEPTH)
              && forward_count + 3'(read_pop) < 3'(FORWARD_DEPTH);
   assign offer_entry = read_pop ? head + 2'd1 : head;
   assign offer_ok = entry_valid[offer_entry]
@@ -519,7 +521,9 @@ module wve_frontend (
   end
 
   // read return buffer
-  logic [2:0]   reserve_index;
+  logic [3:0]   tag_head;
+  logic [3:0]   tag_tail;
+  logic [7:0]   tags [TAG_DEPTH];
   logic [2:0]   fill_index;
   logic [2:0]   drain_index;
   logic [RETURN_LINES-1:0] line_complete;
@@ -528,7 +532,6 @@ module wve_frontend (
   logic [143:0] quarter2 [RETURN_LINES];
   logic [103:0] quarter3 [RETURN_LINES];
   logic [1:0]   line_status [RETURN_LINES];
-  logic [7:0]   line_tag [RETURN_LINES];
   logic         drain_beat;
   logic         rdata_valid;
   logic         output_load;
@@ -536,6 +539,10 @@ module wve_frontend (
 
   function automatic logic [2:0] next_index(input logic [2:0] index);
     return index == 3'(RETURN_LINES - 1) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  function automatic logic [3:0] next_tag(input logic [3:0] index);
+    return index == 4'(TAG_DEPTH - 1) ? 4'd0 : index + 4'd1;
   endfunction
 
   for (genvar e = 0; e < RETURN_LINES; e++) begin : g_line
@@ -579,9 +586,10 @@ module wve_frontend (
     assign line_status[e] = stored_status;
   end
 
+  // tags of forwarded reads, in order; lines are reserved by the scheduler when it issues a read
   always_ff @(posedge clk) begin
     if (read_pop) begin
-      line_tag[reserve_index] <= entry_tag[head];
+      tags[tag_tail] <= entry_tag[head];
     end
   end
 
@@ -590,17 +598,23 @@ module wve_frontend (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reserve_index <= '0;
+      tag_head <= '0;
+      tag_tail <= '0;
+      tags_held <= '0;
+      return_free <= 1'b0;
       fill_index <= '0;
       drain_index <= '0;
       line_complete <= '0;
-      reserved <= '0;
       drain_beat <= 1'b0;
     end else begin
       if (read_pop) begin
-        reserve_index <= next_index(reserve_index);
+        tag_tail <= next_tag(tag_tail);
       end
-      reserved <= reserved + 3'(read_pop) - 3'(line_free);
+      if (line_free) begin
+        tag_head <= next_tag(tag_head);
+      end
+      tags_held <= tags_held + 4'(read_pop) - 4'(line_free);
+      return_free <= line_free;
       if (decoded_valid && decoded_quarter == 2'd3) begin
         line_complete[fill_index] <= 1'b1;
         fill_index <= next_index(fill_index);
@@ -634,7 +648,7 @@ module wve_frontend (
         ? {quarter3[drain_index][79:0], quarter2[drain_index], quarter1[drain_index][143:112]}
         : {quarter1[drain_index][111:0], quarter0[drain_index]};
       fe_rdata_last <= drain_beat;
-      fe_rdata_tag <= line_tag[drain_index];
+      fe_rdata_tag <= tags[tag_head];
       fe_rdata_meta <= quarter3[drain_index][103:80];
       fe_rdata_status <= line_status[drain_index];
     end

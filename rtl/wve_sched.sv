@@ -27,6 +27,7 @@ module wve_sched (
   input  logic        head_blocked,
   input  logic        occupancy_high,
   input  logic        response_pop,
+  input  logic        return_free,
 
   // verify result (clk_ck registers, held for one clk_dfi cycle)
   input  logic        verify_done,
@@ -62,6 +63,7 @@ module wve_sched (
   localparam int READ_QUEUE = 2;
   localparam int VERIFY_QUEUE = 4;
   localparam int RESPONSE_CREDITS = 8;
+  localparam int RETURN_LINES = 7;
   localparam int PASS_LIMIT = 8;
   localparam int IDLE_LIMIT = 16;
 
@@ -85,6 +87,7 @@ module wve_sched (
   logic        blocked_head;
   logic        buffer_high;
   logic        popped;
+  logic        freed;
 
   assign sample = !dfi_phase;
 
@@ -97,8 +100,10 @@ module wve_sched (
       blocked_head <= 1'b0;
       buffer_high <= 1'b0;
       popped <= 1'b0;
+      freed <= 1'b0;
     end else begin
       popped <= sample && response_pop;
+      freed <= sample && return_free;
       if (sample) begin
         stop <= chan_stop;
         slot_offered <= offer_valid;
@@ -175,6 +180,7 @@ module wve_sched (
   logic [3:0]  transit_count;
   logic [3:0]  transit_passed;
   logic [3:0]  credits;
+  logic [2:0]  return_credits;
 
   // device timing
   logic [4:0]  since_write;
@@ -245,6 +251,7 @@ module wve_sched (
                    && !issue_verify
                    && read_allowed
                    && read_count != 2'd0
+                   && return_credits != 3'd0
                    && !reads_blocked;
 
   // takes are raised for exactly one clk_fe cycle
@@ -455,6 +462,7 @@ module wve_sched (
       verify_tail <= '0;
       verify_count <= '0;
       credits <= 4'(RESPONSE_CREDITS);
+      return_credits <= 3'(RETURN_LINES);
       head_retries <= '0;
       transit_count <= '0;
       transit_passed <= '0;
@@ -467,6 +475,7 @@ module wve_sched (
       end
       verify_count <= verify_count + 3'(issue_verify) - 3'(decision);
       credits <= credits - 4'(issue_verify) + 4'(decision && decision_rewrite) + 4'(popped);
+      return_credits <= return_credits - 3'(issue_read) + 3'(freed);
       head_retries <= retries[verify_slot[decision ? verify_head + 2'd1 : verify_head]];
       transit_count <= transit_count + 4'(decision && decision_rewrite) - 4'(take_slot && slot_offer_rewrite);
       if (decision && decision_rewrite && transit_count == 4'd0) begin

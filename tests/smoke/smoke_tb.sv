@@ -272,6 +272,93 @@ module smoke_tb;
     if (dut.u_sched.verified)
       decision_ck = int'(cycle_ck);
 
+  // throughput: completions of write responses and read lines, in clk_ck
+  longint completions [$];
+
+  always @(posedge clk_fe) begin
+    if (fe_wrsp_valid && fe_wrsp_ready)
+      completions.push_back(cycle_ck);
+    if (fe_rdata_valid && fe_rdata_ready && fe_rdata_last)
+      completions.push_back(cycle_ck);
+  end
+
+  int writes_sent = 0;
+  int reads_sent = 0;
+
+  task automatic write_stream(int count, int fail_every);
+    for (int i = 0; i < count; i++) begin
+      logic [511:0] line_data;
+      logic [27:0] line;
+      for (int j = 0; j < 16; j++)
+        line_data[32 * j +: 32] = $urandom();
+      line = 28'($urandom_range(4095, 0)) << 4;
+      if (fail_every != 0 && i % fail_every == fail_every / 2) begin
+        logic [575:0] failing;
+        failing = '0;
+        failing[9 * $urandom_range(63, 0) + 3] = 1;
+        failing[9 * $urandom_range(63, 0) + 5] = 1;
+        write_error[line][attempts.exists(line) ? attempts[line] : 0] = failing;
+      end
+      while (reads_sent < 2 * writes_sent - 4)
+        @(negedge clk_fe);
+      write_line(line, 8'(i), line_data, 24'(i));
+      writes_sent++;
+    end
+  endtask
+
+  task automatic read_stream(int count, bit paced);
+    for (int i = 0; i < count; i++) begin
+      while (paced && reads_sent > 2 * writes_sent + 4)
+        @(negedge clk_fe);
+      @(negedge clk_fe);
+      fe_rd_valid = 1;
+      fe_rd_addr = 28'($urandom_range(4095, 0)) << 4;
+      fe_rd_tag = 8'(i);
+      do @(posedge clk_fe); while (!fe_rd_ready);
+      reads_sent++;
+      #0.1;
+      fe_rd_valid = 0;
+    end
+  endtask
+
+  function automatic real cycles_per_line(int skip);
+    if (completions.size() < 2 * skip + 2)
+      return -1.0;
+    return real'(completions[completions.size() - 1 - skip] - completions[skip])
+         / real'(completions.size() - 1 - 2 * skip);
+  endfunction
+
+  task automatic wait_quiet();
+    int count;
+    do begin
+      count = completions.size();
+      repeat (200) @(negedge clk_fe);
+    end while (completions.size() != count);
+  endtask
+
+  task automatic throughput();
+    real figure;
+    completions.delete();
+    read_stream(600, 0);
+    wait_quiet();
+    figure = cycles_per_line(100);
+    $display("sustained reads: %0.2f clk_ck per line", figure);
+    if (figure < 0 || figure > 16.05)
+      fail("sustained reads slower than one line per 16 clk_ck");
+    completions.delete();
+    writes_sent = 0;
+    reads_sent = 0;
+    fork
+      write_stream(300, 100);
+      read_stream(600, 1);
+    join
+    wait_quiet();
+    figure = cycles_per_line(100);
+    $display("2:1 mix with 1%% rewrites: %0.2f clk_ck per line", figure);
+    if (figure < 0 || figure > 25.0)
+      fail("2:1 mix slower than one line per 25 clk_ck");
+  endtask
+
   logic [511:0] data;
   logic [23:0]  meta;
   logic [575:0] codeword;
@@ -326,8 +413,40 @@ module smoke_tb;
       fail("rewritten line is not the codeword");
     read_line(28'h0000777, 8'h22, codeword, 2'b00);
 
+    // failing twice with different groups: groups 3, 17 and 60 first, then group 17 alone
+    for (int i = 0; i < 16; i++)
+      data[32 * i +: 32] = $urandom();
+    meta = 24'h0bad01;
+    codeword = encode(data, meta);
+    error = '0;
+    error[9 * 3 + 1] = 1;
+    error[9 * 3 + 4] = 1;
+    error[9 * 17] = 1;
+    error[9 * 17 + 8] = 1;
+    error[9 * 60 + 2] = 1;
+    error[9 * 60 + 3] = 1;
+    write_error[28'h0000999][0] = error;
+    error = '0;
+    error[9 * 17 + 1] = 1;
+    error[9 * 17 + 5] = 1;
+    error[9 * 17 + 6] = 1;
+    write_error[28'h0000999][1] = error;
+    write_commands = 0;
+    read_commands = 0;
+    write_line(28'h0000999, 8'h13, data, meta);
+    wait_response(8'h13, 0);
+    if (write_commands != 3 || read_commands != 3)
+      fail($sformatf("%0d write and %0d read commands for a write failing twice", write_commands, read_commands));
+    if (last_write_mask !== ~(64'b1 << 17))
+      fail($sformatf("second rewrite mask %016h", last_write_mask));
+    if (memory[28'h0000999] !== codeword)
+      fail("line failing twice is not the codeword");
+
     // a read of a line never written is the all-zero codeword
     read_line(28'h7654321, 8'h23, '0, 2'b00);
+
+    if ($test$plusargs("throughput"))
+      throughput();
 
     repeat (50) @(negedge clk_fe);
     if (failures == 0)
@@ -338,7 +457,7 @@ module smoke_tb;
   end
 
   initial begin
-    #50us;
+    #2ms;
     fail("watchdog");
     $display("SMOKE FAIL %0d", failures);
     $finish;
