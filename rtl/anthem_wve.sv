@@ -147,7 +147,6 @@ module anthem_wve (
   logic [5:0]   free_slot;
   logic         alloc;
   logic [27:0]  alloc_addr;
-  logic [7:0]   alloc_tag;
   logic         data_wen_low;
   logic         data_wen_high;
   logic [5:0]   data_slot;
@@ -198,13 +197,15 @@ module anthem_wve (
   logic         response_pop;
   logic         return_free;
 
-  // scheduler to write buffer
+  // ready lines and verify decisions
   logic         offer_valid;
   logic         offer_seq;
   logic [5:0]   offer_slot;
   logic [27:0]  offer_addr;
-  logic         offer_rewrite;
+  logic [7:0]   offer_tag;
   logic         offer_take;
+  logic         rewrite_ready;
+  logic [5:0]   rewrite_slot;
   logic         stream_start;
   logic [5:0]   stream_slot;
   logic         stream_rewrite;
@@ -212,6 +213,7 @@ module anthem_wve (
   logic         decide_rewrite;
   logic         decide_fail;
   logic [5:0]   decide_slot;
+  logic [7:0]   decide_tag;
   logic [63:0]  decide_mask;
   logic [71:0]  beat_data;
   logic [7:0]   beat_mask;
@@ -256,7 +258,6 @@ module anthem_wve (
     .free_slot           (free_slot),
     .alloc               (alloc),
     .alloc_addr          (alloc_addr),
-    .alloc_tag           (alloc_tag),
     .data_wen_low        (data_wen_low),
     .data_wen_high       (data_wen_high),
     .data_slot           (data_slot),
@@ -278,6 +279,12 @@ module anthem_wve (
     .decode_quarter      (decode_out_quarter),
     .decode_data         (decode_out_data),
     .decode_status       (decode_out_status),
+    .offer_valid         (offer_valid),
+    .offer_seq           (offer_seq),
+    .offer_slot          (offer_slot),
+    .offer_addr          (offer_addr),
+    .offer_tag           (offer_tag),
+    .offer_take          (offer_take),
     .read_offer_valid    (read_offer_valid),
     .read_offer_seq      (read_offer_seq),
     .read_offer_addr     (read_offer_addr),
@@ -295,6 +302,7 @@ module anthem_wve (
   wve_encoder u_encoder (
     .clk       (clk_ck),
     .rst       (rst_ck),
+    .scan_en   (scan_en),
     .phase     (ck_phase),
     .start     (encode_start),
     .message   (encode_message),
@@ -314,7 +322,6 @@ module anthem_wve (
     .free_slot       (free_slot),
     .alloc           (alloc),
     .alloc_addr      (alloc_addr),
-    .alloc_tag       (alloc_tag),
     .data_wen_low    (data_wen_low),
     .data_wen_high   (data_wen_high),
     .data_slot       (data_slot),
@@ -328,17 +335,14 @@ module anthem_wve (
     .retire_fail     (retire_fail),
     .retire_tag      (retire_tag),
     .occupancy_high  (occupancy_high),
-    .offer_valid     (offer_valid),
-    .offer_seq       (offer_seq),
-    .offer_slot      (offer_slot),
-    .offer_addr      (offer_addr),
-    .offer_rewrite   (offer_rewrite),
-    .offer_take      (offer_take),
     .decide_valid    (decide_valid),
     .decide_rewrite  (decide_rewrite),
     .decide_fail     (decide_fail),
     .decide_slot     (decide_slot),
+    .decide_tag      (decide_tag),
     .decide_mask     (decide_mask),
+    .rewrite_ready   (rewrite_ready),
+    .rewrite_slot    (rewrite_slot),
     .stream_start    (stream_start),
     .stream_slot     (stream_slot),
     .stream_rewrite  (stream_rewrite),
@@ -358,8 +362,10 @@ module anthem_wve (
     .offer_seq        (offer_seq),
     .offer_slot       (offer_slot),
     .offer_addr       (offer_addr),
-    .offer_rewrite    (offer_rewrite),
+    .offer_tag        (offer_tag),
     .offer_take       (offer_take),
+    .rewrite_ready    (rewrite_ready),
+    .rewrite_slot     (rewrite_slot),
     .read_offer_valid (read_offer_valid),
     .read_offer_seq   (read_offer_seq),
     .read_offer_addr  (read_offer_addr),
@@ -377,6 +383,7 @@ module anthem_wve (
     .decide_rewrite   (decide_rewrite),
     .decide_fail      (decide_fail),
     .decide_slot      (decide_slot),
+    .decide_tag       (decide_tag),
     .decide_mask      (decide_mask),
     .stream_start     (stream_start),
     .stream_slot      (stream_slot),
@@ -435,6 +442,7 @@ module anthem_wve (
   wve_decoder u_decoder (
     .clk         (clk_ck),
     .rst         (rst_ck),
+    .scan_en     (scan_en),
     .phase       (ck_phase),
     .in_valid    (decode_in_valid),
     .in_first    (decode_in_first),

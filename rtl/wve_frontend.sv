@@ -33,7 +33,6 @@ module wve_frontend (
   input  logic [5:0]     free_slot,
   output logic           alloc,
   output logic [27:0]    alloc_addr,
-  output logic [7:0]     alloc_tag,
   output logic           data_wen_low,
   output logic           data_wen_high,
   output logic [5:0]     data_slot,
@@ -61,6 +60,12 @@ module wve_frontend (
   input  logic [1:0]     decode_status,
 
   // scheduler (clk_dfi side)
+  output logic           offer_valid,
+  output logic           offer_seq,
+  output logic [5:0]     offer_slot,
+  output logic [27:0]    offer_addr,
+  output logic [7:0]     offer_tag,
+  input  logic           offer_take,
   output logic           read_offer_valid,
   output logic           read_offer_seq,
   output logic [27:0]    read_offer_addr,
@@ -82,6 +87,7 @@ module wve_frontend (
   localparam int RETURN_LINES = 7;
   localparam int TAG_DEPTH = 12;
   localparam int RESPONSE_DEPTH = 8;
+  localparam int READY_DEPTH = 4;
 
   typedef enum logic [2:0] {
     STAGE_EMPTY,
@@ -94,14 +100,17 @@ module wve_frontend (
   // crossing registers from the scheduler
   logic take_held;
   logic issued_held;
+  logic offer_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       take_held <= 1'b0;
       issued_held <= 1'b0;
+      offer_taken <= 1'b0;
     end else begin
       take_held <= read_take;
       issued_held <= read_issued;
+      offer_taken <= offer_take;
     end
   end
 
@@ -121,6 +130,7 @@ module wve_frontend (
   logic         write_hit;
   logic         older_read_same_line;
   logic         encode_busy;
+  logic [2:0]   ready_count;
 
   assign fe_wr_ready = write_ready && free_valid && !chan_stop;
   assign write_accept = fe_wr_valid && fe_wr_ready;
@@ -133,9 +143,9 @@ module wve_frontend (
               && !write_hit
               && !older_read_same_line
               && free_valid
-              && !encode_busy;
+              && !encode_busy
+              && ready_count != 3'(READY_DEPTH);
   assign alloc_addr = stage_addr;
-  assign alloc_tag = stage_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,6 +201,8 @@ module wve_frontend (
 
   // data words into macros 0 to 7, then the encoder
   logic [23:0] encode_meta;
+  logic [27:0] encode_addr;
+  logic [7:0]  encode_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,6 +220,8 @@ module wve_frontend (
     if (alloc) begin
       data_slot <= free_slot;
       encode_meta <= stage_meta;
+      encode_addr <= stage_addr;
+      encode_tag <= stage_tag;
     end
   end
 
@@ -238,6 +252,51 @@ module wve_frontend (
 
   assign code_slot = data_slot;
   assign code_word = {parity_held, encode_meta};
+
+  // the macro has no write-to-read arc, so a line is offered one clk_fe cycle after its code word is written
+  logic        code_written;
+  logic [5:0]  ready_slot [READY_DEPTH];
+  logic [27:0] ready_addr [READY_DEPTH];
+  logic [7:0]  ready_tag [READY_DEPTH];
+  logic [1:0]  ready_head;
+  logic        ready_pop;
+
+  assign ready_pop = offer_taken && offer_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      code_written <= 1'b0;
+      ready_head <= '0;
+      ready_count <= '0;
+      offer_valid <= 1'b0;
+      offer_seq <= 1'b0;
+    end else begin
+      code_written <= code_wen;
+      if (ready_pop) begin
+        ready_head <= ready_head + 2'd1;
+      end
+      ready_count <= ready_count + 3'(code_written) - 3'(ready_pop);
+      if (ready_pop || !offer_valid) begin
+        offer_valid <= ready_count > 3'(ready_pop);
+        if (ready_count > 3'(ready_pop)) begin
+          offer_seq <= ~offer_seq;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (code_written) begin
+      ready_slot[2'(ready_head + 2'(ready_count))] <= data_slot;
+      ready_addr[2'(ready_head + 2'(ready_count))] <= encode_addr;
+      ready_tag[2'(ready_head + 2'(ready_count))] <= encode_tag;
+    end
+    if (ready_pop || !offer_valid) begin
+      offer_slot <= ready_slot[2'(ready_head + 2'(ready_pop))];
+      offer_addr <= ready_addr[2'(ready_head + 2'(ready_pop))];
+      offer_tag <= ready_tag[2'(ready_head + 2'(ready_pop))];
+    end
+  end
 
   // read queue
   logic [QUEUE_DEPTH-1:0] entry_valid;

@@ -7,13 +7,17 @@ module wve_sched (
   input  logic [1:0]  retry_limit,
   input  logic [3:0]  read_pass_limit,
 
-  // ready slots (clk_fe registers)
+  // lines encoded and ready for their first write (clk_fe registers)
   input  logic        offer_valid,
   input  logic        offer_seq,
   input  logic [5:0]  offer_slot,
   input  logic [27:0] offer_addr,
-  input  logic        offer_rewrite,
+  input  logic [7:0]  offer_tag,
   output logic        offer_take,
+
+  // rewrite mask written one clk_fe cycle ago (clk_fe registers, one clk_fe cycle)
+  input  logic        rewrite_ready,
+  input  logic [5:0]  rewrite_slot,
 
   // reads (clk_fe registers)
   input  logic        read_offer_valid,
@@ -22,7 +26,7 @@ module wve_sched (
   output logic        read_take,
   output logic        read_issued,
 
-  // batch closing conditions and response credits (clk_fe registers)
+  // batch closing conditions and credits (clk_fe registers)
   input  logic        write_held,
   input  logic        head_blocked,
   input  logic        occupancy_high,
@@ -34,11 +38,12 @@ module wve_sched (
   input  logic        verify_pass,
   input  logic [63:0] verify_mask,
 
-  // decisions to the write buffer (held for one clk_fe cycle)
+  // decisions (held for one clk_fe cycle)
   output logic        decide_valid,
   output logic        decide_rewrite,
   output logic        decide_fail,
   output logic [5:0]  decide_slot,
+  output logic [7:0]  decide_tag,
   output logic [63:0] decide_mask,
 
   // slot read for the write gearbox
@@ -59,7 +64,7 @@ module wve_sched (
   output logic        event_verify_fail
 );
 
-  localparam int BATCH = 8;
+  localparam int QUEUE = 8;
   localparam int READ_QUEUE = 2;
   localparam int VERIFY_QUEUE = 4;
   localparam int RESPONSE_CREDITS = 8;
@@ -79,7 +84,9 @@ module wve_sched (
   logic        slot_offer_seq;
   logic [5:0]  slot_offer_slot;
   logic [27:0] slot_offer_addr;
-  logic        slot_offer_rewrite;
+  logic [7:0]  slot_offer_tag;
+  logic        mask_ready;
+  logic [5:0]  mask_ready_slot;
   logic        read_offered;
   logic        read_offered_seq;
   logic [27:0] read_offered_addr;
@@ -99,9 +106,11 @@ module wve_sched (
       held_write <= 1'b0;
       blocked_head <= 1'b0;
       buffer_high <= 1'b0;
+      mask_ready <= 1'b0;
       popped <= 1'b0;
       freed <= 1'b0;
     end else begin
+      mask_ready <= sample && rewrite_ready;
       popped <= sample && response_pop;
       freed <= sample && return_free;
       if (sample) begin
@@ -120,13 +129,14 @@ module wve_sched (
       slot_offer_seq <= offer_seq;
       slot_offer_slot <= offer_slot;
       slot_offer_addr <= offer_addr;
-      slot_offer_rewrite <= offer_rewrite;
+      slot_offer_tag <= offer_tag;
+      mask_ready_slot <= rewrite_slot;
       read_offered_seq <= read_offer_seq;
       read_offered_addr <= read_offer_addr;
     end
   end
 
-  // verify result capture
+  // verify result capture; the decision is taken on it
   logic        verified;
   logic        verified_pass;
   logic [63:0] verified_mask;
@@ -146,20 +156,27 @@ module wve_sched (
     end
   end
 
-  // ready slots waiting for a batch
-  logic [5:0]  pending_slot [BATCH];
-  logic [27:0] pending_addr [BATCH];
-  logic        pending_rewrite [BATCH];
-  logic [3:0]  pending_passed [BATCH];
-  logic [3:0]  pending_count;
-
-  // batch being issued
-  logic [5:0]  batch_slot [BATCH];
-  logic [27:0] batch_addr [BATCH];
-  logic        batch_rewrite [BATCH];
+  // write queue: a batch at the head, then slots waiting for the next batch
+  logic [5:0]  queue_slot [QUEUE];
+  logic [27:0] queue_addr [QUEUE];
+  logic [7:0]  queue_tag [QUEUE];
+  logic        queue_rewrite [QUEUE];
+  logic [1:0]  queue_retries [QUEUE];
+  logic [3:0]  queue_passed [QUEUE];
+  logic        queue_ready [QUEUE];
+  logic [2:0]  queue_head;
+  logic [3:0]  queue_count;
   logic [3:0]  batch_count;
   logic [3:0]  write_index;
-  logic [3:0]  verify_index;
+
+  // verify reads in flight
+  logic [5:0]  verify_slot [VERIFY_QUEUE];
+  logic [27:0] verify_addr [VERIFY_QUEUE];
+  logic [7:0]  verify_tag [VERIFY_QUEUE];
+  logic [1:0]  verify_retries [VERIFY_QUEUE];
+  logic [3:0]  verify_passed [VERIFY_QUEUE];
+  logic [1:0]  verify_head;
+  logic [2:0]  verify_count;
 
   // reads taken from the front end
   logic [27:0] read_addr [READ_QUEUE];
@@ -167,22 +184,9 @@ module wve_sched (
   logic        read_taken_seq;
   logic        slot_taken_seq;
 
-  // verify reads in flight
-  logic [5:0]  verify_slot [VERIFY_QUEUE];
-  logic [1:0]  verify_head;
-  logic [1:0]  verify_tail;
-  logic [2:0]  verify_count;
-  logic [3:0]  verify_passed [VERIFY_QUEUE];
-  logic [1:0]  retries [64];
-  logic [1:0]  head_retries;
-
-  // rewrites decided and not yet offered back as ready
-  logic [3:0]  transit_count;
-  logic [3:0]  transit_passed;
-  logic [3:0]  credits;
+  // credits and device timing
+  logic [3:0]  response_credits;
   logic [2:0]  return_credits;
-
-  // device timing
   logic [4:0]  since_write;
   logic [4:0]  since_read;
   logic [4:0]  idle;
@@ -194,45 +198,66 @@ module wve_sched (
   assign read_allowed = since_read >= 5'(SAME_GAP) && since_write >= 5'(WRITE_TO_READ);
   assign issue_ok = init_done && !stop;
 
-  // batch closing rules
-  logic pass_limit_hit;
-  logic reads_blocked;
-  logic batch_idle;
-  logic close;
+  function automatic logic [2:0] queue_index(input logic [3:0] position);
+    return queue_head + 3'(position);
+  endfunction
 
-  // reads are counted from the verify read command of a line that may need a rewrite
+  function automatic logic [1:0] verify_index(input logic [2:0] position);
+    return verify_head + 2'(position);
+  endfunction
+
+  // batch closing rules, registered a cycle ahead; reads count from the verify read of a line that may
+  // need a rewrite
+  logic       pass_limit_hit;
+  logic       reads_blocked;
+  logic [3:0] ready_prefix;
+  logic       ready_run;
+  logic       limit_reached;
+  logic       blocked;
+  logic [3:0] ready_lines;
+  logic       head_moved;
+  logic       close;
+
   always_comb begin
     pass_limit_hit = 1'b0;
-    reads_blocked = transit_count != 4'd0 && transit_passed >= read_pass_limit;
-    for (int i = 0; i < VERIFY_QUEUE; i++) begin
-      if (3'(i) < verify_count && verify_passed[2'(verify_head + 2'(i))] >= read_pass_limit) begin
-        reads_blocked = 1'b1;
-      end
-    end
-    for (int i = 0; i < BATCH; i++) begin
-      if (4'(i) < pending_count) begin
-        if (pending_rewrite[i] && pending_passed[i] >= read_pass_limit) begin
+    reads_blocked = 1'b0;
+    ready_prefix = '0;
+    ready_run = 1'b1;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (4'(i) < queue_count && 4'(i) >= write_index) begin
+        if (queue_rewrite[queue_index(4'(i))] && queue_passed[queue_index(4'(i))] >= read_pass_limit) begin
           pass_limit_hit = 1'b1;
           reads_blocked = 1'b1;
         end
-        if (pending_passed[i] >= 4'(PASS_LIMIT)) begin
+        if (queue_passed[queue_index(4'(i))] >= 4'(PASS_LIMIT)) begin
           pass_limit_hit = 1'b1;
         end
+      end
+      if (4'(i) < queue_count && ready_run && queue_ready[queue_index(4'(i))]) begin
+        ready_prefix = ready_prefix + 4'd1;
+      end else begin
+        ready_run = 1'b0;
+      end
+    end
+    for (int i = 0; i < VERIFY_QUEUE; i++) begin
+      if (3'(i) < verify_count && verify_passed[verify_index(3'(i))] >= read_pass_limit) begin
+        reads_blocked = 1'b1;
       end
     end
   end
 
-  assign batch_idle = verify_index == batch_count;
-  assign close = batch_idle
-              && pending_count != 4'd0
+  // a stale count never includes a line that has left the queue, because close waits a cycle after a pop
+  assign close = batch_count == 4'd0
+              && !head_moved
+              && ready_lines != 4'd0
               && (held_write
                   || blocked_head
                   || buffer_high
-                  || pass_limit_hit
+                  || limit_reached
                   || idle >= 5'(IDLE_LIMIT)
-                  || pending_count == 4'(BATCH));
+                  || ready_lines == 4'(QUEUE));
 
-  // command choice
+  // command choice: the batch's writes, then its verify reads, with reads between batches
   logic issue_write;
   logic issue_verify;
   logic issue_read;
@@ -241,10 +266,10 @@ module wve_sched (
                     && write_index != batch_count
                     && write_allowed;
   assign issue_verify = issue_ok
+                     && batch_count != 4'd0
                      && write_index == batch_count
-                     && !batch_idle
                      && read_allowed
-                     && credits != 4'd0
+                     && response_credits != 4'd0
                      && verify_count != 3'(VERIFY_QUEUE);
   assign issue_read = issue_ok
                    && write_index == batch_count
@@ -252,17 +277,26 @@ module wve_sched (
                    && read_allowed
                    && read_count != 2'd0
                    && return_credits != 3'd0
-                   && !reads_blocked;
+                   && !blocked;
 
-  // takes are raised for exactly one clk_fe cycle
+  // verify decision
+  logic       decision;
+  logic       decision_rewrite;
+  logic       decision_fail;
+
+  assign decision = verified;
+  assign decision_rewrite = !verified_pass && verify_retries[verify_head] < retry_limit;
+  assign decision_fail = !verified_pass && verify_retries[verify_head] >= retry_limit;
+
+  // takes are raised for exactly one clk_fe cycle; room is kept for every verify read in flight
   logic take_slot;
   logic take_read;
 
   assign take_slot = dfi_phase
                   && slot_offered
                   && slot_offer_seq != slot_taken_seq
-                  && pending_count != 4'(BATCH)
-                  && !close;
+                  && queue_count + 4'(verify_count) < 4'(QUEUE)
+                  && !decision;
   assign take_read = dfi_phase
                   && read_offered
                   && read_offered_seq != read_taken_seq
@@ -288,56 +322,100 @@ module wve_sched (
     end
   end
 
-  // pending list
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_count <= '0;
-    end else if (close) begin
-      pending_count <= '0;
-    end else if (take_slot) begin
-      pending_count <= pending_count + 4'd1;
+      limit_reached <= 1'b0;
+      blocked <= 1'b0;
+      ready_lines <= '0;
+      head_moved <= 1'b0;
+    end else begin
+      limit_reached <= pass_limit_hit;
+      blocked <= reads_blocked;
+      ready_lines <= ready_prefix;
+      head_moved <= issue_verify;
+    end
+  end
+
+  // write queue
+  logic       append;
+  logic [2:0] append_index;
+
+  assign append = take_slot || (decision && decision_rewrite);
+  assign append_index = queue_index(queue_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_count <= '0;
+      batch_count <= '0;
+      write_index <= '0;
+    end else begin
+      if (issue_verify) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count + 4'(append) - 4'(issue_verify);
+      if (close) begin
+        batch_count <= ready_lines;
+      end else if (issue_verify) begin
+        batch_count <= batch_count - 4'd1;
+      end
+      write_index <= write_index + 4'(issue_write) - 4'(issue_verify);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BATCH; i++) begin
-      if (issue_read && pending_passed[i] != 4'hf) begin
-        pending_passed[i] <= pending_passed[i] + 4'd1;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (issue_read && queue_passed[i] != 4'hf) begin
+        queue_passed[i] <= queue_passed[i] + 4'd1;
+      end
+      if (mask_ready && queue_rewrite[i] && queue_slot[i] == mask_ready_slot) begin
+        queue_ready[i] <= 1'b1;
       end
     end
     if (take_slot) begin
-      pending_slot[pending_count[2:0]] <= slot_offer_slot;
-      pending_addr[pending_count[2:0]] <= slot_offer_addr;
-      pending_rewrite[pending_count[2:0]] <= slot_offer_rewrite;
-      pending_passed[pending_count[2:0]] <= slot_offer_rewrite ? transit_passed + 4'(issue_read) : '0;
+      queue_slot[append_index] <= slot_offer_slot;
+      queue_addr[append_index] <= slot_offer_addr;
+      queue_tag[append_index] <= slot_offer_tag;
+      queue_rewrite[append_index] <= 1'b0;
+      queue_retries[append_index] <= '0;
+      queue_passed[append_index] <= '0;
+      queue_ready[append_index] <= 1'b1;
+    end else if (decision && decision_rewrite) begin
+      queue_slot[append_index] <= verify_slot[verify_head];
+      queue_addr[append_index] <= verify_addr[verify_head];
+      queue_tag[append_index] <= verify_tag[verify_head];
+      queue_rewrite[append_index] <= 1'b1;
+      queue_retries[append_index] <= verify_retries[verify_head] + 2'd1;
+      queue_passed[append_index] <= verify_passed[verify_head] + 4'(issue_read);
+      queue_ready[append_index] <= 1'b0;
     end
   end
 
-  // batch
+  // verify queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      batch_count <= '0;
-      write_index <= '0;
-      verify_index <= '0;
-    end else if (close) begin
-      batch_count <= pending_count;
-      write_index <= '0;
-      verify_index <= '0;
+      verify_head <= '0;
+      verify_count <= '0;
     end else begin
-      if (issue_write) begin
-        write_index <= write_index + 4'd1;
+      if (decision) begin
+        verify_head <= verify_head + 2'd1;
       end
-      if (issue_verify) begin
-        verify_index <= verify_index + 4'd1;
-      end
+      verify_count <= verify_count + 3'(issue_verify) - 3'(decision);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (close) begin
-      batch_slot <= pending_slot;
-      batch_addr <= pending_addr;
-      batch_rewrite <= pending_rewrite;
+    for (int i = 0; i < VERIFY_QUEUE; i++) begin
+      if (issue_read && verify_passed[i] != 4'hf) begin
+        verify_passed[i] <= verify_passed[i] + 4'd1;
+      end
+    end
+    if (issue_verify) begin
+      verify_slot[verify_index(verify_count)] <= queue_slot[queue_head];
+      verify_addr[verify_index(verify_count)] <= queue_addr[queue_head];
+      verify_tag[verify_index(verify_count)] <= queue_tag[queue_head];
+      verify_retries[verify_index(verify_count)] <= queue_retries[queue_head];
+      verify_passed[verify_index(verify_count)] <= '0;
     end
   end
 
@@ -359,13 +437,17 @@ module wve_sched (
     end
   end
 
-  // timing counters
+  // credits and timing counters
   always_ff @(posedge clk) begin
     if (rst) begin
+      response_credits <= 4'(RESPONSE_CREDITS);
+      return_credits <= 3'(RETURN_LINES);
       since_write <= '1;
       since_read <= '1;
       idle <= '0;
     end else begin
+      response_credits <= response_credits - 4'(issue_verify) + 4'(decision && decision_rewrite) + 4'(popped);
+      return_credits <= return_credits - 3'(issue_read) + 3'(freed);
       since_write <= issue_write ? 5'd1 : (since_write == '1 ? since_write : since_write + 5'd1);
       since_read <= issue_verify || issue_read ? 5'd1 : (since_read == '1 ? since_read : since_read + 5'd1);
       idle <= issue_verify || issue_read ? 5'd0 : (idle == '1 ? idle : idle + 5'd1);
@@ -376,41 +458,36 @@ module wve_sched (
   logic [5:0]  write_slot_held;
   logic        write_rewrite_held;
   logic [5:0]  verify_slot_held;
+  logic        command_is_verify;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       command_valid <= 1'b0;
       command_write <= 1'b0;
+      command_is_verify <= 1'b0;
+      event_rewrite <= 1'b0;
     end else begin
       command_valid <= issue_write || issue_verify || issue_read;
       command_write <= issue_write;
+      command_is_verify <= issue_verify;
+      event_rewrite <= issue_write && queue_rewrite[queue_index(write_index)];
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_write) begin
-      command_addr <= batch_addr[write_index[2:0]];
-      write_slot_held <= batch_slot[write_index[2:0]];
-      write_rewrite_held <= batch_rewrite[write_index[2:0]];
+      command_addr <= queue_addr[queue_index(write_index)];
+      write_slot_held <= queue_slot[queue_index(write_index)];
+      write_rewrite_held <= queue_rewrite[queue_index(write_index)];
     end else if (issue_verify) begin
-      command_addr <= batch_addr[verify_index[2:0]];
-      verify_slot_held <= batch_slot[verify_index[2:0]];
+      command_addr <= queue_addr[queue_head];
+      verify_slot_held <= queue_slot[queue_head];
     end else if (issue_read) begin
       command_addr <= read_addr[0];
     end
   end
 
-  logic command_is_verify;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      command_is_verify <= 1'b0;
-    end else begin
-      command_is_verify <= issue_verify;
-    end
-  end
-
-  // data timing from the command register (section on DFI device timing)
+  // data cycles follow the command register at the device's fixed latencies
   logic [12:0] write_history;
   logic [15:0] read_history;
   logic [15:0] verify_history;
@@ -427,7 +504,7 @@ module wve_sched (
     end else begin
       write_history <= {write_history[11:0], command_valid && command_write};
       read_history <= {read_history[14:0], command_valid && !command_write};
-      verify_history <= {verify_history[14:0], command_valid && !command_write && command_is_verify};
+      verify_history <= {verify_history[14:0], command_is_verify};
       stream_start <= write_history[2] || verify_history[6];
       write_beat <= |write_history[12:5];
       read_window <= |read_history[15:8];
@@ -445,67 +522,6 @@ module wve_sched (
     end
   end
 
-  // verify reads in flight and the decision
-  logic decision;
-  logic decision_rewrite;
-  logic decision_fail;
-  logic [5:0] decision_slot;
-
-  assign decision = verified;
-  assign decision_slot = verify_slot[verify_head];
-  assign decision_rewrite = !verified_pass && head_retries < retry_limit;
-  assign decision_fail = !verified_pass && head_retries >= retry_limit;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      verify_head <= '0;
-      verify_tail <= '0;
-      verify_count <= '0;
-      credits <= 4'(RESPONSE_CREDITS);
-      return_credits <= 3'(RETURN_LINES);
-      head_retries <= '0;
-      transit_count <= '0;
-      transit_passed <= '0;
-    end else begin
-      if (issue_verify) begin
-        verify_tail <= verify_tail + 2'd1;
-      end
-      if (decision) begin
-        verify_head <= verify_head + 2'd1;
-      end
-      verify_count <= verify_count + 3'(issue_verify) - 3'(decision);
-      credits <= credits - 4'(issue_verify) + 4'(decision && decision_rewrite) + 4'(popped);
-      return_credits <= return_credits - 3'(issue_read) + 3'(freed);
-      head_retries <= retries[verify_slot[decision ? verify_head + 2'd1 : verify_head]];
-      transit_count <= transit_count + 4'(decision && decision_rewrite) - 4'(take_slot && slot_offer_rewrite);
-      if (decision && decision_rewrite && transit_count == 4'd0) begin
-        transit_passed <= verify_passed[verify_head] + 4'(issue_read);
-      end else if (transit_count == 4'd0) begin
-        transit_passed <= '0;
-      end else if (issue_read && transit_passed != 4'hf) begin
-        transit_passed <= transit_passed + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < VERIFY_QUEUE; i++) begin
-      if (issue_read && verify_passed[i] != 4'hf) begin
-        verify_passed[i] <= verify_passed[i] + 4'd1;
-      end
-    end
-    if (issue_verify) begin
-      verify_slot[verify_tail] <= batch_slot[verify_index[2:0]];
-      verify_passed[verify_tail] <= '0;
-    end
-    if (issue_write && !batch_rewrite[write_index[2:0]]) begin
-      retries[batch_slot[write_index[2:0]]] <= '0;
-    end
-    if (decision && decision_rewrite) begin
-      retries[decision_slot] <= retries[decision_slot] + 2'd1;
-    end
-  end
-
   // events to clk_fe change only at the start of a clk_fe cycle
   logic issued_pending;
   logic decide_pending;
@@ -516,14 +532,18 @@ module wve_sched (
       issued_pending <= 1'b0;
       decide_valid <= 1'b0;
       decide_pending <= 1'b0;
-    end else if (dfi_phase) begin
-      read_issued <= issued_pending || issue_read;
-      issued_pending <= 1'b0;
-      decide_valid <= decide_pending || decision;
-      decide_pending <= 1'b0;
+      event_verify_fail <= 1'b0;
     end else begin
-      issued_pending <= issued_pending || issue_read;
-      decide_pending <= decide_pending || decision;
+      event_verify_fail <= decision && decision_fail;
+      if (dfi_phase) begin
+        read_issued <= issued_pending || issue_read;
+        issued_pending <= 1'b0;
+        decide_valid <= decide_pending || decision;
+        decide_pending <= 1'b0;
+      end else begin
+        issued_pending <= issued_pending || issue_read;
+        decide_pending <= decide_pending || decision;
+      end
     end
   end
 
@@ -531,20 +551,11 @@ module wve_sched (
     if (decision) begin
       decide_rewrite <= decision_rewrite;
       decide_fail <= decision_fail;
-      decide_slot <= decision_slot;
+      decide_slot <= verify_slot[verify_head];
+      decide_tag <= verify_tag[verify_head];
     end
   end
 
   assign decide_mask = verified_mask;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      event_rewrite <= 1'b0;
-      event_verify_fail <= 1'b0;
-    end else begin
-      event_rewrite <= issue_write && batch_rewrite[write_index[2:0]];
-      event_verify_fail <= decision && decision_fail;
-    end
-  end
 
 endmodule

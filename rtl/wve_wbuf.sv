@@ -10,7 +10,6 @@ module wve_wbuf (
   output logic [5:0]   free_slot,
   input  logic         alloc,
   input  logic [27:0]  alloc_addr,
-  input  logic [7:0]   alloc_tag,
   input  logic [27:0]  query_addr,
   output logic         query_hit,
   output logic         occupancy_high,
@@ -24,25 +23,22 @@ module wve_wbuf (
   input  logic [5:0]   code_slot,
   input  logic [63:0]  code_word,
 
-  // write responses (clk_fe)
+  // retirements to the front end (clk_fe)
   output logic         retire_valid,
   output logic         retire_fail,
   output logic [7:0]   retire_tag,
-
-  // ready slots to the scheduler (clk_fe registers)
-  output logic         offer_valid,
-  output logic         offer_seq,
-  output logic [5:0]   offer_slot,
-  output logic [27:0]  offer_addr,
-  output logic         offer_rewrite,
-  input  logic         offer_take,
 
   // verify decisions from the scheduler (clk_dfi registers, one clk_fe cycle)
   input  logic         decide_valid,
   input  logic         decide_rewrite,
   input  logic         decide_fail,
   input  logic [5:0]   decide_slot,
+  input  logic [7:0]   decide_tag,
   input  logic [63:0]  decide_mask,
+
+  // rewrite mask written one clk_fe cycle ago (clk_fe registers)
+  output logic         rewrite_ready,
+  output logic [5:0]   rewrite_slot,
 
   // slot read and write gearbox (clk_dfi)
   input  logic         stream_start,
@@ -52,12 +48,17 @@ module wve_wbuf (
   output logic [7:0]   beat_mask
 );
 
+  localparam int HIGH_WATER = 48;
+
   // decision capture in clk_fe
   logic        decision_valid;
   logic        decision_rewrite;
   logic        decision_fail;
   logic [5:0]  decision_slot;
+  logic [7:0]  decision_tag;
   logic [63:0] decision_mask;
+  logic        mask_wen;
+  logic        retire;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
@@ -71,53 +72,43 @@ module wve_wbuf (
     decision_rewrite <= decide_rewrite;
     decision_fail <= decide_fail;
     decision_slot <= decide_slot;
+    decision_tag <= decide_tag;
     decision_mask <= decide_mask;
   end
 
-  // ready one clk_fe cycle after the code or mask word is written
-  logic       code_written;
-  logic [5:0] code_written_slot;
+  assign mask_wen = decision_valid && decision_rewrite;
+  assign retire = decision_valid && !decision_rewrite;
+
+  // the macro has no write-to-read arc, so a rewrite is announced one clk_fe cycle after its mask write
   logic       mask_written;
   logic [5:0] mask_written_slot;
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      code_written <= 1'b0;
       mask_written <= 1'b0;
+      rewrite_ready <= 1'b0;
+      retire_valid <= 1'b0;
     end else begin
-      code_written <= code_wen;
-      mask_written <= decision_valid && decision_rewrite;
+      mask_written <= mask_wen;
+      rewrite_ready <= mask_written;
+      retire_valid <= retire;
     end
   end
 
   always_ff @(posedge clk_fe) begin
-    code_written_slot <= code_slot;
     mask_written_slot <= decision_slot;
-  end
-
-  // slot states
-  localparam int HIGH_WATER = 48;
-
-  logic              retire;
-  logic [63:0]       live;
-  logic [63:0]       ready;
-  logic [63:0]       rewrite;
-  logic [27:0]       address [64];
-  logic [7:0]        tag [64];
-  logic [6:0]        occupied;
-  logic [63:0]       live_next;
-  logic              take_held;
-  logic [5:0]        last_pick;
-
-  assign retire = decision_valid && !decision_rewrite;
-
-  // slot tables
-  always_ff @(posedge clk_fe) begin
-    if (alloc) begin
-      address[free_slot] <= alloc_addr;
-      tag[free_slot] <= alloc_tag;
+    rewrite_slot <= mask_written_slot;
+    if (retire) begin
+      retire_fail <= decision_fail;
+      retire_tag <= decision_tag;
     end
   end
+
+  // live slots and their line addresses
+  logic [63:0] live;
+  logic [63:0] live_next;
+  logic [6:0]  occupied;
+  logic [27:0] address [64];
 
   always_comb begin
     live_next = live;
@@ -133,10 +124,30 @@ module wve_wbuf (
     if (rst_fe) begin
       live <= '0;
       occupied <= '0;
+      occupancy_high <= 1'b0;
     end else begin
       live <= live_next;
       occupied <= occupied + 7'(alloc) - 7'(retire);
+      occupancy_high <= occupied >= 7'(HIGH_WATER);
     end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_address
+    logic        address_clk;
+    logic [27:0] stored;
+
+    wve_clock_gate u_gate (
+      .clk     (clk_fe),
+      .en      (rst_fe || (alloc && free_slot == 6'(i))),
+      .test_en (scan_en),
+      .gclk    (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      stored <= alloc_addr;
+    end
+
+    assign address[i] = stored;
   end
 
   // lowest free slot, from the next state so that it never repeats
@@ -155,15 +166,7 @@ module wve_wbuf (
     end
   end
 
-  always_ff @(posedge clk_fe) begin
-    if (rst_fe) begin
-      occupancy_high <= 1'b0;
-    end else begin
-      occupancy_high <= occupied >= 7'(HIGH_WATER);
-    end
-  end
-
-  // address match against live slots
+  // address match against the live slots
   logic [63:0] match;
 
   always_comb begin
@@ -180,114 +183,20 @@ module wve_wbuf (
     end
   end
 
-  // retirement and its write response
-  always_ff @(posedge clk_fe) begin
-    if (rst_fe) begin
-      retire_valid <= 1'b0;
-    end else begin
-      retire_valid <= retire;
-    end
-  end
-
-  always_ff @(posedge clk_fe) begin
-    if (retire) begin
-      retire_fail <= decision_fail;
-      retire_tag <= tag[decision_slot];
-    end
-  end
-
-  // round-robin offer of ready slots
-  logic        taken;
-  logic [63:0] candidates;
-  logic [63:0] ahead;
-  logic        pick_valid;
-  logic [5:0]  pick;
-
-  // take crosses from clk_dfi into take_held before any logic uses it
-  assign taken = take_held && offer_valid;
-
-  always_comb begin
-    candidates = ready;
-    if (taken) begin
-      candidates[offer_slot] = 1'b0;
-    end
-    for (int i = 0; i < 64; i++) begin
-      ahead[i] = candidates[i] && 6'(i) > last_pick;
-    end
-    pick_valid = |candidates;
-    pick = '0;
-    for (int i = 63; i >= 0; i--) begin
-      if (candidates[i]) begin
-        pick = 6'(i);
-      end
-    end
-    for (int i = 63; i >= 0; i--) begin
-      if (ahead[i]) begin
-        pick = 6'(i);
-      end
-    end
-  end
-
-  always_ff @(posedge clk_fe) begin
-    if (rst_fe) begin
-      ready <= '0;
-      rewrite <= '0;
-      take_held <= 1'b0;
-      offer_valid <= 1'b0;
-      offer_seq <= 1'b0;
-      last_pick <= '0;
-    end else begin
-      take_held <= offer_take;
-      if (taken) begin
-        ready[offer_slot] <= 1'b0;
-      end
-      if (code_written) begin
-        ready[code_written_slot] <= 1'b1;
-        rewrite[code_written_slot] <= 1'b0;
-      end
-      if (mask_written) begin
-        ready[mask_written_slot] <= 1'b1;
-        rewrite[mask_written_slot] <= 1'b1;
-      end
-      if (taken || !offer_valid) begin
-        offer_valid <= pick_valid;
-        if (pick_valid) begin
-          offer_seq <= ~offer_seq;
-          last_pick <= pick;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk_fe) begin
-    if (taken || !offer_valid) begin
-      offer_slot <= pick;
-      offer_addr <= address[pick];
-      offer_rewrite <= rewrite[pick];
-    end
-  end
-
   // slot read port registers in the spine
   logic       read_enable;
   logic [5:0] read_slot;
-  logic       read_rewrite;
-  logic       load;
-  logic       load_rewrite;
 
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
       read_enable <= 1'b0;
-      load <= 1'b0;
     end else begin
       read_enable <= stream_start;
-      load <= read_enable;
     end
   end
 
   always_ff @(posedge clk_dfi) begin
     read_slot <= stream_slot;
-    read_rewrite <= stream_rewrite;
-    load_rewrite <= read_rewrite;
   end
 
   // ten macros
@@ -323,7 +232,7 @@ module wve_wbuf (
 
   wve_sram_64x64 u_mask (
     .wclk  (clk_fe),
-    .wen   (decision_valid && decision_rewrite),
+    .wen   (mask_wen),
     .waddr (decision_slot),
     .wdata (decision_mask),
     .wmask ({64{1'b1}}),
@@ -333,48 +242,52 @@ module wve_wbuf (
     .rdata (mask_read)
   );
 
-  // slot register and write gearbox
-  logic [2:0]   shift_count;
-  logic         shifting;
-  logic         slot_enable;
-  logic         slot_clk;
+  // write gearbox: the macros hold the slot's words on their read ports while eight beats are taken
+  logic         streaming;
+  logic [2:0]   beat_index;
+  logic         load;
+  logic         rewrite_line;
+  logic         rewrite_held;
+  logic         beat_clk;
   logic [575:0] line;
-  logic [63:0]  group_mask;
 
-  assign shifting = shift_count != 3'd0;
+  assign line = {code_read, data_word[7], data_word[6], data_word[5], data_word[4],
+                 data_word[3], data_word[2], data_word[1], data_word[0]};
 
   always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
-      shift_count <= '0;
-    end else if (load) begin
-      shift_count <= 3'd7;
-    end else if (shifting) begin
-      shift_count <= shift_count - 3'd1;
+      load <= 1'b0;
+      streaming <= 1'b0;
+      beat_index <= '0;
+    end else begin
+      load <= read_enable;
+      if (load) begin
+        streaming <= 1'b1;
+      end else if (beat_index == 3'd7) begin
+        streaming <= 1'b0;
+      end
+      beat_index <= load || streaming ? beat_index + 3'd1 : 3'd0;
     end
   end
 
-  assign slot_enable = load || shifting || rst_dfi;
+  always_ff @(posedge clk_dfi) begin
+    rewrite_held <= stream_rewrite;
+    if (read_enable) begin
+      rewrite_line <= rewrite_held;
+    end
+  end
 
-  wve_clock_gate u_slot_gate (
+  wve_clock_gate u_beat_gate (
     .clk     (clk_dfi),
-    .en      (slot_enable),
+    .en      (rst_dfi || load || streaming),
     .test_en (scan_en),
-    .gclk    (slot_clk)
+    .gclk    (beat_clk)
   );
 
   // dfi mask: 1 leaves a group unwritten, so a rewrite sends the inverse of the stored mask
-  always_ff @(posedge slot_clk) begin
-    if (load) begin
-      line <= {code_read, data_word[7], data_word[6], data_word[5], data_word[4],
-               data_word[3], data_word[2], data_word[1], data_word[0]};
-      group_mask <= load_rewrite ? ~mask_read : '0;
-    end else begin
-      line <= {72'b0, line[575:72]};
-      group_mask <= {8'b0, group_mask[63:8]};
-    end
+  always_ff @(posedge beat_clk) begin
+    beat_data <= line[72 * beat_index +: 72];
+    beat_mask <= rewrite_line ? ~mask_read[8 * beat_index +: 8] : 8'b0;
   end
-
-  assign beat_data = line[71:0];
-  assign beat_mask = group_mask[7:0];
 
 endmodule
