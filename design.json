@@ -31,12 +31,13 @@
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "anthem_wve_tb",
-    "files": ["tb/anthem_wve_tb.sv"],
+    "files": ["tb/wve_tb_pkg.sv", "tb/wve_tb_scoreboard.sv", "tb/wve_tb_device.sv", "tb/wve_tb_host.sv",
+              "tb/wve_tb_ahb.sv", "tb/anthem_wve_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=sustained_reads"]
+    "plusargs": ["+test=sustained_reads", "+test=workload"]
   },
   "spec": "doc/specification.rst",
   "model": "model/wve_ref.py",

@@ -1,0 +1,1084 @@
+`timescale 1ns/1ps
+
+module anthem_wve_tb;
+  import wve_tb_pkg::*;
+
+  // the specification's reset lengths
+  localparam int CHANNEL_RESET_CK = 96;
+  localparam int AHB_RESET_HCLK = 8;
+  localparam int PHY_SYNC_EARLIEST_CK = 60;
+
+  localparam logic [7:0] RETRY_LIMIT = 8'h00;
+  localparam logic [7:0] READ_PASS_LIMIT = 8'h04;
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [7:0] CORRECTED = 8'h10;
+  localparam logic [7:0] UNCORRECTABLE = 8'h14;
+  localparam logic [7:0] REWRITES = 8'h18;
+  localparam logic [7:0] VERIFY_FAILS = 8'h1C;
+  localparam logic [7:0] STRAY_BEATS = 8'h20;
+  localparam logic [7:0] FRAME_ERRORS = 8'h24;
+
+  realtime period_ck = 0.833ns;
+  realtime high_ck;
+  realtime low_ck;
+
+  logic clk_ck = 0;
+  logic hclk = 0;
+  logic clk_pt = 0;
+  logic rst_n = 0;
+  logic phy_sync = 0;
+  logic ahb_hresetn;
+
+  logic         dfi_init_complete;
+  logic         dfi_cs_n_p0;
+  logic         dfi_we_n_p0;
+  logic [27:0]  dfi_address_p0;
+  logic         dfi_wrdata_en_p0;
+  logic         dfi_wrdata_en_p1;
+  logic [35:0]  dfi_wrdata_p0;
+  logic [35:0]  dfi_wrdata_p1;
+  logic [3:0]   dfi_wrdata_mask_p0;
+  logic [3:0]   dfi_wrdata_mask_p1;
+  logic         dfi_rddata_en_p0;
+  logic         dfi_rddata_en_p1;
+  logic [35:0]  dfi_rddata_w0;
+  logic [35:0]  dfi_rddata_w1;
+  logic         dfi_rddata_valid_w0;
+  logic         dfi_rddata_valid_w1;
+
+  logic         fe_wr_valid;
+  logic         fe_wr_ready;
+  logic [27:0]  fe_wr_addr;
+  logic [7:0]   fe_wr_tag;
+  logic [23:0]  fe_wr_meta;
+  logic [255:0] fe_wr_data;
+  logic         fe_wr_last;
+  logic         fe_wrsp_valid;
+  logic         fe_wrsp_ready;
+  logic [7:0]   fe_wrsp_tag;
+  logic         fe_wrsp_fail;
+  logic         fe_rd_valid;
+  logic         fe_rd_ready;
+  logic [27:0]  fe_rd_addr;
+  logic [7:0]   fe_rd_tag;
+  logic         fe_rdata_valid;
+  logic         fe_rdata_ready;
+  logic [255:0] fe_rdata_data;
+  logic         fe_rdata_last;
+  logic [7:0]   fe_rdata_tag;
+  logic [23:0]  fe_rdata_meta;
+  logic [1:0]   fe_rdata_status;
+
+  logic         ahb_hsel;
+  logic [7:0]   ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic [287:0] pt_in = '0;
+  logic [287:0] pt_out;
+  logic [15:0]  scan_out;
+
+  anthem_wve dut (
+    .clk_ck              (clk_ck),
+    .rst_n               (rst_n),
+    .phy_sync            (phy_sync),
+    .scan_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (16'd0),
+    .scan_out            (scan_out),
+    .dfi_init_complete   (dfi_init_complete),
+    .dfi_cs_n_p0         (dfi_cs_n_p0),
+    .dfi_we_n_p0         (dfi_we_n_p0),
+    .dfi_address_p0      (dfi_address_p0),
+    .dfi_wrdata_en_p0    (dfi_wrdata_en_p0),
+    .dfi_wrdata_en_p1    (dfi_wrdata_en_p1),
+    .dfi_wrdata_p0       (dfi_wrdata_p0),
+    .dfi_wrdata_p1       (dfi_wrdata_p1),
+    .dfi_wrdata_mask_p0  (dfi_wrdata_mask_p0),
+    .dfi_wrdata_mask_p1  (dfi_wrdata_mask_p1),
+    .dfi_rddata_en_p0    (dfi_rddata_en_p0),
+    .dfi_rddata_en_p1    (dfi_rddata_en_p1),
+    .dfi_rddata_w0       (dfi_rddata_w0),
+    .dfi_rddata_w1       (dfi_rddata_w1),
+    .dfi_rddata_valid_w0 (dfi_rddata_valid_w0),
+    .dfi_rddata_valid_w1 (dfi_rddata_valid_w1),
+    .fe_wr_valid         (fe_wr_valid),
+    .fe_wr_ready         (fe_wr_ready),
+    .fe_wr_addr          (fe_wr_addr),
+    .fe_wr_tag           (fe_wr_tag),
+    .fe_wr_meta          (fe_wr_meta),
+    .fe_wr_data          (fe_wr_data),
+    .fe_wr_last          (fe_wr_last),
+    .fe_wrsp_valid       (fe_wrsp_valid),
+    .fe_wrsp_ready       (fe_wrsp_ready),
+    .fe_wrsp_tag         (fe_wrsp_tag),
+    .fe_wrsp_fail        (fe_wrsp_fail),
+    .fe_rd_valid         (fe_rd_valid),
+    .fe_rd_ready         (fe_rd_ready),
+    .fe_rd_addr          (fe_rd_addr),
+    .fe_rd_tag           (fe_rd_tag),
+    .fe_rdata_valid      (fe_rdata_valid),
+    .fe_rdata_ready      (fe_rdata_ready),
+    .fe_rdata_data       (fe_rdata_data),
+    .fe_rdata_last       (fe_rdata_last),
+    .fe_rdata_tag        (fe_rdata_tag),
+    .fe_rdata_meta       (fe_rdata_meta),
+    .fe_rdata_status     (fe_rdata_status),
+    .hclk                (hclk),
+    .ahb_hresetn         (ahb_hresetn),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hresp           (ahb_hresp),
+    .clk_pt              (clk_pt),
+    .pt_in               (pt_in),
+    .pt_out              (pt_out)
+  );
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  wve_tb_scoreboard scoreboard ();
+
+  wve_tb_device device (
+    .clk_ck          (clk_ck),
+    .phase           (phase),
+    .cs_n            (dfi_cs_n_p0),
+    .we_n            (dfi_we_n_p0),
+    .address         (dfi_address_p0),
+    .wrdata_en_p0    (dfi_wrdata_en_p0),
+    .wrdata_en_p1    (dfi_wrdata_en_p1),
+    .wrdata_p0       (dfi_wrdata_p0),
+    .wrdata_p1       (dfi_wrdata_p1),
+    .wrdata_mask_p0  (dfi_wrdata_mask_p0),
+    .wrdata_mask_p1  (dfi_wrdata_mask_p1),
+    .rddata_en_p0    (dfi_rddata_en_p0),
+    .rddata_en_p1    (dfi_rddata_en_p1),
+    .rddata_w0       (dfi_rddata_w0),
+    .rddata_w1       (dfi_rddata_w1),
+    .rddata_valid_w0 (dfi_rddata_valid_w0),
+    .rddata_valid_w1 (dfi_rddata_valid_w1),
+    .init_complete   (dfi_init_complete)
+  );
+
+  wve_tb_host host (
+    .clk_ck          (clk_ck),
+    .phase           (phase),
+    .rst_n           (rst_n),
+    .fe_wr_valid     (fe_wr_valid),
+    .fe_wr_ready     (fe_wr_ready),
+    .fe_wr_addr      (fe_wr_addr),
+    .fe_wr_tag       (fe_wr_tag),
+    .fe_wr_meta      (fe_wr_meta),
+    .fe_wr_data      (fe_wr_data),
+    .fe_wr_last      (fe_wr_last),
+    .fe_wrsp_valid   (fe_wrsp_valid),
+    .fe_wrsp_ready   (fe_wrsp_ready),
+    .fe_wrsp_tag     (fe_wrsp_tag),
+    .fe_wrsp_fail    (fe_wrsp_fail),
+    .fe_rd_valid     (fe_rd_valid),
+    .fe_rd_ready     (fe_rd_ready),
+    .fe_rd_addr      (fe_rd_addr),
+    .fe_rd_tag       (fe_rd_tag),
+    .fe_rdata_valid  (fe_rdata_valid),
+    .fe_rdata_ready  (fe_rdata_ready),
+    .fe_rdata_data   (fe_rdata_data),
+    .fe_rdata_last   (fe_rdata_last),
+    .fe_rdata_tag    (fe_rdata_tag),
+    .fe_rdata_meta   (fe_rdata_meta),
+    .fe_rdata_status (fe_rdata_status)
+  );
+
+  wve_tb_ahb ahb (
+    .hclk      (hclk),
+    .hresetn   (ahb_hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // clocks: 833 ps as 417 ps high and 416 ps low
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      period_ck = value * 1ns;
+    high_ck = $rtoi(period_ck * 1000.0 / 2.0 + 0.5) / 1000.0;
+    low_ck = period_ck - high_ck;
+    forever begin
+      #(low_ck) clk_ck = 1;
+      #(high_ck) clk_ck = 0;
+    end
+  end
+
+  initial begin
+    #0.3ns;
+    forever begin
+      #1.25ns hclk = 1;
+      #1.25ns hclk = 0;
+    end
+  end
+
+  initial begin
+    #0.19ns;
+    forever begin
+      #(low_ck) clk_pt = 1;
+      #(high_ck) clk_pt = 0;
+    end
+  end
+
+  // divider phase as the specification defines it: 0 in the clk_ck cycle that starts at a clk_fe edge
+  logic [1:0] phase = 0;
+  bit         phase_known = 0;
+  logic       phy_sync_q = 0;
+  int         reset_low_ck = 0;
+  longint     cycle_ck = 0;
+  int         phase_restarts = 0;
+
+  always @(posedge clk_ck) begin
+    cycle_ck <= cycle_ck + 1;
+    phy_sync_q <= phy_sync;
+    if (phy_sync_q && !rst_n && reset_low_ck >= PHY_SYNC_EARLIEST_CK) begin
+      phase <= 2'd3;
+      phase_known <= 1;
+      phase_restarts <= phase_restarts + 1;
+    end
+    else
+      phase <= phase + 2'd1;
+    reset_low_ck <= rst_n ? 0 : reset_low_ck + 1;
+  end
+
+  // port registers change only at their own clock's edge
+  logic [299:0] fe_outputs;
+  logic [299:0] fe_outputs_before = '0;
+  logic [159:0] dfi_outputs;
+  logic [159:0] dfi_outputs_before = '0;
+  bit           checks_on = 0;
+
+  assign fe_outputs = {fe_wr_ready, fe_wrsp_valid, fe_wrsp_tag, fe_wrsp_fail, fe_rd_ready, fe_rdata_valid,
+                       fe_rdata_data, fe_rdata_last, fe_rdata_tag, fe_rdata_meta, fe_rdata_status};
+  assign dfi_outputs = 160'({dfi_cs_n_p0, dfi_we_n_p0, dfi_address_p0, dfi_wrdata_en_p0, dfi_wrdata_en_p1,
+                             dfi_wrdata_p0, dfi_wrdata_p1, dfi_wrdata_mask_p0, dfi_wrdata_mask_p1,
+                             dfi_rddata_en_p0, dfi_rddata_en_p1});
+
+  always @(negedge clk_ck) begin
+    if (checks_on && phase_known) begin
+      if (fe_outputs !== fe_outputs_before && phase != 2'd0)
+        scoreboard.fail($sformatf("a front-end output changed at a clk_ck edge that is no clk_fe edge (phase %0d)", phase));
+      if (dfi_outputs !== dfi_outputs_before && phase[0] != 1'b0)
+        scoreboard.fail($sformatf("a dfi output changed at a clk_ck edge that is no clk_dfi edge (phase %0d)", phase));
+    end
+    fe_outputs_before = fe_outputs;
+    dfi_outputs_before = dfi_outputs;
+  end
+
+  // pass-through: pt_out is pt_in two clk_pt edges later
+  logic [287:0] pt_stage1 = '0;
+  logic [287:0] pt_stage2 = '0;
+  int           pt_edges = 0;
+  int           pt_failures = 0;
+
+  always @(posedge clk_pt) begin
+    pt_stage1 <= pt_in;
+    pt_stage2 <= pt_stage1;
+    pt_edges <= pt_edges + 1;
+  end
+
+  always @(negedge clk_pt) begin
+    if (pt_edges >= 3 && pt_out !== pt_stage2 && pt_failures < 5) begin
+      pt_failures++;
+      scoreboard.fail($sformatf("pt_out differs from pt_in two clk_pt cycles earlier in %0d bits", ones(576'(pt_out ^ pt_stage2))));
+    end
+    for (int k = 0; k < 9; k++)
+      pt_in[32 * k +: 32] = $urandom();
+  end
+
+  // limits the channel is expected to use
+  int expected_retry_limit = 3;
+  int expected_read_pass_limit = 8;
+
+  string  test_name = "workload";
+  int     seed = 1;
+  longint watchdog_ck = 200000;
+  bit     run_done = 0;
+  bit     abort_run = 0;
+
+  function automatic void report_state();
+    $display("state: host writes queued %0d, reads queued %0d, accepted %0d writes %0d reads, returned %0d reads %0d responses",
+             host.write_queue.size(), host.read_queue.size(), host.writes_accepted, host.reads_accepted,
+             host.reads_returned, host.responses_returned);
+    $display("state: writes not yet on the dfi %0d, reads outstanding %0d, responses due %0d, lines in flight on the dfi %0d",
+             scoreboard.pending_writes.size(), scoreboard.expected_reads.size(), scoreboard.expected_responses.size(),
+             device.busy_lines());
+    $display("state: dfi commands write %0d rewrite %0d verify %0d read %0d",
+             device.commands_write - device.commands_rewrite, device.commands_rewrite, device.commands_verify,
+             device.commands_read - device.commands_verify);
+  endfunction
+
+  // the end of every run: the test finished, a check gave up, too many failures, or the watchdog
+  initial begin
+    while (!run_done && !abort_run && scoreboard.failures < 20 && cycle_ck < watchdog_ck)
+      @(negedge clk_ck);
+    if (cycle_ck >= watchdog_ck)
+      scoreboard.fail($sformatf("watchdog: test %s still running after %0d clk_ck cycles", test_name, watchdog_ck));
+    if (!run_done)
+      report_state();
+    $display("summary: %0d reads checked (clean %0d, corrected %0d, uncorrectable %0d), %0d write responses, %0d decoded beyond four errors",
+             scoreboard.reads_checked, scoreboard.status_seen[0], scoreboard.status_seen[1], scoreboard.status_seen[2],
+             scoreboard.responses_checked, scoreboard.miscorrected);
+    $display("summary: %0d clk_ck cycles, %0d phase restarts, %0d dfi rewrites, most reads passing a pending rewrite %0d",
+             cycle_ck, phase_restarts, device.commands_rewrite, device.most_reads_passed);
+    if (scoreboard.failures == 0 && run_done)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", scoreboard.failures);
+    $finish;
+  end
+
+  // a check that gives up stops the test thread here
+  task automatic give_up(string message);
+    scoreboard.fail(message);
+    abort_run = 1;
+    forever
+      @(negedge clk_ck);
+  endtask
+
+  task automatic wait_ck(int count);
+    repeat (count) @(negedge clk_ck);
+  endtask
+
+  function automatic bit all_idle();
+    return host.idle() && scoreboard.idle() && device.idle();
+  endfunction
+
+  task automatic wait_idle(longint limit_ck, string what);
+    longint begun;
+    begun = cycle_ck;
+    while (!all_idle()) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > limit_ck)
+        give_up($sformatf("%s not finished within %0d clk_ck cycles", what, limit_ck));
+    end
+  endtask
+
+  task automatic wait_accepted(int writes, int reads);
+    longint begun;
+    begun = cycle_ck;
+    while (host.writes_accepted < writes || host.reads_accepted < reads) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > 20000)
+        give_up($sformatf("the front end did not accept %0d writes and %0d reads", writes, reads));
+    end
+  endtask
+
+  function automatic logic [27:0] random_line();
+    return 28'($urandom());
+  endfunction
+
+  function automatic logic [23:0] random_meta();
+    return 24'($urandom());
+  endfunction
+
+  // channel reset: rst_n low for the minimum time from an arbitrary point of the clk_ck cycle,
+  // with an optional phy_sync pulse the given number of clk_ck cycles into it
+  bit channel_reset_request = 0;
+  bit channel_reset_busy = 0;
+  bit channel_reset_random_start = 1;
+  int channel_reset_sync_ck = -1;
+  int channel_resets = 0;
+
+  initial begin
+    forever begin
+      realtime begun;
+      int ck;
+      while (!channel_reset_request)
+        @(negedge clk_ck);
+      channel_reset_busy = 1;
+      channel_reset_request = 0;
+      if (channel_reset_random_start)
+        #($urandom_range(832, 0) * 1ps);
+      begun = $realtime;
+      rst_n = 0;
+      ck = 0;
+      while ($realtime + period_ck < begun + CHANNEL_RESET_CK * period_ck) begin
+        @(negedge clk_ck);
+        ck++;
+        phy_sync = ck == channel_reset_sync_ck;
+      end
+      phy_sync = 0;
+      #(begun + CHANNEL_RESET_CK * period_ck - $realtime);
+      rst_n = 1;
+      channel_resets++;
+      channel_reset_sync_ck = -1;
+      channel_reset_random_start = 1;
+      channel_reset_busy = 0;
+    end
+  end
+
+  task automatic channel_reset(int sync_at_ck = -1);
+    channel_reset_sync_ck = sync_at_ck;
+    channel_reset_request = 1;
+    while (channel_reset_request || channel_reset_busy)
+      @(negedge clk_ck);
+  endtask
+
+  task automatic pulse_phy_sync();
+    @(negedge clk_ck);
+    phy_sync = 1;
+    @(negedge clk_ck);
+    phy_sync = 0;
+  endtask
+
+  // ahb: the test thread and a background poller share one bus engine
+  bit poll_on = 0;
+
+  initial begin
+    forever begin
+      @(negedge hclk);
+      if (poll_on && !ahb.busy && !ahb.request && ahb.reset_cycles == 0) begin
+        ahb.ops.delete();
+        ahb.add(0, $urandom_range(1, 0) ? STATUS : CORRECTED);
+        ahb.request = 1;
+      end
+    end
+  end
+
+  task automatic ahb_go();
+    poll_on = 0;
+    while (ahb.busy || ahb.request)
+      @(negedge hclk);
+    ahb.request = 1;
+    while (ahb.busy || ahb.request)
+      @(negedge hclk);
+  endtask
+
+  function automatic void ahb_clear();
+    ahb.ops.delete();
+  endfunction
+
+  // ahb_hresetn for the minimum time from a random point, then a read in the first hclk cycle after it
+  task automatic ahb_reset(realtime offset = -1ns);
+    poll_on = 0;
+    ahb.reset_offset = offset < 0ns ? $urandom_range(2499, 0) * 1ps : offset;
+    ahb.reset_cycles = AHB_RESET_HCLK;
+    while (ahb.busy || ahb.request)
+      @(negedge hclk);
+    ahb.ops.delete();
+    ahb.add_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT in the first hclk cycle after ahb_hresetn");
+    ahb.request = 1;
+    while (ahb.busy || ahb.request)
+      @(negedge hclk);
+    expected_retry_limit = 3;
+    expected_read_pass_limit = 8;
+  endtask
+
+  // wait until the channel is out of reset and has taken the latest limits
+  task automatic wait_limits_taken();
+    int tries;
+    tries = 0;
+    do begin
+      ahb_clear();
+      ahb.add(0, STATUS);
+      ahb_go();
+      tries++;
+      if (tries > 200)
+        give_up($sformatf("STATUS still %08h after 200 reads", ahb.ops[0].rdata));
+    end while (ahb.ops[0].rdata[1:0] != 2'b00);
+  endtask
+
+  task automatic set_limits(int retry, int read_pass);
+    ahb_clear();
+    ahb.add(1, RETRY_LIMIT, retry);
+    ahb.add(1, READ_PASS_LIMIT, read_pass);
+    ahb_go();
+    expected_retry_limit = retry > 3 ? 3 : retry;
+    expected_read_pass_limit = read_pass > 8 ? 8 : read_pass;
+    wait_limits_taken();
+  endtask
+
+  task automatic check_counters(string when);
+    ahb_clear();
+    for (int k = 0; k < 24; k++)
+      ahb.add(0, STATUS);
+    ahb.add_check(CORRECTED, scoreboard.count_corrected, 32'hffff, {"CORRECTED ", when});
+    ahb.add_check(UNCORRECTABLE, scoreboard.count_uncorrectable, 32'hffff, {"UNCORRECTABLE ", when});
+    ahb.add_check(REWRITES, scoreboard.count_rewrites, 32'hffff, {"REWRITES ", when});
+    ahb.add_check(VERIFY_FAILS, scoreboard.count_verify_fails, 32'hffff, {"VERIFY_FAILS ", when});
+    ahb.add_check(STRAY_BEATS, scoreboard.count_stray, 32'hffff, {"STRAY_BEATS ", when});
+    ahb.add_check(FRAME_ERRORS, scoreboard.count_frame_errors, 32'hffff, {"FRAME_ERRORS ", when});
+    ahb_go();
+  endtask
+
+  function automatic real cycles_per_line(int first, int last);
+    if (first < 0 || last <= first || last >= host.completion_cycle.size())
+      return -1.0;
+    return real'(host.completion_cycle[last] - host.completion_cycle[first]) / real'(last - first);
+  endfunction
+
+  // traffic
+
+  logic [27:0] pool [$];
+
+  function automatic void make_pool(int size);
+    pool.delete();
+    for (int i = 0; i < size; i++)
+      pool.push_back(random_line());
+  endfunction
+
+  function automatic logic [27:0] pool_line();
+    return pool[$urandom_range(pool.size() - 1, 0)];
+  endfunction
+
+  // two bits in each of one or two groups: fails verify
+  function automatic line_t failing_pattern();
+    logic [63:0] groups;
+    groups = '0;
+    groups[$urandom_range(63, 0)] = 1'b1;
+    if ($urandom_range(1, 0))
+      groups[$urandom_range(63, 0)] = 1'b1;
+    return group_errors(groups, 2);
+  endfunction
+
+  function automatic void random_traffic(int writes, int reads, int fail_percent);
+    for (int i = 0; i < writes; i++)
+      host.write_failing(pool_line(), random_data(), random_meta(), $urandom_range(99, 0) < fail_percent ? failing_pattern() : '0);
+    for (int i = 0; i < reads; i++)
+      host.read(pool_line());
+  endfunction
+
+  // the same bits stuck on every attempt
+  function automatic void stuck_write(logic [27:0] line);
+    line_t error;
+    error = failing_pattern();
+    host.write_failing(line, random_data(), random_meta(), error, error, error, error);
+  endfunction
+
+  // every codeword of the reference encoder has zero syndromes, and one flipped bit does not
+  function automatic void code_self_test();
+    for (int k = 0; k < 4; k++) begin
+      line_t codeword;
+      codeword = encode(random_data(), random_meta());
+      for (int j = 1; j <= 7; j += 2)
+        if (syndrome(codeword, j) != 0)
+          scoreboard.fail($sformatf("reference encoder: syndrome S%0d of a codeword is not zero", j));
+      if (syndrome(codeword ^ random_errors(1), 1) == 0)
+        scoreboard.fail("reference encoder: a single error leaves S1 zero");
+    end
+  endfunction
+
+  function automatic void expect_rewrites(int rewrites_before, int expected, string what);
+    if (device.commands_rewrite - rewrites_before != expected)
+      scoreboard.fail($sformatf("%s: %0d rewrites, expected %0d", what, device.commands_rewrite - rewrites_before, expected));
+  endfunction
+
+  // an always failing line is rewritten exactly RETRY_LIMIT times
+  task automatic check_retry_behaviour(int limit, string when);
+    int rewrites_before;
+    rewrites_before = device.commands_rewrite;
+    stuck_write(random_line());
+    wait_idle(20000, {"an always failing write ", when});
+    expect_rewrites(rewrites_before, limit, {"an always failing write ", when});
+  endtask
+
+  // with a steady read stream, a pending rewrite lets READ_PASS_LIMIT reads pass
+  task automatic check_read_pass_behaviour(int limit, string when);
+    int observed;
+    int reads;
+    reads = host.reads_accepted;
+    for (int i = 0; i < 48 + 8 * limit; i++)
+      host.read(random_line());
+    wait_accepted(host.writes_accepted, reads + 6);
+    host.write_failing(random_line(), random_data(), random_meta(), failing_pattern());
+    wait_idle(20000, {"a rewrite among reads ", when});
+    if (device.read_pass_observed.size() == 0)
+      scoreboard.fail({"no rewrite seen among reads ", when});
+    else begin
+      observed = device.read_pass_observed[$];
+      $display("%0d reads passed a pending rewrite %s, READ_PASS_LIMIT %0d", observed, when, limit);
+    end
+  endtask
+
+  // power-up: phy_sync inside the first channel reset sets the divider phase
+  task automatic power_up(bit release_ahb = 1);
+    host.in_reset = 1;
+    wait_ck(PHY_SYNC_EARLIEST_CK + 10);
+    pulse_phy_sync();
+    wait_ck(CHANNEL_RESET_CK - PHY_SYNC_EARLIEST_CK);
+    rst_n = 1;
+    checks_on = 1;
+    device.enabled = 1;
+    device.init_delay = 30;
+    device.init_request = 1;
+    if (release_ahb) begin
+      ahb.reset_cycles = AHB_RESET_HCLK;
+      ahb_clear();
+      ahb_go();
+    end
+  endtask
+
+  task automatic start(longint limit_ck);
+    watchdog_ck = limit_ck;
+    power_up();
+  endtask
+
+  task automatic test_sustained_reads();
+    int first;
+    start(60000);
+    make_pool(16);
+    foreach (pool[i])
+      void'(host.write(pool[i], random_data(), random_meta()));
+    wait_idle(20000, "writing the read set");
+    for (int i = 0; i < 4; i++)
+      device.set_read_error(pool[i], random_errors(i + 1));
+    first = host.completion_cycle.size();
+    for (int i = 0; i < 1000; i++)
+      host.read(i % 8 == 7 ? random_line() : pool_line());
+    wait_idle(40000, "the sustained reads");
+    $display("FIGURE read_cycles_per_line %0.2f", cycles_per_line(first + 100, host.completion_cycle.size() - 1));
+    check_counters("after the sustained reads");
+  endtask
+
+  // 2:1 reads to writes, one write in a hundred failing verify once
+  task automatic test_workload();
+    int total;
+    start(150000);
+    make_pool(4096);
+    host.mix_gate = 1;
+    for (int i = 0; i < 600; i++) begin
+      host.write_failing(pool_line(), random_data(), random_meta(), i % 100 == 50 ? failing_pattern() : '0);
+      host.read(pool_line());
+      host.read(pool_line());
+    end
+    wait_idle(120000, "the workload");
+    total = host.completion_cycle.size();
+    $display("FIGURE mix_cycles_per_line %0.2f", cycles_per_line(200, total - 200));
+    check_counters("after the workload");
+  endtask
+
+  // a small pool, so that lines meet in the write buffer, with back-pressure and errors
+  task automatic test_mixed_traffic();
+    start(150000);
+    make_pool(48);
+    host.write_gap_percent = 30;
+    host.read_gap_percent = 20;
+    host.response_ready_percent = 60;
+    host.rdata_ready_percent = 70;
+    for (int i = 0; i < 8; i++)
+      device.set_read_error(pool[i], random_errors(i % 6));
+    random_traffic(150, 300, 5);
+    for (int i = 0; i < 3; i++)
+      stuck_write(pool_line());
+    random_traffic(150, 300, 5);
+    wait_idle(120000, "the mixed traffic");
+    check_counters("after the mixed traffic");
+  endtask
+
+  task automatic test_error_counts();
+    line_t pattern;
+    start(80000);
+    make_pool(40);
+    pool.push_back(28'h0000000);
+    pool.push_back(28'hfffffff);
+    foreach (pool[i])
+      host.write_failing(pool[i], random_data(), random_meta(),
+                 i % 12 == 5 ? random_errors(1) : i % 12 == 7 ? failing_pattern() : '0);
+    wait_idle(30000, "writing the error set");
+    foreach (pool[i])
+      device.set_read_error(pool[i], random_errors(i % 10));
+    // errors confined to the metadata, to the parity, and on the first and last bit
+    pattern = '0;
+    for (int k = 0; k < 4; k++)
+      pattern[512 + 6 * k] = 1'b1;
+    device.set_read_error(pool[10], pattern);
+    pattern = '0;
+    for (int k = 0; k < 4; k++)
+      pattern[536 + 9 * k] = 1'b1;
+    device.set_read_error(pool[11], pattern);
+    pattern = '0;
+    pattern[0] = 1'b1;
+    pattern[575] = 1'b1;
+    device.set_read_error(pool[12], pattern);
+    pattern = '0;
+    for (int k = 0; k < 5; k++)
+      pattern[536 + 7 * k] = 1'b1;
+    device.set_read_error(pool[13], pattern);
+    device.set_read_error(pool[40], random_errors(3));
+    device.set_read_error(pool[41], random_errors(4));
+    host.rdata_ready_percent = 60;
+    for (int pass = 0; pass < 2; pass++)
+      foreach (pool[i])
+        host.read(pool[i]);
+    for (int i = 0; i < 40; i++)
+      host.read(random_line());
+    wait_idle(40000, "reading the error set");
+    if (scoreboard.status_seen[2] == 0)
+      scoreboard.fail("no read came back uncorrectable");
+    check_counters("after the error reads");
+  endtask
+
+  task automatic test_retry_limit();
+    longint begun;
+    int rewrites_before;
+    line_t first;
+    line_t second;
+    logic [63:0] groups;
+    start(80000);
+    // a single write on an idle channel, and no read at all
+    begun = cycle_ck;
+    void'(host.write(random_line(), random_data(), random_meta()));
+    wait_idle(3000, "a single write on an idle channel");
+    $display("a single write on an idle channel took %0d clk_ck cycles", cycle_ck - begun);
+    // the failed groups change from one attempt to the next; the device model checks each mask
+    rewrites_before = device.commands_rewrite;
+    groups = '0;
+    groups[3] = 1'b1;
+    groups[17] = 1'b1;
+    groups[60] = 1'b1;
+    first = group_errors(groups, 2);
+    groups = '0;
+    groups[17] = 1'b1;
+    second = group_errors(groups, 3);
+    host.write_failing(random_line(), random_data(), random_meta(), first, second);
+    wait_idle(5000, "a failing write on an idle channel");
+    expect_rewrites(rewrites_before, 2, "a write failing twice");
+    // one failed bit passes and is left to the code
+    rewrites_before = device.commands_rewrite;
+    host.write_failing(random_line(), random_data(), random_meta(), random_errors(1));
+    wait_idle(5000, "a write with one failed bit");
+    expect_rewrites(rewrites_before, 0, "a write with one failed bit");
+    check_retry_behaviour(3, "at the default limit");
+    set_limits(1, 8);
+    check_retry_behaviour(1, "with RETRY_LIMIT 1");
+    set_limits(0, 8);
+    check_retry_behaviour(0, "with RETRY_LIMIT 0");
+    set_limits(2, 8);
+    check_retry_behaviour(2, "with RETRY_LIMIT 2");
+    check_counters("after the retry runs");
+  endtask
+
+  task automatic test_same_line();
+    longint begun;
+    logic [27:0] line;
+    int writes;
+    int reads;
+    line_t error;
+    start(80000);
+    make_pool(32);
+    foreach (pool[i])
+      void'(host.write(pool[i], random_data(), random_meta()));
+    wait_idle(20000, "writing the read set");
+    // two writes to one line and a read stream; each write waits at most eight reads, its own write and
+    // verify, and the retirement of the one before it, next to 32 reads at 16 clk_ck
+    line = random_line();
+    begun = cycle_ck;
+    void'(host.write(line, random_data(), random_meta()));
+    void'(host.write(line, random_data(), random_meta()));
+    for (int i = 0; i < 32; i++)
+      host.read(i % 8 == 3 ? line : pool_line());
+    wait_idle(2500, "two writes to one line and a read stream");
+    $display("two writes to one line and 32 reads took %0d clk_ck cycles", cycle_ck - begun);
+    // a read before a held write returns the older line, a read after it the newer one
+    line = random_line();
+    error = failing_pattern();
+    writes = host.writes_accepted;
+    reads = host.reads_accepted;
+    host.write_failing(line, random_data(), random_meta(), error, error);
+    wait_accepted(writes + 1, reads);
+    host.read(line);
+    wait_accepted(writes + 1, reads + 1);
+    void'(host.write(line, random_data(), random_meta()));
+    wait_accepted(writes + 2, reads + 1);
+    host.read(line);
+    for (int i = 0; i < 8; i++)
+      host.read(pool_line());
+    wait_idle(5000, "reads around a held write");
+    // writes to one line with reads of it in between
+    line = pool_line();
+    for (int i = 0; i < 6; i++) begin
+      host.write_failing(line, random_data(), random_meta(), i == 2 ? failing_pattern() : '0);
+      host.read(line);
+      host.read(pool_line());
+    end
+    wait_idle(10000, "writes and reads on one line");
+    // writes on four lines with a read stream, so that batches meet held writes
+    for (int i = 0; i < 40; i++) begin
+      void'(host.write(pool[i % 4], random_data(), random_meta()));
+      host.read(pool[(i + 1) % 4]);
+      host.read(pool_line());
+    end
+    wait_idle(30000, "writes on four lines");
+    check_counters("after the same-line runs");
+  endtask
+
+  // rst_n at its minimum length while a read burst is in flight, a read and a write in the first clk_fe
+  // cycle after it, and unsolicited beats right after it
+  task automatic reset_during_read(int sync_at_ck);
+    int delay;
+    for (int i = 0; i < 6; i++)
+      host.read(pool_line());
+    delay = $urandom_range(7, 1);
+    while (device.last_read <= 0 || device.cycle != device.last_read + delay)
+      @(negedge clk_ck);
+    host.read(pool_line());
+    void'(host.write(random_line(), random_data(), random_meta()));
+    channel_reset(sync_at_ck);
+    device.stray_counted = 0;
+    device.stray_request = 4;
+    wait_idle(10000, "traffic after a channel reset during a read burst");
+  endtask
+
+  // rst_n at its minimum length at a random point of traffic, a read and a write in the first cycle after it
+  task automatic reset_in_traffic(int sync_at_ck);
+    random_traffic(20, 40, 0);
+    wait_ck($urandom_range(1500, 100));
+    host.read(pool_line());
+    void'(host.write(pool_line(), random_data(), random_meta()));
+    channel_reset(sync_at_ck);
+    wait_idle(20000, "traffic after a channel reset");
+  endtask
+
+  task automatic test_channel_reset();
+    start(150000);
+    make_pool(64);
+    foreach (pool[i])
+      void'(host.write(pool[i], random_data(), random_meta()));
+    wait_idle(30000, "writing the read set");
+    reset_during_read(-1);
+    // the channel-in-reset bit while rst_n is low
+    random_traffic(10, 20, 0);
+    wait_ck(200);
+    channel_reset_request = 1;
+    while (!channel_reset_busy || rst_n)
+      @(negedge clk_ck);
+    wait_ck(50);
+    ahb_clear();
+    ahb.add_check(STATUS, 1, 32'h1, "STATUS bit 0 during a channel reset");
+    ahb_go();
+    while (channel_reset_busy)
+      @(negedge clk_ck);
+    wait_idle(20000, "traffic after the channel reset");
+    ahb_clear();
+    for (int k = 0; k < 16; k++)
+      ahb.add(0, RETRY_LIMIT);
+    ahb.add_check(STATUS, 0, 32'h1, "STATUS bit 0 after a channel reset");
+    ahb_go();
+    // unsolicited beats are dropped and counted
+    device.stray_counted = 1;
+    device.stray_request = 7;
+    random_traffic(10, 30, 0);
+    while (device.stray_request > 0)
+      @(negedge clk_ck);
+    wait_idle(20000, "traffic with unsolicited beats");
+    check_counters("after unsolicited beats");
+    // phy_sync outside reset changes nothing
+    random_traffic(20, 60, 2);
+    for (int i = 0; i < 3; i++) begin
+      wait_ck($urandom_range(300, 50));
+      pulse_phy_sync();
+    end
+    wait_idle(20000, "traffic around phy_sync pulses outside reset");
+    // phy_sync inside reset, moving the divider phase
+    for (int i = 0; i < 4; i++)
+      reset_in_traffic(PHY_SYNC_EARLIEST_CK + 2 + i + $urandom_range(3, 0));
+    for (int i = 0; i < 4; i++)
+      reset_in_traffic(-1);
+    reset_during_read(PHY_SYNC_EARLIEST_CK + 7);
+    random_traffic(20, 40, 2);
+    wait_idle(20000, "the final traffic");
+    check_counters("after the channel resets");
+  endtask
+
+  task automatic test_ahb_registers();
+    start(100000);
+    // power_up released ahb_hresetn; transfers in the first hclk cycle after a second reset
+    ahb.reset_cycles = AHB_RESET_HCLK;
+    ahb.reset_offset = 0.7ns;
+    ahb_clear();
+    ahb.add(1, READ_PASS_LIMIT, 5);
+    ahb.add_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT right after reset");
+    ahb.add_check(READ_PASS_LIMIT, 5, 32'hffffffff, "READ_PASS_LIMIT after a write in the first cycle");
+    ahb_go();
+    expected_read_pass_limit = 5;
+    wait_limits_taken();
+    check_counters("after reset");
+    // limits saturate, and erroring transfers change nothing
+    ahb_clear();
+    ahb.add(1, RETRY_LIMIT, 7);
+    ahb.add_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT after a write of 7");
+    ahb.add(1, RETRY_LIMIT, 0);
+    ahb.add_check(RETRY_LIMIT, 0, 32'hffffffff, "RETRY_LIMIT after a write of 0");
+    ahb.add(1, READ_PASS_LIMIT, 12);
+    ahb.add_check(READ_PASS_LIMIT, 8, 32'hffffffff, "READ_PASS_LIMIT after a write of 12");
+    ahb.add(1, READ_PASS_LIMIT, 9);
+    ahb.add_check(READ_PASS_LIMIT, 8, 32'hffffffff, "READ_PASS_LIMIT after a write of 9");
+    ahb.add(1, READ_PASS_LIMIT, 3);
+    ahb.add_check(READ_PASS_LIMIT, 3, 32'hffffffff, "READ_PASS_LIMIT after a write of 3");
+    ahb.add(1, RETRY_LIMIT, 1, 3'b000, 1, 0, 0, "byte write");
+    ahb.add(1, RETRY_LIMIT, 1, 3'b001, 1, 0, 0, "halfword write");
+    ahb.add(0, RETRY_LIMIT, 0, 3'b000, 1, 0, 0, "byte read");
+    ahb.add(0, READ_PASS_LIMIT, 0, 3'b001, 1, 0, 0, "halfword read");
+    ahb.add(1, 8'h01, 1, 3'b010, 1, 0, 0, "misaligned write");
+    ahb.add(0, 8'h06, 0, 3'b010, 1, 0, 0, "misaligned read");
+    ahb.add(0, 8'h0C, 0, 3'b010, 1, 0, 0, "unmapped read");
+    ahb.add(1, 8'h28, 1, 3'b010, 1, 0, 0, "unmapped write");
+    ahb.add(0, 8'hFC, 0, 3'b010, 1, 0, 0, "unmapped read");
+    ahb.add(1, STATUS, 1, 3'b010, 1, 0, 0, "write to STATUS");
+    ahb.add(1, CORRECTED, 1, 3'b010, 1, 0, 0, "write to CORRECTED");
+    ahb.add(1, STRAY_BEATS, 1, 3'b010, 1, 0, 0, "write to STRAY_BEATS");
+    ahb.add(1, FRAME_ERRORS, 1, 3'b010, 1, 0, 0, "write to FRAME_ERRORS");
+    ahb.add_check(RETRY_LIMIT, 0, 32'hffffffff, "RETRY_LIMIT after erroring writes");
+    ahb.add_check(READ_PASS_LIMIT, 3, 32'hffffffff, "READ_PASS_LIMIT after erroring writes");
+    ahb_go();
+    // every counter moves
+    set_limits(2, 8);
+    make_pool(24);
+    foreach (pool[i])
+      host.write_failing(pool[i], random_data(), random_meta(), i % 6 == 1 ? failing_pattern() : '0);
+    stuck_write(random_line());
+    wait_idle(20000, "the counter writes");
+    foreach (pool[i])
+      device.set_read_error(pool[i], random_errors(i % 8));
+    foreach (pool[i])
+      host.read(pool[i]);
+    device.stray_request = 5;
+    while (device.stray_request > 0)
+      @(negedge clk_ck);
+    wait_idle(20000, "the counter reads");
+    check_counters("after traffic");
+    // the ahb reset alone, in mid-traffic, catching a transfer
+    set_limits(1, 4);
+    random_traffic(30, 60, 0);
+    poll_on = 1;
+    wait_ck($urandom_range(600, 100));
+    ahb_reset();
+    wait_idle(20000, "traffic across an ahb reset");
+    wait_limits_taken();
+    check_counters("after an ahb reset alone");
+    check_retry_behaviour(3, "after an ahb reset");
+    // a write beat whose last flag disagrees with its position is counted
+    void'(host.write(random_line(), random_data(), random_meta()));
+    host.frame_error_last();
+    void'(host.write(random_line(), random_data(), random_meta()));
+    wait_idle(20000, "a write with a framing error");
+    check_counters("after a framing error");
+  endtask
+
+  task automatic test_reset_limits();
+    start(150000);
+    // each limit written twice
+    ahb_clear();
+    ahb.add(1, RETRY_LIMIT, 1);
+    ahb.add(1, RETRY_LIMIT, 2);
+    ahb.add(1, READ_PASS_LIMIT, 5);
+    ahb.add(1, READ_PASS_LIMIT, 2);
+    ahb_go();
+    expected_retry_limit = 2;
+    expected_read_pass_limit = 2;
+    wait_limits_taken();
+    check_retry_behaviour(2, "after two writes");
+    check_read_pass_behaviour(2, "after two writes");
+    // the channel reset alone
+    channel_reset();
+    wait_ck(100);
+    wait_limits_taken();
+    check_retry_behaviour(2, "after a channel reset");
+    check_read_pass_behaviour(2, "after a channel reset");
+    // the ahb reset alone
+    ahb_reset();
+    wait_ck(100);
+    ahb_clear();
+    ahb.add_check(READ_PASS_LIMIT, 8, 32'hffffffff, "READ_PASS_LIMIT after an ahb reset");
+    ahb_go();
+    wait_limits_taken();
+    check_retry_behaviour(3, "after an ahb reset");
+    check_read_pass_behaviour(8, "after an ahb reset");
+    // written twice again, then the channel reset once more
+    ahb_clear();
+    ahb.add(1, RETRY_LIMIT, 0);
+    ahb.add(1, RETRY_LIMIT, 1);
+    ahb.add(1, READ_PASS_LIMIT, 8);
+    ahb.add(1, READ_PASS_LIMIT, 3);
+    ahb_go();
+    expected_retry_limit = 1;
+    expected_read_pass_limit = 3;
+    wait_limits_taken();
+    check_retry_behaviour(1, "after two more writes");
+    channel_reset();
+    wait_ck(100);
+    wait_limits_taken();
+    check_retry_behaviour(1, "after a second channel reset");
+    check_read_pass_behaviour(3, "after a second channel reset");
+    check_counters("after the limit runs");
+  endtask
+
+  // both resets from a random point of traffic, rst_n falling in each clk_ck cycle of a clk_fe cycle
+  task automatic test_resets_together();
+    start(150000);
+    make_pool(64);
+    set_limits(1, 4);
+    for (int i = 0; i < 8; i++) begin
+      random_traffic(20, 40, 3);
+      poll_on = 1;
+      wait_ck($urandom_range(900, 60));
+      while (phase != 2'(i))
+        @(negedge clk_ck);
+      #(0.05ns + (i / 4) * 0.3ns);
+      host.read(pool_line());
+      void'(host.write(pool_line(), random_data(), random_meta()));
+      channel_reset_random_start = 0;
+      channel_reset_sync_ck = i % 2 ? PHY_SYNC_EARLIEST_CK + 4 : -1;
+      channel_reset_request = 1;
+      ahb_reset($urandom_range(20000, 0) * 1ps);
+      while (channel_reset_request || channel_reset_busy)
+        @(negedge clk_ck);
+      wait_idle(20000, "traffic after both resets");
+      wait_limits_taken();
+      check_counters("after both resets");
+      if (i == 3)
+        check_retry_behaviour(3, "after both resets");
+      set_limits(1, 4);
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    device.verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    code_setup();
+    code_self_test();
+    $display("test %s seed %0d clk_ck period %0d ps", test_name, seed, $rtoi(period_ck * 1000.0));
+    case (test_name)
+      "sustained_reads": test_sustained_reads();
+      "workload": test_workload();
+      "mixed_traffic": test_mixed_traffic();
+      "error_counts": test_error_counts();
+      "retry_limit": test_retry_limit();
+      "same_line": test_same_line();
+      "channel_reset": test_channel_reset();
+      "ahb_registers": test_ahb_registers();
+      "reset_limits": test_reset_limits();
+      "resets_together": test_resets_together();
+      default: scoreboard.fail({"unknown test ", test_name});
+    endcase
+    run_done = 1;
+  end
+
+endmodule

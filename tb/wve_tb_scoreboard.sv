@@ -1,0 +1,186 @@
+`timescale 1ns/1ps
+
+module wve_tb_scoreboard;
+  import wve_tb_pkg::*;
+
+  int failures = 0;
+  int next_write_id = 1;
+
+  write_t    pending_writes [$];
+  read_t     expected_reads [$];
+  dfi_read_t issued_reads [$];
+  response_t expected_responses [$];
+  int        last_accepted [logic [27:0]];
+
+  // bits stored wrong on each write attempt (first write and up to three rewrites)
+  logic [3:0][575:0] write_errors [int];
+
+  // expected counter values since the last channel reset
+  int count_corrected = 0;
+  int count_uncorrectable = 0;
+  int count_rewrites = 0;
+  int count_verify_fails = 0;
+  int count_stray = 0;
+  int count_frame_errors = 0;
+
+  int reads_checked = 0;
+  int responses_checked = 0;
+  int miscorrected = 0;
+  int status_seen [0:3];
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %0t ps: %s", $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note %0t ps: %s", $time, message);
+  endfunction
+
+  function automatic write_t new_write(logic [27:0] line, logic [511:0] data, logic [23:0] meta);
+    write_t w;
+    w.id = next_write_id++;
+    w.line = line;
+    w.tag = 8'(w.id);
+    w.data = data;
+    w.meta = meta;
+    w.codeword = '0;
+    w.unchecked = 0;
+    return w;
+  endfunction
+
+  function automatic void write_accepted(write_t w);
+    w.codeword = encode(w.data, w.meta);
+    pending_writes.push_back(w);
+    last_accepted[w.line] = w.id;
+  endfunction
+
+  function automatic void read_accepted(logic [27:0] line, logic [7:0] tag);
+    read_t r;
+    r.line = line;
+    r.tag = tag;
+    r.accepted_id = last_accepted.exists(line) ? last_accepted[line] : 0;
+    expected_reads.push_back(r);
+  endfunction
+
+  // the oldest accepted write to a line that has not reached the dfi yet
+  function automatic bit take_write(logic [27:0] line, output write_t w);
+    foreach (pending_writes[i])
+      if (pending_writes[i].line == line) begin
+        w = pending_writes[i];
+        pending_writes.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void read_issued(dfi_read_t d);
+    issued_reads.push_back(d);
+  endfunction
+
+  function automatic void expect_response(response_t r);
+    expected_responses.push_back(r);
+    if (r.fail)
+      count_verify_fails++;
+  endfunction
+
+  function automatic void response_returned(logic [7:0] tag, logic fail_flag);
+    response_t r;
+    if (expected_responses.size() == 0) begin
+      fail($sformatf("write response tag %02h fail %0d with no write retired on the dfi", tag, fail_flag));
+      return;
+    end
+    r = expected_responses.pop_front();
+    responses_checked++;
+    if (tag !== r.tag || fail_flag !== r.fail)
+      fail($sformatf("write response tag %02h fail %0d, expected tag %02h fail %0d (line %07h)",
+                     tag, fail_flag, r.tag, r.fail, r.line));
+  endfunction
+
+  function automatic void read_returned(logic [7:0] tag, logic [511:0] data, logic [23:0] meta, logic [1:0] status);
+    read_t r;
+    dfi_read_t d;
+    int errors;
+    line_t returned;
+    if (expected_reads.size() == 0) begin
+      fail($sformatf("read data tag %02h with no read outstanding", tag));
+      return;
+    end
+    r = expected_reads.pop_front();
+    if (issued_reads.size() == 0) begin
+      fail($sformatf("read data tag %02h (line %07h) with no read command on the dfi", tag, r.line));
+      return;
+    end
+    d = issued_reads.pop_front();
+    reads_checked++;
+    status_seen[status]++;
+    if (status == 2'b01)
+      count_corrected++;
+    if (status == 2'b10)
+      count_uncorrectable++;
+    if (tag !== r.tag)
+      fail($sformatf("read data tag %02h, expected %02h (line %07h)", tag, r.tag, r.line));
+    if (d.line !== r.line) begin
+      fail($sformatf("read tag %02h of line %07h, but the dfi read in its place was of line %07h", r.tag, r.line, d.line));
+      return;
+    end
+    // a read returns the last write accepted before it, as left by that write's last verify
+    if (d.write_id != r.accepted_id)
+      fail($sformatf("read tag %02h of line %07h returned write %0d, expected write %0d, the last one accepted before it",
+                     r.tag, r.line, d.write_id, r.accepted_id));
+    if (d.unchecked)
+      return;
+    errors = ones(d.received ^ d.target);
+    returned = d.target;
+    returned[511:0] = data;
+    returned[535:512] = meta;
+    if (errors == 0) begin
+      if (status !== 2'b00 || returned[535:0] !== d.target[535:0])
+        fail($sformatf("read tag %02h line %07h with no error: status %b, %0d data or metadata bits wrong",
+                       tag, r.line, status, ones((returned ^ d.target) & {40'd0, {536{1'b1}}})));
+    end
+    else if (errors <= 4) begin
+      if (status !== 2'b01 || returned[535:0] !== d.target[535:0])
+        fail($sformatf("read tag %02h line %07h with %0d errors: status %b, %0d data or metadata bits wrong",
+                       tag, r.line, errors, status, ones((returned ^ d.target) & {40'd0, {536{1'b1}}})));
+    end
+    else if (status == 2'b10) begin
+      if (returned[535:0] !== d.received[535:0])
+        fail($sformatf("read tag %02h line %07h uncorrectable with %0d errors, but %0d bits differ from the received word",
+                       tag, r.line, errors, ones((returned ^ d.received) & {40'd0, {536{1'b1}}})));
+    end
+    else if (status == 2'b01) begin
+      // beyond four errors a bounded-distance decoder may land on another codeword
+      if (ones(encode(data, meta) ^ d.received) <= 4) begin
+        miscorrected++;
+        note($sformatf("read tag %02h line %07h with %0d errors decoded to another codeword within distance 4", tag, r.line, errors));
+      end
+      else
+        fail($sformatf("read tag %02h line %07h with %0d errors returned as corrected, but its data is no codeword within 4 bits",
+                       tag, r.line, errors));
+    end
+    else
+      fail($sformatf("read tag %02h line %07h with %0d errors returned status %b", tag, r.line, errors, status));
+  endfunction
+
+  // transfers caught by a channel reset are lost; the memory keeps what reached the dfi
+  function automatic void channel_reset();
+    pending_writes.delete();
+    expected_reads.delete();
+    issued_reads.delete();
+    expected_responses.delete();
+    foreach (last_accepted[line])
+      last_accepted[line] = anthem_wve_tb.device.write_of_line.exists(line) ? anthem_wve_tb.device.write_of_line[line] : 0;
+    count_corrected = 0;
+    count_uncorrectable = 0;
+    count_rewrites = 0;
+    count_verify_fails = 0;
+    count_stray = 0;
+    count_frame_errors = 0;
+  endfunction
+
+  function automatic bit idle();
+    return pending_writes.size() == 0 && expected_reads.size() == 0 && expected_responses.size() == 0;
+  endfunction
+
+endmodule
