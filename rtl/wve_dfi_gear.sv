@@ -52,19 +52,19 @@ module wve_dfi_gear (
       init_done <= 1'b0;
       dfi_cs_n_p0 <= 1'b1;
       dfi_we_n_p0 <= 1'b1;
-      dfi_wrdata_en_p0 <= 1'b0;
-      dfi_wrdata_en_p1 <= 1'b0;
-      dfi_rddata_en_p0 <= 1'b0;
-      dfi_rddata_en_p1 <= 1'b0;
     end else begin
       init_done <= dfi_init_complete;
       dfi_cs_n_p0 <= !command_valid;
       dfi_we_n_p0 <= !(command_valid && command_write);
-      dfi_wrdata_en_p0 <= write_beat;
-      dfi_wrdata_en_p1 <= write_beat;
-      dfi_rddata_en_p0 <= read_window;
-      dfi_rddata_en_p1 <= read_window;
     end
+  end
+
+  // the data enables of a burst issued before a channel reset run to its end
+  always_ff @(posedge clk_dfi) begin
+    dfi_wrdata_en_p0 <= write_beat;
+    dfi_wrdata_en_p1 <= write_beat;
+    dfi_rddata_en_p0 <= read_window;
+    dfi_rddata_en_p1 <= read_window;
   end
 
   always_ff @(posedge clk_dfi) begin
@@ -89,15 +89,17 @@ module wve_dfi_gear (
   logic [71:0] expected_data;
 
   always_ff @(posedge clk_dfi) begin
+    window_verify <= read_verify;
+  end
+
+  always_ff @(posedge clk_dfi) begin
     if (rst_dfi) begin
-      window_verify <= 1'b0;
       window_beat <= '0;
       captured <= 1'b0;
       captured_first <= 1'b0;
       captured_verify <= 1'b0;
       event_stray_beat <= 1'b0;
     end else begin
-      window_verify <= read_verify;
       if (dfi_rddata_en_p0) begin
         window_beat <= window_beat + 3'd1;
       end

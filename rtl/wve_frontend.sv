@@ -131,6 +131,7 @@ module wve_frontend (
   logic         older_read_same_line;
   logic         encode_busy;
   logic [2:0]   ready_count;
+  logic         code_written;
 
   assign fe_wr_ready = write_ready && free_valid && !chan_stop;
   assign write_accept = fe_wr_valid && fe_wr_ready;
@@ -144,7 +145,7 @@ module wve_frontend (
               && !older_read_same_line
               && free_valid
               && !encode_busy
-              && ready_count != 3'(READY_DEPTH);
+              && ready_count + 3'(code_written) < 3'(READY_DEPTH);
   assign alloc_addr = stage_addr;
 
   always_ff @(posedge clk) begin
@@ -254,7 +255,6 @@ module wve_frontend (
   assign code_word = {parity_held, encode_meta};
 
   // the macro has no write-to-read arc, so a line is offered one clk_fe cycle after its code word is written
-  logic        code_written;
   logic [5:0]  ready_slot [READY_DEPTH];
   logic [27:0] ready_addr [READY_DEPTH];
   logic [7:0]  ready_tag [READY_DEPTH];

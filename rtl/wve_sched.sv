@@ -85,6 +85,7 @@ module wve_sched (
   logic [5:0]  slot_offer_slot;
   logic [27:0] slot_offer_addr;
   logic [7:0]  slot_offer_tag;
+  logic        mask_sampled;
   logic        mask_ready;
   logic [5:0]  mask_ready_slot;
   logic        read_offered;
@@ -93,6 +94,8 @@ module wve_sched (
   logic        held_write;
   logic        blocked_head;
   logic        buffer_high;
+  logic        pop_sampled;
+  logic        free_sampled;
   logic        popped;
   logic        freed;
 
@@ -106,14 +109,14 @@ module wve_sched (
       held_write <= 1'b0;
       blocked_head <= 1'b0;
       buffer_high <= 1'b0;
-      mask_ready <= 1'b0;
-      popped <= 1'b0;
-      freed <= 1'b0;
+      mask_sampled <= 1'b0;
+      pop_sampled <= 1'b0;
+      free_sampled <= 1'b0;
     end else begin
-      mask_ready <= sample && rewrite_ready;
-      popped <= sample && response_pop;
-      freed <= sample && return_free;
       if (sample) begin
+        mask_sampled <= rewrite_ready;
+        pop_sampled <= response_pop;
+        free_sampled <= return_free;
         stop <= chan_stop;
         slot_offered <= offer_valid;
         read_offered <= read_offer_valid;
@@ -123,6 +126,11 @@ module wve_sched (
       end
     end
   end
+
+  // a one-cycle clk_fe event counts in the clk_dfi cycle right after it is sampled
+  assign mask_ready = mask_sampled && dfi_phase;
+  assign popped = pop_sampled && dfi_phase;
+  assign freed = free_sampled && dfi_phase;
 
   always_ff @(posedge clk) begin
     if (sample) begin
@@ -487,29 +495,21 @@ module wve_sched (
     end
   end
 
-  // data cycles follow the command register at the device's fixed latencies
+  // data cycles follow the command register at the device's fixed latencies. These registers have no
+  // reset: a burst issued before a channel reset keeps its data and enable cycles, and they clear
+  // themselves because the command register is held at no command while the domain is in reset.
   logic [12:0] write_history;
   logic [15:0] read_history;
   logic [15:0] verify_history;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_history <= '0;
-      read_history <= '0;
-      verify_history <= '0;
-      stream_start <= 1'b0;
-      write_beat <= 1'b0;
-      read_window <= 1'b0;
-      read_verify <= 1'b0;
-    end else begin
-      write_history <= {write_history[11:0], command_valid && command_write};
-      read_history <= {read_history[14:0], command_valid && !command_write};
-      verify_history <= {verify_history[14:0], command_is_verify};
-      stream_start <= write_history[2] || verify_history[6];
-      write_beat <= |write_history[12:5];
-      read_window <= |read_history[15:8];
-      read_verify <= |verify_history[15:8];
-    end
+    write_history <= {write_history[11:0], command_valid && command_write};
+    read_history <= {read_history[14:0], command_valid && !command_write};
+    verify_history <= {verify_history[14:0], command_is_verify};
+    stream_start <= write_history[2] || verify_history[6];
+    write_beat <= |write_history[12:5];
+    read_window <= |read_history[15:8];
+    read_verify <= |verify_history[15:8];
   end
 
   always_ff @(posedge clk) begin

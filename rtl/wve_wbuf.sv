@@ -183,19 +183,12 @@ module wve_wbuf (
     end
   end
 
-  // slot read port registers in the spine
+  // slot read port registers in the spine; like the burst timing they run through a reset
   logic       read_enable;
   logic [5:0] read_slot;
 
   always_ff @(posedge clk_dfi) begin
-    if (rst_dfi) begin
-      read_enable <= 1'b0;
-    end else begin
-      read_enable <= stream_start;
-    end
-  end
-
-  always_ff @(posedge clk_dfi) begin
+    read_enable <= stream_start;
     read_slot <= stream_slot;
   end
 
@@ -243,51 +236,47 @@ module wve_wbuf (
   );
 
   // write gearbox: the macros hold the slot's words on their read ports while eight beats are taken
-  logic         streaming;
-  logic [2:0]   beat_index;
-  logic         load;
-  logic         rewrite_line;
+  logic [7:0]   beat_stage;
   logic         rewrite_held;
+  logic         rewrite_line;
   logic         beat_clk;
   logic [575:0] line;
+  logic [71:0]  beat_next;
+  logic [7:0]   mask_next;
 
   assign line = {code_read, data_word[7], data_word[6], data_word[5], data_word[4],
                  data_word[3], data_word[2], data_word[1], data_word[0]};
 
   always_ff @(posedge clk_dfi) begin
-    if (rst_dfi) begin
-      load <= 1'b0;
-      streaming <= 1'b0;
-      beat_index <= '0;
-    end else begin
-      load <= read_enable;
-      if (load) begin
-        streaming <= 1'b1;
-      end else if (beat_index == 3'd7) begin
-        streaming <= 1'b0;
-      end
-      beat_index <= load || streaming ? beat_index + 3'd1 : 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk_dfi) begin
+    beat_stage <= {beat_stage[6:0], read_enable};
     rewrite_held <= stream_rewrite;
     if (read_enable) begin
       rewrite_line <= rewrite_held;
     end
   end
 
+  always_comb begin
+    beat_next = '0;
+    mask_next = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (beat_stage[k]) begin
+        beat_next = beat_next | line[72 * k +: 72];
+        mask_next = mask_next | mask_read[8 * k +: 8];
+      end
+    end
+  end
+
   wve_clock_gate u_beat_gate (
     .clk     (clk_dfi),
-    .en      (rst_dfi || load || streaming),
+    .en      (rst_dfi || |beat_stage),
     .test_en (scan_en),
     .gclk    (beat_clk)
   );
 
   // dfi mask: 1 leaves a group unwritten, so a rewrite sends the inverse of the stored mask
   always_ff @(posedge beat_clk) begin
-    beat_data <= line[72 * beat_index +: 72];
-    beat_mask <= rewrite_line ? ~mask_read[8 * beat_index +: 8] : 8'b0;
+    beat_data <= beat_next;
+    beat_mask <= rewrite_line ? ~mask_next : 8'b0;
   end
 
 endmodule
