@@ -159,7 +159,6 @@ module anthem_wve (
   logic         retire_valid;
   logic         retire_fail;
   logic [7:0]   retire_tag;
-  logic         occupancy_high;
 
   // encoder
   logic         encode_start;
@@ -334,7 +333,6 @@ module anthem_wve (
     .retire_valid    (retire_valid),
     .retire_fail     (retire_fail),
     .retire_tag      (retire_tag),
-    .occupancy_high  (occupancy_high),
     .decide_valid    (decide_valid),
     .decide_rewrite  (decide_rewrite),
     .decide_fail     (decide_fail),
@@ -373,7 +371,6 @@ module anthem_wve (
     .read_issued      (read_issued),
     .write_held       (write_held),
     .head_blocked     (head_blocked),
-    .occupancy_high   (occupancy_high),
     .response_pop     (response_pop),
     .return_free      (return_free),
     .verify_done      (verify_done),

@@ -29,7 +29,6 @@ module wve_sched (
   // batch closing conditions and credits (clk_fe registers)
   input  logic        write_held,
   input  logic        head_blocked,
-  input  logic        occupancy_high,
   input  logic        response_pop,
   input  logic        return_free,
 
@@ -93,7 +92,6 @@ module wve_sched (
   logic [27:0] read_offered_addr;
   logic        held_write;
   logic        blocked_head;
-  logic        buffer_high;
   logic        pop_sampled;
   logic        free_sampled;
   logic        popped;
@@ -108,7 +106,6 @@ module wve_sched (
       read_offered <= 1'b0;
       held_write <= 1'b0;
       blocked_head <= 1'b0;
-      buffer_high <= 1'b0;
       mask_sampled <= 1'b0;
       pop_sampled <= 1'b0;
       free_sampled <= 1'b0;
@@ -122,7 +119,6 @@ module wve_sched (
         read_offered <= read_offer_valid;
         held_write <= write_held;
         blocked_head <= head_blocked;
-        buffer_high <= occupancy_high;
       end
     end
   end
@@ -254,13 +250,14 @@ module wve_sched (
     end
   end
 
-  // a stale count never includes a line that has left the queue, because close waits a cycle after a pop
+  // A stale count never includes a line that has left the queue, because close waits a cycle after a pop.
+  // The write buffer needs no high-water rule: allocation waits for room in the front end's ready queue,
+  // so no more than about sixteen slots are ever live.
   assign close = batch_count == 4'd0
               && !head_moved
               && ready_lines != 4'd0
               && (held_write
                   || blocked_head
-                  || buffer_high
                   || limit_reached
                   || idle >= 5'(IDLE_LIMIT)
                   || ready_lines == 4'(QUEUE));

@@ -12,7 +12,6 @@ module wve_wbuf (
   input  logic [27:0]  alloc_addr,
   input  logic [27:0]  query_addr,
   output logic         query_hit,
-  output logic         occupancy_high,
 
   // line writes from the front end (clk_fe)
   input  logic         data_wen_low,
@@ -47,8 +46,6 @@ module wve_wbuf (
   output logic [71:0]  beat_data,
   output logic [7:0]   beat_mask
 );
-
-  localparam int HIGH_WATER = 48;
 
   // decision capture in clk_fe
   logic        decision_valid;
@@ -107,7 +104,6 @@ module wve_wbuf (
   // live slots and their line addresses
   logic [63:0] live;
   logic [63:0] live_next;
-  logic [6:0]  occupied;
   logic [27:0] address [64];
 
   always_comb begin
@@ -123,12 +119,8 @@ module wve_wbuf (
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
       live <= '0;
-      occupied <= '0;
-      occupancy_high <= 1'b0;
     end else begin
       live <= live_next;
-      occupied <= occupied + 7'(alloc) - 7'(retire);
-      occupancy_high <= occupied >= 7'(HIGH_WATER);
     end
   end
 
