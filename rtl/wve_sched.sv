@@ -250,9 +250,9 @@ module wve_sched (
     end
   end
 
-  // A stale count never includes a line that has left the queue, because close waits a cycle after a pop.
-  // The write buffer needs no high-water rule: allocation waits for room in the front end's ready queue,
-  // so no more than about sixteen slots are ever live.
+  // close waits a cycle after a pop, so the registered count never includes a line that has left the queue.
+  // no high-water rule is needed, because allocation waits for room in the front end's ready queue and no
+  // more than about sixteen slots are ever live.
   assign close = batch_count == 4'd0
               && !head_moved
               && ready_lines != 4'd0
@@ -492,9 +492,9 @@ module wve_sched (
     end
   end
 
-  // data cycles follow the command register at the device's fixed latencies. These registers have no
-  // reset: a burst issued before a channel reset keeps its data and enable cycles, and they clear
-  // themselves because the command register is held at no command while the domain is in reset.
+  // data cycles follow the command register at the device's fixed latencies. these registers have no reset,
+  // so a burst issued before a channel reset keeps its cycles; they clear themselves because the command
+  // register holds no command while the domain is in reset.
   logic [12:0] write_history;
   logic [15:0] read_history;
   logic [15:0] verify_history;
