@@ -37,7 +37,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=sustained_reads", "+test=workload"]
+    "plusargs": ["+test=sustained_reads", "+test=workload", "+test=mixed_traffic", "+test=error_counts",
+                 "+test=verify_fail", "+test=ordering", "+test=resets", "+test=phy_sync", "+test=ahb_registers",
+                 "+test=reset_limits", "+test=resets_together"]
   },
   "spec": "doc/specification.rst",
   "model": "model/wve_ref.py",

@@ -343,8 +343,10 @@ module anthem_wve_tb;
     $display("summary: %0d reads checked (clean %0d, corrected %0d, uncorrectable %0d), %0d write responses, %0d decoded beyond four errors",
              scoreboard.reads_checked, scoreboard.status_seen[0], scoreboard.status_seen[1], scoreboard.status_seen[2],
              scoreboard.responses_checked, scoreboard.miscorrected);
-    $display("summary: %0d clk_ck cycles, %0d phase restarts, %0d dfi rewrites, most reads passing a pending rewrite %0d",
-             cycle_ck, phase_restarts, device.commands_rewrite, device.most_reads_passed);
+    $display("summary: longest write response %0d and first read beat %0d clk_ck cycles after acceptance, where the bounds apply",
+             scoreboard.longest_write, scoreboard.longest_read);
+    $display("summary: %0d clk_ck cycles, %0d phase restarts, %0d channel resets, %0d dfi rewrites, most reads passing a pending rewrite %0d, %0d writes and reads of one line taken together",
+             cycle_ck, phase_restarts, channel_resets, device.commands_rewrite, device.most_reads_passed, host.same_cycle_pairs);
     if (scoreboard.failures == 0 && run_done)
       $display("BENCH PASS");
     else
@@ -402,6 +404,7 @@ module anthem_wve_tb;
   bit channel_reset_busy = 0;
   bit channel_reset_random_start = 1;
   int channel_reset_sync_ck = -1;
+  int channel_reset_sync_length = 1;
   int channel_resets = 0;
 
   initial begin
@@ -420,13 +423,14 @@ module anthem_wve_tb;
       while ($realtime + period_ck < begun + CHANNEL_RESET_CK * period_ck) begin
         @(negedge clk_ck);
         ck++;
-        phy_sync = ck == channel_reset_sync_ck;
+        phy_sync = ck >= channel_reset_sync_ck && ck < channel_reset_sync_ck + channel_reset_sync_length;
       end
       phy_sync = 0;
       #(begun + CHANNEL_RESET_CK * period_ck - $realtime);
       rst_n = 1;
       channel_resets++;
       channel_reset_sync_ck = -1;
+      channel_reset_sync_length = 1;
       channel_reset_random_start = 1;
       channel_reset_busy = 0;
     end
@@ -476,14 +480,11 @@ module anthem_wve_tb;
   // ahb_hresetn for the minimum time from a random point, then a read in the first hclk cycle after it
   task automatic ahb_reset(realtime offset = -1ns);
     poll_on = 0;
-    ahb.reset_offset = offset < 0ns ? $urandom_range(2499, 0) * 1ps : offset;
+    ahb.after_reset.delete();
+    ahb.add_after_reset_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT in the first hclk cycle after ahb_hresetn");
+    ahb.reset_offset = offset < 0ns ? $urandom_range(1200, 0) * 1ps : offset;
     ahb.reset_cycles = AHB_RESET_HCLK;
-    while (ahb.busy || ahb.request)
-      @(negedge hclk);
-    ahb.ops.delete();
-    ahb.add_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT in the first hclk cycle after ahb_hresetn");
-    ahb.request = 1;
-    while (ahb.busy || ahb.request)
+    while (ahb.reset_cycles > 0 || ahb.busy || ahb.request)
       @(negedge hclk);
     expected_retry_limit = 3;
     expected_read_pass_limit = 8;
@@ -627,9 +628,10 @@ module anthem_wve_tb;
     device.init_delay = 30;
     device.init_request = 1;
     if (release_ahb) begin
+      ahb.after_reset.delete();
       ahb.reset_cycles = AHB_RESET_HCLK;
-      ahb_clear();
-      ahb_go();
+      while (ahb.reset_cycles > 0 || ahb.busy)
+        @(negedge hclk);
     end
   endtask
 
@@ -733,7 +735,7 @@ module anthem_wve_tb;
     check_counters("after the error reads");
   endtask
 
-  task automatic test_retry_limit();
+  task automatic test_verify_fail();
     longint begun;
     int rewrites_before;
     line_t first;
@@ -773,27 +775,35 @@ module anthem_wve_tb;
     check_counters("after the retry runs");
   endtask
 
-  task automatic test_same_line();
+  task automatic test_ordering();
     longint begun;
     logic [27:0] line;
+    logic [27:0] other;
     int writes;
     int reads;
     line_t error;
-    start(80000);
+    start(100000);
     make_pool(32);
     foreach (pool[i])
       void'(host.write(pool[i], random_data(), random_meta()));
     wait_idle(20000, "writing the read set");
-    // two writes to one line and a read stream; each write waits at most eight reads, its own write and
-    // verify, and the retirement of the one before it, next to 32 reads at 16 clk_ck
+    // two writes to one line and a read stream: each write responds within 1,024 clk_dfi cycles of its
+    // acceptance or of the retirement it waits for, and each read within 512 of its acceptance
     line = random_line();
     begun = cycle_ck;
     void'(host.write(line, random_data(), random_meta()));
     void'(host.write(line, random_data(), random_meta()));
     for (int i = 0; i < 32; i++)
       host.read(i % 8 == 3 ? line : pool_line());
-    wait_idle(2500, "two writes to one line and a read stream");
+    wait_idle(3 * 2048 + 32 * 16, "two writes to one line and a read stream");
     $display("two writes to one line and 32 reads took %0d clk_ck cycles", cycle_ck - begun);
+    // write A, read A, read A, write A
+    line = random_line();
+    void'(host.write(line, random_data(), random_meta()));
+    host.read(line);
+    host.read(line);
+    void'(host.write(line, random_data(), random_meta()));
+    wait_idle(3 * 2048, "write, read, read, write on one line");
     // a read before a held write returns the older line, a read after it the newer one
     line = random_line();
     error = failing_pattern();
@@ -808,7 +818,51 @@ module anthem_wve_tb;
     host.read(line);
     for (int i = 0; i < 8; i++)
       host.read(pool_line());
-    wait_idle(5000, "reads around a held write");
+    wait_idle(8000, "reads around a held write");
+    // read A, read A, then write A while the reads wait in the queue behind a full return buffer
+    line = pool_line();
+    host.rdata_hold_until = 1 << 30;
+    for (int i = 0; i < 7; i++)
+      host.read(pool_line());
+    host.read(line);
+    host.read(line);
+    wait_accepted(host.writes_accepted, host.reads_accepted + 9);
+    void'(host.write(line, random_data(), random_meta()));
+    host.read(line);
+    wait_ck(400);
+    host.rdata_hold_until = 0;
+    wait_idle(8000, "a write behind queued reads of its line");
+    // write B, reads, read A, read A, write A, read B, with read data withheld until write B responds
+    line = random_line();
+    other = random_line();
+    host.rdata_hold_until = host.responses_returned + 1;
+    void'(host.write(other, random_data(), random_meta()));
+    wait_accepted(host.writes_accepted + 1, host.reads_accepted);
+    for (int i = 0; i < 8; i++)
+      host.read(pool_line());
+    host.read(line);
+    host.read(line);
+    wait_accepted(host.writes_accepted, host.reads_accepted + 10);
+    void'(host.write(line, random_data(), random_meta()));
+    host.read(other);
+    wait_idle(3 * 2048, "read data withheld until an earlier write responds");
+    host.rdata_hold_until = 0;
+    // a write failing its first verify with a read of its line right behind it
+    line = random_line();
+    host.write_failing(line, random_data(), random_meta(), failing_pattern());
+    host.read(line);
+    wait_idle(8000, "a failing write followed by a read of its line");
+    // write A with read A in the same clk_fe cycle, failing once, then read A and write A during the rewrite
+    line = random_line();
+    host.read_with_write_last = 1;
+    host.write_failing(line, random_data(), random_meta(), failing_pattern());
+    host.read(line);
+    wait_accepted(host.writes_accepted + 1, host.reads_accepted + 1);
+    host.read_with_write_last = 0;
+    wait_ck(60);
+    host.read(line);
+    void'(host.write(line, random_data(), random_meta()));
+    wait_idle(8000, "a write and a read of one line in the same cycle");
     // writes to one line with reads of it in between
     line = pool_line();
     for (int i = 0; i < 6; i++) begin
@@ -816,7 +870,7 @@ module anthem_wve_tb;
       host.read(line);
       host.read(pool_line());
     end
-    wait_idle(10000, "writes and reads on one line");
+    wait_idle(12000, "writes and reads on one line");
     // writes on four lines with a read stream, so that batches meet held writes
     for (int i = 0; i < 40; i++) begin
       void'(host.write(pool[i % 4], random_data(), random_meta()));
@@ -824,7 +878,7 @@ module anthem_wve_tb;
       host.read(pool_line());
     end
     wait_idle(30000, "writes on four lines");
-    check_counters("after the same-line runs");
+    check_counters("after the ordering cases");
   endtask
 
   // rst_n at its minimum length while a read burst is in flight, a read and a write in the first clk_fe
@@ -839,9 +893,25 @@ module anthem_wve_tb;
     host.read(pool_line());
     void'(host.write(random_line(), random_data(), random_meta()));
     channel_reset(sync_at_ck);
-    device.stray_counted = 0;
+    // unsolicited beats once the channel is out of reset
+    while (fe_rd_ready !== 1'b1)
+      @(negedge clk_ck);
+    device.stray_counted = 1;
     device.stray_request = 4;
     wait_idle(10000, "traffic after a channel reset during a read burst");
+  endtask
+
+  // rst_n at its minimum length in data cycle k of a write burst, then a read of the line
+  task automatic reset_during_write(int k);
+    logic [27:0] line;
+    line = random_line();
+    random_traffic(4, 8, 0);
+    void'(host.write(line, random_data(), random_meta()));
+    while (device.last_write <= 0 || device.cycle != device.last_write + 7 + k)
+      @(negedge clk_ck);
+    channel_reset();
+    host.read(line);
+    wait_idle(10000, "a read after a channel reset during a write burst");
   endtask
 
   // rst_n at its minimum length at a random point of traffic, a read and a write in the first cycle after it
@@ -854,7 +924,7 @@ module anthem_wve_tb;
     wait_idle(20000, "traffic after a channel reset");
   endtask
 
-  task automatic test_channel_reset();
+  task automatic test_resets();
     start(150000);
     make_pool(64);
     foreach (pool[i])
@@ -887,34 +957,56 @@ module anthem_wve_tb;
       @(negedge clk_ck);
     wait_idle(20000, "traffic with unsolicited beats");
     check_counters("after unsolicited beats");
-    // phy_sync outside reset changes nothing
-    random_traffic(20, 60, 2);
-    for (int i = 0; i < 3; i++) begin
-      wait_ck($urandom_range(300, 50));
-      pulse_phy_sync();
-    end
-    wait_idle(20000, "traffic around phy_sync pulses outside reset");
-    // phy_sync inside reset, moving the divider phase
-    for (int i = 0; i < 4; i++)
-      reset_in_traffic(PHY_SYNC_EARLIEST_CK + 2 + i + $urandom_range(3, 0));
-    for (int i = 0; i < 4; i++)
+    // a reset in each data cycle of a write burst
+    for (int k = 0; k < 8; k++)
+      reset_during_write(k);
+    // resets in mid-traffic, with requests withdrawn or held valid through the reset
+    for (int i = 0; i < 6; i++) begin
+      host.hold_valid_in_reset = i % 2;
       reset_in_traffic(-1);
+    end
+    host.hold_valid_in_reset = 0;
     reset_during_read(PHY_SYNC_EARLIEST_CK + 7);
-    random_traffic(20, 40, 2);
+    random_traffic(20, 40, 0);
     wait_idle(20000, "the final traffic");
     check_counters("after the channel resets");
   endtask
 
+  // phy_sync before its window and outside reset is ignored; inside the window it sets the divider phase
+  task automatic test_phy_sync();
+    start(100000);
+    make_pool(64);
+    foreach (pool[i])
+      void'(host.write(pool[i], random_data(), random_meta()));
+    wait_idle(30000, "writing the read set");
+    random_traffic(20, 60, 2);
+    for (int i = 0; i < 4; i++) begin
+      wait_ck($urandom_range(300, 50));
+      pulse_phy_sync();
+    end
+    wait_idle(20000, "traffic around phy_sync pulses outside reset");
+    for (int i = 0; i < 3; i++)
+      reset_in_traffic(5 + 15 * i);
+    for (int i = 0; i < 4; i++)
+      reset_in_traffic(PHY_SYNC_EARLIEST_CK + 2 + i + $urandom_range(3, 0));
+    channel_reset_sync_length = 3;
+    reset_in_traffic(PHY_SYNC_EARLIEST_CK + 10);
+    check_counters("after the phy_sync pulses");
+  endtask
+
   task automatic test_ahb_registers();
     start(100000);
-    // power_up released ahb_hresetn; transfers in the first hclk cycle after a second reset
-    ahb.reset_cycles = AHB_RESET_HCLK;
-    ahb.reset_offset = 0.7ns;
-    ahb_clear();
+    // a write and reads in the first hclk cycles after ahb_hresetn rises
+    ahb.after_reset.delete();
     ahb.add(1, READ_PASS_LIMIT, 5);
-    ahb.add_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT right after reset");
-    ahb.add_check(READ_PASS_LIMIT, 5, 32'hffffffff, "READ_PASS_LIMIT after a write in the first cycle");
-    ahb_go();
+    ahb.after_reset.push_back(ahb.ops.pop_back());
+    ahb.add_after_reset_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT right after reset");
+    ahb.add_after_reset_check(READ_PASS_LIMIT, 5, 32'hffffffff, "READ_PASS_LIMIT after a write in the first cycle");
+    ahb.add_after_reset_check(STATUS, 2, 32'h2, "STATUS bit 1 right after a limit write");
+    ahb.reset_offset = 0.7ns;
+    ahb.reset_cycles = AHB_RESET_HCLK;
+    while (ahb.reset_cycles > 0 || ahb.busy || ahb.request)
+      @(negedge hclk);
     expected_read_pass_limit = 5;
     wait_limits_taken();
     check_counters("after reset");
@@ -928,6 +1020,13 @@ module anthem_wve_tb;
     ahb.add_check(READ_PASS_LIMIT, 8, 32'hffffffff, "READ_PASS_LIMIT after a write of 12");
     ahb.add(1, READ_PASS_LIMIT, 9);
     ahb.add_check(READ_PASS_LIMIT, 8, 32'hffffffff, "READ_PASS_LIMIT after a write of 9");
+    ahb.add(1, READ_PASS_LIMIT, 32'h13);
+    ahb.add_check(READ_PASS_LIMIT, 8, 32'hffffffff, "READ_PASS_LIMIT after a write of 0x13");
+    ahb.add(1, RETRY_LIMIT, 32'h100);
+    ahb.add_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT after a write of 0x100");
+    ahb.add(1, RETRY_LIMIT, 32'hffffffff);
+    ahb.add_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT after a write of 0xffffffff");
+    ahb.add(1, RETRY_LIMIT, 0);
     ahb.add(1, READ_PASS_LIMIT, 3);
     ahb.add_check(READ_PASS_LIMIT, 3, 32'hffffffff, "READ_PASS_LIMIT after a write of 3");
     ahb.add(1, RETRY_LIMIT, 1, 3'b000, 1, 0, 0, "byte write");
@@ -962,6 +1061,32 @@ module anthem_wve_tb;
       @(negedge clk_ck);
     wait_idle(20000, "the counter reads");
     check_counters("after traffic");
+    // an ahb reset of minimum length in each cycle of a pair of limit writes; the channel gets the reset values
+    for (int k = 0; k < 4; k++) begin
+      poll_on = 0;
+      while (ahb.busy || ahb.request)
+        @(negedge hclk);
+      ahb_clear();
+      ahb.add(1, RETRY_LIMIT, 1);
+      ahb.add(1, READ_PASS_LIMIT, 2);
+      #0.5ns;
+      ahb.request = 1;
+      repeat (k) @(negedge hclk);
+      if (k > 0)
+        #0.5ns;
+      ahb.after_reset.delete();
+      ahb.add_after_reset_check(RETRY_LIMIT, 3, 32'hffffffff, "RETRY_LIMIT after an ahb reset in mid-transfer");
+      ahb.add_after_reset_check(READ_PASS_LIMIT, 8, 32'hffffffff, "READ_PASS_LIMIT after an ahb reset in mid-transfer");
+      ahb.reset_offset = $urandom_range(1100, 100) * 1ps;
+      ahb.reset_cycles = AHB_RESET_HCLK;
+      while (ahb.reset_cycles > 0 || ahb.busy || ahb.request)
+        @(negedge hclk);
+      expected_retry_limit = 3;
+      expected_read_pass_limit = 8;
+      wait_limits_taken();
+    end
+    check_retry_behaviour(3, "after ahb resets in mid-transfer");
+    check_read_pass_behaviour(8, "after ahb resets in mid-transfer");
     // the ahb reset alone, in mid-traffic, catching a transfer
     set_limits(1, 4);
     random_traffic(30, 60, 0);
@@ -1070,9 +1195,10 @@ module anthem_wve_tb;
       "workload": test_workload();
       "mixed_traffic": test_mixed_traffic();
       "error_counts": test_error_counts();
-      "retry_limit": test_retry_limit();
-      "same_line": test_same_line();
-      "channel_reset": test_channel_reset();
+      "verify_fail": test_verify_fail();
+      "ordering": test_ordering();
+      "resets": test_resets();
+      "phy_sync": test_phy_sync();
       "ahb_registers": test_ahb_registers();
       "reset_limits": test_reset_limits();
       "resets_together": test_resets_together();

@@ -35,7 +35,7 @@ module wve_tb_ahb (
   // sample this long after the falling edge, just before the rising one
   realtime sample_delay = 1.2ns;
 
-  // requests: a list of transfers, optionally after a reset of the given length
+  // requests: a list of transfers, and a reset that cuts them short and is followed by its own list
   bit request = 0;
   bit busy = 0;
   int reset_cycles = 0;
@@ -44,6 +44,7 @@ module wve_tb_ahb (
   int transfers_done = 0;
 
   transfer_t ops [$];
+  transfer_t after_reset [$];
 
   function automatic void fail(string message);
     anthem_wve_tb.scoreboard.fail({"ahb: ", message});
@@ -64,6 +65,11 @@ module wve_tb_ahb (
     t.error = 0;
     t.done = 0;
     ops.push_back(t);
+  endfunction
+
+  function automatic void add_after_reset_check(logic [7:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
+    add(0, addr, '0, WORD, 0, expected, mask, name);
+    after_reset.push_back(ops.pop_back());
   endfunction
 
   function automatic void add_check(logic [7:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
@@ -98,11 +104,11 @@ module wve_tb_ahb (
       bit ready;
       bit response;
       logic [31:0] read_data;
-      while (!request)
+      while (!request && reset_cycles == 0)
         @(negedge hclk);
       busy = 1;
-      request = 0;
-      if (reset_cycles > 0) begin
+      if (reset_cycles > 0 && !request) begin
+        // the reset is asserted within the cycle, with the bus as it was driven at its start
         #(reset_offset);
         hresetn = 0;
         hsel = 0;
@@ -111,12 +117,15 @@ module wve_tb_ahb (
         // released at a falling edge, with the first address phase in the same cycle
         hresetn = 1;
         reset_cycles = 0;
+        ops = after_reset;
+        after_reset.delete();
+        request = ops.size() > 0;
       end
       next = 0;
       data_op = -1;
       error_first = 0;
       aborted = 0;
-      while (next < ops.size() || data_op >= 0) begin
+      while (request && (next < ops.size() || data_op >= 0)) begin
         if (next < ops.size()) begin
           hsel = 1;
           haddr = ops[next].addr;
@@ -125,21 +134,21 @@ module wve_tb_ahb (
           hsize = ops[next].size;
         end
         else begin
-          hsel = 0;
+          // an idle cycle with the slave selected, which must have no effect
+          hsel = 1'($urandom());
           htrans = IDLE;
           haddr = 8'($urandom());
           hwrite = 1'($urandom());
         end
         hwdata = data_op >= 0 && ops[data_op].write ? ops[data_op].wdata : $urandom();
+        if (reset_cycles > 0) begin
+          aborted = 1;
+          break;
+        end
         #(sample_delay);
         ready = hreadyout;
         response = hresp;
         read_data = hrdata;
-        if (reset_cycles > 0) begin
-          // a reset request cuts the transfers short
-          aborted = 1;
-          break;
-        end
         if (data_op >= 0) begin
           if (!ready && response)
             error_first = 1;
@@ -148,8 +157,8 @@ module wve_tb_ahb (
           else if (ready && !response && error_first)
             fail($sformatf("error response to address %02h ended without its second cycle", ops[data_op].addr));
         end
-        else if (response)
-          fail("hresp high with no transfer in its data phase");
+        else if (response || !ready)
+          fail($sformatf("hresp %b hreadyout %b with no transfer in its data phase", response, ready));
         if (ready) begin
           if (data_op >= 0) begin
             ops[data_op].error = response;
@@ -165,9 +174,12 @@ module wve_tb_ahb (
         end
         @(negedge hclk);
       end
-      hsel = 0;
-      htrans = IDLE;
-      busy = 0;
+      request = 0;
+      if (!aborted) begin
+        hsel = 0;
+        htrans = IDLE;
+      end
+      busy = reset_cycles > 0;
     end
   end
 

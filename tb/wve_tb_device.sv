@@ -43,6 +43,7 @@ module wve_tb_device (
   typedef struct {
     int    cycle;
     line_t data;
+    bit    cut;
   } read_burst_t;
 
   line_t       stored [logic [27:0]];
@@ -61,6 +62,8 @@ module wve_tb_device (
   read_burst_t  read_bursts [$];
 
   bit enabled = 0;
+  bit in_reset = 0;
+  int reset_cycle = 0;
   bit verbose = 0;
   int cycle = 0;
   int last_write = -1000;
@@ -116,6 +119,18 @@ module wve_tb_device (
     return count;
   endfunction
 
+  // a read in flight when rst_n falls is lost, and the block may stop expecting its data
+  function automatic void reset_begins();
+    in_reset = 1;
+    reset_cycle = cycle;
+    foreach (read_bursts[i]) begin
+      read_burst_t burst;
+      burst = read_bursts[i];
+      burst.cut = 1;
+      read_bursts[i] = burst;
+    end
+  endfunction
+
   // the block forgets lines in flight; the medium keeps what was written
   function automatic void channel_reset();
     if (write_bursts.size() > 0)
@@ -123,12 +138,16 @@ module wve_tb_device (
     foreach (state[line])
       state[line] = IDLE;
     reads_passed.delete();
+    in_reset = 0;
     anthem_wve_tb.scoreboard.channel_reset();
   endfunction
 
   function automatic void command(int n);
     logic [27:0] line;
     line = address;
+    // three clk_fe cycles after rst_n falls
+    if (in_reset && n > reset_cycle + 6)
+      anthem_wve_tb.scoreboard.fail($sformatf("dfi command in cycle %0d, %0d cycles into a channel reset", n, n - reset_cycle));
     if (!init_request || init_cycle < 0 || n <= init_cycle)
       anthem_wve_tb.scoreboard.fail($sformatf("dfi command in cycle %0d before dfi_init_complete was sampled high", n));
     if (!we_n) begin
@@ -232,8 +251,8 @@ module wve_tb_device (
     end
     value = read_value(line);
     error = '0;
-    if (attempts[line] < 4 && anthem_wve_tb.scoreboard.write_errors.exists(w.id))
-      error = anthem_wve_tb.scoreboard.write_errors[w.id][attempts[line]];
+    if (anthem_wve_tb.scoreboard.write_errors.exists(4 * w.id + attempts[line]))
+      error = anthem_wve_tb.scoreboard.write_errors[4 * w.id + attempts[line]];
     for (int g = 0; g < 64; g++)
       if (!burst.mask[g])
         value[9 * g +: 9] = burst.data[9 * g +: 9] ^ error[9 * g +: 9];
@@ -247,6 +266,7 @@ module wve_tb_device (
   function automatic void read_command(int n, logic [27:0] line);
     read_burst_t burst;
     burst.cycle = n;
+    burst.cut = in_reset;
     case (state_of(line))
       VERIFYING: begin
         line_t difference;
@@ -256,6 +276,7 @@ module wve_tb_device (
         difference = burst.data ^ target_value(line);
         response.tag = current[line].tag;
         response.line = line;
+        response.due_cycle = current[line].due_cycle;
         if (ones(difference) <= 1) begin
           response.fail = 0;
           anthem_wve_tb.scoreboard.expect_response(response);
@@ -301,6 +322,7 @@ module wve_tb_device (
   function automatic void sample(int n);
     bit write_due;
     bit read_due;
+    bit read_cut;
     write_due = 0;
     read_due = 0;
     foreach (write_bursts[i])
@@ -316,9 +338,14 @@ module wve_tb_device (
         burst.mask[8 * k + 4 +: 4] = wrdata_mask_p1;
         write_bursts[i] = burst;
       end
+    read_cut = 0;
     foreach (read_bursts[i])
-      if (n >= read_bursts[i].cycle + READ_DATA_FIRST && n < read_bursts[i].cycle + READ_DATA_FIRST + BURST)
+      if (n >= read_bursts[i].cycle + READ_DATA_FIRST && n < read_bursts[i].cycle + READ_DATA_FIRST + BURST) begin
         read_due = 1;
+        read_cut = read_bursts[i].cut;
+      end
+    if (read_cut)
+      read_due = rddata_en_p0;
     if (wrdata_en_p0 !== write_due || wrdata_en_p1 !== write_due)
       anthem_wve_tb.scoreboard.fail($sformatf("dfi cycle %0d: wrdata_en %b%b, expected %0d", n, wrdata_en_p1, wrdata_en_p0, write_due));
     if (rddata_en_p0 !== read_due || rddata_en_p1 !== read_due)

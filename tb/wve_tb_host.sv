@@ -42,6 +42,9 @@ module wve_tb_host (
   bit  hold_valid_in_reset = 0;
   // read data is not taken until this many write responses have come back
   int  rdata_hold_until = 0;
+  // a new read goes out only together with the last beat of a write
+  bit  read_with_write_last = 0;
+  int  same_cycle_pairs = 0;
   int  mix_window = 16;
 
   int  writes_accepted = 0;
@@ -55,6 +58,7 @@ module wve_tb_host (
   // reset window: transfers stop, and the ports must stay quiet once the reset has reached them
   bit  in_reset = 0;
   int  edges_in_reset = 0;
+  realtime reset_edge_time = 0;
   localparam int QUIET_AFTER_EDGES = 3;
   localparam int READY_AFTER_EDGES = 6;
   int  edges_after_reset = 100;
@@ -64,6 +68,7 @@ module wve_tb_host (
   int  write_beat = 0;
   bit  rdata_second = 0;
   logic [255:0] rdata_low;
+  longint       rdata_first_cycle;
   logic [7:0]   rdata_tag_first;
   logic [23:0]  rdata_meta_first;
   logic [1:0]   rdata_status_first;
@@ -94,7 +99,11 @@ module wve_tb_host (
     int id;
     id = write(line, data, meta);
     if (error0 != '0 || error1 != '0 || error2 != '0 || error3 != '0)
-      anthem_wve_tb.scoreboard.write_errors[id] = {error3, error2, error1, error0};
+      anthem_wve_tb.scoreboard.write_errors_used = 1;
+    anthem_wve_tb.scoreboard.write_errors[4 * id] = error0;
+    anthem_wve_tb.scoreboard.write_errors[4 * id + 1] = error1;
+    anthem_wve_tb.scoreboard.write_errors[4 * id + 2] = error2;
+    anthem_wve_tb.scoreboard.write_errors[4 * id + 3] = error3;
   endfunction
 
   // the second beat of the newest write goes out with fe_wr_last low
@@ -168,6 +177,7 @@ module wve_tb_host (
         if (rdata_last_seen !== 1'b0)
           anthem_wve_tb.scoreboard.fail($sformatf("read data tag %02h: first beat with last = %b", rdata_tag_seen, rdata_last_seen));
         rdata_low = rdata_data_seen;
+        rdata_first_cycle = anthem_wve_tb.cycle_ck;
         rdata_tag_first = rdata_tag_seen;
         rdata_meta_first = rdata_meta_seen;
         rdata_status_first = rdata_status_seen;
@@ -179,13 +189,16 @@ module wve_tb_host (
         if (rdata_tag_seen !== rdata_tag_first || rdata_meta_seen !== rdata_meta_first || rdata_status_seen !== rdata_status_first)
           anthem_wve_tb.scoreboard.fail($sformatf("read data: tag, metadata or status differ between beats (tag %02h, %02h)",
                                                   rdata_tag_first, rdata_tag_seen));
-        anthem_wve_tb.scoreboard.read_returned(rdata_tag_first, {rdata_data_seen, rdata_low}, rdata_meta_first, rdata_status_first);
+        anthem_wve_tb.scoreboard.read_returned(rdata_tag_first, {rdata_data_seen, rdata_low}, rdata_meta_first, rdata_status_first,
+                                               rdata_first_cycle);
         rdata_second = 0;
         reads_returned++;
         complete();
       end
     end
     // a write's last beat and a read taken at the same edge count as write first
+    if (wr_fire && rd_fire && write_beat == 1 && write_queue[0].line == read_queue[0])
+      same_cycle_pairs++;
     if (wr_fire) begin
       if (write_beat == 0)
         write_beat = 1;
@@ -250,6 +263,8 @@ module wve_tb_host (
       present = !chance(read_gap_percent);
       if (mix_gate && reads_accepted - 2 * writes_accepted > mix_window)
         present = 0;
+      if (read_with_write_last && !(fe_wr_valid && write_beat == 1))
+        present = 0;
     end
     if (in_reset && !hold_valid_in_reset)
       present = 0;
@@ -287,10 +302,13 @@ module wve_tb_host (
       sample();
     else if (phase == 2'd0) begin
       take();
-      if (in_reset)
-        edges_in_reset++;
-      else if (edges_after_reset <= READY_AFTER_EDGES)
-        edges_after_reset++;
+      // count only clk_fe edges after the change of rst_n, half a clk_ck before this point
+      if ($realtime - anthem_wve_tb.high_ck > reset_edge_time) begin
+        if (in_reset)
+          edges_in_reset++;
+        else if (edges_after_reset <= READY_AFTER_EDGES)
+          edges_after_reset++;
+      end
       drive();
     end
   end
@@ -298,6 +316,8 @@ module wve_tb_host (
   always @(negedge rst_n) begin
     in_reset = 1;
     edges_in_reset = 0;
+    reset_edge_time = $realtime;
+    anthem_wve_tb.device.reset_begins();
   end
 
   always @(posedge rst_n) begin
@@ -313,6 +333,7 @@ module wve_tb_host (
       wrsp_fire = 0;
       rdata_fire = 0;
       edges_after_reset = 0;
+      reset_edge_time = $realtime;
       wr_ready_seen = 0;
       rd_ready_seen = 0;
       if (!hold_valid_in_reset) begin

@@ -25,12 +25,15 @@ package wve_tb_pkg;
     logic [23:0] meta;
     line_t       codeword;
     bit          unchecked;
+    longint      due_cycle;
   } write_t;
 
   typedef struct {
     logic [27:0] line;
     logic [7:0]  tag;
     int          accepted_id;
+    longint      accepted_cycle;
+    bit          waits;
   } read_t;
 
   // a plain read as issued on the dfi
@@ -46,6 +49,7 @@ package wve_tb_pkg;
     logic [7:0] tag;
     bit         fail;
     logic [27:0] line;
+    longint     due_cycle;
   } response_t;
 
   function automatic int gf_mul(int a, int b);

@@ -12,8 +12,8 @@ module wve_tb_scoreboard;
   response_t expected_responses [$];
   int        last_accepted [logic [27:0]];
 
-  // bits stored wrong on each write attempt (first write and up to three rewrites)
-  logic [3:0][575:0] write_errors [int];
+  // bits stored wrong on each write attempt, at 4 * write id + attempt (0 the first write, 1 to 3 the rewrites)
+  line_t write_errors [int];
 
   // expected counter values since the last channel reset
   int count_corrected = 0;
@@ -22,6 +22,15 @@ module wve_tb_scoreboard;
   int count_verify_fails = 0;
   int count_stray = 0;
   int count_frame_errors = 0;
+
+  // latency bounds of the interface, which hold with the host taking everything at once and every verify passing
+  localparam longint WRITE_BOUND_CK = 2 * 1024;
+  localparam longint READ_BOUND_CK = 2 * 512;
+  bit     write_errors_used = 0;
+  int     writes_outstanding [logic [27:0]];
+  longint last_response_cycle [logic [27:0]];
+  longint longest_write = 0;
+  longint longest_read = 0;
 
   int reads_checked = 0;
   int responses_checked = 0;
@@ -46,12 +55,34 @@ module wve_tb_scoreboard;
     w.meta = meta;
     w.codeword = '0;
     w.unchecked = 0;
+    w.due_cycle = 0;
     return w;
   endfunction
 
+  function automatic bit bounds_apply();
+    return !write_errors_used && anthem_wve_tb.host.response_ready_percent == 100
+           && anthem_wve_tb.host.rdata_ready_percent == 100 && anthem_wve_tb.host.rdata_hold_until == 0;
+  endfunction
+
+  function automatic bit read_queued(logic [27:0] line);
+    for (int i = issued_reads.size(); i < expected_reads.size(); i++)
+      if (expected_reads[i].line == line)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void write_accepted(write_t w);
+    // a write held behind an earlier write is bounded from that write's response, one held behind a read is not
+    w.due_cycle = 0;
+    if (bounds_apply() && !read_queued(w.line))
+      w.due_cycle = anthem_wve_tb.cycle_ck + WRITE_BOUND_CK;
+    if (writes_outstanding.exists(w.line) && writes_outstanding[w.line] > 0)
+      w.due_cycle = -1;
+    writes_outstanding[w.line] = writes_outstanding.exists(w.line) ? writes_outstanding[w.line] + 1 : 1;
     w.codeword = encode(w.data, w.meta);
     pending_writes.push_back(w);
+    if (anthem_wve_tb.device.verbose)
+      $display("host: write %0d tag %02h line %07h accepted", w.id, w.tag, w.line);
     last_accepted[w.line] = w.id;
   endfunction
 
@@ -60,7 +91,12 @@ module wve_tb_scoreboard;
     r.line = line;
     r.tag = tag;
     r.accepted_id = last_accepted.exists(line) ? last_accepted[line] : 0;
+    r.accepted_cycle = anthem_wve_tb.cycle_ck;
+    r.waits = !bounds_apply() || (writes_outstanding.exists(line) && writes_outstanding[line] > 0)
+              || (expected_reads.size() > 0 && expected_reads[$].waits);
     expected_reads.push_back(r);
+    if (anthem_wve_tb.device.verbose)
+      $display("host: read tag %02h line %07h accepted", tag, line);
   endfunction
 
   // the oldest accepted write to a line that has not reached the dfi yet
@@ -92,12 +128,23 @@ module wve_tb_scoreboard;
     end
     r = expected_responses.pop_front();
     responses_checked++;
+    if (writes_outstanding.exists(r.line) && writes_outstanding[r.line] > 0)
+      writes_outstanding[r.line] = writes_outstanding[r.line] - 1;
+    if (r.due_cycle > 0 && bounds_apply()) begin
+      if (anthem_wve_tb.cycle_ck > r.due_cycle)
+        fail($sformatf("write response tag %02h (line %07h) %0d clk_ck cycles after its bound", tag, r.line,
+                       anthem_wve_tb.cycle_ck - r.due_cycle));
+      if (anthem_wve_tb.cycle_ck - (r.due_cycle - WRITE_BOUND_CK) > longest_write)
+        longest_write = anthem_wve_tb.cycle_ck - (r.due_cycle - WRITE_BOUND_CK);
+    end
+    last_response_cycle[r.line] = anthem_wve_tb.cycle_ck;
     if (tag !== r.tag || fail_flag !== r.fail)
       fail($sformatf("write response tag %02h fail %0d, expected tag %02h fail %0d (line %07h)",
                      tag, fail_flag, r.tag, r.fail, r.line));
   endfunction
 
-  function automatic void read_returned(logic [7:0] tag, logic [511:0] data, logic [23:0] meta, logic [1:0] status);
+  function automatic void read_returned(logic [7:0] tag, logic [511:0] data, logic [23:0] meta, logic [1:0] status,
+                                       longint first_beat_cycle);
     read_t r;
     dfi_read_t d;
     int errors;
@@ -113,6 +160,13 @@ module wve_tb_scoreboard;
     end
     d = issued_reads.pop_front();
     reads_checked++;
+    if (!r.waits && bounds_apply()) begin
+      if (first_beat_cycle - r.accepted_cycle > READ_BOUND_CK)
+        fail($sformatf("read tag %02h (line %07h) returned its first beat %0d clk_ck cycles after acceptance", tag, r.line,
+                       first_beat_cycle - r.accepted_cycle));
+      if (first_beat_cycle - r.accepted_cycle > longest_read)
+        longest_read = first_beat_cycle - r.accepted_cycle;
+    end
     status_seen[status]++;
     if (status == 2'b01)
       count_corrected++;
@@ -169,6 +223,8 @@ module wve_tb_scoreboard;
     expected_reads.delete();
     issued_reads.delete();
     expected_responses.delete();
+    writes_outstanding.delete();
+    last_response_cycle.delete();
     foreach (last_accepted[line])
       last_accepted[line] = anthem_wve_tb.device.write_of_line.exists(line) ? anthem_wve_tb.device.write_of_line[line] : 0;
     count_corrected = 0;
