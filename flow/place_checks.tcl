@@ -1,4 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
+
+# cells added by placement and repair take their supplies by the grid's rules
+global_connect
 source $::env(PROJECT_ROOT)/flow/supply_check.tcl
 
 # macros still legal
@@ -21,16 +24,21 @@ if {[string trim $report] ne ""} {
 estimate_parasitics -placement
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   foreach {check corner} {max slow min fast} {
-    set paths [find_timing_paths -path_group $clock -path_delay $check -corner $corner \
-      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    set worst [find_timing_paths -path_group $clock -path_delay $check -corner $corner]
-    set wns [expr {[llength $worst] ? [get_property $worst slack] : 0}]
+    # path ends last only until the next search, so each list is used before the next
     set tns 0.0
-    foreach path $paths {
+    set failing 0
+    foreach path [find_timing_paths -path_group $clock -path_delay $check -corner $corner \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
       set tns [expr {$tns + [get_property $path slack]}]
+      incr failing
     }
-    utl::info FLW 953 [format "%-8s %-5s %-4s worst %8.1f ps, total %10.1f ps, %d failing endpoints" \
-      $clock $corner [expr {$check eq "max" ? "setup" : "hold"}] $wns $tns [llength $paths]]
+    set wns ""
+    foreach path [find_timing_paths -path_group $clock -path_delay $check -corner $corner] {
+      set wns [get_property $path slack]
+    }
+    if {$wns eq ""} continue
+    utl::info FLW 953 [format "%-8s %-5s %-5s worst %8.1f ps, total %10.1f ps, %d failing endpoints" \
+      $clock $corner [expr {$check eq "max" ? "setup" : "hold"}] $wns $tns $failing]
   }
 }
 report_design_area

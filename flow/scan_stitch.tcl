@@ -9,10 +9,12 @@ set strip [dbu 10.0]
 # clock trees in chain order; in scan mode each is clk_ck through its own root
 set trees {clk_ck clk_dfi clk_fe hclk clk_pt}
 set flops {}
+set ::tree_of {}
 foreach tree $trees {
   set members {}
   foreach cell [all_registers -clock $tree -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    dict lappend ::tree_of [$inst getName] $tree
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set column [expr {$x / $strip}]
@@ -31,30 +33,25 @@ set receivers {}
 foreach endpoint [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
   dict set receivers [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getName] 1
 }
-proc clock_names {cell} {
-  set names {}
-  foreach pin [get_pins -quiet -of_objects $cell -filter "name == CLK"] {
-    foreach clock [get_property $pin clocks] {
-      lappend names [get_name $clock]
-    }
-  }
-  return $names
+proc tree_of {cell} {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  return [expr {[dict exists $::tree_of $name] ? [dict get $::tree_of $name] : {}}]
 }
 
 foreach tree {hclk clk_pt} {
   foreach cell [all_registers -clock $tree -cells] {
     foreach endpoint [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+      if {[sta::Pin_is_top_level_port $endpoint]} continue
       set other [get_cells -of_objects $endpoint]
-      set clocks [clock_names $other]
+      set clocks [tree_of $other]
       if {[llength $clocks] && $tree ni $clocks} {
         dict set receivers [[sta::sta_to_db_inst $other] getName] 1
       }
     }
     set data [get_pins -of_objects $cell -filter "direction == input && name != CLK"]
     foreach start [get_fanin -to $data -startpoints_only -flat] {
-      set start_cell [get_cells -quiet -of_objects $start]
-      if {![llength $start_cell]} continue
-      set clocks [clock_names $start_cell]
+      if {[sta::Pin_is_top_level_port $start]} continue
+      set clocks [tree_of [get_cells -of_objects $start]]
       if {[llength $clocks] && $tree ni $clocks} {
         dict set receivers [[sta::sta_to_db_inst $cell] getName] 1
       }
