@@ -351,6 +351,7 @@ module anthem_wve (
   wve_sched u_sched (
     .clk              (clk_dfi),
     .rst              (rst_dfi),
+    .rst_n            (rst_n),
     .dfi_phase        (dfi_phase),
     .chan_stop        (chan_stop),
     .init_done        (init_done),

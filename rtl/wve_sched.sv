@@ -1,6 +1,7 @@
 module wve_sched (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n,
   input  logic        dfi_phase,
   input  logic        chan_stop,
   input  logic        init_done,
@@ -200,7 +201,17 @@ module wve_sched (
 
   assign write_allowed = since_write >= 5'(SAME_GAP) && since_read >= 5'(READ_TO_WRITE);
   assign read_allowed = since_read >= 5'(SAME_GAP) && since_write >= 5'(WRITE_TO_READ);
-  assign issue_ok = init_done && !stop;
+  // commands stop within three clk_fe cycles of rst_n falling, ahead of the channel reset sequence
+  logic reset_seen;
+
+  wve_sync u_reset_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (!rst_n),
+    .q   (reset_seen)
+  );
+
+  assign issue_ok = init_done && !stop && !reset_seen;
 
   function automatic logic [2:0] queue_index(input logic [3:0] position);
     return queue_head + 3'(position);
@@ -373,7 +384,7 @@ module wve_sched (
       if (issue_read && queue_passed[i] != 4'hf) begin
         queue_passed[i] <= queue_passed[i] + 4'd1;
       end
-      if (mask_ready && queue_rewrite[i] && queue_slot[i] == mask_ready_slot) begin
+      if (mask_ready && queue_slot[i] == mask_ready_slot) begin
         queue_ready[i] <= 1'b1;
       end
     end
