@@ -16,3 +16,13 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     utl::info FLW 960 [format "%-8s slow setup worst %8.1f ps after global route" $clock [get_property $worst slack]]
   }
 }
+
+# congestion map over the placement, macros outlined, from this session's route
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -width 700 $::env(REPORTS_DIR)/3_grt_congestion.png

@@ -1,43 +1,50 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-# stitch the scan flops into 16 chains, ordered by clock tree and then by location, with a lockup latch
-# where a chain passes from one tree to the next
+# stitch the scan flops into 16 chains by clock tree and then by location: chains 0 to 13 hold the clk_ck
+# family with a lockup latch where a chain passes from one tree to the next, chain 14 the hclk registers
+# and chain 15 the pass-through, so that no chain joins clocks that are asynchronous in functional mode
 set block [ord::get_db_block]
-set chains 16
 set strip [dbu 10.0]
+set groups {
+  {clk_ck clk_dfi clk_fe} 0 14
+  {hclk} 14 1
+  {clk_pt} 15 1
+}
 
-# clock trees in chain order; in scan mode each is clk_ck through its own root
-set trees {clk_ck clk_dfi clk_fe hclk clk_pt}
-set flops {}
+# registers of each tree, and the scan flops of each group ordered in 10 um strips, up and down in turn
 set ::tree_of {}
-foreach tree $trees {
-  set members {}
-  foreach cell [all_registers -clock $tree -cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    dict lappend ::tree_of [$inst getName] $tree
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $strip}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend members [list $column $along $inst $tree]
+set ordered {}
+foreach {trees first_chain chains} $groups {
+  set flops {}
+  foreach tree $trees {
+    set members {}
+    foreach cell [all_registers -clock $tree -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      dict lappend ::tree_of [$inst getName] $tree
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      set column [expr {$x / $strip}]
+      set along [expr {$column % 2 ? -$y : $y}]
+      lappend members [list $column $along $inst $tree]
+    }
+    foreach member [lsort -integer -index 1 [lsort -integer -index 0 $members]] {
+      lappend flops $member
+    }
   }
-  foreach member [lsort -integer -index 1 $members] {
-    lappend flops $member
-  }
+  lappend ordered $flops
 }
 
-# a flop reached from a clock of another family or from rst_n is a crossing's first stage,
-# and must not end a chain or feed a lockup latch
-set family {clk_ck clk_dfi clk_fe}
-set receivers {}
-foreach endpoint [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
-  dict set receivers [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getName] 1
-}
+# a register reached from an asynchronous clock or from rst_n is a crossing's first stage, and must not end
+# a chain or feed a lockup latch
 proc tree_of {cell} {
   set name [[sta::sta_to_db_inst $cell] getName]
   return [expr {[dict exists $::tree_of $name] ? [dict get $::tree_of $name] : {}}]
 }
 
+set receivers {}
+foreach endpoint [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
+  dict set receivers [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getName] 1
+}
 foreach tree {hclk clk_pt} {
   foreach cell [all_registers -clock $tree -cells] {
     foreach endpoint [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
@@ -60,30 +67,6 @@ foreach tree {hclk clk_pt} {
 }
 utl::info FLW 930 "[dict size $receivers] registers take an asynchronous input"
 
-# cut the ordered flops into chains of equal length, keeping crossing receivers off the chain ends and
-# off the inputs of lockup latches
-set count [llength $flops]
-set ends {}
-for {set chain 1} {$chain <= $chains} {incr chain} {
-  lappend ends [expr {($count * $chain + $chains - 1) / $chains - 1}]
-}
-for {set index 0} {$index < $count - 1} {incr index} {
-  if {[lindex $flops $index 3] ne [lindex $flops [expr {$index + 1}] 3]} {
-    lappend ends $index
-  }
-}
-foreach index $ends {
-  set earlier $index
-  while {[dict exists $receivers [[lindex $flops $earlier 2] getName]]} {
-    incr earlier -1
-  }
-  if {$earlier != $index} {
-    set moved [lindex $flops $earlier]
-    lset flops $earlier [lindex $flops $index]
-    lset flops $index $moved
-  }
-}
-
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -105,7 +88,7 @@ proc port_net {name} {
   return $net
 }
 
-# scan_out is tied low in the RTL: its tie cells go, and the port takes the chain's last QN
+# scan_out is tied low in the RTL: its tie cell goes, and the port takes the chain's last QN
 proc free_output {name} {
   set port [[ord::get_db_block] findBTerm $name]
   set net [$port getNet]
@@ -126,34 +109,64 @@ proc free_output {name} {
 
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set latches 0
-set first 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set last [expr {($count * ($chain + 1) + $chains - 1) / $chains - 1}]
-  set previous [port_net "scan_in\[$chain\]"]
-  set previous_flop ""
-  for {set index $first} {$index <= $last} {incr index} {
-    lassign [lindex $flops $index] column along inst tree
-    if {$previous_flop ne "" && $tree ne $previous_tree} {
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
-      [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block "scan_lockup_$latches"]
-      [$latch findITerm Q] connect $previous
-      $latch setLocation {*}[$previous_flop getLocation]
-      $latch setPlacementStatus PLACED
-      incr latches
-    }
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst QN]
-    set previous_flop $inst
-    set previous_tree $tree
+set total 0
+foreach {trees first_chain chains} $groups flops $ordered {
+  set count [llength $flops]
+  incr total $count
+
+  # chain ends and tree changes, moved back past any crossing receiver
+  set last_of {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend last_of [expr {($count * ($chain + 1) + $chains - 1) / $chains - 1}]
   }
-  free_output "scan_out\[$chain\]"
-  [$block findBTerm "scan_out\[$chain\]"] connect $previous
-  utl::info FLW 931 "chain $chain: [expr {$last - $first + 1}] flops"
-  set first [expr {$last + 1}]
+  set ends $last_of
+  for {set index 0} {$index < $count - 1} {incr index} {
+    if {[lindex $flops $index 3] ne [lindex $flops [expr {$index + 1}] 3]} {
+      lappend ends $index
+    }
+  }
+  foreach index $ends {
+    set earlier $index
+    while {$earlier > 0 && [dict exists $receivers [[lindex $flops $earlier 2] getName]]} {
+      incr earlier -1
+    }
+    if {$earlier != $index} {
+      set moved [lindex $flops $earlier]
+      lset flops $earlier [lindex $flops $index]
+      lset flops $index $moved
+    }
+  }
+
+  set first 0
+  for {set offset 0} {$offset < $chains} {incr offset} {
+    set chain [expr {$first_chain + $offset}]
+    set last [lindex $last_of $offset]
+    set previous [port_net "scan_in\[$chain\]"]
+    set previous_flop ""
+    for {set index $first} {$index <= $last} {incr index} {
+      lassign [lindex $flops $index] column along inst tree
+      if {$previous_flop ne "" && $tree ne $previous_tree} {
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+        set previous [odb::dbNet_create $block "scan_lockup_$latches"]
+        [$latch findITerm Q] connect $previous
+        $latch setLocation {*}[$previous_flop getLocation]
+        $latch setPlacementStatus PLACED
+        incr latches
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+      set previous_flop $inst
+      set previous_tree $tree
+    }
+    free_output "scan_out\[$chain\]"
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    utl::info FLW 931 "chain $chain: [expr {$last - $first + 1}] flops of $trees"
+    set first [expr {$last + 1}]
+  }
 }
-utl::info FLW 932 "$count scan flops in $chains chains, $latches lockup latches"
+utl::info FLW 932 "$total scan flops in 16 chains, $latches lockup latches"
 
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {

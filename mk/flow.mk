@@ -45,20 +45,20 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) flow/config.mk flow/constraints/fun
 	FLOW_MODE=shift $(FLOW_OPENROAD) flow/check_constraints.tcl > $(FLOW_LOGS)/1_check_shift.log 2>&1 || \
 		(tail -20 $(FLOW_LOGS)/1_check_shift.log; exit 1)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/setup.tcl flow/outline.tcl flow/scan_swap.tcl \
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/layout.mk flow/setup.tcl flow/outline.tcl flow/scan_swap.tcl \
 		flow/floorplan.tcl flow/pdn.tcl flow/supply_check.tcl
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/layout.mk flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/place_checks.tcl
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/3_grt.odb: $(FLOW_RESULTS)/3_place.odb flow/grt.tcl flow/congestion_image.tcl
-	$(FLOW_OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/3_grt.log 2>&1 || (tail -20 $(FLOW_LOGS)/3_grt.log; exit 1)
-	FLOW_IMAGE=$(abspath $(FLOW_REPORTS))/3_grt_congestion.png QT_QPA_PLATFORM=offscreen \
-		$(subst -exit,-gui -exit,$(FLOW_OPENROAD)) flow/congestion_image.tcl > $(FLOW_LOGS)/3_grt_image.log 2>&1
+# the congestion picture needs the route in memory, so the session runs with an offscreen display
+$(FLOW_RESULTS)/3_grt.odb: $(FLOW_RESULTS)/3_place.odb flow/grt.tcl
+	QT_QPA_PLATFORM=offscreen $(subst -exit,-gui -exit,$(FLOW_OPENROAD)) flow/grt.tcl > $(FLOW_LOGS)/3_grt.log 2>&1 || \
+		(tail -20 $(FLOW_LOGS)/3_grt.log; exit 1)
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	$(FLOW_OPENROAD) scripts/check_floorplan.tcl $(abspath $<)
+	FLOW_ODB=$(abspath $<) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/anthem_wve.toml --early $<

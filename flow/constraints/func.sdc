@@ -34,6 +34,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_pt]
 # mode
 # functional mode: the bypass muxes pass the divided clocks, hclk and clk_pt rather than clk_ck
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low in functional mode; the shift mode times it
+set_case_analysis 0 [get_ports scan_en]
 # the AO22 of each bypass mux still passes clk_ck on A1 with its select at 0, since its output stays live,
 # so that arc is disabled by name to keep clk_ck off the other roots and out of the divided clocks' latency
 set_disable_timing -from A1 -to Y [get_cells -hierarchical {*u_dfi_mux.u_cell *u_fe_mux.u_cell *u_hclk_mux.u_cell *u_pt_mux.u_cell}]
@@ -69,15 +71,17 @@ set_input_delay {*}$outside -min 0 [get_ports phy_sync]
 # the zero input delay on clk_fe gives the path a clocked start and the bound comes from the maximum delay
 set_input_delay {*}[at_mean_arrival clk_fe] 0 [get_ports rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no clock, so no hold check applies
+# the reset is asserted without regard to any clock, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
-# scan ports in functional mode, 40% of clk_ck
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 333 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 333 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan ports in functional mode, 40% of the period of the chain's registers: chains 0 to 13 hold the
+# clk_ck family, chain 14 the hclk registers and chain 15 the pass-through
+for {set chain 0} {$chain < 14} {incr chain} {
+  set_input_delay {*}$outside -max 333 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 333 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # front end
 set outside [at_mean_arrival clk_fe]
@@ -96,6 +100,10 @@ set_input_delay {*}$outside -max 1375 $ahb_inputs
 set_input_delay {*}$outside -min 0 $ahb_inputs
 set_output_delay {*}$outside -max 1375 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
+set_input_delay {*}$outside -max 1000 [get_ports {scan_in[14]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
 
 # configuration and counters cross between hclk and clk_dfi as held words behind synchronized
 # toggles, so each word path is bounded to one clk_dfi period and needs no hold check
@@ -110,3 +118,7 @@ set_input_delay {*}$outside -max 450 [get_ports pt_in*]
 set_input_delay {*}$outside -min 0 [get_ports pt_in*]
 set_output_delay {*}$outside -max 450 [get_ports pt_out*]
 set_output_delay {*}$outside -min 0 [get_ports pt_out*]
+set_input_delay {*}$outside -max 333 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 333 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
