@@ -3,11 +3,12 @@ Anthem-WVE specification
 
 Anthem-WVE is the write-verify BCH ECC engine of one MRAM channel. It is placed once per channel, between the
 channel's DFI PHY on the west edge and the channel scheduler on the east edge, and it is built flat in ASAP7 as
-one level named ``anthem_wve``: about 50,000 standard cells and ten ``fakeregfile_64x64`` macros, with a
-1.2 GHz channel clock. Every line the scheduler writes is encoded, written through the DFI, read back and
-compared with the buffered codeword. Groups that failed are rewritten, at most RETRY_LIMIT times, before the
-write is retired. Reads are decoded and corrected on the way back. Everything seen at the ports and registers
-is given in the interface document, which is the reference for verification.
+one level named ``anthem_wve`` with ten ``fakeregfile_64x64`` macros and a 1.2 GHz channel clock. It was planned
+at about 50,000 standard cells, and its first synthesis has 59,521 (see Sizing). Every line the scheduler writes
+is encoded, written through the DFI, read back and compared with the buffered codeword. Groups that failed are
+rewritten, at most RETRY_LIMIT times, before the write is retired. Reads are decoded and corrected on the way
+back. Everything seen at the ports and registers is given in the interface document, which is the reference for
+verification.
 
 Units
 -----
@@ -15,20 +16,19 @@ Units
 =============== ============================ ================= ==================================================
 unit            module                       clock             job
 =============== ============================ ================= ==================================================
-front end       ``wve_frontend``             clk_fe            valid/ready ports, write staging, read queue,
-                                                               read return buffer, write responses
+front end       ``wve_frontend``             clk_fe            valid/ready ports, write staging, ready queue,
+                                                               read queue, read return buffer, write responses
 encoder         ``wve_encoder``              clk_ck            parallel BCH encoder beside the staging registers
 write buffer    ``wve_wbuf``                 clk_fe write,     64 slots in ten macros, 64 x 28-bit address
-                                             clk_dfi read      match, slot states, slot register and write
-                                                               gearbox in the spine
-scheduler       ``wve_sched``                clk_dfi           batches, verify reads, rewrites, reads, DFI
-                                                               command timing
+                                             clk_dfi read      match, live flags, write gearbox in the spine
+scheduler       ``wve_sched``                clk_dfi           write queue, batches, verify reads, rewrites,
+                                                               reads, DFI command timing
 DFI gearing     ``wve_dfi_gear``             clk_dfi, clk_ck   DFI port registers, 72-bit write and read
                                                                gearboxes, stray-beat filter
 decoder         ``wve_decoder``              clk_ck            syndromes, inversionless Berlekamp-Massey,
                                                                Chien search, correction
-verify          ``wve_verify``               clk_ck            read-back against codeword, failed-bit count,
-                                                               rewrite mask
+verify          ``wve_verify``               clk_ck            read-back against codeword, failed bits (none,
+                                                               one, several), rewrite mask
 registers       ``wve_ahb``                  hclk, clk_dfi     AHB-Lite slave, limits, error counters
 clocks, resets  ``wve_clkgen``               clk_ck            dividers, scan bypass, reset sequence
 pass-through    ``wve_passthru``             clk_pt            two register stages on the 288-bit neighbor bus
@@ -52,56 +52,90 @@ mask is 64 bits, one macro word. A line passes verify with at most one failed bi
 four corrections for retention errors.
 
 The Chien search evaluates ``CHIEN_POSITIONS`` positions per clk_ck cycle, 36 by default and legal from 24 to
-48. It is the parameter that moves the cell count most, and it is set once, after the first synthesis, to bring
-the placed count nearest 50,000. Reads then run at one line per max(16, ceil(576 / N)) clk_ck cycles, and the
-scheduler spaces reads by that amount when N is below 36.
+48. The decoder then accepts one line per max(16, ceil(576 / N)) clk_ck cycles. The scheduler spaces reads by 16
+clk_ck, so the block is built for N of 36 or more. The value is chosen under Sizing.
 
 Data flow
 ---------
 
-Write. The front end takes a line in two 256-bit beats, compares its address with the 64 live slots and with
-the read queue, and writes it into a free slot: beat 0 into macros 0 to 3, beat 1 into macros 4 to 7. The staged
-line crosses to clk_ck, the encoder computes the 40 parity bits, and parity with metadata is written into macro
-8. The slot's ready flag is set in clk_fe one cycle after that write, because the macro has no timing arc from
-wclk to rclk and a read in the same cycle returns the old word. The scheduler reads the whole slot, 640 bits, in
-one clk_dfi cycle into the slot register in the spine, and the write gearbox sends it west as eight 72-bit
-beats with their mask bits.
+Write. The front end takes a line in two 256-bit beats into its staging registers and compares its address
+with the 64 live slots and with the reads it holds. It then allocates a free slot and writes beat 0 into macros
+0 to 3 and beat 1 into macros 4 to 7 in the next two clk_fe cycles. The staged line crosses to clk_ck, the
+encoder computes the 40 parity bits in seven 77-bit steps, and parity with metadata is written into macro 8.
+One clk_fe cycle after that write the line is pushed into the front end's four-entry ready queue, because the
+macro has no timing arc from wclk to rclk and a read in the same cycle would return the old word. Allocation
+waits for the encoder to be free and for room in the ready queue, counting a line about to be pushed. The
+head of the ready queue is offered to the scheduler with its slot, line address and tag.
 
-Verify and rewrite. Each write is followed by a verify read of its line. The slot register is loaded again
-ahead of the read data, and its beats go to the comparator in step with the read-back beats on the same 80-wire
-stream. The comparator counts failed bits and ORs each group into the rewrite mask. A line passes with at most
-one failed bit. Otherwise, while rewrites remain, the mask crosses to clk_fe, is written into macro 9, and one
-clk_fe cycle later the slot is ready again as a rewrite. A rewrite sends the buffered codeword again with
-dfi_wrdata_mask set to the inverse of the stored mask, so only failed groups are written. A retired slot returns
-a write response and becomes free.
+The scheduler starts a burst by reading the slot from all ten macros in one clk_dfi cycle. There is no slot
+register: the macros hold the words on their read ports while the write gearbox in the spine, an 8:1
+multiplexer of 72-bit beats with their 8 mask bits, loads one beat per clk_dfi cycle into an 80-bit register.
+Only that beat stream goes west. The next slot is read just after the eighth beat is taken, so writes run back
+to back with no gap on the data bus.
+
+Verify and rewrite. Each write is followed by a verify read of its line. The slot is read again through the
+same gearbox ahead of the read data, and the DFI gearing takes each expected beat in the same cycle as the
+read-back beat. The comparator classifies each line as having no, one or several differing bits and ORs each
+group into the rewrite mask. A line passes with at most one failed bit. Otherwise, while rewrites remain, the
+mask crosses to clk_fe and is written into macro 9, and one clk_fe cycle later a clk_fe event marks the line
+ready again as a rewrite. A rewrite sends the buffered codeword again with dfi_wrdata_mask set to the inverse
+of the stored mask, so only failed groups are written. A retired slot returns a write response and becomes
+free. Tags, line addresses and retry counts travel with each line through the ready queue and the scheduler's
+queues, so no unit looks them up by slot.
 
 Read. A read whose line matches no live slot is issued from the head of the read queue when a return-buffer
-entry is reserved for it, so DFI read data is never stalled. The decoder takes the burst at 36 bits per clk_ck
-cycle: syndromes while the burst arrives, the key-equation solver in at most 16 cycles, then the Chien search
-and correction. The corrected line leaves as a 144-bit stream, one quarter per clk_fe cycle, crosses the write
-buffer's spine to the return buffer in the east band, and goes out in two 256-bit beats.
+line is reserved for it by a scheduler credit, so DFI read data is never stalled. The decoder takes the burst at
+36 bits per clk_ck cycle: syndromes while the burst arrives, the key-equation solver in 8 cycles, then the Chien
+search and correction. The corrected line leaves as a 144-bit stream, one quarter per clk_fe cycle, crosses the
+write buffer's spine to the seven-line return buffer in the east band, and goes out in two 256-bit beats.
+
+Codec latencies, in clk_ck cycles, as seen by the receiving clock:
+
+============================================================== ==============================
+step                                                           clk_ck
+============================================================== ==============================
+encoder, start to done seen by clk_fe                          12
+decoder, first beat in to first quarter seen by clk_fe         48 for a line starting at
+(N = 36)                                                       ck_phase 0, 50 at ck_phase 2
+decoder at N = 24 and N = 48                                   56 or 58, and 44 or 46
+key-equation solver                                            8
+verify, last beat in to done seen by clk_dfi                   2, or 3 for a line that ends
+                                                               in ck_phase 1 or 3
+read command at the DFI port to fe_rdata beat 0                92 or 94
+============================================================== ==============================
 
 Batching and ordering
 ---------------------
 
-A slot runs through these states: free, filling, encoded, ready, written, verifying, and then retired or ready
-again as a rewrite. It is live from allocation until retirement.
+A slot is live from allocation until retirement. In between, the line is filled and encoded in the front end,
+waits in the ready queue, is taken into the scheduler's eight-entry write queue, is written and verified, and
+is then retired or queued again as a rewrite. The scheduler takes a line only while its write queue and its
+verify reads in flight together hold fewer than eight lines.
 
-Ready slots, first writes and rewrites alike, are issued in batches. A batch closes and is issued at once when
-any of these holds:
+Lines in the write queue, first writes and rewrites alike, are issued in batches. A batch closes and is issued
+at once when any of these holds:
 
 1. the front end holds a write on a live line;
 2. the head read waits on a live slot, which counts as no read ready;
-3. 48 of the 64 slots are occupied;
-4. the oldest ready slot has seen eight reads pass it, or, for a rewrite, READ_PASS_LIMIT reads counted from its
-   verify decision, after which no further read issues until the rewrite is issued;
-5. no read has issued for 16 clk_dfi cycles while a slot is ready;
-6. eight slots are ready.
+3. removed: a high-water mark of 48 occupied slots, which cannot fire (below);
+4. a line waiting in the write queue has seen eight reads issue since the scheduler took it, or a rewrite has
+   seen READ_PASS_LIMIT reads issue since its verify read command;
+5. no read or verify read has issued for 16 clk_dfi cycles while a line is ready;
+6. eight lines are ready.
 
-A batch takes every ready slot at the moment it closes, at most eight. Its writes go back to back, then its
-verify reads back to back, and then reads resume. A slot is never in two batches. Rule 5 keeps a ready write
-from waiting on a channel whose reads have stopped, whether the queue is empty, the head read is blocked or
-the return buffer is full.
+Rule 3 was removed because allocation waits for room in the ready queue, and the scheduler takes no more lines
+than its write queue holds, so at most about 16 slots are live at once and 48 is never reached. The other
+rules keep their numbers.
+
+A batch takes the ready lines at the head of the write queue when it closes, up to the first that is not ready
+(a rewrite whose mask is not yet written), at most eight. Its writes go back to back, then its verify reads
+back to back, and then reads resume. A verify read is issued only while the front end's eight-entry response
+queue has room for its outcome, so a retirement never waits. A slot is never in two batches. Rule 5 keeps a
+ready write from waiting on a channel whose reads have stopped, whether the queue is empty, the head read is
+blocked or the return buffer is full.
+
+Read passing is counted from the verify read command. Once READ_PASS_LIMIT reads have issued after a line's
+verify read, no further read issues until that line is retired or its rewrite's write command is issued.
 
 Ordering follows acceptance for each line, and a write is accepted with its second beat:
 
@@ -124,7 +158,7 @@ The scheduler and the testbench's device model use the same fixed DFI timing, in
 read to write. Commands are issued only after dfi_init_complete.
 
 Reads. One read command every eight clk_dfi cycles fills the data bus, which is one line per 16 clk_ck. The
-decoder keeps up at N = 36, because 576 / 36 = 16.
+decoder keeps up at N = 36, because 576 / 36 = 16. The sustained read run measures 16.0 clk_ck a line.
 
 Mix. A batch of k writes pays one write-to-read turnaround. The data bus is idle from the last write beat until
 the first read beat, 6 + 20 = 26 cycles, and for the 2-cycle gap before the next batch. A batch of k writes,
@@ -147,38 +181,44 @@ k       T(k)         cycles a line
 A rewrite adds one write and one verify read, 32 cycles, to a later batch. With 1% of writes rewritten once,
 that is 0.01 x 32 / 3 = 0.11 cycles a line. The batches formed by rule 4 in a 2:1 mix hold about four writes,
 because eight reads pass while four writes arrive, so the mix runs at about 23.8 cycles a line against the 25
-required.
+required. The workload run measures 23.8.
 
-Read return buffer. An entry is reserved at the read command and freed when the host takes the second beat.
-At N = 36 the decoder returns the first corrected quarter 44 to 46 clk_ck after the first beat enters it:
+Read return buffer. A line of the buffer is reserved when the scheduler registers the read command, by taking
+one of its seven credits, and the credit returns when the front end frees the line. At N = 36:
 
 ==================================================== ==========================
 step                                                 clk_ck after the command
+                                                     at the DFI port
 ==================================================== ==========================
+credit taken at the command register                 -2
 first beat at the DFI port                           20
-first beat into the decoder                          22 to 23
-first corrected quarter out                          66 to 69
-last quarter out, line complete in the buffer        82 to 85
-fe_rdata_valid, beat 0 taken                         about 89
-beat 1 taken, entry free                             about 93
-free entry seen by the scheduler                     about 95
+first beat into the decoder                          24
+first corrected quarter taken by clk_fe              72
+line complete in the buffer                          88
+fe_rdata_valid with beat 0                           92
+beat 0 taken, beat 1 loaded, line free               96
+credit back in the scheduler                         100
 ==================================================== ==========================
 
-At one read per 16 cycles, an entry held for 95 cycles needs ceil(95 / 16) = 6 entries. The buffer holds six
-lines. The margin is one cycle at N = 36, and it grows for N above 36 (shorter decoding) and for N below 36
-(reads spaced further apart).
+The figures are for a read whose first beat enters the decoder at ck_phase 0, and a read at ck_phase 2 adds 2
+cycles. A line is therefore held for 102 to 104 clk_ck. At one read per 16 cycles that needs
+ceil(104 / 16) = 7 lines, and the buffer holds seven. Six would limit reads to about one per 17 cycles. The
+margin is 8 cycles at N = 36, and it grows at N = 48, where the decoder is 4 cycles faster.
 
-Verify turnaround. The decision is taken at most 12 clk_ck cycles after the clk_dfi edge that takes the last
-read-back beat into the DFI port register:
+Verify turnaround. The decision register is loaded 4 clk_ck cycles after the clk_dfi edge that takes the last
+read-back beat into the DFI port register, against the 12 allowed:
 
 =============================================================== ========
 stage                                                           clk_ck
 =============================================================== ========
-second 36-bit half of the last beat handed to clk_ck            2
-comparator count and mask complete, done aligned to clk_dfi     8
-decision register in the scheduler                              2
-total                                                           12
+first 36-bit half of the last beat at the comparator            1
+second half at the comparator                                   2
+done, pass and mask, changing at the start of ck_phase 1 or 3   3
+decision register in the scheduler                              4
 =============================================================== ========
+
+The comparator takes verify beats straight from the gearing's clk_ck registers, and the decoder takes read
+beats one clk_ck later, so that a read line starts at ck_phase 0 or 2.
 
 Clocking
 --------
@@ -206,12 +246,38 @@ clk_fe cycle to two clk_ck cycles, and then only while the logic on clk_fe is in
 
 Crossing rule. Every signal between clk_ck, clk_dfi and clk_fe goes from a register straight to a register in
 the other domain, with at most a 2:1 mux between them. Each such path is timed as a single-cycle path, 833 ps
-between clk_ck and a divided clock and 1,667 ps between clk_dfi and clk_fe, with no exception. A fast domain
-samples a slow register once per slow cycle, in its first fast cycle (clk_ck at ck_phase 0 or 2 for clk_dfi and
-at ck_phase 0 for clk_fe, clk_dfi at dfi_phase 0). A fast register read by a slow domain changes only at the
-start of a slow cycle and holds for the whole slow cycle, so a one-cycle event is seen exactly once. The
-crossing registers are placed next to each other, so the 833 ps window is spent on skew margin and not on
-logic.
+between clk_ck and a divided clock and 1,667 ps between clk_dfi and clk_fe, with no exception. The crossing
+registers are placed next to each other, so the 833 ps window is spent on skew margin and not on logic.
+
+No crossing register pair acts on an edge that both clocks share. In zero-delay simulation the divided clocks
+rise a delta after clk_ck, so a clk_ck register that changes on a shared edge is seen new there, while in
+silicon it is seen old. A register read by a slower clock therefore changes only on an edge that the slower
+clock does not have, and holds until the slower clock has taken it, so a one-cycle event is seen exactly once.
+A register that reads a slower clock's register samples only on an edge that the slower clock does not have:
+
+============== ===================================== =====================================================
+crossing       launching register changes            capturing register samples
+============== ===================================== =====================================================
+clk_ck to      at the start of ck_phase 1 or 3       every clk_dfi edge
+clk_dfi
+clk_ck to      at the start of ck_phase 1            every clk_fe edge
+clk_fe
+clk_dfi to     at the start of a clk_fe cycle (see   every clk_fe edge
+clk_fe         below)
+clk_dfi to     on its own edges                      at the edge that starts ck_phase 1 or 3
+clk_ck
+clk_fe to      on its own edges                      at the edge that starts ck_phase 1
+clk_ck
+clk_fe to      on its own edges                      at the edge that starts dfi_phase 1
+clk_dfi
+============== ===================================== =====================================================
+
+Two groups of registers act on shared edges. The scheduler's events to the front end (the offer and read
+takes, the read-issued event and the verify decision) change at the start of dfi_phase 0, which is a clk_fe
+edge, and are held for exactly one clk_fe cycle. clk_dfi and clk_fe come from matching muxes on one divider
+state and rise in the same simulation step, so the front end sees these events old at that edge in simulation
+as in silicon. The reset registers rst_dfi and rst_ck sample their clk_fe source at every edge, and their
+timing is given under Resets.
 
 hclk and clk_pt are asynchronous to the channel. Configuration crosses from hclk in a held register with a
 toggle through ``wve_sync`` and an acknowledge back, and the counters cross the other way by snapshot, toggle
@@ -220,7 +286,9 @@ cannot change them while the other side samples them. The pass-through never mee
 
 Modes. ``func``, and ``shift`` at 200 MHz on clk_ck. With scan_mode = 1 every register is clocked from clk_ck:
 the dividers are bypassed and the hclk and clk_pt roots are muxed to clk_ck. There are 16 chains, ordered by
-clock tree and location, with a lockup latch where a chain changes tree. Clock gates are ICG cells whose test
+clock tree and location. Chains 0 to 13 hold the clk_ck, clk_dfi and clk_fe registers, with a lockup latch
+where a chain changes tree, chain 14 the hclk registers and chain 15 the pass-through, so no chain joins clocks
+that are asynchronous in functional mode. Clock gates are ICG cells whose test
 enable is scan_en, and their enables are forced to 1 while their domain is in reset, so every register behind a
 gate sees its reset.
 
@@ -277,31 +345,52 @@ AHB              ahb_hresetn, active low, deasserted      hclk alone
                  synchronously to hclk
 ================ ======================================== ==========================================
 
-rst_n passes one ``wve_sync`` in the clk_fe domain. When the request rises, chan_stop rises at once: front-end
-ready and valid outputs fall and the scheduler issues no new command. rst_fe follows one clk_fe cycle later.
-rst_dfi and rst_ck follow eight clk_fe cycles after the request, taken from clk_fe registers by a clk_dfi and a
-clk_ck register, so that a write burst already issued (write latency 14 plus burst 16, 30 clk_ck) completes with
-its own data and mask. Without that drain the data and mask registers would clear to zero in mid-burst and
-store an all-zero line, which is a valid codeword and would read back clean. On release, rst_ck and rst_dfi
-fall first, rst_fe one clk_fe cycle later and chan_stop one clk_fe cycle after that, so the ports open only
-when every domain behind them runs. The pass-through has no reset.
+rst_n passes one ``wve_sync`` in the clk_fe domain, in ``wve_clkgen``, and every domain reset is taken from
+it in a fixed order. One clk_fe cycle after the synchronized request rises, chan_stop rises: front-end ready
+and valid outputs fall and the scheduler issues no new command. rst_fe follows one clk_fe cycle later. rst_dfi
+and rst_ck follow eight clk_fe cycles after chan_stop, taken from one clk_fe register by a clk_dfi and a clk_ck
+register. On release,
+rst_ck and rst_dfi fall first, rst_fe one clk_fe cycle later and chan_stop one clk_fe cycle after that, so the
+ports open only when every domain behind them runs. The pass-through has no reset.
 
-Channel reset length. Counted in clk_ck cycles after rst_n falls, with the synchronizer taking 8 to 12 cycles
-each way:
+The scheduler also has its own two-stage synchronizer of rst_n in clk_dfi (``u_sched.u_reset_sync``). It is
+used only to stop new DFI commands, so that no command is issued later than 3 clk_fe cycles after rst_n falls,
+and it resets nothing.
+
+A write burst already issued runs to its end through the reset with its own data and mask. The DFI write-data
+enables, the scheduler's data-cycle history and the write gearbox have no reset. They clear themselves, because
+the command register holds no command while the domain is in reset. If those registers cleared in mid-burst,
+the device would store an all-zero line, which is a valid codeword and would read back clean.
+
+Sequence, in clk_ck edges after the rst_n edge, from simulation. A metastable first sample in the synchronizer
+adds up to 4 to every figure.
+
+=============== ====================== ======================
+register        after rst_n falls      after rst_n rises
+=============== ====================== ======================
+chan_stop       9 to 12                17 to 20
+rst_fe          13 to 16               13 to 16
+rst_ck          42 to 45               10 to 13
+rst_dfi         43 to 46               11 to 14
+=============== ====================== ======================
+
+Channel reset length. Counted in clk_ck cycles, with the metastable sample added where it lengthens a term:
 
 =============================================================== ========================
 requirement                                                     rst_n low at least
 =============================================================== ========================
-rst_dfi and rst_ck asserted (12 + 32 + 2 = 46, released at      40
-rst_n rise + 8 or later)
-last read burst issued before chan_stop arrived (12 + 36 + 2    42
-= 50) before the read gearbox leaves reset
-hclk side sees the channel in reset (3 hclk, 9 clk_ck)          47
+rst_dfi and rst_ck asserted at all (nine clk_fe cycles of the   40
+request)
+last read burst, issued at most 12 cycles after the fall,       39
+taken by the port register 36 + 2 cycles later, before the
+read gearbox leaves reset (12 + 38 - 11)
+hclk side sees the channel in reset: rst_dfi held for 3 hclk    48
+(9 clk_ck) between 50 after the fall and 11 after the rise
 phy_sync window, from 60 cycles after rst_n falls, still open   61
 channel minimum                                                 96
 =============================================================== ========================
 
-96 clk_ck leaves a phy_sync window of 36 cycles and at least 35 cycles of margin on every other term. Read
+96 clk_ck leaves a phy_sync window of 36 cycles and at least 48 cycles of margin on every other term. Read
 beats that still arrive after the gearbox leaves reset find no read outstanding and are dropped and counted as
 stray beats.
 
@@ -309,7 +398,9 @@ AHB reset length. ahb_hresetn is the hclk domain's own synchronous reset, timed 
 transfer in the first hclk cycle after it completes. It must be low for at least 8 hclk cycles (20 ns). A
 configuration toggle in flight reaches the channel side within three clk_dfi cycles (5 ns), and its acknowledge
 returns through the two-stage synchronizer within three hclk cycles, so no toggle is in flight when the reset
-ends. The hclk side sends no configuration while in reset.
+ends. The hclk side sends no configuration while in reset. The register unit bench passes with 4 hclk, and
+the 8 required leave margin over it. A limit written over AHB is in use on the channel side at most 4 hclk
+plus 8 clk_dfi cycles after the write's data phase.
 
 A reset of one domain alone:
 
@@ -322,6 +413,28 @@ A reset of one domain alone:
 
 No port takes a transfer while the logic behind it is in reset.
 
+Sizing
+------
+
+The first synthesis of the whole block (the flow's synthesis, ASAP7 LVT cells, flat) gave these counts, each
+including the ten macros:
+
+================ ============ ======================================
+CHIEN_POSITIONS  cells        read rate of the decoder
+================ ============ ======================================
+24               58,655       one line per 24 clk_ck
+36               59,521       one line per 16 clk_ck
+48               60,416       one line per 16 clk_ck (12 in the
+                              Chien search)
+================ ============ ======================================
+
+The parameter moves the count by only about 1,800 cells over its legal range, so no legal value brings the
+block to 50,000. It stays at 36, the least value that sustains one read per 16 clk_ck as required, and the
+block is about 20% above its planned size. Most cells are the 14,330 flip-flops (the decoder's line buffer, the
+read return buffer, the address table and the pass-through) and their multiplexers. The synthesized chip area
+at 36 is 10,952 um2, of which 2,293 um2 is the macros' Liberty area. These are figures from the first
+synthesis.
+
 Floorplan
 ---------
 
@@ -331,32 +444,31 @@ A / 0.54, and the die width W solves
 
     (W - 2m) (1.3 W - 2m) = A / 0.54,
 
-rounded up to a 0.4 um step, with the die height 1.3 W on the matching 0.52 um step. The estimate before
-synthesis is A = 9,000 um2 (ten macros of 8.36 x 28 um, 2,341 um2, and about 6,660 um2 of cells):
+rounded up to a 0.4 um step, with the die height 1.3 W on the matching 0.52 um step. The flow computes A from
+the netlist's instance outlines, which count each macro at its LEF size of 8.36 x 28 um, so A is 8,659 um2 of
+cells and 2,341 um2 of macros:
 
-========================== =============================
-figure                     estimate before synthesis
-========================== =============================
-core area needed           16,667 um2
-die                        117.2 x 152.36 um
-core                       112.88 x 148.04 um
-utilization                53.9%
-========================== =============================
-
-The first synthesis replaces A, and the flow computes the outline from the synthesized netlist by the same
-formula.
+========================== ============================= =============================
+figure                     estimate before synthesis     first synthesis, as used
+========================== ============================= =============================
+A, cells and macros        9,000 um2                     11,000 um2
+core area needed           16,667 um2                    20,370 um2
+die                        117.2 x 152.36 um             129.2 x 167.96 um
+core                       112.88 x 148.04 um            124.88 x 163.64 um
+utilization                53.9%                         53.8%
+========================== ============================= =============================
 
 Bands. The core is divided west to east in proportion 18 : 40 : 32 : 25, following the data flow:
 
 ============== ============ ====================================================================
-band           width (est.) contents
+band           width        contents
 ============== ============ ====================================================================
-west           17.7 um      clk_ck entry, dividers and reset synchronizers at mid-height, DFI port
+west           19.55 um     clk_ck entry, dividers and reset synchronizers at mid-height, DFI port
                             registers and gearboxes, scheduler
-center-west    39.3 um      decoder and comparator; the pass-through crosses it north to south
-center-east    31.4 um      write buffer: two macro columns and the 14 um spine between them
-east           24.5 um      front-end port registers along the edge, staging registers and encoder,
-                            read return buffer
+center-west    43.44 um     decoder and comparator; the pass-through crosses it north to south
+center-east    34.75 um     write buffer: two macro columns and the 14 um spine between them
+east           27.15 um     front-end port registers along the edge, staging registers and encoder,
+                            ready queue, read return buffer
 ============== ============ ====================================================================
 
 Macros. Two columns of five macros face each other across the 14 um spine, centered in the write-buffer band.
@@ -367,11 +479,12 @@ M4 pins on their tracks. The data macros 0 to 7 and macro 8 (parity and metadata
 slot, and macro 9 (mask) is written alone.
 
 Wiring over the columns. A column blocks every east-west signal layer except M6, which has 2,190 tracks over
-140 um and at most about 1,800 usable after its straps and the router's derating. Only narrow streams cross it: going west, one 72-bit beat
-with its 8 mask bits per clk_dfi cycle, shared by writes and verify; going east, the 144-bit corrected stream
-and the 64-bit rewrite mask; and the 256-bit write data beat from the front end over the east column. With
-about 150 control wires each column carries fewer than 600 wires. The spine holds the write-buffer address,
-enable and mask registers, the 640-bit slot register with the write gearbox, and the macros' hold buffers.
+140 um and at most about 1,800 usable after its straps and the router's derating. Only narrow streams cross
+it: going west, one 72-bit beat with its 8 mask bits per clk_dfi cycle, shared by writes and verify; going
+east, the 144-bit corrected stream and the 64-bit rewrite mask; and the 256-bit write data beat from the front
+end over the east column. With
+about 150 control wires each column carries fewer than 600 wires. The spine holds the macros' read address
+and enable registers, the write gearbox with its 80-bit beat register, and the macros' hold buffers.
 
 Pins. West edge: DFI (189 pins) and clk_ck, rst_n, phy_sync and test (37 pins). East edge: front end (661
 pins). North edge: AHB (84 pins) toward the west half and pt_out (288 pins) spread over the codec's width.
@@ -402,17 +515,17 @@ release of a held write and a waiting read at one retirement, a full return buff
 read data until a write response, and a channel that goes idle with a ready write. It explores 2.5 million
 states in about 50 s on two threads. It leaves out timing, the clock crossings, resets and the decoder.
 
-Pipeline model (``wve_pipeline.m``). One rule firing is one clk_dfi edge, and the clk_fe registers change on
-every second edge. The model holds the scheduler's tables (slot states, ready flags, the read queue head,
-batch state, read-pass counters, the 16-cycle idle timer), the front end's slot table, staging, read queue and
-return buffer, and the macro words. It uses the DFI timing above in clk_dfi cycles, the decision 6 cycles after
-the last verify beat, the corrected line in the return buffer 44 cycles after the command, and a two-cycle encoder. The scheduler sees
-front-end tables one cycle late through its crossing registers, and its pulses to the front end are held for a
-whole clk_fe cycle. It has only the stalls and bypasses stated in this specification. Besides the message
-model's checks, it checks that the slot register never loads a codeword or mask older than the one in force.
-Its size is two lines, two slots, two writes, two reads and one write error, and it explores 320,000 states in
-about 120 s on two threads, most of it proving liveness. It leaves out the full-size limits (eight reads, 48 of 64 slots,
-batches of eight), resets, the AHB crossing and beat-level data.
+Pipeline model (``wve_pipeline.m``). One rule firing is one clk_dfi edge, and the clk_fe registers change on every
+second edge. The model holds the scheduler's tables (slot states, ready flags, the read queue head, batch state,
+read-pass counters, the 16-cycle idle timer), the front end's slot table, staging, read queue and return buffer,
+and the macro words. It uses the DFI timing above in clk_dfi cycles, the decision 6 cycles after the last verify
+beat, the corrected line in the return buffer 44 cycles after the command, and a two-cycle encoder. The scheduler
+sees front-end tables one cycle late through its crossing registers, and its pulses to the front end are held for
+a whole clk_fe cycle. It has only the stalls and bypasses stated in this specification. Besides the message
+model's checks, it checks that the slot register never loads a codeword or mask older than the one in force. Its
+size is two lines, two slots, two writes, two reads and one write error, and it explores 320,000 states in about
+120 s on two threads, most of it proving liveness. It leaves out the full-size limits (eight reads, 48 of 64
+slots, batches of eight), resets, the AHB crossing and beat-level data.
 
 Counterexamples. Each of these was found by a run with one rule removed, and each is a testbench case:
 
@@ -452,6 +565,19 @@ read                    the second read waits on it, issues only at cycle 68, af
 Every one of these runs is part of ``make model``, which requires each to fail with its own message, so the
 models are seen to fail when a rule is broken. With every rule in place both models pass.
 
+The models follow the protocol as first specified, and the RTL differs from them in these ways:
+
+- The RTL has no high-water rule. The models close a batch when both of their two slots are occupied, while in
+  the RTL the ready queue and the write queue keep the live slots to about 16 of 64.
+- The RTL counts read passing from the verify read command, and the models from the decision. The RTL's count
+  starts earlier, so no more reads pass than in the models.
+- In the RTL a line carries its tag, address and retry count through the ready queue and the scheduler's
+  queues, where the pipeline model keeps them in slot tables with a ready flag per slot.
+- The RTL takes its decision 2 clk_dfi cycles after the last verify beat, where the pipeline model takes 6,
+  and its encoder takes 12 clk_ck.
+
+The models have not been run again with these changes.
+
 Decisions. Writing the models required these decisions, which the interface document states as outcomes:
 
 - A write is held while a read to its line accepted before it is still in the read queue. Without it a read
@@ -460,7 +586,7 @@ Decisions. Writing the models required these decisions, which the interface docu
   withhold write responses for read data. A host that waits on a later write can hang the channel, because
   that write may be held behind a read that needs a return entry.
 - Closing rule 5 is required. Rules 1 to 4 and 6 leave a ready write stranded when reads stop or are blocked.
-- A rewrite is ready only through the clk_fe-side flag set one cycle after its mask is written.
+- A rewrite is ready only through a clk_fe-side event one cycle after its mask is written.
 - A ready flag is cleared when the batch takes the slot, and the scheduler ignores the lagging copy of the flag
   while it holds the slot. The copy is never stale when the scheduler returns the slot, because a verify takes
   far longer than the crossing.
@@ -468,7 +594,8 @@ Decisions. Writing the models required these decisions, which the interface docu
   scheduler's copy within five clk_dfi cycles of the issue, and the next read command is at least eight cycles
   later.
 - A write's beat 1 and a read to its line in the same clk_fe cycle count as write first.
-- The read-pass count for a rewrite starts at the verify decision.
+- The read-pass count for a rewrite starts at the verify decision in the models. The RTL starts it at the
+  verify read command.
 
 Verification
 ------------
@@ -478,3 +605,24 @@ timing, stores groups whose mask bit is 0, injects write and read errors, and ch
 ``FIGURE read_cycles_per_line`` from a sustained read run and ``FIGURE mix_cycles_per_line`` from a 2:1 run
 with 1% of writes failing verify once, and the second run gives the activity for power. The macro has only a
 typical timing view, so it takes a 10% derate, and every figure that rests on it is an estimate.
+
+The runs are selected with ``+test=``:
+
+================= ===================================================================================
+run               contents
+================= ===================================================================================
+sustained_reads   1,000 reads with up to four errors, read_cycles_per_line (16.0)
+workload          2:1 mix with 1% of writes failing once, mix_cycles_per_line (23.8)
+mixed_traffic     small line pool with back-pressure, read errors and stuck writes
+error_counts      read errors in data, metadata and parity, uncorrectable lines, counters
+verify_fail       a single write on an idle channel, rewrites of changing groups, RETRY_LIMIT 0 to 3
+ordering          same-line cases, held writes, read data withheld by the host, latency bounds
+resets            channel reset during a read burst and in each write-burst cycle, stray beats
+phy_sync          phy_sync outside reset, before its window and inside it
+ahb_registers     registers, errors, first transfer after ahb_hresetn, AHB reset in each transfer cycle
+reset_limits      limits written twice, each domain reset alone, limits checked by behavior
+resets_together   both resets from traffic, rst_n falling in each clk_ck cycle of a clk_fe cycle
+================= ===================================================================================
+
+Unit benches cover the codec (``make codec-test``, the decoder at 24, 36 and 48 positions), the clock
+generator, the registers, the kit-cell wrappers and the pass-through (``make infra-test``).
