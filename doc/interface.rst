@@ -282,14 +282,17 @@ by one retirement
 reads and writes to different lines     the order of their commands on the DFI is free; write responses
                                         follow retirement, read data follows acceptance
 read passing a pending rewrite          reads to other lines may be issued while a rewrite is pending;
-                                        counting from 6 clk_dfi cycles after the last data cycle of the
-                                        failed verify read, at most READ_PASS_LIMIT read commands are
-                                        issued before the rewrite's write command
-write buffer full                       fe_wr_ready stays 0 until a slot retires; reads continue
+                                        counting from a line's verify read command, at most
+                                        READ_PASS_LIMIT read commands are issued until the line is
+                                        retired, or, when it is rewritten, until the rewrite's write
+                                        command
+write buffer or its ready queue full    a complete line waits in staging with fe_wr_ready at 0 until it
+                                        takes a slot; reads continue
 read queue full                         fe_rd_ready is 0
 read return buffer full                 no read command is issued until a return-buffer entry is free,
                                         so DFI read data is never stalled; ready writes are issued
-write response queue full               retirement waits; the slot stays live
+write response queue full (8            no further verify read is issued until a response is taken;
+responses)                              the slots stay live; reads continue
 ready write on an idle or blocked       the write is issued (latency bounds above)
 channel
 stray DFI read beat                     dropped and counted in STRAY_BEATS
@@ -315,11 +318,13 @@ No port takes a transfer while the logic behind it is in reset.
 reset               minimum length what it does alone
 =================== ============== ========================================================================
 channel (rst_n low) 96 clk_ck      fe_wr_ready and fe_rd_ready fall, fe_wrsp_valid and fe_rdata_valid fall,
-                                   within 3 clk_fe cycles of rst_n falling; no new DFI command is issued
-                                   from then on; a write burst already issued completes with its own data
-                                   and mask; every accepted write, read, response and read data not yet
-                                   taken is lost; the counters restart at 0 and the channel takes the
-                                   register values again after the reset; the AHB port keeps working
+                                   at the third clk_fe edge after rst_n falls (the fourth when the first
+                                   sample is metastable); no DFI command is issued later than 3 clk_fe
+                                   cycles after rst_n falls; a write burst already issued completes with
+                                   its own data and mask; every accepted write, read, response and read
+                                   data not yet taken is lost; the counters restart at 0 and the channel
+                                   takes the register values again after the reset; the AHB port keeps
+                                   working
 AHB (ahb_hresetn    8 hclk         the registers read their reset values; a transfer in progress is
 low)                               abandoned; the channel keeps running with the limits it had and is sent
                                    the reset values after the reset; the counters read 0 until the
@@ -364,7 +369,8 @@ read-only register, gets a two-cycle ERROR response (ahb_hreadyout = 0 and ahb_h
 ahb_hreadyout = 1 and ahb_hresp = 1) and has no effect. ahb_hreadyout is 1 during reset.
 
 Crossing to the channel. After a write to a limit, STATUS[1] is 1 until the channel has taken the new value,
-which takes at most 16 hclk cycles while the channel is out of reset. While the channel is in reset, STATUS[1]
+which takes at most 16 hclk cycles while the channel is out of reset. The channel uses the new value at most
+4 hclk plus 8 clk_dfi cycles after the write's data phase. While the channel is in reset, STATUS[1]
 stays 1 and the update is taken when the channel leaves reset. A counter shows an event at most 32 hclk cycles
 after it.
 

@@ -399,8 +399,7 @@ transfer in the first hclk cycle after it completes. It must be low for at least
 configuration toggle in flight reaches the channel side within three clk_dfi cycles (5 ns), and its acknowledge
 returns through the two-stage synchronizer within three hclk cycles, so no toggle is in flight when the reset
 ends. The hclk side sends no configuration while in reset. The register unit bench passes with 4 hclk, and
-the 8 required leave margin over it. A limit written over AHB is in use on the channel side at most 4 hclk
-plus 8 clk_dfi cycles after the write's data phase.
+the 8 required leave margin over it.
 
 A reset of one domain alone:
 
