@@ -3,9 +3,9 @@ Anthem-WVE design review
 
 The specification was reviewed before design work by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Every row below was shown with a failing case, and the specification was fixed as stated. Testbench runs are
-named by their ``+test=`` name. The run names are provisional, and the table will be checked against the
-testbench when its runs are complete.
+design's own hazards. Every row below was shown with a failing case, and the specification was fixed as
+stated. Where the design as built meets a row differently from the fix first adopted, the row gives the fix as
+built. Testbench runs are named by their ``+test=`` name, and a case that nothing covers yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +21,12 @@ testbench when its runs are complete.
        channel, a batch of three never fills, A never retires, and the write channel hangs. A read to A
        blocks the read queue the same way.
      - high
-     - A batch closes at once when a held write or the head read matches a live slot, at the high-water mark,
-       or when the oldest ready write has seen eight reads pass. A head read waiting on a live slot counts as
-       no read ready.
-     - Murphi message model (run with these rules removed), ``dr1_same_line`` with a completion bound
+     - A batch closes at once when a held write or the head read matches a live slot, or when a waiting
+       write has seen eight reads pass. A head read waiting on a live slot counts as no read ready. A
+       high-water rule adopted with these was removed, because allocation waits for room in the ready queue,
+       so at most about 16 slots are live and the mark is never reached.
+     - Murphi message model (run with these rules removed), ``ordering`` (two writes to one line and a read
+       stream, finished within a stated bound)
    * - DR-2
      - A read issued just before rst_n falls returns its burst 20 to 36 clk_ck later. After a 16-cycle reset
        that burst is framed as the next read's line, a clean codeword of the wrong address, and every later
@@ -32,24 +34,26 @@ testbench when its runs are complete.
      - high
      - Channel reset of at least 96 clk_ck. The read gearbox takes beats only in cycles in which it drives
        dfi_rddata_en, and drops and counts every other valid beat.
-     - ``resets`` (read burst in flight at the minimum length, read in the first clk_fe cycle after),
-       ``error_counts`` (unsolicited beats)
+     - ``resets`` (read burst in flight at the minimum length, a read and a write in the first clk_fe cycle
+       after, unsolicited beats), ``ahb_registers`` (unsolicited beats counted)
    * - DR-3
      - Each macro column is a 140 um block that only M6 crosses, with at most about 1,800 usable tracks. The
        first floorplan sent about 1,970 wires west across it (slot read, staged line, corrected line, parity,
        mask, control), so global routing overflows there.
      - high
-     - Slot register and write gearbox in the spine, so one 72-bit beat with 8 mask bits goes west. Encoder
-       east beside the staging registers, corrected line as a 144-bit stream, write data as one 256-bit beat.
-       Fewer than 600 wires over each column.
-     - flow: first global route of the designed floorplan, congestion map and overflow in ``runs/``
+     - Write gearbox in the spine, taking the slot from the macros' read ports, so one 72-bit beat with 8
+       mask bits goes west. Encoder east beside the staging registers, corrected line as a 144-bit stream,
+       write data as one 256-bit beat. Fewer than 600 wires over each column.
+     - flow: first global route of the designed floorplan (``make grt``), congestion and overflow in
+       ``runs/``; its record there is not yet written
    * - DR-4
      - On a quiet channel a rewrite is issued within two clk_dfi cycles of its decision, while its mask
        reaches macro 9 through clk_fe four cycles later, so the rewrite uses the previous mask. The macro's
        Liberty view has no wclk-to-rclk arc, so timing analysis cannot see it.
      - medium
-     - A slot is ready for a first write or a rewrite only by a clk_fe-side flag set one cycle after its
-       parity or mask word is written.
+     - A first write is pushed into the front end's ready queue one clk_fe cycle after its parity and
+       metadata word is written, and a rewrite is marked ready by a clk_fe event one cycle after its mask
+       is written.
      - ``verify_fail`` (one failing write on an idle channel, device model checks the rewritten groups),
        Murphi pipeline model
    * - DR-5
@@ -66,8 +70,8 @@ testbench when its runs are complete.
      - medium
      - Every clk_fe rising edge is a clk_dfi rising edge. The generated clocks' -edges state the phase, and
        clk_dfi to clk_fe pairs are in the crossing rules and the crossing report.
-     - clock-generator unit bench (edge alignment after phy_sync), ``phy_sync``, crossing report rows
-       clk_dfi to clk_fe
+     - clock-generator unit bench (``make infra-test``, edge alignment after phy_sync); crossing report rows
+       clk_dfi to clk_fe, not yet made
    * - DR-7
      - With ahb_hresetn through a two-stage synchronizer, the hclk registers stay in reset for two edges
        after it rises while hreadyout completes transfers sampled there, so an early retry-limit write is
@@ -83,22 +87,25 @@ testbench when its runs are complete.
      - medium
      - Each side sends its values again when either reset ends. The limit registers saturate at three
        rewrites and eight reads.
-     - ``resets`` and ``ahb_registers`` (limit written twice, each domain reset alone, limit in use checked
-       by rewrite count and read passing)
+     - ``reset_limits`` (limits written twice, each domain reset alone, limits in use checked by rewrite
+       count and read passing), ``ahb_registers`` (AHB resets in mid-transfer, then the same checks)
    * - DR-9
      - A divider restart in mid-count makes one clk_fe period 2.5 ns against the 3.333 ns that timing
        analysis assumes.
      - medium
      - phy_sync is registered at the pin and acts only while the channel reset is asserted. It is required
        inside that reset after power-up and after scan.
-     - ``phy_sync`` (pulse outside reset leaves the periods unchanged, pulse inside sets the phase)
+     - ``phy_sync`` (pulses outside reset in traffic, with port timing checked against the expected phase;
+       pulses inside the window), clock-generator unit bench (periods unchanged)
    * - DR-10
      - Ready writes are never issued when traffic stops, or when reads are blocked by a full return buffer
        whose data the host may withhold until those writes respond, because no closing rule of DR-1 becomes
        true.
      - high
-     - Closing rule 5: a batch closes when no read has issued for 16 clk_dfi cycles while a slot is ready.
-     - ``idle_write``, Murphi message and pipeline models (runs with rule 5 removed)
+     - Closing rule 5: a batch closes when no read or verify read has issued for 16 clk_dfi cycles while a
+       line is ready.
+     - ``verify_fail`` (a single write on an idle channel, no reads), ``ordering`` (read data withheld until
+       an earlier write responds), Murphi message and pipeline models (runs with rule 5 removed)
    * - DR-11
      - One retirement releases a waiting read and a held write to the same line with no order between them,
        so the read can return data from before or after the write whatever the order of acceptance.
@@ -110,8 +117,9 @@ testbench when its runs are complete.
      - A channel reset during a write burst clears the data and mask registers in mid-burst and stores an
        all-zero line, a valid codeword that reads back clean.
      - high
-     - No new command after chan_stop, write bursts drain before rst_dfi (eight clk_fe cycles), and the
-       minimum channel reset is recomputed with the drain.
+     - No DFI command later than 3 clk_fe cycles after rst_n falls, from the scheduler's own synchronizer.
+       The write-data enables, the data-cycle history and the write gearbox have no reset, so a burst
+       already issued runs to its end, and rst_dfi follows chan_stop by eight clk_fe cycles.
      - ``resets`` (reset in each cycle of a write burst, then a read of the line)
    * - DR-13
      - A phy_sync pulse early in the channel reset is ignored before the clk_ck domain is in reset, or a
@@ -119,14 +127,14 @@ testbench when its runs are complete.
      - medium
      - phy_sync acts only while the clk_ck-domain reset is asserted. The legal window is from 60 clk_ck after
        rst_n falls until rst_n rises.
-     - ``phy_sync`` (pulses before, inside and after the window)
+     - ``phy_sync`` (pulses before, inside and after the window), clock-generator unit bench
    * - DR-14
      - An AHB reset during a configuration transfer changes the value the channel is sampling and leaves a
        corrupted limit in use.
      - medium
      - The held register is outside the AHB reset and is not loaded during it, transfers are acknowledged,
        and the minimum AHB reset is 8 hclk cycles.
-     - ``ahb_registers`` (AHB reset of minimum length in each cycle of a transfer)
+     - ``ahb_registers`` (AHB reset of minimum length in each cycle of a transfer), register unit bench
    * - DR-15
      - A read to line A, then a write to A while the read is still queued. The write takes a slot, the read
        waits on it and returns the new data, although it was accepted first.
@@ -146,30 +154,31 @@ testbench when its runs are complete.
      - low
      - One synchronizer in clk_fe with a timed distribution. The ready outputs fall one clk_fe cycle before
        the front end enters reset.
-     - ``resets`` (requests held valid across each reset)
+     - ``resets`` (requests held valid across each reset), ``resets_together``
    * - L-2
      - Registers behind a closed clock gate miss a synchronous reset.
      - low
      - Clock-gate enables are forced to 1 while their domain is in reset.
-     - ``resets`` from a random start state, four-state reset simulation
+     - ``resets`` and ``resets_together`` from random points of traffic; the four-state reset simulation is
+       not yet written
    * - L-3
      - The macros' 50 ps clock lead would use most of the 80 ps crossing skew.
      - low
      - Lead limited to 30 ps, the rest of the macros' hold met by buffers in the spine.
-     - flow: crossing report after clock tree synthesis
+     - crossing report after clock tree synthesis, not yet made
    * - L-4
      - The read return buffer could be too shallow for one read per 16 clk_ck.
      - low
-     - Six lines, from the 95-cycle life of an entry at one read per 16 cycles.
-     - ``sustained_reads`` (figure read_cycles_per_line)
+     - Seven lines, from the 102 to 104 clk_ck life of a line at one read per 16 cycles.
+     - ``sustained_reads`` (read_cycles_per_line 16.0)
    * - L-5
      - phy_sync has about 140 ps inside the block.
      - low
      - Registered at the pin.
-     - flow: port budget check in sign-off timing
+     - sign-off timing of the port budgets, not yet run
    * - L-6
      - With CHIEN_POSITIONS below 36, reads run slower than one line per 16 clk_ck.
      - low
-     - The read goal follows the parameter, max(16, ceil(576 / N)) cycles a line, and the scheduler spaces
-       reads by that amount.
-     - ``sustained_reads`` at the chosen parameter
+     - The parameter stays at 36. The scheduler spaces reads by 16 clk_ck, so a value below 36 would also
+       need the scheduler to space reads by ceil(576 / N).
+     - ``sustained_reads`` at 36, decoder unit bench at 24, 36 and 48 positions
