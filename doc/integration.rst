@@ -9,8 +9,8 @@ come from the specification.
 Placement and pins
 ------------------
 
-The block is a rectangle 1.3 times taller than wide, with its final size fixed by the first synthesis and
-given in the hand-off LEF. Pins are on four edges:
+The block is a rectangle 1.3 times taller than wide. From the first synthesis its die is 129.2 x 167.96 um
+(core 124.88 x 163.64 um), and the hand-off LEF gives the final size. Pins are on four edges:
 
 ============ ========================================================== =======
 edge         ports                                                      pins
@@ -70,9 +70,10 @@ AHB               ahb_hresetn, low,            8 hclk         deasserted synchro
 ================= ============================ ============== ========================================
 
 Each reset may be applied alone or with the other. A channel reset loses every request, response and read
-data that was not complete, and the scheduler must re-issue its outstanding writes and reads afterwards. The
-front-end ready outputs rise at most 6 clk_fe cycles after rst_n rises. A write burst already issued to the
-PHY completes during the reset, so the PHY must keep accepting write data until it ends.
+data that was not complete, and the scheduler must re-issue its outstanding writes and reads afterwards. No
+DFI command is issued later than 3 clk_fe cycles after rst_n falls. The front-end ready outputs rise at most 6
+clk_fe cycles after rst_n rises. A write burst already issued to the PHY completes during the reset, so the PHY
+must keep accepting write data until it ends, up to 30 clk_ck after its command.
 
 What the block expects of the PHY
 ---------------------------------
