@@ -47,8 +47,8 @@ if {[llength $faults]} {
 lassign [lrange [floorplan_bands] 1 2] codec_west codec_east
 set stage_one [get_cells -of_objects [get_fanout -from [get_ports pt_in*] -endpoints_only -flat]]
 set stage_two [get_cells -of_objects [get_fanin -to [get_ports pt_out*] -startpoints_only -flat]]
-set region_west [dbu $codec_west]
-set region_east [dbu $codec_east]
+set region_west [expr {[$core xMin] + int(ceil(double([dbu $codec_west] - [$core xMin]) / $site_width)) * $site_width}]
+set region_east [expr {[$core xMin] + (([dbu $codec_east] - [$core xMin]) / $site_width) * $site_width}]
 foreach name {pt_stage_one pt_stage_two} cells [list $stage_one $stage_two] {
   if {[llength $cells] != 288} {
     utl::error FLW 941 "$name has [llength $cells] registers, 288 expected"

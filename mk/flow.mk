@@ -27,7 +27,7 @@ FLOW_OPENROAD = env PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(abspath $(FLOW_RESULTS)
 	LOG_DIR=$(abspath $(FLOW_LOGS)) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
 	openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place grt check-floorplan early flow-clean
+.PHONY: synth floorplan place grt check-floorplan early paths flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -57,11 +57,17 @@ $(FLOW_RESULTS)/3_grt.odb: $(FLOW_RESULTS)/3_place.odb flow/grt.tcl
 	QT_QPA_PLATFORM=offscreen $(subst -exit,-gui -exit,$(FLOW_OPENROAD)) flow/grt.tcl > $(FLOW_LOGS)/3_grt.log 2>&1 || \
 		(tail -20 $(FLOW_LOGS)/3_grt.log; exit 1)
 
-check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	FLOW_ODB=$(abspath $<) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+# the checks read the placed database as it stands, since the RTL moves under it; run make place first
+check-floorplan:
+	FLOW_ODB=$(abspath $(FLOW_RESULTS))/3_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-early: $(FLOW_RESULTS)/3_place.odb
-	signoff run signoff/anthem_wve.toml --early $<
+# the worst setup paths of each clock on the placed design, by unit and depth
+paths:
+	$(FLOW_OPENROAD) flow/report_paths.tcl > $(FLOW_REPORTS)/3_paths.txt 2>&1
+	grep " ps " $(FLOW_REPORTS)/3_paths.txt
+
+early:
+	signoff run signoff/anthem_wve.toml --early $(FLOW_RESULTS)/3_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_BUILD)/objects

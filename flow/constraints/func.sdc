@@ -67,8 +67,9 @@ set outside [at_mean_arrival clk_ck]
 set_input_delay {*}$outside -max 667 [get_ports phy_sync]
 set_input_delay {*}$outside -min 0 [get_ports phy_sync]
 
-# rst_n is asserted asynchronously and enters one synchronizer in clk_fe, so its path is only kept short;
-# the zero input delay on clk_fe gives the path a clocked start and the bound comes from the maximum delay
+# rst_n is asserted asynchronously and enters only synchronizers (clk_fe in the clock generator, clk_dfi in
+# the scheduler), so its paths are only kept short; the zero input delay on clk_fe gives them a clocked
+# start, and the bound comes from the maximum delay
 set_input_delay {*}[at_mean_arrival clk_fe] 0 [get_ports rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # the reset is asserted without regard to any clock, so it has no hold requirement

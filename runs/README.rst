@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow on the complete RTL, at 8 threads. Timing is from the placed database with
+ideal clocks and placement parasitics: setup at the slow corner and hold at the fast corner, both before
+any timing repair. Overflow is that of the global route of the placed design, and the area is the placed
+cell and macro area with its share of the core. Runs that decided something have a record.
+
+====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
+run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    area                 record
+====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
+1     place            -718.9      -3278.3       -11.3       not run   --     12,307 um2, 60%      `<01-place-scan-enable.rst>`_
+2     global route     +53.3       0             -13.9       0         --     12,267 um2, 60%      `<05-global-route.rst>`_
+3     place (failed)   --          --            --          not run   --     --                   `<04-place-region-sites.rst>`_
+4     global route     +56.0       0             -9.0        0         --     12,474 um2, 61%      `<05-global-route.rst>`_
+====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
+
+DRC is not run before detailed routing. The hold misses are all clk_fe endpoints at a few picoseconds, left
+to the repair after the clock tree. Run 2 kept ``scan_en`` out of the design repair, so it had no
+buffer tree. Run 4 is the current database.
