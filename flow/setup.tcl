@@ -9,10 +9,6 @@ set ::floorplan_margin 2.16
 set ::floorplan_band_widths {18 40 32 25}
 set ::floorplan_spine 14.0
 
-# the layers that carry signals and the supply mesh
-set ::floorplan_signal_layers {M1 M2 M3 M4 M5 M6 M7}
-set ::floorplan_supply_layers {M8 M9}
-
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
