@@ -39,7 +39,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=sustained_reads", "+test=workload", "+test=mixed_traffic", "+test=error_counts",
                  "+test=verify_fail", "+test=ordering", "+test=resets", "+test=phy_sync", "+test=ahb_registers",
-                 "+test=reset_limits", "+test=resets_together"]
+                 "+test=reset_limits", "+test=resets_together",
+                 "+test=batching"]
   },
   "spec": "doc/specification.rst",
   "model": "model/wve_ref.py",

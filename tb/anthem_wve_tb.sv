@@ -598,26 +598,31 @@ module anthem_wve_tb;
     expect_rewrites(rewrites_before, limit, {"an always failing write ", when});
   endtask
 
-  // with a steady read stream, a pending rewrite lets READ_PASS_LIMIT reads pass
+  // with a steady read stream and no other write, only the read-pass rule closes the rewrite's batch, so
+  // exactly READ_PASS_LIMIT reads issue between the failed verify read and the rewrite
   task automatic check_read_pass_behaviour(int limit, string when);
     int observed;
     int reads;
+    int seen_before;
     reads = host.reads_accepted;
+    seen_before = device.read_pass_observed.size();
     for (int i = 0; i < 48 + 8 * limit; i++)
       host.read(random_line());
     wait_accepted(host.writes_accepted, reads + 6);
     host.write_failing(random_line(), random_data(), random_meta(), failing_pattern());
     wait_idle(20000, {"a rewrite among reads ", when});
-    if (device.read_pass_observed.size() == 0)
+    if (device.read_pass_observed.size() == seen_before)
       scoreboard.fail({"no rewrite seen among reads ", when});
     else begin
       observed = device.read_pass_observed[$];
       $display("%0d reads passed a pending rewrite %s, READ_PASS_LIMIT %0d", observed, when, limit);
+      if (observed != limit)
+        scoreboard.fail($sformatf("%0d reads passed a pending rewrite %s, expected READ_PASS_LIMIT %0d", observed, when, limit));
     end
   endtask
 
   // power-up: phy_sync inside the first channel reset sets the divider phase
-  task automatic power_up(bit release_ahb = 1);
+  task automatic power_up(bit release_ahb = 1, int init_delay = 30);
     host.in_reset = 1;
     wait_ck(PHY_SYNC_EARLIEST_CK + 10);
     pulse_phy_sync();
@@ -625,7 +630,7 @@ module anthem_wve_tb;
     rst_n = 1;
     checks_on = 1;
     device.enabled = 1;
-    device.init_delay = 30;
+    device.init_delay = init_delay;
     device.init_request = 1;
     if (release_ahb) begin
       ahb.after_reset.delete();
@@ -635,9 +640,9 @@ module anthem_wve_tb;
     end
   endtask
 
-  task automatic start(longint limit_ck);
+  task automatic start(longint limit_ck, int init_delay = 30);
     watchdog_ck = limit_ck;
-    power_up();
+    power_up(1, init_delay);
   endtask
 
   task automatic test_sustained_reads();
@@ -735,6 +740,49 @@ module anthem_wve_tb;
     check_counters("after the error reads");
   endtask
 
+  function automatic line_t bits_at(int first, int second = -1);
+    line_t pattern;
+    pattern = '0;
+    pattern[first] = 1'b1;
+    if (second >= 0)
+      pattern[second] = 1'b1;
+    return pattern;
+  endfunction
+
+  // the verify decision over every bit position and across beats; the device model checks each mask
+  task automatic verify_patterns();
+    int rewrites_before;
+    int expected;
+    rewrites_before = device.commands_rewrite;
+    // one differing bit passes, in each of the 576 positions
+    for (int i = 0; i < 576; i++)
+      host.write_failing(random_line(), random_data(), random_meta(), bits_at(i));
+    wait_idle(60000, "writes with one failed bit in each position");
+    expect_rewrites(rewrites_before, 0, "writes with one failed bit in each position");
+    // two bits of one 36-bit beat, at distances that meet in every node of a pairwise reduction
+    rewrites_before = device.commands_rewrite;
+    expected = 0;
+    for (int p = 0; p < 36; p++)
+      for (int d = 1; d < 36; d = d * 2)
+        if (p + d < 36 || p != 35) begin
+          int q;
+          int beat;
+          q = p + d < 36 ? p + d : 35;
+          beat = (p + q) % 16;
+          host.write_failing(random_line(), random_data(), random_meta(), bits_at(36 * beat + p, 36 * beat + q));
+          expected++;
+        end
+    // one bit in each of two beats, in groups that cover all 64
+    for (int j = 0; j < 16; j++)
+      for (int k = j + 1; k < 16; k++) begin
+        host.write_failing(random_line(), random_data(), random_meta(),
+                           bits_at(36 * j + 9 * (k % 4) + j % 9, 36 * k + 9 * (j % 4) + k % 9));
+        expected++;
+      end
+    wait_idle(60000, "writes with two failed bits");
+    expect_rewrites(rewrites_before, expected, "writes with two failed bits");
+  endtask
+
   task automatic test_verify_fail();
     longint begun;
     int rewrites_before;
@@ -765,6 +813,7 @@ module anthem_wve_tb;
     host.write_failing(random_line(), random_data(), random_meta(), random_errors(1));
     wait_idle(5000, "a write with one failed bit");
     expect_rewrites(rewrites_before, 0, "a write with one failed bit");
+    verify_patterns();
     check_retry_behaviour(3, "at the default limit");
     set_limits(1, 8);
     check_retry_behaviour(1, "with RETRY_LIMIT 1");
@@ -1182,6 +1231,79 @@ module anthem_wve_tb;
     end
   endtask
 
+  // writes collect while dfi_init_complete is low, so that every batch after the first closes with more than
+  // eight lines ready and must take eight
+  task automatic batch_of_eight();
+    for (int i = 0; i < 12; i++)
+      void'(host.write(pool[i], random_data(), random_meta()));
+    for (int i = 0; i < 12; i++)
+      host.read(pool[32 + i]);
+    while (dfi_init_complete !== 1'b1)
+      @(negedge clk_ck);
+    if (host.writes_accepted != 12)
+      give_up($sformatf("%0d of 12 writes accepted before dfi_init_complete", host.writes_accepted));
+    wait_idle(20000, "writes collected before initialization");
+    $display("batches after initialization: %p", device.batch_sizes);
+    if (device.batch_sizes.size() < 2 || device.batch_sizes[1] != 8)
+      scoreboard.fail($sformatf("second batch of %0d writes with at least nine lines ready, expected 8",
+                                device.batch_sizes.size() < 2 ? 0 : device.batch_sizes[1]));
+  endtask
+
+  // read data withheld, so that the read queue fills; a write to line A, a read of A in queue position
+  // `position`, a second write to A held behind that read, and a read of A after it
+  task automatic queue_position_case(int position);
+    logic [27:0] line;
+    int writes;
+    int reads;
+    line = random_line();
+    writes = host.writes_accepted;
+    reads = host.reads_accepted;
+    host.rdata_hold_until = 1 << 30;
+    for (int i = 0; i < 9 + position; i++)
+      host.read(pool_line());
+    wait_accepted(writes, reads + 9);
+    void'(host.write(line, random_data(), random_meta()));
+    host.read(line);
+    void'(host.write(line, random_data(), random_meta()));
+    host.read(line);
+    wait_ck(300);
+    host.rdata_hold_until = 0;
+    wait_idle(8000, $sformatf("a held write behind a read in queue position %0d", position));
+  endtask
+
+  // a read stream with a write every five reads, one in three failing once, so that verify reads meet reads
+  // in every state of the scheduler's queues; the device model counts the reads after each verify read
+  task automatic read_pass_stream(int limit);
+    int passed_before;
+    set_limits(3, limit);
+    passed_before = device.read_pass_observed.size();
+    for (int i = 0; i < 40; i++) begin
+      int writes;
+      int reads;
+      writes = host.writes_accepted;
+      reads = host.reads_accepted;
+      for (int k = 0; k < 5; k++)
+        host.read(pool_line());
+      host.write_failing(random_line(), random_data(), random_meta(), i % 3 == 1 ? failing_pattern() : '0);
+      wait_accepted(writes + 1, reads + 5);
+    end
+    wait_idle(30000, $sformatf("a read stream with writes at READ_PASS_LIMIT %0d", limit));
+    $display("READ_PASS_LIMIT %0d: reads passing each rewrite %p", limit,
+             device.read_pass_observed[passed_before:device.read_pass_observed.size() - 1]);
+  endtask
+
+  task automatic test_batching();
+    start(100000, 600);
+    make_pool(64);
+    batch_of_eight();
+    for (int i = 0; i < 8; i++)
+      queue_position_case(i % 4);
+    for (int limit = 0; limit < 4; limit++)
+      read_pass_stream(limit);
+    read_pass_stream(8);
+    check_counters("after the batching cases");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1202,6 +1324,7 @@ module anthem_wve_tb;
       "ahb_registers": test_ahb_registers();
       "reset_limits": test_reset_limits();
       "resets_together": test_resets_together();
+      "batching": test_batching();
       default: scoreboard.fail({"unknown test ", test_name});
     endcase
     run_done = 1;

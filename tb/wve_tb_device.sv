@@ -54,7 +54,7 @@ module wve_tb_device (
   int          attempts [logic [27:0]];
   logic [63:0] failed_groups [logic [27:0]];
   int          reads_passed [logic [27:0]];
-  int          pass_count_from [logic [27:0]];
+  int          pass_count_until [logic [27:0]];
   line_t       read_error [logic [27:0]];
   bit          unchecked_line [logic [27:0]];
 
@@ -82,6 +82,11 @@ module wve_tb_device (
   int commands_verify = 0;
   int most_reads_passed = 0;
   int read_pass_observed [$];
+
+  // batches: write commands with no read command between them
+  int batch_writes = 0;
+  int largest_batch = 0;
+  int batch_sizes [$];
 
   function automatic line_t read_value(logic [27:0] line);
     line_t value;
@@ -138,6 +143,8 @@ module wve_tb_device (
     foreach (state[line])
       state[line] = IDLE;
     reads_passed.delete();
+    pass_count_until.delete();
+    batch_writes = 0;
     in_reset = 0;
     anthem_wve_tb.scoreboard.channel_reset();
   endfunction
@@ -157,6 +164,9 @@ module wve_tb_device (
         anthem_wve_tb.scoreboard.fail($sformatf("write data %0d cycles after read command, bus gap too short",
                                                 n + WRITE_DATA_FIRST - last_read));
       commands_write++;
+      batch_writes++;
+      if (batch_writes > 8)
+        anthem_wve_tb.scoreboard.fail($sformatf("write command %0d of one batch, at most 8", batch_writes));
       write_command(n, line);
       last_write = n;
     end
@@ -167,6 +177,12 @@ module wve_tb_device (
         anthem_wve_tb.scoreboard.fail($sformatf("read command %0d cycles after the last write data cycle",
                                                 n - (last_write + WRITE_DATA_FIRST + BURST - 1)));
       commands_read++;
+      if (batch_writes > 0) begin
+        batch_sizes.push_back(batch_writes);
+        if (batch_writes > largest_batch)
+          largest_batch = batch_writes;
+      end
+      batch_writes = 0;
       read_command(n, line);
       last_read = n;
     end
@@ -202,10 +218,8 @@ module wve_tb_device (
           read_pass_observed.push_back(reads_passed[line]);
           if (reads_passed[line] > most_reads_passed)
             most_reads_passed = reads_passed[line];
-          if (reads_passed[line] > anthem_wve_tb.expected_read_pass_limit)
-            anthem_wve_tb.scoreboard.fail($sformatf("%0d reads passed the pending rewrite of line %07h, limit %0d",
-                                                    reads_passed[line], line, anthem_wve_tb.expected_read_pass_limit));
           reads_passed.delete(line);
+          pass_count_until.delete(line);
         end
       end
       default: begin
@@ -263,6 +277,23 @@ module wve_tb_device (
                line, attempts[line], burst.mask, ones(error), ones(value ^ target_value(line)));
   endfunction
 
+  function automatic void count_passing_read(int n);
+    logic [27:0] finished [$];
+    foreach (reads_passed[pending])
+      if (n > pass_count_until[pending])
+        finished.push_back(pending);
+      else begin
+        reads_passed[pending] = reads_passed[pending] + 1;
+        if (reads_passed[pending] == anthem_wve_tb.expected_read_pass_limit + 1)
+          anthem_wve_tb.scoreboard.fail($sformatf("read command %0d after the verify read of line %07h, before it retired or was rewritten; READ_PASS_LIMIT %0d",
+                                                  reads_passed[pending], pending, anthem_wve_tb.expected_read_pass_limit));
+      end
+    foreach (finished[i]) begin
+      reads_passed.delete(finished[i]);
+      pass_count_until.delete(finished[i]);
+    end
+  endfunction
+
   function automatic void read_command(int n, logic [27:0] line);
     read_burst_t burst;
     burst.cycle = n;
@@ -273,6 +304,10 @@ module wve_tb_device (
         response_t response;
         commands_verify++;
         burst.data = read_value(line);
+        // reads are counted from the verify read command until the line retires, which is no earlier than
+        // its last data cycle, or until its rewrite's write command
+        reads_passed[line] = 0;
+        pass_count_until[line] = n + READ_DATA_FIRST + BURST - 1;
         difference = burst.data ^ target_value(line);
         response.tag = current[line].tag;
         response.line = line;
@@ -285,9 +320,7 @@ module wve_tb_device (
         else if (attempts[line] < anthem_wve_tb.expected_retry_limit) begin
           failed_groups[line] = groups_of(difference);
           state[line] = REWRITE_DUE;
-          reads_passed[line] = 0;
-          // counted from 6 cycles after the last data cycle of the failed verify read
-          pass_count_from[line] = n + READ_DATA_FIRST + BURST - 1 + 6;
+          pass_count_until[line] = 1 << 30;
         end
         else begin
           response.fail = 1;
@@ -304,9 +337,7 @@ module wve_tb_device (
         d.unchecked = unchecked_line.exists(line);
         burst.data = d.received;
         anthem_wve_tb.scoreboard.read_issued(d);
-        foreach (reads_passed[pending])
-          if (n >= pass_count_from[pending])
-            reads_passed[pending] = reads_passed[pending] + 1;
+        count_passing_read(n);
       end
       default: begin
         line_state_t now;

@@ -60,7 +60,7 @@ module wve_tb_scoreboard;
   endfunction
 
   function automatic bit bounds_apply();
-    return !write_errors_used && anthem_wve_tb.host.response_ready_percent == 100
+    return anthem_wve_tb.dfi_init_complete === 1'b1 && !write_errors_used && anthem_wve_tb.host.response_ready_percent == 100
            && anthem_wve_tb.host.rdata_ready_percent == 100 && anthem_wve_tb.host.rdata_hold_until == 0;
   endfunction
 
