@@ -38,7 +38,7 @@ module wve_sched (
   input  logic        verify_pass,
   input  logic [63:0] verify_mask,
 
-  // decisions (held for one clk_fe cycle)
+  // decisions (from the start of dfi_phase 1, for one clk_fe cycle)
   output logic        decide_valid,
   output logic        decide_rewrite,
   output logic        decide_fail,
@@ -141,23 +141,23 @@ module wve_sched (
     end
   end
 
-  // verify result capture; the decision is taken on it
+  // verify result capture. The decision waits for dfi_phase 0, so that the decision registers read by clk_fe
+  // change only at the start of dfi_phase 1; verify_mask holds until the next line's result.
   logic        verified;
   logic        verified_pass;
-  logic [63:0] verified_mask;
+  logic        decision;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       verified <= 1'b0;
     end else begin
-      verified <= verify_done;
+      verified <= verify_done || (verified && !decision);
     end
   end
 
   always_ff @(posedge clk) begin
     if (verify_done) begin
       verified_pass <= verify_pass;
-      verified_mask <= verify_mask;
     end
   end
 
@@ -296,23 +296,24 @@ module wve_sched (
                    && !blocked;
 
   // verify decision
-  logic       decision;
   logic       decision_rewrite;
   logic       decision_fail;
 
-  assign decision = verified;
+  assign decision = verified && !dfi_phase;
   assign decision_rewrite = !verified_pass && verify_retries[verify_head] < retry_limit;
   assign decision_fail = !verified_pass && verify_retries[verify_head] >= retry_limit;
 
-  // takes are raised for exactly one clk_fe cycle; room is kept for every verify read in flight
+  // takes are decided in dfi_phase 1, apart from decisions, and raised from the start of the next dfi_phase 1
+  // for one clk_fe cycle; room is kept for every verify read in flight
   logic take_slot;
   logic take_read;
+  logic slot_took;
+  logic read_took;
 
   assign take_slot = dfi_phase
                   && slot_offered
                   && slot_offer_seq != slot_taken_seq
-                  && queue_count + 4'(verify_count) < 4'(QUEUE)
-                  && !decision;
+                  && queue_count + 4'(verify_count) < 4'(QUEUE);
   assign take_read = dfi_phase
                   && read_offered
                   && read_offered_seq != read_taken_seq
@@ -322,12 +323,16 @@ module wve_sched (
     if (rst) begin
       offer_take <= 1'b0;
       read_take <= 1'b0;
+      slot_took <= 1'b0;
+      read_took <= 1'b0;
       slot_taken_seq <= 1'b0;
       read_taken_seq <= 1'b0;
     end else begin
-      if (dfi_phase) begin
-        offer_take <= take_slot;
-        read_take <= take_read;
+      slot_took <= take_slot;
+      read_took <= take_read;
+      if (!dfi_phase) begin
+        offer_take <= slot_took;
+        read_take <= read_took;
       end
       if (take_slot) begin
         slot_taken_seq <= slot_offer_seq;
@@ -530,27 +535,24 @@ module wve_sched (
     end
   end
 
-  // events to clk_fe change only at the start of a clk_fe cycle
+  // registers read by clk_fe change only at the start of dfi_phase 1, which is no clk_fe edge, and hold
+  // through the next clk_fe edge
   logic issued_pending;
-  logic decide_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_issued <= 1'b0;
       issued_pending <= 1'b0;
       decide_valid <= 1'b0;
-      decide_pending <= 1'b0;
       event_verify_fail <= 1'b0;
     end else begin
       event_verify_fail <= decision && decision_fail;
-      if (dfi_phase) begin
+      if (!dfi_phase) begin
         read_issued <= issued_pending || issue_read;
         issued_pending <= 1'b0;
-        decide_valid <= decide_pending || decision;
-        decide_pending <= 1'b0;
+        decide_valid <= decision;
       end else begin
-        issued_pending <= issued_pending || issue_read;
-        decide_pending <= decide_pending || decision;
+        issued_pending <= issue_read;
       end
     end
   end
@@ -561,9 +563,8 @@ module wve_sched (
       decide_fail <= decision_fail;
       decide_slot <= verify_slot[verify_head];
       decide_tag <= verify_tag[verify_head];
+      decide_mask <= verify_mask;
     end
   end
-
-  assign decide_mask = verified_mask;
 
 endmodule
