@@ -272,12 +272,11 @@ clk_fe to      on its own edges                      at the edge that starts dfi
 clk_dfi
 ============== ===================================== =====================================================
 
-Two groups of registers act on shared edges. The scheduler's events to the front end (the offer and read
-takes, the read-issued event and the verify decision) change at the start of dfi_phase 0, which is a clk_fe
-edge, and are held for exactly one clk_fe cycle. clk_dfi and clk_fe come from matching muxes on one divider
-state and rise in the same simulation step, so the front end sees these events old at that edge in simulation
-as in silicon. The reset registers rst_dfi and rst_ck sample their clk_fe source at every edge, and their
-timing is given under Resets.
+One group of registers still acts on shared edges: the reset registers rst_dfi and rst_ck sample their
+clk_fe source at every edge, so zero-delay simulation can see a reset edge one cycle earlier than silicon.
+Their timing is given under Resets, and the fix is open. The scheduler's events to the front end (the offer
+and read takes, the read-issued event and the verify decision) change at the start of dfi_phase 1 and hold
+through the next clk_fe edge.
 
 hclk and clk_pt are asynchronous to the channel. Configuration crosses from hclk in a held register with a
 toggle through ``wve_sync`` and an acknowledge back, and the counters cross the other way by snapshot, toggle
