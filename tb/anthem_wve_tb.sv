@@ -1301,6 +1301,16 @@ module anthem_wve_tb;
     for (int limit = 0; limit < 4; limit++)
       read_pass_stream(limit);
     read_pass_stream(8);
+    // a lone rewrite in each entry of the scheduler's write queue: each turn moves the queue by two lines,
+    // and a passing write in every other turn by one more
+    set_limits(3, 5);
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 1) begin
+        void'(host.write(random_line(), random_data(), random_meta()));
+        wait_idle(3000, "a passing write between rewrites");
+      end
+      check_read_pass_behaviour(5, $sformatf("in turn %0d", i));
+    end
     check_counters("after the batching cases");
   endtask
 
