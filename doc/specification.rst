@@ -205,7 +205,7 @@ cycles. A line is therefore held for 102 to 104 clk_ck. At one read per 16 cycle
 ceil(104 / 16) = 7 lines, and the buffer holds seven. Six would limit reads to about one per 17 cycles. The
 margin is 8 cycles at N = 36, and it grows at N = 48, where the decoder is 4 cycles faster.
 
-Verify turnaround. The decision register is loaded 4 clk_ck cycles after the clk_dfi edge that takes the last
+Verify turnaround. The decision is made at most 8 clk_ck cycles after the clk_dfi edge that takes the last
 read-back beat into the DFI port register, against the 12 allowed:
 
 =============================================================== ========
@@ -214,8 +214,11 @@ stage                                                           clk_ck
 first 36-bit half of the last beat at the comparator            1
 second half at the comparator                                   2
 done, pass and mask, changing at the start of ck_phase 1 or 3   3
-decision register in the scheduler                              4
+verify result registered in the scheduler                       4
+decision outputs, taken only in dfi_phase 0                     6 or 8
 =============================================================== ========
+
+The smoke bench (``make smoke``) measures 5 clk_ck from that edge to the scheduler's decision register.
 
 The comparator takes verify beats straight from the gearing's clk_ck registers, and the decoder takes read
 beats one clk_ck later, so that a read line starts at ck_phase 0 or 2.
