@@ -20,7 +20,7 @@ detailed routing, GDS and a full `signoff run` have not been made yet.
 |---|---|---|---|
 | sustained reads | at most 16 clk_ck a line | 16.0 | testbench `sustained_reads` (`make bench`) |
 | 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | testbench `workload` (`make bench`) |
-| verify turnaround | at most 12 clk_ck | 5 | smoke bench (`make smoke`), commit 85f7240 |
+| verify turnaround | at most 12 clk_ck | 5 measured to the decision register, at most 8 to its outputs | smoke bench (`make smoke`), commit 85f7240 |
 | cells | about 50,000 (ceiling 100,000) | 59,521 synthesized, 61,060 placed (taps excluded) at CHIEN_POSITIONS = 36 | first synthesis; placement at commit 85f7240 |
 | outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die, 53.6% at floorplan, 61% placed | run 4, runs/README.rst |
 | clk_ck setup, SS | 833 ps period, 3% uncertainty | +56.0 ps placed, +30.5 ps after global route | run 4 |
