@@ -647,6 +647,7 @@ module anthem_wve_tb;
 
   task automatic test_sustained_reads();
     int first;
+    real figure;
     start(60000);
     make_pool(16);
     foreach (pool[i])
@@ -658,13 +659,18 @@ module anthem_wve_tb;
     for (int i = 0; i < 1000; i++)
       host.read(i % 8 == 7 ? random_line() : pool_line());
     wait_idle(40000, "the sustained reads");
-    $display("FIGURE read_cycles_per_line %0.2f", cycles_per_line(first + 100, host.completion_cycle.size() - 1));
+    figure = cycles_per_line(first + 100, host.completion_cycle.size() - 1);
+    $display("FIGURE read_cycles_per_line %0.2f", figure);
+    // one line per 16 clk_ck, with a little room for the rounding of a partial window
+    if (figure < 0.0 || figure > 16.05)
+      scoreboard.fail($sformatf("sustained reads at %0.2f clk_ck a line, the interface gives 16", figure));
     check_counters("after the sustained reads");
   endtask
 
   // 2:1 reads to writes, one write in a hundred failing verify once
   task automatic test_workload();
     int total;
+    real figure;
     start(150000);
     make_pool(4096);
     host.mix_gate = 1;
@@ -675,7 +681,10 @@ module anthem_wve_tb;
     end
     wait_idle(120000, "the workload");
     total = host.completion_cycle.size();
-    $display("FIGURE mix_cycles_per_line %0.2f", cycles_per_line(200, total - 200));
+    figure = cycles_per_line(200, total - 200);
+    $display("FIGURE mix_cycles_per_line %0.2f", figure);
+    if (figure < 0.0 || figure > 25.0)
+      scoreboard.fail($sformatf("2:1 mix at %0.2f clk_ck a line, the interface gives 25 or better", figure));
     check_counters("after the workload");
   endtask
 
