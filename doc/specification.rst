@@ -275,11 +275,10 @@ clk_fe to      on its own edges                      at the edge that starts dfi
 clk_dfi
 ============== ===================================== =====================================================
 
-One group of registers still acts on shared edges: the reset registers rst_dfi and rst_ck sample their
-clk_fe source at every edge, so zero-delay simulation can see a reset edge one cycle earlier than silicon.
-Their timing is given under Resets, and the fix is open. The scheduler's events to the front end (the offer
-and read takes, the read-issued event and the verify decision) change at the start of dfi_phase 1 and hold
-through the next clk_fe edge.
+The reset registers follow the same rule. rst_ck takes its clk_fe source at the edge that starts ck_phase 1,
+and rst_dfi at the edge that starts dfi_phase 1. The scheduler's events to the front end (the offer and read
+takes, the read-issued event and the verify decision) change at the start of dfi_phase 1 and hold through the
+next clk_fe edge.
 
 hclk and clk_pt are asynchronous to the channel. Configuration crosses from hclk in a held register with a
 toggle through ``wve_sync`` and an acknowledge back, and the counters cross the other way by snapshot, toggle
@@ -350,8 +349,8 @@ AHB              ahb_hresetn, active low, deasserted      hclk alone
 rst_n passes one ``wve_sync`` in the clk_fe domain, in ``wve_clkgen``, and every domain reset is taken from
 it in a fixed order. One clk_fe cycle after the synchronized request rises, chan_stop rises: front-end ready
 and valid outputs fall and the scheduler issues no new command. rst_fe follows one clk_fe cycle later. rst_dfi
-and rst_ck follow eight clk_fe cycles after chan_stop, taken from one clk_fe register by a clk_dfi and a clk_ck
-register. On release,
+and rst_ck follow eight clk_fe cycles after chan_stop, taken from one clk_fe register by a clk_ck register at
+the start of ck_phase 1 and by a clk_dfi register at the start of dfi_phase 1. On release,
 rst_ck and rst_dfi fall first, rst_fe one clk_fe cycle later and chan_stop one clk_fe cycle after that, so the
 ports open only when every domain behind them runs. The pass-through has no reset.
 

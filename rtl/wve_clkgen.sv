@@ -113,12 +113,19 @@ module wve_clkgen (
     stop_slow <= request & request_delay[8];
   end
 
+  // rst_dfi and rst_ck take stop_slow only at edges that clk_fe does not
+  // share. A restart moves ck_phase with the dividers, and dfi_phase is
+  // right again one clk_dfi cycle later, both while stop_slow holds 1.
   always_ff @(posedge clk_dfi) begin
-    rst_dfi <= stop_slow;
+    if (!dfi_phase) begin
+      rst_dfi <= stop_slow;
+    end
   end
 
   always_ff @(posedge clk_ck) begin
-    rst_ck <= stop_slow;
+    if (ck_phase == 2'd0) begin
+      rst_ck <= stop_slow;
+    end
   end
 
 endmodule
