@@ -137,6 +137,38 @@ module wve_clkgen_tb;
     end
   end
 
+  // rst_ck and rst_dfi change only at edges that clk_fe does not share
+  logic rst_ck_seen = 1'b0;
+  logic rst_dfi_seen = 1'b0;
+
+  always @(posedge clk_ck) begin
+    if (!scan_mode && rst_n !== 1'bx) begin
+      #0.05;
+      if (rst_ck !== rst_ck_seen) begin
+        check(ck_phase == 2'd1, $sformatf("rst_ck changed at the start of ck_phase %0d", ck_phase));
+      end
+      if (rst_dfi !== rst_dfi_seen) begin
+        check(dfi_phase == 1'b1, "rst_dfi changed at the start of dfi_phase 0");
+      end
+      rst_ck_seen = rst_ck;
+      rst_dfi_seen = rst_dfi;
+    end
+  end
+
+  // With early_launch set, stop_slow takes its next value half a clk_ck
+  // cycle before each clk_fe edge. This is how a capture clock that arrives
+  // late sees it in silicon, so a capture at a shared edge shows up here.
+  bit early_launch = 1'b0;
+
+  always @(negedge clk_ck) begin
+    if (early_launch && !scan_mode && ck_phase == 2'd3) begin
+      force dut.stop_slow = dut.request & dut.request_delay[8];
+      @(posedge clk_ck);
+      #0.02;
+      release dut.stop_slow;
+    end
+  end
+
   // sequence measurement
   int fall_chan_stop_min = 1000;
   int fall_chan_stop_max = 0;
@@ -280,6 +312,7 @@ module wve_clkgen_tb;
     for (int trial = 0; trial < 24; trial++) begin
       check_periods = 1'b0;
       check_phases = 1'b0;
+      early_launch = trial[0];
       channel_reset(96, 60, 0.05 + 0.03 * trial, 1'b1);
       expect_restart(restart_check_edge);
       wait_ck(8);
@@ -292,6 +325,7 @@ module wve_clkgen_tb;
     for (int trial = 0; trial < 8; trial++) begin
       check_periods = 1'b0;
       check_phases = 1'b0;
+      early_launch = trial[0];
       channel_reset(96, 93 - trial, 0.05 + 0.09 * trial, 1'b1);
       expect_restart(restart_check_edge);
       wait_ck(8);
@@ -299,6 +333,8 @@ module wve_clkgen_tb;
       check_phases = 1'b1;
       wait_ck(30);
     end
+
+    early_launch = 1'b0;
 
     // phy_sync outside reset and in the first part of a reset leaves the periods alone
     check_periods = 1'b1;
