@@ -26,7 +26,8 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
        high-water rule adopted with these was removed, because allocation waits for room in the ready queue,
        so at most about 16 slots are live and the mark is never reached.
      - Murphi message model (run with these rules removed), ``ordering`` (two writes to one line and a read
-       stream, finished within a stated bound)
+       stream, finished within a stated bound), ``batching`` (a second write to a line held behind a read of
+       that line in each read-queue position, finished within 8,000 clk_ck of the read data's release)
    * - DR-2
      - A read issued just before rst_n falls returns its burst 20 to 36 clk_ck later. After a 16-cycle reset
        that burst is framed as the next read's line, a clean codeword of the wrong address, and every later
@@ -55,7 +56,8 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
        metadata word is written, and a rewrite is marked ready by a clk_fe event one cycle after its mask
        is written.
      - ``verify_fail`` (one failing write on an idle channel, device model checks the rewritten groups),
-       Murphi pipeline model
+       ``batching`` (rewrites among reads at READ_PASS_LIMIT 0 to 3 and 8, each write mask checked
+       the same way), Murphi pipeline model
    * - DR-5
      - dfi_wrdata_mask = 1 means a group is not written. Driving the stored mask directly writes every group
        but the failed ones, and a first write with all ones writes nothing. A device model written from the
@@ -104,8 +106,9 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
      - high
      - Closing rule 5: a batch closes when no read or verify read has issued for 16 clk_dfi cycles while a
        line is ready.
-     - ``verify_fail`` (a single write on an idle channel, no reads), ``ordering`` (read data withheld until
-       an earlier write responds), Murphi message and pipeline models (runs with rule 5 removed)
+     - ``verify_fail`` (a single write on an idle channel, no reads), ``batching`` (single writes on an
+       idle channel between rewrites), ``ordering`` (read data withheld until an earlier write responds),
+       Murphi message and pipeline models (runs with rule 5 removed)
    * - DR-11
      - One retirement releases a waiting read and a held write to the same line with no order between them,
        so the read can return data from before or after the write whatever the order of acceptance.
@@ -140,7 +143,8 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
        waits on it and returns the new data, although it was accepted first.
      - high
      - A write is held while a read to its line accepted before it is still in the read queue.
-     - ``ordering``, Murphi message and pipeline models (runs without the hold)
+     - ``ordering``, ``batching`` (the read in each read-queue position, checked to return the earlier
+       write), Murphi message and pipeline models (runs without the hold)
    * - DR-16
      - A host that withholds read data until the response of a write accepted after that read hangs the
        channel. The write is held behind an earlier read that needs a return-buffer entry, and every entry
