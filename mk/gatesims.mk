@@ -60,3 +60,25 @@ scan-shift-selftest:
 	  && grep -Eq '^$(SCAN_BREAK_CHAIN) .* FAIL ' $$report \
 	  || { echo "SCAN SHIFT SELFTEST FAIL: the broken chain was not caught alone"; exit 1; }
 	@echo "SCAN SHIFT SELFTEST PASS: chain $(SCAN_BREAK_CHAIN) broken and caught"
+
+# the synthesized netlist; icarus does not take the RTL's packed-array parameters
+RESET_NETLIST ?= $(FLOW_RESULTS)/1_synth.v
+RESET_BREAK_PORT := dfi_cs_n_p0
+
+.PHONY: reset-fourstate reset-fourstate-selftest
+
+reset-fourstate:
+	@GATES_TIMEOUT=$(GATES_TIMEOUT) tests/gates/reset_fourstate.sh $(GATES_BUILD)/reset $(RESET_NETLIST)
+
+# passes only when the broken output fails and every other output passes
+reset-fourstate-selftest:
+	-@GATES_TIMEOUT=$(GATES_TIMEOUT) tests/gates/reset_fourstate.sh $(GATES_BUILD)/reset_selftest $(RESET_NETLIST) \
+	  $(RESET_BREAK_PORT) > $(GATES_BUILD)/reset_selftest.log 2>&1
+	@cat $(GATES_BUILD)/reset_selftest.log
+	@log=$(GATES_BUILD)/reset_selftest.log; \
+	  tail -n 1 $$log | grep -qx 'RESET FOURSTATE FAIL' \
+	  && grep -Eq '^$(RESET_BREAK_PORT) +control .* FAIL$$' $$log \
+	  && ! grep -E '^[a-z_0-9]+ +control .* FAIL$$' $$log | grep -vq '^$(RESET_BREAK_PORT) ' \
+	  && [ "$$(grep -c ': FAIL$$' $$log)" = 4 ] \
+	  || { echo "RESET FOURSTATE SELFTEST FAIL: the broken output was not caught alone"; exit 1; }
+	@echo "RESET FOURSTATE SELFTEST PASS: $(RESET_BREAK_PORT) without its reset caught from every divider start"
