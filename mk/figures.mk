@@ -40,7 +40,8 @@ define figures_corners
 	done; \
 	status=0; \
 	for corner in slow fast; do \
-	  eval wait \$$pid_$$corner || { status=1; echo "$(2): the $$corner session failed"; tail -n 5 $(FIGURES_BUILD)/$(2)_$$corner.log; }; \
+	  eval wait \$$pid_$$corner || status=1; \
+	  [ -f $(FIGURES_BUILD)/$(3) ] || { echo "$(2): no output from the $$corner session"; tail -n 5 $(FIGURES_BUILD)/$(2)_$$corner.log; }; \
 	done; \
 	echo "$(2): $$(( $$(date +%s) - start )) s for both corners";
 endef
@@ -48,7 +49,7 @@ endef
 clock-figures:
 	@test -f $(FIGURES_ODB) || { echo "clock figures: no database $(FIGURES_ODB)"; exit 1; }
 	@rm -f $(FIGURES_BUILD)/clock_figures_*.txt
-	@$(call figures_corners,scripts/clock_figures.tcl,clock_figures) \
+	@$(call figures_corners,scripts/clock_figures.tcl,clock_figures,clock_figures_$$corner.txt) \
 	for corner in slow fast; do \
 	  echo; cat $(FIGURES_BUILD)/clock_figures_$$corner.txt 2> /dev/null || echo "no clock figures at the $$corner corner"; \
 	done; \
@@ -58,7 +59,7 @@ clock-figures:
 crossing-report:
 	@test -f $(FIGURES_ODB) || { echo "crossing report: no database $(FIGURES_ODB)"; exit 1; }
 	@rm -f $(FIGURES_BUILD)/crossing_slow.tcl $(FIGURES_BUILD)/crossing_fast.tcl $(FIGURES_BUILD)/crossing_report.*
-	@$(call figures_corners,scripts/crossing_report.tcl,crossing_report) \
+	@$(call figures_corners,scripts/crossing_report.tcl,crossing_report,crossing_$$corner.tcl) \
 	[ $$status -eq 0 ] && FIGURES_BUILD=$(FIGURES_BUILD) tclsh scripts/crossing_report.tcl
 
 vt-mix:

@@ -1,0 +1,55 @@
+# Scripts
+
+These scripts hold a database of the flow to the targets of the specification that the sign-off command does
+not measure. They only read: the database, the functional constraints in flow/constraints/func.sdc and the
+flow's settings.
+
+## Figures
+
+Each figure has a make target that prints it, writes a short report under build/figures/ and fails on a
+miss. The database is given as `FIGURES_ODB` (default build/flow/results/6_final.odb), and a missing file
+fails.
+
+| target | script | figure | limit |
+|---|---|---|---|
+| `make clock-figures` | clock_figures.tcl | insertion delay of each clock | clk_ck 350 ps, clk_dfi and clk_fe 420 ps |
+| | | skew within each domain | 80 ps |
+| | | skew at the registers between clk_ck and clk_dfi or clk_fe | 80 ps either way |
+| | | clk_fe at the front-end port registers | 380 +/- 40 ps |
+| | | each macro clock pin against its registers' mean | 30 ps early to 5 ps late |
+| `make crossing-report` | crossing_report.tcl | paths, edges, slack and skew between clk_ck, clk_dfi and clk_fe | every direction found |
+| `make vt-mix` | vt_mix.tcl | SLVT share of the standard cells | 28% by count |
+| `make utilization` | utilization.tcl | cells, taps, fill and macros over the core | reported only |
+| `make verify-turnaround` | verify_turnaround.py | clk_ck cycles from the last read-back beat to the decision | 8 |
+
+The limits are the specification's, from its sections Clock tree targets, Floorplan and Throughput, and can
+be overridden on the make command line (`CLOCK_SKEW`, `VT_LIMIT` and so on in mk/figures.mk). The
+specification states no limit on the utilization after placement, so that figure is compared with the
+starting utilization of 54% and reported only, unless `UTILIZATION_LIMIT` is given. The turnaround comes from
+the smoke bench, built in build/figures/ from the working tree, and is taken only when the bench passes.
+
+The clock figures and the crossing report time the design with propagated clocks. Parasitics follow the stage
+of the database: extraction once it is routed, the global route where the database holds one, and placement
+otherwise, with clock wires estimated as M5 like the tree. Each corner runs in an openroad session of its own,
+both at once, because with both corners loaded the fast corner's divided clocks take the slow delays up to
+their dividers. The limits apply at the slow corner, and the fast corner is reported beside it.
+
+A register's clock arrival is the late arrival of its active edge less the edge's own time, which is the
+source latency and the network latency. Clock gates are followed, and macros are kept out of the insertion
+delay and the skew within a domain. The crossing skew is the launch arrival less the capture arrival over
+every pair of launching and capturing elements, macro clock pins and scan lockup latches included. The
+front-end port registers are the first registers behind the fe_* inputs and the last ones ahead of the fe_*
+outputs. A macro clock pin is compared with the mean arrival of the registers that drive its inputs or take
+its read data on the same port (w* pins with wclk, r* pins with rclk), and a negative offset is a macro
+clocked early.
+
+The crossing report groups every path between clk_ck, clk_dfi and clk_fe in either direction by launch
+clock, capture clock and their edges. For each group it gives the edge times that the timer pairs, the
+number of element pairs and endpoints, the worst setup slack at the slow corner, the worst hold slack at the
+fast corner and the skew range at both. It writes build/figures/crossing_report.txt and the same table as a
+reStructuredText fragment, crossing_report.rst. A direction with no paths at either corner fails the report.
+
+`make figures-selftest` runs each script once where it must fail: every clock limit tightened to a few ps,
+LVT held to the SLVT limit, a utilization limit of 10%, a turnaround bound of one cycle, a bench log
+without its figure, and a crossing from clk_pt that the design does not have. Each run must end in its
+own failure line, so a crash does not count, and the selftest fails if any of them passes.
