@@ -131,7 +131,7 @@ def statetable_latch(table, inputs, state):
             raise ValueError(f'state table result {result[0]!r} not understood')
     enable = ' | '.join(enables) or "1'b0"
     data = ' | '.join(highs) or "1'b0"
-    return [f'  always_latch begin', f'    if ({enable}) begin', f'      {state} = {data};', '    end', '  end']
+    return ['  always_latch begin', f'    if ({enable}) begin', f'      {state} = {data};', '    end', '  end']
 
 
 def model(cell):
@@ -187,8 +187,6 @@ def model(cell):
             raise ValueError(f'{name}: output {pin} has no function')
         body.append(f'  assign {pin} = {expression(function, names)};')
 
-    if not outputs:
-        raise ValueError(f'{name}: no outputs')
     ports = [f'  input  logic {pin}' for pin in inputs] + [f'  output logic {pin}' for pin in outputs]
     lines = [f'module {name} (', ',\n'.join(ports), ');', '']
     lines += [f'  logic {state};' for state in declared]
@@ -203,7 +201,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', required=True)
     parser.add_argument('--lib', action='append', required=True)
-    parser.add_argument('--skip', action='append', default=[], help='cells modelled elsewhere')
     parser.add_argument('netlists', nargs='+')
     options = parser.parse_args()
 
@@ -211,7 +208,6 @@ def main():
     for path in options.netlists:
         with open(path) as handle:
             wanted.update(re.findall(r'^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s', handle.read(), re.M))
-    wanted -= set(options.skip)
 
     cells = {}
     for path in options.lib:
@@ -223,7 +219,10 @@ def main():
 
     with open(options.out, 'w') as handle:
         for cell_name in sorted(cells):
-            handle.write(model(cells[cell_name]) + '\n')
+            try:
+                handle.write(model(cells[cell_name]) + '\n')
+            except ValueError as error:
+                sys.exit(f'{error}')
     print(f'{len(cells)} cell models written to {options.out}')
 
 
