@@ -25,8 +25,7 @@ define scan_trace
 	@grep -E '^(WARNING net|chain )' $(1)/trace.log || true
 endef
 
-# shift simulation of netlist $(2) in folder $(1), with $(3) = - when a failure is expected; the checker's
-# verdict is the last line
+# shift simulation of netlist $(2) in folder $(1), with $(3) = - when a failure is expected
 define scan_simulate
 	@rm -f $(1)/report.txt $(1)/scan_shift.trace
 	$(3)@python3 tests/gates/liberty_cells.py --out $(1)/cells.sv $(addprefix --lib ,$(GATES_LIBERTY)) $(2) \
@@ -61,7 +60,7 @@ scan-shift-selftest:
 	  || { echo "SCAN SHIFT SELFTEST FAIL: the broken chain was not caught alone"; exit 1; }
 	@echo "SCAN SHIFT SELFTEST PASS: chain $(SCAN_BREAK_CHAIN) broken and caught"
 
-# the synthesized netlist; icarus does not take the RTL's packed-array parameters
+# the synthesized netlist, since icarus does not take the RTL's packed-array parameters
 RESET_NETLIST ?= $(FLOW_RESULTS)/1_synth.v
 RESET_BREAK_PORT := dfi_cs_n_p0
 

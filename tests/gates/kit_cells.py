@@ -29,7 +29,7 @@ def main():
             target = primitives if kind == 'primitive' else modules
             target.setdefault(name, match.group(0))
 
-    # the kit gives RVT models only; the LVT and SLVT cells have the same function under their own names
+    # the kit gives RVT models only, and the LVT and SLVT cells take them under their own names
     out = ['`timescale 1ns/10ps', '']
     missing = []
     for cell in sorted(wanted):

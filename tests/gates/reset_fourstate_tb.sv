@@ -110,7 +110,7 @@ module reset_fourstate_tb;
     .pt_out(pt_out)
   );
 
-  // clk_ck 833 ps; hclk 2.5 ns and clk_pt 829 ps, both with phases of their own
+  // clocks, hclk and clk_pt each with a phase of its own
   always begin
     #417 clk_ck = 1'b1;
     #416 clk_ck = 1'b0;
@@ -133,8 +133,8 @@ module reset_fourstate_tb;
     pt_in <= #100 {9{$random}};
   end
 
-  // the dividers have no reset and power up in some state, which a four-state simulation cannot leave; so the
-  // first clk_ck edge loads a state chosen by +divider, and phy_sync then sets the phase as in silicon
+  // the dividers have no reset and power up in some state, which a four-state simulation never leaves, so
+  // the first clk_ck edge loads the state chosen by +divider and phy_sync then sets the phase as in silicon
   int divider = 0;
   initial begin
     void'($value$plusargs("divider=%d", divider));
@@ -172,8 +172,7 @@ module reset_fourstate_tb;
     #100 ahb_hresetn = 1'b1;
   end
 
-  // control outputs are checked from CHECK_FROM clk_ck cycles after rst_n falls; data outputs only while
-  // their qualifier is 1
+  // output checks, data only while its qualifier is not 0
   localparam int OUTPUTS = 25;
   string names [OUTPUTS];
   string kinds [OUTPUTS];
@@ -233,8 +232,8 @@ module reset_fourstate_tb;
     sample(24, "pt_out", "data, known from two clk_pt cycles", pt_out, 1'b1);
   end
 
-  // ahb_hrdata is read data of a transfer, and none is made; scan_out is a test output. A block still in
-  // reset at the end would pass the sampling trivially, so the ready outputs must have risen.
+  // ahb_hrdata (no read is made) and scan_out (a test output) are not checked, and a block still in reset at
+  // the end would pass the sampling trivially, so the ready outputs must have risen
   task automatic finish_run();
     int failures = 0;
     if (fe_wr_ready !== 1'b1 || fe_rd_ready !== 1'b1 || ahb_hreadyout !== 1'b1) begin

@@ -23,7 +23,7 @@ module scan_shift_tb;
     .clk_pt(1'b0)
   );
 
-  // 200 MHz shift clock; scan_in changes while the clock is low, scan_out is read after the falling edge
+  // 200 MHz shift, scan_in changed while the clock is low and scan_out read after the falling edge
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "no +cycles given");

@@ -20,7 +20,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# a net named like an instance is illegal in Verilog; it is renamed in this session only, and said so
+# a net named like an instance is illegal in Verilog, so it is renamed in this session only
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {
