@@ -11,7 +11,7 @@ all: test
 test: bench unit-tests flow-ci
 
 bench:
-	signoff run signoff/anthem_wve.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
+	signoff run signoff/anthem_wve.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
 unit-tests: codec-test infra-test
 
