@@ -71,7 +71,8 @@ foreach clock $clock_names {
   set latest [lindex $pins [lsearch -exact -real $values $most]]
   dict set extremes $clock [list $earliest $latest]
 }
-say "insertion delay is the late arrival of the active edge (source and network latency); macros are left out"
+say "insertion delay is the late arrival of the active edge (source and network latency); macros and the"
+say "dividers ([join $dividers {, }]) are left out"
 foreach clock [dict keys $extremes] {
   lassign [dict get $extremes $clock] earliest latest
   say "  $clock earliest $earliest, latest $latest"

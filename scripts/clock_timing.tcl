@@ -59,6 +59,27 @@ proc latency_of {pin transition} {
   return [expr {1e12 * ([$path arrival] - [$clock time $transition])}]
 }
 
+# macro names are kept as the timer prints them, and looked up by the database's escaped name
+set macros {}
+set macro_cell {}
+foreach inst [floorplan_macros] {
+  set instance [string map {\\ {}} [$inst getName]]
+  lappend macros $instance
+  dict set macro_cell $instance [get_cells [$inst getName]]
+}
+
+# the dividers, whose outputs become the generated clocks, are no sinks of the tree
+set dividers {}
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} continue
+  foreach pin [get_fanin -to [get_property $clock sources] -startpoints_only -flat] {
+    if {![sta::Pin_is_top_level_port $pin]} {
+      lappend dividers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+}
+set dividers [lsort -unique $dividers]
+
 # registers by clock; the scan lockup latches are timed elements too, though no sinks of the tree
 set clock_names {clk_ck clk_dfi clk_fe hclk clk_pt}
 set latency {}
@@ -73,6 +94,8 @@ foreach clock $clock_names {
     foreach transition {rise fall} {
       foreach pin [all_registers -clock_pins -$kind -${transition}_clock $clock] {
         set name [get_full_name $pin]
+        set instance [get_full_name [get_cells -of_objects $pin]]
+        if {$instance in $macros} continue
         set value [latency_of $pin $transition]
         if {$value eq ""} {
           lappend unclocked $name
@@ -81,8 +104,8 @@ foreach clock $clock_names {
         dict set latency $name $value
         dict set clock_of $name $clock
         dict set edge_of $name $transition
-        dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $name
-        if {$kind eq "edge_triggered"} {
+        dict set clock_pin_of $instance $name
+        if {$kind eq "edge_triggered" && $instance ni $dividers} {
           dict lappend sinks $clock $name
         }
       }
@@ -90,14 +113,10 @@ foreach clock $clock_names {
   }
 }
 
-# macro names are kept as the timer prints them, and looked up by the database's escaped name
-set macros {}
-foreach inst [floorplan_macros] {
-  set instance [string map {\\ {}} [$inst getName]]
-  lappend macros $instance
-  dict set macro_cell $instance [get_cells [$inst getName]]
+# macro clock pins, each on the clock that reaches it
+foreach instance $macros {
   foreach port {wclk rclk} {
-    set pin [get_pins [$inst getName]/$port]
+    set pin [lindex [get_pins -of_objects [dict get $macro_cell $instance] -filter "name == $port"] 0]
     set value [latency_of $pin rise]
     if {$value eq ""} {
       lappend unclocked $instance/$port
