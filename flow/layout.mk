@@ -21,3 +21,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export SKIP_REPORT_METRICS = 0
+
+
+# clock trees and the stages after them
+include $(FLOW_DIR)/cts.mk

@@ -27,12 +27,16 @@ FLOW_OPENROAD = env PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(abspath $(FLOW_RESULTS)
 	LOG_DIR=$(abspath $(FLOW_LOGS)) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
 	openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place grt check-floorplan early paths flow-clean
+.PHONY: synth floorplan place cts grt route final congestion check-floorplan early paths flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
-grt: $(FLOW_RESULTS)/3_grt.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+congestion: $(FLOW_RESULTS)/3_grt.odb
 
 # each stage reruns when its own scripts change; the stages after it follow by date
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) flow/config.mk flow/constraints/func.sdc flow/constraints/shift.sdc flow/check_constraints.tcl
@@ -51,6 +55,24 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/layout.mk flow
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/layout.mk flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/place_checks.tcl
 	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) do-cts
+
+# global route with repair, detailed route and fill, then the final database, its report and the GDS
+# the global route's repair times both corners in one session, which gives the divided clocks the slow
+# corner's source latency at the fast corner too and so shows hold misses on the crossings that a session of
+# one corner doesn't see; it repairs setup and only hold misses beyond 50 ps, and the routed database's hold
+# is repaired one corner at a time by the ECO stage
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=-50
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # the congestion picture needs the route in memory, so the session runs with an offscreen display
 $(FLOW_RESULTS)/3_grt.odb: $(FLOW_RESULTS)/3_place.odb flow/grt.tcl

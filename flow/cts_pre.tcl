@@ -1,0 +1,128 @@
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+
+# clock wires are estimated as M5, which the tree is routed on, rather than the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc clkgen_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 950 "clock generator cell $name not found"
+  }
+  return $inst
+}
+
+# the cells on a divider's own loop and on its way to the mux: what its QN drives and what drives its D
+proc divider_cone {divider} {
+  set cone {}
+  foreach term {QN D} {
+    set net [[$divider findITerm $term] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$inst ne $divider && ![[$inst getMaster] isBlock] && ![string match {SDF*} $master]
+          && ![string match {DFF*} $master] && ![string match {DLL*} $master] && ![string match {ICG*} $master]} {
+        lappend cone $inst
+      }
+    }
+  }
+  return [lsort -unique $cone]
+}
+
+# dividers at the clk_ck entry: the divider registers, their loops and the bypass muxes of clk_dfi and
+# clk_fe move beside the clk_ck pin on the west edge, so that the divided trees start about three gate
+# delays after the port
+set pin_box [[lindex [[$block findBTerm clk_ck] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set x [expr {[$core xMin] + [dbu 1.0]}]
+set cells {}
+foreach divider {dfi_div fe_div} mux {u_dfi_mux u_fe_mux} {
+  set flop [clkgen_inst "u_clkgen.${divider}\$_SDFF_PP0_"]
+  lappend cells $flop {*}[divider_cone $flop] [clkgen_inst u_clkgen.$mux.u_cell] [clkgen_inst u_clkgen.$mux.u_select_inv]
+}
+set offset [dbu -3.0]
+foreach inst [lsort -unique $cells] {
+  $inst setLocation $x [expr {$pin_y + $offset}]
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + [dbu 0.5]}]
+}
+utl::info FLW 951 "[llength [lsort -unique $cells]] divider and mux cells moved beside the clk_ck pin"
+
+# the bypass muxes drive the tree roots, and the inverters after the dividers' QN drive the muxes: the
+# kit's stronger sizes of both
+foreach name {u_dfi_mux u_fe_mux u_hclk_mux u_pt_mux} {
+  [clkgen_inst u_clkgen.$name.u_cell] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+}
+foreach mux {u_dfi_mux u_fe_mux} {
+  set driver [[[[clkgen_inst u_clkgen.$mux.u_cell] findITerm B1] getNet] getFirstOutput]
+  set inst [$driver getInst]
+  if {[string match INVx* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+  }
+}
+# the dividers' QN drive the muxes: the scan flop's strongest size, with their scan-out loads behind a
+# buffer of their own, since the next flop of the chain may lie far away
+foreach divider {dfi_div fe_div} {
+  set flop [clkgen_inst "u_clkgen.${divider}\$_SDFF_PP0_"]
+  $flop swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+  set qn [[$flop findITerm QN] getNet]
+  set far {}
+  foreach iterm [$qn getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${divider}_scan_out]
+    set net [odb::dbNet_create $block ${divider}_scan_out]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $qn
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+detailed_placement
+global_connect
+
+# pins taken off the clock nets while the trees are built, and put back by cts_post.tcl: the divider
+# registers and the muxes' clk_ck inputs go on the port's net ahead of the tree (the pass-through mux, far
+# from the pin, on a leaf of the tree); the macros' clock pins go on the register tree of their
+# own clock, so that the tree builder doesn't give them a macro tree of their own
+set ::cts_detached {}
+set clk_ck_net [[$block findBTerm clk_ck] getNet]
+foreach iterm [$clk_ck_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[string match {u_clkgen.*_div$*} $name] || [string match {u_clkgen.u_*_mux.u_cell} $name]} {
+    lappend ::cts_detached [list $name [[$iterm getMTerm] getName] clk_ck]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term {wclk rclk} {
+    set iterm [$inst findITerm $term]
+    lappend ::cts_detached [list [$inst getName] $term [[$iterm getNet] getName]]
+  }
+}
+foreach entry $::cts_detached {
+  lassign $entry name term net
+  [[$block findInst $name] findITerm $term] disconnect
+}
+utl::info FLW 952 "[llength $::cts_detached] clock pins taken off their nets for the tree"
+if {[llength $::cts_detached] != 26} {
+  utl::error FLW 953 "26 clock pins expected off the trees (2 dividers, 4 mux inputs, 20 macro pins)"
+}
+
+# the lockup latches' output nets share their instances' names, which a Verilog netlist can't hold
+foreach net [$block getNets] {
+  if {[string match scan_lockup_* [$net getName]] && [$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_q"
+  }
+}
