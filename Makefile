@@ -18,3 +18,18 @@ unit-tests: codec-test infra-test
 flow-ci: place early check-floorplan
 
 include $(sort $(wildcard mk/*.mk))
+
+# the full sign-off run on the final database, then the project's own checks of what signoff does not
+# measure; both always run, and the target fails if either does
+OWN_CHECKS := scan-shift reset-fourstate clock-figures crossing-report vt-mix utilization verify-turnaround
+
+.PHONY: signoff own-checks
+
+signoff: $(FLOW_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/anthem_wve.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(FLOW_RESULTS)/6_final.odb FIGURES_ODB=$(FLOW_RESULTS)/6_final.odb
