@@ -16,12 +16,16 @@ if {[info exists ::env(FIGURES_CORNER)]} {
     set skews {}
     set endpoints {}
     set worst {}
+    set macro_pairs {}
     foreach record [crossing_paths $launch $capture $side] {
       lassign $record endpoint capture_pin slack launch_pins end
       foreach launch_pin $launch_pins {
         set key [list $launch $capture [dict get $edge_of $launch_pin] [dict get $edge_of $capture_pin]]
         set skew [expr {[dict get $latency $launch_pin] - [dict get $latency $capture_pin]}]
         dict lappend skews $key $skew
+        if {[is_macro [file dirname $launch_pin]] || [is_macro [file dirname $capture_pin]]} {
+          dict incr macro_pairs $key
+        }
         dict set endpoints $key $endpoint 1
         if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
           dict set worst $key [list $slack $end]
@@ -40,7 +44,8 @@ if {[info exists ::env(FIGURES_CORNER)]} {
         puts "FAIL the edges of $launch to $capture are not in the timer's report"
         exit 1
       }
-      set group [dict create paths [llength $values] endpoints [dict size [dict get $endpoints $key]] slack $slack \
+      set macro_count [expr {[dict exists $macro_pairs $key] ? [dict get $macro_pairs $key] : 0}]
+      set group [dict create paths [llength $values] macro_pairs $macro_count endpoints [dict size [dict get $endpoints $key]] slack $slack \
         skew_min [tcl::mathfunc::min {*}$values] skew_max [tcl::mathfunc::max {*}$values] \
         launch_time [lindex $edges 1] capture_time [lindex $edges 5]]
       puts $data [list dict set groups $key $group]
@@ -75,7 +80,7 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
-set header [list launch edge capture edge "setup edges SS" "hold edges FF" paths endpoints "setup SS" "hold FF" \
+set header [list launch edge capture edge "setup edges SS" "hold edges FF" paths "at macros" endpoints "setup SS" "hold FF" \
   "skew SS" "skew FF" targets]
 set rows {}
 set missed 0
@@ -99,7 +104,7 @@ foreach key [lsort -unique [concat [dict keys $found(slow)] [dict keys $found(fa
   lappend rows [list $launch $launch_edge $capture $capture_edge \
     "[ps [dict get $setup launch_time]] to [ps [dict get $setup capture_time]]" \
     "[ps [dict get $hold launch_time]] to [ps [dict get $hold capture_time]]" \
-    $paths [dict get $setup endpoints] [ps [dict get $setup slack]] [ps [dict get $hold slack]] \
+    $paths [dict get $setup macro_pairs] [dict get $setup endpoints] [ps [dict get $setup slack]] [ps [dict get $hold slack]] \
     "[ps [dict get $setup skew_min]]..[ps [dict get $setup skew_max]]" \
     "[ps [dict get $hold skew_min]]..[ps [dict get $hold skew_max]]" [expr {$met ? "met" : "missed"}]]
 }
@@ -128,9 +133,9 @@ foreach row $rows {
 }
 puts $table ""
 puts $table "Times in ps. Edges are the launch and capture edge times that the timer pairs for setup at SS and for hold"
-puts $table "at FF. Paths are launching and capturing register pairs, macro clock pins included (two counts where the"
-puts $table "corners differ). Skew is the launch clock arrival less the capture clock arrival over those pairs. Targets"
-puts $table "are met with both slacks at least 0 and the skew at SS within $skew_limit ps either way."
+puts $table "at FF. Paths are launching and capturing register pairs, macro clock pins included and counted apart"
+puts $table "(two counts where the corners differ). Skew is the launch clock arrival less the capture clock arrival over"
+puts $table "those pairs. Targets are met with both slacks at least 0 and the skew at SS within $skew_limit ps either way."
 close $table
 
 # the same table as a reStructuredText fragment

@@ -45,7 +45,7 @@ clocked early.
 
 The crossing report groups every path between clk_ck, clk_dfi and clk_fe in either direction by launch
 clock, capture clock and their edges. For each group it gives the edge times that the timer pairs, the
-number of element pairs and endpoints, the worst setup slack at the slow corner, the worst hold slack at the
+number of element pairs (with those at a macro clock pin counted apart) and endpoints, the worst setup slack at the slow corner, the worst hold slack at the
 fast corner and the skew range at both. It writes build/figures/crossing_report.txt and the same table as a
 reStructuredText fragment, crossing_report.rst. A direction with no paths at either corner fails the report.
 
