@@ -60,7 +60,10 @@ crossing-report:
 	@test -f $(FIGURES_ODB) || { echo "crossing report: no database $(FIGURES_ODB)"; exit 1; }
 	@rm -f $(FIGURES_BUILD)/crossing_slow.tcl $(FIGURES_BUILD)/crossing_fast.tcl $(FIGURES_BUILD)/crossing_report.*
 	@$(call figures_corners,scripts/crossing_report.tcl,crossing_report,crossing_$$corner.tcl) \
-	[ $$status -eq 0 ] && FIGURES_BUILD=$(FIGURES_BUILD) tclsh scripts/crossing_report.tcl
+	if [ $$status -ne 0 ]; then \
+	  echo "crossing report: a corner session failed"; tail -n 3 $(FIGURES_BUILD)/crossing_report_*.log; exit 1; \
+	fi; \
+	FIGURES_BUILD=$(FIGURES_BUILD) tclsh scripts/crossing_report.tcl
 
 vt-mix:
 	@mkdir -p $(FIGURES_BUILD)

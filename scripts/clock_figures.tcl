@@ -6,6 +6,7 @@ set misses 0
 set broken 0
 
 proc say {line} {
+  set line [string trimright $line]
   puts $line
   puts $::report $line
 }
