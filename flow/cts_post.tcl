@@ -89,10 +89,25 @@ foreach entry $::cts_detached {
   lassign $entry name term net
   if {$net ne "clk_ck"} continue
   set iterm [[$block findInst $name] findITerm $term]
-  if {$name eq "u_clkgen.u_pt_mux.u_cell"} {
+  if {[string match {*u_clkgen.u_pt_mux.u_cell} $name]} {
     set leaf [nearest_tree_net $port_net $iterm leaf]
     $iterm connect $leaf
     utl::info FLW 956 "$name/$term on [$leaf getName]"
+  } else {
+    $iterm connect $port_net
+  }
+}
+
+# the tree builder's clones of a mux, made while its clk_ck input was off, take that input as the mux does
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {clone*u_clkgen.u_*_mux.u_cell} $name]} continue
+  set iterm [$inst findITerm A1]
+  if {[$iterm getNet] ne "NULL"} continue
+  if {[string match {*u_pt_mux*} $name]} {
+    set leaf [nearest_tree_net $port_net $iterm leaf]
+    $iterm connect $leaf
+    utl::info FLW 956 "$name/A1 on [$leaf getName]"
   } else {
     $iterm connect $port_net
   }
@@ -112,7 +127,7 @@ foreach entry $::cts_detached {
   lassign [iterm_center $iterm] px py
   set distance [net_distance $target $px $py]
   set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_$count"]
-  set leaf [odb::dbNet_create $block "macro_clock_$count"]
+  set leaf [odb::dbNet_create $block "macro_clock_${count}_net"]
   [$buffer findITerm A] connect $target
   [$buffer findITerm Y] connect $leaf
   $iterm connect $leaf
@@ -131,7 +146,7 @@ foreach entry $::cts_detached {
 # dividers see a sharp clk_ck edge and the muxes drive no long wire; these are added after the tree, which
 # the tree builder would otherwise leave unbuilt behind a buffer
 set root_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach {driver_name net_name keep} [list PIN clk_ck {u_clkgen.*_div$* u_clkgen.u_*_mux.u_cell} \
+foreach {driver_name net_name keep} [list PIN clk_ck {u_clkgen.*_div$* *u_clkgen.u_*_mux.u_cell} \
     u_clkgen.u_dfi_mux.u_cell clk_dfi {} u_clkgen.u_fe_mux.u_cell clk_fe {}] {
   if {$driver_name eq "PIN"} {
     set net [[$block findBTerm clk_ck] getNet]
@@ -142,7 +157,7 @@ foreach {driver_name net_name keep} [list PIN clk_ck {u_clkgen.*_div$* u_clkgen.
     set location [[$block findInst $driver_name] getLocation]
   }
   set buffer [odb::dbInst_create $block $root_buffer "${net_name}_tree_root"]
-  set tree [odb::dbNet_create $block "${net_name}_tree_root"]
+  set tree [odb::dbNet_create $block "${net_name}_tree_root_net"]
   $tree setSigType CLOCK
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue

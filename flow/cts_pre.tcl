@@ -76,7 +76,7 @@ foreach divider {dfi_div fe_div} {
   }
   if {[llength $far]} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${divider}_scan_out]
-    set net [odb::dbNet_create $block ${divider}_scan_out]
+    set net [odb::dbNet_create $block ${divider}_scan_out_net]
     foreach iterm $far {
       $iterm disconnect
       $iterm connect $net
@@ -100,7 +100,8 @@ set clk_ck_net [[$block findBTerm clk_ck] getNet]
 foreach iterm [$clk_ck_net getITerms] {
   set inst [$iterm getInst]
   set name [$inst getName]
-  if {[string match {u_clkgen.*_div$*} $name] || [string match {u_clkgen.u_*_mux.u_cell} $name]} {
+  # the placer's clones of a mux count as muxes
+  if {[string match {u_clkgen.*_div$*} $name] || [string match {*u_clkgen.u_*_mux.u_cell} $name]} {
     lappend ::cts_detached [list $name [[$iterm getMTerm] getName] clk_ck]
   }
 }
@@ -116,8 +117,8 @@ foreach entry $::cts_detached {
   [[$block findInst $name] findITerm $term] disconnect
 }
 utl::info FLW 952 "[llength $::cts_detached] clock pins taken off their nets for the tree"
-if {[llength $::cts_detached] != 26} {
-  utl::error FLW 953 "26 clock pins expected off the trees (2 dividers, 4 mux inputs, 20 macro pins)"
+if {[llength $::cts_detached] < 26} {
+  utl::error FLW 953 "at least 26 clock pins expected off the trees (2 dividers, 4 mux inputs, 20 macro pins)"
 }
 
 # the lockup latches' output nets share their instances' names, which a Verilog netlist can't hold
