@@ -664,6 +664,23 @@ module anthem_wve_tb;
     // one line per 16 clk_ck, with a little room for the rounding of a partial window
     if (figure < 0.0 || figure > 16.05)
       scoreboard.fail($sformatf("sustained reads at %0.2f clk_ck a line, the interface gives 16", figure));
+    // the same stream while a write waits for its second beat: no write is live, so the rate holds
+    host.hold_second_beat = 1;
+    void'(host.write(random_line(), random_data(), random_meta()));
+    while (host.write_beat != 1)
+      @(negedge clk_ck);
+    first = host.completion_cycle.size();
+    for (int i = 0; i < 400; i++)
+      host.read(pool_line());
+    while (host.read_queue.size() > 0 || host.reads_returned < host.reads_accepted)
+      @(negedge clk_ck);
+    figure = cycles_per_line(first + 20, host.completion_cycle.size() - 1);
+    $display("sustained reads with a write's second beat withheld: %0.2f clk_ck a line", figure);
+    if (figure < 0.0 || figure > 16.05)
+      scoreboard.fail($sformatf("sustained reads at %0.2f clk_ck a line while a write waits for its second beat, the interface gives 16",
+                                figure));
+    host.hold_second_beat = 0;
+    wait_idle(20000, "the write after the second read stream");
     check_counters("after the sustained reads");
   endtask
 

@@ -44,6 +44,8 @@ module wve_tb_host (
   int  rdata_hold_until = 0;
   // a new read goes out only together with the last beat of a write
   bit  read_with_write_last = 0;
+  // the second beat of a write is not presented while this is set
+  bit  hold_second_beat = 0;
   int  same_cycle_pairs = 0;
   int  mix_window = 16;
 
@@ -225,6 +227,8 @@ module wve_tb_host (
     present = fe_wr_valid && !wr_fire;
     if (!present && !in_reset && write_queue.size() > 0) begin
       present = write_beat == 1 || !chance(write_gap_percent);
+      if (write_beat == 1 && hold_second_beat)
+        present = 0;
       if (mix_gate && write_beat == 0 && 2 * writes_accepted - reads_accepted > mix_window)
         present = 0;
     end
