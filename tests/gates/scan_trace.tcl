@@ -64,7 +64,7 @@ proc scan_sinks {net inversions depth} {
       lappend found [list flop $inst $inversions {}]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list latch $inst $inversions {}]
-    } elseif {$depth < 8 && [regexp {^(BUF|HB|INV)} $master kind]} {
+    } elseif {$depth < 64 && [regexp {^(BUF|HB|INV)} $master kind]} {
       set output [$inst findITerm Y]
       if {[$output getNet] eq "NULL"} continue
       set more [expr {$kind eq "INV" ? $inversions + 1 : $inversions}]
