@@ -3,7 +3,7 @@ BUILD := build
 export TMPDIR ?= /tmp
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test bench unit-tests flow-ci
+.PHONY: all test bench unit-tests flow-ci own-ci
 
 all: test
 
@@ -15,7 +15,12 @@ bench:
 
 unit-tests: codec-test infra-test
 
-flow-ci: place early check-floorplan
+flow-ci: place early check-floorplan own-ci
+
+# the project's own checks that run without a routed database, each beside the selftest that shows it fail
+own-ci: place
+	$(MAKE) scan-shift scan-shift-selftest reset-fourstate reset-fourstate-selftest figures-selftest \
+	  FIGURES_ODB=$(FLOW_RESULTS)/3_place.odb
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -287,7 +287,8 @@ cannot change them while the other side samples them. The pass-through never mee
 
 Modes. ``func``, and ``shift`` at 200 MHz on clk_ck. With scan_mode = 1 every register is clocked from clk_ck:
 the dividers are bypassed and the hclk and clk_pt roots are muxed to clk_ck. There are 16 chains, ordered by
-clock tree and location. Chains 0 to 13 hold the clk_ck, clk_dfi and clk_fe registers, with a lockup latch
+clock tree and location at placement, and reordered after the clock tree so that each stretch of a chain on
+one tree takes its flops leaf net by leaf net (its first and last flops stay). Chains 0 to 13 hold the clk_ck, clk_dfi and clk_fe registers, with a lockup latch
 where a chain changes tree, chain 14 the hclk registers and chain 15 the pass-through, so no chain joins clocks
 that are asynchronous in functional mode. Clock gates are ICG cells whose test
 enable is scan_en, and their enables are forced to 1 while their domain is in reset, so every register behind a
@@ -314,6 +315,33 @@ which eases the macros' 50 ps input hold and speeds their read path while keepin
 skew. The rest of the macros' hold is met by buffers in the spine, and the crossing report counts the macro
 clock pins as crossing registers. The clk_fe latency at the east ports matches the scheduler's own clock, so
 that the 1,500 ps budget holds on both sides, and the measured figure is handed to the scheduler's owner.
+
+Clock trees as built
+--------------------
+
+The trees are built by the flow's tree builder with BUFx12f buffers and clock wires estimated on M5, and are
+then completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
+
+- The two divider registers (SDFHx4), their next-state loops and the clk_dfi and clk_fe bypass muxes (AO22x2)
+  sit beside the clk_ck pin on the west edge. The dividers and the muxes' clk_ck inputs take clk_ck from the
+  pin's own net, ahead of the tree, so the divided trees start about three gate delays after the pin; in scan
+  mode the hclk tree starts there too. The pass-through mux, which talks to no other tree, takes clk_ck from
+  the nearest leaf of the clk_ck tree.
+- After the tree, a BUFx16f at the pin drives the clk_ck tree and a BUFx16f after each divided clock's mux
+  drives its tree, so that the pin's driver and the muxes see short nets. The tree builder leaves a net
+  behind an existing buffer unbuilt, so these buffers cannot go in before it.
+- The macros' clock pins are off the nets while the trees are built, so that the builder makes no macro tree
+  of its own. Each is then driven by a BUFx4f of its own, fed from the nearest net of its clock's tree that
+  drives leaf buffers, which puts it about one leaf buffer's delay behind the registers' parents.
+- The scan chains are reordered by leaf net (Modes, above), which took the shift paths inside one clock net
+  from 2,895 to 12,254 of 14,331 and the hold misses of shift paths at the fast corner from about 3,900 to
+  about 700 before repair.
+
+The figures against the targets, from the final database, are in runs/ and the README. clk_fe misses its
+insertion target: the builder puts the 92 clock gates of clk_fe on a branch of their own, each gate with up to
+145 registers below it, and pads the free registers' branch with five delay buffers to meet the gated branch,
+so clk_fe comes about 100 ps later than its target at the slow corner and about 100 ps after clk_ck at the
+crossings. The hold misses that this skew gives on the crossings from clk_ck into clk_fe are met by buffers.
 
 Port budgets
 ------------
