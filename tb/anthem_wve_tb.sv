@@ -340,6 +340,8 @@ module anthem_wve_tb;
       scoreboard.fail($sformatf("watchdog: test %s still running after %0d clk_ck cycles", test_name, watchdog_ck));
     if (!run_done)
       report_state();
+    else
+      scoreboard.final_checks();
     $display("summary: %0d reads checked (clean %0d, corrected %0d, uncorrectable %0d), %0d write responses, %0d decoded beyond four errors",
              scoreboard.reads_checked, scoreboard.status_seen[0], scoreboard.status_seen[1], scoreboard.status_seen[2],
              scoreboard.responses_checked, scoreboard.miscorrected);

@@ -106,6 +106,7 @@ module wve_tb_device (
 
   function automatic void set_read_error(logic [27:0] line, line_t pattern);
     read_error[line] = pattern;
+    anthem_wve_tb.scoreboard.injected_read_errors(pattern);
   endfunction
 
   function automatic bit idle();

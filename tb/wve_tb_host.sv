@@ -100,8 +100,10 @@ module wve_tb_host (
                                         line_t error1 = '0, line_t error2 = '0, line_t error3 = '0);
     int id;
     id = write(line, data, meta);
-    if (error0 != '0 || error1 != '0 || error2 != '0 || error3 != '0)
+    if (error0 != '0 || error1 != '0 || error2 != '0 || error3 != '0) begin
       anthem_wve_tb.scoreboard.write_errors_used = 1;
+      anthem_wve_tb.scoreboard.injected_write_errors(error0, error1, error2, error3);
+    end
     anthem_wve_tb.scoreboard.write_errors[4 * id] = error0;
     anthem_wve_tb.scoreboard.write_errors[4 * id + 1] = error1;
     anthem_wve_tb.scoreboard.write_errors[4 * id + 2] = error2;

@@ -35,7 +35,11 @@ module wve_tb_scoreboard;
   int reads_checked = 0;
   int responses_checked = 0;
   int miscorrected = 0;
-  int status_seen [0:3];
+  int status_seen [0:3] = '{default: 0};
+
+  // the most bits the test puts wrong on one line, on the read path and over a write's attempts
+  int most_read_error_bits = 0;
+  int most_write_error_bits = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -185,6 +189,10 @@ module wve_tb_scoreboard;
     if (d.unchecked)
       return;
     errors = ones(d.received ^ d.target);
+    // a model fault can make expected and returned data agree while neither is what the test meant
+    if (errors > most_read_error_bits + most_write_error_bits)
+      fail($sformatf("read tag %02h line %07h comes with %0d bit errors, but the test put at most %0d on a line",
+                     tag, r.line, errors, most_read_error_bits + most_write_error_bits));
     returned = d.target;
     returned[511:0] = data;
     returned[535:512] = meta;
@@ -233,6 +241,24 @@ module wve_tb_scoreboard;
     count_verify_fails = 0;
     count_stray = 0;
     count_frame_errors = 0;
+  endfunction
+
+  function automatic void injected_read_errors(line_t pattern);
+    if (ones(pattern) > most_read_error_bits)
+      most_read_error_bits = ones(pattern);
+  endfunction
+
+  function automatic void injected_write_errors(line_t error0, line_t error1, line_t error2, line_t error3);
+    int bits;
+    bits = ones(error0) + ones(error1) + ones(error2) + ones(error3);
+    if (bits > most_write_error_bits)
+      most_write_error_bits = bits;
+  endfunction
+
+  // a run that reads lines it left clean must see clean reads
+  function automatic void final_checks();
+    if (reads_checked >= 16 && status_seen[0] == 0)
+      fail($sformatf("none of %0d reads came back clean", reads_checked));
   endfunction
 
   function automatic bit idle();
