@@ -88,20 +88,41 @@ module wve_tb_device (
   int largest_batch = 0;
   int batch_sizes [$];
 
+  // a missing key is never read: the simulator may add it, with a random default, before exists() is seen
   function automatic line_t read_value(logic [27:0] line);
-    line_t value;
-    value = stored.exists(line) ? stored[line] : '0;
-    return value;
+    if (stored.exists(line))
+      return stored[line];
+    return '0;
   endfunction
 
   function automatic line_t target_value(logic [27:0] line);
-    line_t value;
-    value = target.exists(line) ? target[line] : '0;
-    return value;
+    if (target.exists(line))
+      return target[line];
+    return '0;
+  endfunction
+
+  function automatic line_t read_error_of(logic [27:0] line);
+    if (read_error.exists(line))
+      return read_error[line];
+    return '0;
+  endfunction
+
+  function automatic int write_id_of(logic [27:0] line);
+    if (write_of_line.exists(line))
+      return write_of_line[line];
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] failed_groups_of(logic [27:0] line);
+    if (failed_groups.exists(line))
+      return failed_groups[line];
+    return '0;
   endfunction
 
   function automatic line_state_t state_of(logic [27:0] line);
-    return state.exists(line) ? state[line] : IDLE;
+    if (state.exists(line))
+      return state[line];
+    return IDLE;
   endfunction
 
   function automatic void set_read_error(logic [27:0] line, line_t pattern);
@@ -257,9 +278,9 @@ module wve_tb_device (
         unchecked_line.delete(line);
     end
     else begin
-      if (burst.mask !== ~failed_groups[line])
+      if (burst.mask !== ~failed_groups_of(line))
         anthem_wve_tb.scoreboard.fail($sformatf("rewrite %0d of line %07h with write mask %016h, expected %016h (failed groups %016h)",
-                                                attempts[line], line, burst.mask, ~failed_groups[line], failed_groups[line]));
+                                                attempts[line], line, burst.mask, ~failed_groups_of(line), failed_groups_of(line)));
       if (burst.data !== target_value(line))
         anthem_wve_tb.scoreboard.fail($sformatf("rewrite %0d of line %07h sends %0d codeword bits wrong",
                                                 attempts[line], line, ones(burst.data ^ target_value(line))));
@@ -332,9 +353,9 @@ module wve_tb_device (
       IDLE: begin
         dfi_read_t d;
         d.line = line;
-        d.received = read_value(line) ^ (read_error.exists(line) ? read_error[line] : '0);
+        d.received = read_value(line) ^ read_error_of(line);
         d.target = target_value(line);
-        d.write_id = write_of_line.exists(line) ? write_of_line[line] : 0;
+        d.write_id = write_id_of(line);
         d.unchecked = unchecked_line.exists(line);
         burst.data = d.received;
         anthem_wve_tb.scoreboard.read_issued(d);

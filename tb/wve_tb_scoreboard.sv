@@ -63,6 +63,12 @@ module wve_tb_scoreboard;
     return w;
   endfunction
 
+  function automatic int outstanding(logic [27:0] line);
+    if (writes_outstanding.exists(line))
+      return writes_outstanding[line];
+    return 0;
+  endfunction
+
   function automatic bit bounds_apply();
     return anthem_wve_tb.dfi_init_complete === 1'b1 && !write_errors_used && anthem_wve_tb.host.response_ready_percent == 100
            && anthem_wve_tb.host.rdata_ready_percent == 100 && anthem_wve_tb.host.rdata_hold_until == 0;
@@ -80,9 +86,9 @@ module wve_tb_scoreboard;
     w.due_cycle = 0;
     if (bounds_apply() && !read_queued(w.line))
       w.due_cycle = anthem_wve_tb.cycle_ck + WRITE_BOUND_CK;
-    if (writes_outstanding.exists(w.line) && writes_outstanding[w.line] > 0)
+    if (outstanding(w.line) > 0)
       w.due_cycle = -1;
-    writes_outstanding[w.line] = writes_outstanding.exists(w.line) ? writes_outstanding[w.line] + 1 : 1;
+    writes_outstanding[w.line] = outstanding(w.line) + 1;
     w.codeword = encode(w.data, w.meta);
     pending_writes.push_back(w);
     if (anthem_wve_tb.device.verbose)
@@ -94,9 +100,11 @@ module wve_tb_scoreboard;
     read_t r;
     r.line = line;
     r.tag = tag;
-    r.accepted_id = last_accepted.exists(line) ? last_accepted[line] : 0;
+    r.accepted_id = 0;
+    if (last_accepted.exists(line))
+      r.accepted_id = last_accepted[line];
     r.accepted_cycle = anthem_wve_tb.cycle_ck;
-    r.waits = !bounds_apply() || (writes_outstanding.exists(line) && writes_outstanding[line] > 0)
+    r.waits = !bounds_apply() || outstanding(line) > 0
               || (expected_reads.size() > 0 && expected_reads[$].waits);
     expected_reads.push_back(r);
     if (anthem_wve_tb.device.verbose)
@@ -132,8 +140,8 @@ module wve_tb_scoreboard;
     end
     r = expected_responses.pop_front();
     responses_checked++;
-    if (writes_outstanding.exists(r.line) && writes_outstanding[r.line] > 0)
-      writes_outstanding[r.line] = writes_outstanding[r.line] - 1;
+    if (outstanding(r.line) > 0)
+      writes_outstanding[r.line] = outstanding(r.line) - 1;
     if (r.due_cycle > 0 && bounds_apply()) begin
       if (anthem_wve_tb.cycle_ck > r.due_cycle)
         fail($sformatf("write response tag %02h (line %07h) %0d clk_ck cycles after its bound", tag, r.line,
@@ -234,7 +242,7 @@ module wve_tb_scoreboard;
     writes_outstanding.delete();
     last_response_cycle.delete();
     foreach (last_accepted[line])
-      last_accepted[line] = anthem_wve_tb.device.write_of_line.exists(line) ? anthem_wve_tb.device.write_of_line[line] : 0;
+      last_accepted[line] = anthem_wve_tb.device.write_id_of(line);
     count_corrected = 0;
     count_uncorrectable = 0;
     count_rewrites = 0;
