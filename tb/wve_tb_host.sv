@@ -67,6 +67,12 @@ module wve_tb_host (
   bit  wr_ready_seen = 0;
   bit  rd_ready_seen = 0;
 
+  // at power-up the logic behind the port starts in a random state with the divider phase unknown, so nothing is
+  // taken or judged before the fourth clk_fe edge in any phase, 16 clk_ck after rst_n falls (Anthem-WVE interface,
+  // Resets: third edge, fourth when the first sample is metastable); later resets find a known state
+  localparam int POWER_UP_BLIND_CK = 16;
+  int  power_up_ck = 0;
+
   int  write_beat = 0;
   bit  rdata_second = 0;
   logic [255:0] rdata_low;
@@ -75,10 +81,10 @@ module wve_tb_host (
   logic [23:0]  rdata_meta_first;
   logic [1:0]   rdata_status_first;
 
-  bit wr_fire;
-  bit rd_fire;
-  bit wrsp_fire;
-  bit rdata_fire;
+  bit wr_fire = 0;
+  bit rd_fire = 0;
+  bit wrsp_fire = 0;
+  bit rdata_fire = 0;
   logic [7:0]   wrsp_tag_seen;
   logic         wrsp_fail_seen;
   logic [255:0] rdata_data_seen;
@@ -131,6 +137,15 @@ module wve_tb_host (
   endfunction
 
   function automatic void sample();
+    if (power_up_ck < POWER_UP_BLIND_CK) begin
+      wr_fire = 0;
+      rd_fire = 0;
+      wrsp_fire = 0;
+      rdata_fire = 0;
+      wrsp_waiting = 0;
+      rdata_waiting = 0;
+      return;
+    end
     wr_fire = fe_wr_valid && fe_wr_ready === 1'b1;
     rd_fire = fe_rd_valid && fe_rd_ready === 1'b1;
     wrsp_fire = fe_wrsp_valid === 1'b1 && fe_wrsp_ready;
@@ -304,6 +319,8 @@ module wve_tb_host (
 
   // sample before the clk_fe edge, act and drive after it
   always @(negedge clk_ck) begin
+    if (power_up_ck < POWER_UP_BLIND_CK)
+      power_up_ck++;
     if (phase == 2'd3)
       sample();
     else if (phase == 2'd0) begin
