@@ -27,7 +27,7 @@ FLOW_OPENROAD = env PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(abspath $(FLOW_RESULTS)
 	LOG_DIR=$(abspath $(FLOW_LOGS)) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
 	openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts grt route final congestion check-floorplan early paths flow-clean
+.PHONY: synth floorplan place cts grt route eco final congestion check-floorplan early paths flow-clean
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -69,6 +69,30 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# a hold and setup ECO of the routed database, beside the flow: the misses found one corner and one mode a
+# session with extracted parasitics, then sizing, hold buffers, an incremental route and fill in one session;
+# it writes 5_4_eco.odb, which the final stage does not read yet
+ECO_SESSIONS := fast-func slow-func fast-shift slow-shift
+ECO_HOLD_MARGIN ?= 3
+ECO_SETUP_MARGIN ?= 5
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/eco_fix.tcl
+	status=0; \
+	for session in $(ECO_SESSIONS); do \
+	  corner=$${session%-*}; mode=$${session#*-}; \
+	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN=$(abspath $<) \
+	    ECO_LIST=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.txt \
+	    $(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD)) flow/eco_find.tcl \
+	    > $(FLOW_LOGS)/5_4_eco_find_$$session.log 2>&1 & \
+	done; \
+	for job in $(ECO_SESSIONS); do wait -n || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
+	grep -h "FLW-0985\|worst slack\|FLW-0986" $(FLOW_LOGS)/5_4_eco_find_*.log
+	ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
+	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
+	grep "FLW-099" $(FLOW_LOGS)/5_4_eco_fix.log
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl
 	$(ORFS) do-finish

@@ -1,0 +1,116 @@
+# hold ECO on the routed database: hold buffers at the endpoints that the one-corner sessions of
+# eco_find.tcl list, where the slow corner's setup leaves room, then an incremental route and fill; reads
+# ECO_IN and the lists in ECO_LISTS, writes ECO_OUT
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+flow_load $::env(ECO_IN) $::env(ECO_SDC)
+source $::env(PROJECT_ROOT)/flow/final_pre.tcl
+set block [ord::get_db_block]
+set locked {}
+
+# a pin by its full name, brackets taken as they are
+proc pin_of {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# the delay each endpoint lacks at each corner, the larger of the modes
+array set need {}
+foreach list $::env(ECO_LISTS) {
+  set in [open $list]
+  while {[gets $in line] >= 0} {
+    lassign $line pin lack corner mode
+    set key "$pin $corner"
+    if {![info exists need($key)] || $need($key) < $lack} {
+      set need($key) $lack
+    }
+  }
+  close $in
+}
+set pins [lsort -unique [lmap key [array names need] {lindex $key 0}]]
+utl::info FLW 990 "[llength $pins] hold endpoints to mend"
+
+# a BUFx2 adds about 12 ps at the fast corner and 22 ps at the slow one; enough buffers for the worse corner
+set delay(fast) 12.0
+set delay(slow) 22.0
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set plan {}
+set skipped 0
+foreach pin $pins {
+  set count 1
+  foreach corner {fast slow} {
+    if {[info exists need($pin $corner)]} {
+      set count [expr {max($count, int(ceil($need($pin $corner) / $delay($corner))))}]
+    }
+  }
+  set setup [get_property [lindex [find_timing_paths -to [pin_of $pin] -path_delay max -corner slow] 0] slack]
+  if {$setup ne "" && $setup < $count * $delay(slow) + 10.0} {
+    utl::warn FLW 991 [format "%s: %d buffers needed, setup slack %.1f ps at the slow corner too small" $pin $count $setup]
+    incr skipped
+    continue
+  }
+  lappend plan [list $pin $count]
+}
+
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# setup first, by the repair's sizing and buffering with the extracted slow corner
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+
+set index 0
+foreach entry $plan {
+  lassign $entry pin count
+  set sta_pin [pin_of $pin]
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins $sta_pin -buffer_cell BUFx2_ASAP7_75t_L -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
+    incr index
+  }
+}
+utl::info FLW 992 "$index hold buffers at [llength $plan] endpoints, $skipped endpoints left for lack of setup slack"
+
+# only new, resized and repair-moved cells are legalized; the rest stay put
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 993 "[llength $changed] cells new, resized or moved; [dict size $nets] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_OUT)
