@@ -42,11 +42,14 @@ iteration  violations  minutes    note
 7          14          17         one thread: few tiles left
 8          10         17         one thread
 9          10         17         one thread
-10         8 at 80%   running
+10         10         10         one thread
+11         4          10         one thread
+12         4          8          one thread
+13         4 so far    --         stubborn tiles; still running
 =========  ==========  =========  ==============================
 
 The first iterations ran on all 8 threads (4 to 5 hours of processor time each for 30 to 40 minutes);
-from iteration 7 the router works tile by tile on one thread, and the last ten or so markers, mostly M3
+from iteration 7 the router works tile by tile on one thread, and the last markers, mostly M3
 metal spacing near the macro columns, moved little from one iteration to the next::
 
   [INFO DRT-0199]   Number of violations = 14.

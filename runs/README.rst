@@ -16,7 +16,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 5     clock tree       --          --            -382.1      not run   --     --                   `<07-clock-tree.rst>`_
 6     clock tree       --          --            --          not run   --     --                   `<07-clock-tree.rst>`_
 7     clock tree       --          --            -217.0      not run   --     +4.4% in repair      `<07-clock-tree.rst>`_
-8     detailed route   +8.8        0             -18.8       0         8-10   73,509 cells         `<08-route.rst>`_
+8     detailed route   +8.8        0             -18.8       0         4      73,509 cells         `<08-route.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -24,7 +24,7 @@ build the clock trees; their timing columns are after the tree: run 5 and run 7 
 worst figure with both corners loaded, where it stopped, and run 8 the figures of sessions of one corner
 after the tree stage (setup at the slow corner, hold at the worse corner). Run 6 built trees alone, without
 repair. Run 8 went on through global and detailed routing; its DRC column is the router's own count of violations
-at its tenth iteration, still running, and its crossing report is `<08-crossing-report.rst>`_.
+in its thirteenth iteration, still running, and its crossing report is `<08-crossing-report.rst>`_.
 
 DRC is not run before detailed routing. The hold misses are all clk_fe endpoints at a few picoseconds, left
 to the repair after the clock tree. Run 2 kept ``scan_en`` out of the design repair, so it had no

@@ -13,8 +13,8 @@ them in the center-east band, the pass-through rows along the north and south ed
 on the west edge, the front end on the east.
 
 The block is **not signed off**. This is the first full pass: clock trees, global routing and detailed
-routing on M2 to M7 (run 8). The detailed route of run 8 was still clearing its last ten violations when
-this was written (runs/08-route.rst), so the GDS and the full `signoff run` in both modes have not been
+routing on M2 to M7 (run 8). The detailed route of run 8 was still clearing its last four violations, in
+its thirteenth iteration, when this was written (runs/08-route.rst), so the GDS and the full `signoff run` in both modes have not been
 made from it yet; the logic checks of `signoff` (structure, crossings, equiv, rtl, gatesim) pass on its
 clock-tree database.
 
@@ -69,7 +69,7 @@ protocol models.
 | `make picture`, `make picture-final` | the layout pictures, from the placed and the final database |
 
 `build/` holds every result and can be a link to a cache folder. Run 8 took 2 minutes for synthesis, 8 for placement, 4.5 for the
-clock trees, 11.5 for global routing and over three hours for detailed routing at 8 threads.
+clock trees, 11.5 for global routing and over four hours for detailed routing at 8 threads (not ended).
 
 Own checks stand in where `signoff` measures nothing: scan shift through every chain, a four-state reset
 simulation, insertion delay, skew, clk_fe port latency, the macro clock offsets, the Vt mix, utilization,
