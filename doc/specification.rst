@@ -337,11 +337,12 @@ then completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tc
   from 2,895 to 12,254 of 14,331 and the hold misses of shift paths at the fast corner from about 3,900 to
   about 700 before repair.
 
-The figures against the targets, from the final database, are in runs/ and the README. clk_fe misses its
+The figures against the targets, from run 8 after the clock tree, are in runs/07-clock-tree.rst and the
+README. clk_fe misses its
 insertion target: the builder puts the 92 clock gates of clk_fe on a branch of their own, each gate with up to
 145 registers below it, and pads the free registers' branch with five delay buffers to meet the gated branch,
-so clk_fe comes about 100 ps later than its target at the slow corner and about 100 ps after clk_ck at the
-crossings. The hold misses that this skew gives on the crossings from clk_ck into clk_fe are met by buffers.
+so clk_fe comes about 100 ps later than its target at the slow corner, and about 200 ps after clk_ck at the
+crossings (about 110 ps at the fast corner). The hold misses that this skew gives on the crossings from clk_ck into clk_fe are met by buffers.
 
 Port budgets
 ------------
