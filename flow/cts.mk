@@ -6,7 +6,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
-# routing: signals on M2 to M7 as set for placement; the final report's drop analysis needs resistances on
-# the M8 and M9 mesh, which the platform leaves out
+# the final report's drop analysis needs resistances on the M8 and M9 mesh, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export SKIP_REPORT_METRICS = 1

@@ -82,20 +82,14 @@ proc nearest_tree_net {root iterm kind} {
 }
 
 # the divider registers and the muxes' clk_ck inputs back on the port's net, ahead of the tree, so that in
-# scan mode the other trees start about where the divided clocks do; the pass-through mux, far from the pin
-# and with no path to the other trees, on the nearest leaf of the clk_ck tree
+# scan mode the other trees start about where the divided clocks do; the pass-through mux, 120 um from the
+# pin, is fed by a buffer of its own below (run 8 had it on a leaf of the clk_ck tree, which put the
+# pass-through registers about 165 ps after the others in scan mode)
 set port_net [[$block findBTerm clk_ck] getNet]
 foreach entry $::cts_detached {
   lassign $entry name term net
   if {$net ne "clk_ck"} continue
-  set iterm [[$block findInst $name] findITerm $term]
-  if {[string match {*u_clkgen.u_pt_mux.u_cell} $name]} {
-    set leaf [nearest_tree_net $port_net $iterm leaf]
-    $iterm connect $leaf
-    utl::info FLW 956 "$name/$term on [$leaf getName]"
-  } else {
-    $iterm connect $port_net
-  }
+  [[$block findInst $name] findITerm $term] connect $port_net
 }
 
 # the tree builder's clones of a mux, made while its clk_ck input was off, take that input as the mux does
@@ -104,19 +98,29 @@ foreach inst [$block getInsts] {
   if {![string match {clone*u_clkgen.u_*_mux.u_cell} $name]} continue
   set iterm [$inst findITerm A1]
   if {[$iterm getNet] ne "NULL"} continue
-  if {[string match {*u_pt_mux*} $name]} {
-    set leaf [nearest_tree_net $port_net $iterm leaf]
-    $iterm connect $leaf
-    utl::info FLW 956 "$name/A1 on [$leaf getName]"
-  } else {
-    $iterm connect $port_net
-  }
+  $iterm connect $port_net
 }
 
 # each macro clock pin behind a buffer of its own, fed from the nearest net of its clock's register tree
-# that drives leaf buffers, so that the macro is clocked about when the registers around it are
+# that drives leaf buffers, so that the macro is clocked about when the registers around it are; the buffer
+# stands at that net's nearest pin and drives the wire to the macro, since a read clock's net can lie 60 um
+# away, and run 8 had the buffer beside the macro, which loaded the tree net with the wire and clocked the
+# read ports 33 to 148 ps after their registers at the fast corner
+proc nearest_pin_location {net x y} {
+  set best ""
+  set best_distance -1
+  foreach iterm [$net getITerms] {
+    lassign [iterm_center $iterm] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $ix $iy]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 array unset ::taken
-set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 foreach entry $::cts_detached {
   lassign $entry name term net
@@ -132,10 +136,7 @@ foreach entry $::cts_detached {
   [$buffer findITerm Y] connect $leaf
   $iterm connect $leaf
   $leaf setSigType CLOCK
-  # beside the pin, outside the macro's edge that the pin lies on
-  set box [$inst getBBox]
-  set side [expr {abs($px - [$box xMin]) < abs($px - [$box xMax]) ? [$box xMin] - [dbu 1.5] : [$box xMax] + [dbu 0.5]}]
-  $buffer setLocation $side $py
+  $buffer setLocation {*}[nearest_pin_location $target $px $py]
   $buffer setPlacementStatus PLACED
   incr count
   utl::info FLW 955 [format "%s/%s behind macro_clock_%d on %s, %.1f um from its nearest pin" $name $term \
@@ -178,6 +179,25 @@ foreach {driver_name net_name keep} [list PIN clk_ck {u_clkgen.*_div$* *u_clkgen
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
 }
+
+# the pass-through mux's clk_ck input through a buffer at the pin, so that neither the port's net nor the
+# clk_ck tree's root carries the long wire to it
+set port_net [[$block findBTerm clk_ck] getNet]
+set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_ck_pt_feed]
+set feed_net [odb::dbNet_create $block clk_ck_pt_feed_net]
+$feed_net setSigType CLOCK
+foreach load [$port_net getITerms] {
+  if {[$load isInputSignal] && [string match {*u_clkgen.u_pt_mux.u_cell} [[$load getInst] getName]]} {
+    $load disconnect
+    $load connect $feed_net
+  }
+}
+[$feed findITerm A] connect $port_net
+[$feed findITerm Y] connect $feed_net
+set pin_box [[lindex [[$block findBTerm clk_ck] getBPins] 0] getBBox]
+$feed setLocation [[$block getCoreArea] xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$feed setPlacementStatus PLACED
+
 detailed_placement
 global_connect
 
@@ -203,7 +223,8 @@ foreach clock {clk_ck clk_dfi clk_fe hclk clk_pt} {
   report_clock_latency -clock $clock
 }
 
-repair_timing_helper
+# setup only: hold is repaired one corner at a time by cts_hold.tcl
+repair_timing_helper -setup
 detailed_placement
 global_connect
 check_placement -verbose

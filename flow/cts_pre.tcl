@@ -55,12 +55,24 @@ utl::info FLW 951 "[llength [lsort -unique $cells]] divider and mux cells moved 
 foreach name {u_dfi_mux u_fe_mux u_hclk_mux u_pt_mux} {
   [clkgen_inst u_clkgen.$name.u_cell] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
 }
+# each mux's divided input comes from an inverter of its own beside it, since the inverter after QN also
+# drives the dividers' loops and the phase logic, whose wire cost clk_dfi and clk_fe about 30 ps in run 8
 foreach mux {u_dfi_mux u_fe_mux} {
-  set driver [[[[clkgen_inst u_clkgen.$mux.u_cell] findITerm B1] getNet] getFirstOutput]
+  set mux_cell [clkgen_inst u_clkgen.$mux.u_cell]
+  set b1 [$mux_cell findITerm B1]
+  set driver [[$b1 getNet] getFirstOutput]
   set inst [$driver getInst]
-  if {[string match INVx* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
+  if {![string match INVx* [[$inst getMaster] getName]]} {
+    utl::error FLW 957 "[$mux_cell getName]/B1 is not driven by an inverter"
   }
+  set clock_inv [odb::dbInst_create $block [[ord::get_db] findMaster INVx3_ASAP7_75t_L] u_clkgen.${mux}_clock_inv]
+  set clock_net [odb::dbNet_create $block u_clkgen.${mux}_clock_in]
+  [$clock_inv findITerm A] connect [[$inst findITerm A] getNet]
+  [$clock_inv findITerm Y] connect $clock_net
+  $b1 disconnect
+  $b1 connect $clock_net
+  $clock_inv setLocation {*}[$mux_cell getLocation]
+  $clock_inv setPlacementStatus PLACED
 }
 # the dividers' QN drive the muxes: the scan flop's strongest size, with their scan-out loads behind a
 # buffer of their own, since the next flop of the chain may lie far away
@@ -90,6 +102,13 @@ foreach divider {dfi_div fe_div} {
 
 detailed_placement
 global_connect
+
+# legalized, the cells at the pin are locked: the tree builder otherwise moves each bypass mux towards its
+# tree's sinks, which in run 8 left the clk_fe mux 100 um from its divider, on a wire that an INVx3 drove
+foreach inst [concat [lsort -unique $cells] [list [clkgen_inst u_clkgen.u_dfi_mux_clock_inv] \
+    [clkgen_inst u_clkgen.u_fe_mux_clock_inv]]] {
+  $inst setPlacementStatus LOCKED
+}
 
 # pins taken off the clock nets while the trees are built, and put back by cts_post.tcl: the divider
 # registers and the muxes' clk_ck inputs go on the port's net ahead of the tree (the pass-through mux, far

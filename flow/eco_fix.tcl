@@ -110,7 +110,8 @@ dict for {name net} $nets {
 }
 utl::info FLW 993 "[llength $changed] cells new, resized or moved; [dict size $nets] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# at most eight passes, as the main route is capped too; what is left stands in the DRC report
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_OUT)

@@ -56,23 +56,46 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/layout.mk flow
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/layout.mk flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/place_checks.tcl
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+# the tree and its setup repair, then hold repair one corner and one mode a session (flow/cts_hold.tcl),
+# slow corner first, whose session guards setup exactly; shift mode at the fast corner is left to the ECO
+# stage, since in run 10 its 577 buffers (572 endpoints, worst -11 ps) could not all be legalized in the
+# front end (DPL-0036 on 40 of its registers)
+HOLD_SESSIONS := slow-func slow-shift fast-func
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl
+	rm -f $@ $(FLOW_RESULTS)/4_2_hold_*.odb
 	$(ORFS) do-cts
+	mv $@ $(FLOW_RESULTS)/4_1_setup.odb
+	input=$(abspath $(FLOW_RESULTS))/4_1_setup.odb; \
+	for session in $(HOLD_SESSIONS); do \
+	  output=$(abspath $(FLOW_RESULTS))/4_2_hold_$$session.odb; \
+	  HOLD_CORNER=$${session%-*} HOLD_MODE=$${session#*-} HOLD_IN=$$input HOLD_OUT=$$output \
+	    SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 $(FLOW_OPENROAD) flow/cts_hold.tcl \
+	    > $(FLOW_LOGS)/4_2_hold_$$session.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_2_hold_$$session.log; exit 1; }; \
+	  grep -h "RSZ-0032\|RSZ-0046\|worst slack\|tns" $(FLOW_LOGS)/4_2_hold_$$session.log; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
 
 # global route with repair, detailed route and fill, then the final database, its report and the GDS
 # the global route's repair times both corners in one session, which gives the divided clocks the slow
 # corner's source latency at the fast corner too and so shows hold misses on the crossings that a session of
-# one corner doesn't see; it repairs setup and only hold misses beyond 50 ps, and the routed database's hold
-# is repaired one corner at a time by the ECO stage
+# one corner doesn't see; it repairs setup and only hold misses beyond 200 ps, which leaves hold to the
+# one-corner sessions after the tree and to the ECO stage on the routed database
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=-50
+	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=-200
 
+# detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
+# passes, since run 8 spent its last hour and a half on four violations, and what is left is listed in
+# its DRC report for the ECO stage's incremental route
+ROUTE_THREADS := 12
+ROUTE_END_ITERATION := 12
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # a hold and setup ECO of the routed database, beside the flow: the misses found one corner and one mode a
 # session with extracted parasitics, then sizing, hold buffers, an incremental route and fill in one session;
-# it writes 5_4_eco.odb, which the final stage does not read yet
+# it writes 5_4_eco.odb, which the final stage reads
 ECO_SESSIONS := fast-func slow-func fast-shift slow-shift
 ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
@@ -94,8 +117,12 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/
 	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
 	grep "FLW-099" $(FLOW_LOGS)/5_4_eco_fix.log
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl
-	$(ORFS) do-finish
+# the final database, its report and the GDS from the ECO's database, which has its fill already, so the
+# flow's density-fill step is replaced by a copy
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb flow/final_pre.tcl
+	cp $< $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 
 # the congestion picture needs the route in memory, so the session runs with an offscreen display
