@@ -25,14 +25,16 @@ own-ci: place
 include $(sort $(wildcard mk/*.mk))
 
 # the full sign-off run on the final database, then the project's own checks of what signoff does not
-# measure; both always run, and the target fails if either does
+# measure; both always run, and the target fails if either does; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift reset-fourstate clock-figures crossing-report vt-mix utilization verify-turnaround
 
 .PHONY: signoff own-checks
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/anthem_wve.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/anthem_wve.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

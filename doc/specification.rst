@@ -323,26 +323,34 @@ The trees are built by the flow's tree builder with BUFx12f buffers and clock wi
 then completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
 
 - The two divider registers (SDFHx4), their next-state loops and the clk_dfi and clk_fe bypass muxes (AO22x2)
-  sit beside the clk_ck pin on the west edge. The dividers and the muxes' clk_ck inputs take clk_ck from the
-  pin's own net, ahead of the tree, so the divided trees start about three gate delays after the pin; in scan
-  mode the hclk tree starts there too. The pass-through mux, which talks to no other tree, takes clk_ck from
-  the nearest leaf of the clk_ck tree.
+  sit beside the clk_ck pin on the west edge, each mux with an inverter of its own for its divided input.
+  Once legalized they are locked there, since the tree builder otherwise moves each mux towards its tree's
+  sinks (run 8 found the clk_fe mux 100 um from its divider). The dividers and the muxes' clk_ck inputs take
+  clk_ck from the pin's own net, ahead of the tree, so the divided trees start about three gate delays after
+  the pin; in scan mode the hclk tree starts there too. The pass-through mux, 120 um from the pin, takes
+  clk_ck through a BUFx12f of its own at the pin, so that in scan mode its tree starts about where the others
+  do.
 - After the tree, a BUFx16f at the pin drives the clk_ck tree and a BUFx16f after each divided clock's mux
   drives its tree, so that the pin's driver and the muxes see short nets. The tree builder leaves a net
   behind an existing buffer unbuilt, so these buffers cannot go in before it.
 - The macros' clock pins are off the nets while the trees are built, so that the builder makes no macro tree
-  of its own. Each is then driven by a BUFx4f of its own, fed from the nearest net of its clock's tree that
-  drives leaf buffers, which puts it about one leaf buffer's delay behind the registers' parents.
+  of its own. Each is then driven by a BUFx12f of its own, standing at the nearest pin of the nearest net of
+  its clock's tree that drives leaf buffers, and driving the wire to the macro.
 - The scan chains are reordered by leaf net (Modes, above), which took the shift paths inside one clock net
   from 2,895 to 12,254 of 14,331 and the hold misses of shift paths at the fast corner from about 3,900 to
   about 700 before repair.
+- Timing is repaired for setup after the tree, both corners loaded, and then for hold in sessions of one
+  corner and one mode each (``flow/cts_hold.tcl``): functional and shift at the slow corner, functional at
+  the fast corner. With both corners in one session the divided clocks take the slow corner's latency up to
+  their dividers at the fast corner too.
 
-The figures against the targets, from run 8 after the clock tree, are in runs/07-clock-tree.rst and the
-README. clk_fe misses its
-insertion target: the builder puts the 92 clock gates of clk_fe on a branch of their own, each gate with up to
-145 registers below it, and pads the free registers' branch with five delay buffers to meet the gated branch,
-so clk_fe comes about 100 ps later than its target at the slow corner, and about 200 ps after clk_ck at the
-crossings (about 110 ps at the fast corner). The hold misses that this skew gives on the crossings from clk_ck into clk_fe are met by buffers.
+The figures against the targets are in runs/09-clock-tree-trials.rst (run 9, the trials that led to the
+present scripts), runs/10-second-pass.rst and the README. clk_fe misses its insertion target: the builder
+puts the 92 clock gates of clk_fe on a branch of their own, each gate with up to 145 registers below it, and
+pads the free registers' branch with delay buffers to meet the gated branch, so clk_fe reaches its registers
+at 411 to 476 ps at the slow corner after the tree (target 420), and about 145 to 190 ps after clk_ck at the
+crossings between them. The hold misses that this skew gives on the crossings from clk_ck into clk_fe are met
+by buffers.
 
 Port budgets
 ------------

@@ -6,6 +6,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
+# global route: legalization with a wider search window (flow/grt_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
 # the final report's drop analysis needs resistances on the M8 and M9 mesh, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export SKIP_REPORT_METRICS = 1

@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -81,7 +81,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.
 # corner's source latency at the fast corner too and so shows hold misses on the crossings that a session of
 # one corner doesn't see; it repairs setup and only hold misses beyond 200 ps, which leaves hold to the
 # one-corner sessions after the tree and to the ECO stage on the routed database
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
 	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=-200
 
 # detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
@@ -147,3 +147,27 @@ flow-clean:
 
 flow-vars:
 	$(ORFS) vars
+
+# hand-off views for the channel top, from the final database: GDS, LEF abstract, netlist, the constraints
+# of both modes, and per corner the extracted SPEF and a Liberty timing model, each corner in a session of
+# its own (flow/handoff.tcl); written to build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	    $(subst -threads $(FLOW_THREADS),-threads 4,$(FLOW_OPENROAD)) flow/handoff.tcl \
+	    > $(FLOW_LOGS)/7_handoff_$$corner.log 2>&1 & \
+	done; \
+	for corner in slow fast; do wait -n || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/7_handoff_*.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/anthem_wve.gds
+	cp flow/constraints/func.sdc $(HANDOFF_DIR)/anthem_wve_func.sdc
+	cp flow/constraints/shift.sdc $(HANDOFF_DIR)/anthem_wve_shift.sdc
+	for view in anthem_wve.gds anthem_wve.lef anthem_wve.v anthem_wve_slow.lib anthem_wve_fast.lib \
+	    anthem_wve_slow.spef anthem_wve_fast.spef anthem_wve_func.sdc anthem_wve_shift.sdc; do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)

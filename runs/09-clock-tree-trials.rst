@@ -70,3 +70,10 @@ The second pass (run 10, `<10-second-pass.rst>`_) takes trial C. Its remaining g
 the clock gates of clk_fe, about 90 ps longer than the free branch, which the free branch is padded to
 match; and the macros' clock pins, fed from the nearest net that drives leaf buffers, still land 150 ps
 ahead to 75 ps behind their registers, since that net can sit high in the tree.
+
+Trial F, made while run 10 was routing and not adopted: each macro clock pin fed from the parent net of the
+leaf buffers that clock most of the free registers it exchanges data with (traced through up to eight levels
+of logic), rather than from the nearest net that drives leaf buffers. Those nets lie 5 to 150 um from the
+macros, and one BUFx12f driving that wire put every macro clock pin late, write clocks 13 to 83 ps and read
+clocks 45 to 188 ps behind their registers (slow corner), against -149 to +75 ps for trial C. A pin fed
+from a net that far needs a buffer chain of its own, started a level earlier in the tree.

@@ -1,0 +1,37 @@
+# hand-off views of the final database for the channel top, one corner a session (HANDOFF_CORNER slow or
+# fast), since with both corners loaded a timing model of the fast corner takes the slow corner's
+# clock-to-output: the extracted SPEF and the Liberty timing model of that corner, and at the slow corner
+# also the LEF abstract and the netlist; written to HANDOFF_DIR
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+foreach name {RESULTS_DIR REPORTS_DIR LOG_DIR OBJECTS_DIR} {
+  set keep($name) $::env($name)
+}
+uplevel #0 [list source $::env(OBJECTS_DIR)/vars.tcl]
+array set ::env [array get keep]
+set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
+set corner $::env(HANDOFF_CORNER)
+set ::env(CORNERS) $corner
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/func.sdc
+source $::env(PROJECT_ROOT)/flow/final_pre.tcl
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set dir $::env(HANDOFF_DIR)
+set name [[ord::get_db_block] getName]
+write_spef $dir/${name}_$corner.spef
+# the model's arcs start at the pins: the constraints' port driver would otherwise be counted into every
+# arc, and the top gives its own drivers; the clocks' source latency is the top's too
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $dir/$name.lef
+  write_verilog -remove_cells [find_physical_only_masters] $dir/$name.v
+}
+utl::info FLW 995 "hand-off views of $name at the $corner corner in $dir"
