@@ -7,9 +7,16 @@ source $::env(PROJECT_ROOT)/flow/final_pre.tcl
 set block [ord::get_db_block]
 set locked {}
 
-# a pin by its full name, brackets taken as they are
+# a pin by its full name: brackets in the instance's name are taken as they are, and a bus pin's index as
+# an index (a macro's raddr_in[3])
 proc pin_of {name} {
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
+  set slash [string last / $name]
+  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  set pin [get_pins -quiet "$inst/[string range $name [expr {$slash + 1}] end]"]
+  if {$pin eq ""} {
+    utl::error FLW 994 "pin $name not found"
+  }
+  return $pin
 }
 
 # the delay each endpoint lacks at each corner, the larger of the modes
@@ -39,8 +46,9 @@ set skipped 0
 foreach pin $pins {
   set count 1
   foreach corner {fast slow} {
-    if {[info exists need($pin $corner)]} {
-      set count [expr {max($count, int(ceil($need($pin $corner) / $delay($corner))))}]
+    set key "$pin $corner"
+    if {[info exists need($key)]} {
+      set count [expr {max($count, int(ceil($need($key) / $delay($corner))))}]
     }
   }
   set setup [get_property [lindex [find_timing_paths -to [pin_of $pin] -path_delay max -corner slow] 0] slack]
@@ -70,7 +78,7 @@ foreach entry $plan {
   set iterm [sta::sta_to_db_pin $sta_pin]
   lassign [[$iterm getInst] getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -load_pins $sta_pin -buffer_cell BUFx2_ASAP7_75t_L -location [list [microns $x] [microns $y]] \
+    insert_buffer -load_pins $sta_pin -buffer_cell BUFx2_ASAP7_75t_L \
       -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
     incr index
   }

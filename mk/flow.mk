@@ -95,7 +95,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 
 # a hold and setup ECO of the routed database, beside the flow: the misses found one corner and one mode a
 # session with extracted parasitics, then sizing, hold buffers, an incremental route and fill in one session;
-# it writes 5_4_eco.odb, which the final stage reads
+# it writes 5_4_eco.odb, which the final stage does not read yet
 ECO_SESSIONS := fast-func slow-func fast-shift slow-shift
 ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
@@ -117,12 +117,11 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/
 	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
 	grep "FLW-099" $(FLOW_LOGS)/5_4_eco_fix.log
 
-# the final database, its report and the GDS from the ECO's database, which has its fill already, so the
-# flow's density-fill step is replaced by a copy
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb flow/final_pre.tcl
-	cp $< $(FLOW_RESULTS)/6_1_fill.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_final.sdc do-6_report
+# the final database, its report and the GDS, from the routed database: the ECO stage has not yet run
+# through on a routed database (run 10: its hold buffers could not be legalized in the front end), so its
+# result is not read
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl
+	$(ORFS) do-finish
 	$(ORFS) do-gds
 
 # the congestion picture needs the route in memory, so the session runs with an offscreen display
