@@ -115,14 +115,14 @@ Timing of the routed database, and the ECO
 ``make eco`` first times the routed database in four sessions of one corner and one mode, with parasitics
 extracted (``flow/eco_find.tcl``):
 
-=============  ==========  ==========  ============  ===============
-session        setup (ps)  hold (ps)   hold TNS (ns) endpoints < 3 ps
-=============  ==========  ==========  ============  ===============
-func, slow     +42.2       -27.3       -0.24         32
-func, fast     +88.3       -23.8       -1.82         407
-shift, slow    +1,197.9    -22.9       -0.17         57
-shift, fast    +1,901.2    -20.7       -4.28         483
-=============  ==========  ==========  ============  ===============
+=============  ==========  ==========  =============  ================
+session        setup (ps)  hold (ps)   hold TNS (ns)  endpoints < 3 ps
+=============  ==========  ==========  =============  ================
+func, slow     +42.2       -27.3       -0.24          32
+func, fast     +88.3       -23.8       -1.82          407
+shift, slow    +1,197.9    -22.9       -0.17          57
+shift, fast    +1,901.2    -20.7       -4.28          483
+=============  ==========  ==========  =============  ================
 
 Setup at the slow corner is 123 ps better than the global route's estimate of the key-equation solver's
 paths. The first runs of the ECO's repair script stopped on two faults of its own, both now mended: an
@@ -144,3 +144,66 @@ in the sign-off run below. Why the router started afresh is not yet known; the s
 parasitics and removed the fill before the edits, and the sign-off help notes that extraction drops the
 router's patches, so the next try writes the database before extracting and keeps the route of every net
 but the rerouted ones.
+
+Final database, GDS and the full sign-off run
+---------------------------------------------
+
+``make final`` wrote ``6_final.odb`` and the GDS from the routed database in 4 minutes. ``make signoff
+SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` ran the whole of ``signoff run`` (24 minutes), which wrote
+runs/signoff.csv, and then the project's own checks::
+
+  SIGNOFF FAIL anthem_wve (not signed off): 24 passed; failed: slack, clocks, electrical; open: mutants;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+By class (sign-off's figures; the macro's typical-only view makes every path through a macro an estimate):
+
+==========================  =====================================================================================
+class                       run 10
+==========================  =====================================================================================
+setup, func                 SS -111.6 ps (29 endpoints, TNS -0.456 ns), TT +54.5, FF +72.6
+setup, shift                SS +797.3, TT +1,268.5, FF +1,519.5
+hold, func                  SS -6.6 ps (6, TNS -0.021 ns), TT -24.4 (99, -0.735), FF -43.7 (316, -5.453)
+hold, shift                 SS -4.9 ps (5, -0.015), TT -24.4 (70, -0.524), FF -43.7 (315, -4.911)
+output hold, shift          SS -24.0 ps (13 AHB outputs), TT -25.2 (24), FF -26.5 (69)
+electrical                  signal slew over 320 ps on 310 pins at SS (worst 524 ps), 118 at TT, 140 at FF
+clocks                      clock-pin slew at TT up to 164.7 ps against 60 (119 pins); the dividers hang on the
+                            pin's net, with no tree between, and stand 280 ps from the mean in shift (250)
+routing                     0 router markers, no open or short; 745,731 um of wire, 929,642 vias
+DRC                         0 violations in the 45 windows the deck ran on (of 221); 43,927 markers in 16 rules
+                            that stock blocks break too, not judged
+LVS                         pass (ASAP7 has no LVS deck: metal and vias traced to the cells' pins)
+antenna                     not applicable (the kit has no antenna rules); the router's check found none
+IR drop                     8.2 mV, 1.17% of the supply (limit 5%), static, fed over the M9 pins
+power                       59.2 mW on the workload, of which the macros 40.5 mW (an estimate)
+gatesim, equiv, rtl         pass: 24 of 24 gate-level runs, equivalence to synthesis, and to the RTL (84 of
+                            45,188 compare points by 20,000 random cycles)
+structure, crossings        pass
+bench, coverage             pass: 17 runs, 99.7% lines, 99.8% branches
+mutants                     25 of 30 (26 needed, open), 20 of 20 control
+==========================  =====================================================================================
+
+The setup miss is the key-equation solver's path from ``update_phase`` to ``delta[8]``, which the global
+route's estimate had at -81 ps and the ECO's own extraction at +42 ps with the nominal rules; sign-off's slow
+corner uses maximum RC. The hold misses are those the ECO stage was to mend: the fast-corner shift session
+left out of the tree stage (mk/flow.mk), the front-end writes into the macros, and the scan paths between
+the write buffer's address registers. The AHB outputs' hold in shift mode comes from the hclk tree reaching
+its registers about 150 ps before the mean clk_ck arrival there.
+
+Own checks on the final database (``make own-checks``): scan shift passes on all 16 chains
+(14,331 flops); the four-state reset simulation passes; the verify turnaround is 5 clk_ck (bound 8); SLVT
+is 0% (limit 28%); cells and macros fill 66.7% of the core; the clock figures miss the clk_fe targets:
+
+==========================================  ==============  =========  =======
+figure (slow corner, extracted)             run 10 final    target     verdict
+==========================================  ==============  =========  =======
+clk_ck insertion                            261 to 306 ps   350        met
+clk_dfi insertion                           309 to 352 ps   420        met
+clk_fe insertion                            406 to 507 ps   420        missed
+skew in clk_ck / clk_dfi / clk_fe           45 / 44 / 101   80         clk_fe missed
+skew clk_ck and clk_dfi crossings           -68 to 72 ps    80         met
+skew clk_ck and clk_fe crossings            -236 to 240 ps  80         missed
+clk_fe at the 1,083 front-end registers     419 to 507 ps   380 +/-40  missed (mean 455)
+macro clock pins against their registers    -169 to +66 ps  -30 to +5  18 of 20 missed
+==========================================  ==============  =========  =======
+
+The crossing report is runs/10-crossing-report.rst.

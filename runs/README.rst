@@ -17,6 +17,8 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 6     clock tree       --          --            --          not run   --     --                   `<07-clock-tree.rst>`_
 7     clock tree       --          --            -217.0      not run   --     +4.4% in repair      `<07-clock-tree.rst>`_
 8     detailed route   +8.8        0             -18.8       0         4      73,509 cells         `<08-route.rst>`_
+9     clock tree       --          --            --          not run   --     --                   `<09-clock-tree-trials.rst>`_
+10    sign-off run     -111.6      -0.46         -43.7       0         0      73,528 cells, 66.7%  `<10-second-pass.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -25,6 +27,13 @@ worst figure with both corners loaded, where it stopped, and run 8 the figures o
 after the tree stage (setup at the slow corner, hold at the worse corner). Run 6 built trees alone, without
 repair. Run 8 went on through global and detailed routing; its DRC column is the router's own count of violations
 in its thirteenth iteration, still running, and its crossing report is `<08-crossing-report.rst>`_.
+
+Run 9 is a set of clock-tree trials on run 8's placement, with the clock figures of each in its record.
+Run 10 starts from the same placement and is timed by the full sign-off run on its final database, with
+extracted parasitics: WNS and TNS are setup at the slow corner, hold the worst of every mode and corner (the
+fast corner), and DRC the sign-off deck's count; its crossing report is `<10-crossing-report.rst>`_.
+runs/signoff.csv holds the main figures of that run, written by ``make signoff SIGNOFF_FLAGS=--record``
+(``signoff run --record``), against which later runs are compared.
 
 DRC is not run before detailed routing. The hold misses are all clk_fe endpoints at a few picoseconds, left
 to the repair after the clock tree. Run 2 kept ``scan_en`` out of the design repair, so it had no
