@@ -42,6 +42,11 @@ scheduler's own clock. The measured clk_fe port latency at the slow and fast cor
 scheduler's owner after clock tree synthesis. The scheduler's clk_fe at its registers facing the block must
 match it, because both sides count their 1,500 ps front-end budgets from the same clock arrival.
 
+Measured on run 10's final database (``make clock-figures``, extracted parasitics), at the 1,083 front-end
+port registers: a mean of 455 ps at the slow corner (419 to 507 ps) and 270 ps at the fast corner (240 to 325
+ps), outside the target window; the block is not signed off, and these figures move with the next clock
+tree.
+
 phy_sync
 --------
 
@@ -147,6 +152,11 @@ crossing report              every clk_ck to divided-clock path, launch and capt
                              edges, worst slack at the slow and fast corners, and the
                              measured skew between the trees
 ============================ ==========================================================
+
+``make handoff`` builds these views from the final database in build/handoff (the Liberty and SPEF of each
+corner in a session of its own); the pin order is the LEF's, and the crossing report is made by ``make
+crossing-report``. The SDCs source the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``),
+which the channel top needs as well.
 
 The scheduler's owner receives the measured clk_fe port latency. Figures that rest on the macro's typical-only
 timing view are marked as estimates in every hand-off document.

@@ -9,8 +9,7 @@ foreach name {RESULTS_DIR REPORTS_DIR LOG_DIR OBJECTS_DIR} {
 uplevel #0 [list source $::env(OBJECTS_DIR)/vars.tcl]
 array set ::env [array get keep]
 set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
-set corner $::env(HANDOFF_CORNER)
-set ::env(CORNERS) $corner
+set ::env(CORNERS) $::env(HANDOFF_CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,6 +21,8 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# the flow's scripts use a variable named corner of their own, so the corner is read from the environment here
+set corner $::env(HANDOFF_CORNER)
 set dir $::env(HANDOFF_DIR)
 set name [[ord::get_db_block] getName]
 write_spef $dir/${name}_$corner.spef

@@ -110,7 +110,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/
 	    > $(FLOW_LOGS)/5_4_eco_find_$$session.log 2>&1 & \
 	done; \
 	for job in $(ECO_SESSIONS); do wait -n || status=1; done; \
-	[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
+	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
 	grep -h "FLW-0985\|worst slack\|FLW-0986" $(FLOW_LOGS)/5_4_eco_find_*.log
 	ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
@@ -161,7 +161,7 @@ handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
 	    > $(FLOW_LOGS)/7_handoff_$$corner.log 2>&1 & \
 	done; \
 	for corner in slow fast; do wait -n || status=1; done; \
-	[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/7_handoff_*.log; exit 1; }
+	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/7_handoff_*.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/anthem_wve.gds
 	cp flow/constraints/func.sdc $(HANDOFF_DIR)/anthem_wve_func.sdc
 	cp flow/constraints/shift.sdc $(HANDOFF_DIR)/anthem_wve_shift.sdc

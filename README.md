@@ -68,7 +68,7 @@ protocol models.
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under build/flow/results; `final` writes 6_final.odb and 6_final.gds |
 | `make eco` | a hold and setup ECO of the routed database, beside the flow; its incremental route does not yet work (signoff/pending), so `final` does not read its result |
-| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, and per corner the extracted SPEF and a Liberty timing model (not yet run) |
+| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, and per corner the extracted SPEF and a Liberty timing model (run 10: built in 4 minutes; the clock-to-output of ahb_hreadyout is 192 ps at the slow corner and 103 ps at the fast one, at the smallest load) |
 | `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks: `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
 | `make congestion` | a global route of the placed database with the wires over each macro column counted |
 | `make model` | the Murphi protocol models (outside CI, about 7 minutes) |
