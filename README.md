@@ -6,11 +6,13 @@ reads it back, compares it with the buffered codeword and rewrites only the fail
 three times. Reads are decoded and corrected on the way back. The block is flat (one level, `anthem_wve`) in
 ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
-<img src="doc/images/final.png" alt="routed layout" width="360">
+<img src="doc/images/placed.png" alt="placed layout" width="360">
 
-The routed layout of run 10 (`make picture-final`): the two macro columns of the write buffer in the
-center-east band, DFI and the clock entry on the west edge, the front end on the east; the colors are the
-density of wiring on M2 to M7.
+The placed layout (`make picture`, run 8's placement, which run 10 routed): the two macro columns of the
+write buffer with the spine between them in the center-east band, the pass-through rows along the north and
+south edges, DFI and the clock entry on the west edge, the front end on the east. The routed database of
+run 10, as `make picture-final` draws it with all the viewer's layers and heat maps on, is
+doc/images/final.png.
 
 The block is **not signed off**. The second full pass (run 10, runs/10-second-pass.rst) took the frozen
 RTL through clock trees, hold repair, global and detailed routing (zero router violations) to GDS, and ran
