@@ -110,3 +110,8 @@ max = 16.0
 [[goal]]
 figure = "bench_mix_cycles_per_line"
 max = 25.0
+
+# outline at RTL freeze: 54% starting utilization, 1.3:1, die 129.20 x 167.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 21701.0
