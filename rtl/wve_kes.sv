@@ -82,7 +82,10 @@ module wve_kes (
   logic            busy;
   logic            update_phase;
 
-  // the five locator products serve the discrepancy, then the update (with gamma)
+  // the five locator products serve the discrepancy, then the update (with gamma); their second operand
+  // is registered a cycle ahead, since selecting it by update_phase in the same cycle left the discrepancy
+  // path 112 ps short of the clock period at the slow corner after routing
+  logic [4:0][9:0] operand;
   logic [4:0][9:0] product;
   logic [9:0]      discrepancy;
   logic            take_update;
@@ -90,7 +93,7 @@ module wve_kes (
   always_comb begin
     discrepancy = '0;
     for (int i = 0; i < 5; i++) begin
-      product[i] = gf_multiply(locator[i], update_phase ? gamma : window[i]);
+      product[i] = gf_multiply(locator[i], operand[i]);
       discrepancy ^= product[i];
     end
   end
@@ -120,12 +123,14 @@ module wve_kes (
       degree <= 3'd0;
       step <= 2'd0;
       update_phase <= 1'b1;
+      operand <= {5{10'd1}};
       window <= {40'd0, syndrome[0]};
       upcoming <= {syndrome[3], syndrome_6, syndrome[2], syndrome_4, syndrome[1], syndrome_2};
       clean <= syndrome == '0;
     end else if (busy && !update_phase) begin
       delta <= discrepancy;
       update_phase <= 1'b1;
+      operand <= {5{gamma}};
     end else if (busy) begin
       for (int i = 0; i < 5; i++)
         locator[i] <= product[i] ^ (i == 0 ? 10'd0 : gf_multiply(delta, previous[i - 1]));
@@ -137,6 +142,7 @@ module wve_kes (
         previous <= {previous[2:0], 20'd0};
       end
       window <= {window[2:0], upcoming[0], upcoming[1]};
+      operand <= {window[2:0], upcoming[0], upcoming[1]};
       upcoming <= {20'd0, upcoming[5:2]};
       step <= step + 2'd1;
       update_phase <= 1'b0;
