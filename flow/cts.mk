@@ -6,6 +6,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
+# clock tree targets (flow/cts_pre.tcl, flow/cts_post.tcl): clk_fe's gates cloned for about every 12 of
+# their registers and each driving its own directly; clk_ck and hclk delayed by whole buffer stages after
+# their roots, hclk and clk_pt by delay cells; the clock gates built in clusters of up to 16 within 60 um, which took a level off their
+# tree against the stock clusters of 4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 60
+export CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
+export CLOCK_GATE_SINKS ?= 12
+export CLOCK_CK_STAGES ?= 2
+export CLOCK_HCLK_DELAYS ?= 2
+export CLOCK_PT_DELAYS ?= 1
+
 # global route: legalization with a wider search window (flow/grt_pre.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 

@@ -100,6 +100,100 @@ foreach divider {dfi_div fe_div} {
   }
 }
 
+# clk_fe's clock gates cloned, one for about every CLOCK_GATE_SINKS registers, so that after the tree each
+# gate can drive its registers without a subtree (flow/cts_post.tcl); the registers of one gate lie as far
+# apart as 60 um, so they are grouped by nearest centre (starting from halves of their spread), which gives a
+# few outlying registers a gate of their own, and each gate stands at its group's centre
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc iterm_halves {iterms count {axis 0}} {
+  if {$count <= 1} {
+    return [list $iterms]
+  }
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [iterm_center $iterm] $axis] $iterm}]]
+  set first [expr {$count / 2}]
+  set split [expr {[llength $sorted] * $first / $count}]
+  set other [expr {1 - $axis}]
+  return [concat [iterm_halves [lmap pair [lrange $sorted 0 [expr {$split - 1}]] {lindex $pair 1}] $first $other] \
+    [iterm_halves [lmap pair [lrange $sorted $split end] {lindex $pair 1}] [expr {$count - $first}] $other]]
+}
+
+proc group_center {group} {
+  set x 0
+  set y 0
+  foreach iterm $group {
+    lassign [iterm_center $iterm] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc iterm_groups {iterms count} {
+  set groups [iterm_halves $iterms $count]
+  for {set round 0} {$round < 10} {incr round} {
+    set centers [lmap group $groups {group_center $group}]
+    set groups [lmap center $centers {list}]
+    foreach iterm $iterms {
+      lassign [iterm_center $iterm] x y
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach center $centers {
+        set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $iterm]]
+    }
+    set groups [lmap group $groups {expr {[llength $group] ? $group : [continue]}}]
+  }
+  # a group that the dense middle of the front end made much larger than the rest is halved again
+  set limit [expr {$::env(CLOCK_GATE_SINKS) * 3 / 2}]
+  set result {}
+  foreach group $groups {
+    lappend result {*}[iterm_halves $group [expr {int(ceil(double([llength $group]) / $limit))}]]
+  }
+  return $result
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[[$inst findITerm CLK] getNet] getName] eq "clk_fe"} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gclk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [iterm_groups $sinks [expr {int(ceil(double([llength $sinks]) / $::env(CLOCK_GATE_SINKS)))}]]
+  $gate setLocation {*}[group_center [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$clones"]
+    set net [odb::dbNet_create $block "[$gate getName]_clone${clones}_gclk"]
+    $net setSigType CLOCK
+    foreach term {CLK ENA SE} {
+      [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[group_center $group]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+utl::info FLW 959 "clk_fe: [llength $gates] clock gates, $clones clones"
+
 detailed_placement
 global_connect
 

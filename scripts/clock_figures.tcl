@@ -49,7 +49,7 @@ set insertion_limit [dict create clk_ck $::env(CLOCK_CK_INSERTION) clk_dfi $::en
 set skew_limit $::env(CLOCK_SKEW)
 say ""
 say "insertion delay and skew of each domain, ps"
-say [format "%-8s %9s %8s %8s %8s %6s %-8s %8s %6s %-8s" clock registers min mean max limit verdict skew limit verdict]
+say [format "%-8s %9s %8s %8s %8s %6s %-8s %8s %6s %-8s" clock sinks min mean max limit verdict skew limit verdict]
 foreach clock $clock_names {
   set pins [dict get $sinks $clock]
   if {![llength $pins]} {
@@ -72,8 +72,8 @@ foreach clock $clock_names {
   set latest [lindex $pins [lsearch -exact -real $values $most]]
   dict set extremes $clock [list $earliest $latest]
 }
-say "insertion delay is the late arrival of the active edge (source and network latency); macros and the"
-say "dividers ([join $dividers {, }]) are left out"
+say "insertion delay is the late arrival of the active edge (source and network latency); macro clock pins"
+say "count as sinks, the dividers ([join $dividers {, }]) are left out"
 foreach clock [dict keys $extremes] {
   lassign [dict get $extremes $clock] earliest latest
   say "  $clock earliest $earliest, latest $latest"

@@ -122,9 +122,14 @@ foreach instance $macros {
       lappend unclocked $instance/$port
       continue
     }
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
     dict set latency $instance/$port $value
-    dict set clock_of $instance/$port [get_name [lindex [get_property $pin clocks] 0]]
+    dict set clock_of $instance/$port $clock
     dict set edge_of $instance/$port rise
+    # a macro's clock pin is a sink of its domain's tree and counts in its insertion delay and skew
+    if {[dict exists $sinks $clock]} {
+      dict lappend sinks $clock $instance/$port
+    }
   }
 }
 
