@@ -19,8 +19,13 @@ read_sdc $::env(PROJECT_ROOT)/flow/constraints/$::env(ECO_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/final_pre.tcl
 set_propagated_clock [all_clocks]
+# the extraction reaches the timer only through a SPEF: in a session whose corner has a name, the
+# extraction's own annotation is lost, and run 10's sessions timed without wire parasitics (setup +42 ps
+# where sign-off found -112 ps on the same database); the SPEF is kept for the fix session
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_SPEF)
 
 utl::info FLW 985 "$::env(ECO_MODE) mode at the $::env(ECO_CORNER) corner"
 report_worst_slack -max

@@ -38,9 +38,11 @@ utl::info FLW 990 "[llength $pins] hold endpoints to mend"
 # a BUFx2 adds about 12 ps at the fast corner and 22 ps at the slow one; enough buffers for the worse corner
 set delay(fast) 12.0
 set delay(slow) 22.0
+# parasitics from the find sessions' SPEF: an extraction in this session would drop the router's patches,
+# and the detailed route would then start again from nothing (run 10's try: 1.5 million violations)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 set plan {}
 set skipped 0
 foreach pin $pins {
@@ -68,8 +70,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# setup first, by the repair's sizing and buffering with the extracted slow corner
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+# setup first, by sizing alone with the extracted slow corner: buffering rebuilds a net's tree from the
+# global routes, which a routed database no longer holds for every net (RSZ-0074 on run 10's database)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -verbose
 
 set index 0
 foreach entry $plan {

@@ -34,7 +34,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
 final: $(FLOW_RESULTS)/6_final.gds
 congestion: $(FLOW_RESULTS)/3_grt.odb
 
@@ -57,10 +57,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/layout.mk flow
 	$(ORFS) do-place
 
 # the tree and its setup repair, then hold repair one corner and one mode a session (flow/cts_hold.tcl),
-# slow corner first, whose session guards setup exactly; shift mode at the fast corner is left to the ECO
-# stage, since in run 10 its 577 buffers (572 endpoints, worst -11 ps) could not all be legalized in the
-# front end (DPL-0036 on 40 of its registers)
-HOLD_SESSIONS := slow-func slow-shift fast-func
+# slow corner first, whose session guards setup exactly
+HOLD_SESSIONS := slow-func slow-shift fast-func fast-shift
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl
 	rm -f $@ $(FLOW_RESULTS)/4_2_hold_*.odb
 	$(ORFS) do-cts
@@ -81,31 +79,34 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.
 # corner's source latency at the fast corner too and so shows hold misses on the crossings that a session of
 # one corner doesn't see; it repairs setup and only hold misses beyond 200 ps, which leaves hold to the
 # one-corner sessions after the tree and to the ECO stage on the routed database
+# slew and capacitance are repaired with a margin of 20%, and setup with 40 ps, since the global route's
+# estimates read about 35 ps better than the extraction on run 10's worst path
+GRT_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=-200
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
-	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=-200
+	$(ORFS) do-5_1_grt $(GRT_MARGINS)
 
 # detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
 # passes, since run 8 spent its last hour and a half on four violations, and what is left is listed in
 # its DRC report for the ECO stage's incremental route
 ROUTE_THREADS := 12
 ROUTE_END_ITERATION := 12
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_3_fillcell do-5_route.sdc
 
-# a hold and setup ECO of the routed database, beside the flow: the misses found one corner and one mode a
-# session with extracted parasitics, then sizing, hold buffers, an incremental route and fill in one session;
-# it writes 5_4_eco.odb, which the final stage does not read yet
+# the ECO of the routed database, which gives 5_route.odb: the misses found one corner and one mode a
+# session with extracted parasitics, then sizing, hold buffers, an incremental route and fill in one session
 ECO_SESSIONS := fast-func slow-func fast-shift slow-shift
 ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
-eco: $(FLOW_RESULTS)/5_4_eco.odb
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/eco_fix.tcl
+eco: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco_find.tcl flow/eco_fix.tcl
 	status=0; \
 	for session in $(ECO_SESSIONS); do \
 	  corner=$${session%-*}; mode=$${session#*-}; \
 	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN=$(abspath $<) \
 	    ECO_LIST=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.txt \
+	    ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.spef \
 	    $(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD)) flow/eco_find.tcl \
 	    > $(FLOW_LOGS)/5_4_eco_find_$$session.log 2>&1 & \
 	done; \
@@ -113,13 +114,12 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/
 	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
 	grep -h "FLW-0985\|worst slack\|FLW-0986" $(FLOW_LOGS)/5_4_eco_find_*.log
 	ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SPEF_SLOW=$(abspath $(FLOW_RESULTS))/5_4_eco_slow-func.spef ECO_SPEF_FAST=$(abspath $(FLOW_RESULTS))/5_4_eco_fast-func.spef \
 	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
 	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
 	grep "FLW-099" $(FLOW_LOGS)/5_4_eco_fix.log
 
-# the final database, its report and the GDS, from the routed database: the ECO stage has not yet run
-# through on a routed database (run 10: its hold buffers could not be legalized in the front end), so its
-# result is not read
+# the final database, its report and the GDS, from the routed database after the ECO
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl
 	$(ORFS) do-finish
 	$(ORFS) do-gds
