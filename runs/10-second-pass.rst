@@ -173,7 +173,7 @@ DRC                         0 violations in the 45 windows the deck ran on (of 2
                             that stock blocks break too, not judged
 LVS                         pass (ASAP7 has no LVS deck: metal and vias traced to the cells' pins)
 antenna                     not applicable (the kit has no antenna rules); the router's check found none
-IR drop                     8.2 mV, 1.17% of the supply (limit 5%), static, fed over the M9 pins
+IR drop                     8.2 mV, 1.17% of the supply (limit 2% a rail), static, fed over the M9 pins
 power                       59.2 mW on the workload, of which the macros 40.5 mW (an estimate)
 gatesim, equiv, rtl         pass: 24 of 24 gate-level runs, equivalence to synthesis, and to the RTL (84 of
                             45,188 compare points by 20,000 random cycles)

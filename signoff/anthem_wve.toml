@@ -18,6 +18,10 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+[[timing.offset]]
+name = ["u_clkgen.dfi_div$_SDFF_PP0_", "u_clkgen.fe_div$_SDFF_PP0_"]
+reason = "the clock dividers are clocked at the root of clk_ck, since the divided trees start at their outputs; in shift mode scan_en reaches them as it reaches every scan flop, which makes them port registers about 300 ps ahead of the mean, and their shift-mode setup keeps over 700 ps of slack"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -43,7 +43,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | setup | 0 ps at every corner | func: SS -111.6 ps (29 endpoints, TNS -0.46 ns), TT +54.5, FF +72.6; shift: +797 ps at SS | run 10, `signoff run` |
 | hold | 0 ps at every corner | func: SS -6.6, TT -24.4, FF -43.7 ps (316 endpoints at FF, TNS -5.45 ns); shift: SS -24.0, TT -25.2, FF -43.7 ps | run 10, `signoff run` |
 | routing and DRC | clean | 0 router markers; DRC 0 violations (45 of 221 windows); LVS pass | run 10, `signoff run` |
-| static IR drop | at most 5% (sign-off's limit) | 1.17% (8.2 mV), an estimate: the macro's power is its Liberty's | run 10, `signoff run` |
+| static IR drop | at most 2% on each rail | 1.17% (8.2 mV), an estimate: the macro's power is its Liberty's | run 10, `signoff run` |
 | scan shift | every chain | 16 of 16 chains shift on the final netlist, 14,331 flops, 2 lockup latches | run 10 final, `make scan-shift` |
 | four-state reset | no control output unknown after reset | checked from clk_ck cycle 64: none unknown | synthesized netlist, `make reset-fourstate` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 10, `signoff run` |
