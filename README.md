@@ -21,9 +21,13 @@ DRC, LVS, routing, IR drop, power, gatesim, equivalence and crossings), failures
 key-equation solver and hold at every corner), clocks (clock-pin slew at TT, the dividers on the pin's net)
 and electrical (signal slew), and the all-modules mutant bar open. Each is a row of signoff/pending.
 
-RTL freeze: the RTL (rtl/ and views/) is frozen at commit ebba4a6, the last RTL change (rst_ck and rst_dfi
-taken only at edges that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um).
-Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze: the RTL (rtl/ and views/) was frozen at commit ebba4a6 (rst_ck and rst_dfi taken only at edges
+that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um). One change followed,
+for a reason from sign-off: commit 630da56 registers the key-equation solver's multiplier operand a cycle
+ahead, since selecting it by update_phase in the same cycle left the discrepancy path 112 ps short of the
+period at the slow corner on run 10's routed database (4 ps short already at placement with ideal clocks).
+The solver still takes the same cycles, and reads stay at 16.0 clk_ck a line. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
