@@ -15,8 +15,10 @@ model:
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-no-read-hold "read returned another write's data" \
 	    HOLD_AFTER_READ=false
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-host-waits-any deadlock HOST_WAITS_ANY_WRITE=true
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-pass-from-decision \
+	    "more reads passed a line after its verify read than the limit" COUNT_FROM_VERIFY=false
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline pass
-	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot register loaded a stale rewrite mask" \
+	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot read returned a stale rewrite mask" \
 	    READY_FROM_FLAG=false
 	MODEL_FAIL_THREADS=2 $(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-idle-close "violated" \
 	    CLOSE_ON_IDLE=false

@@ -3,14 +3,13 @@ const
   SLOTS: 2;
   QUEUE: 2;
   RETURN_ENTRIES: 1;
-  RESPONSES: 1;
+  RESPONSES: 2;
   WRITES: 3;
   READS: 3;
   ERRORS: 2;
   RETRY_LIMIT: 1;
-  PASS_LIMIT: 1;
+  READ_PASS_LIMIT: 1;
   BATCH_MAX: 2;
-  HIGH_WATER: 2;
   IN_FLIGHT: 3;
 
   -- switches for the runs that must fail
@@ -20,6 +19,7 @@ const
   CLOSE_ON_IDLE: true;
   HOLD_AFTER_READ: true;
   HOST_WAITS_ANY_WRITE: false;
+  COUNT_FROM_VERIFY: true;
 
 type
   Line: scalarset(LINES);
@@ -27,7 +27,7 @@ type
   WriteId: 0..WRITES;
   ReadId: 0..READS;
   Attempts: 0..RETRY_LIMIT;
-  Passed: 0..PASS_LIMIT;
+  Passed: 0..READ_PASS_LIMIT;
   Index: 0..7;
 
   SlotState: enum {FREE, ENCODING, READY, BATCHED, WRITTEN, VERIFYING, DECIDED, RETIRING};
@@ -47,6 +47,7 @@ type
     rewrite: boolean;
     rewrite_pending: boolean;
     passed: Passed;
+    since_verify: Passed;
     fail: boolean;
   end;
 
@@ -169,15 +170,29 @@ begin
   return false;
 end;
 
-function head_on_live_line(): boolean;
+-- the head read waits on a live slot, or on the staged write to its line accepted before it
+function head_blocked(): boolean;
+begin
+  return queue_count > 0 & live(queue[0].line);
+end;
+
+function head_waits(): boolean;
 begin
   return queue_count > 0 & (live(queue[0].line) | queue[0].mark != 0);
+end;
+
+function counted(s: Slot): boolean;
+begin
+  if COUNT_FROM_VERIFY then
+    return slots[s].state = VERIFYING | slots[s].rewrite_pending;
+  end;
+  return slots[s].rewrite_pending;
 end;
 
 function pass_blocked(): boolean;
 begin
   for s: Slot do
-    if slots[s].state != FREE & slots[s].rewrite_pending & slots[s].passed = PASS_LIMIT then
+    if slots[s].state != FREE & counted(s) & slots[s].passed = READ_PASS_LIMIT then
       return true;
     end;
   end;
@@ -186,10 +201,24 @@ end;
 
 function read_can_issue(): boolean;
 begin
-  return phase != WRITING & queue_count > 0 & !head_on_live_line() & return_count < RETURN_ENTRIES
-         & !pass_blocked();
+  return phase != WRITING & queue_count > 0 & !head_waits() & return_count < RETURN_ENTRIES & !pass_blocked();
 end;
 
+-- verify reads in flight and decided retirements each hold a place in the response queue
+function response_room(): boolean;
+var n: 0..RESPONSES+SLOTS;
+begin
+  n := response_count;
+  for s: Slot do
+    if slots[s].state = VERIFYING | slots[s].state = RETIRING
+       | (slots[s].state = DECIDED & !slots[s].rewrite_pending) then
+      n := n + 1;
+    end;
+  end;
+  return n < RESPONSES;
+end;
+
+-- untimed, so the idle timer of rule 5 may run out in any state with a line ready
 function batch_must_close(): boolean;
 begin
   if ready_count() = 0 then
@@ -198,18 +227,15 @@ begin
   if CLOSE_ON_HELD_WRITE & staging_full & live(staging_line) then
     return true;
   end;
-  if CLOSE_ON_HEAD_READ & head_on_live_line() then
-    return true;
-  end;
-  if occupied() >= HIGH_WATER then
+  if CLOSE_ON_HEAD_READ & head_blocked() then
     return true;
   end;
   for s: Slot do
-    if CLOSE_ON_PASSED & slots[s].state = READY & slots[s].passed = PASS_LIMIT then
+    if CLOSE_ON_PASSED & slots[s].state != FREE & slots[s].rewrite_pending & slots[s].passed = READ_PASS_LIMIT then
       return true;
     end;
   end;
-  if CLOSE_ON_IDLE & !read_can_issue() then
+  if CLOSE_ON_IDLE then
     return true;
   end;
   return ready_count() >= BATCH_MAX;
@@ -412,6 +438,7 @@ ruleset s: Slot do
     slots[s].rewrite := false;
     slots[s].rewrite_pending := false;
     slots[s].passed := 0;
+    slots[s].since_verify := 0;
     slots[s].fail := false;
     staging_full := false;
     undefine staging_wid;
@@ -420,12 +447,13 @@ ruleset s: Slot do
 end;
 
 rule "front end takes a retirement"
-  wb_to_fe_count > 0 & response_count < RESPONSES
+  wb_to_fe_count > 0
 ==>
 var s: Slot;
 var w: WriteId;
 var i: Index;
 begin
+  assert response_count < RESPONSES "retirement found the response queue full";
   s := wb_to_fe[0];
   assert slots[s].state = RETIRING "retirement of a slot that is not retiring";
   w := slots[s].wid;
@@ -520,6 +548,7 @@ ruleset s: Slot; bad: boolean do
     slots[s].state := WRITTEN;
     slots[s].rewrite_pending := false;
     slots[s].passed := 0;
+    slots[s].since_verify := 0;
   end;
 end;
 
@@ -532,10 +561,12 @@ end;
 
 ruleset s: Slot do
   rule "scheduler issues a verify read"
-    phase = VERIFYING_BATCH & slots[s].state = WRITTEN
+    phase = VERIFYING_BATCH & slots[s].state = WRITTEN & response_room()
   ==>
   begin
     slots[s].state := VERIFYING;
+    slots[s].passed := 0;
+    slots[s].since_verify := 0;
     push_dfi(true, slots[s].line);
     dfi[dfi_count-1].slot := s;
   end;
@@ -555,10 +586,12 @@ var i: Index;
 begin
   for s: Slot do
     if slots[s].state != FREE then
-      if slots[s].state = READY | slots[s].rewrite_pending then
-        if slots[s].passed < PASS_LIMIT then
-          slots[s].passed := slots[s].passed + 1;
-        end;
+      if slots[s].state = VERIFYING | slots[s].rewrite_pending then
+        assert slots[s].since_verify < READ_PASS_LIMIT "more reads passed a line after its verify read than the limit";
+        slots[s].since_verify := slots[s].since_verify + 1;
+      end;
+      if counted(s) & slots[s].passed < READ_PASS_LIMIT then
+        slots[s].passed := slots[s].passed + 1;
       end;
     end;
   end;
@@ -593,10 +626,16 @@ begin
     elsif slots[s].attempts < RETRY_LIMIT then
       slots[s].attempts := slots[s].attempts + 1;
       slots[s].rewrite_pending := true;
-      slots[s].passed := 0;
+      if !COUNT_FROM_VERIFY then
+        slots[s].passed := 0;
+      end;
       push_sc(false, s, false);
     else
       push_sc(true, s, true);
+    end;
+    if !slots[s].rewrite_pending then
+      slots[s].passed := 0;
+      slots[s].since_verify := 0;
     end;
   else
     filled := false;

@@ -3,14 +3,14 @@ const
   SLOTS: 2;
   QUEUE: 2;
   RETURN_ENTRIES: 1;
-  RESPONSES: 1;
+  RESPONSES: 2;
   WRITES: 2;
   READS: 2;
   ERRORS: 1;
   RETRY_LIMIT: 1;
-  PASS_LIMIT: 1;
+  FIRST_PASS_LIMIT: 1;
+  READ_PASS_LIMIT: 1;
   BATCH_MAX: 2;
-  HIGH_WATER: 2;
 
   -- DFI timing in clk_dfi cycles, as specified
   WRITE_SPACING: 8;
@@ -28,6 +28,7 @@ const
   READY_FROM_FLAG: true;
   CLOSE_ON_IDLE: true;
   HOLD_AFTER_READ: true;
+  COUNT_FROM_VERIFY: true;
 
 type
   Line: scalarset(LINES);
@@ -35,7 +36,7 @@ type
   WriteId: 0..WRITES;
   ReadId: 0..READS;
   Attempts: 0..RETRY_LIMIT;
-  Passed: 0..PASS_LIMIT;
+  Passed: 0..FIRST_PASS_LIMIT+READ_PASS_LIMIT;
   Index: 0..7;
   Timer: 0..READ_TO_RETURN;
   WriteTimer: 0..WRITE_TO_READ;
@@ -65,6 +66,7 @@ type
     attempts: Attempts;
     rewrite_pending: boolean;
     passed: Passed;
+    since_verify: Passed;
   end;
 
   QueuedRead: record
@@ -141,7 +143,6 @@ type
     copy_head_marked: boolean;
     copy_return_room: boolean;
     copy_held_on_live: boolean;
-    copy_occupied: 0..SLOTS;
 
     -- clk_dfi: scheduler
     sched: array [Slot] of SchedEntry;
@@ -149,8 +150,8 @@ type
     since_write: WriteTimer;
     since_read: ReadTimer;
     since_issue: IdleTimer;
-    load_pending: boolean;
-    load_slot: Slot;
+    read_pending: boolean;
+    read_slot: Slot;
     verifies: array [0..VERIFIES_IN_FLIGHT-1] of VerifyFlight;
     verify_count: 0..VERIFIES_IN_FLIGHT;
     reads: array [0..READS_IN_FLIGHT-1] of ReadFlight;
@@ -202,13 +203,10 @@ begin
   return n;
 end;
 
-function head_waits(s: State): boolean;
+function head_on_live(s: State): boolean;
 begin
   if !s.copy_head then
     return false;
-  end;
-  if s.copy_head_marked then
-    return true;
   end;
   for t: Slot do
     if s.copy_live[t] then
@@ -220,10 +218,29 @@ begin
   return false;
 end;
 
+-- a head read marked by the staged write to its line waits, but counts as no blocked head for rule 2
+function head_waits(s: State): boolean;
+begin
+  return s.copy_head & (s.copy_head_marked | head_on_live(s));
+end;
+
+function first_waiting(s: State; t: Slot): boolean;
+begin
+  return s.sched[t].state = IDLE & s.copy_flag[t] & !s.sched[t].rewrite_pending;
+end;
+
+function counted(s: State; t: Slot): boolean;
+begin
+  if COUNT_FROM_VERIFY then
+    return s.sched[t].state = VERIFYING | s.sched[t].rewrite_pending;
+  end;
+  return s.sched[t].rewrite_pending;
+end;
+
 function pass_blocked(s: State): boolean;
 begin
   for t: Slot do
-    if s.sched[t].rewrite_pending & s.sched[t].passed = PASS_LIMIT then
+    if counted(s, t) & s.sched[t].passed >= READ_PASS_LIMIT then
       return true;
     end;
   end;
@@ -246,16 +263,38 @@ begin
          & read_allowed(s);
 end;
 
+-- verify reads in flight and retirements on their way each hold a place in the response queue
+function response_room(s: State): boolean;
+var n: 0..RESPONSES+SLOTS+2;
+begin
+  n := s.response_count;
+  for t: Slot do
+    if s.sched[t].state = VERIFYING | s.front[t].state = RETIRING then
+      n := n + 1;
+    end;
+  end;
+  if s.decision_ready & s.decision_retire then
+    n := n + 1;
+  end;
+  if s.pulse_decision & s.pulse_retire then
+    n := n + 1;
+  end;
+  return n < RESPONSES;
+end;
+
 function batch_must_close(s: State): boolean;
 begin
   if s.phase != OPEN | ready_count(s) = 0 then
     return false;
   end;
-  if s.copy_held_on_live | head_waits(s) | s.copy_occupied >= HIGH_WATER then
+  if s.copy_held_on_live | head_on_live(s) then
     return true;
   end;
   for t: Slot do
-    if sched_ready(s, t) & s.sched[t].passed = PASS_LIMIT then
+    if first_waiting(s, t) & s.sched[t].passed >= FIRST_PASS_LIMIT then
+      return true;
+    end;
+    if s.sched[t].rewrite_pending & s.sched[t].passed >= READ_PASS_LIMIT then
       return true;
     end;
   end;
@@ -345,6 +384,7 @@ begin
     st.sched[t].attempts := 0;
     st.sched[t].rewrite_pending := false;
     st.sched[t].passed := 0;
+    st.sched[t].since_verify := 0;
     st.pulse_take[t] := false;
     st.take_pending[t] := false;
   end;
@@ -352,12 +392,11 @@ begin
   st.copy_head_marked := false;
   st.copy_return_room := true;
   st.copy_held_on_live := false;
-  st.copy_occupied := 0;
   st.phase := OPEN;
   st.since_write := WRITE_TO_READ;
   st.since_read := READ_TO_WRITE;
   st.since_issue := 0;
-  st.load_pending := false;
+  st.read_pending := false;
   st.verify_count := 0;
   st.read_count := 0;
   st.decision_ready := false;
@@ -495,7 +534,8 @@ begin
     -- retirement into the response queue, releasing holds
     filled := false;
     for t: Slot do
-      if !filled & st.front[t].state = RETIRING & n.response_count < RESPONSES then
+      if !filled & st.front[t].state = RETIRING then
+        assert n.response_count < RESPONSES "retirement found the response queue full";
         w := st.front[t].wid;
         assert st.write_state[w] = ACCEPTED "retirement of a write that is not outstanding";
         n.write_state[w] := RETIRED;
@@ -581,13 +621,11 @@ begin
 
   -- clk_dfi side: copies of clk_fe tables, taken at the end of dfi_phase 0
   if st.dfi_phase = 0 then
-    n.copy_occupied := 0;
     for t: Slot do
       n.copy_flag[t] := st.front[t].state = FLAGGED;
       n.copy_live[t] := st.front[t].state != FREE;
       if st.front[t].state != FREE then
         n.copy_line[t] := st.front[t].line;
-        n.copy_occupied := n.copy_occupied + 1;
       else
         undefine n.copy_line[t];
       end;
@@ -622,9 +660,7 @@ begin
   if st.since_read < READ_TO_WRITE then
     n.since_read := st.since_read + 1;
   end;
-  if ready_count(st) = 0 then
-    n.since_issue := 0;
-  elsif st.since_issue < IDLE_LIMIT then
+  if st.since_issue < IDLE_LIMIT then
     n.since_issue := st.since_issue + 1;
   end;
   for j := 0 to READS_IN_FLIGHT-1 do
@@ -642,12 +678,13 @@ begin
     end;
   end;
 
-  -- slot register loads the whole slot one edge after the command; a same-edge macro write is not seen
-  if st.load_pending then
-    assert st.macro[st.load_slot].wid = st.front[st.load_slot].wid "slot register loaded a stale codeword";
-    assert st.macro[st.load_slot].mask = st.sched[st.load_slot].attempts "slot register loaded a stale rewrite mask";
-    n.load_pending := false;
-    undefine n.load_slot;
+  -- the macros are read one edge after the command, earlier than the RTL's gearbox reads them, to keep a
+  -- margin; a macro write on the same edge is not seen
+  if st.read_pending then
+    assert st.macro[st.read_slot].wid = st.front[st.read_slot].wid "slot read returned a stale codeword";
+    assert st.macro[st.read_slot].mask = st.sched[st.read_slot].attempts "slot read returned a stale rewrite mask";
+    n.read_pending := false;
+    undefine n.read_slot;
   end;
 
   -- verify decision
@@ -667,7 +704,9 @@ begin
           n.decision_fail := false;
           n.sched[t].attempts := st.sched[t].attempts + 1;
           n.sched[t].rewrite_pending := true;
-          n.sched[t].passed := 0;
+          if !COUNT_FROM_VERIFY then
+            n.sched[t].passed := 0;
+          end;
         else
           n.decision_retire := true;
           n.decision_fail := true;
@@ -676,6 +715,7 @@ begin
           n.sched[t].attempts := 0;
           n.sched[t].rewrite_pending := false;
           n.sched[t].passed := 0;
+          n.sched[t].since_verify := 0;
         end;
       end;
     end;
@@ -713,8 +753,9 @@ begin
             n.sched[t].state := WRITTEN;
             n.sched[t].rewrite_pending := false;
             n.sched[t].passed := 0;
-            n.load_pending := true;
-            n.load_slot := t;
+            n.sched[t].since_verify := 0;
+            n.read_pending := true;
+            n.read_slot := t;
             n.since_write := 0;
             filled := true;
           end;
@@ -723,7 +764,7 @@ begin
     else
       n.phase := VERIFIES_PART;
     end;
-  elsif st.phase = VERIFIES_PART & exists t: Slot do st.sched[t].state = WRITTEN endexists then
+  elsif st.phase = VERIFIES_PART & response_room(st) & exists t: Slot do st.sched[t].state = WRITTEN endexists then
     if read_allowed(st) then
       filled := false;
       for t: Slot do
@@ -734,15 +775,18 @@ begin
           n.verifies[n.verify_count].data := st.memory[st.front[t].line];
           n.verify_count := n.verify_count + 1;
           n.sched[t].state := VERIFYING;
-          n.load_pending := true;
-          n.load_slot := t;
+          n.sched[t].passed := 0;
+          n.sched[t].since_verify := 0;
+          n.read_pending := true;
+          n.read_slot := t;
           n.since_read := 0;
+          n.since_issue := 0;
           filled := true;
         end;
       end;
     end;
   else
-    if st.phase = VERIFIES_PART then
+    if st.phase = VERIFIES_PART & forall t: Slot do st.sched[t].state != WRITTEN endforall then
       n.phase := OPEN;
     end;
     if plain_read_can_issue(st) then
@@ -756,11 +800,17 @@ begin
       n.issued_pending := true;
       n.issued_rid := st.copy_head_rid;
       issued := true;
+      -- counts follow a decision taken on the same edge
       for t: Slot do
-        if sched_ready(st, t) | st.sched[t].rewrite_pending then
-          if st.sched[t].passed < PASS_LIMIT then
-            n.sched[t].passed := st.sched[t].passed + 1;
-          end;
+        if n.sched[t].state = VERIFYING | n.sched[t].rewrite_pending then
+          assert n.sched[t].since_verify < READ_PASS_LIMIT "more reads passed a line after its verify read than the limit";
+          n.sched[t].since_verify := n.sched[t].since_verify + 1;
+        end;
+        if first_waiting(n, t) & n.sched[t].passed < FIRST_PASS_LIMIT then
+          n.sched[t].passed := n.sched[t].passed + 1;
+        end;
+        if counted(n, t) & n.sched[t].passed < READ_PASS_LIMIT then
+          n.sched[t].passed := n.sched[t].passed + 1;
         end;
       end;
     end;
@@ -813,7 +863,7 @@ invariant "a slot the scheduler holds is held by no one else"
   endforall;
 
 invariant "reads passing a pending rewrite stay within the limit"
-  forall t: Slot do st.sched[t].passed <= PASS_LIMIT endforall;
+  forall t: Slot do st.sched[t].passed <= FIRST_PASS_LIMIT + READ_PASS_LIMIT endforall;
 
 liveness "every request completes"
   all_done(st);
