@@ -535,43 +535,97 @@ macro. SLVT is at most 28% of cells, and LVT is the main flavor.
 Protocol model checking
 -----------------------
 
-The write buffer's protocol was model-checked in Murphi before its RTL was written. The models are in
-``model/murphi`` and ``make model`` runs them with rumur, compiling each verifier with ``cc -O2 -mcx16``. A run
-fails on any error or a five-minute time-out. Idle fields are undefined when a slot or entry is freed, which
-keeps the state count down.
+The write buffer's protocol was model-checked in Murphi before its RTL was written, and the models were later
+brought to the scheduler as built. They are in ``model/murphi``, and ``make model`` runs them with rumur,
+compiling each verifier with ``cc -O2 -mcx16``. A run fails on any error or a five-minute time-out. Idle fields
+are undefined when a slot or entry is freed, which keeps the state count down.
+
+Both models close batches by rules 1, 2, 4, 5 and 6 above, with no high-water rule, and hold writes and reads by
+the ordering rules. A head read that waits on a write still in staging is held, but it is not a blocked head for
+rule 2, so rule 5 issues the ready lines in that case. Reads passing a line are counted from its verify read
+command, and no read issues once READ_PASS_LIMIT have passed, until the decision retires the line or its
+rewrite's write command is issued. A verify read is issued only while the response queue has room for its
+outcome.
 
 Message model (``wve_messages.m``). Front end, write buffer, scheduler and device exchange messages through
 in-order queues, and each request is one whole-line step. A message that its receiver's state does not expect is
 an error. The model checks ownership (a slot has one owner, a line at most one live slot), data (a read returns
 the value of the last write accepted before it, as left by that write's last verify), order (read data in
-request order, write responses in order for each line) and deadlock (every request completes, checked as a
-liveness property and by stuck states). Its size is two lines, two slots, a read queue of two, one return
-entry, one response entry, three writes, three reads, two write errors, RETRY_LIMIT 1, a read-pass limit of 1,
-batches of two and a high-water mark of two slots. It covers two writes to one line followed by reads, the
-release of a held write and a waiting read at one retirement, a full return buffer with the host withholding
-read data until a write response, and a channel that goes idle with a ready write. It explores 2.5 million
-states in about 50 s on two threads. It leaves out timing, the clock crossings, resets and the decoder.
+request order, write responses in order for each line), read passing (at most READ_PASS_LIMIT reads after a
+line's verify read, counted apart from the scheduler's own count), the response queue (a retirement never finds
+it full) and deadlock (every request completes, checked as a liveness property and by stuck states). The model
+has no time, so the idle timer of rule 5 may run out between any two steps, and a batch may close in any state
+in which a line is ready. Rules 1, 2, 4 and 6 add nothing to that and matter only in the runs without rule 5.
+The model covers two writes to one line followed by reads, the release of a held write and a waiting read at one
+retirement, a full return buffer with the host withholding read data until a write response, reads passing a
+verify read in flight, and a channel that goes idle with a ready write.
 
 Pipeline model (``wve_pipeline.m``). One rule firing is one clk_dfi edge, and the clk_fe registers change on every
-second edge. The model holds the scheduler's tables (slot states, ready flags, the read queue head, batch state,
-read-pass counters, the 16-cycle idle timer), the front end's slot table, staging, read queue and return buffer,
-and the macro words. It uses the DFI timing above in clk_dfi cycles, the decision 6 cycles after the last verify
-beat, the corrected line in the return buffer 44 cycles after the command, and a two-cycle encoder. The scheduler
-sees front-end tables one cycle late through its crossing registers, and its pulses to the front end are held for
-a whole clk_fe cycle. It has only the stalls and bypasses stated in this specification. Besides the message
-model's checks, it checks that the slot register never loads a codeword or mask older than the one in force. Its
-size is two lines, two slots, two writes, two reads and one write error, and it explores 320,000 states in about
-120 s on two threads, most of it proving liveness. It leaves out the full-size limits (eight reads, 48 of 64
-slots, batches of eight), resets, the AHB crossing and beat-level data.
+second edge. The model holds the scheduler's state (slot states, ready flags, the read queue head, batch state,
+read-pass counters, the idle timer), the front end's slot table, staging, read queue, return buffer and response
+queue, and the macro words. The idle timer counts clk_dfi cycles since the last read or verify read command,
+whether a line is ready or not, as the RTL's does, and a first write closes a batch once FIRST_PASS_LIMIT reads
+have passed it. The model uses the DFI timing above in clk_dfi cycles. The scheduler sees front-end tables one
+cycle late through its crossing registers, and its pulses to the front end are held for a whole clk_fe cycle.
+It has only the stalls and bypasses stated in this specification. Besides the message model's checks, it checks
+that the slot read for a write or verify never returns a codeword or mask older than the one in force. It reads
+the macros one edge after the command, several cycles earlier than the write gearbox does, so the check keeps a
+margin.
 
-Counterexamples. Each of these was found by a run with one rule removed, and each is a testbench case:
+Both models are cut down from the RTL as follows:
+
+====================== ============================== =========================== ===========================
+item                   RTL                            message model               pipeline model
+====================== ============================== =========================== ===========================
+lines, slots           2^28 lines, 64 slots           2 lines, 2 slots            2 lines, 2 slots
+requests               unbounded                      3 writes, 3 reads           2 writes, 2 reads
+writes storing errors  any                            2                           1
+RETRY_LIMIT            0 to 3                         1                           1
+reads passing a line   8 for a waiting first write,   READ_PASS_LIMIT 1, first    FIRST_PASS_LIMIT 1,
+                       READ_PASS_LIMIT 0 to 8 after   writes not counted          READ_PASS_LIMIT 1
+                       a verify read
+batch                  up to 8 lines                  up to 2                     up to 2
+read queue             4 in the front end, 2 in the   2                           2
+                       scheduler
+return buffer          7 lines                        1                           1
+response queue         8                              2                           2
+scheduler queues       ready queue 4, write queue 8,  slot states, no order       slot table with ready
+                       verify reads 4                                             flags, no order
+line contents          576 bits, 64 rewrite groups    write number, pass or fail  write number, pass or
+                                                                                  fail, mask as a rewrite
+                                                                                  count
+timing                 as built                       none                        DFI timing; decision 6
+                                                                                  cycles after the last
+                                                                                  verify beat (RTL 2);
+                                                                                  encoder 2 clk_fe (RTL 12
+                                                                                  clk_ck); corrected line
+                                                                                  44 cycles after the read
+                                                                                  command
+clocks                 clk_ck, clk_dfi, clk_fe, hclk  none                        clk_dfi and clk_fe
+left out                                              resets, AHB, decoder,       resets, AHB and its
+                                                      crossings                   crossing, decoder
+====================== ============================== =========================== ===========================
+
+With ``make model`` at commit 9b3a03e, on two threads:
+
+=========== ============ =======
+run         states       time
+=========== ============ =======
+messages    2,497,757    44 s
+pipeline    284,577      97 s
+=========== ============ =======
+
+Most of the pipeline model's time goes to proving liveness. The whole of ``make model``, with the runs below,
+takes about five minutes.
+
+Counterexamples. Each of these was found by a run with one rule removed or changed, and each is a testbench case:
 
 ======================= =============================================================================
 run                     scenario and outcome without the rule
 ======================= =============================================================================
 messages, rules 1, 2,   Write A, read A, read A, write A. The first write takes a slot and becomes
 4 and 5 removed         ready, the second is held on the live line, and the head read waits on the
-(DR-1)                  slot. No batch closes below the high-water mark, and both channels hang.
+(DR-1)                  slot. Rule 6 never closes a batch of one line, and both channels hang.
 messages, rule 5        Write B, read A, read A, write A (held behind the earlier reads to A), read B.
 removed                 The first read to A fills the return buffer. The host withholds its data until
                         write B responds, which it may, since write B was accepted first. The second
@@ -584,15 +638,21 @@ messages, host          Read A, read A, write A (held behind the reads), read A.
 waiting on any write    the return buffer, and the host withholds its data until the write responds.
                         The second read cannot issue, the write is held behind it, and everything
                         hangs.
+messages, read passing  Read A, write B, read A. The first write of B stores an error. The first read
+counted from the        issues while B's verify read is in flight, the decision asks for a rewrite
+decision                and restarts the count, and the second read issues before the rewrite, two
+                        reads past B with READ_PASS_LIMIT 1. The testbench's device model counts reads
+                        from each verify read command (``batching``).
 pipeline, rewrite       Write A, whose first write stores an error, then read A. At cycle 56 the verify
 ready at its decision   decision asks for a rewrite. The head read waits on the live slot, so a batch
-(DR-4)                  closes at 57 and the rewrite is issued at 58. The slot register loads at 59,
-                        one clk_fe edge before the front end writes the new mask at 60, and the rewrite
+(DR-4)                  closes at 57 and the rewrite is issued at 58. The slot is read at 59, one
+                        clk_fe edge before the front end writes the new mask at 60, and the rewrite
                         would use the old mask.
-pipeline, rule 5        Write A with read A in the same clk_fe cycle, the write fails verify once, read
-removed                 A and write A follow during the rewrite. After the rewrite passes, both reads
-                        issue and the second write becomes ready with no traffic left, and it is never
-                        issued.
+pipeline, rule 5        The last write becomes ready after the last read has issued. In one trace, read
+removed                 B, then write A with read A in one clk_fe cycle, and write B at cycle 98, after
+                        both reads. With no held write, no waiting read and no read to pass the line,
+                        no rule other than 5 closes a batch, and the write is never issued. The run
+                        uses two threads, so its trace changes from run to run.
 pipeline, write not     Read A, read A, write A at cycle 6 while the second read is queued behind the
 held behind an earlier  first, which holds the only return entry. The write takes a slot at cycle 8,
 read                    the second read waits on it, issues only at cycle 68, after the write retired,
@@ -600,20 +660,9 @@ read                    the second read waits on it, issues only at cycle 68, af
 ======================= =============================================================================
 
 Every one of these runs is part of ``make model``, which requires each to fail with its own message, so the
-models are seen to fail when a rule is broken. With every rule in place both models pass.
-
-The models follow the protocol as first specified, and the RTL differs from them in these ways:
-
-- The RTL has no high-water rule. The models close a batch when both of their two slots are occupied, while in
-  the RTL the ready queue and the write queue keep the live slots to about 16 of 64.
-- The RTL counts read passing from the verify read command, and the models from the decision. The RTL's count
-  starts earlier, so no more reads pass than in the models.
-- In the RTL a line carries its tag, address and retry count through the ready queue and the scheduler's
-  queues, where the pipeline model keeps them in slot tables with a ready flag per slot.
-- The RTL takes its decision 2 clk_dfi cycles after the last verify beat, where the pipeline model takes 6,
-  and its encoder takes 12 clk_ck.
-
-The models have not been run again with these changes.
+models are seen to fail when a rule is broken. With every rule in place both models pass. The pipeline model
+run with read passing counted from the decision passes, because its one return entry keeps the second read
+waiting until the rewrite has been issued, and it is not part of ``make model``.
 
 Decisions. Writing the models required these decisions, which the interface document states as outcomes:
 
@@ -622,7 +671,9 @@ Decisions. Writing the models required these decisions, which the interface docu
 - The host may withhold read data only until responses to writes accepted before that read, and it must not
   withhold write responses for read data. A host that waits on a later write can hang the channel, because
   that write may be held behind a read that needs a return entry.
-- Closing rule 5 is required. Rules 1 to 4 and 6 leave a ready write stranded when reads stop or are blocked.
+- Closing rule 5 is required. Rules 1, 2, 4 and 6 leave a ready write stranded when reads stop or are blocked.
+- A head read waiting on a staged write is not a blocked head for rule 2. The write takes its slot without a
+  batch, and rule 5 issues the ready lines if every slot is taken.
 - A rewrite is ready only through a clk_fe-side event one cycle after its mask is written.
 - A ready flag is cleared when the batch takes the slot, and the scheduler ignores the lagging copy of the flag
   while it holds the slot. The copy is never stale when the scheduler returns the slot, because a verify takes
@@ -631,8 +682,9 @@ Decisions. Writing the models required these decisions, which the interface docu
   scheduler's copy within five clk_dfi cycles of the issue, and the next read command is at least eight cycles
   later.
 - A write's beat 1 and a read to its line in the same clk_fe cycle count as write first.
-- The read-pass count for a rewrite starts at the verify decision in the models. The RTL starts it at the
-  verify read command.
+- Read passing is counted from the verify read command. Counted from the decision, reads that issue while the
+  verify read is in flight are not counted, and more than READ_PASS_LIMIT reads can pass a line before its
+  rewrite.
 
 Verification
 ------------
