@@ -17,6 +17,8 @@ model:
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-host-waits-any deadlock HOST_WAITS_ANY_WRITE=true
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-pass-from-decision \
 	    "more reads passed a line after its verify read than the limit" COUNT_FROM_VERIFY=false
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-verify-without-room "retirement found the response queue full" \
+	    VERIFY_NEEDS_ROOM=false
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline pass
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot read returned a stale rewrite mask" \
 	    READY_FROM_FLAG=false

@@ -20,6 +20,7 @@ const
   HOLD_AFTER_READ: true;
   HOST_WAITS_ANY_WRITE: false;
   COUNT_FROM_VERIFY: true;
+  VERIFY_NEEDS_ROOM: true;
 
 type
   Line: scalarset(LINES);
@@ -561,7 +562,7 @@ end;
 
 ruleset s: Slot do
   rule "scheduler issues a verify read"
-    phase = VERIFYING_BATCH & slots[s].state = WRITTEN & response_room()
+    phase = VERIFYING_BATCH & slots[s].state = WRITTEN & (response_room() | !VERIFY_NEEDS_ROOM)
   ==>
   begin
     slots[s].state := VERIFYING;
