@@ -606,19 +606,21 @@ left out                                              resets, AHB, decoder,     
                                                       crossings                   crossing, decoder
 ====================== ============================== =========================== ===========================
 
-With ``make model`` at commit 9b3a03e, on two threads:
+With ``make model`` at commit 0db7ec0, on two threads:
 
 =========== ============ =======
 run         states       time
 =========== ============ =======
-messages    2,497,757    44 s
-pipeline    284,577      97 s
+messages    2,497,757    46 s
+pipeline    284,577      87 s
 =========== ============ =======
 
 Most of the pipeline model's time goes to proving liveness. The whole of ``make model``, with the runs below,
 takes about five minutes.
 
-Counterexamples. Each of these was found by a run with one rule removed or changed, and each is a testbench case:
+Counterexamples. Each of these was found by a run with a rule removed or changed. Each is a testbench case but
+the one of a verify read without room for its outcome, which no testbench run yet covers, because no run holds
+write responses back long enough to fill the response queue.
 
 ======================= =============================================================================
 run                     scenario and outcome without the rule
@@ -643,16 +645,20 @@ counted from the        issues while B's verify read is in flight, the decision 
 decision                and restarts the count, and the second read issues before the rewrite, two
                         reads past B with READ_PASS_LIMIT 1. The testbench's device model counts reads
                         from each verify read command (``batching``).
+messages, verify read   Write A, then a second write A, held. The host takes no write response. The
+without room for its    first write retires, and the second write A and a write B take the two slots
+outcome                 and pass their verify reads together. The third retirement finds both entries
+                        of the response queue full.
 pipeline, rewrite       Write A, whose first write stores an error, then read A. At cycle 56 the verify
 ready at its decision   decision asks for a rewrite. The head read waits on the live slot, so a batch
 (DR-4)                  closes at 57 and the rewrite is issued at 58. The slot is read at 59, one
                         clk_fe edge before the front end writes the new mask at 60, and the rewrite
                         would use the old mask.
-pipeline, rule 5        The last write becomes ready after the last read has issued. In one trace, read
-removed                 B, then write A with read A in one clk_fe cycle, and write B at cycle 98, after
-                        both reads. With no held write, no waiting read and no read to pass the line,
-                        no rule other than 5 closes a batch, and the write is never issued. The run
-                        uses two threads, so its trace changes from run to run.
+pipeline, rule 5        The last write becomes ready after the last read has issued, on a channel with
+removed                 nothing else to do. With no held write, no waiting read and no read to pass
+                        the line, no rule other than 5 closes a batch, and the write is never issued.
+                        The run uses two threads, so the requests ahead of that write change from run
+                        to run.
 pipeline, write not     Read A, read A, write A at cycle 6 while the second read is queued behind the
 held behind an earlier  first, which holds the only return entry. The write takes a slot at cycle 8,
 read                    the second read waits on it, issues only at cycle 68, after the write retired,
