@@ -20,7 +20,7 @@ model:
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-verify-without-room "retirement found the response queue full" \
 	    VERIFY_NEEDS_ROOM=false
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline pass
-	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot read returned a stale rewrite mask" \
+	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot read within a clk_fe cycle of its macro write" \
 	    READY_FROM_FLAG=false
 	MODEL_FAIL_THREADS=2 $(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-idle-close "violated" \
 	    CLOSE_ON_IDLE=false

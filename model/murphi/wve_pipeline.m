@@ -10,7 +10,6 @@ const
   RETRY_LIMIT: 1;
   FIRST_PASS_LIMIT: 1;
   READ_PASS_LIMIT: 1;
-  BATCH_MAX: 2;
 
   -- DFI timing in clk_dfi cycles, as specified
   WRITE_SPACING: 8;
@@ -42,10 +41,9 @@ type
   WriteTimer: 0..WRITE_TO_READ;
   ReadTimer: 0..READ_TO_WRITE;
   IdleTimer: 0..IDLE_LIMIT;
+  Count: 0..SLOTS;
 
   FrontSlot: enum {FREE, FILLED, CODED, FLAGGED, TAKEN, MASKED, RETIRING};
-  SchedSlot: enum {IDLE, BATCHED, WRITTEN, VERIFYING};
-  Phase: enum {OPEN, WRITES_PART, VERIFIES_PART};
   WriteState: enum {UNSENT, ACCEPTED, RETIRED, RESPONDED};
 
   Content: record
@@ -61,12 +59,12 @@ type
     fail: boolean;
   end;
 
-  SchedEntry: record
-    state: SchedSlot;
-    attempts: Attempts;
-    rewrite_pending: boolean;
+  QueuedWrite: record
+    slot: Slot;
+    rewrite: boolean;
+    ready: boolean;
     passed: Passed;
-    since_verify: Passed;
+    retries: Attempts;
   end;
 
   QueuedRead: record
@@ -94,6 +92,8 @@ type
     timer: Timer;
     slot: Slot;
     data: Content;
+    passed: Passed;
+    retries: Attempts;
   end;
 
   ReadFlight: record
@@ -105,6 +105,7 @@ type
   Macro: record
     wid: WriteId;
     mask: Attempts;
+    fresh: boolean;
   end;
 
   State: record
@@ -144,14 +145,21 @@ type
     copy_return_room: boolean;
     copy_held_on_live: boolean;
 
-    -- clk_dfi: scheduler
-    sched: array [Slot] of SchedEntry;
-    phase: Phase;
+    -- clk_dfi: scheduler, with a write queue whose head holds the batch, and verify reads in order
+    writes: array [0..QUEUE-1] of QueuedWrite;
+    write_count: Count;
+    batch_count: Count;
+    write_index: Count;
+    ready_lines: Count;
+    limit_reached: boolean;
+    blocked: boolean;
+    head_moved: boolean;
     since_write: WriteTimer;
     since_read: ReadTimer;
     since_issue: IdleTimer;
     read_pending: boolean;
     read_slot: Slot;
+    read_mask: Attempts;
     verifies: array [0..VERIFIES_IN_FLIGHT-1] of VerifyFlight;
     verify_count: 0..VERIFIES_IN_FLIGHT;
     reads: array [0..READS_IN_FLIGHT-1] of ReadFlight;
@@ -160,6 +168,7 @@ type
     decision_slot: Slot;
     decision_retire: boolean;
     decision_fail: boolean;
+    since_verify: array [Slot] of Passed;
 
     -- clk_dfi registers read by clk_fe, changed only on edges that start a clk_fe cycle
     pulse_decision: boolean;
@@ -180,27 +189,74 @@ type
 var
   st: State;
 
-function sched_ready(s: State; t: Slot): boolean;
+function held(s: State; t: Slot): boolean;
 begin
-  if s.sched[t].state != IDLE then
-    return false;
+  for i := 0 to QUEUE-1 do
+    if i < s.write_count then
+      if s.writes[i].slot = t then
+        return true;
+      end;
+    end;
   end;
-  if !READY_FROM_FLAG & s.sched[t].rewrite_pending then
-    return true;
+  for i := 0 to VERIFIES_IN_FLIGHT-1 do
+    if i < s.verify_count then
+      if s.verifies[i].slot = t then
+        return true;
+      end;
+    end;
   end;
-  return s.copy_flag[t];
+  return false;
 end;
 
-function ready_count(s: State): 0..SLOTS;
-var n: 0..SLOTS;
+function ready_prefix(s: State): Count;
+var n: Count;
 begin
   n := 0;
-  for t: Slot do
-    if sched_ready(s, t) then
-      n := n + 1;
+  for i := 0 to QUEUE-1 do
+    if i < s.write_count & n = i then
+      if s.writes[i].ready then
+        n := n + 1;
+      end;
     end;
   end;
   return n;
+end;
+
+-- the batch's written lines no longer count toward closing or blocking
+function pass_limit_hit(s: State): boolean;
+begin
+  for i := 0 to QUEUE-1 do
+    if i < s.write_count & i >= s.write_index then
+      if s.writes[i].passed >= FIRST_PASS_LIMIT then
+        return true;
+      end;
+      if s.writes[i].rewrite & s.writes[i].passed >= READ_PASS_LIMIT then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function reads_blocked(s: State): boolean;
+begin
+  for i := 0 to QUEUE-1 do
+    if i < s.write_count & i >= s.write_index then
+      if s.writes[i].rewrite & s.writes[i].passed >= READ_PASS_LIMIT then
+        return true;
+      end;
+    end;
+  end;
+  if COUNT_FROM_VERIFY then
+    for i := 0 to VERIFIES_IN_FLIGHT-1 do
+      if i < s.verify_count then
+        if s.verifies[i].passed >= READ_PASS_LIMIT then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function head_on_live(s: State): boolean;
@@ -224,29 +280,6 @@ begin
   return s.copy_head & (s.copy_head_marked | head_on_live(s));
 end;
 
-function first_waiting(s: State; t: Slot): boolean;
-begin
-  return s.sched[t].state = IDLE & s.copy_flag[t] & !s.sched[t].rewrite_pending;
-end;
-
-function counted(s: State; t: Slot): boolean;
-begin
-  if COUNT_FROM_VERIFY then
-    return s.sched[t].state = VERIFYING | s.sched[t].rewrite_pending;
-  end;
-  return s.sched[t].rewrite_pending;
-end;
-
-function pass_blocked(s: State): boolean;
-begin
-  for t: Slot do
-    if counted(s, t) & s.sched[t].passed >= READ_PASS_LIMIT then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
 function read_allowed(s: State): boolean;
 begin
   return s.since_read >= READ_SPACING & s.since_write >= WRITE_TO_READ;
@@ -257,19 +290,13 @@ begin
   return s.since_write >= WRITE_SPACING & s.since_read >= READ_TO_WRITE;
 end;
 
-function plain_read_can_issue(s: State): boolean;
-begin
-  return s.phase != WRITES_PART & s.copy_head & !head_waits(s) & s.copy_return_room & !pass_blocked(s)
-         & read_allowed(s);
-end;
-
 -- verify reads in flight and retirements on their way each hold a place in the response queue
 function response_room(s: State): boolean;
-var n: 0..RESPONSES+SLOTS+2;
+var n: 0..RESPONSES+VERIFIES_IN_FLIGHT+SLOTS+2;
 begin
-  n := s.response_count;
+  n := s.response_count + s.verify_count;
   for t: Slot do
-    if s.sched[t].state = VERIFYING | s.front[t].state = RETIRING then
+    if s.front[t].state = RETIRING then
       n := n + 1;
     end;
   end;
@@ -282,26 +309,19 @@ begin
   return n < RESPONSES;
 end;
 
+-- closing rules are registered a cycle ahead, and wait a cycle after a verify read leaves the queue
 function batch_must_close(s: State): boolean;
 begin
-  if s.phase != OPEN | ready_count(s) = 0 then
+  if s.batch_count != 0 | s.head_moved | s.ready_lines = 0 then
     return false;
   end;
-  if s.copy_held_on_live | head_on_live(s) then
+  if s.copy_held_on_live | head_on_live(s) | s.limit_reached then
     return true;
-  end;
-  for t: Slot do
-    if first_waiting(s, t) & s.sched[t].passed >= FIRST_PASS_LIMIT then
-      return true;
-    end;
-    if s.sched[t].rewrite_pending & s.sched[t].passed >= READ_PASS_LIMIT then
-      return true;
-    end;
   end;
   if CLOSE_ON_IDLE & s.since_issue >= IDLE_LIMIT then
     return true;
   end;
-  return ready_count(s) >= BATCH_MAX;
+  return s.ready_lines = QUEUE;
 end;
 
 function staging_held(s: State): boolean;
@@ -350,7 +370,7 @@ end;
 
 function verify_due(s: State): boolean;
 begin
-  return s.verify_count > 0 & s.verifies[0].timer = 0;
+  return s.verify_count > 0 & s.verifies[0].timer = 0 & s.dfi_phase = 0;
 end;
 
 startstate
@@ -378,21 +398,24 @@ begin
     st.front[t].state := FREE;
     st.macro[t].wid := 0;
     st.macro[t].mask := 0;
+    st.macro[t].fresh := false;
     st.copy_flag[t] := false;
     st.copy_live[t] := false;
-    st.sched[t].state := IDLE;
-    st.sched[t].attempts := 0;
-    st.sched[t].rewrite_pending := false;
-    st.sched[t].passed := 0;
-    st.sched[t].since_verify := 0;
     st.pulse_take[t] := false;
     st.take_pending[t] := false;
+    st.since_verify[t] := 0;
   end;
   st.copy_head := false;
   st.copy_head_marked := false;
   st.copy_return_room := true;
   st.copy_held_on_live := false;
-  st.phase := OPEN;
+  st.write_count := 0;
+  st.batch_count := 0;
+  st.write_index := 0;
+  st.ready_lines := 0;
+  st.limit_reached := false;
+  st.blocked := false;
+  st.head_moved := false;
   st.since_write := WRITE_TO_READ;
   st.since_read := READ_TO_WRITE;
   st.since_issue := 0;
@@ -413,7 +436,7 @@ rule "clk_dfi edge"
   & (!send_write | (st.writes_sent < WRITES & !st.staging_full
                     & exists t: Slot do st.front[t].state = FREE endexists))
   & (!send_read | (st.reads_sent < READS & st.queue_count < QUEUE))
-  & (!bad | (st.errors_left > 0 & st.phase = WRITES_PART))
+  & (!bad | (st.errors_left > 0 & st.write_index != st.batch_count & write_allowed(st)))
 ==>
 var n: State;
 var fe_edge: boolean;
@@ -422,10 +445,18 @@ var w: WriteId;
 var i: Index;
 var filled: boolean;
 var issued: boolean;
+var verified: boolean;
+var decided: boolean;
+var took: boolean;
+var cur: Slot;
+var other: Slot;
 var taken_rid: ReadId;
 begin
   n := st;
   fe_edge := st.dfi_phase = 1;
+  for t: Slot do
+    n.macro[t].fresh := false;
+  end;
   n.dfi_phase := 1 - st.dfi_phase;
 
   -- clk_fe side
@@ -496,7 +527,7 @@ begin
       n.last_write[l] := n.writes_sent;
     end;
 
-    -- encoder, parity and mask writes, ready flags
+    -- encoder, parity and mask writes; a first write is offered until taken, a rewrite flagged for a cycle
     for t: Slot do
       switch st.front[t].state
       case FILLED:
@@ -506,9 +537,14 @@ begin
           n.front[t].state := CODED;
           n.macro[t].wid := st.front[t].wid;
           n.macro[t].mask := 0;
+          n.macro[t].fresh := true;
         end;
       case CODED, MASKED:
         n.front[t].state := FLAGGED;
+      case FLAGGED:
+        if st.macro[t].mask != 0 then
+          n.front[t].state := TAKEN;
+        end;
       else
       end;
     end;
@@ -516,7 +552,7 @@ begin
     -- scheduler pulses, each seen on exactly one clk_fe edge
     for t: Slot do
       if st.pulse_take[t] then
-        assert st.front[t].state = FLAGGED "batch took a slot whose flag is not set";
+        assert st.front[t].state = FLAGGED "scheduler took a slot that was not offered";
         n.front[t].state := TAKEN;
       end;
     end;
@@ -528,6 +564,7 @@ begin
       else
         n.front[st.pulse_slot].state := MASKED;
         n.macro[st.pulse_slot].mask := st.macro[st.pulse_slot].mask + 1;
+        n.macro[st.pulse_slot].fresh := true;
       end;
     end;
 
@@ -660,9 +697,6 @@ begin
   if st.since_read < READ_TO_WRITE then
     n.since_read := st.since_read + 1;
   end;
-  if st.since_issue < IDLE_LIMIT then
-    n.since_issue := st.since_issue + 1;
-  end;
   for j := 0 to READS_IN_FLIGHT-1 do
     if j < n.read_count then
       if n.reads[j].timer > 0 then
@@ -679,141 +713,174 @@ begin
   end;
 
   -- the macros are read one edge after the command, earlier than the RTL's gearbox reads them, to keep a
-  -- margin; a macro write on the same edge is not seen
+  -- margin. They have no write-to-read timing arc, so a word must be a clk_fe cycle old when it is read.
   if st.read_pending then
+    assert !st.macro[st.read_slot].fresh "slot read within a clk_fe cycle of its macro write";
     assert st.macro[st.read_slot].wid = st.front[st.read_slot].wid "slot read returned a stale codeword";
-    assert st.macro[st.read_slot].mask = st.sched[st.read_slot].attempts "slot read returned a stale rewrite mask";
+    assert st.macro[st.read_slot].mask = st.read_mask "slot read returned a stale rewrite mask";
     n.read_pending := false;
     undefine n.read_slot;
+    undefine n.read_mask;
   end;
 
-  -- verify decision
-  if verify_due(st) then
-    for t: Slot do
-      if t = st.verifies[0].slot then
-        assert st.sched[t].state = VERIFYING "verify data for a slot that is not verifying";
-        assert st.verifies[0].data.wid = st.front[t].wid "line overwritten between write and verify";
-        n.sched[t].state := IDLE;
-        n.decision_ready := true;
-        n.decision_slot := t;
-        if !st.verifies[0].data.bad then
-          n.decision_retire := true;
-          n.decision_fail := false;
-        elsif st.sched[t].attempts < RETRY_LIMIT then
-          n.decision_retire := false;
-          n.decision_fail := false;
-          n.sched[t].attempts := st.sched[t].attempts + 1;
-          n.sched[t].rewrite_pending := true;
-          if !COUNT_FROM_VERIFY then
-            n.sched[t].passed := 0;
-          end;
-        else
-          n.decision_retire := true;
-          n.decision_fail := true;
-        end;
-        if n.decision_retire then
-          n.sched[t].attempts := 0;
-          n.sched[t].rewrite_pending := false;
-          n.sched[t].passed := 0;
-          n.sched[t].since_verify := 0;
-        end;
+  -- verify decision, in dfi_phase 0; a rewrite goes to the tail of the write queue
+  decided := verify_due(st);
+  if decided then
+    cur := st.verifies[0].slot;
+    assert st.verifies[0].data.wid = st.front[cur].wid "line overwritten between write and verify";
+    n.decision_ready := true;
+    n.decision_slot := cur;
+    if !st.verifies[0].data.bad then
+      n.decision_retire := true;
+      n.decision_fail := false;
+    elsif st.verifies[0].retries < RETRY_LIMIT then
+      n.decision_retire := false;
+      n.decision_fail := false;
+      assert st.write_count < QUEUE "rewrite finds the write queue full";
+      n.writes[st.write_count].slot := cur;
+      n.writes[st.write_count].rewrite := true;
+      n.writes[st.write_count].ready := !READY_FROM_FLAG;
+      n.writes[st.write_count].retries := st.verifies[0].retries + 1;
+      if COUNT_FROM_VERIFY then
+        n.writes[st.write_count].passed := st.verifies[0].passed;
+      else
+        n.writes[st.write_count].passed := 0;
       end;
+      n.write_count := st.write_count + 1;
+    else
+      n.decision_retire := true;
+      n.decision_fail := true;
+    end;
+    if n.decision_retire then
+      n.since_verify[cur] := 0;
     end;
     i := 0;
     while i + 1 < st.verify_count do
-      n.verifies[i] := n.verifies[i+1];
+      n.verifies[i] := st.verifies[i+1];
       i := i + 1;
     end;
     undefine n.verifies[st.verify_count-1];
     n.verify_count := st.verify_count - 1;
   end;
 
-  -- commands, at most one per cycle
-  issued := false;
-  if batch_must_close(st) then
-    for t: Slot do
-      if sched_ready(st, t) then
-        n.sched[t].state := BATCHED;
-        n.take_pending[t] := true;
-      end;
-    end;
-    n.phase := WRITES_PART;
-  elsif st.phase = WRITES_PART then
-    if exists t: Slot do st.sched[t].state = BATCHED endexists then
-      if write_allowed(st) then
-        filled := false;
-        for t: Slot do
-          if !filled & st.sched[t].state = BATCHED then
-            l := st.front[t].line;
-            n.memory[l].wid := st.front[t].wid;
-            n.memory[l].bad := bad;
-            if bad then
-              n.errors_left := st.errors_left - 1;
+  -- offers and rewrite events are sampled in dfi_phase 0 and acted on in dfi_phase 1; the scheduler ignores
+  -- the lagging flag of a first write it has already taken
+  if st.dfi_phase = 1 then
+    took := false;
+    for offered: Slot do
+      if st.copy_flag[offered] then
+        if held(st, offered) then
+          for j := 0 to QUEUE-1 do
+            if j < n.write_count then
+              if n.writes[j].slot = offered & n.writes[j].rewrite then
+                n.writes[j].ready := true;
+              end;
             end;
-            n.sched[t].state := WRITTEN;
-            n.sched[t].rewrite_pending := false;
-            n.sched[t].passed := 0;
-            n.sched[t].since_verify := 0;
-            n.read_pending := true;
-            n.read_slot := t;
-            n.since_write := 0;
-            filled := true;
           end;
-        end;
-      end;
-    else
-      n.phase := VERIFIES_PART;
-    end;
-  elsif st.phase = VERIFIES_PART & response_room(st) & exists t: Slot do st.sched[t].state = WRITTEN endexists then
-    if read_allowed(st) then
-      filled := false;
-      for t: Slot do
-        if !filled & st.sched[t].state = WRITTEN then
-          assert n.verify_count < VERIFIES_IN_FLIGHT "verify reads in flight overflow";
-          n.verifies[n.verify_count].timer := VERIFY_DECISION;
-          n.verifies[n.verify_count].slot := t;
-          n.verifies[n.verify_count].data := st.memory[st.front[t].line];
-          n.verify_count := n.verify_count + 1;
-          n.sched[t].state := VERIFYING;
-          n.sched[t].passed := 0;
-          n.sched[t].since_verify := 0;
-          n.read_pending := true;
-          n.read_slot := t;
-          n.since_read := 0;
-          n.since_issue := 0;
-          filled := true;
+        elsif !took & st.write_count + st.verify_count < QUEUE then
+          n.writes[n.write_count].slot := offered;
+          n.writes[n.write_count].rewrite := false;
+          n.writes[n.write_count].ready := true;
+          n.writes[n.write_count].passed := 0;
+          n.writes[n.write_count].retries := 0;
+          n.write_count := n.write_count + 1;
+          n.take_pending[offered] := true;
+          took := true;
         end;
       end;
     end;
-  else
-    if st.phase = VERIFIES_PART & forall t: Slot do st.sched[t].state != WRITTEN endforall then
-      n.phase := OPEN;
+  end;
+
+  -- commands, at most one per cycle; a batch may close beside a read
+  issued := false;
+  verified := false;
+  if batch_must_close(st) then
+    n.batch_count := st.ready_lines;
+  end;
+  if st.write_index != st.batch_count then
+    if write_allowed(st) then
+      cur := st.writes[st.write_index].slot;
+      l := st.front[cur].line;
+      n.memory[l].wid := st.front[cur].wid;
+      n.memory[l].bad := bad;
+      if bad then
+        n.errors_left := st.errors_left - 1;
+      end;
+      n.read_pending := true;
+      n.read_slot := cur;
+      n.read_mask := st.writes[st.write_index].retries;
+      n.since_verify[cur] := 0;
+      n.write_index := st.write_index + 1;
+      n.since_write := 0;
     end;
-    if plain_read_can_issue(st) then
-      assert n.read_count < READS_IN_FLIGHT "reads in flight overflow";
-      n.reads[n.read_count].timer := READ_TO_RETURN;
-      n.reads[n.read_count].rid := st.copy_head_rid;
-      n.reads[n.read_count].data := st.memory[st.copy_head_line];
-      n.read_count := n.read_count + 1;
-      n.since_read := 0;
-      n.since_issue := 0;
-      n.issued_pending := true;
-      n.issued_rid := st.copy_head_rid;
-      issued := true;
-      -- counts follow a decision taken on the same edge
-      for t: Slot do
-        if n.sched[t].state = VERIFYING | n.sched[t].rewrite_pending then
-          assert n.sched[t].since_verify < READ_PASS_LIMIT "more reads passed a line after its verify read than the limit";
-          n.sched[t].since_verify := n.sched[t].since_verify + 1;
+  elsif st.batch_count != 0 & read_allowed(st) & response_room(st) & st.verify_count < VERIFIES_IN_FLIGHT then
+    cur := st.writes[0].slot;
+    n.verifies[n.verify_count].timer := VERIFY_DECISION;
+    n.verifies[n.verify_count].slot := cur;
+    n.verifies[n.verify_count].data := st.memory[st.front[cur].line];
+    n.verifies[n.verify_count].passed := 0;
+    n.verifies[n.verify_count].retries := st.writes[0].retries;
+    n.verify_count := n.verify_count + 1;
+    n.since_verify[cur] := 0;
+    i := 0;
+    while i + 1 < n.write_count do
+      n.writes[i] := n.writes[i+1];
+      i := i + 1;
+    end;
+    undefine n.writes[n.write_count-1];
+    n.write_count := n.write_count - 1;
+    n.batch_count := st.batch_count - 1;
+    n.write_index := st.write_index - 1;
+    n.read_pending := true;
+    n.read_slot := cur;
+    n.read_mask := st.writes[0].retries;
+    n.since_read := 0;
+    verified := true;
+  elsif read_allowed(st) & st.copy_head & !head_waits(st) & st.copy_return_room & !st.blocked then
+    assert n.read_count < READS_IN_FLIGHT "reads in flight overflow";
+    n.reads[n.read_count].timer := READ_TO_RETURN;
+    n.reads[n.read_count].rid := st.copy_head_rid;
+    n.reads[n.read_count].data := st.memory[st.copy_head_line];
+    n.read_count := n.read_count + 1;
+    n.since_read := 0;
+    n.issued_pending := true;
+    n.issued_rid := st.copy_head_rid;
+    issued := true;
+
+    -- every queued line and verify read counts the read, a rewrite decided on this edge too
+    for j := 0 to QUEUE-1 do
+      if j < n.write_count then
+        if n.writes[j].passed < FIRST_PASS_LIMIT | n.writes[j].passed < READ_PASS_LIMIT then
+          n.writes[j].passed := n.writes[j].passed + 1;
         end;
-        if first_waiting(n, t) & n.sched[t].passed < FIRST_PASS_LIMIT then
-          n.sched[t].passed := n.sched[t].passed + 1;
-        end;
-        if counted(n, t) & n.sched[t].passed < READ_PASS_LIMIT then
-          n.sched[t].passed := n.sched[t].passed + 1;
+        if n.writes[j].rewrite & j >= n.write_index then
+          other := n.writes[j].slot;
+          assert n.since_verify[other] < READ_PASS_LIMIT "more reads passed a line after its verify read than the limit";
+          n.since_verify[other] := n.since_verify[other] + 1;
         end;
       end;
     end;
+    for j := 0 to VERIFIES_IN_FLIGHT-1 do
+      if j < n.verify_count then
+        if n.verifies[j].passed < READ_PASS_LIMIT then
+          n.verifies[j].passed := n.verifies[j].passed + 1;
+        end;
+        other := n.verifies[j].slot;
+        assert n.since_verify[other] < READ_PASS_LIMIT "more reads passed a line after its verify read than the limit";
+        n.since_verify[other] := n.since_verify[other] + 1;
+      end;
+    end;
+  end;
+
+  -- closing rules for the next edge
+  n.ready_lines := ready_prefix(st);
+  n.limit_reached := pass_limit_hit(st);
+  n.blocked := reads_blocked(st);
+  n.head_moved := verified;
+  if issued | verified then
+    n.since_issue := 0;
+  elsif st.since_issue < IDLE_LIMIT then
+    n.since_issue := st.since_issue + 1;
   end;
 
   -- pulses to clk_fe change only on edges that start a clk_fe cycle
@@ -823,7 +890,7 @@ begin
       n.pulse_slot := st.decision_slot;
       n.pulse_retire := st.decision_retire;
       n.pulse_fail := st.decision_fail;
-      if !verify_due(st) then
+      if !decided then
         n.decision_ready := false;
         undefine n.decision_slot;
         undefine n.decision_retire;
@@ -859,11 +926,11 @@ invariant "a line has at most one live slot"
 
 invariant "a slot the scheduler holds is held by no one else"
   forall t: Slot do
-    st.sched[t].state != IDLE -> (st.front[t].state = TAKEN | st.front[t].state = FLAGGED)
+    held(st, t) -> (st.front[t].state = FLAGGED | st.front[t].state = TAKEN | st.front[t].state = MASKED)
   endforall;
 
-invariant "reads passing a pending rewrite stay within the limit"
-  forall t: Slot do st.sched[t].passed <= FIRST_PASS_LIMIT + READ_PASS_LIMIT endforall;
+invariant "the batch is at the head of the write queue"
+  st.write_index <= st.batch_count & st.batch_count <= st.write_count;
 
 liveness "every request completes"
   all_done(st);
