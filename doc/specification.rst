@@ -561,16 +561,18 @@ retirement, a full return buffer with the host withholding read data until a wri
 verify read in flight, and a channel that goes idle with a ready write.
 
 Pipeline model (``wve_pipeline.m``). One rule firing is one clk_dfi edge, and the clk_fe registers change on every
-second edge. The model holds the scheduler's state (slot states, ready flags, the read queue head, batch state,
-read-pass counters, the idle timer), the front end's slot table, staging, read queue, return buffer and response
-queue, and the macro words. The idle timer counts clk_dfi cycles since the last read or verify read command,
-whether a line is ready or not, as the RTL's does, and a first write closes a batch once FIRST_PASS_LIMIT reads
-have passed it. The model uses the DFI timing above in clk_dfi cycles. The scheduler sees front-end tables one
-cycle late through its crossing registers, and its pulses to the front end are held for a whole clk_fe cycle.
-It has only the stalls and bypasses stated in this specification. Besides the message model's checks, it checks
-that the slot read for a write or verify never returns a codeword or mask older than the one in force. It reads
-the macros one edge after the command, several cycles earlier than the write gearbox does, so the check keeps a
-margin.
+second edge. The model holds the scheduler's write queue with the batch at its head, its verify reads in flight,
+the closing and blocking rules registered a cycle ahead, the read-pass counts and the idle timer, the front
+end's slot table, staging, read queue, return buffer and response queue, and the macro words. A first write is
+taken from the front end's offer, and a rewrite joins the write queue at its decision and becomes ready at the
+clk_fe event that follows its mask write. The idle timer counts clk_dfi cycles since the last read or verify
+read command, whether a line is ready or not, as the RTL's does. The model uses the DFI timing above in clk_dfi
+cycles. The scheduler sees front-end tables one cycle late through its crossing registers, and its pulses to the
+front end are held for a whole clk_fe cycle. It has only the stalls and bypasses stated in this specification.
+Besides the message model's checks, it checks that a slot read for a write or verify returns the codeword and
+mask in force, and that it comes at least a clk_fe cycle after the last macro write, because the macro has no
+write-to-read timing arc. It reads the macros one edge after the command, several cycles earlier than the write
+gearbox does, so both checks keep a margin.
 
 Both models are cut down from the RTL as follows:
 
@@ -589,34 +591,35 @@ read queue             4 in the front end, 2 in the   2                         
                        scheduler
 return buffer          7 lines                        1                           1
 response queue         8                              2                           2
-scheduler queues       ready queue 4, write queue 8,  slot states, no order       slot table with ready
-                       verify reads 4                                             flags, no order
+scheduler queues       ready queue 4, write queue 8,  slot states, no order       write queue 2, verify
+                       verify reads 4                                             reads 2, no ready queue
 line contents          576 bits, 64 rewrite groups    write number, pass or fail  write number, pass or
                                                                                   fail, mask as a rewrite
                                                                                   count
-timing                 as built                       none                        DFI timing; decision 6
-                                                                                  cycles after the last
-                                                                                  verify beat (RTL 2);
-                                                                                  encoder 2 clk_fe (RTL 12
-                                                                                  clk_ck); corrected line
-                                                                                  44 cycles after the read
-                                                                                  command
+timing                 as built                       none                        DFI timing; decision 23
+                                                                                  or 24 cycles after the
+                                                                                  verify read command,
+                                                                                  about four more than in
+                                                                                  the RTL; encoder 2
+                                                                                  clk_fe (RTL 12 clk_ck);
+                                                                                  corrected line 44 cycles
+                                                                                  after the read command
 clocks                 clk_ck, clk_dfi, clk_fe, hclk  none                        clk_dfi and clk_fe
 left out                                              resets, AHB, decoder,       resets, AHB and its
                                                       crossings                   crossing, decoder
 ====================== ============================== =========================== ===========================
 
-With ``make model`` at commit 0db7ec0, on two threads:
+With ``make model`` at commit c27d5ee, on two threads:
 
 =========== ============ =======
 run         states       time
 =========== ============ =======
-messages    2,497,757    46 s
-pipeline    284,577      87 s
+messages    2,497,757    43 s
+pipeline    314,169      138 s
 =========== ============ =======
 
 Most of the pipeline model's time goes to proving liveness. The whole of ``make model``, with the runs below,
-takes about five minutes.
+takes six and a half minutes.
 
 Counterexamples. Each of these was found by a run with a rule removed or changed. Each is a testbench case but
 the one of a verify read without room for its outcome, which no testbench run yet covers, because no run holds
@@ -649,11 +652,12 @@ messages, verify read   Write A, then a second write A, held. The host takes no 
 without room for its    first write retires, and the second write A and a write B take the two slots
 outcome                 and pass their verify reads together. The third retirement finds both entries
                         of the response queue full.
-pipeline, rewrite       Write A, whose first write stores an error, then read A. At cycle 56 the verify
-ready at its decision   decision asks for a rewrite. The head read waits on the live slot, so a batch
-(DR-4)                  closes at 57 and the rewrite is issued at 58. The slot is read at 59, one
-                        clk_fe edge before the front end writes the new mask at 60, and the rewrite
-                        would use the old mask.
+pipeline, rewrite       Write A, whose first write stores an error, then read A. At cycle 59 the verify
+ready at its decision   decision asks for a rewrite, which joins the write queue ready. The head read
+(DR-4)                  waits on the live slot, so a batch closes at 61, and the rewrite is issued at
+                        62, on the edge at which the front end writes the new mask. The slot is read
+                        at 63, within a clk_fe cycle of that write, which timing analysis does not
+                        cover.
 pipeline, rule 5        The last write becomes ready after the last read has issued, on a channel with
 removed                 nothing else to do. With no held write, no waiting read and no read to pass
                         the line, no rule other than 5 closes a batch, and the write is never issued.
@@ -661,7 +665,7 @@ removed                 nothing else to do. With no held write, no waiting read 
                         to run.
 pipeline, write not     Read A, read A, write A at cycle 6 while the second read is queued behind the
 held behind an earlier  first, which holds the only return entry. The write takes a slot at cycle 8,
-read                    the second read waits on it, issues only at cycle 68, after the write retired,
+read                    the second read waits on it, issues only after the write retired at cycle 68,
                         and returns the write's data.
 ======================= =============================================================================
 
@@ -680,10 +684,11 @@ Decisions. Writing the models required these decisions, which the interface docu
 - Closing rule 5 is required. Rules 1, 2, 4 and 6 leave a ready write stranded when reads stop or are blocked.
 - A head read waiting on a staged write is not a blocked head for rule 2. The write takes its slot without a
   batch, and rule 5 issues the ready lines if every slot is taken.
-- A rewrite is ready only through a clk_fe-side event one cycle after its mask is written.
-- A ready flag is cleared when the batch takes the slot, and the scheduler ignores the lagging copy of the flag
-  while it holds the slot. The copy is never stale when the scheduler returns the slot, because a verify takes
-  far longer than the crossing.
+- A rewrite is ready only through a clk_fe-side event one cycle after its mask is written, because the macro
+  has no write-to-read timing arc.
+- The scheduler takes a first write from the front end's offer and ignores the lagging copy of that offer
+  while it holds the slot. The copy is never stale when a rewrite of the slot waits for its event, because a
+  verify takes far longer than the crossing.
 - The scheduler needs no stall of its own after issuing a read. The front end's queue head reaches the
   scheduler's copy within five clk_dfi cycles of the issue, and the next read command is at least eight cycles
   later.
