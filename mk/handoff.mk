@@ -33,3 +33,29 @@ pin-order-selftest:
 	@cat $(HANDOFF_DIR)/pins_bad.log
 	@grep -q "^FAIL pin check" $(HANDOFF_DIR)/pins_bad.log || { echo "pin order selftest: FAIL, the check ended without its verdict"; exit 1; }
 	@echo "pin order selftest: the damaged table failed as it must"
+
+.PHONY: wall-wires wall-wires-selftest
+
+# routed signal wires across the two macro columns and the spine, by layer, against the free tracks
+WALL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+WALL_REPORT ?= $(HANDOFF_DIR)/wall_wires.txt
+
+wall-wires:
+	@mkdir -p $(dir $(WALL_REPORT)) $(FLOW_LOGS)
+	@WALL_ODB=$(abspath $(WALL_ODB)) WALL_REPORT=$(abspath $(WALL_REPORT)) $(HANDOFF_OPENROAD) scripts/wall_wires.tcl \
+	  > $(FLOW_LOGS)/7_wall_wires.log 2>&1; \
+	status=$$?; \
+	grep -q "^routed signal wires\|^FAIL" $(FLOW_LOGS)/7_wall_wires.log || tail -n 5 $(FLOW_LOGS)/7_wall_wires.log; \
+	sed -n '/^routed signal wires/,$$p' $(FLOW_LOGS)/7_wall_wires.log | grep -v "^FAIL"; \
+	grep "^FAIL" $(FLOW_LOGS)/7_wall_wires.log; \
+	exit $$status
+
+# the placed database has no routed wires and must fail
+wall-wires-selftest:
+	@test -f $(FLOW_RESULTS)/3_place.odb || { echo "wall wires selftest: no placed database"; exit 1; }
+	@if $(MAKE) --no-print-directory wall-wires WALL_ODB=$(FLOW_RESULTS)/3_place.odb WALL_REPORT=$(HANDOFF_DIR)/wall_wires_bad.txt \
+	    > $(HANDOFF_DIR)/wall_wires_bad.log 2>&1; then \
+	  echo "wall wires selftest: FAIL, the placed database passed"; exit 1; \
+	fi
+	@grep "^FAIL" $(HANDOFF_DIR)/wall_wires_bad.log || { echo "wall wires selftest: FAIL, no failure line"; exit 1; }
+	@echo "wall wires selftest: the placed database failed as it must"
