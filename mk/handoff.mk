@@ -59,3 +59,53 @@ wall-wires-selftest:
 	fi
 	@grep "^FAIL" $(HANDOFF_DIR)/wall_wires_bad.log || { echo "wall wires selftest: FAIL, no failure line"; exit 1; }
 	@echo "wall wires selftest: the placed database failed as it must"
+
+.PHONY: abstract-flat abstract-check abstract-check-selftest
+
+# the Liberty timing abstract against the flat block's timing with its SPEF, a few ports of each interface,
+# one corner a session, both at once; ABSTRACT_WIRES=none times the flat block without parasitics
+ABSTRACT_INPUTS ?= dfi_rddata_w0[5] fe_wr_data[0] ahb_hwdata[0] phy_sync pt_in[0]
+ABSTRACT_OUTPUTS ?= dfi_wrdata_p0[3] fe_rdata_data[0] ahb_hrdata[0] ahb_hreadyout pt_out[0]
+ABSTRACT_LOAD ?= 10
+ABSTRACT_TOLERANCE ?= 5
+ABSTRACT_WIRES ?= spef
+ABSTRACT_BUILD := $(BUILD)/abstract/$(ABSTRACT_WIRES)
+ABSTRACT_PAIRS = $(foreach corner,slow fast,$(ABSTRACT_BUILD)/flat_$(corner).tcl $(HANDOFF_DIR)/anthem_wve_$(corner).lib)
+
+abstract-flat:
+	@test -f $(HANDOFF_ODB) || { echo "abstract check: no database $(HANDOFF_ODB)"; exit 1; }
+	@rm -f $(ABSTRACT_BUILD)/flat_*.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	  mkdir -p $(ABSTRACT_BUILD)/$$corner; \
+	  { cat $(FLOW_BUILD)/objects/vars.tcl && echo "set env(CORNERS) $$corner"; } > $(ABSTRACT_BUILD)/$$corner/vars.tcl || exit 1; \
+	  spef=$(abspath $(HANDOFF_DIR))/anthem_wve_$$corner.spef; \
+	  [ $(ABSTRACT_WIRES) = none ] && spef=none; \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(abspath $(HANDOFF_ODB)) ABSTRACT_SPEF=$$spef \
+	    ABSTRACT_INPUTS="$(ABSTRACT_INPUTS)" ABSTRACT_OUTPUTS="$(ABSTRACT_OUTPUTS)" ABSTRACT_LOAD=$(ABSTRACT_LOAD) \
+	    ABSTRACT_FLAT=$(abspath $(ABSTRACT_BUILD))/flat_$$corner.tcl OBJECTS_DIR=$(abspath $(ABSTRACT_BUILD))/$$corner \
+	    $(subst -threads 2,-threads 1,$(HANDOFF_OPENROAD)) scripts/abstract_flat.tcl > $(ABSTRACT_BUILD)/flat_$$corner.log 2>&1 & \
+	  eval pid_$$corner=$$!; \
+	done; \
+	for corner in slow fast; do \
+	  eval wait \$$pid_$$corner || { status=1; echo "abstract check: the $$corner session failed"; tail -n 5 $(ABSTRACT_BUILD)/flat_$$corner.log; }; \
+	done; \
+	exit $$status
+
+abstract-check: abstract-flat
+	@tclsh scripts/abstract_check.tcl $(ABSTRACT_TOLERANCE) $(ABSTRACT_PAIRS) > $(ABSTRACT_BUILD)/abstract_check.txt; \
+	status=$$?; \
+	cat $(ABSTRACT_BUILD)/abstract_check.txt; \
+	exit $$status
+
+# the flat figures of one corner against the other corner's model must fail on their differences
+abstract-check-selftest:
+	@test -s $(ABSTRACT_BUILD)/flat_slow.tcl -a -s $(ABSTRACT_BUILD)/flat_fast.tcl || \
+	  { echo "abstract check selftest: no flat figures in $(ABSTRACT_BUILD), run make abstract-check"; exit 1; }
+	@if tclsh scripts/abstract_check.tcl $(ABSTRACT_TOLERANCE) $(ABSTRACT_BUILD)/flat_slow.tcl $(HANDOFF_DIR)/anthem_wve_fast.lib \
+	    $(ABSTRACT_BUILD)/flat_fast.tcl $(HANDOFF_DIR)/anthem_wve_slow.lib > $(ABSTRACT_BUILD)/abstract_check_crossed.txt; then \
+	  echo "abstract check selftest: FAIL, crossed corners passed"; exit 1; \
+	fi
+	@grep "differs by\|^FAIL abstract check" $(ABSTRACT_BUILD)/abstract_check_crossed.txt
+	@grep -q "differs by" $(ABSTRACT_BUILD)/abstract_check_crossed.txt || { echo "abstract check selftest: FAIL, no difference found"; exit 1; }
+	@echo "abstract check selftest: crossed corners failed as they must"
