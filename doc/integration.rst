@@ -147,16 +147,82 @@ SDC                          constraints for the func and shift modes
 Liberty                      timing abstract of the block, slow and fast corners
 LEF                          abstract with pins and obstructions
 SPEF                         extracted parasitics
-pin order                    pin names, edges and positions
+pin order                    every port with its edge, layer, position and rank
+                             within its bus along the edge
 crossing report              every clk_ck to divided-clock path, launch and capture
                              edges, worst slack at the slow and fast corners, and the
                              measured skew between the trees
 ============================ ==========================================================
 
 ``make handoff`` builds these views from the final database in build/handoff (the Liberty and SPEF of each
-corner in a session of its own); the pin order is the LEF's, and the crossing report is made by ``make
-crossing-report``. The SDCs source the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``),
+corner in a session of its own), and the crossing report is made by ``make crossing-report``. The SDCs source the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``),
 which the channel top needs as well.
 
 The scheduler's owner receives the measured clk_fe port latency. Figures that rest on the macro's typical-only
 timing view are marked as estimates in every hand-off document.
+
+Pin order
+---------
+
+``make pin-order`` writes the pin order of the final database to build/handoff/anthem_wve_pins.csv, one row a
+port: name, direction, edge, layer, the pin's center in um, its bus and bit, and its rank along the edge within
+the bus, counted from the south end of the west and east edges and from the west end of the north and south
+edges. ``make handoff`` runs it first. The table is checked against the flow's DEF and netlist, so every port
+of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 10's final
+database is doc/pin_order.csv (``make pin-order-doc``), 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test on M4
+along the west edge, the front end on M4 along the east edge, AHB and pt_out on M5 along the north edge, clk_pt and
+pt_in on M5 along the south edge.
+
+The pins were placed for wire length, so the bits of a bus are not in index order along the edge. Only
+ahb_htrans runs in ascending and fe_rdata_status in descending order, and every other bus is interleaved.
+The channel top must connect by the table, bit by bit.
+
+Timing abstract
+---------------
+
+The Liberty model of each corner was compared with the flat block's own timing on run 10's final database
+(views of commit 145e19c) by ``make abstract-check``. The flat figures come from OpenSTA on the final
+database with the corner's hand-off SPEF, one corner a session, under the conditions of the model: the
+functional constraints, propagated clocks, no drive at the inputs, no source latency at the clock pins and no
+derates (the top applies its own). The divided clocks keep their path from clk_ck through the dividers, so
+every figure counts from a clock pin of the block. An input's setup is the data delay from its pin less the
+capture clock's delay from the clock pin, plus the register's setup time, over every register it reaches,
+and its hold the reverse with the earliest data. An output's figure is the latest arrival at the pin after
+the launching edge, at the constraints' 10 fF load, against the model's table at 10 fF. The larger of rise
+and fall is taken on both sides. Times are in ps, and the difference is the model less the flat block:
+
+=================== ======= ======== ======== ======== ======== ======== ======== ========
+port                clock   arc      slow     slow     slow     fast     fast     fast
+                                     model    flat     diff.    model    flat     diff.
+=================== ======= ======== ======== ======== ======== ======== ======== ========
+dfi_rddata_w0[5]    clk_dfi setup    none     -145.5   \-       none     -97.6    \-
+dfi_rddata_w0[5]    clk_dfi hold     none     212.7    \-       none     134.0    \-
+fe_wr_data[0]       clk_fe  setup    none     -172.6   \-       none     -117.4   \-
+fe_wr_data[0]       clk_fe  hold     none     234.7    \-       none     150.4    \-
+ahb_hwdata[0]       hclk    setup    69.7     75.3     -5.5     31.6     34.5     -3.0
+ahb_hwdata[0]       hclk    hold     30.2     30.7     -0.5     22.2     22.3     -0.1
+phy_sync            clk_ck  setup    -135.9   -177.2   +41.4    -82.6    -107.6   +25.1
+phy_sync            clk_ck  hold     180.6    223.6    -43.0    107.7    134.1    -26.4
+pt_in[0]            clk_pt  setup    -1.9     -67.7    +65.7    -9.2     -52.2    +43.1
+pt_in[0]            clk_pt  hold     39.2     108.1    -68.9    30.9     76.6     -45.7
+dfi_wrdata_p0[3]    clk_dfi output   none     449.6    \-       none     250.5    \-
+fe_rdata_data[0]    clk_fe  output   none     577.4    \-       none     321.3    \-
+ahb_hrdata[0]       hclk    output   415.7    561.2    -145.5   222.9    301.2    -78.3
+ahb_hreadyout       hclk    output   215.0    319.8    -104.8   113.3    173.5    -60.1
+pt_out[0]           clk_pt  output   250.7    363.8    -113.1   135.3    202.4    -67.1
+=================== ======= ======== ======== ======== ======== ======== ======== ========
+
+The check fails, so the model of run 10 must not be used for sign-off at the channel top. It has two faults:
+
+- It is timed without wires. The hand-off session extracts the parasitics and writes the SPEF, but never
+  reads them into the timer before the model is written. Timed the same way without parasitics (``make
+  abstract-check ABSTRACT_WIRES=none``), the flat block reproduces every arc of the table within 0.01 ps at
+  both corners. The model's clock-to-output is therefore 60 to 146 ps early, and its hold times up to 69 ps
+  short.
+- It has no arcs for the DFI and front-end ports (189 and 661 pins), because their clocks are generated inside
+  the block and the model's arcs can only refer to a clock pin. The model holds arcs only for AHB (16 of the
+  32 ahb_hrdata bits, the others are constant), phy_sync, the pass-through and part of the scan ports.
+
+Until the model is rebuilt with the SPEF read and the DFI and front-end ports are covered, the channel top
+times the block flat from the hand-off netlist and SPEF, or holds these ports to the budgets of Port budgets.
+

@@ -523,6 +523,35 @@ end over the east column. With
 about 150 control wires each column carries fewer than 600 wires. The spine holds the macros' read address
 and enable registers, the write gearbox with its 80-bit beat register, and the macros' hold buffers.
 
+The routed block carries more than that plan. Counted on run 10's final database (``make wall-wires``, the
+routed signal wires cut at the middle of each column for east-west traffic and at the middle of each macro
+row for north-south traffic), 851 wires of 834 nets cross the west column on M6 and 814 wires of 802 nets the
+east column, about 40% above the 600 planned and close to the 890 and 835 nets that the global route of the
+placed design counted. The plan still serves, because the columns have the tracks for it:
+
+========= ================ ====== ============= ========== =========
+region    traffic          layer  wires         free       used
+                                                tracks
+========= ================ ====== ============= ========== =========
+west      east-west        M6     851           1,880      45%
+east      east-west        M6     814           1,880      43%
+west      north-south      M5/M7  21 / 23       142 / 111  15% / 21%
+east      north-south      M5/M7  29 / 28       143 / 111  20% / 25%
+spine     east-west        M2     814           3,120      26%
+spine     east-west        M4     1,327         2,924      45%
+spine     east-west        M6     561           1,880      30%
+spine     north-south      M3     266           389        68%
+spine     north-south      M5     182           279        65%
+spine     north-south      M7     108           201        54%
+========= ================ ====== ============= ========== =========
+
+Free tracks are those of the layer's track grid over the region's height or width, less those that the power
+straps and the macros' obstructions cover at the cut. Of the 2,192 M6 tracks over a column, 312 lie under the
+M6 straps, which leaves 1,880, and the walls use under half of them. M2 and M4 cross a column only in the
+gaps between its macros. The spine is fullest in its vertical layers (M3 and M5 at about two thirds at the
+busiest macro row), where the macros' pins meet the spine's registers. The route of run 10 ended with no
+violation, so the 14 um spine and the column spacing stand as planned.
+
 Pins. West edge: DFI (189 pins) and clk_ck, rst_n, phy_sync and test (37 pins). East edge: front end (661
 pins). North edge: AHB (84 pins) toward the west half and pt_out (288 pins) spread over the codec's width.
 South edge: clk_pt and pt_in (289 pins) under the codec. The pass-through's first stage sits in rows along the

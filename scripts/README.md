@@ -53,3 +53,35 @@ reStructuredText fragment, crossing_report.rst. A direction with no paths at eit
 LVT held to the SLVT limit, a utilization limit of 10%, a turnaround bound of one cycle, a bench log
 without its figure, and a crossing from clk_pt that the design does not have. Each run must end in its
 own failure line, so a crash does not count, and the selftest fails if any of them passes.
+
+## Hand-off
+
+These targets read the final database (`HANDOFF_ODB`, default build/flow/results/6_final.odb) and write to
+build/handoff and build/abstract. Each is shown failing on a bad input by its selftest.
+
+| target | script | what it does |
+|---|---|---|
+| `make pin-order` | pin_order.tcl, pin_check.tcl | writes the pin order table and checks it against the flow's DEF and netlist: every port exactly once, on the layer, edge and position of its pin, each bus ranked 1 to its width; `make handoff` runs it first |
+| `make pin-order-doc` | | copies the table to doc/pin_order.csv |
+| `make abstract-check` | abstract_flat.tcl, abstract_check.tcl | times a few ports of each interface flat with the hand-off SPEF, one corner a session, and compares their setup, hold and clock-to-output with the Liberty model of the same corner; a difference over `ABSTRACT_TOLERANCE` (5 ps) or a port that the flat block times and the model leaves out fails |
+| `make wall-wires` | wall_wires.tcl | counts the routed signal wires across the two macro columns and the spine by layer and compares them with the free tracks; more wires than free tracks, or a database without routed wires, fails |
+
+The pin check reads the table, the netlist and either a DEF or a LEF (`PIN_CHECK_VIEW`, by its extension), so
+the same check holds the table against the hand-off LEF. `make pin-order-selftest` gives it a table with one
+port twice, one missing and one on the wrong layer.
+
+The abstract check mirrors how the timing model is written: an input's setup is its data delay from the pin
+less the capture clock's delay from the clock pin plus the register's setup time, worst over every register
+it reaches, and its hold the reverse with the earliest data; an output's figure is the latest arrival after
+the launching edge at `ABSTRACT_LOAD` (10 fF, as in the constraints), against the model's table at that load.
+The flat session has the hand-off session's conditions (no drive at the inputs, no source latency, derates
+removed), and the divided clocks keep their path through the dividers. `ABSTRACT_WIRES=none` times the flat
+block without parasitics. The ports are `ABSTRACT_INPUTS` and `ABSTRACT_OUTPUTS`. `make
+abstract-check-selftest` compares each corner's flat figures with the other corner's model, which must fail.
+
+The wall count cuts each column and the spine at its middle for east-west wires on the horizontal layers, and
+at the middle of each macro row for north-south wires on the vertical layers, keeping the busiest row. A
+wire is a routed segment that runs across the cut in its layer's direction, and it takes the nearest track
+of the layer's grid. Free tracks are the grid's within the region less those that power shapes and macro
+obstructions cover at the cut, with the layer's spacing. `make wall-wires-selftest` gives it the placed
+database, which has no routed wires and must fail.
