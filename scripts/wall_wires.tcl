@@ -202,7 +202,8 @@ foreach region $regions {
     foreach cut $cuts($region) {
       lassign $cut axis at
       if {($axis eq "x") != ($direction($layer) eq "horizontal")} continue
-      set crossings [expr {[info exists used($region,$cut,$layer)] ? $used($region,$cut,$layer) : {}}]
+      # a wire split by a via on the cut line is counted once
+      set crossings [lsort -unique [expr {[info exists used($region,$cut,$layer)] ? $used($region,$cut,$layer) : {}}]]
       set wires [llength $crossings]
       set nets [llength [lsort -unique [lmap crossing $crossings {lindex $crossing 0}]]]
       set taken [llength [lsort -unique [lmap crossing $crossings {lindex $crossing 1}]]]
