@@ -155,8 +155,8 @@ crossing report              every clk_ck to divided-clock path, launch and capt
 ============================ ==========================================================
 
 ``make handoff`` builds these views from the final database in build/handoff (the Liberty and SPEF of each
-corner in a session of its own), and the crossing report is made by ``make crossing-report``. The SDCs source the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``),
-which the channel top needs as well.
+corner in a session of its own), and the crossing report is made by ``make crossing-report``. The SDCs source
+the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``), which the channel top needs as well.
 
 The scheduler's owner receives the measured clk_fe port latency. Figures that rest on the macro's typical-only
 timing view are marked as estimates in every hand-off document.
@@ -169,9 +169,9 @@ port: name, direction, edge, layer, the pin's center in um, its bus and bit, and
 the bus, counted from the south end of the west and east edges and from the west end of the north and south
 edges. ``make handoff`` runs it first. The table is checked against the flow's DEF and netlist, so every port
 of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 10's final
-database is doc/pin_order.csv (``make pin-order-doc``), 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test on M4
-along the west edge, the front end on M4 along the east edge, AHB and pt_out on M5 along the north edge, clk_pt and
-pt_in on M5 along the south edge.
+database is doc/pin_order.csv (``make pin-order-doc``), 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test
+on M4 along the west edge, the front end on M4 along the east edge, AHB and pt_out on M5 along the north edge,
+clk_pt and pt_in on M5 along the south edge.
 
 The pins were placed for wire length, so the bits of a bus are not in index order along the edge. Only
 ahb_htrans runs in ascending and fe_rdata_status in descending order, and every other bus is interleaved.
@@ -180,16 +180,16 @@ The channel top must connect by the table, bit by bit.
 Timing abstract
 ---------------
 
-The Liberty model of each corner was compared with the flat block's own timing on run 10's final database
-(views of commit 145e19c) by ``make abstract-check``. The flat figures come from OpenSTA on the final
-database with the corner's hand-off SPEF, one corner a session, under the conditions of the model: the
-functional constraints, propagated clocks, no drive at the inputs, no source latency at the clock pins and no
-derates (the top applies its own). The divided clocks keep their path from clk_ck through the dividers, so
+The Liberty model of each corner was compared with the flat block's own timing on run 10's final database (views
+of commit 145e19c) by ``make abstract-check``. The flat figures come from OpenSTA on the final database with the
+corner's hand-off SPEF, one corner a session, under the conditions of the model: the functional constraints,
+propagated clocks, the hand-off session's ``set_drive 0`` at the inputs, no source latency at the clock pins and
+no derates (the top applies its own). The divided clocks keep their path from clk_ck through the dividers, so
 every figure counts from a clock pin of the block. An input's setup is the data delay from its pin less the
-capture clock's delay from the clock pin, plus the register's setup time, over every register it reaches,
-and its hold the reverse with the earliest data. An output's figure is the latest arrival at the pin after
-the launching edge, at the constraints' 10 fF load, against the model's table at 10 fF. The larger of rise
-and fall is taken on both sides. Times are in ps, and the difference is the model less the flat block:
+capture clock's delay from the clock pin, plus the register's setup time, over every register it reaches, and
+its hold the reverse with the earliest data. An output's figure is the latest arrival at the pin after the
+launching edge, at the constraints' 10 fF load, against the model's table at 10 fF. The larger of rise and fall
+is taken on both sides. Times are in ps, and the difference is the model less the flat block:
 
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 port                clock   arc      slow     slow     slow     fast     fast     fast
@@ -219,6 +219,9 @@ The check fails, so the model of run 10 must not be used for sign-off at the cha
   abstract-check ABSTRACT_WIRES=none``), the flat block reproduces every arc of the table within 0.01 ps at
   both corners. The model's clock-to-output is therefore 60 to 146 ps early, and its hold times up to 69 ps
   short.
+- Its arcs still count a port driver. ``set_drive 0`` in the hand-off session leaves the BUFx4 driving cell of
+  the functional constraints in effect at every input, clock pins included, so the driver's delay into each
+  pin's net is part of the model, although the channel top brings its own drivers.
 - It has no arcs for the DFI and front-end ports (189 and 661 pins), because their clocks are generated inside
   the block and the model's arcs can only refer to a clock pin. The model holds arcs only for AHB (16 of the
   32 ahb_hrdata bits, the others are constant), phy_sync, the pass-through and part of the scan ports.

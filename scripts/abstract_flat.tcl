@@ -20,9 +20,10 @@ foreach library [get_libs *] {
   }
 }
 
-# the hand-off session's conditions: its constraints and net names, propagated clocks, no drive at the
-# inputs and no source latency at the clock pins; the divided clocks keep the path from clk_ck through
-# their dividers, so that every figure counts from a clock pin of the block
+# the hand-off session's conditions: its constraints and net names, propagated clocks, set_drive 0 at the
+# inputs (the constraints' driving cell stays in effect under it) and no source latency at the clock pins;
+# the divided clocks keep the path from clk_ck through their dividers, so that every figure counts from a
+# clock pin of the block
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/constraints/func.sdc
 source $::env(PROJECT_ROOT)/flow/final_pre.tcl

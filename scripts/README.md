@@ -74,8 +74,9 @@ The abstract check mirrors how the timing model is written: an input's setup is 
 less the capture clock's delay from the clock pin plus the register's setup time, worst over every register
 it reaches, and its hold the reverse with the earliest data; an output's figure is the latest arrival after
 the launching edge at `ABSTRACT_LOAD` (10 fF, as in the constraints), against the model's table at that load.
-The flat session has the hand-off session's conditions (no drive at the inputs, no source latency, derates
-removed), and the divided clocks keep their path through the dividers. `ABSTRACT_WIRES=none` times the flat
+The flat session has the hand-off session's conditions (`set_drive 0` at the inputs, which leaves the
+constraints' driving cell in effect, no source latency, derates removed), and the divided clocks keep their
+path through the dividers. `ABSTRACT_WIRES=none` times the flat
 block without parasitics. The ports are `ABSTRACT_INPUTS` and `ABSTRACT_OUTPUTS`. `make
 abstract-check-selftest` compares each corner's flat figures with the other corner's model, which must fail.
 
