@@ -524,22 +524,24 @@ about 150 control wires each column carries fewer than 600 wires. The spine hold
 and enable registers, the write gearbox with its 80-bit beat register, and the macros' hold buffers.
 
 The routed block carries more than that plan. Counted on run 10's final database (``make wall-wires``, the
-routed signal wires cut at the middle of each column for east-west traffic and at the middle of each macro
-row for north-south traffic), 851 wires of 834 nets cross the west column on M6 and 814 wires of 802 nets the
-east column, about 40% above the 600 planned and close to the 890 and 835 nets that the global route of the
-placed design counted. The plan still serves, because the columns have the tracks for it:
+routed signal wires cut across each column and the spine for east-west traffic and at the middle of each
+macro row for north-south traffic), 851 wires of 834 nets pass over the middle of the west column on M6 and
+814 wires of 802 nets over the east column, about 40% above the 600 planned and close to the 890 and 835 nets
+that the global route of the placed design counted. Half a micron inside the columns' spine-side edges, where
+the wires to the macros' pins join them, the count rises to 916 and 842. The plan still serves, because the
+columns have the tracks for it. At the busiest cut of each region and layer:
 
 ========= ================ ====== ============= ========== =========
 region    traffic          layer  wires         free       used
                                                 tracks
 ========= ================ ====== ============= ========== =========
-west      east-west        M6     851           1,880      45%
-east      east-west        M6     814           1,880      43%
+west      east-west        M6     916           1,880      49%
+east      east-west        M6     842           1,880      45%
 west      north-south      M5/M7  21 / 23       142 / 111  15% / 21%
 east      north-south      M5/M7  29 / 28       143 / 111  20% / 25%
 spine     east-west        M2     814           3,120      26%
 spine     east-west        M4     1,327         2,924      45%
-spine     east-west        M6     561           1,880      30%
+spine     east-west        M6     812           1,880      43%
 spine     north-south      M3     266           389        68%
 spine     north-south      M5     182           279        65%
 spine     north-south      M7     108           201        54%

@@ -45,8 +45,8 @@ set y0(spine) [expr {min($y0(west), $y0(east))}]
 set y1(spine) [expr {max($y1(west), $y1(east))}]
 set regions {west spine east}
 
-# east-west traffic is cut at the middle of each region, on the horizontal layers; north-south traffic at
-# the middle of each macro row, on the vertical layers, and the busiest row is kept
+# east-west traffic is cut half a micron inside each side of a region and at its middle, on the horizontal
+# layers; north-south traffic at the middle of each macro row, on the vertical layers; the busiest cut is kept
 set rows [lsort -integer -unique [lmap inst $macros {expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}}]]
 set layers {}
 foreach layer [$tech getLayers] {
@@ -58,9 +58,12 @@ foreach layer [$tech getLayers] {
   set grid [$block findTrackGrid $layer]
   set tracks([$layer getName]) [lsort -integer -unique [expr {$direction([$layer getName]) eq "horizontal" ? [$grid getGridY] : [$grid getGridX]}]]
 }
+set inset [dbu 0.5]
 foreach region $regions {
   set cuts($region) {}
-  lappend cuts($region) [list x [expr {($x0($region) + $x1($region)) / 2}]]
+  foreach x [list [expr {$x0($region) + $inset}] [expr {($x0($region) + $x1($region)) / 2}] [expr {$x1($region) - $inset}]] {
+    lappend cuts($region) [list x $x]
+  }
   foreach y $rows {
     lappend cuts($region) [list y $y]
   }
@@ -161,10 +164,12 @@ foreach net [$block getNets] {
       if {$direction($layer) eq "horizontal"} {
         set center [expr {([$shape yMin] + [$shape yMax]) / 2}]
         foreach region $regions {
-          set cut [lindex $cuts($region) 0]
-          set at [lindex $cut 1]
-          if {[$shape xMin] <= $at && [$shape xMax] >= $at && $center >= $y0($region) && $center <= $y1($region)} {
-            lappend used($region,$cut,$layer) [list [$net getName] [nearest_track $layer $center]]
+          if {$center < $y0($region) || $center > $y1($region)} continue
+          foreach cut [lrange $cuts($region) 0 2] {
+            set at [lindex $cut 1]
+            if {[$shape xMin] <= $at && [$shape xMax] >= $at} {
+              lappend used($region,$cut,$layer) [list [$net getName] [nearest_track $layer $center]]
+            }
           }
         }
         continue
@@ -172,7 +177,7 @@ foreach net [$block getNets] {
       set center [expr {([$shape xMin] + [$shape xMax]) / 2}]
       foreach region $regions {
         if {$center < $x0($region) || $center > $x1($region)} continue
-        foreach cut [lrange $cuts($region) 1 end] {
+        foreach cut [lrange $cuts($region) 3 end] {
           set at [lindex $cut 1]
           if {[$shape yMin] <= $at && [$shape yMax] >= $at} {
             lappend used($region,$cut,$layer) [list [$net getName] [nearest_track $layer $center]]
@@ -229,10 +234,20 @@ foreach region $regions {
     }
   }
 }
+
+# the east-west wires on M6, the only free layer over the macros, at every cut across each region
 say ""
-say "x cuts count east-west wires at the middle of each region, y cuts north-south wires at the middle of the"
-say "busiest macro row; available tracks are those of the track grid within the region, less the tracks"
-say "that power shapes and macro obstructions cover at the cut"
+say [format "%-6s %-5s %12s %12s %12s" region layer "west side" middle "east side"]
+foreach region $regions {
+  set counts [lmap cut [lrange $cuts($region) 0 2] {
+    llength [lsort -unique [expr {[info exists used($region,$cut,M6)] ? $used($region,$cut,M6) : {}}]]
+  }]
+  say [format "%-6s %-5s %12d %12d %12d" $region M6 {*}$counts]
+}
+say ""
+say "x cuts count east-west wires half a micron inside either side of each region or at its middle, y cuts"
+say "north-south wires at the middle of a macro row, and the busiest cut is shown; free tracks are those of the"
+say "track grid within the region, less the tracks that power shapes and macro obstructions cover at the cut"
 close $report
 if {$overfull} {
   puts "FAIL $overfull layers with more wires than free tracks"

@@ -80,8 +80,10 @@ path through the dividers. `ABSTRACT_WIRES=none` times the flat
 block without parasitics. The ports are `ABSTRACT_INPUTS` and `ABSTRACT_OUTPUTS`. `make
 abstract-check-selftest` compares each corner's flat figures with the other corner's model, which must fail.
 
-The wall count cuts each column and the spine at its middle for east-west wires on the horizontal layers, and
-at the middle of each macro row for north-south wires on the vertical layers, keeping the busiest row. A
+The wall count cuts each column and the spine half a micron inside either side and at its middle for
+east-west wires on the horizontal layers, and at the middle of each macro row for north-south wires on the
+vertical layers, and shows the busiest cut of each region and layer, with the M6 count at each of the three
+east-west cuts beside it. A
 wire is a routed segment that runs across the cut in its layer's direction, and it takes the nearest track
 of the layer's grid. Free tracks are the grid's within the region less those that power shapes and macro
 obstructions cover at the cut, with the layer's spacing. `make wall-wires-selftest` gives it the placed
