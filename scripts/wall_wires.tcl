@@ -52,11 +52,12 @@ set layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
   if {[$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 7} continue
-  lappend layers [$layer getName]
-  set direction([$layer getName]) [string tolower [$layer getDirection]]
-  set clearance([$layer getName]) [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set name [$layer getName]
+  lappend layers $name
+  set direction($name) [string tolower [$layer getDirection]]
+  set clearance($name) [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
   set grid [$block findTrackGrid $layer]
-  set tracks([$layer getName]) [lsort -integer -unique [expr {$direction([$layer getName]) eq "horizontal" ? [$grid getGridY] : [$grid getGridX]}]]
+  set tracks($name) [lsort -integer -unique [expr {$direction($name) eq "horizontal" ? [$grid getGridY] : [$grid getGridX]}]]
 }
 set inset [dbu 0.5]
 foreach region $regions {
