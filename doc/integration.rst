@@ -217,8 +217,8 @@ The check fails, so the model of run 10 must not be used for sign-off at the cha
 - It is timed without wires. The hand-off session extracts the parasitics and writes the SPEF, but never
   reads them into the timer before the model is written. Timed the same way without parasitics (``make
   abstract-check ABSTRACT_WIRES=none``), the flat block reproduces every arc of the table within 0.01 ps at
-  both corners. The model's clock-to-output is therefore 60 to 146 ps early, and its hold times up to 69 ps
-  short.
+  both corners. The model's clock-to-output is therefore 60 to 146 ps early, its hold times up to 69 ps
+  short and its setup times up to 66 ps long.
 - Its arcs still count a port driver. ``set_drive 0`` in the hand-off session leaves the BUFx4 driving cell of
   the functional constraints in effect at every input, clock pins included, so the driver's delay into each
   pin's net is part of the model, although the channel top brings its own drivers.

@@ -68,7 +68,7 @@ proc at_load {table load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-puts [format "%-8s %-18s %-8s %-8s %-9s %9s %9s %9s  %s" corner port arc clock abstract_to abstract flat difference verdict]
+puts [format "%-8s %-18s %-8s %-8s %-9s %9s %9s %9s  %s" corner port arc clock related abstract flat difference verdict]
 foreach {flat_path library_path} $pairs {
   foreach path [list $flat_path $library_path] {
     if {![file readable $path]} {
