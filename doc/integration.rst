@@ -212,11 +212,11 @@ ahb_hreadyout       hclk    output   215.0    319.8    -104.8   113.3    173.5  
 pt_out[0]           clk_pt  output   250.7    363.8    -113.1   135.3    202.4    -67.1
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
-The check fails, so the model of run 10 must not be used for sign-off at the channel top. It has two faults:
+The check fails, so the model of run 10 must not be used for sign-off at the channel top. It has three faults:
 
 - It is timed without wires. The hand-off session extracts the parasitics and writes the SPEF, but never
   reads them into the timer before the model is written. Timed the same way without parasitics (``make
-  abstract-check ABSTRACT_WIRES=none``), the flat block reproduces every arc of the table within 0.01 ps at
+  abstract-check ABSTRACT_WIRES=none``), the flat block reproduces every modeled arc of the table within 0.01 ps at
   both corners. The model's clock-to-output is therefore 60 to 146 ps early, its hold times up to 69 ps
   short and its setup times up to 66 ps long.
 - Its arcs still count a port driver. ``set_drive 0`` in the hand-off session leaves the BUFx4 driving cell of
@@ -226,6 +226,7 @@ The check fails, so the model of run 10 must not be used for sign-off at the cha
   the block and the model's arcs can only refer to a clock pin. The model holds arcs only for AHB (16 of the
   32 ahb_hrdata bits, the others are constant), phy_sync, the pass-through and part of the scan ports.
 
-Until the model is rebuilt with the SPEF read and the DFI and front-end ports are covered, the channel top
-times the block flat from the hand-off netlist and SPEF, or holds these ports to the budgets of Port budgets.
+Until the model is rebuilt with the SPEF read and without the port driver, and the DFI and front-end ports are
+covered, the channel top times the block flat from the hand-off netlist and SPEF, or holds these ports to the
+budgets of Port budgets.
 
