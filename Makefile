@@ -32,7 +32,7 @@ OWN_CHECKS := scan-shift reset-fourstate clock-figures crossing-report vt-mix ut
 
 .PHONY: signoff own-checks
 
-signoff: $(FLOW_RESULTS)/6_final.gds
+signoff: $(FLOW_STAMPS)/final
 	status=0; \
 	signoff run signoff/anthem_wve.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -27,19 +27,79 @@ FLOW_OPENROAD = env PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(abspath $(FLOW_RESULTS)
 	LOG_DIR=$(abspath $(FLOW_LOGS)) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
 	openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts grt route eco final congestion check-floorplan early paths flow-clean
+.PHONY: synth floorplan place cts grt route eco final congestion check-floorplan early paths flow-clean flow-status \
+	flow-force
 
-synth: $(FLOW_RESULTS)/1_synth.odb
-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb
-cts: $(FLOW_RESULTS)/4_cts.odb
-grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
-final: $(FLOW_RESULTS)/6_final.gds
+# stages in order, each with its database and the stage whose database it reads
+FLOW_STAGES := synth floorplan place cts grt route eco final
+FLOW_OUTPUT_synth := 1_synth.odb
+FLOW_OUTPUT_floorplan := 2_floorplan.odb
+FLOW_OUTPUT_place := 3_place.odb
+FLOW_OUTPUT_cts := 4_cts.odb
+FLOW_OUTPUT_grt := 5_1_grt.odb
+FLOW_OUTPUT_route := 5_route.odb
+FLOW_OUTPUT_eco := 5_4_eco.odb
+FLOW_OUTPUT_final := 6_final.gds
+FLOW_AFTER_floorplan := synth
+FLOW_AFTER_place := floorplan
+FLOW_AFTER_cts := place
+FLOW_AFTER_grt := cts
+FLOW_AFTER_route := grt
+FLOW_AFTER_eco := route
+FLOW_AFTER_final := route
+
+# a stage reruns when the digest of its inputs' content differs from its stamp: the files, make variables and
+# tools listed with its rule, its own rule text in mk/, and the digest of the stage before it, so a change
+# reruns every stage after it; the sources' dates are not read, and a stamp is written only once its stage
+# has succeeded
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_STAMP := python3 scripts/flow_stamp.py
+
+flow_spec = $(foreach stage,$(FLOW_STAGES),--stage $(stage) --output $(FLOW_OUTPUT_$(stage)) \
+	$(addprefix --after ,$(FLOW_AFTER_$(stage))) $(addprefix --file ,$(FLOW_INPUTS_$(stage))) \
+	$(foreach var,$(FLOW_VARS_$(stage)),--var '$(var)=$($(var))') $(addprefix --tool ,$(FLOW_TOOLS_$(stage))))
+
+# worked out once a run, and only when a flow target is needed
+FLOW_STATE = $(eval FLOW_STATE := $(shell $(FLOW_STAMP) state $(FLOW_STAMPS) $(flow_spec)))$(if \
+	$(filter 0,$(.SHELLSTATUS)),,$(error flow stamps: the stages' inputs could not be read))$(FLOW_STATE)
+flow_digest = $(word 2,$(subst :, ,$(filter $(1):%,$(FLOW_STATE))))
+flow_stale = $(if $(filter $(1):%:stale,$(FLOW_STATE)),flow-force)
+
+# prerequisites of a stage's database: the database before it, which recipes read as $<, with its stamp
+# written first, and flow-force while the stage is stale
+flow_stage = $(if $(FLOW_AFTER_$(1)),$(FLOW_RESULTS)/$(FLOW_OUTPUT_$(FLOW_AFTER_$(1)))) \
+	$(call flow_stale,$(1)) $(if $(FLOW_AFTER_$(1)),| $(FLOW_STAMPS)/$(FLOW_AFTER_$(1)))
+
+.SECONDEXPANSION:
+
+define flow_stamp_rule
+$(FLOW_STAMPS)/$(1): $(FLOW_RESULTS)/$(FLOW_OUTPUT_$(1)) $$$$(call flow_stale,$(1))
+	@mkdir -p $(FLOW_STAMPS)
+	@$(FLOW_STAMP) write $(FLOW_STAMPS) $(1) $$(call flow_digest,$(1)) $$(flow_spec)
+	@echo "stamped $(1)"
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stamp_rule,$(stage))))
+
+flow-force:
+
+# each stage, its reason if stale; reads only
+flow-status:
+	@FLOW_RESULTS=$(FLOW_RESULTS) $(FLOW_STAMP) status $(FLOW_STAMPS) $(flow_spec)
+
+synth: $(FLOW_STAMPS)/synth
+floorplan: $(FLOW_STAMPS)/floorplan
+place: $(FLOW_STAMPS)/place
+cts: $(FLOW_STAMPS)/cts
+grt: $(FLOW_STAMPS)/grt
+route: $(FLOW_STAMPS)/route
+final: $(FLOW_STAMPS)/final
 congestion: $(FLOW_RESULTS)/3_grt.odb
 
-# each stage reruns when its own scripts change; the stages after it follow by date
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) flow/config.mk flow/constraints/func.sdc flow/constraints/shift.sdc flow/check_constraints.tcl
+FLOW_INPUTS_synth := design.json $(FLOW_SOURCES) flow/config.mk flow/constraints/func.sdc flow/constraints/shift.sdc \
+	flow/check_constraints.tcl flow/setup.tcl
+FLOW_VARS_synth := FLOW_DONT_USE
+FLOW_TOOLS_synth := yosys openroad flow-scripts
+$(FLOW_RESULTS)/1_synth.odb: $$(call flow_stage,synth)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
@@ -49,11 +109,13 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_SOURCES) flow/config.mk flow/constraints/fun
 	FLOW_MODE=shift $(FLOW_OPENROAD) flow/check_constraints.tcl > $(FLOW_LOGS)/1_check_shift.log 2>&1 || \
 		(tail -20 $(FLOW_LOGS)/1_check_shift.log; exit 1)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/layout.mk flow/setup.tcl flow/outline.tcl flow/scan_swap.tcl \
-		flow/floorplan.tcl flow/pdn.tcl flow/supply_check.tcl
+FLOW_INPUTS_floorplan := flow/layout.mk flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl \
+	flow/supply_check.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $$(call flow_stage,floorplan)
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/layout.mk flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/place_checks.tcl
+FLOW_INPUTS_place := flow/layout.mk flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable.tcl flow/place_checks.tcl
+$(FLOW_RESULTS)/3_place.odb: $$(call flow_stage,place)
 	$(ORFS) do-place
 
 # the tree and its setup repair, then hold repair one corner and one mode a session (flow/cts_hold.tcl),
@@ -61,7 +123,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/layout.mk flow
 # stage, since in run 10 its 577 buffers (572 endpoints, worst -11 ps) could not all be legalized in the
 # front end (DPL-0036 on 40 of its registers)
 HOLD_SESSIONS := slow-func slow-shift fast-func
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl
+FLOW_INPUTS_cts := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_hold.tcl flow/scan_reorder.tcl
+FLOW_VARS_cts := HOLD_SESSIONS
+$(FLOW_RESULTS)/4_cts.odb: $$(call flow_stage,cts)
 	rm -f $@ $(FLOW_RESULTS)/4_2_hold_*.odb
 	$(ORFS) do-cts
 	mv $@ $(FLOW_RESULTS)/4_1_setup.odb
@@ -81,7 +145,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.
 # corner's source latency at the fast corner too and so shows hold misses on the crossings that a session of
 # one corner doesn't see; it repairs setup and only hold misses beyond 200 ps, which leaves hold to the
 # one-corner sessions after the tree and to the ECO stage on the routed database
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
+FLOW_INPUTS_grt := flow/grt_pre.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $$(call flow_stage,grt)
 	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=-200
 
 # detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
@@ -89,7 +154,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl
 # its DRC report for the ECO stage's incremental route
 ROUTE_THREADS := 12
 ROUTE_END_ITERATION := 12
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+FLOW_VARS_route := ROUTE_THREADS ROUTE_END_ITERATION
+$(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,route)
 	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -99,8 +165,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 ECO_SESSIONS := fast-func slow-func fast-shift slow-shift
 ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
-eco: $(FLOW_RESULTS)/5_4_eco.odb
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/eco_fix.tcl
+eco: $(FLOW_STAMPS)/eco
+FLOW_INPUTS_eco := flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
+FLOW_VARS_eco := ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+$(FLOW_RESULTS)/5_4_eco.odb: $$(call flow_stage,eco)
 	status=0; \
 	for session in $(ECO_SESSIONS); do \
 	  corner=$${session%-*}; mode=$${session#*-}; \
@@ -120,12 +188,14 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco_find.tcl flow/
 # the final database, its report and the GDS, from the routed database: the ECO stage has not yet run
 # through on a routed database (run 10: its hold buffers could not be legalized in the front end), so its
 # result is not read
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_pre.tcl
+FLOW_INPUTS_final := flow/final_pre.tcl
+FLOW_TOOLS_final := klayout
+$(FLOW_RESULTS)/6_final.gds: $$(call flow_stage,final)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
 # the congestion picture needs the route in memory, so the session runs with an offscreen display
-$(FLOW_RESULTS)/3_grt.odb: $(FLOW_RESULTS)/3_place.odb flow/grt.tcl
+$(FLOW_RESULTS)/3_grt.odb: $(FLOW_STAMPS)/place flow/grt.tcl
 	QT_QPA_PLATFORM=offscreen $(subst -exit,-gui -exit,$(FLOW_OPENROAD)) flow/grt.tcl > $(FLOW_LOGS)/3_grt.log 2>&1 || \
 		(tail -20 $(FLOW_LOGS)/3_grt.log; exit 1)
 
@@ -142,7 +212,7 @@ early:
 	signoff run signoff/anthem_wve.toml --early $(FLOW_RESULTS)/3_place.odb
 
 flow-clean:
-	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_BUILD)/objects
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_BUILD)/objects $(FLOW_STAMPS)
 
 flow-vars:
 	$(ORFS) vars
@@ -152,7 +222,7 @@ flow-vars:
 # its own (flow/handoff.tcl); written to build/handoff
 HANDOFF_DIR := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl
+handoff: $(FLOW_STAMPS)/final flow/handoff.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	status=0; \
 	for corner in slow fast; do \

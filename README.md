@@ -69,6 +69,7 @@ protocol models.
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under build/flow/results; `final` writes 6_final.odb and 6_final.gds |
+| `make flow-status` | each flow stage, up to date or stale with the inputs that changed; it runs nothing |
 | `make eco` | a hold and setup ECO of the routed database, beside the flow; its incremental route does not yet work (signoff/pending), so `final` does not read its result |
 | `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, and per corner the extracted SPEF and a Liberty timing model (run 10: built in 4 minutes; the clock-to-output of ahb_hreadyout is 192 ps at the slow corner and 103 ps at the fast one, at the smallest load) |
 | `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks: `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
@@ -80,6 +81,13 @@ protocol models.
 synthesis and 8 for placement; run 10 took 5 for the clock trees and 5 for their hold repair, 11 for
 global routing, 2 hours 28 minutes for detailed routing at 12 threads, 4 for the final database and GDS, and
 24 for the full sign-off run at 6 cores.
+
+A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
+succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
+and settings files, its own rule in mk/flow.mk, the make variables that its recipe reads, the tool versions
+and the stamp of the stage before it (scripts/flow_stamp.py). The sources' dates are not read, so a fresh
+checkout beside a kept build/ reruns nothing. Thread counts are left out, except `ROUTE_THREADS`, which the
+routing rule fixes so that a rerun repeats.
 
 Own checks stand in where `signoff` measures nothing: scan shift through every chain, a four-state reset
 simulation, insertion delay, skew, clk_fe port latency, the macro clock offsets, the Vt mix, utilization,
