@@ -2,7 +2,9 @@ GATES_BUILD := $(BUILD)/sims
 GATES_THREADS := 4
 GATES_TIMEOUT := 600
 GATES_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*)
-GATES_VERILATOR := verilator --binary --timing -j $(GATES_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING
+# the shift runs in under a second, so its C++ is compiled unoptimized, which halves that part of the build
+GATES_VERILATOR := verilator --binary --timing -j $(GATES_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 GATES_OPENROAD = env PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) REPORTS_DIR=$(abspath $(FLOW_REPORTS)) \
 	LOG_DIR=$(abspath $(FLOW_LOGS)) OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
 	openroad -exit -no_init -threads $(GATES_THREADS)
