@@ -209,7 +209,7 @@ paths:
 	grep " ps " $(FLOW_REPORTS)/3_paths.txt
 
 early:
-	signoff run signoff/anthem_wve.toml --early $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/anthem_wve.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_BUILD)/objects $(FLOW_STAMPS)

@@ -73,6 +73,7 @@ reset-fourstate:
 
 # passes only when the broken output fails and every other output passes
 reset-fourstate-selftest:
+	@mkdir -p $(GATES_BUILD)
 	-@GATES_TIMEOUT=$(GATES_TIMEOUT) tests/gates/reset_fourstate.sh $(GATES_BUILD)/reset_selftest $(RESET_NETLIST) \
 	  $(RESET_BREAK_PORT) > $(GATES_BUILD)/reset_selftest.log 2>&1
 	@cat $(GATES_BUILD)/reset_selftest.log

@@ -4,6 +4,7 @@ import hashlib
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 
@@ -270,4 +271,5 @@ def main():
         print(f"{name:<{width}}  {text}")
 
 
+signal.signal(signal.SIGPIPE, signal.SIG_DFL)
 main()

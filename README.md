@@ -65,7 +65,7 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of continuous integration (about 35 minutes): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, `signoff run --early` on the placed database, the floorplan check, and the project's own checks that need no routed database (scan shift and four-state reset simulations, and the selftests that show each own check failing on a bad input) |
+| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 11 min 49 s on a clean clone of commit d7e68ae by .ci/run, held to 4 cores of a loaded machine, against 23 min 40 s for the same parts one after another at commit 78cbdd6; the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build. In that run the reset selftest failed for want of its output folder, which the next commit creates; it runs beside placement |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under build/flow/results; `final` writes 6_final.odb and 6_final.gds |
