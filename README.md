@@ -86,8 +86,9 @@ A flow stage reruns only when the content of its inputs changes or a stage befor
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
 and settings files, its own rule in mk/flow.mk, the make variables that its recipe reads, the tool versions
 and the stamp of the stage before it (scripts/flow_stamp.py). The sources' dates are not read, so a fresh
-checkout beside a kept build/ reruns nothing. Thread counts are left out, except `ROUTE_THREADS`, which the
-routing rule fixes so that a rerun repeats.
+checkout beside a kept build/ reruns nothing. The database before a stage is still an ordinary prerequisite,
+since recipes read it as `$<`, so build/ is copied with its dates (`cp -a`). Thread counts are left out,
+except `ROUTE_THREADS`, which the routing rule fixes so that a rerun repeats.
 
 Own checks stand in where `signoff` measures nothing: scan shift through every chain, a four-state reset
 simulation, insertion delay, skew, clk_fe port latency, the macro clock offsets, the Vt mix, utilization,
