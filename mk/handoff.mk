@@ -4,12 +4,10 @@ HANDOFF_OPENROAD = env PROJECT_ROOT=$(CURDIR) RESULTS_DIR=$(abspath $(FLOW_RESUL
 
 .PHONY: pin-order pin-order-selftest pin-order-doc
 
-# pin order of the final database, checked against the flow's DEF and netlist; make handoff builds it
+# pin order of the final database, checked against the flow's DEF and netlist; make handoff builds it last
 PIN_ORDER := $(HANDOFF_DIR)/anthem_wve_pins.csv
 PIN_CHECK_VIEW ?= $(FLOW_RESULTS)/6_final.def
 PIN_CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-
-handoff: pin-order
 
 pin-order:
 	@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)

@@ -69,10 +69,11 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of continuous integration (about 35 minutes): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, `signoff run --early` on the placed database, the floorplan check, and the project's own checks that need no routed database (scan shift and four-state reset simulations, and the selftests that show each own check failing on a bad input) |
+| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 11 min 49 s on a clean clone of commit d7e68ae by .ci/run, held to 4 cores of a loaded machine, against 23 min 40 s for the same parts one after another at commit 78cbdd6; the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build. In that run the reset selftest failed for want of its output folder, which the next commit creates; it runs beside placement |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under build/flow/results; `final` writes 6_final.odb and 6_final.gds |
+| `make flow-status` | each flow stage, up to date or stale with the inputs that changed; it runs nothing |
 | `make eco` | a hold and setup ECO of the routed database, beside the flow; its incremental route does not yet work (signoff/pending), so `final` does not read its result |
 | `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, and per corner the extracted SPEF and a Liberty timing model (run 10: built in 4 minutes; the clock-to-output of ahb_hreadyout is 192 ps at the slow corner and 103 ps at the fast one, at the smallest load) |
 | `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks: `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
@@ -84,6 +85,14 @@ protocol models.
 synthesis and 8 for placement; run 10 took 5 for the clock trees and 5 for their hold repair, 11 for
 global routing, 2 hours 28 minutes for detailed routing at 12 threads, 4 for the final database and GDS, and
 24 for the full sign-off run at 6 cores.
+
+A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
+succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
+and settings files, its own rule in mk/flow.mk, the make variables that its recipe reads, the tool versions
+and the stamp of the stage before it (scripts/flow_stamp.py). The sources' dates are not read, so a fresh
+checkout beside a kept build/ reruns nothing. The database before a stage is still an ordinary prerequisite,
+since recipes read it as `$<`, so build/ is copied with its dates (`cp -a`). Thread counts are left out,
+except `ROUTE_THREADS`, which the routing rule fixes so that a rerun repeats.
 
 Own checks stand in where `signoff` measures nothing: scan shift through every chain, a four-state reset
 simulation, insertion delay, skew, clk_fe port latency, the macro clock offsets, the Vt mix, utilization,
