@@ -375,10 +375,10 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the macro clock feeds moved by arrival, in two passes: each feed's first buffer goes to the tree net whose arrival, with
+# the macro clock feeds moved by arrival: each feed's first buffer goes to the tree net whose arrival, with
 # the feed's own delay and about 0.3 ps a micron of wire, lands nearest to 12 ps ahead of the mean arrival of
-# the registers that the macro's pins talk to (the specification lets a macro be up to 30 ps early); the
-# nearest-net choice alone left the macros 72 ps early to 28 ps late
+# the registers that the macro's pins talk to (the specification lets a macro be up to 30 ps early), among
+# nets within 100 um; the nearest-net choice alone left the macros 72 ps early to 28 ps late
 proc pin_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   return [expr {$value eq "" || $value eq "INF" ? "" : $value}]
@@ -422,47 +422,45 @@ proc related_mean {inst port} {
 
 set lead 12.0
 set wire_delay 0.3
-for {set pass 0} {$pass < 2} {incr pass} {
-  set count 0
-  foreach entry $::cts_detached {
-    lassign $entry name term net
-    if {$net eq "clk_ck"} continue
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm $term]
-    set first [$block findInst "macro_clock_${count}_0"]
-    incr count
-    set target [expr {[related_mean $inst $term] - $lead}]
-    set feed [[$first findITerm A] getNet]
-    lassign [iterm_center $iterm] px py
-    set arrival [pin_arrival [get_pins [$inst getName]/$term]]
-    set own [expr {$arrival - [driver_arrival $feed]}]
-    set own_distance [microns [net_distance $feed $px $py]]
-    set best $feed
-    set best_error [expr {abs($arrival - $target)}]
-    foreach branch [tree_nets [$block findNet $net]] {
-      set candidate [lindex $branch 0]
-      if {[string match macro_clock_* [$candidate getName]]} continue
-      set distance [microns [net_distance $candidate $px $py]]
-      if {$distance > 100.0} continue
-      set start [driver_arrival $candidate]
-      if {$start eq ""} continue
-      set predicted [expr {$start + $own + $wire_delay * ($distance - $own_distance)}]
-      if {abs($predicted - $target) + 5.0 < $best_error} {
-        set best $candidate
-        set best_error [expr {abs($predicted - $target)}]
-      }
+set count 0
+foreach entry $::cts_detached {
+  lassign $entry name term net
+  if {$net eq "clk_ck"} continue
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $term]
+  set first [$block findInst "macro_clock_${count}_0"]
+  incr count
+  set target [expr {[related_mean $inst $term] - $lead}]
+  set feed [[$first findITerm A] getNet]
+  lassign [iterm_center $iterm] px py
+  set arrival [pin_arrival [get_pins [$inst getName]/$term]]
+  set own [expr {$arrival - [driver_arrival $feed]}]
+  set own_distance [microns [net_distance $feed $px $py]]
+  set best $feed
+  set best_error [expr {abs($arrival - $target)}]
+  foreach branch [tree_nets [$block findNet $net]] {
+    set candidate [lindex $branch 0]
+    if {[string match macro_clock_* [$candidate getName]]} continue
+    set distance [microns [net_distance $candidate $px $py]]
+    if {$distance > 100.0} continue
+    set start [driver_arrival $candidate]
+    if {$start eq ""} continue
+    set predicted [expr {$start + $own + $wire_delay * ($distance - $own_distance)}]
+    if {abs($predicted - $target) + 5.0 < $best_error} {
+      set best $candidate
+      set best_error [expr {abs($predicted - $target)}]
     }
-    if {$best ne $feed} {
-      [$first findITerm A] disconnect
-      [$first findITerm A] connect $best
-      $first setLocation {*}[nearest_pin_location $best $px $py]
-    }
-    utl::info FLW 956 [format "%s/%s: %.1f ps against a target of %.1f, fed from %s" $name $term $arrival $target \
-      [$best getName]]
   }
-  detailed_placement
-  estimate_parasitics -placement
+  if {$best ne $feed} {
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $best
+    $first setLocation {*}[nearest_pin_location $best $px $py]
+  }
+  utl::info FLW 956 [format "%s/%s: %.1f ps against a target of %.1f, fed from %s" $name $term $arrival $target \
+    [$best getName]]
 }
+detailed_placement
+estimate_parasitics -placement
 
 # the trees as built, before any repair, for the clock figures
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
