@@ -14,21 +14,33 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/flow/constraints/func.sdc
-source $::env(PROJECT_ROOT)/flow/final_pre.tcl
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # the flow's scripts use a variable named corner of their own, so the corner is read from the environment here
 set corner $::env(HANDOFF_CORNER)
 set dir $::env(HANDOFF_DIR)
 set name [[ord::get_db_block] getName]
+
+# the constraints without their port driver: write_timing_model counts a driving cell into every arc, which
+# set_drive does not undo (25.7 ps at hclk), and the top gives its own drivers
+set in [open $::env(PROJECT_ROOT)/flow/constraints/func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $in] \n] {^\s*set_driving_cell}]
+close $in
+set model_sdc $dir/${name}_model_$corner.sdc
+set out [open $model_sdc w]
+puts $out [join $lines \n]
+close $out
+set ::clock_tree_built 1
+read_sdc $model_sdc
+file delete $model_sdc
+source $::env(PROJECT_ROOT)/flow/final_pre.tcl
+set_propagated_clock [all_clocks]
+
+# the extraction reaches the timer only through the SPEF read back, as in the ECO sessions
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $dir/${name}_$corner.spef
-# the model's arcs start at the pins: the constraints' port driver would otherwise be counted into every
-# arc, and the top gives its own drivers; the clocks' source latency is the top's too
-set_drive 0 [all_inputs]
+read_spef $dir/${name}_$corner.spef
+# the clocks' source latency is the top's
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
 if {$corner eq "slow"} {

@@ -20,12 +20,18 @@ foreach library [get_libs *] {
   }
 }
 
-# the hand-off session's conditions: its constraints and net names, propagated clocks, set_drive 0 at the
-# inputs (the constraints' driving cell stays in effect under it) and no source latency at the clock pins;
-# the divided clocks keep the path from clk_ck through their dividers, so that every figure counts from a
-# clock pin of the block
+# the hand-off session's conditions: its constraints without the port driver, propagated clocks and no
+# source latency at the clock pins; the divided clocks keep the path from clk_ck through their dividers, so
+# that every figure counts from a clock pin of the block
+set in [open $::env(PROJECT_ROOT)/flow/constraints/func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $in] \n] {^\s*set_driving_cell}]
+close $in
+set flat_sdc [file rootname $::env(ABSTRACT_FLAT)].sdc
+set out [open $flat_sdc w]
+puts $out [join $lines \n]
+close $out
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/flow/constraints/func.sdc
+read_sdc $flat_sdc
 source $::env(PROJECT_ROOT)/flow/final_pre.tcl
 set_propagated_clock [all_clocks]
 # a timing model is written without the constraints' derates, which the channel top applies to it again
@@ -34,7 +40,6 @@ unset_timing_derate
 if {$spef ne "none"} {
   read_spef $spef
 }
-set_drive 0 [all_inputs]
 set_clock_latency -source 0 [get_clocks {clk_ck hclk clk_pt}]
 set_load $::env(ABSTRACT_LOAD) [all_outputs]
 
