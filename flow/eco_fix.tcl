@@ -64,6 +64,8 @@ foreach pin $pins {
 
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
+# as at the global-route stage (flow/grt_pre.tcl)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
@@ -122,8 +124,33 @@ dict for {name net} $nets {
 }
 utl::info FLW 993 "[llength $changed] cells new, resized or moved; [dict size $nets] nets rerouted"
 global_route -end_incremental
-# at most eight passes, as the main route is capped too; what is left stands in the DRC report
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1
+
+# at most eight passes, as the main route is capped too; what is left stands in the DRC report; a pin that
+# the router finds no access to (DRT-1231, on an untouched register beside a new buffer in run 10's try,
+# after 45 minutes) has its net's wires and those of its cell's other nets taken up, and the route runs again
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+    utl::error FLW 996 "ECO route failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 997 "ECO route: no instance $inst_name after DRT-1231"
+  }
+  global_route -start_incremental
+  set freed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  global_route -end_incremental
+  utl::warn FLW 998 "ECO route, attempt $attempt: no access to $inst_name/$pin_name, $freed of its nets rerouted"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_OUT)
