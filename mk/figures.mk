@@ -29,37 +29,42 @@ FIGURES_OPENROAD = env PROJECT_ROOT=$(CURDIR) FIGURES_BUILD=$(abspath $(FIGURES_
 .PHONY: clock-figures vt-mix utilization verify-turnaround crossing-report figures-selftest
 
 # one session a corner, both at once; each reads the flow's settings with CORNERS cut to its own corner
+# the typical corner's libraries, which the flow does not load: the kit's TT files, the macro and the port driver
+FIGURES_TYPICAL_LIBS = $$::env(TC_NLDM_LIB_FILES) $$::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+	$$::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 define figures_corners
 	start=$$(date +%s); \
-	for corner in slow fast; do \
+	for corner in $(4); do \
 	  mkdir -p $(FIGURES_BUILD)/$$corner; \
-	  { cat $(FLOW_BUILD)/objects/vars.tcl && echo "set env(CORNERS) $$corner"; } > $(FIGURES_BUILD)/$$corner/vars.tcl || exit 1; \
+	  { cat $(FLOW_BUILD)/objects/vars.tcl && echo "set env(CORNERS) $$corner" && \
+	    echo 'set env(TYPICAL_LIB_FILES) "$(FIGURES_TYPICAL_LIBS)"'; } > $(FIGURES_BUILD)/$$corner/vars.tcl || exit 1; \
 	  FIGURES_CORNER=$$corner OBJECTS_DIR=$(abspath $(FIGURES_BUILD))/$$corner $(FIGURES_OPENROAD) $(1) \
 	    > $(FIGURES_BUILD)/$(2)_$$corner.log 2>&1 & \
 	  eval pid_$$corner=$$!; \
 	done; \
 	status=0; \
-	for corner in slow fast; do \
+	for corner in $(4); do \
 	  eval wait \$$pid_$$corner || status=1; \
 	  [ -f $(FIGURES_BUILD)/$(3) ] || { echo "$(2): no output from the $$corner session"; tail -n 5 $(FIGURES_BUILD)/$(2)_$$corner.log; }; \
 	done; \
-	echo "$(2): $$(( $$(date +%s) - start )) s for both corners";
+	echo "$(2): $$(( $$(date +%s) - start )) s for the corners $(4)";
 endef
 
 clock-figures:
 	@test -f $(FIGURES_ODB) || { echo "clock figures: no database $(FIGURES_ODB)"; exit 1; }
 	@rm -f $(FIGURES_BUILD)/clock_figures_*.txt
-	@$(call figures_corners,scripts/clock_figures.tcl,clock_figures,clock_figures_$$corner.txt) \
-	for corner in slow fast; do \
+	@$(call figures_corners,scripts/clock_figures.tcl,clock_figures,clock_figures_$$corner.txt,slow fast typical) \
+	for corner in slow fast typical; do \
 	  echo; cat $(FIGURES_BUILD)/clock_figures_$$corner.txt 2> /dev/null || echo "no clock figures at the $$corner corner"; \
 	done; \
-	cat $(FIGURES_BUILD)/clock_figures_slow.txt $(FIGURES_BUILD)/clock_figures_fast.txt > $(FIGURES_BUILD)/clock_figures.txt 2> /dev/null; \
+	cat $(FIGURES_BUILD)/clock_figures_slow.txt $(FIGURES_BUILD)/clock_figures_fast.txt \
+	  $(FIGURES_BUILD)/clock_figures_typical.txt > $(FIGURES_BUILD)/clock_figures.txt 2> /dev/null; \
 	exit $$status
 
 crossing-report:
 	@test -f $(FIGURES_ODB) || { echo "crossing report: no database $(FIGURES_ODB)"; exit 1; }
 	@rm -f $(FIGURES_BUILD)/crossing_slow.tcl $(FIGURES_BUILD)/crossing_fast.tcl $(FIGURES_BUILD)/crossing_report.*
-	@$(call figures_corners,scripts/crossing_report.tcl,crossing_report,crossing_$$corner.tcl) \
+	@$(call figures_corners,scripts/crossing_report.tcl,crossing_report,crossing_$$corner.tcl,slow fast) \
 	if [ $$status -ne 0 ]; then \
 	  echo "crossing report: a corner session failed"; tail -n 3 $(FIGURES_BUILD)/crossing_report_*.log; exit 1; \
 	fi; \

@@ -11,7 +11,7 @@ proc say {line} {
   puts $::report $line
 }
 
-# at the slow corner a figure outside its limit is a miss; the fast corner is reported only
+# at the slow corner a figure outside its limit is a miss; the fast and typical corners are reported only
 proc verdict {pass} {
   if {$pass} {
     return [expr {$::binding ? "pass" : "within"}]
@@ -205,7 +205,7 @@ say ""
 if {$binding} {
   say "clock figures at the slow corner: $misses misses, $broken figures not measured"
 } else {
-  say "clock figures at the fast corner: reported, $broken figures not measured"
+  say "clock figures at the $corner corner: reported, $broken figures not measured"
 }
 close $report
 if {$misses || $broken} {

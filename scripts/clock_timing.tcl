@@ -9,9 +9,9 @@ if {![file exists $odb]} {
   exit 1
 }
 flow_load $odb
-set other [dict get {slow _FF_ fast _SS_} $corner]
+set others [dict get {slow {_FF_ _TT_} fast {_SS_ _TT_} typical {_SS_ _FF_}} $corner]
 foreach library [get_libs *] {
-  if {[string match *$other* [get_name $library]]} {
+  if {[llength [lsearch -all -inline -glob [lmap other $others {string match *$other* [get_name $library]}] 1]]} {
     puts "FAIL [get_name $library] is loaded in the $corner session"
     exit 1
   }
