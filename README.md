@@ -69,16 +69,16 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 11 min 49 s on a clean clone of commit d7e68ae by .ci/run, held to 4 cores of a loaded machine, against 23 min 40 s for the same parts one after another at commit 78cbdd6; the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build. In that run the reset selftest failed for want of its output folder, which the next commit creates; it runs beside placement |
+| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 8 min 55 s on a clean clone of commit a426663 by .ci/run, beside a clock-tree run (against 23 min 40 s for the same parts one after another at commit 78cbdd6); the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, each saving its database under build/flow/results; `final` writes 6_final.odb and 6_final.gds |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` the routed database after the ECO (5_route.odb), and `final` 6_final.odb and 6_final.gds |
 | `make flow-status` | each flow stage, up to date or stale with the inputs that changed; it runs nothing |
-| `make eco` | a hold and setup ECO of the routed database, beside the flow; its incremental route does not yet work (signoff/pending), so `final` does not read its result |
-| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, and per corner the extracted SPEF and a Liberty timing model (run 10: built in 4 minutes; the clock-to-output of ahb_hreadyout is 192 ps at the slow corner and 103 ps at the fast one, at the smallest load) |
+| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, per corner the extracted SPEF and a Liberty timing model, and the pin order; `make abstract-check` compares the timing models with the flat block at ten ports (doc/integration.rst) |
 | `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks: `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
-| `make congestion` | a global route of the placed database with the wires over each macro column counted |
-| `make model` | the Murphi protocol models (outside CI, about 7 minutes) |
+| `make congestion`, `make wall-wires` | the wires over each macro column, counted on a global route of the placed database and on the routed final database |
+| `make delayed-clock` | every bench run with the clk_fe or clk_dfi root delayed 30 ps, compared line by line with the undelayed run (runs/11-delayed-clock.rst) |
+| `make model` | the Murphi protocol models (outside CI, about 6.5 minutes) |
 | `make picture`, `make picture-final` | the layout pictures, from the placed and the final database |
 
 `build/` holds every result and can be a link to a cache folder. Runs 8 and 10 took 2 minutes for
