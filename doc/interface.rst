@@ -121,8 +121,11 @@ Clock phase and phy_sync
 clk_dfi rises on every second clk_ck rising edge and clk_fe on every fourth, and every clk_fe rising edge is
 also a clk_dfi rising edge. phy_sync is sampled on every clk_ck rising edge. When e is the last clk_ck edge of
 a pulse at which phy_sync is sampled 1, clk_dfi and clk_fe rise together at edge e + 2 and run from there. A
-pulse has this effect only inside its legal window, which opens 60 clk_ck cycles after rst_n falls and closes
-when rst_n rises. Outside the window phy_sync is ignored, and the divided clocks keep their period and phase.
+pulse must lie inside its legal window, which opens 60 clk_ck cycles after rst_n falls and closes when rst_n
+rises. The block acts on phy_sync while its clk_ck-domain reset is asserted, which begins 42 to 45 clk_ck cycles
+after rst_n falls and ends 10 to 13 cycles after it rises. A pulse from 15 cycles ahead of the window to 10
+cycles after it therefore also restarts the dividers, and one more than 18 cycles ahead of it or more than 13
+cycles after it is ignored, with the divided clocks keeping their period and phase.
 
 A phy_sync pulse is required in the channel reset after power-up and after every scan operation, because the
 dividers have no reset. Before it the phase of the divided clocks is undefined.
@@ -306,7 +309,7 @@ data beat is offered                    is lost
 channel reset during a DFI write burst  the burst completes with its own data and mask
 AHB reset during a register transfer    the transfer is abandoned; a limit in use is never a mix of two
                                         values
-phy_sync outside its legal window       ignored; the divided clocks keep their period and phase
+phy_sync outside the block's reset      ignored; the divided clocks keep their period and phase
 ======================================= =================================================================
 
 Resets
