@@ -319,38 +319,58 @@ that the 1,500 ps budget holds on both sides, and the measured figure is handed 
 Clock trees as built
 --------------------
 
+Each tree has a target latency at the slow corner, chosen from the windows above. clk_fe must reach the
+front-end port registers between 340 and 420 ps, clk_ck must stay within 80 ps of it at the crossings and at
+most 350 ps itself, and in shift mode, where every tree takes clk_ck and the divided trees skip their
+dividers, the mean of all registers lies near 320 ps:
+
+======== ============== ==============================================================================
+tree     target (ps)    how it is reached
+======== ============== ==============================================================================
+clk_ck   300 to 340     the tree builder's tree with two BUFx12f stages after its root buffer
+clk_dfi  about 350      its divider, mux and the tree builder's tree, with no padding
+clk_fe   360 to 400     gates cloned and driving their registers, no padding on the free branch
+hclk     about 320      in shift mode; two HB4xp67 delay cells after its mux
+clk_pt   about 320      in shift mode; one HB4xp67 after its mux
+======== ============== ==============================================================================
+
 The trees are built by the flow's tree builder with BUFx12f buffers and clock wires estimated on M5, and are
-then completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
+completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
 
 - The two divider registers (SDFHx4), their next-state loops and the clk_dfi and clk_fe bypass muxes (AO22x2)
-  sit beside the clk_ck pin on the west edge, each mux with an inverter of its own for its divided input.
-  Once legalized they are locked there, since the tree builder otherwise moves each mux towards its tree's
-  sinks (run 8 found the clk_fe mux 100 um from its divider). The dividers and the muxes' clk_ck inputs take
-  clk_ck from the pin's own net, ahead of the tree, so the divided trees start about three gate delays after
-  the pin; in scan mode the hclk tree starts there too. The pass-through mux, 120 um from the pin, takes
-  clk_ck through a BUFx12f of its own at the pin, so that in scan mode its tree starts about where the others
-  do.
+  sit beside the clk_ck pin on the west edge, each mux with an inverter of its own for its divided input, and
+  are locked there once legalized, since the tree builder otherwise moves each mux towards its tree's sinks.
+  A BUFx16f at the pin drives the dividers and the muxes' clk_ck inputs, so that no register hangs on the
+  port's net. The pass-through mux, 120 um from the pin, takes clk_ck through a BUFx12f of its own at the pin.
+- clk_fe's 92 clock gates drive registers spread over the front-end band (a line quarter's 144 registers
+  span up to 60 by 90 um). Before the tree each gate is cloned for about every 12 of its registers, which are
+  grouped by nearest centre so that a few outlying registers get a gate of their own (424 clones). The tree
+  builder then builds the gates' tree in clusters of up to 16 within 60 um, and after it each gate, now an
+  ICGx5, drives its registers directly; the builder's subtrees below the gates and the delay buffers it put
+  on the free branch to match them are taken out. The gated registers then come one gate delay after the
+  gates' clock pins, about where the free registers are.
 - After the tree, a BUFx16f at the pin drives the clk_ck tree and a BUFx16f after each divided clock's mux
-  drives its tree, so that the pin's driver and the muxes see short nets. The tree builder leaves a net
-  behind an existing buffer unbuilt, so these buffers cannot go in before it.
+  drives its tree. The tree builder leaves a net behind an existing buffer unbuilt, so these buffers and the
+  delay stages of the table above cannot go in before it; the stages are added behind the builder's clones
+  of a mux too.
 - The macros' clock pins are off the nets while the trees are built, so that the builder makes no macro tree
-  of its own. Each is then driven by a BUFx12f of its own, standing at the nearest pin of the nearest net of
-  its clock's tree that drives leaf buffers, and driving the wire to the macro.
-- The scan chains are reordered by leaf net (Modes, above), which took the shift paths inside one clock net
-  from 2,895 to 12,254 of 14,331 and the hold misses of shift paths at the fast corner from about 3,900 to
-  about 700 before repair.
+  of its own. A write clock is then driven by a BUFx12f at the nearest pin of a net of clk_fe's tree that
+  drives leaf buffers; a read clock, whose pins lie 30 to 80 um from clk_dfi's sparse tree over the write
+  buffer, by two BUFx12f from a net one level further up, the second beside the macro. Each feed is finally
+  moved to the tree net whose arrival, with the feed's delay and about 0.3 ps a micron of wire, lands nearest
+  12 ps ahead of the mean arrival of the registers that the macro talks to.
+- The scan chains are reordered by leaf net (Modes, above).
 - Timing is repaired for setup after the tree, both corners loaded, and then for hold in sessions of one
-  corner and one mode each (``flow/cts_hold.tcl``): functional and shift at the slow corner, functional at
-  the fast corner. With both corners in one session the divided clocks take the slow corner's latency up to
-  their dividers at the fast corner too.
+  corner and one mode each (``flow/cts_hold.tcl``), functional and shift at the slow and the fast corner.
+  With both corners in one session the divided clocks take the slow corner's latency up to their dividers at
+  the fast corner too.
 
-The figures against the targets are in runs/09-clock-tree-trials.rst (run 9, the trials that led to the
-present scripts), runs/10-second-pass.rst and the README. clk_fe misses its insertion target: the builder
-puts the 92 clock gates of clk_fe on a branch of their own, each gate with up to 145 registers below it, and
-pads the free registers' branch with delay buffers to meet the gated branch, so clk_fe reaches its registers
-at 411 to 476 ps at the slow corner after the tree (target 420), and about 145 to 190 ps after clk_ck at the
-crossings between them. The hold misses that this skew gives on the crossings from clk_ck into clk_fe are met
-by buffers.
+The figures against the targets are in runs/11-clock-trees.rst (run 11, with the trials that led to the
+present scripts) and the README. At the tree stage of run 11 every target but two is met: clk_fe's latest
+register is 3 ps over 420 ps, and 7 of the 20 macro clock pins lie up to 32 ps early or 18 ps late. The hold
+repair after the tree inserts about 4,400 buffers, most of them for the macros' write pins, which need about
+50 ps of hold at every corner in the macro's view, for the pass-through inputs, and for the crossings into
+clk_fe that the 80 ps skew allows.
 
 Port budgets
 ------------
