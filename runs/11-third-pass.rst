@@ -1,0 +1,89 @@
+Third full pass
+===============
+
+Run 11 takes the block from the RTL through new clock trees and a global route with sign-off's margins to
+detailed routing. Its inputs differ from run 10's in four ways: the key-equation solver's multiplier operand
+is registered a cycle ahead (commit 630da56), the flow's timing is correlated with sign-off's
+(`<11-timing-correlation.rst>`_), the trees are built to target latencies (`<11-clock-trees.rst>`_), and
+the ECO stage sits in the chain between detailed route and the final database. All stages ran at 8 threads,
+detailed routing at 12.
+
+Placement
+---------
+
+Synthesis and placement took 2 and 8 minutes. With ideal clocks and placement parasitics the placed design
+meets setup at the slow corner: clk_ck +40.3 ps, against -4.2 ps on the solver's path before the RTL change.
+
+Clock trees and hold
+--------------------
+
+The tree stage took 4 minutes with its four hold sessions. Its figures, the trials that led to it and the
+hold repair by group are in `<11-clock-trees.rst>`_.
+
+=============================  ================  ================
+after the tree                 run 10            run 11
+=============================  ================  ================
+hold buffers                   9,939             4,364
+clock gates                    142               566 (424 clones)
+cells (no taps or fill)        73,528 (final)    68,077 (global route)
+cells and macros in the core   66.7% (final)     64.8% (global route)
+=============================  ================  ================
+
+Global route
+------------
+
+The first global route left 41 overflowing edges after its 30 passes and 30 more, ``[ERROR GRT-0116] Global
+routing finished with congestion`` (M4 19, M6 14, M2 6, M3 1, M5 1), and stopped. The platform holds back 25%
+of every layer; the tool's own hint was 18%:
+
+::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 18%
+
+With 20% held back (flow/grt_pre.tcl, and the ECO's incremental route likewise) the second try routed with
+no overflow in 15 extra passes, 896,136 um of wire (run 10: 888,232 um). Its repair, now with sign-off's
+margins (slew and capacitance 20%, setup 40 ps), mended 255 slew and 31 capacitance violations with 654
+buffers and 37 resized cells, and left setup at one endpoint of 23:
+
+::
+
+    [INFO RSZ-0094] Found 23 endpoints with setup violations.
+        final |       0 |      19 |       10 |      0 |     3 |    +0.0% |  -31.938 |    -1669.5 |      -31.9 |      1 | u_clkgen.phy_sync_pin$_DFF_P_/D
+
+The solver's paths, -76.8 ps at run 10's global route, no longer appear. phy_sync's input budget is 667 ps
+of the 833 ps period at the mean clock arrival, and the hold buffers that the fast corner asks of it at the
+pin register take the rest.
+
+Detailed route
+--------------
+
+Detailed routing started at 19:09 at 12 threads with a cap of 12 passes. Its first pass ran longer than run
+10's (over 30 minutes, 51,723 violations at 90% against 42,921 at its end in run 10), which follows from the
+20% layer margin and the 424 gate clones with their clock nets. The figures of the routed database, the ECO
+and sign-off are added below as each stage finishes.
+
+ECO on run 10's routed database
+-------------------------------
+
+The ECO stage was tried on run 10's routed database while run 11 was placed. Its four find sessions,
+reading their extraction back, gave sign-off's figures (func at SS -111.64 ps, func at FF hold -43.66 ps, 338
+endpoints below 3 ps at FF in func and 594 in shift). The fix session inserted 1,166 hold buffers at 630
+endpoints (1,182 cells new, resized or moved, 1,830 nets rerouted) and sized 21 cells for setup. Its detailed
+route, given the SPEF of the find sessions rather than an extraction of its own, kept the routed wires: 0
+violations in the first 20% of the first pass, 10,812 at 90%, against 1,508,937 at 30% in run 10's try. It
+then stopped after 45 minutes at 4 threads:
+
+::
+
+    [ERROR DRT-1231] Pin u_frontend.g_line\[3\].stored1\[138\]$_DFF_P_/SE does not have access point
+
+The register was not touched by the ECO; a new buffer beside it took the access. The stage now takes up the
+nets of such a cell and routes again, up to four times. That retry has not yet run.
+
+What was not done
+-----------------
+
+The ECO stage has not run on run 11, and neither its retry nor sign-off has been tried on run 11's routed
+database at the time of this record. The hold buffers after the tree are 4,364, not the few hundred hoped for:
+the macros' write pins, the pass-through inputs and the shift paths between clock-gate clones need them
+whatever the trees do (`<11-clock-trees.rst>`_).
