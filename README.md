@@ -14,12 +14,15 @@ south edges, DFI and the clock entry on the west edge, the front end on the east
 run 10, as `make picture-final` draws it with all the viewer's layers and heat maps on, is
 doc/images/final.png.
 
-The block is **not signed off**. The second full pass (run 10, runs/10-second-pass.rst) took the frozen
-RTL through clock trees, hold repair, global and detailed routing (zero router violations) to GDS, and ran
-the full `signoff run` in both modes at SS, TT and FF: `SIGNOFF FAIL`, with 24 checks passed (among them
-DRC, LVS, routing, IR drop, power, gatesim, equivalence and crossings), failures in slack (setup at SS in the
-key-equation solver and hold at every corner), clocks (clock-pin slew at TT, the dividers on the pin's net)
-and electrical (signal slew), and the all-modules mutant bar open. Each is a row of signoff/pending.
+The block is **not signed off**. The last full `signoff run` is run 10's (runs/10-second-pass.rst):
+`SIGNOFF FAIL`, with 24 checks passed (among them DRC, LVS, routing, IR drop, power, gatesim, equivalence
+and crossings), failures in slack (setup at SS in the key-equation solver, hold at every corner), clocks and
+electrical, and the all-modules mutant bar open. The third pass (run 11, runs/11-third-pass.rst) fixes the
+solver's path in the RTL, times every repair session of the flow as sign-off does, and builds the clock trees
+to target latencies; at its tree stage every clock target but two is met (clk_fe 3 ps over 420 ps at its
+latest register, 7 of 20 macro clock pins outside their window), its global route has no overflow and one
+setup miss of 31.9 ps (phy_sync's pin register), and it was in detailed routing when this was written. Each
+miss is a row of signoff/pending.
 
 RTL freeze: the RTL (rtl/ and views/) was frozen at commit ebba4a6 (rst_ck and rst_dfi taken only at edges
 that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um). One change followed,
@@ -36,27 +39,28 @@ reason from a report, a review or a failing test.
 | sustained reads | at most 16 clk_ck a line | 16.0 | testbench `sustained_reads` (`make bench`) |
 | 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | testbench `workload` (`make bench`) |
 | verify turnaround | at most 8 clk_ck to the decision | 5 | `make verify-turnaround` |
-| cells | about 50,000 (ceiling 100,000) | 73,528 placed in the final database (55,104 logic cells, 9,939 hold buffers after the tree) | run 10, `signoff run` |
-| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 66.7% of the core | run 10, `make utilization` |
-| clk_ck insertion, SS | at most 350 ps | 261 to 306 ps | run 10 final, `make clock-figures` |
-| clk_dfi / clk_fe insertion, SS | at most 420 ps | 309 to 352 / 406 to 507 ps (clk_fe missed) | run 10 final |
-| skew within a domain, SS | at most 80 ps | 45 / 44 / 101 ps (clk_ck / clk_dfi / clk_fe; clk_fe missed) | run 10 final |
-| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck within (-68 to 72 ps); clk_fe with clk_ck 132 to 240 ps (missed) | run 10 final, `make crossing-report` |
-| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 419 to 507 ps, mean 455 (missed) | run 10 final |
-| macro clock pins | up to 30 ps ahead of their registers | -169 to +66 ps, 2 of 20 within (missed) | run 10 final |
-| setup | 0 ps at every corner | func: SS -111.6 ps (29 endpoints, TNS -0.46 ns), TT +54.5, FF +72.6; shift: +797 ps at SS | run 10, `signoff run` |
+| cells | about 50,000 (ceiling 100,000) | 68,077 after global route (4,364 hold buffers after the tree, 1,331 clock-tree cells, 566 clock gates with their clones) | run 11, global route |
+| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 64.8% of the core | run 11, global route, `make utilization` |
+| clk_ck insertion, SS | at most 350 ps | 301 to 341 ps | run 11 tree stage, placement parasitics, `make clock-figures` |
+| clk_dfi / clk_fe insertion, SS | at most 420 ps | 310 to 362 / 364 to 423 ps (clk_fe 3 ps over) | run 11 tree stage |
+| skew within a domain, SS | at most 80 ps | 40 / 52 / 59 ps (clk_ck / clk_dfi / clk_fe, macro clock pins counted) | run 11 tree stage |
+| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -30 to 41 ps; clk_fe with clk_ck -77 to 78 ps | run 11 tree stage |
+| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 370 to 396 ps, mean 383 (TT 272 to 292, mean 282) | run 11 tree stage |
+| macro clock pins | up to 30 ps ahead of their registers | -32 to +18 ps, 13 of 20 within (missed) | run 11 tree stage |
+| setup | 0 ps at every corner | func: SS -111.6 ps (29 endpoints, TNS -0.46 ns), TT +54.5, FF +72.6; shift: +797 ps at SS (run 10, `signoff run`); run 11 after its global route: SS -31.9 ps at one endpoint, the solver's paths met | runs 10 and 11 |
 | hold | 0 ps at every corner | func: SS -6.6, TT -24.4, FF -43.7 ps (316 endpoints at FF, TNS -5.45 ns); shift: SS -24.0, TT -25.2, FF -43.7 ps | run 10, `signoff run` |
 | routing and DRC | clean | 0 router markers; DRC 0 violations (45 of 221 windows); LVS pass | run 10, `signoff run` |
 | static IR drop | at most 2% on each rail | 1.17% (8.2 mV), an estimate: the macro's power is its Liberty's | run 10, `signoff run` |
 | scan shift | every chain | 16 of 16 chains shift on the final netlist, 14,331 flops, 2 lockup latches | run 10 final, `make scan-shift` |
 | four-state reset | no control output unknown after reset | checked from clk_ck cycle 64: none unknown | synthesized netlist, `make reset-fourstate` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 10, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 10, `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 11's RTL, CI at a426663 |
 | Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 10 final, `make vt-mix` |
 
 The full sign-off run of run 10 (`make signoff`, the flow's scripts at commit 91196b3): `SIGNOFF FAIL`, with
 slack, clocks and electrical failed and mutants open; its figures are in runs/signoff.csv and by class in
-runs/10-second-pass.rst.
+runs/10-second-pass.rst. The rows of run 11 are from its clock-tree stage (placement parasitics, slow corner
+unless stated) and its global route; they are not yet measured on a routed database.
 
 Timing rests on the macro's typical-only Liberty view with a 10% derate, so every figure that involves a
 macro pin is an estimate.
