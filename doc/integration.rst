@@ -42,10 +42,19 @@ scheduler's own clock. The measured clk_fe port latency at the slow and fast cor
 scheduler's owner after clock tree synthesis. The scheduler's clk_fe at its registers facing the block must
 match it, because both sides count their 1,500 ps front-end budgets from the same clock arrival.
 
-Measured on run 10's final database (``make clock-figures``, extracted parasitics), at the 1,083 front-end
-port registers: a mean of 455 ps at the slow corner (419 to 507 ps) and 270 ps at the fast corner (240 to 325
-ps), outside the target window; the block is not signed off, and these figures move with the next clock
-tree.
+Measured at the 1,083 front-end port registers on run 11's clock trees (``make clock-figures`` on
+``4_1_tree.odb``, placement parasitics, before routing; these move once the routed database is measured):
+
+======== ========= ========= =========
+corner   least     mean      greatest
+======== ========= ========= =========
+SS       370 ps    383 ps    396 ps
+TT       272 ps    282 ps    292 ps
+FF       217 ps    225 ps    234 ps
+======== ========= ========= =========
+
+At the slow corner all of them lie inside the 380 +/- 40 ps target. On run 10's final database, with
+extracted parasitics, the mean had been 455 ps at the slow corner and 270 ps at the fast one, outside it.
 
 phy_sync
 --------
@@ -58,7 +67,9 @@ only while the channel reset is asserted inside the block. The channel top must 
 - in the channel reset after every scan operation, because scan leaves the dividers in any state;
 - only inside the legal window, from 60 clk_ck cycles after rst_n falls until rst_n rises.
 
-A pulse outside the window is ignored. clk_dfi and clk_fe rise together on the second clk_ck edge after the
+The block acts on a pulse from 42 to 45 clk_ck cycles after rst_n falls until 10 to 13 cycles after it
+rises, which covers the window, and ignores one outside that span (the interface document gives the figures).
+clk_dfi and clk_fe rise together on the second clk_ck edge after the
 last edge that samples phy_sync high, and the PHY and the scheduler must restart their dividers on the same
 edge.
 
@@ -180,53 +191,48 @@ The channel top must connect by the table, bit by bit.
 Timing abstract
 ---------------
 
-The Liberty model of each corner was compared with the flat block's own timing on run 10's final database (views
-of commit 145e19c) by ``make abstract-check``. The flat figures come from OpenSTA on the final database with the
-corner's hand-off SPEF, one corner a session, under the conditions of the model: the functional constraints,
-propagated clocks, the hand-off session's ``set_drive 0`` at the inputs, no source latency at the clock pins and
-no derates (the top applies its own). The divided clocks keep their path from clk_ck through the dividers, so
-every figure counts from a clock pin of the block. An input's setup is the data delay from its pin less the
-capture clock's delay from the clock pin, plus the register's setup time, over every register it reaches, and
-its hold the reverse with the earliest data. An output's figure is the latest arrival at the pin after the
-launching edge, at the constraints' 10 fF load, against the model's table at 10 fF. The larger of rise and fall
-is taken on both sides. Times are in ps, and the difference is the model less the flat block:
+The Liberty model of each corner is written from the final database with the extraction read back into the
+timer and from the functional constraints without their port driver, since the channel top brings its own
+drivers (``flow/handoff.tcl``). ``make abstract-check`` compares it with the flat block's own timing at ten
+ports: OpenSTA on the final database with the corner's hand-off SPEF, one corner a session, under the same
+constraints, propagated clocks, no source latency at the clock pins and no derates (the top applies its own).
+The divided clocks keep their path from clk_ck through the dividers, so every figure counts from a clock pin
+of the block. An input's setup is the data delay from its pin less the capture clock's delay from the clock
+pin, plus the register's setup time, over every register it reaches, and its hold the reverse with the
+earliest data. An output's figure is the latest arrival at the pin after the launching edge at the
+constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 10's
+final database with the views as written at commit 9d9e3aa:
 
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 port                clock   arc      slow     slow     slow     fast     fast     fast
                                      model    flat     diff.    model    flat     diff.
 =================== ======= ======== ======== ======== ======== ======== ======== ========
-dfi_rddata_w0[5]    clk_dfi setup    none     -145.5   \-       none     -97.6    \-
-dfi_rddata_w0[5]    clk_dfi hold     none     212.7    \-       none     134.0    \-
-fe_wr_data[0]       clk_fe  setup    none     -172.6   \-       none     -117.4   \-
-fe_wr_data[0]       clk_fe  hold     none     234.7    \-       none     150.4    \-
-ahb_hwdata[0]       hclk    setup    69.7     75.3     -5.5     31.6     34.5     -3.0
-ahb_hwdata[0]       hclk    hold     30.2     30.7     -0.5     22.2     22.3     -0.1
-phy_sync            clk_ck  setup    -135.9   -177.2   +41.4    -82.6    -107.6   +25.1
-phy_sync            clk_ck  hold     180.6    223.6    -43.0    107.7    134.1    -26.4
-pt_in[0]            clk_pt  setup    -1.9     -67.7    +65.7    -9.2     -52.2    +43.1
-pt_in[0]            clk_pt  hold     39.2     108.1    -68.9    30.9     76.6     -45.7
-dfi_wrdata_p0[3]    clk_dfi output   none     449.6    \-       none     250.5    \-
-fe_rdata_data[0]    clk_fe  output   none     577.4    \-       none     321.3    \-
-ahb_hrdata[0]       hclk    output   415.7    561.2    -145.5   222.9    301.2    -78.3
-ahb_hreadyout       hclk    output   215.0    319.8    -104.8   113.3    173.5    -60.1
-pt_out[0]           clk_pt  output   250.7    363.8    -113.1   135.3    202.4    -67.1
+dfi_rddata_w0[5]    clk_dfi setup    none     -125.6   \-       none     -88.5    \-
+dfi_rddata_w0[5]    clk_dfi hold     none     187.6    \-       none     123.2    \-
+fe_wr_data[0]       clk_fe  setup    none     -153.1   \-       none     -108.3   \-
+fe_wr_data[0]       clk_fe  hold     none     209.9    \-       none     139.6    \-
+ahb_hwdata[0]       hclk    setup    73.2     73.2     0.0      33.5     33.5     0.0
+ahb_hwdata[0]       hclk    hold     31.8     31.8     0.0      23.2     23.2     0.0
+phy_sync            clk_ck  setup    -168.8   -168.8   0.0      -102.8   -102.8   0.0
+phy_sync            clk_ck  hold     209.5    209.5    0.0      127.6    127.6    0.0
+pt_in[0]            clk_pt  setup    -44.9    -44.9    0.0      -45.1    -45.1    0.0
+pt_in[0]            clk_pt  hold     84.3     84.3     0.0      69.2     69.2     0.0
+dfi_wrdata_p0[3]    clk_dfi output   none     417.6    \-       none     236.7    \-
+fe_rdata_data[0]    clk_fe  output   none     545.3    \-       none     307.4    \-
+ahb_hrdata[0]       hclk    output   512.6    537.4    -24.8    278.7    293.1    -14.4
+ahb_hreadyout       hclk    output   264.4    296.0    -31.6    148.0    165.3    -17.3
+pt_out[0]           clk_pt  output   330.1    331.5    -1.4     190.3    191.3    -1.0
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
-The check fails, so the model of run 10 must not be used for sign-off at the channel top. It has three faults:
+Every input arc of the model equals the flat figure, and pt_out is within 1.4 ps. The check still fails, for
+two reasons, and the model must not be used alone for sign-off at the channel top:
 
-- It is timed without wires. The hand-off session extracts the parasitics and writes the SPEF, but never
-  reads them into the timer before the model is written. Timed the same way without parasitics (``make
-  abstract-check ABSTRACT_WIRES=none``), the flat block reproduces every modeled arc of the table within 0.01 ps at
-  both corners. The model's clock-to-output is therefore 60 to 146 ps early, its hold times up to 69 ps
-  short and its setup times up to 66 ps long.
-- Its arcs still count a port driver. ``set_drive 0`` in the hand-off session leaves the BUFx4 driving cell of
-  the functional constraints in effect at every input, clock pins included, so the driver's delay into each
-  pin's net is part of the model, although the channel top brings its own drivers.
-- It has no arcs for the DFI and front-end ports (189 and 661 pins), because their clocks are generated inside
-  the block and the model's arcs can only refer to a clock pin. The model holds arcs only for AHB (16 of the
-  32 ahb_hrdata bits, the others are constant), phy_sync, the pass-through and part of the scan ports.
+- The AHB outputs' clock-to-output is 25 and 32 ps early at the slow corner and 14 and 17 ps at the fast one.
+  The cause has not been traced.
+- The model has no arcs for the DFI and front-end ports (189 and 661 pins), because their clocks are
+  generated inside the block and the model's arcs can only refer to a clock pin.
 
-Until the model is rebuilt with the SPEF read and without the port driver, and the DFI and front-end ports are
-covered, the channel top times the block flat from the hand-off netlist and SPEF, or holds these ports to the
-budgets of Port budgets.
+Until both are mended, the channel top times the block flat from the hand-off netlist and SPEF, or holds the
+DFI, front-end and AHB output ports to the budgets of Port budgets. The views of run 10 before this change
+(commit 145e19c) had been timed without wires and with the port driver counted, and missed by up to 146 ps.
 
