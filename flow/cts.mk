@@ -18,7 +18,8 @@ export CLOCK_CK_STAGES ?= 2
 export CLOCK_HCLK_DELAYS ?= 2
 export CLOCK_PT_DELAYS ?= 1
 
-# global route: legalization with a wider search window (flow/grt_pre.tcl)
+# global route: legalization with a wider search window and the share of each layer held back
+# (flow/grt_pre.tcl, GRT_LAYER_ADJUSTMENT from mk/flow.mk)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
 # the final report's drop analysis needs resistances on the M8 and M9 mesh, which the platform leaves out

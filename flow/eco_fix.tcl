@@ -65,7 +65,7 @@ foreach pin $pins {
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 # as at the global-route stage (flow/grt_pre.tcl)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {

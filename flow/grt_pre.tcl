@@ -12,4 +12,4 @@ proc detailed_placement {args} {
 
 # the platform holds back 25% of every routing layer; run 11's trees and hold buffers left 41 overflowing
 # edges after 60 passes at that (M4 19, M6 14, M2 6, GRT-0116), and 20% clears them
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)

@@ -146,10 +146,12 @@ $(FLOW_RESULTS)/4_cts.odb: $$(call flow_stage,cts)
 # slew and capacitance are repaired with a margin of 20%, and setup with 40 ps, since the global route's
 # estimates read about 35 ps better than the extraction on run 10's worst path
 GRT_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=-200
+# the share of each routing layer held back, for the global route and the ECO's incremental route alike
+GRT_LAYER_ADJUSTMENT ?= 0.20
 FLOW_INPUTS_grt := flow/grt_pre.tcl
-FLOW_VARS_grt := GRT_MARGINS
+FLOW_VARS_grt := GRT_MARGINS GRT_LAYER_ADJUSTMENT
 $(FLOW_RESULTS)/5_1_grt.odb: $$(call flow_stage,grt)
-	$(ORFS) do-5_1_grt $(GRT_MARGINS)
+	$(ORFS) do-5_1_grt $(GRT_MARGINS) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT)
 
 # detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
 # passes, since run 8 spent its last hour and a half on four violations, and what is left is listed in
@@ -168,7 +170,7 @@ ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
-FLOW_VARS_eco := ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+FLOW_VARS_eco := ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN GRT_LAYER_ADJUSTMENT
 $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	status=0; \
 	for session in $(ECO_SESSIONS); do \
@@ -183,6 +185,7 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
 	grep -h "FLW-0985\|worst slack\|FLW-0986" $(FLOW_LOGS)/5_4_eco_find_*.log
 	ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
 	  ECO_SPEF_SLOW=$(abspath $(FLOW_RESULTS))/5_4_eco_slow-func.spef ECO_SPEF_FAST=$(abspath $(FLOW_RESULTS))/5_4_eco_fast-func.spef \
 	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
 	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
