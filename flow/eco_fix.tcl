@@ -128,11 +128,19 @@ global_route -end_incremental
 # at most eight passes, as the main route is capped too; what is left stands in the DRC report; a pin that
 # the router finds no access to (DRT-1231, on an untouched register beside a new buffer in run 10's try,
 # after 45 minutes) has its net's wires and those of its cell's other nets taken up, and the route runs again
+# the router's messages are kept in a file of their own, since the error it raises names only its number
+set route_log $::env(LOG_DIR)/5_4_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1} message]} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+  set in [open $route_log]
+  set text [read $in]
+  close $in
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
     utl::error FLW 996 "ECO route failed: $message"
   }
   set inst [$block findInst $inst_name]
