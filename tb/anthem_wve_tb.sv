@@ -249,13 +249,37 @@ module anthem_wve_tb;
   bit         phase_known = 0;
   logic       phy_sync_q = 0;
   int         reset_low_ck = 0;
+  int         reset_high_ck = 0;
   longint     cycle_ck = 0;
   int         phase_restarts = 0;
 
+  // The block acts on phy_sync from 42 to 45 clk_ck after rst_n falls until 10 to 13 after it rises. A sample
+  // within one edge of either span edge may go both ways, so the test keeps its pulses clear of them.
+  localparam int SYNC_SPAN_OPENS_CK = 42;
+  localparam int SYNC_SPAN_OPEN_CK = 45;
+  localparam int SYNC_SPAN_CLOSES_CK = 10;
+  localparam int SYNC_SPAN_CLOSED_CK = 13;
+  int sync_edge;
+  bit sync_acts;
+  bit sync_unsure;
+
   always @(posedge clk_ck) begin
     cycle_ck <= cycle_ck + 1;
-    phy_sync_q <= phy_sync;
-    if (phy_sync_q && !rst_n && reset_low_ck >= PHY_SYNC_EARLIEST_CK) begin
+    // clk_ck edges since rst_n last changed, this one included
+    sync_edge = rst_n ? reset_high_ck + 1 : reset_low_ck + 1;
+    if (rst_n) begin
+      sync_acts = sync_edge < SYNC_SPAN_CLOSES_CK - 1;
+      sync_unsure = !sync_acts && sync_edge <= SYNC_SPAN_CLOSED_CK + 1;
+    end
+    else begin
+      sync_acts = sync_edge > SYNC_SPAN_OPEN_CK + 1;
+      sync_unsure = !sync_acts && sync_edge >= SYNC_SPAN_OPENS_CK - 1;
+    end
+    if (phy_sync === 1'b1 && sync_unsure)
+      scoreboard.fail($sformatf("test fault: phy_sync sampled %0d clk_ck edges after rst_n %0s, at the edge of the span in which the block acts",
+                                sync_edge, rst_n ? "rose" : "fell"));
+    phy_sync_q <= phy_sync && sync_acts;
+    if (phy_sync_q) begin
       phase <= 2'd3;
       phase_known <= 1;
       phase_restarts <= phase_restarts + 1;
@@ -263,6 +287,7 @@ module anthem_wve_tb;
     else
       phase <= phase + 2'd1;
     reset_low_ck <= rst_n ? 0 : reset_low_ck + 1;
+    reset_high_ck <= rst_n ? reset_high_ck + 1 : 0;
   end
 
   // port registers change only at their own clock's edge
@@ -400,19 +425,21 @@ module anthem_wve_tb;
     return 24'($urandom());
   endfunction
 
-  // channel reset: rst_n low for the minimum time from an arbitrary point of the clk_ck cycle,
-  // with an optional phy_sync pulse the given number of clk_ck cycles into it
+  // channel reset: rst_n low for the minimum time from an arbitrary point of the clk_ck cycle, with an optional
+  // phy_sync pulse the given number of clk_ck cycles into it or after it
   bit channel_reset_request = 0;
   bit channel_reset_busy = 0;
   bit channel_reset_random_start = 1;
   int channel_reset_sync_ck = -1;
   int channel_reset_sync_length = 1;
+  int channel_reset_sync_after_ck = -1;
   int channel_resets = 0;
 
   initial begin
     forever begin
       realtime begun;
       int ck;
+      int sync_left;
       while (!channel_reset_request)
         @(negedge clk_ck);
       channel_reset_busy = 1;
@@ -422,17 +449,30 @@ module anthem_wve_tb;
       begun = $realtime;
       rst_n = 0;
       ck = 0;
+      sync_left = 0;
       while ($realtime + period_ck < begun + CHANNEL_RESET_CK * period_ck) begin
         @(negedge clk_ck);
         ck++;
-        phy_sync = ck >= channel_reset_sync_ck && ck < channel_reset_sync_ck + channel_reset_sync_length;
+        // the pulse starts where a restart moves the phase, as in pulse_phy_sync
+        if (channel_reset_sync_ck >= 0 && ck >= channel_reset_sync_ck && phase[0] == 1'b0) begin
+          sync_left = channel_reset_sync_length;
+          channel_reset_sync_ck = -1;
+        end
+        phy_sync = sync_left > 0;
+        if (sync_left > 0)
+          sync_left--;
       end
       phy_sync = 0;
       #(begun + CHANNEL_RESET_CK * period_ck - $realtime);
       rst_n = 1;
+      if (channel_reset_sync_after_ck >= 0) begin
+        wait_ck(channel_reset_sync_after_ck);
+        pulse_phy_sync();
+      end
       channel_resets++;
       channel_reset_sync_ck = -1;
       channel_reset_sync_length = 1;
+      channel_reset_sync_after_ck = -1;
       channel_reset_random_start = 1;
       channel_reset_busy = 0;
     end
@@ -445,8 +485,12 @@ module anthem_wve_tb;
       @(negedge clk_ck);
   endtask
 
+  // The pulse is raised in a cycle of even phase. A restart would then move the phase by one clk_ck, so a
+  // pulse that the block wrongly takes or wrongly ignores shows at the front-end and dfi ports.
   task automatic pulse_phy_sync();
-    @(negedge clk_ck);
+    do
+      @(negedge clk_ck);
+    while (phase[0] != 1'b0);
     phy_sync = 1;
     @(negedge clk_ck);
     phy_sync = 0;
@@ -1049,8 +1093,11 @@ module anthem_wve_tb;
     check_counters("after the channel resets");
   endtask
 
-  // phy_sync before its window and outside reset is ignored; inside the window it sets the divider phase
+  // A phy_sync pulse well clear of the span in which the block acts leaves the divider phase as it was, and one
+  // inside the legal window restarts the dividers. So does one between the start of the span and the window, or
+  // just after rst_n rises.
   task automatic test_phy_sync();
+    int ahead [4] = '{5, 20, 30, 35};
     start(100000);
     make_pool(64);
     foreach (pool[i])
@@ -1062,12 +1109,25 @@ module anthem_wve_tb;
       pulse_phy_sync();
     end
     wait_idle(20000, "traffic around phy_sync pulses outside reset");
-    for (int i = 0; i < 3; i++)
-      reset_in_traffic(5 + 15 * i);
+    // ahead of the span, and after it
+    foreach (ahead[i])
+      reset_in_traffic(ahead[i]);
+    channel_reset_sync_after_ck = 20;
+    reset_in_traffic(-1);
+    channel_reset_sync_after_ck = 40;
+    reset_in_traffic(-1);
+    $display("phy_sync outside the span: %0d phase restarts so far", phase_restarts);
+    // inside the window
     for (int i = 0; i < 4; i++)
       reset_in_traffic(PHY_SYNC_EARLIEST_CK + 2 + i + $urandom_range(3, 0));
+    reset_in_traffic(CHANNEL_RESET_CK - 6);
     channel_reset_sync_length = 3;
     reset_in_traffic(PHY_SYNC_EARLIEST_CK + 10);
+    // inside the span, outside the window
+    reset_in_traffic(PHY_SYNC_EARLIEST_CK - 10);
+    channel_reset_sync_after_ck = 3;
+    reset_in_traffic(-1);
+    $display("phy_sync inside the span: %0d phase restarts in all", phase_restarts);
     check_counters("after the phy_sync pulses");
   endtask
 
