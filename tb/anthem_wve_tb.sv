@@ -896,6 +896,95 @@ module anthem_wve_tb;
     check_counters("after the retry runs");
   endtask
 
+  // The host takes no write response. Eight lines fill the response queue, and four more are accepted while it
+  // is full: none of them is verified, their slots stay live, and reads go on. Every response comes once the host
+  // takes them again.
+  localparam int RESPONSE_QUEUE = 8;
+  int  held_verifies_from = -1;
+  bit  held_verifies_failed = 0;
+
+  always @(negedge clk_ck)
+    if (held_verifies_from >= 0 && !held_verifies_failed && device.commands_verify - held_verifies_from > RESPONSE_QUEUE) begin
+      held_verifies_failed = 1;
+      scoreboard.fail($sformatf("%0d verify reads while no write response was taken, but the response queue holds %0d",
+                                device.commands_verify - held_verifies_from, RESPONSE_QUEUE));
+    end
+
+  task automatic response_queue_full();
+    logic [27:0] lines [$];
+    logic [27:0] live;
+    int writes;
+    int responses;
+    int returned;
+    int written;
+    longint begun;
+    writes = host.writes_accepted;
+    responses = host.responses_returned;
+    returned = host.reads_returned;
+    written = device.commands_write;
+    host.response_ready_percent = 0;
+    held_verifies_failed = 0;
+    held_verifies_from = device.commands_verify;
+    for (int i = 0; i < 12; i++)
+      lines.push_back(random_line());
+    for (int i = 0; i < RESPONSE_QUEUE; i++) begin
+      void'(host.write(lines[i], random_data(), random_meta()));
+      if (i % 3 == 1)
+        host.read(pool_line());
+    end
+    begun = cycle_ck;
+    while (device.commands_verify - held_verifies_from < RESPONSE_QUEUE) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > 8000)
+        give_up($sformatf("%0d of %0d writes verified with write responses held back", device.commands_verify - held_verifies_from,
+                          RESPONSE_QUEUE));
+    end
+
+    // the queue is full: writes are still accepted, and reads still return once those writes have gone out
+    for (int i = RESPONSE_QUEUE; i < 12; i++)
+      void'(host.write(lines[i], random_data(), random_meta()));
+    wait_accepted(writes + 12, host.reads_accepted);
+    wait_ck(600);
+    for (int i = 0; i < 4; i++)
+      host.read(pool_line());
+    begun = cycle_ck;
+    while (host.reads_returned < returned + 7) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > 4000)
+        give_up($sformatf("with the response queue full, %0d of 7 reads returned", host.reads_returned - returned));
+    end
+
+    // a read of a line still live waits for that line to retire
+    live = lines[0];
+    foreach (lines[i]) begin
+      bit retired;
+      retired = 0;
+      foreach (scoreboard.expected_responses[k])
+        retired |= scoreboard.expected_responses[k].line == lines[i];
+      if (!retired)
+        live = lines[i];
+    end
+    host.read(live);
+    wait_ck(1500);
+    $display("response queue full: %0d dfi writes, %0d verify reads, %0d reads returned, write response valid %b",
+             device.commands_write - written, device.commands_verify - held_verifies_from, host.reads_returned - returned,
+             fe_wrsp_valid);
+    if (device.commands_verify - held_verifies_from != RESPONSE_QUEUE)
+      scoreboard.fail($sformatf("%0d verify reads while no write response was taken, expected the response queue's %0d",
+                                device.commands_verify - held_verifies_from, RESPONSE_QUEUE));
+    if (fe_wrsp_valid !== 1'b1)
+      scoreboard.fail("no write response offered with the response queue full");
+    if (host.reads_returned != returned + 7)
+      scoreboard.fail($sformatf("a read of line %07h returned before the write to it was verified", live));
+
+    host.response_ready_percent = 100;
+    held_verifies_from = -1;
+    wait_idle(8000, "the writes behind a full response queue");
+    if (host.responses_returned - responses != 12 || host.reads_returned - returned != 8)
+      scoreboard.fail($sformatf("after the response queue was full, %0d of 12 write responses and %0d of 8 reads returned",
+                                host.responses_returned - responses, host.reads_returned - returned));
+  endtask
+
   task automatic test_ordering();
     longint begun;
     logic [27:0] line;
@@ -999,6 +1088,7 @@ module anthem_wve_tb;
       host.read(pool_line());
     end
     wait_idle(30000, "writes on four lines");
+    response_queue_full();
     check_counters("after the ordering cases");
   endtask
 
