@@ -249,13 +249,37 @@ module anthem_wve_tb;
   bit         phase_known = 0;
   logic       phy_sync_q = 0;
   int         reset_low_ck = 0;
+  int         reset_high_ck = 0;
   longint     cycle_ck = 0;
   int         phase_restarts = 0;
 
+  // The block acts on phy_sync from 42 to 45 clk_ck after rst_n falls until 10 to 13 after it rises. A sample
+  // within one edge of either span edge may go both ways, so the test keeps its pulses clear of them.
+  localparam int SYNC_SPAN_OPENS_CK = 42;
+  localparam int SYNC_SPAN_OPEN_CK = 45;
+  localparam int SYNC_SPAN_CLOSES_CK = 10;
+  localparam int SYNC_SPAN_CLOSED_CK = 13;
+  int sync_edge;
+  bit sync_acts;
+  bit sync_unsure;
+
   always @(posedge clk_ck) begin
     cycle_ck <= cycle_ck + 1;
-    phy_sync_q <= phy_sync;
-    if (phy_sync_q && !rst_n && reset_low_ck >= PHY_SYNC_EARLIEST_CK) begin
+    // clk_ck edges since rst_n last changed, this one included
+    sync_edge = rst_n ? reset_high_ck + 1 : reset_low_ck + 1;
+    if (rst_n) begin
+      sync_acts = sync_edge < SYNC_SPAN_CLOSES_CK - 1;
+      sync_unsure = !sync_acts && sync_edge <= SYNC_SPAN_CLOSED_CK + 1;
+    end
+    else begin
+      sync_acts = sync_edge > SYNC_SPAN_OPEN_CK + 1;
+      sync_unsure = !sync_acts && sync_edge >= SYNC_SPAN_OPENS_CK - 1;
+    end
+    if (phy_sync === 1'b1 && sync_unsure)
+      scoreboard.fail($sformatf("test fault: phy_sync sampled %0d clk_ck edges after rst_n %0s, at the edge of the span in which the block acts",
+                                sync_edge, rst_n ? "rose" : "fell"));
+    phy_sync_q <= phy_sync && sync_acts;
+    if (phy_sync_q) begin
       phase <= 2'd3;
       phase_known <= 1;
       phase_restarts <= phase_restarts + 1;
@@ -263,6 +287,7 @@ module anthem_wve_tb;
     else
       phase <= phase + 2'd1;
     reset_low_ck <= rst_n ? 0 : reset_low_ck + 1;
+    reset_high_ck <= rst_n ? reset_high_ck + 1 : 0;
   end
 
   // port registers change only at their own clock's edge
@@ -400,19 +425,21 @@ module anthem_wve_tb;
     return 24'($urandom());
   endfunction
 
-  // channel reset: rst_n low for the minimum time from an arbitrary point of the clk_ck cycle,
-  // with an optional phy_sync pulse the given number of clk_ck cycles into it
+  // channel reset: rst_n low for the minimum time from an arbitrary point of the clk_ck cycle, with an optional
+  // phy_sync pulse the given number of clk_ck cycles into it or after it
   bit channel_reset_request = 0;
   bit channel_reset_busy = 0;
   bit channel_reset_random_start = 1;
   int channel_reset_sync_ck = -1;
   int channel_reset_sync_length = 1;
+  int channel_reset_sync_after_ck = -1;
   int channel_resets = 0;
 
   initial begin
     forever begin
       realtime begun;
       int ck;
+      int sync_left;
       while (!channel_reset_request)
         @(negedge clk_ck);
       channel_reset_busy = 1;
@@ -422,17 +449,30 @@ module anthem_wve_tb;
       begun = $realtime;
       rst_n = 0;
       ck = 0;
+      sync_left = 0;
       while ($realtime + period_ck < begun + CHANNEL_RESET_CK * period_ck) begin
         @(negedge clk_ck);
         ck++;
-        phy_sync = ck >= channel_reset_sync_ck && ck < channel_reset_sync_ck + channel_reset_sync_length;
+        // the pulse starts where a restart moves the phase, as in pulse_phy_sync
+        if (channel_reset_sync_ck >= 0 && ck >= channel_reset_sync_ck && phase[0] == 1'b0) begin
+          sync_left = channel_reset_sync_length;
+          channel_reset_sync_ck = -1;
+        end
+        phy_sync = sync_left > 0;
+        if (sync_left > 0)
+          sync_left--;
       end
       phy_sync = 0;
       #(begun + CHANNEL_RESET_CK * period_ck - $realtime);
       rst_n = 1;
+      if (channel_reset_sync_after_ck >= 0) begin
+        wait_ck(channel_reset_sync_after_ck);
+        pulse_phy_sync();
+      end
       channel_resets++;
       channel_reset_sync_ck = -1;
       channel_reset_sync_length = 1;
+      channel_reset_sync_after_ck = -1;
       channel_reset_random_start = 1;
       channel_reset_busy = 0;
     end
@@ -445,8 +485,12 @@ module anthem_wve_tb;
       @(negedge clk_ck);
   endtask
 
+  // The pulse is raised in a cycle of even phase. A restart would then move the phase by one clk_ck, so a
+  // pulse that the block wrongly takes or wrongly ignores shows at the front-end and dfi ports.
   task automatic pulse_phy_sync();
-    @(negedge clk_ck);
+    do
+      @(negedge clk_ck);
+    while (phase[0] != 1'b0);
     phy_sync = 1;
     @(negedge clk_ck);
     phy_sync = 0;
@@ -852,6 +896,95 @@ module anthem_wve_tb;
     check_counters("after the retry runs");
   endtask
 
+  // The host takes no write response. Eight lines fill the response queue, and four more are accepted while it
+  // is full: none of them is verified, their slots stay live, and reads go on. Every response comes once the host
+  // takes them again.
+  localparam int RESPONSE_QUEUE = 8;
+  int  held_verifies_from = -1;
+  bit  held_verifies_failed = 0;
+
+  always @(negedge clk_ck)
+    if (held_verifies_from >= 0 && !held_verifies_failed && device.commands_verify - held_verifies_from > RESPONSE_QUEUE) begin
+      held_verifies_failed = 1;
+      scoreboard.fail($sformatf("%0d verify reads while no write response was taken, but the response queue holds %0d",
+                                device.commands_verify - held_verifies_from, RESPONSE_QUEUE));
+    end
+
+  task automatic response_queue_full();
+    logic [27:0] lines [$];
+    logic [27:0] live;
+    int writes;
+    int responses;
+    int returned;
+    int written;
+    longint begun;
+    writes = host.writes_accepted;
+    responses = host.responses_returned;
+    returned = host.reads_returned;
+    written = device.commands_write;
+    host.response_ready_percent = 0;
+    held_verifies_failed = 0;
+    held_verifies_from = device.commands_verify;
+    for (int i = 0; i < 12; i++)
+      lines.push_back(random_line());
+    for (int i = 0; i < RESPONSE_QUEUE; i++) begin
+      void'(host.write(lines[i], random_data(), random_meta()));
+      if (i % 3 == 1)
+        host.read(pool_line());
+    end
+    begun = cycle_ck;
+    while (device.commands_verify - held_verifies_from < RESPONSE_QUEUE) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > 8000)
+        give_up($sformatf("%0d of %0d writes verified with write responses held back", device.commands_verify - held_verifies_from,
+                          RESPONSE_QUEUE));
+    end
+
+    // the queue is full: writes are still accepted, and reads still return once those writes have gone out
+    for (int i = RESPONSE_QUEUE; i < 12; i++)
+      void'(host.write(lines[i], random_data(), random_meta()));
+    wait_accepted(writes + 12, host.reads_accepted);
+    wait_ck(600);
+    for (int i = 0; i < 4; i++)
+      host.read(pool_line());
+    begun = cycle_ck;
+    while (host.reads_returned < returned + 7) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > 4000)
+        give_up($sformatf("with the response queue full, %0d of 7 reads returned", host.reads_returned - returned));
+    end
+
+    // a read of a line still live waits for that line to retire
+    live = lines[0];
+    foreach (lines[i]) begin
+      bit retired;
+      retired = 0;
+      foreach (scoreboard.expected_responses[k])
+        retired |= scoreboard.expected_responses[k].line == lines[i];
+      if (!retired)
+        live = lines[i];
+    end
+    host.read(live);
+    wait_ck(1500);
+    $display("response queue full: %0d dfi writes, %0d verify reads, %0d reads returned, write response valid %b",
+             device.commands_write - written, device.commands_verify - held_verifies_from, host.reads_returned - returned,
+             fe_wrsp_valid);
+    if (device.commands_verify - held_verifies_from != RESPONSE_QUEUE)
+      scoreboard.fail($sformatf("%0d verify reads while no write response was taken, expected the response queue's %0d",
+                                device.commands_verify - held_verifies_from, RESPONSE_QUEUE));
+    if (fe_wrsp_valid !== 1'b1)
+      scoreboard.fail("no write response offered with the response queue full");
+    if (host.reads_returned != returned + 7)
+      scoreboard.fail($sformatf("a read of line %07h returned before the write to it was verified", live));
+
+    host.response_ready_percent = 100;
+    held_verifies_from = -1;
+    wait_idle(8000, "the writes behind a full response queue");
+    if (host.responses_returned - responses != 12 || host.reads_returned - returned != 8)
+      scoreboard.fail($sformatf("after the response queue was full, %0d of 12 write responses and %0d of 8 reads returned",
+                                host.responses_returned - responses, host.reads_returned - returned));
+  endtask
+
   task automatic test_ordering();
     longint begun;
     logic [27:0] line;
@@ -955,6 +1088,7 @@ module anthem_wve_tb;
       host.read(pool_line());
     end
     wait_idle(30000, "writes on four lines");
+    response_queue_full();
     check_counters("after the ordering cases");
   endtask
 
@@ -1049,8 +1183,11 @@ module anthem_wve_tb;
     check_counters("after the channel resets");
   endtask
 
-  // phy_sync before its window and outside reset is ignored; inside the window it sets the divider phase
+  // A phy_sync pulse well clear of the span in which the block acts leaves the divider phase as it was, and one
+  // inside the legal window restarts the dividers. So does one between the start of the span and the window, or
+  // just after rst_n rises.
   task automatic test_phy_sync();
+    int ahead [4] = '{5, 20, 30, 35};
     start(100000);
     make_pool(64);
     foreach (pool[i])
@@ -1062,12 +1199,25 @@ module anthem_wve_tb;
       pulse_phy_sync();
     end
     wait_idle(20000, "traffic around phy_sync pulses outside reset");
-    for (int i = 0; i < 3; i++)
-      reset_in_traffic(5 + 15 * i);
+    // ahead of the span, and after it
+    foreach (ahead[i])
+      reset_in_traffic(ahead[i]);
+    channel_reset_sync_after_ck = 20;
+    reset_in_traffic(-1);
+    channel_reset_sync_after_ck = 40;
+    reset_in_traffic(-1);
+    $display("phy_sync outside the span: %0d phase restarts so far", phase_restarts);
+    // inside the window
     for (int i = 0; i < 4; i++)
       reset_in_traffic(PHY_SYNC_EARLIEST_CK + 2 + i + $urandom_range(3, 0));
+    reset_in_traffic(CHANNEL_RESET_CK - 6);
     channel_reset_sync_length = 3;
     reset_in_traffic(PHY_SYNC_EARLIEST_CK + 10);
+    // inside the span, outside the window
+    reset_in_traffic(PHY_SYNC_EARLIEST_CK - 10);
+    channel_reset_sync_after_ck = 3;
+    reset_in_traffic(-1);
+    $display("phy_sync inside the span: %0d phase restarts in all", phase_restarts);
     check_counters("after the phy_sync pulses");
   endtask
 
