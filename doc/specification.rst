@@ -672,9 +672,9 @@ pipeline    314,169      138 s
 Most of the pipeline model's time goes to proving liveness. The whole of ``make model``, with the runs below,
 takes six and a half minutes.
 
-Counterexamples. Each of these was found by a run with a rule removed or changed. Each is a testbench case but
-the one of a verify read without room for its outcome, which no testbench run yet covers, because no run holds
-write responses back long enough to fill the response queue.
+Counterexamples. Each of these was found by a run with a rule removed or changed, and each is a testbench
+case. The verify read without room for its outcome is covered by the ``ordering`` run, which holds write
+responses back until the response queue holds all eight and checks that no ninth verify read issues.
 
 ======================= =============================================================================
 run                     scenario and outcome without the rule
