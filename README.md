@@ -54,7 +54,7 @@ reason from a report, a review or a failing test.
 | scan shift | every chain | 16 of 16 chains shift on the final netlist, 14,331 flops, 2 lockup latches | run 10 final, `make scan-shift` |
 | four-state reset | no control output unknown after reset | checked from clk_ck cycle 64: none unknown | synthesized netlist, `make reset-fourstate` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 10, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 11's RTL, CI at a426663 |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 11's RTL and bench, CI at 5b58b92 |
 | Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 10 final, `make vt-mix` |
 
 The full sign-off run of run 10 (`make signoff`, the flow's scripts at commit 91196b3): `SIGNOFF FAIL`, with
