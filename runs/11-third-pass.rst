@@ -57,10 +57,23 @@ pin register take the rest.
 Detailed route
 --------------
 
-Detailed routing started at 19:09 at 12 threads with a cap of 12 passes. Its first pass ran longer than run
-10's (over 30 minutes, 51,723 violations at 90% against 42,921 at its end in run 10), which follows from the
-20% layer margin and the 424 gate clones with their clock nets. The figures of the routed database, the ECO
-and sign-off are added below as each stage finishes.
+Detailed routing started at 19:09 at 12 threads with a cap of 12 passes. Its first pass took 37 min 49 s and
+left 76,685 violations, against 20 min 14 s and 42,921 in run 10:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 76685.
+    [INFO DRT-0267] cpu time = 07:09:02, elapsed time = 00:37:49, memory = 22659.57 (MB), peak = 25594.17 (MB)
+
+Run 10 took 2 h 24 min in all, with its second and third passes the longest. At nearly twice that pace the
+route would have ended after this session had to land its work, with no time left for the ECO and sign-off,
+so it was stopped in its second pass. Two causes are likely and neither is proven yet. The 20% margin lets
+global routing put more wires in each tile than the platform's 25%, and the 424 gate clones add as many clock
+nets, each with the tree's non-default rule of double spacing in the front end; when the global route runs
+short of room it drops that rule on clone nets one by one (GRT-0273). A global route at the platform's 25%
+that accepts its 41 overflowing edges (``-allow_congestion``) was run for comparison in a folder of its own;
+it gives the same first route (41 edges, 919,918 um) and repairs 300 slew and 36 capacitance violations with
+771 buffers, and it also drops the rule on clone nets once the repair's changes are routed again.
 
 ECO on run 10's routed database
 -------------------------------
@@ -83,7 +96,7 @@ nets of such a cell and routes again, up to four times. That retry has not yet r
 What was not done
 -----------------
 
-The ECO stage has not run on run 11, and neither its retry nor sign-off has been tried on run 11's routed
-database at the time of this record. The hold buffers after the tree are 4,364, not the few hundred hoped for:
+Run 11 has no routed database, so neither the ECO stage nor sign-off has run on it, and no figure of this
+record comes from extracted parasitics but the correlation's. The hold buffers after the tree are 4,364, not the few hundred hoped for:
 the macros' write pins, the pass-through inputs and the shift paths between clock-gate clones need them
 whatever the trees do (`<11-clock-trees.rst>`_).

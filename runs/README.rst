@@ -19,7 +19,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 8     detailed route   +8.8        0             -18.8       0         4      73,509 cells         `<08-route.rst>`_
 9     clock tree       --          --            --          not run   --     --                   `<09-clock-tree-trials.rst>`_
 10    sign-off run     -111.6      -0.46         -43.7       0         0      73,528 cells, 66.7%  `<10-second-pass.rst>`_
-11    detailed route   -31.9       -0.03         --          0         --     68,077 cells, 64.8%  `<11-third-pass.rst>`_
+11    global route     -31.9       -0.03         --          0         --     68,077 cells, 64.8%  `<11-third-pass.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -40,7 +40,8 @@ DRC is not run before detailed routing. The hold misses are all clk_fe endpoints
 to the repair after the clock tree. Run 2 kept ``scan_en`` out of the design repair, so it had no
 buffer tree. Run 4 is the current database.
 
-Run 11 starts from a new placement of the RTL with the solver's operand registered. Its WNS and TNS are
+Run 11 starts from a new placement of the RTL with the solver's operand registered, and its detailed route was
+stopped in its second pass (first pass 38 minutes, 76,685 violations). Its WNS and TNS are
 setup at the slow corner after the global route's repair, with the global route's parasitics; hold was
 repaired after the tree in sessions of one corner and mode and is not timed again before the routed
 database; overflow is the global route's after 20% of each layer was held back (41 edges at the platform's

@@ -21,8 +21,9 @@ electrical, and the all-modules mutant bar open. The third pass (run 11, runs/11
 solver's path in the RTL, times every repair session of the flow as sign-off does, and builds the clock trees
 to target latencies; at its tree stage every clock target but two is met (clk_fe 3 ps over 420 ps at its
 latest register, 7 of 20 macro clock pins outside their window), its global route has no overflow and one
-setup miss of 31.9 ps (phy_sync's pin register), and it was in detailed routing when this was written. Each
-miss is a row of signoff/pending.
+setup miss of 31.9 ps (phy_sync's pin register). Its detailed route ran at about half of run 10's pace (first
+pass 38 minutes, 76,685 violations) and was stopped, so run 11 has no routed database yet. Each miss is a row
+of signoff/pending.
 
 RTL freeze: the RTL (rtl/ and views/) was frozen at commit ebba4a6 (rst_ck and rst_dfi taken only at edges
 that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um). One change followed,
