@@ -73,7 +73,12 @@ nets, each with the tree's non-default rule of double spacing in the front end; 
 short of room it drops that rule on clone nets one by one (GRT-0273). A global route at the platform's 25%
 that accepts its 41 overflowing edges (``-allow_congestion``) was run for comparison in a folder of its own;
 it gives the same first route (41 edges, 919,918 um) and repairs 300 slew and 36 capacitance violations with
-771 buffers, and it also drops the rule on clone nets once the repair's changes are routed again.
+771 buffers, and it also drops the rule on clone nets once the repair's changes are routed again; its
+incremental route after the repair had not ended after an hour. A tree built with the rule on its root
+nets only (``-apply_ndr root_only``), global-routed at 25%, still stopped with 41 overflowing edges (M2 10,
+M4 19, M6 12; 918,990 um), so the rule on the clone nets is not what fills those edges. M4 carries the
+macros' pins and M6 the wires over their columns, so the next look is at the congestion map around the macro
+columns, before routing again.
 
 ECO on run 10's routed database
 -------------------------------
@@ -90,8 +95,21 @@ then stopped after 45 minutes at 4 threads:
 
     [ERROR DRT-1231] Pin u_frontend.g_line\[3\].stored1\[138\]$_DFF_P_/SE does not have access point
 
-The register was not touched by the ECO; a new buffer beside it took the access. The stage now takes up the
-nets of such a cell and routes again, up to four times. That retry has not yet run.
+The register was not touched by the ECO; a new buffer beside it took the access. The router raises the error
+with its number alone, so the stage now tees the router's messages to a file (logs/5_4_eco_route.log), takes
+the pin from there, takes up the nets of that cell and routes again, up to four times. On the same database,
+at 10 threads, the retry did what it should:
+
+::
+
+    [WARNING FLW-0998] ECO route, attempt 1: no access to u_frontend.g_line\[3\].stored1\[138\]$_DFF_P_/SE, 5 of its nets rerouted
+    [INFO DRT-0199]   Number of violations = 59530.
+
+The second attempt passed the register, but its first pass ended with 59,530 violations, more than run 10's
+full route had after its own first pass; the first attempt's unfinished route stays in the database, so the
+share of wires kept is lost once the error has occurred. It was in its second pass when this session landed
+its work. Keeping new buffers a site away from their neighbours (placement padding on the new cells alone)
+should avoid the error in the first place, and has not been tried.
 
 What was not done
 -----------------
