@@ -77,9 +77,9 @@ it gives the same first route (41 edges, 919,918 um) and repairs 300 slew and 36
 incremental route after the repair had not ended after an hour. A tree built with the rule on its root
 nets only (``-apply_ndr root_only``), global-routed at 25%, still stopped with 41 overflowing edges (M2 10,
 M4 19, M6 12; 918,990 um), so the rule on the clone nets is not what fills those edges. Its congestion report
-puts all 30 reported edges in the strips above and below the macro columns: 19 at x = 70 to 75 um within 25
-um of the south or north edge, 8 at x = 95 um near the north edge, where the east-west wires that the columns
-block pass around them. A global route that holds back 10% only in those two strips and 25% elsewhere was
+puts 28 of its 30 reported edges in the strips above and below the macro columns: 20 at x = 70 to 75 um (13
+near the south edge, 7 near the north) and 8 at x = 95 um near the north edge, where the east-west wires that
+the columns block pass around them. A global route that holds back 10% only in those two strips and 25% elsewhere was
 started and still had overflow after 15 extra passes when it was stopped for this session's landing; its
 result is not known.
 
