@@ -104,7 +104,15 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# new and changed cells keep a site free on each side: in run 10's try a new buffer abutting an untouched
+# register took its scan-enable pin's only access point (DRT-1231 after 45 minutes of routing)
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement -max_displacement {1000 200}
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -13,3 +13,21 @@ proc detailed_placement {args} {
 # the platform holds back 25% of every routing layer; run 11's trees and hold buffers left 41 overflowing
 # edges after 60 passes at that (M4 19, M6 14, M2 6, GRT-0116), and 20% clears them
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+
+# the tree builder gives every clock net it roots the double-spacing rule, and each clock gate roots one, so
+# after cloning (flow/cts_pre.tcl) 565 gate outputs carry it straight to their 12 or so registers in the
+# densest rows; run 11's detailed route, with the rule on them, counted 76,685 violations after its first
+# pass against run 10's 42,921 and ran at half its pace; the rule is kept on the trunks above the gates and
+# taken off the nets that a clock gate drives, which are short (clusters within 60 um)
+set ndr_cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      incr ndr_cleared
+      break
+    }
+  }
+}
+utl::info FLW 980 "clock rule taken off $ndr_cleared nets driven by clock gates"

@@ -156,7 +156,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $$(call flow_stage,grt)
 # detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
 # passes, since run 8 spent its last hour and a half on four violations, and what is left is listed in
 # its DRC report for the ECO stage's incremental route
-ROUTE_THREADS := 12
+ROUTE_THREADS := 13
 ROUTE_END_ITERATION := 12
 FLOW_VARS_route := ROUTE_THREADS ROUTE_END_ITERATION
 $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
