@@ -1,5 +1,5 @@
-# hand-off views of the final database for the channel top, one corner a session (HANDOFF_CORNER slow or
-# fast), since with both corners loaded a timing model of the fast corner takes the slow corner's
+# hand-off views of the final database for the channel top, one corner a session (HANDOFF_CORNER slow,
+# typical or fast), since with both corners loaded a timing model of the fast corner takes the slow corner's
 # clock-to-output: the extracted SPEF and the Liberty timing model of that corner, and at the slow corner
 # also the LEF abstract and the netlist; written to HANDOFF_DIR
 source $::env(PROJECT_ROOT)/flow/setup.tcl
@@ -10,6 +10,11 @@ uplevel #0 [list source $::env(OBJECTS_DIR)/vars.tcl]
 array set ::env [array get keep]
 set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
 set ::env(CORNERS) $::env(HANDOFF_CORNER)
+# the flow loads no typical corner: the kit's TT files, the macro's only view and the port driver's TT file
+if {$::env(HANDOFF_CORNER) eq "typical"} {
+  set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+    $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz]
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -229,18 +229,18 @@ HANDOFF_DIR := $(BUILD)/handoff
 handoff: $(FLOW_STAMPS)/final flow/handoff.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	status=0; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 	    $(subst -threads $(FLOW_THREADS),-threads 4,$(FLOW_OPENROAD)) flow/handoff.tcl \
 	    > $(FLOW_LOGS)/7_handoff_$$corner.log 2>&1 & \
 	done; \
-	for corner in slow fast; do wait -n || status=1; done; \
+	for corner in slow typical fast; do wait -n || status=1; done; \
 	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/7_handoff_*.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/anthem_wve.gds
 	cp flow/constraints/func.sdc $(HANDOFF_DIR)/anthem_wve_func.sdc
 	cp flow/constraints/shift.sdc $(HANDOFF_DIR)/anthem_wve_shift.sdc
-	for view in anthem_wve.gds anthem_wve.lef anthem_wve.v anthem_wve_slow.lib anthem_wve_fast.lib \
-	    anthem_wve_slow.spef anthem_wve_fast.spef anthem_wve_func.sdc anthem_wve_shift.sdc; do \
+	for view in anthem_wve.gds anthem_wve.lef anthem_wve.v anthem_wve_slow.lib anthem_wve_typical.lib \
+	    anthem_wve_fast.lib anthem_wve_slow.spef anthem_wve_typical.spef anthem_wve_fast.spef anthem_wve_func.sdc anthem_wve_shift.sdc; do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory pin-order
