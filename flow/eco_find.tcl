@@ -1,5 +1,6 @@
 # the hold misses of the routed database, one corner and one mode a session, with extracted parasitics:
-# ECO_CORNER slow or fast, ECO_MODE func or shift; reads ECO_IN and writes the endpoints to ECO_LIST
+# ECO_CORNER slow, typical or fast, ECO_MODE func or shift; reads ECO_IN and writes the endpoints to ECO_LIST;
+# at the typical corner also the drivers of clock pins whose slew exceeds ECO_CLOCK_SLEW, to ECO_CLOCK_LIST
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 foreach name {RESULTS_DIR REPORTS_DIR LOG_DIR OBJECTS_DIR} {
   set keep($name) $::env($name)
@@ -10,6 +11,11 @@ set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
 # one corner in the session, since with both loaded the divided clocks take the slow corner's source
 # latency at the fast corner too
 set ::env(CORNERS) $::env(ECO_CORNER)
+# the flow loads no typical corner: the kit's TT files, the macro's only view and the port driver's TT file
+if {$::env(ECO_CORNER) eq "typical"} {
+  set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+    $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz]
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -45,3 +51,29 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 }
 close $out
 utl::info FLW 986 "$count hold endpoints below $margin ps"
+
+# at the typical corner, where the specification's clock-pin slew bar applies (60 ps), each clock pin of a
+# register, clock gate or macro over ECO_CLOCK_SLEW with the instance that drives it
+if {$::env(ECO_CORNER) eq "typical"} {
+  set out [open $::env(ECO_CLOCK_LIST) w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} continue
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          puts $out [format "%s %.1f %s" [[$driver getInst] getName] $slew [get_full_name $pin]]
+          incr count
+        }
+      }
+    }
+  }
+  close $out
+  utl::info FLW 987 "$count clock pins over $::env(ECO_CLOCK_SLEW) ps at the typical corner"
+}

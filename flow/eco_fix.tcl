@@ -37,6 +37,7 @@ utl::info FLW 990 "[llength $pins] hold endpoints to mend"
 
 # a BUFx2 adds about 12 ps at the fast corner and 22 ps at the slow one; enough buffers for the worse corner
 set delay(fast) 12.0
+set delay(typical) 16.0
 set delay(slow) 22.0
 # parasitics from the find sessions' SPEF: an extraction in this session would drop the router's patches,
 # and the detailed route would then start again from nothing (run 10's try: 1.5 million violations)
@@ -47,7 +48,7 @@ set plan {}
 set skipped 0
 foreach pin $pins {
   set count 1
-  foreach corner {fast slow} {
+  foreach corner {fast typical slow} {
     set key "$pin $corner"
     if {[info exists need($key)]} {
       set count [expr {max($count, int(ceil($need($key) / $delay($corner))))}]
@@ -76,6 +77,91 @@ foreach inst [$block getInsts] {
 # global routes, which a routed database no longer holds for every net (RSZ-0074 on run 10's database)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -verbose
+
+# after the sizing, which times with the find sessions' parasitics and so must see no new net: a clock
+# driver whose clock pins exceed the slew bar at the typical corner gets a twin of its own master,
+# which takes the half of its loads on the far side of the median along their longer spread; the twin is
+# placed at those loads' centre and legalized with the other new cells, and the driver's input nets gain
+# it as a load; the twins' latency is close to the driver's, since each drives half the load over a
+# shorter net
+set clock_drivers {}
+foreach list $::env(ECO_CLOCK_LISTS) {
+  set in [open $list]
+  while {[gets $in line] >= 0} {
+    dict set clock_drivers [lindex [split $line] 0] 1
+  }
+  close $in
+}
+set split_nets {}
+set twins 0
+foreach name [dict keys $clock_drivers] {
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} {
+    utl::error FLW 981 "clock driver $name not found"
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} {
+    utl::warn FLW 982 "clock net [$net getName] reaches a port and is not split"
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  # the half farther from the driver moves
+  lassign [$driver getLocation] dx dy
+  set half [expr {[llength $loads] / 2}]
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  set d [expr {$axis == 1 ? $dx : $dy}]
+  if {abs([lindex $low 0 $axis] - $d) > abs([lindex $high end $axis] - $d)} {
+    set moved $low
+  } else {
+    set moved $high
+  }
+  set twin_name eco_clock_twin_$twins
+  set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+  set cx [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved]))}]
+  set cy [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved]))}]
+  $twin setLocation $cx $cy
+  $twin setPlacementStatus PLACED
+  foreach iterm [$driver getITerms] {
+    set input_net [$iterm getNet]
+    if {$iterm eq $output || $input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
+    [$twin findITerm [[$iterm getMTerm] getName]] connect $input_net
+    dict set split_nets [$input_net getName] $input_net
+  }
+  set twin_net [odb::dbNet_create $block ${twin_name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  dict set split_nets [$net getName] $net
+  dict set split_nets [$twin_net getName] $twin_net
+  incr twins
+}
+utl::info FLW 983 "$twins clock drivers given a twin for the slew at the typical corner"
 
 set index 0
 foreach entry $plan {
@@ -125,6 +211,7 @@ foreach inst $changed {
     }
   }
 }
+set nets [dict merge $nets $split_nets]
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

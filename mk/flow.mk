@@ -165,31 +165,35 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 
 # the ECO of the routed database, which gives 5_route.odb: the misses found one corner and one mode a
 # session with extracted parasitics, then sizing, hold buffers, an incremental route and fill in one session
-ECO_SESSIONS := fast-func slow-func fast-shift slow-shift
+ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift
 ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
+# clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
+ECO_CLOCK_SLEW ?= 55
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
-FLOW_VARS_eco := ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN GRT_LAYER_ADJUSTMENT
+FLOW_VARS_eco := ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW GRT_LAYER_ADJUSTMENT
 $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	status=0; \
 	for session in $(ECO_SESSIONS); do \
 	  corner=$${session%-*}; mode=$${session#*-}; \
 	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN=$(abspath $<) \
 	    ECO_LIST=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.txt \
-	    ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.spef \
+	    ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.spef ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	    ECO_CLOCK_LIST=$(abspath $(FLOW_RESULTS))/5_4_eco_$${session}_clock.txt \
 	    $(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD)) flow/eco_find.tcl \
 	    > $(FLOW_LOGS)/5_4_eco_find_$$session.log 2>&1 & \
 	done; \
 	for job in $(ECO_SESSIONS); do wait -n || status=1; done; \
 	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
-	grep -h "FLW-0985\|worst slack\|FLW-0986" $(FLOW_LOGS)/5_4_eco_find_*.log
+	grep -h "FLW-0985\|worst slack\|FLW-0986\|FLW-0987" $(FLOW_LOGS)/5_4_eco_find_*.log
 	ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
 	  ECO_SPEF_SLOW=$(abspath $(FLOW_RESULTS))/5_4_eco_slow-func.spef ECO_SPEF_FAST=$(abspath $(FLOW_RESULTS))/5_4_eco_fast-func.spef \
 	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
-	  $(FLOW_OPENROAD) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
-	grep "FLW-099" $(FLOW_LOGS)/5_4_eco_fix.log
+	  ECO_CLOCK_LISTS="$(foreach session,$(filter typical-%,$(ECO_SESSIONS)),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session)_clock.txt)" \
+	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
+	grep "FLW-09[89]" $(FLOW_LOGS)/5_4_eco_fix.log
 
 # the final database, its report and the GDS, from the routed database after the ECO
 FLOW_INPUTS_final := flow/final_pre.tcl
