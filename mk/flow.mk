@@ -170,10 +170,17 @@ ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
+# the ECO is applied only with ECO_APPLY=1: run 12's ECO route hit DRT-1231 in its first pass, and the retry,
+# which starts from the failed attempt's wires, ended its eight passes with 1,338 violations
+# (runs/12-fourth-pass.rst); with 0 the stage takes the detailed route's database as it is
+ECO_APPLY ?= 0
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
-FLOW_VARS_eco := ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW GRT_LAYER_ADJUSTMENT
+FLOW_VARS_eco := ECO_APPLY ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW GRT_LAYER_ADJUSTMENT
 $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
+	if [ "$(ECO_APPLY)" = 0 ]; then \
+	  echo "eco: ECO_APPLY=0, the routed database is taken as it is"; cp $< $@; exit 0; \
+	fi; \
 	status=0; \
 	for session in $(ECO_SESSIONS); do \
 	  corner=$${session%-*}; mode=$${session#*-}; \
