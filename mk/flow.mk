@@ -172,7 +172,8 @@ ECO_SETUP_MARGIN ?= 5
 ECO_CLOCK_SLEW ?= 55
 # the ECO is applied only with ECO_APPLY=1: run 12's ECO route hit DRT-1231 in its first pass, and the retry,
 # which starts from the failed attempt's wires, ended its eight passes with 1,338 violations
-# (runs/12-fourth-pass.rst); with 0 the stage takes the detailed route's database as it is
+# (runs/12-fourth-pass.rst); with 0 the stage takes the detailed route's database as it is, and each line
+# of its recipe after the first is skipped
 ECO_APPLY ?= 0
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
@@ -193,14 +194,14 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	done; \
 	for job in $(ECO_SESSIONS); do wait -n || status=1; done; \
 	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
-	grep -h "FLW-0985\|worst slack\|FLW-0986\|FLW-0987" $(FLOW_LOGS)/5_4_eco_find_*.log
-	ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	[ "$(ECO_APPLY)" = 0 ] || grep -h "FLW-0985\|worst slack\|FLW-0986\|FLW-0987" $(FLOW_LOGS)/5_4_eco_find_*.log
+	[ "$(ECO_APPLY)" = 0 ] || ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
 	  ECO_SPEF_SLOW=$(abspath $(FLOW_RESULTS))/5_4_eco_slow-func.spef ECO_SPEF_FAST=$(abspath $(FLOW_RESULTS))/5_4_eco_fast-func.spef \
 	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
 	  ECO_CLOCK_LISTS="$(foreach session,$(filter typical-%,$(ECO_SESSIONS)),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session)_clock.txt)" \
 	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
-	grep "FLW-09[89]" $(FLOW_LOGS)/5_4_eco_fix.log
+	[ "$(ECO_APPLY)" = 0 ] || grep "FLW-09[89]" $(FLOW_LOGS)/5_4_eco_fix.log
 
 # the final database, its report and the GDS, from the routed database after the ECO
 FLOW_INPUTS_final := flow/final_pre.tcl
