@@ -42,19 +42,21 @@ scheduler's own clock. The measured clk_fe port latency at the slow and fast cor
 scheduler's owner after clock tree synthesis. The scheduler's clk_fe at its registers facing the block must
 match it, because both sides count their 1,500 ps front-end budgets from the same clock arrival.
 
-Measured at the 1,083 front-end port registers on run 11's clock trees (``make clock-figures`` on
-``4_1_tree.odb``, placement parasitics, before routing; these move once the routed database is measured):
+Measured at the 1,083 front-end port registers on run 12's final database (``make clock-figures`` within
+``make signoff`` on a clean checkout of commit bc21685, extracted parasitics, one corner a session):
 
 ======== ========= ========= =========
 corner   least     mean      greatest
 ======== ========= ========= =========
-SS       370 ps    383 ps    396 ps
-TT       272 ps    282 ps    292 ps
-FF       217 ps    225 ps    234 ps
+SS       371 ps    387 ps    444 ps
+TT       274 ps    287 ps    338 ps
+FF       219 ps    231 ps    278 ps
 ======== ========= ========= =========
 
-At the slow corner all of them lie inside the 380 +/- 40 ps target. On run 10's final database, with
-extracted parasitics, the mean had been 455 ps at the slow corner and 270 ps at the fast one, outside it.
+At the slow corner the mean and the least lie inside the 380 +/- 40 ps target and the greatest is 4 ps past
+it; the registers past 420 ps sit on the longest gated branches of clk_fe. The scheduler matches the mean, and
+its port budget covers the spread. Run 11's tree stage, with placement parasitics, had measured 370 to 396 ps
+(mean 383); run 10's final database a mean of 455 ps at the slow corner and 270 ps at the fast one.
 
 phy_sync
 --------
@@ -155,9 +157,9 @@ view                         contents
 GDS                          final layout
 netlist                      scan-inserted gate-level netlist
 SDC                          constraints for the func and shift modes
-Liberty                      timing abstract of the block, slow and fast corners
+Liberty                      timing abstract, slow, typical and fast corners
 LEF                          abstract with pins and obstructions
-SPEF                         extracted parasitics
+SPEF                         extracted parasitics, one file a corner
 pin order                    every port with its edge, layer, position and rank
                              within its bus along the edge
 crossing report              every clk_ck to divided-clock path, launch and capture
@@ -166,7 +168,9 @@ crossing report              every clk_ck to divided-clock path, launch and capt
 ============================ ==========================================================
 
 ``make handoff`` builds these views from the final database in build/handoff (the Liberty and SPEF of each
-corner in a session of its own), and the crossing report is made by ``make crossing-report``. The SDCs source
+corner in a session of its own), and the crossing report is made by ``make crossing-report``; its table
+on run 12's final database is doc/crossing_report.rst, where three of its eight groups miss their targets
+(hold at FF and skew into clk_fe, skew out of it). The SDCs source
 the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``), which the channel top needs as well.
 
 The scheduler's owner receives the measured clk_fe port latency. Figures that rest on the macro's typical-only
@@ -179,7 +183,7 @@ Pin order
 port: name, direction, edge, layer, the pin's center in um, its bus and bit, and its rank along the edge within
 the bus, counted from the south end of the west and east edges and from the west end of the north and south
 edges. ``make handoff`` runs it first. The table is checked against the flow's DEF and netlist, so every port
-of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 10's final
+of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 12's final
 database is doc/pin_order.csv (``make pin-order-doc``), 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test
 on M4 along the west edge, the front end on M4 along the east edge, AHB and pt_out on M5 along the north edge,
 clk_pt and pt_in on M5 along the south edge.
@@ -200,39 +204,38 @@ The divided clocks keep their path from clk_ck through the dividers, so every fi
 of the block. An input's setup is the data delay from its pin less the capture clock's delay from the clock
 pin, plus the register's setup time, over every register it reaches, and its hold the reverse with the
 earliest data. An output's figure is the latest arrival at the pin after the launching edge at the
-constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 10's
-final database with the views as written at commit 9d9e3aa:
+constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 12's
+final database with the views of ``make handoff`` at commit bc21685:
 
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 port                clock   arc      slow     slow     slow     fast     fast     fast
                                      model    flat     diff.    model    flat     diff.
 =================== ======= ======== ======== ======== ======== ======== ======== ========
-dfi_rddata_w0[5]    clk_dfi setup    none     -125.6   \-       none     -88.5    \-
-dfi_rddata_w0[5]    clk_dfi hold     none     187.6    \-       none     123.2    \-
-fe_wr_data[0]       clk_fe  setup    none     -153.1   \-       none     -108.3   \-
-fe_wr_data[0]       clk_fe  hold     none     209.9    \-       none     139.6    \-
-ahb_hwdata[0]       hclk    setup    73.2     73.2     0.0      33.5     33.5     0.0
-ahb_hwdata[0]       hclk    hold     31.8     31.8     0.0      23.2     23.2     0.0
-phy_sync            clk_ck  setup    -168.8   -168.8   0.0      -102.8   -102.8   0.0
-phy_sync            clk_ck  hold     209.5    209.5    0.0      127.6    127.6    0.0
-pt_in[0]            clk_pt  setup    -44.9    -44.9    0.0      -45.1    -45.1    0.0
-pt_in[0]            clk_pt  hold     84.3     84.3     0.0      69.2     69.2     0.0
-dfi_wrdata_p0[3]    clk_dfi output   none     417.6    \-       none     236.7    \-
-fe_rdata_data[0]    clk_fe  output   none     545.3    \-       none     307.4    \-
-ahb_hrdata[0]       hclk    output   512.6    537.4    -24.8    278.7    293.1    -14.4
-ahb_hreadyout       hclk    output   264.4    296.0    -31.6    148.0    165.3    -17.3
-pt_out[0]           clk_pt  output   330.1    331.5    -1.4     190.3    191.3    -1.0
+dfi_rddata_w0[5]    clk_dfi setup    none     -152.8   \-       none     -105.1   \-
+dfi_rddata_w0[5]    clk_dfi hold     none     211.5    \-       none     137.9    \-
+fe_wr_data[0]       clk_fe  setup    none     -194.6   \-       none     -127.7   \-
+fe_wr_data[0]       clk_fe  hold     none     260.9    \-       none     163.7    \-
+ahb_hwdata[0]       hclk    setup    -34.2    -34.2    0.0      -28.7    -28.7    0.0
+ahb_hwdata[0]       hclk    hold     149.8    149.8    0.0      89.7     89.7     0.0
+phy_sync            clk_ck  setup    -174.6   -174.6   0.0      -110.7   -110.7   0.0
+phy_sync            clk_ck  hold     213.7    213.7    0.0      136.6    136.6    0.0
+pt_in[0]            clk_pt  setup    -133.3   -133.3   0.0      -92.2    -92.2    0.0
+pt_in[0]            clk_pt  hold     178.7    178.7    0.0      119.1    119.1    0.0
+dfi_wrdata_p0[3]    clk_dfi output   none     461.5    \-       none     258.6    \-
+fe_rdata_data[0]    clk_fe  output   none     580.6    \-       none     332.1    \-
+ahb_hrdata[0]       hclk    output   662.9    664.5    -1.6     358.5    359.5    -1.0
+ahb_hreadyout       hclk    output   361.4    365.6    -4.2     195.4    197.8    -2.4
+pt_out[0]           clk_pt  output   397.9    399.3    -1.4     228.3    229.2    -0.9
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
-Every input arc of the model equals the flat figure, and pt_out is within 1.4 ps. The check still fails, for
-two reasons, and the model must not be used alone for sign-off at the channel top:
+Every input arc of the model equals the flat figure, and every output arc it has is within 4.2 ps of it,
+inside the check's 5 ps tolerance. On run 10's database the AHB outputs had been 25 and 32 ps early; on run 12's
+they are within it, and the cause of the earlier difference was not traced. The check still fails, because
+the model has no arcs for the DFI and front-end ports (189 and 661 pins): their clocks are generated inside
+the block, and the model's arcs can only refer to a clock pin. The typical corner's model is written the same
+way and is not part of the check.
 
-- The AHB outputs' clock-to-output is 25 and 32 ps early at the slow corner and 14 and 17 ps at the fast one.
-  The cause has not been traced.
-- The model has no arcs for the DFI and front-end ports (189 and 661 pins), because their clocks are
-  generated inside the block and the model's arcs can only refer to a clock pin.
-
-Until both are mended, the channel top times the block flat from the hand-off netlist and SPEF, or holds the
-DFI, front-end and AHB output ports to the budgets of Port budgets. The views of run 10 before this change
+Until that is mended, the channel top times the block flat from the hand-off netlist and SPEF, or holds the
+DFI and front-end ports to the budgets of Port budgets. The views of run 10 before this change
 (commit 145e19c) had been timed without wires and with the port driver counted, and missed by up to 146 ps.
 

@@ -20,6 +20,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 9     clock tree       --          --            --          not run   --     --                   `<09-clock-tree-trials.rst>`_
 10    sign-off run     -111.6      -0.46         -43.7       0         0      73,528 cells, 66.7%  `<10-second-pass.rst>`_
 11    global route     -31.9       -0.03         --          0         --     68,077 cells, 64.8%  `<11-third-pass.rst>`_
+12    sign-off run     -30.3       -0.04         -46.3       0         0      67,993 cells, 64.7%  `<12-fourth-pass.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -48,3 +49,9 @@ database; overflow is the global route's after 20% of each layer was held back (
 25%, in a first try). Its records are `<11-timing-correlation.rst>`_ (the flow's timing against sign-off's),
 `<11-clock-trees.rst>`_ (the trees and their trials) and `<11-delayed-clock.rst>`_ (the delayed-clock
 simulation).
+
+Run 12 takes run 11's placement and trees (their stamps up to date) through a new global route, with the
+clock rule taken off the nets that clock gates drive, a detailed route that converged in 71 minutes, an ECO
+stage whose route did not end clean and is therefore not applied, the final database and the full sign-off
+run, made from a clean checkout as the release run. Its columns are the sign-off run's, as for run 10; its
+record is `<12-fourth-pass.rst>`_, and its crossing report is doc/crossing_report.rst.

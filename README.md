@@ -6,24 +6,37 @@ reads it back, compares it with the buffered codeword and rewrites only the fail
 three times. Reads are decoded and corrected on the way back. The block is flat (one level, `anthem_wve`) in
 ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
-<img src="doc/images/placed.png" alt="placed layout" width="360">
+<img src="doc/images/final.png" alt="final layout" width="360">
 
-The placed layout (`make picture`, run 8's placement, which run 10 routed): the two macro columns of the
-write buffer with the spine between them in the center-east band, the pass-through rows along the north and
-south edges, DFI and the clock entry on the west edge, the front end on the east. The routed database of
-run 10, as `make picture-final` draws it with all the viewer's layers and heat maps on, is
-doc/images/final.png.
+The final layout of run 12 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
+two columns with the spine between them in the center-east band, the routed clock nets in their layers'
+colors, and a ruler at each band edge (DFI and clocking, codec, write buffer, front end from west to east).
+DFI and the clock entry are on the west edge, the front end on the east, the pass-through rows along the north
+and south edges.
 
-The block is **not signed off**. The last full `signoff run` is run 10's (runs/10-second-pass.rst):
-`SIGNOFF FAIL`, with 24 checks passed (among them DRC, LVS, routing, IR drop, power, gatesim, equivalence
-and crossings), failures in slack (setup at SS in the key-equation solver, hold at every corner), clocks and
-electrical, and the all-modules mutant bar open. The third pass (run 11, runs/11-third-pass.rst) fixes the
-solver's path in the RTL, times every repair session of the flow as sign-off does, and builds the clock trees
-to target latencies; at its tree stage every clock target but two is met (clk_fe 3 ps over 420 ps at its
-latest register, 7 of 20 macro clock pins outside their window), its global route has no overflow and one
-setup miss of 31.9 ps (phy_sync's pin register). Its detailed route ran at about half of run 10's pace (first
-pass 38 minutes, 76,685 violations) and was stopped, so run 11 has no routed database yet. Each miss is a row
-of signoff/pending.
+## Release 1.0: not signed off
+
+Release 1.0 is the git tag `1.0`. Its sign-off run is run 12's (runs/12-fourth-pass.rst): `make signoff` on
+a clean checkout of commit bc21685, with every flow stage up to date by content, gave
+
+    SIGNOFF OPEN anthem_wve (not signed off): 24 passed; open: mutants, slack, clocks, electrical
+
+so the block is **not signed off**, and `signoff run --release` was not run. The release is the best routed
+database: run 12's detailed route, with no router violation, DRC clean in the deck's windows, LVS and IR drop
+passed. The commits after bc21685 up to the tag change documents and records only. Every miss stands in
+signoff/pending with its figure and cause:
+
+- setup at SS, func: -30.3 ps at phy_sync's pin register, whose budget (0 to 667 ps on clk_ck's 833 ps
+  period) no buffer chain fits at SS and FF together (row `phy_sync_budget`), and three registers within
+  5 ps;
+- hold: func -26.5 / -36.1 / -46.3 ps and shift -16.3 / -29.9 / -42.5 ps at SS / TT / FF, because the ECO
+  that repairs it on the routed database did not route clean (DRT-1231, then 1,338 violations) and is not
+  applied (`ECO_APPLY=0`);
+- clock-pin slew at TT: 70.8 ps against 60 on 46 pins (the ECO's twins for their drivers are not applied);
+- signal slew: 118 pins over 320 ps at SS, 68 of them on one placement buffer's net;
+- mutants: 25 of 30 caught, 26 needed;
+- own targets: 12 clock-tree figures at SS (clk_fe insertion and skew, the crossings into and out of clk_fe,
+  the latest front-end port registers, 6 of 20 macro clock pins), and 3 of 8 crossing-report groups.
 
 RTL freeze: the RTL (rtl/ and views/) was frozen at commit ebba4a6 (rst_ck and rst_dfi taken only at edges
 that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um). One change followed,
@@ -35,36 +48,37 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Run 12's figures are from its sign-off run and the own checks of `make signoff` on the final database
+(flow at commit bc21685, extracted parasitics); the bench figures from the same run.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained reads | at most 16 clk_ck a line | 16.0 | testbench `sustained_reads` (`make bench`) |
-| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | testbench `workload` (`make bench`) |
-| verify turnaround | at most 8 clk_ck to the decision | 5 | `make verify-turnaround` |
-| cells | about 50,000 (ceiling 100,000) | 68,077 after global route (4,364 hold buffers after the tree, 1,331 clock-tree cells, 566 clock gates with their clones) | run 11, global route |
-| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 64.8% of the core | run 11, global route, `make utilization` |
-| clk_ck insertion, SS | at most 350 ps | 301 to 341 ps | run 11 tree stage, placement parasitics, `make clock-figures` |
-| clk_dfi / clk_fe insertion, SS | at most 420 ps | 310 to 362 / 364 to 423 ps (clk_fe 3 ps over) | run 11 tree stage |
-| skew within a domain, SS | at most 80 ps | 40 / 52 / 59 ps (clk_ck / clk_dfi / clk_fe, macro clock pins counted) | run 11 tree stage |
-| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -30 to 41 ps; clk_fe with clk_ck -77 to 78 ps | run 11 tree stage |
-| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 370 to 396 ps, mean 383 (TT 272 to 292, mean 282) | run 11 tree stage |
-| macro clock pins | up to 30 ps ahead of their registers | -32 to +18 ps, 13 of 20 within (missed) | run 11 tree stage |
-| setup | 0 ps at every corner | func: SS -111.6 ps (29 endpoints, TNS -0.46 ns), TT +54.5, FF +72.6; shift: +797 ps at SS (run 10, `signoff run`); run 11 after its global route: SS -31.9 ps at one endpoint, the solver's paths met | runs 10 and 11 |
-| hold | 0 ps at every corner | func: SS -6.6, TT -24.4, FF -43.7 ps (316 endpoints at FF, TNS -5.45 ns); shift: SS -24.0, TT -25.2, FF -43.7 ps | run 10, `signoff run` |
-| routing and DRC | clean | 0 router markers; DRC 0 violations (45 of 221 windows); LVS pass | run 10, `signoff run` |
-| static IR drop | at most 2% on each rail | 1.17% (8.2 mV), an estimate: the macro's power is its Liberty's | run 10, `signoff run` |
-| scan shift | every chain | 16 of 16 chains shift on the final netlist, 14,331 flops, 2 lockup latches | run 10 final, `make scan-shift` |
-| four-state reset | no control output unknown after reset | checked from clk_ck cycle 64: none unknown | synthesized netlist, `make reset-fourstate` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 10, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 11's RTL and bench, CI at 5b58b92 |
-| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 10 final, `make vt-mix` |
+| sustained reads | at most 16 clk_ck a line | 16.0 | run 12, `signoff run` (bench `sustained_reads`) |
+| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 12, `signoff run` (bench `workload`) |
+| verify turnaround | at most 8 clk_ck to the decision | 5 | run 12, `make verify-turnaround` |
+| cells | about 50,000 (ceiling 100,000) | 67,993 (4,364 hold buffers after the tree, 566 clock gates with 424 clones) | run 12 final, `make vt-mix` |
+| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 64.7% of the core | run 12 final, `make utilization` |
+| clk_ck insertion, SS | at most 350 ps | 304 to 356 ps (missed by 6) | run 12 final, `make clock-figures` |
+| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 379 / 359 to 455 ps (clk_fe missed) | run 12 final |
+| skew within a domain, SS | at most 80 ps | 52 / 77 / 96 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 12 final |
+| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -25 to 28 ps; clk_fe with clk_ck -130 to 82 ps (missed) | run 12 final, doc/crossing_report.rst |
+| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 371 to 444 ps, mean 387 (TT mean 287, FF 231) | run 12 final |
+| macro clock pins | up to 30 ps ahead of their registers | 14 of 20 within -30 to +5 ps (missed) | run 12 final |
+| setup | 0 ps at every corner | func SS -30.3 ps (4 endpoints, TNS -0.039 ns), TT and FF met; shift met | run 12, `signoff run` |
+| hold | 0 ps at every corner | func SS -26.5, TT -36.1, FF -46.3 ps (313 endpoints at FF); shift SS -16.3, TT -29.9, FF -42.5 ps; output hold met | run 12, `signoff run` |
+| clock-pin slew at TT | at most 60 ps | 70.8 ps on 46 of 14,363 pins (missed) | run 12, `signoff run` |
+| signal slew | Liberty's 320 ps | 118 pins over at SS, 82 at TT, 85 at FF, worst 501 ps (missed) | run 12, `signoff run` |
+| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 12, `signoff run` |
+| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 12, `signoff run` |
+| scan shift | every chain | 16 of 16 chains shift on the final netlist, 14,331 flops, 2 lockup latches | run 12 final, `make scan-shift` |
+| four-state reset | no control output unknown after reset | none unknown from clk_ck cycle 64 | synthesized netlist, `make reset-fourstate` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 12, `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 12, `signoff run` |
+| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 12 final, `make vt-mix` |
 
-The full sign-off run of run 10 (`make signoff`, the flow's scripts at commit 91196b3): `SIGNOFF FAIL`, with
-slack, clocks and electrical failed and mutants open; its figures are in runs/signoff.csv and by class in
-runs/10-second-pass.rst. The rows of run 11 are from its clock-tree stage (placement parasitics, slow corner
-unless stated) and its global route; they are not yet measured on a routed database.
-
-Timing rests on the macro's typical-only Liberty view with a 10% derate, so every figure that involves a
-macro pin is an estimate.
+runs/signoff.csv holds the main figures of run 12's sign-off run (`SIGNOFF_FLAGS=--record`), against which
+later runs are compared. Timing rests on the macro's typical-only Liberty view with a 10% derate, so every
+figure that involves a macro pin is an estimate.
 
 ## Using it
 
@@ -77,19 +91,19 @@ protocol models.
 | `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 8 min 6 s on a clean clone of commit 7bf1531 by .ci/run (against 23 min 40 s for the same parts one after another at commit 78cbdd6); the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` the routed database after the ECO (5_route.odb), and `final` 6_final.odb and 6_final.gds |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` 5_route.odb (with `ECO_APPLY=1` the routed database after the ECO; by default, since run 12's ECO route did not end clean, the routed database unchanged), and `final` 6_final.odb and 6_final.gds |
 | `make flow-status` | each flow stage, up to date or stale with the inputs that changed; it runs nothing |
-| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, per corner the extracted SPEF and a Liberty timing model, and the pin order; `make abstract-check` compares the timing models with the flat block at ten ports (doc/integration.rst) |
-| `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks: `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
+| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, per corner (slow, typical and fast, a session each) the extracted SPEF and a Liberty timing model, and the pin order; `make abstract-check` compares the timing models with the flat block at ten ports (doc/integration.rst) |
+| `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks (`make crossing-report-doc` then copies the crossing report's table to doc/crossing_report.rst): `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
 | `make congestion`, `make wall-wires` | the wires over each macro column, counted on a global route of the placed database and on the routed final database |
 | `make delayed-clock` | every bench run with the clk_fe or clk_dfi root delayed 30 ps, compared line by line with the undelayed run (runs/11-delayed-clock.rst) |
 | `make model` | the Murphi protocol models (outside CI, about 6.5 minutes) |
 | `make picture`, `make picture-final` | the layout pictures, from the placed and the final database |
 
 `build/` holds every result and can be a link to a cache folder. Runs 8 and 10 took 2 minutes for
-synthesis and 8 for placement; run 10 took 5 for the clock trees and 5 for their hold repair, 11 for
-global routing, 2 hours 28 minutes for detailed routing at 12 threads, 4 for the final database and GDS, and
-24 for the full sign-off run at 6 cores.
+synthesis and 8 for placement; run 10 took 5 for the clock trees and 5 for their hold repair. Run 12 took 11
+minutes for global routing at 7 threads, 74 for detailed routing and fill at 13, 3 for the final database and
+GDS, and 22 for `make signoff` at 7 cores (`signoff run` 17.5 of them); its ECO, not applied, took 80 minutes.
 
 A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
@@ -107,15 +121,16 @@ the verify turnaround and the crossing report. Each is shown failing on a bad in
 ## Status
 
 Closed: the specification, interface and review documents (doc/), the protocol models, the reference model
-and its vectors, the whole RTL at full size (frozen), the self-checking testbench with twelve runs, the
+and its vectors, the whole RTL at full size (frozen), the self-checking testbench with seventeen runs, the
 constraints of both modes, scan insertion with 16 chains reordered after the clock tree, the floorplan, power
-grid, placement, clock trees, hold repair one corner a session, routing with no router violation, GDS, and a
-full sign-off run in both modes.
+grid, placement, clock trees, hold repair after the tree one corner and mode a session, routing with no
+router violation, GDS, the hand-off views (the DFI and front-end ports have no arcs in the timing models),
+the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
-Open items are listed in signoff/pending, a row each with its figure. The main ones are setup at the slow
-corner in the key-equation solver, hold at every corner (the ECO stage's incremental route), clock-pin and
-signal slew, the clk_fe clock-tree targets (insertion, skew at its crossings, port latency) and the macro
-clock offsets, and the all-modules mutant bar.
+Open, each a row of signoff/pending with its figure: hold at every corner and the ECO stage's route that
+repairs it, phy_sync's setup against its budget, clock-pin slew at TT, signal slew on four placement-buffer
+nets, the clk_fe clock-tree targets (insertion, skew, the crossings, the latest port registers) and the macro
+clock offsets, the timing models' missing DFI and front-end arcs, and the all-modules mutant bar.
 
 ## Documents
 
@@ -123,4 +138,6 @@ clock offsets, and the all-modules mutant bar.
 - doc/interface.rst: ports, registers, DFI timing and the outcome wherever requests meet.
 - doc/design_review.rst: the review findings and the test or run that covers each.
 - doc/integration.rst: notes for the channel top and the scheduler.
+- doc/crossing_report.rst: the crossing report of the final database (generated).
+- doc/pin_order.csv: the pin order of the final database (generated by `make pin-order-doc`).
 - runs/README.rst: the table of runs and their records.
