@@ -212,47 +212,56 @@ foreach inst $changed {
   }
 }
 set nets [dict merge $nets $split_nets]
+# the cells that an earlier attempt of this session found a pin without access point on (DRT-1231), listed in
+# ECO_FREE: their nets are routed again too
+set freed_cells 0
+if {[file exists $::env(ECO_FREE)]} {
+  set in [open $::env(ECO_FREE)]
+  foreach name [split [string trim [read $in]] \n] {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 997 "ECO: no instance $name of $::env(ECO_FREE)"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+    incr freed_cells
+  }
+  close $in
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 993 "[llength $changed] cells new, resized or moved; [dict size $nets] nets rerouted"
+utl::info FLW 993 "[llength $changed] cells new, resized or moved, $freed_cells cells of earlier attempts freed; [dict size $nets] nets rerouted"
 global_route -end_incremental
 
 # at most eight passes, as the main route is capped too; what is left stands in the DRC report; a pin that
-# the router finds no access to (DRT-1231, on an untouched register beside a new buffer in run 10's try,
-# after 45 minutes) has its net's wires and those of its cell's other nets taken up, and the route runs again
-# the router's messages are kept in a file of their own, since the error it raises names only its number
+# the router finds no access to (DRT-1231, on an untouched register beside a new buffer in runs 10 and 12)
+# ends the session with its cell added to ECO_FREE, and make starts the session again, which then routes
+# that cell's nets too: run 12's retry within one session routed on the failed attempt's wires and ended
+# with 1,338 violations; the router's messages are kept in a file of their own, since the error it raises
+# names only its number
 set route_log $::env(LOG_DIR)/5_4_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
+utl::teeFileBegin $route_log
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
   set in [open $route_log]
   set text [read $in]
   close $in
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
     utl::error FLW 996 "ECO route failed: $message"
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 997 "ECO route: no instance $inst_name after DRT-1231"
-  }
-  global_route -start_incremental
-  set freed 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  global_route -end_incremental
-  utl::warn FLW 998 "ECO route, attempt $attempt: no access to $inst_name/$pin_name, $freed of its nets rerouted"
+  set out [open $::env(ECO_FREE) a]
+  puts $out $inst_name
+  close $out
+  utl::error FLW 999 "ECO route: no access to $inst_name/$pin_name; its cell is added to $::env(ECO_FREE) for the next attempt"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

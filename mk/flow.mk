@@ -170,11 +170,12 @@ ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
-# the ECO is applied only with ECO_APPLY=1: run 12's ECO route hit DRT-1231 in its first pass, and the retry,
-# which starts from the failed attempt's wires, ended its eight passes with 1,338 violations
-# (runs/12-fourth-pass.rst); with 0 the stage takes the detailed route's database as it is, and each line
-# of its recipe after the first is skipped
-ECO_APPLY ?= 0
+# with ECO_APPLY=0 the stage takes the detailed route's database as it is, and each line of its recipe after
+# the first is skipped; run 12's first ECO route hit DRT-1231 in its first pass, and its retry within the same
+# session, on the failed attempt's wires, ended its eight passes with 1,338 violations; a fix session that
+# meets DRT-1231 now ends, and the next one starts again from the routed database with that cell's nets
+# rerouted too, up to five sessions (runs/12-fourth-pass.rst)
+ECO_APPLY ?= 1
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
 FLOW_VARS_eco := ECO_APPLY ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW GRT_LAYER_ADJUSTMENT
@@ -195,12 +196,18 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	for job in $(ECO_SESSIONS); do wait -n || status=1; done; \
 	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
 	[ "$(ECO_APPLY)" = 0 ] || grep -h "FLW-0985\|worst slack\|FLW-0986\|FLW-0987" $(FLOW_LOGS)/5_4_eco_find_*.log
-	[ "$(ECO_APPLY)" = 0 ] || ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
+	[ "$(ECO_APPLY)" = 0 ] || { rm -f $(FLOW_RESULTS)/5_4_eco_free.txt; for attempt in 1 2 3 4 5; do \
+	  ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_FREE=$(abspath $(FLOW_RESULTS))/5_4_eco_free.txt \
 	  ECO_SPEF_SLOW=$(abspath $(FLOW_RESULTS))/5_4_eco_slow-func.spef ECO_SPEF_FAST=$(abspath $(FLOW_RESULTS))/5_4_eco_fast-func.spef \
 	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
 	  ECO_CLOCK_LISTS="$(foreach session,$(filter typical-%,$(ECO_SESSIONS)),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session)_clock.txt)" \
-	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 || (tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1)
+	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 && break; \
+	  cp $(FLOW_LOGS)/5_4_eco_fix.log $(FLOW_LOGS)/5_4_eco_fix_$$attempt.log; \
+	  grep -q "FLW-0999" $(FLOW_LOGS)/5_4_eco_fix.log || { tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1; }; \
+	  grep "FLW-0999" $(FLOW_LOGS)/5_4_eco_fix.log; \
+	  [ $$attempt -lt 5 ] || { echo "eco: no access point in five attempts"; exit 1; }; \
+	done; }
 	[ "$(ECO_APPLY)" = 0 ] || grep "FLW-09[89]" $(FLOW_LOGS)/5_4_eco_fix.log
 
 # the final database, its report and the GDS, from the routed database after the ECO
