@@ -42,19 +42,20 @@ scheduler's own clock. The measured clk_fe port latency at the slow and fast cor
 scheduler's owner after clock tree synthesis. The scheduler's clk_fe at its registers facing the block must
 match it, because both sides count their 1,500 ps front-end budgets from the same clock arrival.
 
-Measured at the 1,083 front-end port registers on run 12's final database (``make clock-figures`` within
-``make signoff`` on a clean checkout of commit bc21685, extracted parasitics, one corner a session):
+Measured at the 1,083 front-end port registers on run 12's final database after the ECO (``make
+clock-figures`` within ``make signoff`` on a clean checkout of commit 0a980c5, extracted parasitics, one
+corner a session):
 
 ======== ========= ========= =========
 corner   least     mean      greatest
 ======== ========= ========= =========
-SS       371 ps    387 ps    444 ps
+SS       372 ps    388 ps    444 ps
 TT       274 ps    287 ps    338 ps
 FF       219 ps    231 ps    278 ps
 ======== ========= ========= =========
 
 At the slow corner the mean and the least lie inside the 380 +/- 40 ps target and the greatest is 4 ps past
-it; the registers past 420 ps sit on the longest gated branches of clk_fe. The scheduler matches the mean, and
+it; 21 of the 1,083 lie outside the window, on the longest gated branches of clk_fe. The scheduler matches the mean, and
 its port budget covers the spread. Run 11's tree stage, with placement parasitics, had measured 370 to 396 ps
 (mean 383); run 10's final database a mean of 455 ps at the slow corner and 270 ps at the fast one.
 
@@ -205,27 +206,27 @@ of the block. An input's setup is the data delay from its pin less the capture c
 pin, plus the register's setup time, over every register it reaches, and its hold the reverse with the
 earliest data. An output's figure is the latest arrival at the pin after the launching edge at the
 constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 12's
-final database with the views of ``make handoff`` at commit bc21685:
+final database after the ECO, with the views of ``make handoff`` at commit 0a980c5:
 
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 port                clock   arc      slow     slow     slow     fast     fast     fast
                                      model    flat     diff.    model    flat     diff.
 =================== ======= ======== ======== ======== ======== ======== ======== ========
-dfi_rddata_w0[5]    clk_dfi setup    none     -152.8   \-       none     -105.1   \-
-dfi_rddata_w0[5]    clk_dfi hold     none     211.5    \-       none     137.9    \-
-fe_wr_data[0]       clk_fe  setup    none     -194.6   \-       none     -127.7   \-
-fe_wr_data[0]       clk_fe  hold     none     260.9    \-       none     163.7    \-
-ahb_hwdata[0]       hclk    setup    -34.2    -34.2    0.0      -28.7    -28.7    0.0
-ahb_hwdata[0]       hclk    hold     149.8    149.8    0.0      89.7     89.7     0.0
-phy_sync            clk_ck  setup    -174.6   -174.6   0.0      -110.7   -110.7   0.0
-phy_sync            clk_ck  hold     213.7    213.7    0.0      136.6    136.6    0.0
-pt_in[0]            clk_pt  setup    -133.3   -133.3   0.0      -92.2    -92.2    0.0
-pt_in[0]            clk_pt  hold     178.7    178.7    0.0      119.1    119.1    0.0
-dfi_wrdata_p0[3]    clk_dfi output   none     461.5    \-       none     258.6    \-
-fe_rdata_data[0]    clk_fe  output   none     580.6    \-       none     332.1    \-
-ahb_hrdata[0]       hclk    output   662.9    664.5    -1.6     358.5    359.5    -1.0
-ahb_hreadyout       hclk    output   361.4    365.6    -4.2     195.4    197.8    -2.4
-pt_out[0]           clk_pt  output   397.9    399.3    -1.4     228.3    229.2    -0.9
+dfi_rddata_w0[5]    clk_dfi setup    none     -153.2   \-       none     -105.4   \-
+dfi_rddata_w0[5]    clk_dfi hold     none     211.9    \-       none     138.3    \-
+fe_wr_data[0]       clk_fe  setup    none     -194.9   \-       none     -127.9   \-
+fe_wr_data[0]       clk_fe  hold     none     261.2    \-       none     164.0    \-
+ahb_hwdata[0]       hclk    setup    -33.9    -33.9    0.0      -28.1    -28.1    0.0
+ahb_hwdata[0]       hclk    hold     149.4    149.4    0.0      89.1     89.1     0.0
+phy_sync            clk_ck  setup    -172.9   -172.9   0.0      -109.1   -109.1   0.0
+phy_sync            clk_ck  hold     212.3    212.3    0.0      135.1    135.1    0.0
+pt_in[0]            clk_pt  setup    -133.3   -133.3   0.0      -92.1    -92.1    0.0
+pt_in[0]            clk_pt  hold     178.7    178.7    0.0      119.0    119.0    0.0
+dfi_wrdata_p0[3]    clk_dfi output   none     461.9    \-       none     258.9    \-
+fe_rdata_data[0]    clk_fe  output   none     581.2    \-       none     332.5    \-
+ahb_hrdata[0]       hclk    output   662.9    664.5    -1.6     358.2    359.2    -1.0
+ahb_hreadyout       hclk    output   361.1    365.3    -4.2     194.9    197.3    -2.4
+pt_out[0]           clk_pt  output   398.2    399.6    -1.4     228.5    229.4    -0.9
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
 Every input arc of the model equals the flat figure, and every output arc it has is within 4.2 ps of it,

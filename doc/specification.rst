@@ -373,24 +373,26 @@ repair after the tree inserts about 4,400 buffers, most of them for the macros' 
 clk_fe that the 80 ps skew allows.
 
 The routed trees come out later than the tree stage measured them. On run 12's final database (extracted
-parasitics, ``make clock-figures`` within ``make signoff``, flow at commit bc21685), at the slow corner:
+parasitics, ``make clock-figures`` within ``make signoff``, flow at commit 0a980c5, after the ECO), at the
+slow corner:
 
 =============================== ================ ================= ==================
 figure                          target           tree stage        final database
 =============================== ================ ================= ==================
 clk_ck insertion                at most 350      301 to 341        304 to 356
-clk_dfi insertion               at most 420      310 to 362        302 to 379
-clk_fe insertion                at most 420      364 to 423        359 to 455
-skew clk_ck / clk_dfi / clk_fe  at most 80       40 / 52 / 59      52 / 77 / 96
-crossings with clk_fe           -80 to 80        -77 to 78         -130 to 82
-clk_fe at the port registers    380 +/- 40       370 to 396        371 to 444
-macro clock pins in window      -30 to +5        13 of 20          14 of 20
+clk_dfi insertion               at most 420      310 to 362        302 to 380
+clk_fe insertion                at most 420      364 to 423        345 to 458
+skew clk_ck / clk_dfi / clk_fe  at most 80       40 / 52 / 59      52 / 78 / 113
+crossings with clk_fe           -80 to 80        -77 to 78         -130 to 83
+clk_fe at the port registers    380 +/- 40       370 to 396        372 to 444
+macro clock pins in window      -30 to +5        13 of 20          13 of 20
 =============================== ================ ================= ==================
 
 The global route's parasitics already read clk_fe's latest register at 452 ps, so the tree stage's
 placement estimate was about 30 ps optimistic on the longest gated branches of clk_fe, and the trees are
 best judged again at the global route. The crossings into and out of clk_fe and three of the four clk_fe
-figures miss; the clk_dfi figures and clk_ck's skew meet theirs.
+figures miss; the clk_dfi figures and clk_ck's skew meet theirs. Before the ECO, whose twins of 14 clock
+drivers moved some gated registers earlier, clk_fe's skew was 96 ps and its earliest register 359 ps.
 
 Port budgets
 ------------
@@ -594,8 +596,8 @@ gaps between its macros. The spine is fullest in its vertical layers (M3 and M5 
 busiest macro row), where the macros' pins meet the spine's registers. The route of run 10 ended with no
 violation, so the 14 um spine and the column spacing stand as planned. Run 12's final database, routed with
 no violation too, carries more over the columns: 1,173 wires on M6 at the busiest cut of the west column and
-1,056 of the east one (62% and 56% of the 1,880 free tracks), and 970 on M6 and 1,009 on M4 across the
-spine (``make wall-wires``).
+1,060 of the east one (62% and 56% of the 1,880 free tracks), and 963 on M6 and 1,038 on M4 across the
+spine (``make wall-wires`` on the final database after the ECO).
 
 Pins. West edge: DFI (189 pins) and clk_ck, rst_n, phy_sync and test (37 pins). East edge: front end (661
 pins). North edge: AHB (84 pins) toward the west half and pt_out (288 pins) spread over the codec's width.

@@ -149,64 +149,99 @@ iteration  violations  minutes
 
 The 1,338 markers are spread over the whole core (shorts 156 / 170 / 83 / 118 / 142 on M2 to M6, end-of-line
 keep-out and spacing, several of them between the trunks' double-spacing nets and the supply rails), not
-only beside the ECO's cells, so they come from the retry's fresh route, not from the edits. The ECO's
-database was therefore not taken: ``ECO_APPLY`` (mk/flow.mk) is 0, and the stage passes the detailed route's
-database on unchanged. Two causes stay open: why a register beside a padded new cell loses its access point,
-and why the retry does not keep the wires; the next try should write the database before the detailed route
-and, on DRT-1231, start a new session from it with the failing cell's nets taken up as well, instead of
-routing on the failed attempt's wires.
+only beside the ECO's cells, so they come from the retry's fresh route, not from the edits. A new detailed
+route on that database, in a session of its own at 8 threads, had not ended its first pass after 25 minutes
+and was stopped. The ECO's database was not taken at first: ``ECO_APPLY=0`` passed the detailed route's
+database on unchanged, and the first sign-off run below was made on it.
+
+The second try changes only what happens after DRT-1231: the fix session ends (FLW-0999) with the cell
+added to a list (``5_4_eco_free.txt``), and make starts the session again from the routed database, which
+makes the same edits and reroutes that cell's nets as well (mk/flow.mk, up to five sessions). The router is
+deterministic, so the first session met the same pin at the same point; the second routed clean:
+
+::
+
+    [ERROR FLW-0999] ECO route: no access to u_decoder.u_correct.g_slot\[0\].g_beat\[2\].word\[20\]$_DFF_P_/D; its cell is added to .../5_4_eco_free.txt for the next attempt
+    [INFO FLW-0993] 670 cells new, resized or moved, 1 cells of earlier attempts freed; 1176 nets rerouted
+
+=========  ==========  =========
+iteration  violations  minutes
+=========  ==========  =========
+0          4,528       8.3
+1          844         7.9
+2          721         4.6
+3          72          7.9
+4          9           8.6
+5          1           0.0
+6          1           0.0
+7          0           2.0
+=========  ==========  =========
+
+Its detailed route took 39 min 24 s at 13 threads, and the whole stage, both sessions and the find sessions,
+54 min 41 s. The wires of every unchanged net were kept: the first pass counted 4,528 violations, against
+36,890 in the full route's first pass. Why a register one free site away from a new buffer loses its pin's
+access point is not known; the restart makes it harmless. ``ECO_APPLY`` is 1 again, and ``make final``
+rebuilt the final database from the ECO's (2 min 45 s).
 
 Final database and sign-off
 ---------------------------
 
-``make final`` wrote ``6_final.odb`` and the GDS from the detailed route's database in 2 min 46 s. The full
-sign-off run was then made as the release run: ``make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` on a
-clean clone of commit bc21685 with build/ linked to the kept results, where every flow stage was up to date
-by content, so only ``signoff run`` and the own checks ran (``signoff run`` 17.5 minutes). Its verdict:
+Both sign-off runs were made as release runs: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with
+build/ linked to the kept results, where every flow stage was up to date by content, so only ``signoff run``
+and the own checks ran. The first, on a clean clone of bc21685 at 7 cores (``signoff run`` 17.5 minutes), timed
+the detailed route's database without the ECO; the second, the release run, on a clean clone of 0a980c5 at 12
+cores (``signoff run`` 12 minutes, ``make signoff`` 16 min 19 s), the database after the ECO. Both end:
 
 ::
 
     SIGNOFF OPEN anthem_wve (not signed off): 24 passed; open: mutants, slack, clocks, electrical
 
-Passed: lock, placement, size, structure, grid, design, crossings, equivalence, macros, LVS, parasitics,
-corners, power, coverage, bench (17 of 17), IR drop, exceptions, constrained, sdc, routing, gatesim (24 of 24),
-DRC (0 violations in the 45 windows the deck ran), rtl and goals. Open, each with its row in signoff/pending:
+Passed in both: lock, placement, size, structure, grid, design, crossings, equivalence, macros, LVS,
+parasitics, corners, power, coverage, bench (17 of 17), IR drop, exceptions, constrained, sdc, routing,
+gatesim (24 of 24), DRC (0 violations in the 45 windows the deck ran), rtl and goals. Open, each with its row
+in signoff/pending:
 
-=================  ==========================================================================================
-check              run 12
-=================  ==========================================================================================
-setup, func, SS    -30.3 ps at phy_sync's pin register; -4.8, -3.3 and -0.9 ps at an encoder parity register
-                   and two corrector output registers; 4 of 30,070 endpoints, TNS -0.039 ns (run 10: -111.6)
-setup, TT and FF   met; shift met at every corner
-hold, func         SS -26.5 ps (29 endpoints), TT -36.1 (98), FF -46.3 (313); run 10: -6.6 / -24.4 / -43.7
-hold, shift        SS -16.3 ps (19), TT -29.9 (92), FF -42.5 (321); run 10: -4.9 / -24.4 / -43.7
-output hold        met at every corner in both modes (run 10: -24.0 to -26.5 ps on the AHB outputs in shift)
-clock-pin slew     70.8 ps at TT against 60 on 46 of 14,363 pins (run 10: 164.7 ps on 119)
-dividers           the root buffer passed, and their offset under [[timing.offset]] was accepted
-signal slew        118 pins over 320 ps at SS, 82 at TT, 85 at FF, worst 501 ps (run 10: 310, 118, 140; 524)
-mutants            25 of 30 (26 needed), 20 of 20 in control logic
-=================  ==========================================================================================
+=================  ================================  ==========================================
+check              without the ECO (bc21685)         after the ECO, release (0a980c5)
+=================  ================================  ==========================================
+setup, func, SS    -30.3 ps (4 endpoints)            -30.8 ps at phy_sync; -1.2 ps at a corrector
+                                                     output register (2 endpoints)
+setup, TT and FF   met; shift met                    met (TT +17.5, FF +43.6); shift met
+hold, func         SS -26.5 (29), TT -36.1 (98),     SS +4.8, TT -2.7 (3), FF -9.2 ps (58, TNS
+                   FF -46.3 ps (313)                 -0.185 ns)
+hold, shift        SS -16.3 (19), TT -29.9 (92),     SS +3.2, TT -2.7 (2), FF -9.2 ps (55)
+                   FF -42.5 ps (321)
+output hold        met                               met
+clock-pin slew TT  70.8 ps on 46 pins                62.8 ps on 3 of 14,363 pins
+signal slew        118 / 82 / 85 pins (SS/TT/FF),    124 / 88 / 89 pins, worst 501 ps
+                   worst 501 ps
+mutants            25 of 30                          25 of 30 (26 needed), 20 of 20 in control
+=================  ================================  ==========================================
 
-The hold misses are the ones the ECO's find sessions listed (the ECO is not applied): at FF the write
-buffer's macro write pins (about 50 ps of hold in the macro's view), the front end's line registers on
-their scan inputs, the address registers, and the crossings from clk_ck and clk_dfi into clk_fe, whose
-skew at SS reaches -130 ps (doc/crossing_report.rst). 68 of the 118 slew misses are on one net, a BUFx6f
-placement buffer driving 70 AO22 inputs between x = 64 and 83 um, and 20 on three other placement-buffer nets.
+Run 10 had setup -111.6 ps, hold -43.7 ps at FF on 316 endpoints, clock-pin slew 164.7 ps on 119 pins and 310
+slew pins. The dividers' root buffer passed the clocks check, and their offset under [[timing.offset]] was
+accepted. The hold misses left after the ECO are paths its find sessions saw with less than the 3 ps margin
+or that its buffers did not quite cover once routed, the worst from u_frontend.decoded_data into the line
+registers at FF (-9.2 ps); a second ECO round would take them. 68 of the slew misses are on one net, a
+BUFx6f placement buffer driving 70 AO22 inputs between x = 64 and 83 um, and 20 on three other
+placement-buffer nets; the ECO does not repair slew.
 
-The own checks on the same database: scan shift passes (16 of 16 chains, 14,331 flops), the four-state reset
-passes, Vt mix 0% SLVT, utilization 64.7% of the core with macros (53.3% cells alone), verify turnaround 5
-clk_ck; the clock figures miss 12 targets at the slow corner (doc/specification.rst, Clock trees as built)
-and the crossing report 3 of its 8 groups (doc/crossing_report.rst). runs/signoff.csv was renewed by this run:
-setup -0.030 ns, hold -0.046 ns, 742,148 um of wire, 10,878 um2 of cells, 59.5 mW, 76,547 timed endpoints.
+The own checks on the release database: scan shift passes (16 of 16 chains, 14,331 flops), the four-state
+reset passes, Vt mix 0% SLVT, utilization 65.0% of the core with macros (53.5% cells alone), verify
+turnaround 5 clk_ck; the clock figures miss 13 targets at the slow corner (doc/specification.rst, Clock
+trees as built) and the crossing report 3 of its 8 groups (doc/crossing_report.rst: skew into clk_fe from
+clk_ck and clk_dfi, -130 and -119 ps, with hold at FF -3.3 ps from clk_dfi, and out of clk_fe into clk_ck,
+83 ps). runs/signoff.csv was renewed by the release run: setup -0.031 ns, hold -0.009 ns, 744,080 um of
+wire, 10,930 um2 of cells, 59.6 mW, 76,574 timed endpoints, IR drop 1.16% (8.1 mV), an estimate.
 
 Hand-off views
 --------------
 
-``make handoff`` built every view from this final database, now with a Liberty model and SPEF at the typical
+``make handoff`` built every view from the release database, now with a Liberty model and SPEF at the typical
 corner too, one corner a session. ``make abstract-check`` finds every input arc equal to the flat block and
 every output arc within 4.2 ps (the AHB outputs, 25 to 32 ps early on run 10's views, now agree); the DFI and
 front-end ports still have no arcs (doc/integration.rst). The pin order (1,548 ports) passed its check and was
-copied to doc/pin_order.csv. The routed macro walls carry 1,173 and 1,056 wires on M6 at their busiest cuts,
+copied to doc/pin_order.csv. The routed macro walls carry 1,173 and 1,060 wires on M6 at their busiest cuts,
 62% and 56% of the free tracks (``make wall-wires``). The layout picture (``make picture-final``, now the
 cells, macros and routed clock nets with a ruler at each band edge) is doc/images/final.png.
 
@@ -214,17 +249,17 @@ Figures
 -------
 
 =================================  ==============  =================================================
-figure                             run 10          run 12
+figure                             run 10          run 12, release database
 =================================  ==============  =================================================
-cells (no taps or fill)            73,528          67,993
-cells and macros in the core       66.7%           64.7%
-hold buffers                       9,939           4,364 (after the tree; no ECO)
-detailed route                     2 h 24 min      1 h 11 min
-wire                               745,731 um      742,147 um
-setup WNS at SS, func              -111.6 ps       -30.3 ps
-hold WNS at FF, func               -43.7 ps        -46.3 ps
-clock-pin slew at TT               164.7 ps        70.8 ps
-signal slew over 320 ps at SS      310 pins        118 pins
-power                              59.2 mW         59.5 mW
+cells (no taps or fill)            73,528          68,661
+cells and macros in the core       66.7%           65.0%
+hold buffers                       9,939           5,018 (4,364 after the tree, 654 in the ECO)
+detailed route                     2 h 24 min      1 h 11 min, and 39 min for the ECO's
+wire                               745,731 um      744,080 um
+setup WNS at SS, func              -111.6 ps       -30.8 ps
+hold WNS at FF, func               -43.7 ps        -9.2 ps
+clock-pin slew at TT               164.7 ps        62.8 ps
+signal slew over 320 ps at SS      310 pins        124 pins
+power                              59.2 mW         59.6 mW
 IR drop                            1.17%           1.16% (8.1 mV; limit 2% a rail), an estimate
 =================================  ==============  =================================================

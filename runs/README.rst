@@ -20,7 +20,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 9     clock tree       --          --            --          not run   --     --                   `<09-clock-tree-trials.rst>`_
 10    sign-off run     -111.6      -0.46         -43.7       0         0      73,528 cells, 66.7%  `<10-second-pass.rst>`_
 11    global route     -31.9       -0.03         --          0         --     68,077 cells, 64.8%  `<11-third-pass.rst>`_
-12    sign-off run     -30.3       -0.04         -46.3       0         0      67,993 cells, 64.7%  `<12-fourth-pass.rst>`_
+12    sign-off run     -30.8       -0.03         -9.2        0         0      68,661 cells, 65.0%  `<12-fourth-pass.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -51,7 +51,7 @@ database; overflow is the global route's after 20% of each layer was held back (
 simulation).
 
 Run 12 takes run 11's placement and trees (their stamps up to date) through a new global route, with the
-clock rule taken off the nets that clock gates drive, a detailed route that converged in 71 minutes, an ECO
-stage whose route did not end clean and is therefore not applied, the final database and the full sign-off
-run, made from a clean checkout as the release run. Its columns are the sign-off run's, as for run 10; its
+clock rule taken off the nets that clock gates drive, a detailed route that converged in 71 minutes, the ECO
+stage (its route clean in a second session after DRT-1231 ended the first), the final database and the full
+sign-off run, made from a clean checkout as the release run. Its columns are that run's, as for run 10; its
 record is `<12-fourth-pass.rst>`_, and its crossing report is doc/crossing_report.rst.

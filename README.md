@@ -16,27 +16,26 @@ and south edges.
 
 ## Release 1.0: not signed off
 
-Release 1.0 is the git tag `1.0`. Its sign-off run is run 12's (runs/12-fourth-pass.rst): `make signoff` on
-a clean checkout of commit bc21685, with every flow stage up to date by content, gave
+Release 1.0 is the git tag `1.0`. Its sign-off run is run 12's release run (runs/12-fourth-pass.rst):
+`make signoff` on a clean checkout of commit 0a980c5, with every flow stage up to date by content, gave
 
     SIGNOFF OPEN anthem_wve (not signed off): 24 passed; open: mutants, slack, clocks, electrical
 
 so the block is **not signed off**, and `signoff run --release` was not run. The release is the best routed
-database: run 12's detailed route, with no router violation, DRC clean in the deck's windows, LVS and IR drop
-passed. The commits after bc21685 up to the tag change documents and records only. Every miss stands in
-signoff/pending with its figure and cause:
+database: run 12's detailed route with its ECO, no router violation, DRC clean in the deck's windows, LVS and
+IR drop passed. The commits after 0a980c5 up to the tag change documents and records only. Every miss stands
+in signoff/pending with its figure and cause:
 
-- setup at SS, func: -30.3 ps at phy_sync's pin register, whose budget (0 to 667 ps on clk_ck's 833 ps
-  period) no buffer chain fits at SS and FF together (row `phy_sync_budget`), and three registers within
-  5 ps;
-- hold: func -26.5 / -36.1 / -46.3 ps and shift -16.3 / -29.9 / -42.5 ps at SS / TT / FF, because the ECO
-  that repairs it on the routed database did not route clean (DRT-1231, then 1,338 violations) and is not
-  applied (`ECO_APPLY=0`);
-- clock-pin slew at TT: 70.8 ps against 60 on 46 pins (the ECO's twins for their drivers are not applied);
-- signal slew: 118 pins over 320 ps at SS, 68 of them on one placement buffer's net;
+- setup at SS, func: -30.8 ps at phy_sync's pin register, whose budget (0 to 667 ps on clk_ck's 833 ps
+  period) no buffer chain fits at SS and FF together (row `phy_sync_budget`), and -1.2 ps at one more register;
+- hold: func TT -2.7 ps (3 endpoints) and FF -9.2 ps (58), shift alike; SS met; left by the ECO, which took
+  the misses from -46.3 ps on 313 endpoints;
+- clock-pin slew at TT: 62.8 ps against 60 on 3 of 14,363 pins;
+- signal slew: 124 pins over 320 ps at SS, 68 of them on one placement buffer's net;
 - mutants: 25 of 30 caught, 26 needed;
-- own targets: 12 clock-tree figures at SS (clk_fe insertion and skew, the crossings into and out of clk_fe,
-  the latest front-end port registers, 6 of 20 macro clock pins), and 3 of 8 crossing-report groups.
+- own targets: 13 clock-tree figures at SS (clk_ck's latest register, clk_fe insertion and skew, the
+  crossings into and out of clk_fe, the latest front-end port registers, 7 of 20 macro clock pins), and 3 of
+  8 crossing-report groups.
 
 RTL freeze: the RTL (rtl/ and views/) was frozen at commit ebba4a6 (rst_ck and rst_dfi taken only at edges
 that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um). One change followed,
@@ -48,26 +47,26 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Run 12's figures are from its sign-off run and the own checks of `make signoff` on the final database
-(flow at commit bc21685, extracted parasitics); the bench figures from the same run.
+Run 12's figures are from its release sign-off run and the own checks of `make signoff` on the final
+database after the ECO (flow at commit 0a980c5, extracted parasitics); the bench figures from the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained reads | at most 16 clk_ck a line | 16.0 | run 12, `signoff run` (bench `sustained_reads`) |
 | 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 12, `signoff run` (bench `workload`) |
 | verify turnaround | at most 8 clk_ck to the decision | 5 | run 12, `make verify-turnaround` |
-| cells | about 50,000 (ceiling 100,000) | 67,993 (4,364 hold buffers after the tree, 566 clock gates with 424 clones) | run 12 final, `make vt-mix` |
-| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 64.7% of the core | run 12 final, `make utilization` |
+| cells | about 50,000 (ceiling 100,000) | 68,661 (5,018 hold buffers: 4,364 after the tree and 654 in the ECO; 566 clock gates with 424 clones) | run 12 final, `make vt-mix` |
+| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 65.0% of the core | run 12 final, `make utilization` |
 | clk_ck insertion, SS | at most 350 ps | 304 to 356 ps (missed by 6) | run 12 final, `make clock-figures` |
-| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 379 / 359 to 455 ps (clk_fe missed) | run 12 final |
-| skew within a domain, SS | at most 80 ps | 52 / 77 / 96 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 12 final |
-| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -25 to 28 ps; clk_fe with clk_ck -130 to 82 ps (missed) | run 12 final, doc/crossing_report.rst |
-| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 371 to 444 ps, mean 387 (TT mean 287, FF 231) | run 12 final |
-| macro clock pins | up to 30 ps ahead of their registers | 14 of 20 within -30 to +5 ps (missed) | run 12 final |
-| setup | 0 ps at every corner | func SS -30.3 ps (4 endpoints, TNS -0.039 ns), TT and FF met; shift met | run 12, `signoff run` |
-| hold | 0 ps at every corner | func SS -26.5, TT -36.1, FF -46.3 ps (313 endpoints at FF); shift SS -16.3, TT -29.9, FF -42.5 ps; output hold met | run 12, `signoff run` |
-| clock-pin slew at TT | at most 60 ps | 70.8 ps on 46 of 14,363 pins (missed) | run 12, `signoff run` |
-| signal slew | Liberty's 320 ps | 118 pins over at SS, 82 at TT, 85 at FF, worst 501 ps (missed) | run 12, `signoff run` |
+| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 380 / 345 to 458 ps (clk_fe missed) | run 12 final |
+| skew within a domain, SS | at most 80 ps | 52 / 78 / 113 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 12 final |
+| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -25 to 28 ps; clk_fe with clk_ck -130 to 83 ps (missed) | run 12 final, doc/crossing_report.rst |
+| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 372 to 444 ps, mean 388, 21 of 1,083 outside (TT mean 287, FF 231) | run 12 final |
+| macro clock pins | up to 30 ps ahead of their registers | 13 of 20 within -30 to +5 ps (missed) | run 12 final |
+| setup | 0 ps at every corner | func SS -30.8 ps (2 endpoints, TNS -0.032 ns), TT +17.5, FF +43.6 ps; shift met | run 12, `signoff run` |
+| hold | 0 ps at every corner | func SS +4.8, TT -2.7, FF -9.2 ps (58 endpoints at FF, TNS -0.185 ns); shift SS +3.2, TT -2.7, FF -9.2 ps; output hold met | run 12, `signoff run` |
+| clock-pin slew at TT | at most 60 ps | 62.8 ps on 3 of 14,363 pins (missed) | run 12, `signoff run` |
+| signal slew | Liberty's 320 ps | 124 pins over at SS, 88 at TT, 89 at FF, worst 501 ps (missed) | run 12, `signoff run` |
 | routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 12, `signoff run` |
 | static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 12, `signoff run` |
 | scan shift | every chain | 16 of 16 chains shift on the final netlist, 14,331 flops, 2 lockup latches | run 12 final, `make scan-shift` |
@@ -76,7 +75,7 @@ Run 12's figures are from its sign-off run and the own checks of `make signoff` 
 | mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 12, `signoff run` |
 | Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 12 final, `make vt-mix` |
 
-runs/signoff.csv holds the main figures of run 12's sign-off run (`SIGNOFF_FLAGS=--record`), against which
+runs/signoff.csv holds the main figures of run 12's release sign-off run (`SIGNOFF_FLAGS=--record`), against which
 later runs are compared. Timing rests on the macro's typical-only Liberty view with a 10% derate, so every
 figure that involves a macro pin is an estimate.
 
@@ -91,7 +90,7 @@ protocol models.
 | `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 10 min 53 s on a clean clone of commit 770664e by .ci/run, beside an ECO run of the flow (8 min 6 s alone at commit 7bf1531, against 23 min 40 s for the same parts one after another at commit 78cbdd6); the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` 5_route.odb (with `ECO_APPLY=1` the routed database after the ECO; by default, since run 12's ECO route did not end clean, the routed database unchanged), and `final` 6_final.odb and 6_final.gds |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` 5_route.odb, the routed database after the ECO (with `ECO_APPLY=0` the routed database unchanged), and `final` 6_final.odb and 6_final.gds |
 | `make flow-status` | each flow stage, up to date or stale with the inputs that changed; it runs nothing |
 | `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, per corner (slow, typical and fast, a session each) the extracted SPEF and a Liberty timing model, and the pin order; `make abstract-check` compares the timing models with the flat block at ten ports (doc/integration.rst) |
 | `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks (`make crossing-report-doc` then copies the crossing report's table to doc/crossing_report.rst): `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
@@ -103,7 +102,8 @@ protocol models.
 `build/` holds every result and can be a link to a cache folder. Runs 8 and 10 took 2 minutes for
 synthesis and 8 for placement; run 10 took 5 for the clock trees and 5 for their hold repair. Run 12 took 11
 minutes for global routing at 7 threads, 74 for detailed routing and fill at 13, 3 for the final database and
-GDS, and 22 for `make signoff` at 7 cores (`signoff run` 17.5 of them); its ECO, not applied, took 80 minutes.
+GDS, 55 for the ECO (its find sessions, a fix session that met DRT-1231 and the one that routed clean), and
+16 for `make signoff` at 12 cores (`signoff run` 12 of them).
 
 A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
@@ -127,8 +127,8 @@ grid, placement, clock trees, hold repair after the tree one corner and mode a s
 router violation, GDS, the hand-off views (the DFI and front-end ports have no arcs in the timing models),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
-Open, each a row of signoff/pending with its figure: hold at every corner and the ECO stage's route that
-repairs it, phy_sync's setup against its budget, clock-pin slew at TT, signal slew on four placement-buffer
+Open, each a row of signoff/pending with its figure: hold at TT and FF after the ECO, the ECO's access-point
+restart, phy_sync's setup against its budget, clock-pin slew at TT, signal slew on four placement-buffer
 nets, the clk_fe clock-tree targets (insertion, skew, the crossings, the latest port registers) and the macro
 clock offsets, the timing models' missing DFI and front-end arcs, and the all-modules mutant bar.
 
