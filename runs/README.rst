@@ -21,6 +21,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 10    sign-off run     -111.6      -0.46         -43.7       0         0      73,528 cells, 66.7%  `<10-second-pass.rst>`_
 11    global route     -31.9       -0.03         --          0         --     68,077 cells, 64.8%  `<11-third-pass.rst>`_
 12    sign-off run     -30.8       -0.03         -9.2        0         0      68,661 cells, 65.0%  `<12-fourth-pass.rst>`_
+13    sign-off run     -30.7       -0.03         -47.3       0         0      69,431 cells, 65.4%  `<13-eco-rounds.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -55,3 +56,8 @@ clock rule taken off the nets that clock gates drive, a detailed route that conv
 stage (its route clean in a second session after DRT-1231 ended the first), the final database and the full
 sign-off run, made from a clean checkout as the release run. Its columns are that run's, as for run 10; its
 record is `<12-fourth-pass.rst>`_, and its crossing report is doc/crossing_report.rst.
+
+Run 13 takes run 12's detailed route through an ECO stage of two rounds, which also split slew nets and
+loaded clock stages, then the final database and the full sign-off run; its columns are that run's, as for
+run 12. Its hold was far worse than run 12's, so its change was reverted and run 12's release database
+stays the best; the record gives the causes, `<13-eco-rounds.rst>`_.

@@ -37,6 +37,13 @@ in signoff/pending with its figure and cause:
   crossings into and out of clk_fe, the latest front-end port registers, 7 of 20 macro clock pins), and 3 of
   8 crossing-report groups.
 
+After the tag, run 13 (runs/13-eco-rounds.rst, commit 07dfb63) tried an ECO of two rounds that also split
+slew nets and loaded clock stages. It met the clock-pin slew bar at TT, but its sign-off run (`make signoff`
+on a clean clone of 07dfb63) gave SIGNOFF FAIL with hold at -47.3 ps at FF on 325 endpoints and -29.6 ps at
+SS, 175 slew pins at SS, and clk_fe 35 ps later throughout, so commit 52ca421 reverted it. The flow at the
+head of the branch makes the release database again: `make final` from the restored ECO database rebuilt a
+final database identical to run 12's.
+
 RTL freeze: the RTL (rtl/ and views/) was frozen at commit ebba4a6 (rst_ck and rst_dfi taken only at edges
 that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um). One change followed,
 for a reason from sign-off: commit 630da56 registers the key-equation solver's multiplier operand a cycle
@@ -127,8 +134,8 @@ grid, placement, clock trees, hold repair after the tree one corner and mode a s
 router violation, GDS, the hand-off views (the DFI and front-end ports have no arcs in the timing models),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
-Open, each a row of signoff/pending with its figure: hold at TT and FF after the ECO, the ECO's access-point
-restart, phy_sync's setup against its budget, clock-pin slew at TT, signal slew on four placement-buffer
+Open, each a row of signoff/pending with its figure and the attempts made (run 13's ECO in two rounds among
+them): hold at TT and FF after the ECO, the ECO's access-point restart, phy_sync's setup against its budget, clock-pin slew at TT, signal slew on four placement-buffer
 nets, the clk_fe clock-tree targets (insertion, skew, the crossings, the latest port registers) and the macro
 clock offsets, the timing models' missing DFI and front-end arcs, and the all-modules mutant bar.
 
