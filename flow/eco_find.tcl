@@ -1,6 +1,8 @@
-# the hold misses of the routed database, one corner and one mode a session, with extracted parasitics:
-# ECO_CORNER slow, typical or fast, ECO_MODE func or shift; reads ECO_IN and writes the endpoints to ECO_LIST;
-# at the typical corner also the drivers of clock pins whose slew exceeds ECO_CLOCK_SLEW, to ECO_CLOCK_LIST
+# the misses of the routed database, one corner and one mode a session, with extracted parasitics:
+# ECO_CORNER slow, typical or fast, ECO_MODE func or shift; reads ECO_IN and writes the hold endpoints to
+# ECO_LIST and the pins whose slew exceeds ECO_SLEW_LIMIT to ECO_SLEW_LIST; to ECO_CLOCK_LIST, at the typical
+# corner the drivers of clock pins whose slew exceeds ECO_CLOCK_SLEW, and at the slow corner in functional
+# mode the clock drivers that make registers late (ECO_LATE_CK, ECO_LATE_DIVIDED)
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 foreach name {RESULTS_DIR REPORTS_DIR LOG_DIR OBJECTS_DIR} {
   set keep($name) $::env($name)
@@ -76,4 +78,118 @@ if {$::env(ECO_CORNER) eq "typical"} {
   }
   close $out
   utl::info FLW 987 "$count clock pins over $::env(ECO_CLOCK_SLEW) ps at the typical corner"
+}
+
+# signal pins over ECO_SLEW_LIMIT, below Liberty's 320 ps by a margin for the sign-off extraction: a design
+# limit of that value is tightened for this report only, after the lists above
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set report $::env(ECO_SLEW_LIST).rpt
+sta::redirect_file_begin $report
+report_check_types -max_slew -violators -digits 1
+sta::redirect_file_end
+set in [open $report]
+set found {}
+set ports 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    # a port's slew follows the load that the constraints give it, which no cell of the block changes
+    if {[string first / $pin] < 0} {
+      incr ports
+      continue
+    }
+    if {![dict exists $found $pin] || [dict get $found $pin] < $slew} {
+      dict set found $pin $slew
+    }
+  }
+}
+close $in
+set out [open $::env(ECO_SLEW_LIST) w]
+dict for {pin slew} $found {
+  puts $out [format "%s %.1f %s %s" $pin $slew $::env(ECO_CORNER) $::env(ECO_MODE)]
+}
+close $out
+utl::info FLW 988 "[dict size $found] pins over $::env(ECO_SLEW_LIMIT) ps of slew, and $ports ports left out"
+
+# at the slow corner in functional mode, the clock drivers behind registers and macro clock pins that the
+# clock reaches later than ECO_LATE_CK (clk_ck) or ECO_LATE_DIVIDED (clk_dfi, clk_fe) ps: walking from such a
+# sink towards the root through buffers and clock gates, each leaf driver with at least ECO_CLOCK_FANOUT loads
+# whose stage, from its input to the sink's side of its net, takes more than ECO_CLOCK_STAGE ps; run 12's
+# latest clk_fe registers sat behind leaf buffers of 19 clock gates with a stage of 115 ps
+proc arrival_of {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {1e12 * [$path arrival]}]
+}
+if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
+  set late [dict create clk_ck $::env(ECO_LATE_CK) clk_dfi $::env(ECO_LATE_DIVIDED) clk_fe $::env(ECO_LATE_DIVIDED)]
+  set drivers {}
+  set late_sinks 0
+  dict for {name limit} $late {
+    set clock [get_clocks $name]
+    set edge [expr {1e12 * [$clock time rise]}]
+    set sinks [all_registers -clock_pins -edge_triggered -rise_clock $name]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $name] >= 0} {
+          lappend sinks $pin
+        }
+      }
+    }
+    foreach sink $sinks {
+      set arrival [arrival_of $sink]
+      if {$arrival eq "" || $arrival - $edge <= $limit} continue
+      incr late_sinks
+      set pin $sink
+      while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|ICG)} [get_property $cell ref_name]]} break
+        set input ""
+        foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[get_name $candidate] in {A CLK}} {
+            set input $candidate
+          }
+        }
+        if {$input eq ""} break
+        set from [arrival_of $input]
+        set to [arrival_of $pin]
+        if {$from eq "" || $to eq ""} break
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set fanout [llength $loads]
+        set stage [expr {$to - $from}]
+        # the database's name, which the fix session looks up
+        set key [[sta::sta_to_db_inst $cell] getName]
+        # only a leaf stage, whose loads are all registers, clock gates or macros: run 13's second round twinned
+        # the top of clk_fe's gated tree, whose twin loaded the net that feeds all of clk_fe
+        set leaf 1
+        foreach load $loads {
+          set master [[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster]
+          if {![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            set leaf 0
+          }
+        }
+        if {$leaf && $fanout >= $::env(ECO_CLOCK_FANOUT) && $stage > $::env(ECO_CLOCK_STAGE) &&
+            (![dict exists $drivers $key] || [lindex [dict get $drivers $key] 0] < $stage)} {
+          dict set drivers $key [list $stage [get_full_name $sink] [expr {$arrival - $edge}]]
+        }
+        set pin $input
+      }
+    }
+  }
+  set out [open $::env(ECO_CLOCK_LIST) w]
+  dict for {name entry} $drivers {
+    lassign $entry stage sink latency
+    puts $out [format "%s %.1f %s %.1f" $name $stage $sink $latency]
+  }
+  close $out
+  utl::info FLW 989 "$late_sinks clock sinks later than their limit, [dict size $drivers] clock drivers with a stage over $::env(ECO_CLOCK_STAGE) ps behind them"
 }

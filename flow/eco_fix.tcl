@@ -1,11 +1,14 @@
-# hold ECO on the routed database: hold buffers at the endpoints that the one-corner sessions of
-# eco_find.tcl list, where the slow corner's setup leaves room, then an incremental route and fill; reads
-# ECO_IN and the lists in ECO_LISTS, writes ECO_OUT
+# one round of the ECO on the routed database, from the lists of the one-corner sessions of eco_find.tcl:
+# sizing for setup, a twin for each clock driver that ECO_CLOCK_LISTS names, the loads of each net in
+# ECO_SLEW_LISTS split by buffers, hold buffers at the endpoints of ECO_LISTS where the slow corner's setup
+# leaves room, then an incremental route and fill; the last round places hold buffers alone; reads ECO_IN,
+# writes ECO_OUT; new cells' names begin with eco and the round, ECO_ROUND
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 flow_load $::env(ECO_IN) $::env(ECO_SDC)
 source $::env(PROJECT_ROOT)/flow/final_pre.tcl
 set block [ord::get_db_block]
 set locked {}
+set round $::env(ECO_ROUND)
 
 # a pin by its full name: brackets in the instance's name are taken as they are, and a bus pin's index as
 # an index (a macro's raddr_in[3])
@@ -93,23 +96,49 @@ foreach list $::env(ECO_CLOCK_LISTS) {
   close $in
 }
 set split_nets {}
-set twins 0
-foreach name [dict keys $clock_drivers] {
-  set driver [$block findInst $name]
-  if {$driver eq "NULL"} {
-    utl::error FLW 981 "clock driver $name not found"
-  }
+
+# the output pin of an instance that drives a net, or an empty string
+proc driving_iterm {inst} {
   set output ""
-  foreach iterm [$driver getITerms] {
+  foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set output $iterm
     }
   }
-  set net [$output getNet]
-  if {[llength [$net getBTerms]]} {
-    utl::warn FLW 982 "clock net [$net getName] reaches a port and is not split"
-    continue
+  return $output
+}
+
+# a twin of a driver, of its own master, named NAME, placed at the centre of LOADS ({iterm x y} each), which
+# move to a new net of the sigtype given; the driver's input nets gain the twin as a load; every net touched
+# is noted for the route
+proc make_twin {driver output loads name sigtype} {
+  set twin [odb::dbInst_create $::block [$driver getMaster] $name]
+  set cx [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+  set cy [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+  $twin setLocation $cx $cy
+  $twin setPlacementStatus PLACED
+  foreach iterm [$driver getITerms] {
+    set input_net [$iterm getNet]
+    if {$iterm eq $output || $input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
+    [$twin findITerm [[$iterm getMTerm] getName]] connect $input_net
+    dict set ::split_nets [$input_net getName] $input_net
   }
+  set twin_net [odb::dbNet_create $::block ${name}_net]
+  $twin_net setSigType $sigtype
+  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  set net [$output getNet]
+  dict set ::split_nets [$net getName] $net
+  dict set ::split_nets [$twin_net getName] $twin_net
+  return $twin
+}
+
+# a net's load pins with their centres, {iterm x y} each
+proc net_loads {net output} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {$iterm ne $output} {
@@ -117,6 +146,29 @@ foreach name [dict keys $clock_drivers] {
       lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  return $loads
+}
+
+# the last round mends hold alone, since every twin speeds paths up after the hold lists are drawn, and no
+# later round would time them (run 13: hold -47.3 ps at FF after a last round with twins)
+set last [expr {$round == $::env(ECO_ROUNDS)}]
+if {$last} {
+  set clock_drivers {}
+  utl::info FLW 976 "round $round of $::env(ECO_ROUNDS): hold buffers only"
+}
+set twins 0
+foreach name [dict keys $clock_drivers] {
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} {
+    utl::error FLW 981 "clock driver $name not found"
+  }
+  set output [driving_iterm $driver]
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} {
+    utl::warn FLW 982 "clock net [$net getName] reaches a port and is not split"
+    continue
+  }
+  set loads [net_loads $net $output]
   if {[llength $loads] < 2} {
     continue
   }
@@ -137,31 +189,108 @@ foreach name [dict keys $clock_drivers] {
   } else {
     set moved $high
   }
-  set twin_name eco_clock_twin_$twins
-  set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
-  set cx [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / double([llength $moved]))}]
-  set cy [expr {round([tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved]))}]
-  $twin setLocation $cx $cy
-  $twin setPlacementStatus PLACED
-  foreach iterm [$driver getITerms] {
-    set input_net [$iterm getNet]
-    if {$iterm eq $output || $input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} continue
-    [$twin findITerm [[$iterm getMTerm] getName]] connect $input_net
-    dict set split_nets [$input_net getName] $input_net
-  }
-  set twin_net [odb::dbNet_create $block ${twin_name}_net]
-  $twin_net setSigType CLOCK
-  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
-  foreach load $moved {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  dict set split_nets [$net getName] $net
-  dict set split_nets [$twin_net getName] $twin_net
+  make_twin $driver $output $moved eco${round}_clock_twin_$twins CLOCK
   incr twins
 }
-utl::info FLW 983 "$twins clock drivers given a twin for the slew at the typical corner"
+utl::info FLW 983 "$twins clock drivers given a twin, for the slew at the typical corner or the latency at the slow one"
+
+# signal nets with a load pin over the slew margin at any corner: their loads are cut along the longer spread
+# into groups of at most ECO_SLEW_LOADS loads and ECO_SLEW_SPAN um; the group nearest the driver stays on it,
+# and each other group gets a BUFx4f at its centre, fed from the driver's net, and a net with one load gets
+# one halfway; run 12's worst was a placement buffer driving 70 loads over 34 um, 114 ps at its output and
+# 500 ps at its far loads at every corner, which the wire's resistance makes; run 13 gave each group a twin
+# of the driver instead, whose input wire moved the slew to a weaker driver upstream
+set slew_nets {}
+foreach list [expr {$last ? {} : $::env(ECO_SLEW_LISTS)}] {
+  set in [open $list]
+  while {[gets $in line] >= 0} {
+    set iterm [sta::sta_to_db_pin [pin_of [lindex $line 0]]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set slew_nets [$net getName] $net
+    }
+  }
+  close $in
+}
+set span [expr {[ord::microns_to_dbu $::env(ECO_SLEW_SPAN)]}]
+
+# a BUFx4f ahead of the load pins given, moved to x, y um; insert_buffer's own -location legalizes every cell
+# of the block, which moved placed cells in a trial and left the incremental global route congested (GRT-0232)
+proc slew_buffer {pins x y name} {
+  set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net]
+  if {[catch {$buffer getName}]} {
+    set buffer [sta::sta_to_db_inst $buffer]
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+set slew_buffers 0
+dict for {name net} $slew_nets {
+  set output ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [llength [$net getBTerms]]} {
+    utl::warn FLW 978 "net $name has a port or no driving cell and is not split"
+    continue
+  }
+  set loads [net_loads $net $output]
+  set unit [$block getDbUnitsPerMicron]
+  # a net with one load gets a BUFx4f halfway along
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] iterm lx ly
+    set box [$output getBBox]
+    set cx [expr {(($lx + ([$box xMin] + [$box xMax]) / 2) / 2.0) / $unit}]
+    set cy [expr {(($ly + ([$box yMin] + [$box yMax]) / 2) / 2.0) / $unit}]
+    slew_buffer [list [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] $cx $cy \
+      eco${round}_slew_buffer_$slew_buffers
+    dict set split_nets $name $net
+    incr slew_buffers
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set spread [expr {max($spread_x, $spread_y)}]
+  set count [llength $loads]
+  set groups [expr {max(2, int(ceil($count / double($::env(ECO_SLEW_LOADS)))), int(ceil($spread / double($span))))}]
+  set groups [expr {min($groups, $count, 6)}]
+  set loads [lsort -integer -index $axis $loads]
+  set chunks {}
+  for {set g 0} {$g < $groups} {incr g} {
+    lappend chunks [lrange $loads [expr {$g * $count / $groups}] [expr {($g + 1) * $count / $groups - 1}]]
+  }
+  # the group whose centre lies nearest the driver stays
+  set driver [$output getInst]
+  lassign [$driver getLocation] dx dy
+  set nearest 0
+  set best ""
+  for {set g 0} {$g < $groups} {incr g} {
+    set chunk [lindex $chunks $g]
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / double([llength $chunk])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 2}]] / double([llength $chunk])}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $g
+    }
+  }
+  dict set split_nets $name $net
+  for {set g 0} {$g < $groups} {incr g} {
+    if {$g == $nearest} continue
+    set chunk [lindex $chunks $g]
+    set pins [lmap load $chunk {sta::find_pin "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / double([llength $chunk]) / $unit}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 2}]] / double([llength $chunk]) / $unit}]
+    slew_buffer $pins $cx $cy eco${round}_slew_buffer_$slew_buffers
+    incr slew_buffers
+  }
+}
+utl::info FLW 979 "[dict size $slew_nets] nets over the slew margin split by $slew_buffers buffers"
 
 set index 0
 foreach entry $plan {
@@ -171,7 +300,7 @@ foreach entry $plan {
   lassign [[$iterm getInst] getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -load_pins $sta_pin -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
+      -buffer_name eco${round}_hold_$index -net_name eco${round}_hold_${index}_net
     incr index
   }
 }
@@ -247,21 +376,26 @@ global_route -end_incremental
 # that cell's nets too: run 12's retry within one session routed on the failed attempt's wires and ended
 # with 1,338 violations; the router's messages are kept in a file of their own, since the error it raises
 # names only its number
-set route_log $::env(LOG_DIR)/5_4_eco_route.log
+set route_log $::env(LOG_DIR)/5_4_eco_r${round}_route.log
 utl::teeFileBegin $route_log
-set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 8 -verbose 1} message]
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_r${round}_drc.rpt -droute_end_iter 8 -verbose 1} message]
 utl::teeFileEnd
 if {$failed} {
   set in [open $route_log]
   set text [read $in]
   close $in
-  if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+  # every pin the router names: run 13 met two at the end of one pass, and freeing only the first cost a session
+  set named [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text]
+  if {![llength $named]} {
     utl::error FLW 996 "ECO route failed: $message"
   }
+  set cells [lsort -unique [lmap {whole inst_name} $named {set inst_name}]]
   set out [open $::env(ECO_FREE) a]
-  puts $out $inst_name
+  foreach inst_name $cells {
+    puts $out $inst_name
+  }
   close $out
-  utl::error FLW 999 "ECO route: no access to $inst_name/$pin_name; its cell is added to $::env(ECO_FREE) for the next attempt"
+  utl::error FLW 999 "ECO route: no access to pins of [join $cells {, }]; the cells are added to $::env(ECO_FREE) for the next attempt"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -163,52 +163,48 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 	$(ORFS) do-5_2_route NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 	$(ORFS) do-5_3_fillcell do-5_route.sdc
 
-# the ECO of the routed database, which gives 5_route.odb: the misses found one corner and one mode a
-# session with extracted parasitics, then sizing, hold buffers, an incremental route and fill in one session
-ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift
-ECO_HOLD_MARGIN ?= 3
+# the ECO of the routed database, which gives 5_route.odb, in ECO_ROUNDS rounds (flow/eco_rounds.sh): each
+# finds the misses one corner and one mode a session with extracted parasitics, then mends them in one
+# session by sizing, leaf clock-driver twins, buffers against slew, hold buffers, an incremental route and
+# fill; the last round places hold buffers alone, for what the rounds before it leave or make (run 13's
+# second round twinned and split too, and left hold at -47.3 ps, runs/13-eco-rounds.rst)
+ECO_ROUNDS ?= 2
+ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift typical-shift
+ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
-# with ECO_APPLY=0 the stage takes the detailed route's database as it is, and each line of its recipe after
-# the first is skipped; run 12's first ECO route hit DRT-1231 in its first pass, and its retry within the same
-# session, on the failed attempt's wires, ended its eight passes with 1,338 violations; a fix session that
-# meets DRT-1231 now ends, and the next one starts again from the routed database with that cell's nets
-# rerouted too, up to five sessions (runs/12-fourth-pass.rst)
+# registers later than these at the slow corner have the slow stages behind them split (the specification's
+# limits are 350 and 420 ps)
+ECO_LATE_CK ?= 345
+ECO_LATE_DIVIDED ?= 410
+ECO_CLOCK_FANOUT ?= 6
+ECO_CLOCK_STAGE ?= 60
+# signal pins over this slew at any corner have their net split (Liberty's limit is 320 ps), into groups of at
+# most ECO_SLEW_LOADS loads and ECO_SLEW_SPAN um
+ECO_SLEW_LIMIT ?= 272
+ECO_SLEW_LOADS ?= 24
+ECO_SLEW_SPAN ?= 20
+# with ECO_APPLY=0 the stage takes the detailed route's database as it is
 ECO_APPLY ?= 1
 eco: $(FLOW_STAMPS)/eco
-FLOW_INPUTS_eco := flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
-FLOW_VARS_eco := ECO_APPLY ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW GRT_LAYER_ADJUSTMENT
+FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
+FLOW_VARS_eco := ECO_APPLY ECO_ROUNDS ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_LATE_CK \
+	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_SLEW_LIMIT ECO_SLEW_LOADS ECO_SLEW_SPAN GRT_LAYER_ADJUSTMENT \
+	ROUTE_THREADS
 $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	if [ "$(ECO_APPLY)" = 0 ]; then \
 	  echo "eco: ECO_APPLY=0, the routed database is taken as it is"; cp $< $@; exit 0; \
 	fi; \
-	status=0; \
-	for session in $(ECO_SESSIONS); do \
-	  corner=$${session%-*}; mode=$${session#*-}; \
-	  ECO_CORNER=$$corner ECO_MODE=$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_IN=$(abspath $<) \
-	    ECO_LIST=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.txt \
-	    ECO_SPEF=$(abspath $(FLOW_RESULTS))/5_4_eco_$$session.spef ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	    ECO_CLOCK_LIST=$(abspath $(FLOW_RESULTS))/5_4_eco_$${session}_clock.txt \
-	    $(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD)) flow/eco_find.tcl \
-	    > $(FLOW_LOGS)/5_4_eco_find_$$session.log 2>&1 & \
-	done; \
-	for job in $(ECO_SESSIONS); do wait -n || status=1; done; \
-	[ $$status -eq 0 ] || { tail -n 5 $(FLOW_LOGS)/5_4_eco_find_*.log; exit 1; }
-	[ "$(ECO_APPLY)" = 0 ] || grep -h "FLW-0985\|worst slack\|FLW-0986\|FLW-0987" $(FLOW_LOGS)/5_4_eco_find_*.log
-	[ "$(ECO_APPLY)" = 0 ] || { rm -f $(FLOW_RESULTS)/5_4_eco_free.txt; for attempt in 1 2 3 4 5; do \
-	  ECO_IN=$(abspath $<) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc ECO_OUT=$(abspath $@) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_FREE=$(abspath $(FLOW_RESULTS))/5_4_eco_free.txt \
-	  ECO_SPEF_SLOW=$(abspath $(FLOW_RESULTS))/5_4_eco_slow-func.spef ECO_SPEF_FAST=$(abspath $(FLOW_RESULTS))/5_4_eco_fast-func.spef \
-	  ECO_LISTS="$(foreach session,$(ECO_SESSIONS),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session).txt)" \
-	  ECO_CLOCK_LISTS="$(foreach session,$(filter typical-%,$(ECO_SESSIONS)),$(abspath $(FLOW_RESULTS))/5_4_eco_$(session)_clock.txt)" \
-	  $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD)) flow/eco_fix.tcl > $(FLOW_LOGS)/5_4_eco_fix.log 2>&1 && break; \
-	  cp $(FLOW_LOGS)/5_4_eco_fix.log $(FLOW_LOGS)/5_4_eco_fix_$$attempt.log; \
-	  grep -q "FLW-0999" $(FLOW_LOGS)/5_4_eco_fix.log || { tail -20 $(FLOW_LOGS)/5_4_eco_fix.log; exit 1; }; \
-	  grep "FLW-0999" $(FLOW_LOGS)/5_4_eco_fix.log; \
-	  [ $$attempt -lt 5 ] || { echo "eco: no access point in five attempts"; exit 1; }; \
-	done; }
-	[ "$(ECO_APPLY)" = 0 ] || grep "FLW-09[89]" $(FLOW_LOGS)/5_4_eco_fix.log
+	ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc \
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_SESSIONS="$(ECO_SESSIONS)" RESULTS=$(abspath $(FLOW_RESULTS)) LOGS=$(abspath $(FLOW_LOGS)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_LATE_CK=$(ECO_LATE_CK) ECO_LATE_DIVIDED=$(ECO_LATE_DIVIDED) ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) \
+	  ECO_CLOCK_STAGE=$(ECO_CLOCK_STAGE) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_LOADS=$(ECO_SLEW_LOADS) \
+	  ECO_SLEW_SPAN=$(ECO_SLEW_SPAN) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
+	  FIND_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD))" \
+	  FIX_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD))" \
+	  bash flow/eco_rounds.sh
 
 # the final database, its report and the GDS, from the routed database after the ECO
 FLOW_INPUTS_final := flow/final_pre.tcl

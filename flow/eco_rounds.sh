@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# the ECO stage's rounds on the routed database (mk/flow.mk): each round times the database before it one
+# corner and one mode a session (flow/eco_find.tcl), then mends what those sessions list in one fix session
+# (flow/eco_fix.tcl); round 1 reads ECO_IN, each later round the one before it, and the last writes ECO_OUT;
+# a fix session that meets DRT-1231 ends, and the next starts again from the round's input with that cell's
+# nets rerouted too, up to five sessions a round
+# env: ECO_IN ECO_OUT ECO_SDC ECO_ROUNDS ECO_SESSIONS RESULTS LOGS FIND_OPENROAD FIX_OPENROAD and the ECO_*
+# settings that the two scripts read
+set -u
+input=$ECO_IN
+for round in $(seq 1 "$ECO_ROUNDS"); do
+  prefix=$RESULTS/5_4_eco_r$round
+  if [ "$round" -eq "$ECO_ROUNDS" ]; then output=$ECO_OUT; else output=$prefix.odb; fi
+  echo "eco: round $round of $ECO_ROUNDS on $(basename "$input")"
+  pids=()
+  for session in $ECO_SESSIONS; do
+    ECO_CORNER=${session%-*} ECO_MODE=${session#*-} ECO_IN=$input ECO_LIST=${prefix}_$session.txt \
+      ECO_SPEF=${prefix}_$session.spef ECO_CLOCK_LIST=${prefix}_${session}_clock.txt \
+      ECO_SLEW_LIST=${prefix}_${session}_slew.txt \
+      $FIND_OPENROAD flow/eco_find.tcl > "$LOGS/5_4_eco_r${round}_find_$session.log" 2>&1 &
+    pids+=($!)
+  done
+  status=0
+  for pid in "${pids[@]}"; do wait "$pid" || status=1; done
+  if [ $status -ne 0 ]; then
+    tail -n 5 "$LOGS"/5_4_eco_r${round}_find_*.log
+    exit 1
+  fi
+  grep -h "FLW-0985\|worst slack\|tns min\|FLW-098[6-9]" "$LOGS"/5_4_eco_r${round}_find_*.log
+  lists=""; slews=""; clocks=""
+  for session in $ECO_SESSIONS; do
+    lists="$lists ${prefix}_$session.txt"
+    slews="$slews ${prefix}_${session}_slew.txt"
+    case $session in typical-*|slow-func) clocks="$clocks ${prefix}_${session}_clock.txt" ;; esac
+  done
+  rm -f "${prefix}_free.txt"
+  for attempt in 1 2 3 4 5; do
+    if ECO_ROUND=$round ECO_IN=$input ECO_OUT=$output ECO_FREE=${prefix}_free.txt \
+        ECO_SPEF_SLOW=${prefix}_slow-func.spef ECO_SPEF_FAST=${prefix}_fast-func.spef \
+        ECO_LISTS="$lists" ECO_SLEW_LISTS="$slews" ECO_CLOCK_LISTS="$clocks" \
+        $FIX_OPENROAD flow/eco_fix.tcl > "$LOGS/5_4_eco_r${round}_fix.log" 2>&1; then
+      break
+    fi
+    cp "$LOGS/5_4_eco_r${round}_fix.log" "$LOGS/5_4_eco_r${round}_fix_$attempt.log"
+    if ! grep -q "FLW-0999" "$LOGS/5_4_eco_r${round}_fix.log"; then
+      tail -n 20 "$LOGS/5_4_eco_r${round}_fix.log"
+      exit 1
+    fi
+    grep "FLW-0999" "$LOGS/5_4_eco_r${round}_fix.log"
+    if [ $attempt -eq 5 ]; then
+      echo "eco: round $round found no access point in five attempts"
+      exit 1
+    fi
+  done
+  grep "FLW-09[789]" "$LOGS/5_4_eco_r${round}_fix.log"
+  input=$output
+done
