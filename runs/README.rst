@@ -22,6 +22,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 11    global route     -31.9       -0.03         --          0         --     68,077 cells, 64.8%  `<11-third-pass.rst>`_
 12    sign-off run     -30.8       -0.03         -9.2        0         0      68,661 cells, 65.0%  `<12-fourth-pass.rst>`_
 13    sign-off run     -30.7       -0.03         -47.3       0         0      69,431 cells, 65.4%  `<13-eco-rounds.rst>`_
+14    sign-off run     -29.2       -0.03         -5.8        0         0      69,831 cells, 65.4%  `<14-eco-leaves.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -61,3 +62,10 @@ Run 13 takes run 12's detailed route through an ECO stage of two rounds, which a
 loaded clock stages, then the final database and the full sign-off run; its columns are that run's, as for
 run 12. Its hold was far worse than run 12's, so its change was reverted and run 12's release database
 stays the best; the record gives the causes, `<13-eco-rounds.rst>`_.
+
+Run 14 takes run 12's detailed route through the ECO stage of two rounds again, with run 13's lessons: clock
+twins at leaf stages only, slew nets split by buffers at their far load groups, and a last round of hold
+buffers alone; then the final database and the full sign-off run, whose columns these are, as for run 12.
+It is better than run 12 in every sign-off figure and worse in clk_fe's latest register and skew, and its
+databases are the current ones; its record is `<14-eco-leaves.rst>`_, and its crossing report is
+doc/crossing_report.rst.

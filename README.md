@@ -8,41 +8,47 @@ ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
 <img src="doc/images/final.png" alt="final layout" width="360">
 
-The final layout of run 12 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
+The final layout of run 14 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
 two columns with the spine between them in the center-east band, the routed clock nets in their layers'
 colors, and a ruler at each band edge (DFI and clocking, codec, write buffer, front end from west to east).
 DFI and the clock entry are on the west edge, the front end on the east, the pass-through rows along the north
 and south edges.
 
+## Current database: run 14, not signed off
+
+The current database is run 14's (runs/14-eco-leaves.rst): run 12's detailed route through the ECO stage of
+two rounds of commit 8bc2016 (clock-driver twins at leaf stages, slew nets split by buffers at their far load
+groups, a last round of hold buffers alone). `make signoff` on a clean clone of that stage's tree, every flow
+stage up to date by content, gave
+
+    SIGNOFF FAIL anthem_wve (not signed off): 24 passed; failed: clocks; open: mutants, slack, electrical
+
+where `clocks` failed only because its pending row covered nothing any more: the clock-pin slew at TT was
+met, and the row is removed. So the block is **not signed off**. What is open, each in signoff/pending with
+its figure, cause and attempts:
+
+- setup at SS, func: -29.2 ps at phy_sync's pin register alone, whose budget (0 to 667 ps on clk_ck's 833 ps
+  period) no buffer chain fits at SS and FF together (row `phy_sync_budget`);
+- hold at FF: -5.8 ps on 7 endpoints in func (TNS -0.012 ns), six of them scan inputs, and on 4 in shift;
+  SS and TT met;
+- signal slew: 7 pins over 320 ps at SS (worst 459 ps), 0 at TT, 1 at FF (320.2 ps);
+- mutants: 25 of 30 caught, 26 needed;
+- own targets: 12 clock-tree figures at SS (clk_ck's latest register, clk_fe insertion and skew, the
+  crossings into and out of clk_fe, the latest front-end port registers, 6 of 20 macro clock pins), and 3 of
+  8 crossing-report groups, by skew only.
+
 ## Release 1.0: not signed off
 
-Release 1.0 is the git tag `1.0`. Its sign-off run is run 12's release run (runs/12-fourth-pass.rst):
-`make signoff` on a clean checkout of commit 0a980c5, with every flow stage up to date by content, gave
+Release 1.0 is the git tag `1.0`, made from run 12's database before run 14. Its sign-off run is run 12's
+release run (runs/12-fourth-pass.rst): `make signoff` on a clean checkout of commit 0a980c5 gave
 
     SIGNOFF OPEN anthem_wve (not signed off): 24 passed; open: mutants, slack, clocks, electrical
 
-so the block is **not signed off**, and `signoff run --release` was not run. The release is the best routed
-database: run 12's detailed route with its ECO, no router violation, DRC clean in the deck's windows, LVS and
-IR drop passed. The commits after 0a980c5 up to the tag change documents and records only. Every miss stands
-in signoff/pending with its figure and cause:
-
-- setup at SS, func: -30.8 ps at phy_sync's pin register, whose budget (0 to 667 ps on clk_ck's 833 ps
-  period) no buffer chain fits at SS and FF together (row `phy_sync_budget`), and -1.2 ps at one more register;
-- hold: func TT -2.7 ps (3 endpoints) and FF -9.2 ps (58), shift alike; SS met; left by the ECO, which took
-  the misses from -46.3 ps on 313 endpoints;
-- clock-pin slew at TT: 62.8 ps against 60 on 3 of 14,363 pins;
-- signal slew: 124 pins over 320 ps at SS, 68 of them on one placement buffer's net;
-- mutants: 25 of 30 caught, 26 needed;
-- own targets: 13 clock-tree figures at SS (clk_ck's latest register, clk_fe insertion and skew, the
-  crossings into and out of clk_fe, the latest front-end port registers, 7 of 20 macro clock pins), and 3 of
-  8 crossing-report groups.
-
-After the tag, run 13 (runs/13-eco-rounds.rst, commit 07dfb63) tried an ECO of two rounds that also split
-slew nets and loaded clock stages. It met the clock-pin slew bar at TT, but its sign-off run (`make signoff`
-on a clean clone of 07dfb63) gave SIGNOFF FAIL with hold at -47.3 ps at FF on 325 endpoints and -29.6 ps at
-SS, 175 slew pins at SS, and clk_fe 35 ps later throughout, so commit 52ca421 reverted it. The flow at the
-head of the branch makes the release database again: `make final` from the restored ECO database rebuilt a
-final database identical to run 12's.
+so it is **not signed off**, and `signoff run --release` was not run. Its misses, against run 14's: setup
+-30.8 ps at phy_sync and -1.2 ps at one more register; hold -2.7 ps at TT (3 endpoints) and -9.2 ps at FF
+(58); clock-pin slew at TT 62.8 ps on 3 pins; 124 slew pins at SS; 13 clock-tree figures; 3 crossing-report
+groups, one of them by hold at FF. Run 13 (runs/13-eco-rounds.rst, commit 07dfb63) tried an ECO of two rounds
+between the two and was reverted for its hold (-47.3 ps at FF on 325 endpoints).
 
 RTL freeze: the RTL (rtl/ and views/) was frozen at commit ebba4a6 (rst_ck and rst_dfi taken only at edges
 that clk_fe does not share). The die is 129.20 x 167.96 um (core 124.85 x 163.62 um). One change followed,
@@ -54,35 +60,35 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Run 12's figures are from its release sign-off run and the own checks of `make signoff` on the final
-database after the ECO (flow at commit 0a980c5, extracted parasitics); the bench figures from the same run.
+Run 14's figures are from its sign-off run and the own checks of `make signoff` on the final database after
+the two-round ECO (flow at commit 8bc2016, extracted parasitics); the bench figures from the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained reads | at most 16 clk_ck a line | 16.0 | run 12, `signoff run` (bench `sustained_reads`) |
-| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 12, `signoff run` (bench `workload`) |
-| verify turnaround | at most 8 clk_ck to the decision | 5 | run 12, `make verify-turnaround` |
-| cells | about 50,000 (ceiling 100,000) | 68,661 (5,018 hold buffers: 4,364 after the tree and 654 in the ECO; 566 clock gates with 424 clones) | run 12 final, `make vt-mix` |
-| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 65.0% of the core | run 12 final, `make utilization` |
-| clk_ck insertion, SS | at most 350 ps | 304 to 356 ps (missed by 6) | run 12 final, `make clock-figures` |
-| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 380 / 345 to 458 ps (clk_fe missed) | run 12 final |
-| skew within a domain, SS | at most 80 ps | 52 / 78 / 113 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 12 final |
-| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -25 to 28 ps; clk_fe with clk_ck -130 to 83 ps (missed) | run 12 final, doc/crossing_report.rst |
-| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 372 to 444 ps, mean 388, 21 of 1,083 outside (TT mean 287, FF 231) | run 12 final |
-| macro clock pins | up to 30 ps ahead of their registers | 13 of 20 within -30 to +5 ps (missed) | run 12 final |
-| setup | 0 ps at every corner | func SS -30.8 ps (2 endpoints, TNS -0.032 ns), TT +17.5, FF +43.6 ps; shift met | run 12, `signoff run` |
-| hold | 0 ps at every corner | func SS +4.8, TT -2.7, FF -9.2 ps (58 endpoints at FF, TNS -0.185 ns); shift SS +3.2, TT -2.7, FF -9.2 ps; output hold met | run 12, `signoff run` |
-| clock-pin slew at TT | at most 60 ps | 62.8 ps on 3 of 14,363 pins (missed) | run 12, `signoff run` |
-| signal slew | Liberty's 320 ps | 124 pins over at SS, 88 at TT, 89 at FF, worst 501 ps (missed) | run 12, `signoff run` |
-| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 12, `signoff run` |
-| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 12, `signoff run` |
-| scan shift | every chain | 16 of 16 chains shift on the final netlist, 14,331 flops, 2 lockup latches | run 12 final, `make scan-shift` |
+| sustained reads | at most 16 clk_ck a line | 16.0 | run 14, `signoff run` (bench `sustained_reads`) |
+| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 14, `signoff run` (bench `workload`) |
+| verify turnaround | at most 8 clk_ck to the decision | 5 | run 14, `make verify-turnaround` |
+| cells | about 50,000 (ceiling 100,000) | 69,831 (6,033 hold buffers: 4,364 after the tree and 864 and 805 in the ECO's rounds; 129 slew buffers and 40 clock twins of the ECO) | run 14 final, `make vt-mix` |
+| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 65.4% of the core | run 14 final, `make utilization` |
+| clk_ck insertion, SS | at most 350 ps | 304 to 356 ps (missed by 6) | run 14 final, `make clock-figures` |
+| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 379 / 349 to 497 ps (clk_fe missed) | run 14 final |
+| skew within a domain, SS | at most 80 ps | 52 / 77 / 147 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 14 final |
+| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -25 to 28 ps; clk_fe with clk_ck -132 to 82 ps (missed) | run 14 final, doc/crossing_report.rst |
+| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 372 to 446 ps, mean 388, 25 of 1,083 outside (TT mean 288, FF 232) | run 14 final |
+| macro clock pins | up to 30 ps ahead of their registers | 14 of 20 within -30 to +5 ps (missed) | run 14 final |
+| setup | 0 ps at every corner | func SS -29.2 ps (phy_sync alone, TNS -0.029 ns), TT +18.6, FF +43.5 ps; shift met | run 14, `signoff run` |
+| hold | 0 ps at every corner | func SS +6.3, TT +0.6, FF -5.8 ps (7 endpoints at FF, TNS -0.012 ns); shift SS +7.2, TT +5.1, FF -5.8 ps (4 endpoints); output hold met | run 14, `signoff run` |
+| clock-pin slew at TT | at most 60 ps | met | run 14, `signoff run` |
+| signal slew | Liberty's 320 ps | 7 pins over at SS, 0 at TT, 1 at FF, worst 459 ps (missed) | run 14, `signoff run` |
+| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 14, `signoff run` |
+| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 14, `signoff run` |
+| scan shift | every chain | 16 of 16 chains shift on the final netlist, 2 lockup latches | run 14 final, `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from clk_ck cycle 64 | synthesized netlist, `make reset-fourstate` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 12, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 12, `signoff run` |
-| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 12 final, `make vt-mix` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 14, `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 14, `signoff run` |
+| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 14 final, `make vt-mix` |
 
-runs/signoff.csv holds the main figures of run 12's release sign-off run (`SIGNOFF_FLAGS=--record`), against which
+runs/signoff.csv holds the main figures of run 14's sign-off run (`SIGNOFF_FLAGS=--record`), against which
 later runs are compared. Timing rests on the macro's typical-only Liberty view with a 10% derate, so every
 figure that involves a macro pin is an estimate.
 
@@ -110,7 +116,8 @@ protocol models.
 synthesis and 8 for placement; run 10 took 5 for the clock trees and 5 for their hold repair. Run 12 took 11
 minutes for global routing at 7 threads, 74 for detailed routing and fill at 13, 3 for the final database and
 GDS, 55 for the ECO (its find sessions, a fix session that met DRT-1231 and the one that routed clean), and
-16 for `make signoff` at 12 cores (`signoff run` 12 of them).
+16 for `make signoff` at 12 cores (`signoff run` 12 of them). Run 14's ECO of two rounds took 2 h 26 min
+(38 minutes of it in two sessions that met DRT-1231), and its `make signoff` 19 minutes.
 
 A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
@@ -134,10 +141,11 @@ grid, placement, clock trees, hold repair after the tree one corner and mode a s
 router violation, GDS, the hand-off views (the DFI and front-end ports have no arcs in the timing models),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
-Open, each a row of signoff/pending with its figure and the attempts made (run 13's ECO in two rounds among
-them): hold at TT and FF after the ECO, the ECO's access-point restart, phy_sync's setup against its budget, clock-pin slew at TT, signal slew on four placement-buffer
-nets, the clk_fe clock-tree targets (insertion, skew, the crossings, the latest port registers) and the macro
-clock offsets, the timing models' missing DFI and front-end arcs, and the all-modules mutant bar.
+Open, each a row of signoff/pending with its figure and the attempts made (runs 12, 13 and 14's ECOs among
+them): hold at FF on 7 endpoints, the ECO's access-point restart, phy_sync's setup against its budget, signal
+slew on 7 pins at SS and 1 at FF, the clk_fe clock-tree targets (insertion, skew, the crossings, the latest
+port registers) and the macro clock offsets, the timing models' missing DFI and front-end arcs, and the
+all-modules mutant bar. Closed by run 14: the clock-pin slew at TT and hold at SS and TT.
 
 ## Documents
 
