@@ -128,19 +128,31 @@ wire                               744,080 um                       752,726 um  
 DRC, LVS, IR drop                  pass                             pass                             pass, IR 1.16% (estimate)
 =================================  ===============================  ===============================  ===============================
 
-Hold buffers are the 4,364 of the repair after the tree and those of the ECO (654 in run 12; 864 and 286
-in run 13; 864 and 805 here). Of the seven hold endpoints left in func at FF, six are scan inputs (SI): the
-worst u_wbuf.g_address[42].stored[27]/SI from u_frontend.g_line[6].stored2[118] (-5.8 ps), then
+Hold buffers are the 4,364 of the repair after the tree and those of the ECO (654 in run 12; 864 and 286 in
+run 13; 864 and 805 here). Of the seven hold endpoints left in func at FF, six are scan inputs (SI): the worst
+u_wbuf.g_address[42].stored[27]/SI from u_frontend.g_line[6].stored2[118] (-5.8 ps), then
 u_wbuf.g_address[4].stored[15]/SI from scan_in[7] (-2.5 ps), u_frontend.g_line[6].stored0[74]/SI (-1.7 ps),
 u_ahb.snapshot[41]/SI from scan_in[6] (-1.0 ps) and two under 0.1 ps; the seventh is a line register's D
-(u_frontend.g_line[2].stored1[109], -0.5 ps). In shift the first is also the worst of four. Setup misses only at phy_sync's pin register (pending row
-phy_sync_budget); the corrector output register that missed by 1.2 ps in run 12 now meets.
+(u_frontend.g_line[2].stored1[109], -0.5 ps). In shift the first is also the worst of four. Setup misses only
+at phy_sync's pin register (pending row phy_sync_budget); the corrector output register that missed by 1.2 ps
+in run 12 now meets.
 
-Of the seven slew pins left at SS, three are far over: the input of one round-1 slew buffer
-(eco1_slew_buffer_4815913/A, 459 ps), whose driver now sees the wire to the far group, and the clock mux of
-clk_pt (u_clkgen.u_pt_mux, its select inverter's output 450 ps and the mux's B2 452 ps), whose net the find
-sessions skip with the ports' nets; four more read 327 to 331 ps. At FF one leaf buffer of clk_fe
-(clkbuf_leaf_32_clk_fe/A, on the quadrant net of the next section) reads 320.2 ps against 320.
+The eight slew pins left lie on three nets, read in a session of the slow corner on the final database (a
+probe of this run, not committed):
+
+- u_clkgen.u_pt_mux.sel_n (450 to 459 ps at its driver and both loads): clk_pt's mux select, an INVx1 that the
+  RTL instantiates at (60, 68) um, fed from the scan_mode port net at 240 ps, which round 1 split with a
+  BUFx4f at (41, 160) um for its northern loads, so the INVx1 now drives both that wire and the one to the mux
+  at (43, 7) um. The net is not a port's, but its input is, and the inverter is too weak for either wire; it
+  wants a larger inverter (or a buffer on scan_mode at its port), not another split.
+- _004724_ (327 to 331 ps at its driver and three loads): the QN of the output register
+  u_frontend.fe_rdata_data[240], an SDFHx1, toward the east port; it wants a larger flop.
+- clknet_2_2_0_clk_fe at clkbuf_leaf_32_clk_fe/A (310 ps at SS, 320.2 ps at FF against 320): the quadrant
+  net of the next section, 17 loads over 30 by 46 um, whose driver's output slews in 75 ps; the wire to that
+  leaf makes the rest.
+
+Round 2 placed hold buffers alone, by design, so none of them was sized; round 1 splits nets and sizes only
+for setup.
 
 Why clk_fe came out later
 -------------------------
@@ -184,8 +196,12 @@ What the next try would change, each shown by this run:
 
 - give a leaf twin its input from a new buffer of the parent stage, or skip twins under a parent net with
   many siblings, so that the siblings' slew is kept (clkbuf_2_2_0_clk_fe: 11 to 17 loads, 48 ps later);
-- split the nets that a slew buffer's input made slow (one pin at 459 ps) in the same round, or size the
-  driver, and buffer clk_pt's mux select net, which the find sessions skip as a port's net;
+- size the driver of a net with a pin over the slew margin where its output is slow already (an INVx1 fed at
+  240 ps, an SDFHx1 output register), before splitting it, and keep a split's buffers from giving a weak
+  driver two long wires; such sizing can join the last round with the hold buffers, since it speeds up only
+  the paths through those few nets. A stage of its own after the ECO does not fit the flow: the final stage
+  reads 5_route.odb by the flow scripts' name, so a further round belongs in the ECO stage, and changing
+  that stage's scripts reruns its two rounds from the detailed route (2 h 26 min here);
 - free the nets of untouched registers within a few sites of a new cell before routing: the corrector
   register met DRT-1231 first in runs 12, 13 and 14 and the line register in runs 13 and 14, and the two
   failed sessions cost 38 minutes here.
