@@ -103,7 +103,13 @@ tree as 8bc2016) with build/ linked to the kept results, every flow stage up to 
     fail pending/*: nothing fails under the pending row anthem_wve:clocks: remove the row
 
 ``clocks`` failed only because the clock-pin slew at TT now meets the bar, so its pending row covers nothing;
-the row is removed with this record. Against run 12's release run and run 13:
+the row is removed with this record. The release run, ``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``
+on a clean checkout of commit 82ce15e with the same build (22 min, beside a CI run), gave the same figures
+and
+
+::
+
+    SIGNOFF OPEN anthem_wve (not signed off): 25 passed; open: mutants, slack, electrical Against run 12's release run and run 13:
 
 =================================  ===============================  ===============================  ===============================
 figure                             run 12, release (0a980c5)        run 13 (07dfb63)                 run 14 (8bc2016)
@@ -188,8 +194,8 @@ Run 14 is better than run 12 in every sign-off figure: hold (7 endpoints at -5.8
 slew (7 / 0 / 1 pins against 124 / 88 / 89), the clock-pin slew bar (met) and setup (phy_sync alone), with
 DRC, LVS and IR drop unchanged. It is worse in clk_fe's latest register and skew, which the project's own
 clock figures measure and which sign-off does not judge; the crossing skews and the port-register window
-are about as before. The stage's commit stays, run 14's databases are the current ones, and the pending rows
-take its figures. The record of the first ECO is runs/12-fourth-pass.rst; no database is kept in the
+are about as before. The stage's commit stays, run 14's databases are the current ones and release 1.1, and the
+pending rows take its figures. The record of the first ECO is runs/12-fourth-pass.rst; no database is kept in the
 repository.
 
 What the next try would change, each shown by this run:

@@ -14,32 +14,36 @@ colors, and a ruler at each band edge (DFI and clocking, codec, write buffer, fr
 DFI and the clock entry are on the west edge, the front end on the east, the pass-through rows along the north
 and south edges.
 
-## Current database: run 14, not signed off
+## Release 1.1: not signed off
 
-The current database is run 14's (runs/14-eco-leaves.rst): run 12's detailed route through the ECO stage of
-two rounds of commit 8bc2016 (clock-driver twins at leaf stages, slew nets split by buffers at their far load
-groups, a last round of hold buffers alone). `make signoff` on a clean clone of that stage's tree, every flow
-stage up to date by content, gave
+Release 1.1 is the git tag `1.1`, made from run 14's database (runs/14-eco-leaves.rst): run 12's detailed
+route through the ECO stage of two rounds of commit 8bc2016 (clock-driver twins at leaf stages, slew nets split
+by buffers at their far load groups, a last round of hold buffers alone). Its sign-off run is `make signoff`
+on a clean checkout of commit 82ce15e, with every flow stage up to date by content, which gave
 
-    SIGNOFF FAIL anthem_wve (not signed off): 24 passed; failed: clocks; open: mutants, slack, electrical
+    SIGNOFF OPEN anthem_wve (not signed off): 25 passed; open: mutants, slack, electrical
 
-where `clocks` failed only because its pending row covered nothing any more: the clock-pin slew at TT was
-met, and the row is removed. So the block is **not signed off**. What is open, each in signoff/pending with
-its figure, cause and attempts:
+so the block is **not signed off**, and `signoff run --release` was not run. The commits after 82ce15e up to
+the tag change documents and records only. What is open, each in signoff/pending with its figure, cause and
+attempts:
 
 - setup at SS, func: -29.2 ps at phy_sync's pin register alone, whose budget (0 to 667 ps on clk_ck's 833 ps
   period) no buffer chain fits at SS and FF together (row `phy_sync_budget`);
 - hold at FF: -5.8 ps on 7 endpoints in func (TNS -0.012 ns), six of them scan inputs, and on 4 in shift;
   SS and TT met;
-- signal slew: 7 pins over 320 ps at SS (worst 459 ps), 0 at TT, 1 at FF (320.2 ps);
+- signal slew: 7 pins over 320 ps at SS (worst 459 ps, behind an INVx1 fed at 240 ps), 0 at TT, 1 at FF
+  (320.2 ps);
 - mutants: 25 of 30 caught, 26 needed;
 - own targets: 12 clock-tree figures at SS (clk_ck's latest register, clk_fe insertion and skew, the
   crossings into and out of clk_fe, the latest front-end port registers, 6 of 20 macro clock pins), and 3 of
   8 crossing-report groups, by skew only.
 
+An earlier sign-off run of the same database, on the stage's own commit before the pending row of the
+clock-pin slew was removed, gave SIGNOFF FAIL for that row alone, since the bar was met.
+
 ## Release 1.0: not signed off
 
-Release 1.0 is the git tag `1.0`, made from run 12's database before run 14. Its sign-off run is run 12's
+Release 1.0 is the git tag `1.0`, made from run 12's database. Its sign-off run is run 12's
 release run (runs/12-fourth-pass.rst): `make signoff` on a clean checkout of commit 0a980c5 gave
 
     SIGNOFF OPEN anthem_wve (not signed off): 24 passed; open: mutants, slack, clocks, electrical
