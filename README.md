@@ -48,7 +48,7 @@ release run (runs/12-fourth-pass.rst): `make signoff` on a clean checkout of com
 
     SIGNOFF OPEN anthem_wve (not signed off): 24 passed; open: mutants, slack, clocks, electrical
 
-so it is **not signed off**, and `signoff run --release` was not run. Its misses, against run 14's: setup
+so it is **not signed off**, and `signoff run --release` was not run. Its misses were: setup
 -30.8 ps at phy_sync and -1.2 ps at one more register; hold -2.7 ps at TT (3 endpoints) and -9.2 ps at FF
 (58); clock-pin slew at TT 62.8 ps on 3 pins; 124 slew pins at SS; 13 clock-tree figures; 3 crossing-report
 groups, one of them by hold at FF. Run 13 (runs/13-eco-rounds.rst, commit 07dfb63) tried an ECO of two rounds
@@ -104,7 +104,7 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 8 min 48 s on a clean clone of commit d0b7ab1 by .ci/run (10 min 53 s at commit 770664e beside an ECO run of the flow, against 23 min 40 s for the same parts one after another at commit 78cbdd6); the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build |
+| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 8 min 48 s on a clean clone of commit d0b7ab1 by .ci/run, and 11 min 39 s and 12 min 46 s for all of .ci/run at commits e58b007 and 0663de0, each beside other runs on the machine (10 min 53 s at commit 770664e beside an ECO run of the flow, against 23 min 40 s for the same parts one after another at commit 78cbdd6); the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` 5_route.odb, the routed database after the ECO (with `ECO_APPLY=0` the routed database unchanged), and `final` 6_final.odb and 6_final.gds |
