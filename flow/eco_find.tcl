@@ -2,7 +2,8 @@
 # ECO_CORNER slow, typical or fast, ECO_MODE func or shift; reads ECO_IN and writes the hold endpoints to
 # ECO_LIST and the pins whose slew exceeds ECO_SLEW_LIMIT to ECO_SLEW_LIST; to ECO_CLOCK_LIST, at the typical
 # corner the drivers of clock pins whose slew exceeds ECO_CLOCK_SLEW, and at the slow corner in functional
-# mode the clock drivers that make registers late (ECO_LATE_CK, ECO_LATE_DIVIDED)
+# mode the clock drivers that make registers late (ECO_LATE_CK, ECO_LATE_DIVIDED) and, to ECO_CROSSING_LIST,
+# the divided clocks' crossing registers with their skew to the other end and the clock stages above them
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 foreach name {RESULTS_DIR REPORTS_DIR LOG_DIR OBJECTS_DIR} {
   set keep($name) $::env($name)
@@ -192,4 +193,115 @@ if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
   }
   close $out
   utl::info FLW 989 "$late_sinks clock sinks later than their limit, [dict size $drivers] clock drivers with a stage over $::env(ECO_CLOCK_STAGE) ps behind them"
+}
+
+# at the slow corner in functional mode, the crossing registers of the divided clocks: for each register of
+# clk_dfi or clk_fe on a path to or from clk_ck or the other divided clock, the greatest and least of its
+# clock arrival less that of a register at the other end (the crossing report's skew, seen from the divided
+# clock), with the clock buffers from the register up to the root, each with its loads and the arrival at
+# its input; the fix session's first round moves clock stages from these figures (ECO_CROSSING_LIST)
+proc crossing_element {pin} {
+  # a register's clock pin, or "" for a port or a macro, whose clock pins the tree's macro feeds set
+  set cell [get_cells -of_objects $pin]
+  if {[sta::Pin_is_top_level_port $pin] || [[sta::sta_to_db_inst $cell] getMaster] eq "NULL"} {
+    return ""
+  }
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    return ""
+  }
+  set clock_pins [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    return ""
+  }
+  return [lindex $clock_pins 0]
+}
+proc clock_chain {pin} {
+  set chain {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|ICG)} $master]} break
+    set input ""
+    foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_name $candidate] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} break
+    set arrival [arrival_of $input]
+    if {$arrival eq ""} break
+    set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+    lappend chain [list [[sta::sta_to_db_inst $cell] getName] $master $loads [format %.1f $arrival]]
+    set pin $input
+  }
+  return $chain
+}
+if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
+  set divided {clk_dfi clk_fe}
+  set skews {}
+  set pairs 0
+  foreach {launch capture} {clk_ck clk_dfi clk_dfi clk_ck clk_ck clk_fe clk_fe clk_ck clk_dfi clk_fe clk_fe clk_dfi} {
+    # the endpoints first, since a path end lasts only until the next search, which an arrival starts
+    set endpoints [lmap end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1] {get_property $end endpoint}]
+    foreach endpoint $endpoints {
+      set capture_pin [crossing_element $endpoint]
+      if {$capture_pin eq ""} continue
+      foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
+        set launch_pin [crossing_element $start]
+        if {$launch_pin eq ""} continue
+        if {[lsearch -exact [lmap c [get_property $launch_pin clocks] {get_name $c}] $launch] < 0} continue
+        set launch_edge [expr {1e12 * [[get_clocks $launch] time rise]}]
+        set capture_edge [expr {1e12 * [[get_clocks $capture] time rise]}]
+        set a [arrival_of $launch_pin]
+        set b [arrival_of $capture_pin]
+        if {$a eq "" || $b eq ""} continue
+        set a [expr {$a - $launch_edge}]
+        set b [expr {$b - $capture_edge}]
+        incr pairs
+        foreach {pin clock skew} [list $capture_pin $capture [expr {$b - $a}] $launch_pin $launch [expr {$a - $b}]] {
+          if {$clock ni $divided} continue
+          set name [get_full_name $pin]
+          if {![dict exists $skews $name]} {
+            dict set skews $name [list $clock $skew $skew $pin]
+          }
+          lassign [dict get $skews $name] clock high low
+          dict set skews $name [list $clock [expr {max($high, $skew)}] [expr {min($low, $skew)}] $pin]
+        }
+      }
+    }
+  }
+  set out [open $::env(ECO_CROSSING_LIST) w]
+  dict for {name entry} $skews {
+    lassign $entry clock high low pin
+    puts $out [list $name $clock [format %.1f $high] [format %.1f $low] [clock_chain $pin]]
+  }
+  close $out
+  utl::info FLW 965 "$pairs register pairs across clk_ck, clk_dfi and clk_fe, [dict size $skews] registers of the divided clocks"
+}
+# with the crossing list, each clock buffer and clock gate of the divided clocks with the arrival at its input
+if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
+  set out [open $::env(ECO_CROSSING_LIST).buffers w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set clocks [lmap c [get_property $pin clocks] {get_name $c}]
+      if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk_dfi clk_fe}} continue
+      set arrival [arrival_of $pin]
+      if {$arrival eq ""} continue
+      puts $out [list [$inst getName] [lindex $clocks 0] [format %.1f $arrival]]
+      incr count
+    }
+  }
+  close $out
+  utl::info FLW 966 "$count clock buffers and gates of the divided clocks with their input arrival"
 }

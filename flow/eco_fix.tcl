@@ -1,7 +1,9 @@
 # one round of the ECO on the routed database, from the lists of the one-corner sessions of eco_find.tcl:
-# sizing for setup, a twin for each clock driver that ECO_CLOCK_LISTS names, the loads of each net in
+# sizing for setup, a twin for each clock driver that ECO_CLOCK_LISTS names, in the first round the clock
+# stages that ECO_CROSSING_LIST shows late at the crossings taken out or moved, the loads of each net in
 # ECO_SLEW_LISTS split by buffers, hold buffers at the endpoints of ECO_LISTS where the slow corner's setup
-# leaves room, then an incremental route and fill; the last round places hold buffers alone; reads ECO_IN,
+# leaves room, then an incremental route and fill; the last round places hold buffers and sizes the drivers
+# of the nets still over the slew margin, and no twin or split; reads ECO_IN,
 # writes ECO_OUT; new cells' names begin with eco and the round, ECO_ROUND
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 flow_load $::env(ECO_IN) $::env(ECO_SDC)
@@ -154,9 +156,10 @@ proc net_loads {net output} {
 set last [expr {$round == $::env(ECO_ROUNDS)}]
 if {$last} {
   set clock_drivers {}
-  utl::info FLW 976 "round $round of $::env(ECO_ROUNDS): hold buffers only"
+  utl::info FLW 976 "round $round of $::env(ECO_ROUNDS): hold buffers and slew drivers sized only"
 }
 set twins 0
+set twins_on {}
 foreach name [dict keys $clock_drivers] {
   set driver [$block findInst $name]
   if {$driver eq "NULL"} {
@@ -189,10 +192,261 @@ foreach name [dict keys $clock_drivers] {
   } else {
     set moved $high
   }
+  # a twin's input is one more load on each of the driver's input nets, which slows that net for every
+  # sibling stage on it: run 14 gave six leaves under one quadrant buffer of clk_fe a twin, from 11 loads to
+  # 17, and the other leaves there came 48 ps later; each clock net takes at most ECO_CLOCK_TWINS_PER_NET
+  # twins a round, while a gate's enable net is not counted (a cap on the net's loads instead, 12, left 7 of run 14's 40 twins in a trial and would
+  # have kept most clock pins over the slew bar, whose drivers hang on leaf nets of 16 to 20 gate clones)
+  set crowded ""
+  foreach iterm [$driver getITerms] {
+    set input_net [$iterm getNet]
+    if {$iterm eq $output || $input_net eq "NULL" || [$input_net getSigType] ne "CLOCK"} continue
+    if {[dict exists $twins_on [$input_net getName]] &&
+        [dict get $twins_on [$input_net getName]] >= $::env(ECO_CLOCK_TWINS_PER_NET)} {
+      set crowded [$input_net getName]
+    }
+  }
+  if {$crowded ne ""} {
+    utl::info FLW 975 "clock driver $name not twinned: its input net $crowded has $::env(ECO_CLOCK_TWINS_PER_NET) twins already"
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input_net [$iterm getNet]
+    if {$iterm eq $output || $input_net eq "NULL" || [$input_net getSigType] ne "CLOCK"} continue
+    dict incr twins_on [$input_net getName]
+  }
   make_twin $driver $output $moved eco${round}_clock_twin_$twins CLOCK
   incr twins
 }
 utl::info FLW 983 "$twins clock drivers given a twin, for the slew at the typical corner or the latency at the slow one"
+
+# the first round moves clock stages of the divided clocks for the crossing skew, from the slow corner's
+# crossing list (ECO_CROSSING_LIST): each figure is a divided clock's register arrival less that of the
+# register at the other end, and the specification's limit is ECO_CROSSING_SKEW either way, aimed at
+# ECO_CROSSING_MARGIN inside it; run 14's clk_fe registers came 22 to 132 ps after their clk_ck and clk_dfi
+# partners (crossing report, 3 of 8 groups missed), all of them on the free branch of clk_fe's tree below a
+# buffer that drives one buffer, and the latest behind one leaf buffer wired to a far parent; first, a buffer
+# whose only load is a buffer is taken out when registers behind it are over the aim and none would fall
+# below its negative, which moves its whole branch earlier by its stage; then each leaf buffer whose
+# registers are still over the aim moves its input to the input net of another leaf buffer of the same gate
+# within ECO_CROSSING_REACH um whose arrival is earlier by enough and not by too much, the least such, one
+# leaf on a net; a move makes registers earlier than the paths into and out of them were timed, and the
+# hold they lose is mended by the next round
+set crossing_removed 0
+set crossing_moved 0
+if {$round == 1} {
+  set aim [expr {$::env(ECO_CROSSING_SKEW) - $::env(ECO_CROSSING_MARGIN)}]
+  set entries {}
+  set in [open $::env(ECO_CROSSING_LIST)]
+  while {[gets $in line] >= 0} {
+    lappend entries $line
+  }
+  close $in
+  set arrival_in {}
+  set in [open $::env(ECO_CROSSING_LIST).buffers]
+  while {[gets $in line] >= 0} {
+    lassign $line name clock arrival
+    dict set arrival_in $name $arrival
+  }
+  close $in
+  if {![llength $entries] || ![dict size $arrival_in]} {
+    utl::error FLW 972 "no crossing registers or clock buffers in $::env(ECO_CROSSING_LIST)"
+  }
+  # the single-load buffers above the registers, with the stage each takes and the registers behind it
+  set behind {}
+  set stage_of {}
+  foreach entry $entries {
+    lassign $entry name clock high low chain
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      lassign [lindex $chain $i] buffer master loads arrival
+      if {$loads != 1 || ![string match BUF* $master]} continue
+      # a buffer fed from a buffer, so that no mux or gate is left driving its branch
+      set input_driver ""
+      foreach iterm [[$block findInst $buffer] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              set input_driver [[[$other getInst] getMaster] getName]
+            }
+          }
+        }
+      }
+      if {![string match BUF* $input_driver]} continue
+      dict set stage_of $buffer [expr {[lindex [lindex $chain [expr {$i - 1}]] 3] - $arrival}]
+      dict lappend behind $buffer [list $high $low]
+    }
+  }
+  set saving {}
+  set removed {}
+  dict for {buffer figures} $behind {
+    set stage [dict get $stage_of $buffer]
+    set over 0
+    set least ""
+    foreach figure $figures {
+      lassign $figure high low
+      if {$high > $aim} {
+        incr over
+      }
+      if {$least eq "" || $low < $least} {
+        set least $low
+      }
+    }
+    if {$over == 0 || $least - $stage < -$aim || [dict exists $clock_drivers $buffer]} {
+      utl::info FLW 971 [format "crossing: %s kept (%d registers behind it over %.0f ps, least %.1f ps, stage %.1f ps)" \
+        $buffer $over $aim $least $stage]
+      continue
+    }
+    dict set removed $buffer $stage
+  }
+  # every register behind a removed buffer gains its stage
+  set gain_of {}
+  foreach entry $entries {
+    lassign $entry name clock high low chain
+    set gain 0.0
+    foreach link $chain {
+      if {[dict exists $removed [lindex $link 0]]} {
+        set gain [expr {$gain + [dict get $removed [lindex $link 0]]}]
+      }
+    }
+    dict set gain_of $name $gain
+  }
+  # a leaf's input arrival after the removals: its own arrival less the stages removed above it, found by
+  # walking the database from the leaf to the root
+  proc clock_ancestors {inst} {
+    set ancestors {}
+    while {1} {
+      set next ""
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set next [$other getInst]
+            }
+          }
+        }
+      }
+      if {$next eq "" || ![regexp {^(BUF|ICG)} [[$next getMaster] getName]]} break
+      lappend ancestors [$next getName]
+      set inst $next
+    }
+    return $ancestors
+  }
+  proc first_gate {ancestors} {
+    foreach name $ancestors {
+      if {[string match ICG* [[[$::block findInst $name] getMaster] getName]]} {
+        return $name
+      }
+    }
+    return ""
+  }
+  proc arrival_after {name} {
+    set arrival [dict get $::arrival_in $name]
+    foreach ancestor [clock_ancestors [$::block findInst $name]] {
+      if {[dict exists $::removed $ancestor]} {
+        set arrival [expr {$arrival - [dict get $::removed $ancestor]}]
+      }
+    }
+    return $arrival
+  }
+  # the leaves with registers still over the aim: the most each must gain and the most it may
+  set leaf_need {}
+  set leaf_room {}
+  foreach entry $entries {
+    lassign $entry name clock high low chain
+    set leaf [lindex [lindex $chain 0] 0]
+    if {$leaf eq "" || ![string match BUF* [lindex [lindex $chain 0] 1]]} continue
+    set gain [dict get $gain_of $name]
+    set need [expr {$high - $gain - $aim}]
+    set room [expr {$low - $gain + $aim}]
+    if {![dict exists $leaf_need $leaf] || [dict get $leaf_need $leaf] < $need} {
+      dict set leaf_need $leaf $need
+    }
+    if {![dict exists $leaf_room $leaf] || [dict get $leaf_room $leaf] > $room} {
+      dict set leaf_room $leaf $room
+    }
+  }
+  set reach [ord::microns_to_dbu $::env(ECO_CROSSING_REACH)]
+  set taken {}
+  set moves {}
+  dict for {leaf need} $leaf_need {
+    if {$need <= 0 || [dict exists $clock_drivers $leaf]} continue
+    set room [dict get $leaf_room $leaf]
+    set inst [$block findInst $leaf]
+    if {![dict exists $arrival_in $leaf]} continue
+    set own [arrival_after $leaf]
+    set gate [first_gate [clock_ancestors $inst]]
+    lassign [$inst getLocation] lx ly
+    set input [$inst findITerm A]
+    set best ""
+    dict for {candidate arrival} $arrival_in {
+      if {$candidate eq $leaf || [dict exists $removed $candidate] || [dict exists $clock_drivers $candidate] ||
+          ([dict exists $leaf_need $candidate] && [dict get $leaf_need $candidate] > 0)} continue
+      set other [$block findInst $candidate]
+      if {![string match BUF* [[$other getMaster] getName]]} continue
+      lassign [$other getLocation] cx cy
+      if {abs($cx - $lx) + abs($cy - $ly) > $reach} continue
+      set net [[$other findITerm A] getNet]
+      if {$net eq [$input getNet] || [dict exists $taken [$net getName]]} continue
+      # a leaf buffer, whose loads are registers alone, under the same clock gate: no macro, whose clock pins
+      # have targets of their own, and no clock gate, since the nets above clk_fe's gates feed its latest
+      # registers (run 14's six twins on one of them made its other leaves 48 ps later)
+      set leaf_like 1
+      foreach iterm [[[$other findITerm Y] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && (![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]])} {
+          set leaf_like 0
+        }
+      }
+      if {!$leaf_like || [first_gate [clock_ancestors $other]] ne $gate} continue
+      set gain [expr {$own - [arrival_after $candidate]}]
+      if {$gain < $need || $gain > $room} continue
+      if {$best eq "" || $gain < [lindex $best 1]} {
+        set best [list $candidate $gain $net]
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 970 [format "crossing: leaf %s needs %.1f ps (room %.1f ps) and has no net within reach" $leaf $need $room]
+      continue
+    }
+    lassign $best candidate gain net
+    dict set taken [$net getName] 1
+    lappend moves [list $leaf $net $candidate $gain $need]
+  }
+  # the edits: each removed buffer's load moves to its input net, and each moved leaf's input to its new net
+  dict for {buffer stage} $removed {
+    set inst [$block findInst $buffer]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    if {[$output_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$output_net getWire]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    dict set split_nets [$input_net getName] $input_net
+    utl::info FLW 969 [format "crossing: %s taken out, its branch %.1f ps earlier at the slow corner" $buffer $stage]
+    incr crossing_removed
+  }
+  foreach move $moves {
+    lassign $move leaf net candidate gain need
+    set input [[$block findInst $leaf] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    dict set split_nets [$old getName] $old
+    dict set split_nets [$net getName] $net
+    utl::info FLW 968 [format "crossing: leaf %s moved to %s, the input net of %s, %.1f ps earlier (%.1f needed)" \
+      $leaf [$net getName] $candidate $gain $need]
+    incr crossing_moved
+  }
+}
+utl::info FLW 967 "crossing: $crossing_removed buffers taken out, $crossing_moved leaves moved"
 
 # signal nets with a load pin over the slew margin at any corner: their loads are cut along the longer spread
 # into groups of at most ECO_SLEW_LOADS loads and ECO_SLEW_SPAN um; the group nearest the driver stays on it,
@@ -291,6 +545,80 @@ dict for {name net} $slew_nets {
   }
 }
 utl::info FLW 979 "[dict size $slew_nets] nets over the slew margin split by $slew_buffers buffers"
+
+# the last round sizes the driver of each signal net with a pin over the slew margin instead, to the least
+# master of its family with at least three times its drive (or the largest there is): run 14 left an INVx1
+# fed at 240 ps that drove two long wires after a split, and an SDFHx1 output register at 327 ps; sizing
+# speeds up only the paths through those few nets, so it may join the hold buffers of the last round
+proc drive_of {master_name} {
+  if {![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7_75t_[A-Z]+$} $master_name whole point units fraction digits]} {
+    return ""
+  }
+  if {$point ne ""} {
+    return [expr {double("0.$units")}]
+  }
+  return [expr {double($units) + ($digits eq "" ? 0.0 : double("0.$digits"))}]
+}
+set sized 0
+if {$last} {
+  set drivers {}
+  foreach list $::env(ECO_SLEW_LISTS) {
+    set in [open $list]
+    while {[gets $in line] >= 0} {
+      set iterm [sta::sta_to_db_pin [pin_of [lindex $line 0]]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          dict set drivers [[$net_iterm getInst] getName] [$net_iterm getInst]
+        }
+      }
+    }
+    close $in
+  }
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set drive [drive_of $master]
+    if {$drive eq "" || [$inst isDoNotTouch]} continue
+    regexp {^(.*)x(p?[0-9]+(p[0-9]+)?f?)_(ASAP7_75t_[A-Z]+)$} $master whole family size fraction flavor
+    set pins [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
+    set best ""
+    set largest ""
+    foreach candidate [[[$inst getMaster] getLib] getMasters] {
+      set candidate_name [$candidate getName]
+      if {![string match "${family}x*_$flavor" $candidate_name]} continue
+      if {![regexp "^[string map {. \.} $family]x(p?\[0-9\]+(p\[0-9\]+)?f?)_$flavor\$" $candidate_name]} continue
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+      set candidate_drive [drive_of $candidate_name]
+      if {$candidate_drive eq "" || $candidate_drive <= $drive} continue
+      # a master the timer has no view of is not taken, nor one that the flow keeps out of the design by a
+      # pattern that the present master escapes (the scan flops, SDF*, are kept out of synthesis only)
+      if {[llength [get_lib_cells -quiet $candidate_name]] == 0} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $candidate_name] && ![string match $pattern $master]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      if {$largest eq "" || $candidate_drive > [drive_of $largest]} {
+        set largest $candidate_name
+      }
+      if {$candidate_drive >= 3 * $drive && ($best eq "" || $candidate_drive < [drive_of $best])} {
+        set best $candidate_name
+      }
+    }
+    if {$best eq ""} {
+      set best $largest
+    }
+    if {$best eq ""} continue
+    # the database's names carry their brackets escaped already, as get_cells reads them
+    replace_cell [get_cells $name] $best
+    utl::info FLW 974 "$name sized from $master to $best for its slew"
+    incr sized
+  }
+}
+utl::info FLW 973 "$sized slew drivers sized"
 
 set index 0
 foreach entry $plan {

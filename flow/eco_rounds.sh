@@ -12,11 +12,12 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   prefix=$RESULTS/5_4_eco_r$round
   if [ "$round" -eq "$ECO_ROUNDS" ]; then output=$ECO_OUT; else output=$prefix.odb; fi
   echo "eco: round $round of $ECO_ROUNDS on $(basename "$input")"
+  rm -f "${prefix}_crossing.txt" "${prefix}_crossing.txt.buffers"
   pids=()
   for session in $ECO_SESSIONS; do
     ECO_CORNER=${session%-*} ECO_MODE=${session#*-} ECO_IN=$input ECO_LIST=${prefix}_$session.txt \
       ECO_SPEF=${prefix}_$session.spef ECO_CLOCK_LIST=${prefix}_${session}_clock.txt \
-      ECO_SLEW_LIST=${prefix}_${session}_slew.txt \
+      ECO_SLEW_LIST=${prefix}_${session}_slew.txt ECO_CROSSING_LIST=${prefix}_crossing.txt \
       $FIND_OPENROAD flow/eco_find.tcl > "$LOGS/5_4_eco_r${round}_find_$session.log" 2>&1 &
     pids+=($!)
   done
@@ -37,7 +38,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   for attempt in 1 2 3 4 5; do
     if ECO_ROUND=$round ECO_IN=$input ECO_OUT=$output ECO_FREE=${prefix}_free.txt \
         ECO_SPEF_SLOW=${prefix}_slow-func.spef ECO_SPEF_FAST=${prefix}_fast-func.spef \
-        ECO_LISTS="$lists" ECO_SLEW_LISTS="$slews" ECO_CLOCK_LISTS="$clocks" \
+        ECO_LISTS="$lists" ECO_SLEW_LISTS="$slews" ECO_CLOCK_LISTS="$clocks" ECO_CROSSING_LIST=${prefix}_crossing.txt \
         $FIX_OPENROAD flow/eco_fix.tcl > "$LOGS/5_4_eco_r${round}_fix.log" 2>&1; then
       break
     fi

@@ -165,9 +165,11 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 
 # the ECO of the routed database, which gives 5_route.odb, in ECO_ROUNDS rounds (flow/eco_rounds.sh): each
 # finds the misses one corner and one mode a session with extracted parasitics, then mends them in one
-# session by sizing, leaf clock-driver twins, buffers against slew, hold buffers, an incremental route and
-# fill; the last round places hold buffers alone, for what the rounds before it leave or make (run 13's
-# second round twinned and split too, and left hold at -47.3 ps, runs/13-eco-rounds.rst)
+# session by sizing, leaf clock-driver twins, in the first round clock stages moved for the crossing skew,
+# buffers against slew, hold buffers, an incremental route and
+# fill; the last round places hold buffers and sizes the drivers of the nets still over the slew margin, for
+# what the rounds before it leave or make (run 13's second round twinned and split too, and left hold at
+# -47.3 ps, runs/13-eco-rounds.rst)
 ECO_ROUNDS ?= 2
 ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift typical-shift
 ECO_HOLD_MARGIN ?= 5
@@ -180,6 +182,15 @@ ECO_LATE_CK ?= 345
 ECO_LATE_DIVIDED ?= 410
 ECO_CLOCK_FANOUT ?= 6
 ECO_CLOCK_STAGE ?= 60
+# at most this many twins hang on one net a round, since each slows its siblings (run 14: a quadrant net of
+# clk_fe went from 11 loads to 17, and its other leaves came 48 ps later)
+ECO_CLOCK_TWINS_PER_NET ?= 2
+# the first round moves clock stages of the divided clocks until their crossing registers are within the
+# specification's 80 ps of clk_ck and of each other, aimed ECO_CROSSING_MARGIN ps inside it, a leaf moving to
+# the input net of another leaf within ECO_CROSSING_REACH um
+ECO_CROSSING_SKEW ?= 80
+ECO_CROSSING_MARGIN ?= 15
+ECO_CROSSING_REACH ?= 15
 # signal pins over this slew at any corner have their net split (Liberty's limit is 320 ps), into groups of at
 # most ECO_SLEW_LOADS loads and ECO_SLEW_SPAN um
 ECO_SLEW_LIMIT ?= 272
@@ -190,7 +201,8 @@ ECO_APPLY ?= 1
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
 FLOW_VARS_eco := ECO_APPLY ECO_ROUNDS ECO_SESSIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_LATE_CK \
-	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_SLEW_LIMIT ECO_SLEW_LOADS ECO_SLEW_SPAN GRT_LAYER_ADJUSTMENT \
+	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_CLOCK_TWINS_PER_NET ECO_CROSSING_SKEW ECO_CROSSING_MARGIN ECO_CROSSING_REACH ECO_SLEW_LIMIT ECO_SLEW_LOADS \
+	ECO_SLEW_SPAN GRT_LAYER_ADJUSTMENT \
 	ROUTE_THREADS
 $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	if [ "$(ECO_APPLY)" = 0 ]; then \
@@ -200,7 +212,8 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_SESSIONS="$(ECO_SESSIONS)" RESULTS=$(abspath $(FLOW_RESULTS)) LOGS=$(abspath $(FLOW_LOGS)) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_LATE_CK=$(ECO_LATE_CK) ECO_LATE_DIVIDED=$(ECO_LATE_DIVIDED) ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) \
-	  ECO_CLOCK_STAGE=$(ECO_CLOCK_STAGE) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_LOADS=$(ECO_SLEW_LOADS) \
+	  ECO_CLOCK_STAGE=$(ECO_CLOCK_STAGE) ECO_CLOCK_TWINS_PER_NET=$(ECO_CLOCK_TWINS_PER_NET) \
+	  ECO_CROSSING_SKEW=$(ECO_CROSSING_SKEW) ECO_CROSSING_MARGIN=$(ECO_CROSSING_MARGIN) ECO_CROSSING_REACH=$(ECO_CROSSING_REACH) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_LOADS=$(ECO_SLEW_LOADS) \
 	  ECO_SLEW_SPAN=$(ECO_SLEW_SPAN) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
 	  FIND_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD))" \
 	  FIX_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD))" \
