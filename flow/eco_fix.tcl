@@ -276,7 +276,6 @@ if {$round == 1} {
       dict lappend behind $buffer [list $high $low]
     }
   }
-  set saving {}
   set removed {}
   dict for {buffer figures} $behind {
     set stage [dict get $stage_of $buffer]
@@ -350,17 +349,17 @@ if {$round == 1} {
     return $arrival
   }
   # the leaves with registers still over the aim: the most each must gain and the most it may
-  set leaf_need {}
+  set leaf_lack {}
   set leaf_room {}
   foreach entry $entries {
     lassign $entry name clock high low chain
     set leaf [lindex [lindex $chain 0] 0]
     if {$leaf eq "" || ![string match BUF* [lindex [lindex $chain 0] 1]]} continue
     set gain [dict get $gain_of $name]
-    set need [expr {$high - $gain - $aim}]
+    set lack [expr {$high - $gain - $aim}]
     set room [expr {$low - $gain + $aim}]
-    if {![dict exists $leaf_need $leaf] || [dict get $leaf_need $leaf] < $need} {
-      dict set leaf_need $leaf $need
+    if {![dict exists $leaf_lack $leaf] || [dict get $leaf_lack $leaf] < $lack} {
+      dict set leaf_lack $leaf $lack
     }
     if {![dict exists $leaf_room $leaf] || [dict get $leaf_room $leaf] > $room} {
       dict set leaf_room $leaf $room
@@ -369,8 +368,8 @@ if {$round == 1} {
   set reach [ord::microns_to_dbu $::env(ECO_CROSSING_REACH)]
   set taken {}
   set moves {}
-  dict for {leaf need} $leaf_need {
-    if {$need <= 0 || [dict exists $clock_drivers $leaf]} continue
+  dict for {leaf lack} $leaf_lack {
+    if {$lack <= 0 || [dict exists $clock_drivers $leaf]} continue
     set room [dict get $leaf_room $leaf]
     set inst [$block findInst $leaf]
     if {![dict exists $arrival_in $leaf]} continue
@@ -381,7 +380,7 @@ if {$round == 1} {
     set best ""
     dict for {candidate arrival} $arrival_in {
       if {$candidate eq $leaf || [dict exists $removed $candidate] || [dict exists $clock_drivers $candidate] ||
-          ([dict exists $leaf_need $candidate] && [dict get $leaf_need $candidate] > 0)} continue
+          ([dict exists $leaf_lack $candidate] && [dict get $leaf_lack $candidate] > 0)} continue
       set other [$block findInst $candidate]
       if {![string match BUF* [[$other getMaster] getName]]} continue
       lassign [$other getLocation] cx cy
@@ -400,18 +399,18 @@ if {$round == 1} {
       }
       if {!$leaf_like || [first_gate [clock_ancestors $other]] ne $gate} continue
       set gain [expr {$own - [arrival_after $candidate]}]
-      if {$gain < $need || $gain > $room} continue
+      if {$gain < $lack || $gain > $room} continue
       if {$best eq "" || $gain < [lindex $best 1]} {
         set best [list $candidate $gain $net]
       }
     }
     if {$best eq ""} {
-      utl::info FLW 970 [format "crossing: leaf %s needs %.1f ps (room %.1f ps) and has no net within reach" $leaf $need $room]
+      utl::info FLW 970 [format "crossing: leaf %s needs %.1f ps (room %.1f ps) and has no net within reach" $leaf $lack $room]
       continue
     }
     lassign $best candidate gain net
     dict set taken [$net getName] 1
-    lappend moves [list $leaf $net $candidate $gain $need]
+    lappend moves [list $leaf $net $candidate $gain $lack]
   }
   # the edits: each removed buffer's load moves to its input net, and each moved leaf's input to its new net
   dict for {buffer stage} $removed {
@@ -434,7 +433,7 @@ if {$round == 1} {
     incr crossing_removed
   }
   foreach move $moves {
-    lassign $move leaf net candidate gain need
+    lassign $move leaf net candidate gain lack
     set input [[$block findInst $leaf] findITerm A]
     set old [$input getNet]
     $input disconnect
@@ -442,7 +441,7 @@ if {$round == 1} {
     dict set split_nets [$old getName] $old
     dict set split_nets [$net getName] $net
     utl::info FLW 968 [format "crossing: leaf %s moved to %s, the input net of %s, %.1f ps earlier (%.1f needed)" \
-      $leaf [$net getName] $candidate $gain $need]
+      $leaf [$net getName] $candidate $gain $lack]
     incr crossing_moved
   }
 }
