@@ -13,9 +13,12 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   if [ "$round" -eq "$ECO_ROUNDS" ]; then output=$ECO_OUT; else output=$prefix.odb; fi
   echo "eco: round $round of $ECO_ROUNDS on $(basename "$input")"
   rm -f "${prefix}_crossing.txt" "${prefix}_crossing.txt.buffers"
+  # the last round's hold margin covers what its own route changes, since no round follows to time it
+  margin=$ECO_HOLD_MARGIN
+  if [ "$round" -eq "$ECO_ROUNDS" ]; then margin=$ECO_HOLD_MARGIN_LAST; fi
   pids=()
   for session in $ECO_SESSIONS; do
-    ECO_CORNER=${session%-*} ECO_MODE=${session#*-} ECO_IN=$input ECO_LIST=${prefix}_$session.txt \
+    ECO_CORNER=${session%-*} ECO_MODE=${session#*-} ECO_IN=$input ECO_LIST=${prefix}_$session.txt ECO_HOLD_MARGIN=$margin \
       ECO_SPEF=${prefix}_$session.spef ECO_CLOCK_LIST=${prefix}_${session}_clock.txt \
       ECO_SLEW_LIST=${prefix}_${session}_slew.txt ECO_CROSSING_LIST=${prefix}_crossing.txt \
       $FIND_OPENROAD flow/eco_find.tcl > "$LOGS/5_4_eco_r${round}_find_$session.log" 2>&1 &
