@@ -42,21 +42,21 @@ scheduler's own clock. The measured clk_fe port latency at the slow and fast cor
 scheduler's owner after clock tree synthesis. The scheduler's clk_fe at its registers facing the block must
 match it, because both sides count their 1,500 ps front-end budgets from the same clock arrival.
 
-Measured at the 1,083 front-end port registers on run 14's final database after the two-round ECO (``make
-clock-figures`` within ``make signoff`` on a clean checkout of the tree of commit 8bc2016, extracted
-parasitics, one corner a session):
+Measured at the 1,083 front-end port registers on run 15's final database after the two-round ECO with its
+crossing step (``make clock-figures`` within ``make signoff`` on a clean checkout of commit 6ba4554,
+extracted parasitics, one corner a session):
 
 ======== ========= ========= =========
 corner   least     mean      greatest
 ======== ========= ========= =========
-SS       372 ps    388 ps    446 ps
-TT       275 ps    288 ps    339 ps
-FF       219 ps    232 ps    279 ps
+SS       371 ps    387 ps    421 ps
+TT       277 ps    290 ps    321 ps
+FF       223 ps    236 ps    265 ps
 ======== ========= ========= =========
 
-At the slow corner the mean and the least lie inside the 380 +/- 40 ps target and the greatest is 6 ps past
-it; 25 of the 1,083 lie outside the window, on the longest gated branches of clk_fe. Run 12's final database
-had given the same mean at SS (388 ps), 372 to 444 ps, with 21 outside. The scheduler matches the mean, and
+At the slow corner the mean and the least lie inside the 380 +/- 40 ps target and the greatest is 1 ps past
+it; 3 of the 1,083 lie outside the window. Run 14's final database had given 372 to 446 ps at SS (mean 388,
+25 outside, on the longest gated branches of clk_fe), and run 12's 372 to 444 ps (mean 388, 21 outside). The scheduler matches the mean, and
 its port budget covers the spread. Run 11's tree stage, with placement parasitics, had measured 370 to 396 ps
 (mean 383); run 10's final database a mean of 455 ps at the slow corner and 270 ps at the fast one.
 
@@ -171,9 +171,9 @@ crossing report              every clk_ck to divided-clock path, launch and capt
 
 ``make handoff`` builds these views from the final database in build/handoff (the Liberty and SPEF of each
 corner in a session of its own), and the crossing report is made by ``make crossing-report``; its table
-on run 14's final database is doc/crossing_report.rst, where three of its eight groups miss their targets,
-all by skew: into clk_fe from clk_ck and clk_dfi, and out of it into clk_ck; every group's slack is met at SS
-and FF. The SDCs source
+on run 15's final database is doc/crossing_report.rst, where two of its eight groups miss their targets,
+both by skew: into clk_fe from clk_ck (-95.6 ps at worst) and from clk_dfi (-80.1 ps); every group's slack is
+met at SS and FF. The SDCs source
 the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``), which the channel top needs as well.
 
 The scheduler's owner receives the measured clk_fe port latency. Figures that rest on the macro's typical-only
@@ -186,8 +186,8 @@ Pin order
 port: name, direction, edge, layer, the pin's center in um, its bus and bit, and its rank along the edge within
 the bus, counted from the south end of the west and east edges and from the west end of the north and south
 edges. ``make handoff`` runs it first. The table is checked against the flow's DEF and netlist, so every port
-of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 14's final
-database is doc/pin_order.csv (the same as run 12's, since the ECO moves no pin) (``make pin-order-doc``), 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test
+of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 15's final
+database is doc/pin_order.csv (the same as runs 12 and 14's, since the ECO moves no pin) (``make pin-order-doc``), 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test
 on M4 along the west edge, the front end on M4 along the east edge, AHB and pt_out on M5 along the north edge,
 clk_pt and pt_in on M5 along the south edge.
 
@@ -207,33 +207,34 @@ The divided clocks keep their path from clk_ck through the dividers, so every fi
 of the block. An input's setup is the data delay from its pin less the capture clock's delay from the clock
 pin, plus the register's setup time, over every register it reaches, and its hold the reverse with the
 earliest data. An output's figure is the latest arrival at the pin after the launching edge at the
-constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 14's
-final database after the two-round ECO, with the views of ``make handoff`` at commit 8bc2016:
+constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 15's
+final database after the two-round ECO with its crossing step, with the views of ``make handoff`` at commit
+6ba4554:
 
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 port                clock   arc      slow     slow     slow     fast     fast     fast
                                      model    flat     diff.    model    flat     diff.
 =================== ======= ======== ======== ======== ======== ======== ======== ========
-dfi_rddata_w0[5]    clk_dfi setup    none     -153.0   \-       none     -105.3   \-
-dfi_rddata_w0[5]    clk_dfi hold     none     211.8    \-       none     138.2    \-
-fe_wr_data[0]       clk_fe  setup    none     -195.3   \-       none     -128.3   \-
-fe_wr_data[0]       clk_fe  hold     none     261.7    \-       none     164.4    \-
-ahb_hwdata[0]       hclk    setup    -33.8    -33.8    0.0      -28.2    -28.2    0.0
-ahb_hwdata[0]       hclk    hold     149.3    149.3    0.0      89.1     89.1     0.0
-phy_sync            clk_ck  setup    -173.4   -173.4   0.0      -109.1   -109.1   0.0
-phy_sync            clk_ck  hold     212.6    212.6    0.0      135.0    135.0    0.0
-pt_in[0]            clk_pt  setup    -133.1   -133.1   0.0      -91.9    -91.9    0.0
-pt_in[0]            clk_pt  hold     178.7    178.7    0.0      118.9    118.9    0.0
+dfi_rddata_w0[5]    clk_dfi setup    none     -152.9   \-       none     -105.2   \-
+dfi_rddata_w0[5]    clk_dfi hold     none     211.6    \-       none     138.1    \-
+fe_wr_data[0]       clk_fe  setup    none     -194.3   \-       none     -131.9   \-
+fe_wr_data[0]       clk_fe  hold     none     260.6    \-       none     168.2    \-
+ahb_hwdata[0]       hclk    setup    -34.2    -34.2    0.0      -28.3    -28.3    0.0
+ahb_hwdata[0]       hclk    hold     149.7    149.7    0.0      89.3     89.3     0.0
+phy_sync            clk_ck  setup    -172.4   -172.4   0.0      -108.5   -108.5   0.0
+phy_sync            clk_ck  hold     211.7    211.7    0.0      134.4    134.4    0.0
+pt_in[0]            clk_pt  setup    -105.3   -105.3   0.0      -77.7    -77.7    0.0
+pt_in[0]            clk_pt  hold     149.5    149.5    0.0      104.2    104.2    0.0
 dfi_wrdata_p0[3]    clk_dfi output   none     461.7    \-       none     258.8    \-
-fe_rdata_data[0]    clk_fe  output   none     582.7    \-       none     333.8    \-
-ahb_hrdata[0]       hclk    output   662.7    664.3    -1.6     358.2    359.2    -1.0
-ahb_hreadyout       hclk    output   361.1    365.2    -4.2     194.9    197.4    -2.5
-pt_out[0]           clk_pt  output   395.1    396.4    -1.4     227.6    228.5    -0.9
+fe_rdata_data[0]    clk_fe  output   none     582.8    \-       none     339.9    \-
+ahb_hrdata[0]       hclk    output   662.9    664.5    -1.6     358.3    359.3    -1.0
+ahb_hreadyout       hclk    output   361.4    365.6    -4.2     195.1    197.5    -2.5
+pt_out[0]           clk_pt  output   395.4    396.8    -1.4     227.8    228.8    -0.9
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
 Every input arc of the model equals the flat figure, and every output arc it has is within 4.2 ps of it,
-inside the check's 5 ps tolerance. On run 10's database the AHB outputs had been 25 and 32 ps early; on runs 12
-and 14 they are within it, and the cause of the earlier difference was not traced. The check still fails, because
+inside the check's 5 ps tolerance. On run 10's database the AHB outputs had been 25 and 32 ps early; on runs 12,
+14 and 15 they are within it, and the cause of the earlier difference was not traced. The check still fails, because
 the model has no arcs for the DFI and front-end ports (189 and 661 pins): their clocks are generated inside
 the block, and the model's arcs can only refer to a clock pin. The typical corner's model is written the same
 way and is not part of the check.

@@ -373,20 +373,21 @@ repair after the tree inserts about 4,400 buffers, most of them for the macros' 
 clk_fe that the 80 ps skew allows.
 
 The routed trees come out later than the tree stage measured them. On the final databases of run 12 (flow
-at commit 0a980c5, one ECO round) and run 14 (commit 8bc2016, two ECO rounds), extracted parasitics, ``make
-clock-figures`` within ``make signoff``, at the slow corner, in ps:
+at commit 0a980c5, one ECO round), run 14 (commit 8bc2016, two ECO rounds) and run 15 (commit 6ba4554, two
+ECO rounds with a crossing step), extracted parasitics, ``make clock-figures`` within ``make signoff``, at the
+slow corner, in ps:
 
-=============================== ================ ================= ================== ==================
-figure                          target           tree stage        run 12, final      run 14, final
-=============================== ================ ================= ================== ==================
-clk_ck insertion                at most 350      301 to 341        304 to 356         304 to 356
-clk_dfi insertion               at most 420      310 to 362        302 to 380         302 to 379
-clk_fe insertion                at most 420      364 to 423        345 to 458         349 to 497
-skew clk_ck / clk_dfi / clk_fe  at most 80       40 / 52 / 59      52 / 78 / 113      52 / 77 / 147
-crossings with clk_fe           -80 to 80        -77 to 78         -130 to 83         -132 to 82
-clk_fe at the port registers    380 +/- 40       370 to 396        372 to 444         372 to 446
-macro clock pins in window      -30 to +5        13 of 20          13 of 20           14 of 20
-=============================== ================ ================= ================== ==================
+=============================== ============== =============== ================ ================ ================
+figure                          target         tree stage      run 12, final    run 14, final    run 15, final
+=============================== ============== =============== ================ ================ ================
+clk_ck insertion                at most 350    301 to 341      304 to 356       304 to 356       304 to 356
+clk_dfi insertion               at most 420    310 to 362      302 to 380       302 to 379       302 to 379
+clk_fe insertion                at most 420    364 to 423      345 to 458       349 to 497       369 to 475
+skew clk_ck / clk_dfi / clk_fe  at most 80     40 / 52 / 59    52 / 78 / 113    52 / 77 / 147    52 / 77 / 107
+crossings with clk_fe           -80 to 80      -77 to 78       -130 to 83       -132 to 82       -96 to 80
+clk_fe at the port registers    380 +/- 40     370 to 396      372 to 444       372 to 446       371 to 421
+macro clock pins in window      -30 to +5      13 of 20        13 of 20         14 of 20         12 of 20
+=============================== ============== =============== ================ ================ ================
 
 The global route's parasitics already read clk_fe's latest register at 452 ps, so the tree stage's
 placement estimate was about 30 ps optimistic on the longest gated branches of clk_fe, and the trees are
@@ -395,7 +396,14 @@ figures miss; the clk_dfi figures and clk_ck's skew meet theirs. Before the ECO,
 drivers moved some gated registers earlier, clk_fe's skew was 96 ps and its earliest register 359 ps.
 Run 14's ECO gave 40 leaf clock drivers a twin each; six of them hang on one quadrant net of clk_fe's gated
 tree (clkbuf_2_2_0_clk_fe, 11 to 17 loads), whose slew then made its other leaves up to 48 ps later, so
-clk_fe's latest register moved from 458 to 497 ps (runs/14-eco-leaves.rst).
+clk_fe's latest register moved from 458 to 497 ps (runs/14-eco-leaves.rst). Run 15's ECO allowed at most two
+twins on a net, and its first round moved clock stages for the crossing skew: every clk_fe register on a
+crossing had come 22 to 132 ps after the register at its other end, all of them on the free branch of clk_fe's
+tree. The latest leaf of that branch, wired to a parent 17 um away, moved to the input net of a nearer leaf
+(49 ps earlier); the buffer above the free branch, which drives only the branch's top buffer, was taken out,
+but it was the repeater of the root's 82 um wire, and the branch gained 3 ps instead of 29. clk_fe's crossing
+with clk_ck is still 16 ps over its target, worst at a register of clkbuf_leaf_17_clk_fe_regs, a leaf of that
+branch with no nearer parent within the step's reach (runs/15-eco-crossing.rst).
 
 Port budgets
 ------------
@@ -602,7 +610,7 @@ no violation too, carries more over the columns: 1,173 wires on M6 at the busies
 1,060 of the east one (62% and 56% of the 1,880 free tracks), and 963 on M6 and 1,038 on M4 across the
 spine (``make wall-wires`` on the final database after the ECO). Run 14's, after two ECO rounds, carries
 1,197 and 1,071 on M6 over the west and east columns (64% and 57%), and 977 on M6 and 1,049 on M4 across the
-spine.
+spine; run 15's 1,199 and 1,072 (64% and 57%), and 979 on M6 and 1,059 on M4.
 
 Pins. West edge: DFI (189 pins) and clk_ck, rst_n, phy_sync and test (37 pins). East edge: front end (661
 pins). North edge: AHB (84 pins) toward the west half and pt_out (288 pins) spread over the codec's width.

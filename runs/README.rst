@@ -23,6 +23,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 12    sign-off run     -30.8       -0.03         -9.2        0         0      68,661 cells, 65.0%  `<12-fourth-pass.rst>`_
 13    sign-off run     -30.7       -0.03         -47.3       0         0      69,431 cells, 65.4%  `<13-eco-rounds.rst>`_
 14    sign-off run     -29.2       -0.03         -5.8        0         0      69,831 cells, 65.4%  `<14-eco-leaves.rst>`_
+15    sign-off run     -30.5       -0.03         -16.9       0         0      69,979 cells, 65.5%  `<15-eco-crossing.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -66,6 +67,13 @@ stays the best; the record gives the causes, `<13-eco-rounds.rst>`_.
 Run 14 takes run 12's detailed route through the ECO stage of two rounds again, with run 13's lessons: clock
 twins at leaf stages only, slew nets split by buffers at their far load groups, and a last round of hold
 buffers alone; then the final database and the full sign-off run, whose columns these are, as for run 12.
-It is better than run 12 in every sign-off figure and worse in clk_fe's latest register and skew, and its
-databases are the current ones; its record is `<14-eco-leaves.rst>`_, and its crossing report is
-doc/crossing_report.rst.
+It is better than run 12 in every sign-off figure and worse in clk_fe's latest register and skew; it is
+release 1.1, and its record is `<14-eco-leaves.rst>`_.
+
+Run 15 takes run 12's detailed route through the ECO stage once more, with a crossing step in its first
+round (clk_fe's late clock stages moved for the crossing skew), driver sizing for slew and a margin of 8 ps in
+its last round, and at most two clock twins on a net; then the final database and the full sign-off run,
+whose columns these are. Against run 14 it misses one crossing group fewer and gains on clk_fe's insertion
+and skew, the front-end port window, the worst slew and hold at SS and TT, and loses on hold at FF, which
+the last round's sizing caused on one macro pin. Its databases are the current ones; its record is
+`<15-eco-crossing.rst>`_, and its crossing report is doc/crossing_report.rst.
