@@ -189,9 +189,10 @@ The eight slew pins, at SS only, are the ENA pins of two clock gates of the writ
 (356.7 and 341.8 ps), the inputs of four of round 1's slew buffers (343 to 356 ps) and the outputs of two
 cells (_102171_ and _102139_, 348.8 and 338.6 ps). Of the pins that run 14's electrical row names, the
 select net of clk_pt's mux (its inverter sized), the front-end output register and the clk_fe leaf at FF are
-gone. Round 2's find sessions had listed all eight; the two cell outputs are OAI21x1, the largest size of
-their family, and why the drivers of the ENA pins and of the buffer inputs were not sized is not yet
-traced.
+gone. Round 2's find sessions had listed all eight, and all eight lie on two nets: the enable nets of two
+clock gates of the write buffer, each driven by an OAI21x1 (_102171_ and _102139_) that round 1 had split
+into the gate and two slew buffers. OAI21x1 is the largest size of its family, so round 2 had nothing to
+size; these nets need a strong buffer at their driver instead.
 
 The crossing report (doc/crossing_report.rst) has every slack met and misses on skew in two groups:
 clk_ck to clk_fe (-95.6 to -20.6 ps, worst u_decoder.u_correct.out_data[106] to
