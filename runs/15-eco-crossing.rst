@@ -234,6 +234,11 @@ Lessons for the next ECO run:
   mends, or time each sized path's hold before the route and add its buffers in the same session.
 - The twin cap of two a net left 25 clock pins over 55 ps at TT after round 1 (1 in run 14), though the
   clock-pin slew bar of 60 ps was met at sign-off.
+- The step does not hold a leaf to nets of its own clock. A harness that ran the step alone on run 15's
+  first input with a reach of 25 um moved three clk_fe leaves onto clk_dfi nets; at run 15's 15 um it made
+  only its one move, on clk_fe's own branch, and equivalence and LVS passed at sign-off. The step must
+  compare the candidate's clock with the leaf's before any wider reach is tried. The same harness at 25 um
+  on round 1's output also stopped on a buffer without a connected pin.
 - The route still meets DRT-1231 on the same two registers in round 1 (runs 12 to 15), 37 minutes of
   sessions each time.
 
