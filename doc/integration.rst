@@ -215,31 +215,48 @@ final database after the two-round ECO with its crossing step, with the views of
 port                clock   arc      slow     slow     slow     fast     fast     fast
                                      model    flat     diff.    model    flat     diff.
 =================== ======= ======== ======== ======== ======== ======== ======== ========
-dfi_rddata_w0[5]    clk_dfi setup    none     -152.9   \-       none     -105.2   \-
-dfi_rddata_w0[5]    clk_dfi hold     none     211.6    \-       none     138.1    \-
-fe_wr_data[0]       clk_fe  setup    none     -194.3   \-       none     -131.9   \-
-fe_wr_data[0]       clk_fe  hold     none     260.6    \-       none     168.2    \-
+dfi_rddata_w0[5]    clk_dfi setup    -152.9   -152.9   0.0      -105.2   -105.2   0.0
+dfi_rddata_w0[5]    clk_dfi hold     211.6    211.6    0.0      138.1    138.1    0.0
+fe_wr_data[0]       clk_fe  setup    -194.3   -194.3   0.0      -131.9   -131.9   0.0
+fe_wr_data[0]       clk_fe  hold     260.6    260.6    0.0      168.2    168.2    0.0
 ahb_hwdata[0]       hclk    setup    -34.2    -34.2    0.0      -28.3    -28.3    0.0
 ahb_hwdata[0]       hclk    hold     149.7    149.7    0.0      89.3     89.3     0.0
 phy_sync            clk_ck  setup    -172.4   -172.4   0.0      -108.5   -108.5   0.0
 phy_sync            clk_ck  hold     211.7    211.7    0.0      134.4    134.4    0.0
 pt_in[0]            clk_pt  setup    -105.3   -105.3   0.0      -77.7    -77.7    0.0
 pt_in[0]            clk_pt  hold     149.5    149.5    0.0      104.2    104.2    0.0
-dfi_wrdata_p0[3]    clk_dfi output   none     461.7    \-       none     258.8    \-
-fe_rdata_data[0]    clk_fe  output   none     582.8    \-       none     339.9    \-
+dfi_wrdata_p0[3]    clk_dfi output   460.1    461.7    -1.6     257.7    258.8    -1.1
+fe_rdata_data[0]    clk_fe  output   579.7    582.8    -3.1     337.6    339.9    -2.3
 ahb_hrdata[0]       hclk    output   662.9    664.5    -1.6     358.3    359.3    -1.0
 ahb_hreadyout       hclk    output   361.4    365.6    -4.2     195.1    197.5    -2.5
 pt_out[0]           clk_pt  output   395.4    396.8    -1.4     227.8    228.8    -0.9
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
-Every input arc of the model equals the flat figure, and every output arc it has is within 4.2 ps of it,
-inside the check's 5 ps tolerance. On run 10's database the AHB outputs had been 25 and 32 ps early; on runs 12,
-14 and 15 they are within it, and the cause of the earlier difference was not traced. The check still fails, because
-the model has no arcs for the DFI and front-end ports (189 and 661 pins): their clocks are generated inside
-the block, and the model's arcs can only refer to a clock pin. The typical corner's model is written the same
-way and is not part of the check.
+Every input arc of the model equals the flat figure, and every output arc is within 4.2 ps of it, inside
+the check's 5 ps tolerance, so ``make abstract-check`` passes. On run 10's database the AHB outputs had been
+25 and 32 ps early; on runs 12, 14 and 15 they are within it, and the cause of the earlier difference was not
+traced. The typical corner's model is written the same way and is not part of the check.
 
-Until that is mended, the channel top times the block flat from the hand-off netlist and SPEF, or holds the
-DFI and front-end ports to the budgets of Port budgets. The views of run 10 before this change
-(commit 145e19c) had been timed without wires and with the port driver counted, and missed by up to 146 ps.
+OpenSTA's ``write_timing_model`` writes arcs only against clocks defined at a port, so it leaves out the DFI
+and front-end ports (189 and 661 pins), whose clk_dfi and clk_fe are generated inside the block.
+``flow/model_arcs.tcl`` adds them in the same session, against clk_ck: an input's setup and hold and an
+output's delay and slew (a table over the model's own loads) count from the rising edge of clk_ck at its pin
+on which the divided clock's rising edge starts, with the path through the divider, under the model's own
+conditions. These arcs are the flat figures themselves, written by the hand-off session, so for them the
+check shows that they were written and read back right, and no more. The channel top times them with the
+divided clocks' periods by multicycle constraints on the block's pins, for example
+``set_multicycle_path 2 -setup`` and ``1 -hold`` to and from the ``dfi_*`` pins and ``4 -setup`` and ``3 -hold``
+for the ``fe_*`` pins, which holds only while clk_ck at the top keeps the divider's phase that phy_sync sets.
+
+The same script takes the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` groups out of the
+model. Every arc already counts the clock's delay from the pin, and OpenSTA reading the model under a
+one-instance top (one run on run 15's slow model, clk_ck at 833 ps, ideal top clock, input delay 0) added them
+again as a macro clock tree delay: phy_sync's setup came out 18.6 ps and its hold 314.2 ps away from the flat
+figures, the hold on the optimistic side. With the groups out, the same top gave the flat figures exactly
+(setup required 1,005.35 ps, hold 211.70 ps), and ``dfi_rddata_w0[5]`` with the multicycles above gave
+1,818.88 and 211.63 ps. The check fails on a model that holds such a group (``make abstract-check-selftest``).
+The insertion delays that those groups carried are in the clock figures of this document and of the
+specification. The views of run 10, before the hand-off session read its extraction back and left the port
+driver out (commit 145e19c), had been timed without wires and with the port driver counted, and missed by up
+to 146 ps.
 

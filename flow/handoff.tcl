@@ -48,6 +48,14 @@ read_spef $dir/${name}_$corner.spef
 # the clocks' source latency is the top's
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
+# the DFI and front-end ports' arcs against clk_ck, which the model leaves out (flow/model_arcs.tcl): with the
+# divided clocks' path from clk_ck through their dividers given back and without derates, as the model is
+# written
+source $::env(PROJECT_ROOT)/flow/model_arcs.tcl
+unset_clock_latency -source [get_clocks {clk_dfi clk_fe}]
+unset_timing_derate
+set arcs [model_arcs $dir/${name}_$corner.lib {dfi_* fe_*}]
+utl::info FLW 996 "$arcs DFI and front-end ports given arcs against clk_ck in ${name}_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $dir/$name.lef
   write_verilog -remove_cells [find_physical_only_masters] $dir/$name.v

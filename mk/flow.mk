@@ -256,7 +256,7 @@ flow-vars:
 # its own (flow/handoff.tcl); written to build/handoff
 HANDOFF_DIR := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(FLOW_STAMPS)/final flow/handoff.tcl
+handoff: $(FLOW_STAMPS)/final flow/handoff.tcl flow/model_arcs.tcl
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	status=0; \
 	for corner in slow typical fast; do \

@@ -107,3 +107,13 @@ abstract-check-selftest:
 	@grep "differs by\|^FAIL abstract check" $(ABSTRACT_BUILD)/abstract_check_crossed.txt
 	@grep -q "differs by" $(ABSTRACT_BUILD)/abstract_check_crossed.txt || { echo "abstract check selftest: FAIL, no difference found"; exit 1; }
 	@echo "abstract check selftest: crossed corners failed as they must"
+	@awk '/^    pin\("clk_ck"\) \{/ { print; print "      timing() {"; print "        timing_type : max_clock_tree_path;"; \
+	  print "        cell_rise(scalar) {"; print "          values(\"300.0\");"; print "        }"; print "      }"; next } { print }' \
+	  $(HANDOFF_DIR)/anthem_wve_slow.lib > $(ABSTRACT_BUILD)/anthem_wve_slow_tree.lib
+	@if tclsh scripts/abstract_check.tcl $(ABSTRACT_TOLERANCE) $(ABSTRACT_BUILD)/flat_slow.tcl $(ABSTRACT_BUILD)/anthem_wve_slow_tree.lib \
+	    > $(ABSTRACT_BUILD)/abstract_check_tree.txt; then \
+	  echo "abstract check selftest: FAIL, a model with a clock tree group passed"; exit 1; \
+	fi
+	@grep "clock tree groups" $(ABSTRACT_BUILD)/abstract_check_tree.txt || \
+	  { echo "abstract check selftest: FAIL, the clock tree group was not found"; exit 1; }
+	@echo "abstract check selftest: a model with a clock tree group failed as it must"

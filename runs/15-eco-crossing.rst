@@ -208,8 +208,12 @@ Views
 ``make handoff`` on run 15's final database built every view (GDS, LEF, netlist, both modes' SDCs, and the
 SPEF and Liberty of each corner in a session of its own), and the pin order is the same as run 14's.
 ``make abstract-check`` gave what it gave on run 14: every input arc of the models equals the flat block and
-every output arc is within 4.2 ps of it, and it fails on its 12 figures for the DFI and front-end ports,
-which have no arcs (pending row abstract_model). ``make wall-wires``: 1,199 and 1,072 wires on M6 over the
+every output arc is within 4.2 ps of it, and it failed on its 12 figures for the DFI and front-end ports,
+which had no arcs. flow/model_arcs.tcl then added those arcs against clk_ck in the hand-off session (850
+ports at each corner) and took the clock pins' clock tree groups out of the models, since a one-instance top
+in OpenSTA counted them into every clk_ck arc a second time (doc/integration.rst, Timing abstract); with
+both, ``make handoff`` and ``make abstract-check`` on run 15's database pass, the DFI and front-end outputs
+within 3.1 ps. ``make wall-wires``: 1,199 and 1,072 wires on M6 over the
 west and east columns (64% and 57% of 1,880 free tracks), 979 on M6 and 1,059 on M4 across the spine.
 
 Outcome

@@ -84,6 +84,15 @@ foreach {flat_path library_path} $pairs {
     exit 1
   }
   set library [library_pins $library_path [dict keys $ports]]
+  # a clock pin's min_clock_tree_path or max_clock_tree_path group counts the clock's delay into every arc
+  # a second time when OpenSTA reads the model under a top (flow/model_arcs.tcl takes them out)
+  set file [open $library_path]
+  set text [read $file]
+  close $file
+  set trees [regexp -all {timing_type\s*:\s*(min|max)_clock_tree_path} $text]
+  if {$trees} {
+    fault "[file tail $library_path] holds $trees clock tree groups, which a top counts on top of its arcs"
+  }
 
   dict for {port figures} $ports {
     set arcs [expr {[dict exists $library $port] ? [dict get $library $port] : {}}]

@@ -125,7 +125,7 @@ protocol models.
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` 5_route.odb, the routed database after the ECO (with `ECO_APPLY=0` the routed database unchanged), and `final` 6_final.odb and 6_final.gds |
 | `make flow-status` | each flow stage, up to date or stale with the inputs that changed; it runs nothing |
-| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, per corner (slow, typical and fast, a session each) the extracted SPEF and a Liberty timing model, and the pin order; `make abstract-check` compares the timing models with the flat block at ten ports (doc/integration.rst) |
+| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, per corner (slow, typical and fast, a session each) the extracted SPEF and a Liberty timing model (with the DFI and front-end ports' arcs against clk_ck added by flow/model_arcs.tcl), and the pin order; `make abstract-check` compares the timing models with the flat block at ten ports (doc/integration.rst) |
 | `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks (`make crossing-report-doc` then copies the crossing report's table to doc/crossing_report.rst): `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
 | `make congestion`, `make wall-wires` | the wires over each macro column, counted on a global route of the placed database and on the routed final database |
 | `make delayed-clock` | every bench run with the clk_fe or clk_dfi root delayed 30 ps, compared line by line with the undelayed run (runs/11-delayed-clock.rst) |
@@ -159,16 +159,17 @@ Closed: the specification, interface and review documents (doc/), the protocol m
 and its vectors, the whole RTL at full size (frozen), the self-checking testbench with seventeen runs, the
 constraints of both modes, scan insertion with 16 chains reordered after the clock tree, the floorplan, power
 grid, placement, clock trees, hold repair after the tree one corner and mode a session, routing with no
-router violation, GDS, the hand-off views (the DFI and front-end ports have no arcs in the timing models),
+router violation, GDS, the hand-off views (the timing models' DFI and front-end arcs added against clk_ck),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
 Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 15 among
 them): hold at FF on 2 endpoints (one made by the last ECO round's slew sizing), the ECO's access-point
 restart, phy_sync's setup against its budget, signal slew on 8 pins at SS, the clk_fe clock-tree targets
 (insertion, skew, the crossing from clk_ck, the latest port registers) with 2 of 8 crossing-report groups
-missed on skew, the macro clock offsets, the timing models' missing DFI and front-end arcs, and the
-all-modules mutant bar. Closed by run 14: the clock-pin slew at TT and hold at SS and TT; by run 15: the
-crossing skew from clk_fe to clk_ck, and signal slew at FF.
+missed on skew, the macro clock offsets, and the all-modules mutant bar. Closed by run 14: the clock-pin
+slew at TT and hold at SS and TT; by run 15: the crossing skew from clk_fe to clk_ck, and signal slew at FF;
+in the hand-off views on run 15: the timing models' DFI and front-end arcs, and the clock tree groups that a
+top read into every clk_ck arc a second time.
 
 ## Documents
 
