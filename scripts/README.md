@@ -63,7 +63,7 @@ build/handoff and build/abstract. Each is shown failing on a bad input by its se
 |---|---|---|
 | `make pin-order` | pin_order.tcl, pin_check.tcl | writes the pin order table and checks it against the flow's DEF and netlist: every port exactly once, on the layer, edge and position of its pin, each bus ranked 1 to its width; `make handoff` runs it first |
 | `make pin-order-doc` | | copies the table to doc/pin_order.csv |
-| `make abstract-check` | abstract_flat.tcl, abstract_check.tcl | times a few ports of each interface flat with the hand-off SPEF, one corner a session, and compares their setup, hold and clock-to-output with the Liberty model of the same corner; a difference over `ABSTRACT_TOLERANCE` (5 ps) or a port that the flat block times and the model leaves out fails |
+| `make abstract-check` | abstract_flat.tcl, abstract_check.tcl | times a few ports of each interface flat with the hand-off SPEF, one corner a session, and compares their setup, hold and clock-to-output with the Liberty model of the same corner; a difference over `ABSTRACT_TOLERANCE` (5 ps), a port that the flat block times and the model leaves out, or a clock tree group left in the model fails |
 | `make wall-wires` | wall_wires.tcl | counts the routed signal wires across the two macro columns and the spine by layer and compares them with the free tracks; more wires than free tracks, or a database without routed wires, fails |
 
 The pin check reads the table, the netlist and either a DEF or a LEF (`PIN_CHECK_VIEW`, by its extension), so
@@ -78,7 +78,12 @@ The flat session has the hand-off session's conditions (`set_drive 0` at the inp
 constraints' driving cell in effect, no source latency, derates removed), and the divided clocks keep their
 path through the dividers. `ABSTRACT_WIRES=none` times the flat
 block without parasitics. The ports are `ABSTRACT_INPUTS` and `ABSTRACT_OUTPUTS`. `make
-abstract-check-selftest` compares each corner's flat figures with the other corner's model, which must fail.
+abstract-check-selftest` compares each corner's flat figures with the other corner's model, which must fail,
+and the slow figures with a copy of the slow model that has a `max_clock_tree_path` group put back on
+clk_ck, which must fail too: every arc already counts the clock's delay from its pin, and OpenSTA under a top
+counted such a group in a second time (doc/integration.rst). The DFI and front-end arcs that
+flow/model_arcs.tcl adds are the flat figures themselves, so for them the check shows only that they were
+written and read back right.
 
 The wall count cuts each column and the spine half a micron inside either side and at its middle for
 east-west wires on the horizontal layers, and at the middle of each macro row for north-south wires on the
