@@ -243,10 +243,12 @@ if {$round == 1} {
   }
   close $in
   set arrival_in {}
+  set clock_in {}
   set in [open $::env(ECO_CROSSING_LIST).buffers]
   while {[gets $in line] >= 0} {
     lassign $line name clock arrival
     dict set arrival_in $name $arrival
+    dict set clock_in $name $clock
   }
   close $in
   if {![llength $entries] || ![dict size $arrival_in]} {
@@ -260,18 +262,26 @@ if {$round == 1} {
     for {set i 1} {$i < [llength $chain]} {incr i} {
       lassign [lindex $chain $i] buffer master loads arrival
       if {$loads != 1 || ![string match BUF* $master]} continue
-      # a buffer fed from a buffer, so that no mux or gate is left driving its branch
+      # a buffer fed from a buffer, so that no mux or gate is left driving its branch, and from one within
+      # ECO_CROSSING_REPEATER um, since a buffer at the end of a long wire restores its slew: run 15 took out
+      # the one at the end of clk_fe's 82 um root wire, and its branch gained 2.9 ps instead of 28.6
       set input_driver ""
-      foreach iterm [[$block findInst $buffer] getITerms] {
+      set input_span 0
+      set buffer_inst [$block findInst $buffer]
+      if {$buffer_inst eq "NULL"} continue
+      lassign [$buffer_inst getLocation] bx by
+      foreach iterm [$buffer_inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
           foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal]} {
               set input_driver [[[$other getInst] getMaster] getName]
+              lassign [[$other getInst] getLocation] dx dy
+              set input_span [expr {abs($dx - $bx) + abs($dy - $by)}]
             }
           }
         }
       }
-      if {![string match BUF* $input_driver]} continue
+      if {![string match BUF* $input_driver] || $input_span > [ord::microns_to_dbu $::env(ECO_CROSSING_REPEATER)]} continue
       dict set stage_of $buffer [expr {[lindex [lindex $chain [expr {$i - 1}]] 3] - $arrival}]
       dict lappend behind $buffer [list $high $low]
     }
@@ -379,19 +389,26 @@ if {$round == 1} {
     set input [$inst findITerm A]
     set best ""
     dict for {candidate arrival} $arrival_in {
+      # a net of the leaf's own clock alone: a harness on run 15's first input at a reach of 25 um moved three
+      # clk_fe leaves onto clk_dfi nets before this test
       if {$candidate eq $leaf || [dict exists $removed $candidate] || [dict exists $clock_drivers $candidate] ||
-          ([dict exists $leaf_lack $candidate] && [dict get $leaf_lack $candidate] > 0)} continue
+          ([dict exists $leaf_lack $candidate] && [dict get $leaf_lack $candidate] > 0) ||
+          [dict get $clock_in $candidate] ne [dict get $clock_in $leaf]} continue
       set other [$block findInst $candidate]
-      if {![string match BUF* [[$other getMaster] getName]]} continue
+      if {$other eq "NULL" || ![string match BUF* [[$other getMaster] getName]]} continue
       lassign [$other getLocation] cx cy
       if {abs($cx - $lx) + abs($cy - $ly) > $reach} continue
-      set net [[$other findITerm A] getNet]
+      set other_input [$other findITerm A]
+      set other_output [$other findITerm Y]
+      if {$other_input eq "NULL" || $other_output eq "NULL" || [$other_input getNet] eq "NULL" ||
+          [$other_output getNet] eq "NULL"} continue
+      set net [$other_input getNet]
       if {$net eq [$input getNet] || [dict exists $taken [$net getName]]} continue
       # a leaf buffer, whose loads are registers alone, under the same clock gate: no macro, whose clock pins
       # have targets of their own, and no clock gate, since the nets above clk_fe's gates feed its latest
       # registers (run 14's six twins on one of them made its other leaves 48 ps later)
       set leaf_like 1
-      foreach iterm [[[$other findITerm Y] getNet] getITerms] {
+      foreach iterm [[$other_output getNet] getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && (![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]])} {
           set leaf_like 0
@@ -559,6 +576,8 @@ proc drive_of {master_name} {
   return [expr {double($units) + ($digits eq "" ? 0.0 : double("0.$digits"))}]
 }
 set sized 0
+set driven 0
+set resized {}
 if {$last} {
   set drivers {}
   foreach list $::env(ECO_SLEW_LISTS) {
@@ -610,14 +629,74 @@ if {$last} {
     if {$best eq ""} {
       set best $largest
     }
-    if {$best eq ""} continue
+    # a driver that is already the largest of its family gets a BUFx6f beside it for all its loads: run 15
+    # left eight pins over 320 ps on the nets of two OAI21x1, which have no larger size
+    if {$best eq ""} {
+      set output_iterm [driving_iterm $inst]
+      if {$output_iterm eq ""} continue
+      set loads {}
+      foreach load [[$output_iterm getNet] getITerms] {
+        if {$load ne $output_iterm && [$load isInputSignal]} {
+          lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+      if {![llength $loads]} continue
+      set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L \
+        -buffer_name eco${round}_drive_$driven -net_name eco${round}_drive_${driven}_net]
+      if {[catch {$buffer getName}]} {
+        set buffer [sta::sta_to_db_inst $buffer]
+      }
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend resized [$buffer getName]
+      utl::info FLW 964 "$name ($master, the largest of its family) given eco${round}_drive_$driven for its slew"
+      incr driven
+      continue
+    }
     # the database's names carry their brackets escaped already, as get_cells reads them
     replace_cell [get_cells $name] $best
+    lappend resized $name
     utl::info FLW 974 "$name sized from $master to $best for its slew"
     incr sized
   }
 }
-utl::info FLW 973 "$sized slew drivers sized"
+utl::info FLW 973 "$sized slew drivers sized, $driven given a buffer"
+
+# a sized driver or a new buffer speeds up the paths through it after the hold lists were drawn: run 15's
+# last round sized an INVx1 to INVx3 and left -16.9 ps of hold at a macro input that was not on its lists;
+# so the hold of every path through them is timed again at the fast corner with the find sessions'
+# parasitics, and each endpoint below the round's margin joins the plan
+set added 0
+foreach name $resized {
+  set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+  if {![llength $outputs]} continue
+  foreach path [find_timing_paths -through $outputs -path_delay min -corner fast -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    set lack [expr {$::env(ECO_HOLD_MARGIN) - [get_property $path slack]}]
+    set count [expr {max(1, int(ceil($lack / $delay(fast))))}]
+    set full [get_full_name $pin]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+    if {$setup ne "" && $setup < $count * $delay(slow) + 10.0} {
+      utl::warn FLW 962 [format "%s: %d buffers needed after the sizing, setup slack %.1f ps at the slow corner too small" $full $count $setup]
+      continue
+    }
+    set found 0
+    for {set k 0} {$k < [llength $plan]} {incr k} {
+      lassign [lindex $plan $k] planned planned_count
+      if {$planned eq $full} {
+        set plan [lreplace $plan $k $k [list $planned [expr {max($planned_count, $count)}]]]
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend plan [list $full $count]
+    }
+    incr added
+  }
+}
+utl::info FLW 963 "$added hold endpoints timed again after the slew drivers changed"
 
 set index 0
 foreach entry $plan {

@@ -38,9 +38,11 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     case $session in typical-*|slow-func) clocks="$clocks ${prefix}_${session}_clock.txt" ;; esac
   done
   rm -f "${prefix}_free.txt"
+  # the first round frees the cells that earlier runs' first rounds met DRT-1231 on (flow/eco_free_cells.txt)
+  if [ "$round" -eq 1 ]; then grep -v '^#' flow/eco_free_cells.txt > "${prefix}_free.txt"; fi
   for attempt in 1 2 3 4 5; do
     if ECO_ROUND=$round ECO_IN=$input ECO_OUT=$output ECO_FREE=${prefix}_free.txt \
-        ECO_SPEF_SLOW=${prefix}_slow-func.spef ECO_SPEF_FAST=${prefix}_fast-func.spef \
+        ECO_SPEF_SLOW=${prefix}_slow-func.spef ECO_SPEF_FAST=${prefix}_fast-func.spef ECO_HOLD_MARGIN=$margin \
         ECO_LISTS="$lists" ECO_SLEW_LISTS="$slews" ECO_CLOCK_LISTS="$clocks" ECO_CROSSING_LIST=${prefix}_crossing.txt \
         $FIX_OPENROAD flow/eco_fix.tcl > "$LOGS/5_4_eco_r${round}_fix.log" 2>&1; then
       break
