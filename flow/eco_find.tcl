@@ -195,10 +195,10 @@ if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
   utl::info FLW 989 "$late_sinks clock sinks later than their limit, [dict size $drivers] clock drivers with a stage over $::env(ECO_CLOCK_STAGE) ps behind them"
 }
 
-# at the slow corner in functional mode, the crossing registers of the divided clocks: for each register of
-# clk_dfi or clk_fe on a path to or from clk_ck or the other divided clock, the greatest and least of its
-# clock arrival less that of a register at the other end (the crossing report's skew, seen from the divided
-# clock), with the clock buffers from the register up to the root, each with its loads and the arrival at
+# at the slow corner in functional mode, the crossing registers: for each register of clk_ck, clk_dfi or
+# clk_fe on a path between clk_ck and a divided clock or between the divided clocks, the greatest and least
+# of its clock arrival less that of a register at the other end (the crossing report's skew, seen from the
+# register), with the clock buffers from the register up to the root, each with its loads and the arrival at
 # its input; the fix session's first round moves clock stages from these figures (ECO_CROSSING_LIST)
 proc crossing_element {pin} {
   # a register's clock pin, or "" for a port or a macro, whose clock pins the tree's macro feeds set
@@ -264,7 +264,7 @@ if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
         set b [expr {$b - $capture_edge}]
         incr pairs
         foreach {pin clock skew} [list $capture_pin $capture [expr {$b - $a}] $launch_pin $launch [expr {$a - $b}]] {
-          if {$clock ni $divided} continue
+          if {$clock ni [concat clk_ck $divided]} continue
           set name [get_full_name $pin]
           if {![dict exists $skews $name]} {
             dict set skews $name [list $clock $skew $skew $pin]
@@ -281,7 +281,7 @@ if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
     puts $out [list $name $clock [format %.1f $high] [format %.1f $low] [clock_chain $pin]]
   }
   close $out
-  utl::info FLW 965 "$pairs register pairs across clk_ck, clk_dfi and clk_fe, [dict size $skews] registers of the divided clocks"
+  utl::info FLW 965 "$pairs register pairs across clk_ck, clk_dfi and clk_fe, [dict size $skews] registers on them"
 }
 # with the crossing list, each clock buffer and clock gate of the divided clocks with the arrival at its input
 if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {

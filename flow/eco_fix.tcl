@@ -1,6 +1,7 @@
 # one round of the ECO on the routed database, from the lists of the one-corner sessions of eco_find.tcl:
 # sizing for setup, a twin for each clock driver that ECO_CLOCK_LISTS names, in the first round the clock
-# stages that ECO_CROSSING_LIST shows late at the crossings taken out or moved, the loads of each net in
+# stages that ECO_CROSSING_LIST shows late at the crossings taken out or moved and delay stages ahead of the
+# registers it shows early, the loads of each net in
 # ECO_SLEW_LISTS split by buffers, hold buffers at the endpoints of ECO_LISTS where the slow corner's setup
 # leaves room, then an incremental route and fill; the last round places hold buffers and sizes the drivers
 # of the nets still over the slew margin, and no twin or split; reads ECO_IN,
@@ -234,6 +235,7 @@ utl::info FLW 983 "$twins clock drivers given a twin, for the slew at the typica
 # hold they lose is mended by the next round
 set crossing_removed 0
 set crossing_moved 0
+set crossing_delays 0
 if {$round == 1} {
   set aim [expr {$::env(ECO_CROSSING_SKEW) - $::env(ECO_CROSSING_MARGIN)}]
   set entries {}
@@ -259,6 +261,7 @@ if {$round == 1} {
   set stage_of {}
   foreach entry $entries {
     lassign $entry name clock high low chain
+    if {$clock eq "clk_ck"} continue
     for {set i 1} {$i < [llength $chain]} {incr i} {
       lassign [lindex $chain $i] buffer master loads arrival
       if {$loads != 1 || ![string match BUF* $master]} continue
@@ -363,6 +366,7 @@ if {$round == 1} {
   set leaf_room {}
   foreach entry $entries {
     lassign $entry name clock high low chain
+    if {$clock eq "clk_ck"} continue
     set leaf [lindex [lindex $chain 0] 0]
     if {$leaf eq "" || ![string match BUF* [lindex [lindex $chain 0] 1]]} continue
     set gain [dict get $gain_of $name]
@@ -378,6 +382,7 @@ if {$round == 1} {
   set reach [ord::microns_to_dbu $::env(ECO_CROSSING_REACH)]
   set taken {}
   set moves {}
+  set moves_of {}
   dict for {leaf lack} $leaf_lack {
     if {$lack <= 0 || [dict exists $clock_drivers $leaf]} continue
     set room [dict get $leaf_room $leaf]
@@ -416,8 +421,10 @@ if {$round == 1} {
       }
       if {!$leaf_like || [first_gate [clock_ancestors $other]] ne $gate} continue
       set gain [expr {$own - [arrival_after $candidate]}]
-      if {$gain < $lack || $gain > $room} continue
-      if {$best eq "" || $gain < [lindex $best 1]} {
+      if {$gain > $room || $gain < $::env(ECO_CROSSING_GAIN)} continue
+      # the least gain that covers the need, or else the largest that does not
+      if {$best eq "" || ($gain >= $lack && ([lindex $best 1] < $lack || $gain < [lindex $best 1])) ||
+          ($gain < $lack && [lindex $best 1] < $lack && $gain > [lindex $best 1])} {
         set best [list $candidate $gain $net]
       }
     }
@@ -428,6 +435,7 @@ if {$round == 1} {
     lassign $best candidate gain net
     dict set taken [$net getName] 1
     lappend moves [list $leaf $net $candidate $gain $lack]
+    dict set moves_of $leaf 1
   }
   # the edits: each removed buffer's load moves to its input net, and each moved leaf's input to its new net
   dict for {buffer stage} $removed {
@@ -461,8 +469,61 @@ if {$round == 1} {
       $leaf [$net getName] $candidate $gain $lack]
     incr crossing_moved
   }
+  # last, the registers that come earlier than the other end by more than the aim, of any of the three
+  # clocks, and whose other pairs leave room: a delay of whole BUFx12f stages, taken as ECO_CROSSING_STAGE ps
+  # each at SS, between their leaf net and their clock pins, at most ECO_CROSSING_STAGES of them, one chain a
+  # leaf for those of its registers; run 15's worst pairs were clk_ck registers of the decoder's output
+  # 95.6 ps ahead of their clk_fe captures, with no clk_fe net within reach to move those captures to
+  set early {}
+  foreach entry $entries {
+    lassign $entry name clock high low chain
+    if {$low >= -$aim} continue
+    set leaf [lindex [lindex $chain 0] 0]
+    if {$leaf eq "" || [dict exists $moves_of $leaf]} continue
+    dict lappend early $leaf [list $name [expr {-$aim - $low}] [expr {$aim - $high}] $clock]
+  }
+  set stage $::env(ECO_CROSSING_STAGE)
+  dict for {leaf members} $early {
+    set lack [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+    set room [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+    set stages [expr {int(ceil($lack / $stage))}]
+    if {$stages > $::env(ECO_CROSSING_STAGES) || $stages * $stage > $room} {
+      utl::info FLW 961 [format "crossing: %d registers on leaf %s need %.1f ps later, room %.1f ps; no delay" \
+        [llength $members] $leaf $lack $room]
+      continue
+    }
+    set pins [lmap member $members {pin_of [lindex $member 0]}]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    for {set k 0} {$k < $stages} {incr k} {
+      set name eco${round}_crossing_delay_${crossing_delays}
+      set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net]
+      if {[catch {$buffer getName}]} {
+        set buffer [sta::sta_to_db_inst $buffer]
+      }
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          $net setSigType CLOCK
+          dict set split_nets [$net getName] $net
+        }
+      }
+      incr crossing_delays
+    }
+    utl::info FLW 960 [format "crossing: %d %s registers on leaf %s %d stages later (%.1f ps needed, room %.1f ps)" \
+      [llength $members] [lindex [lindex $members 0] 3] $leaf $stages $lack $room]
+  }
 }
-utl::info FLW 967 "crossing: $crossing_removed buffers taken out, $crossing_moved leaves moved"
+utl::info FLW 967 "crossing: $crossing_removed buffers taken out, $crossing_moved leaves moved, $crossing_delays delay stages"
 
 # signal nets with a load pin over the slew margin at any corner: their loads are cut along the longer spread
 # into groups of at most ECO_SLEW_LOADS loads and ECO_SLEW_SPAN um; the group nearest the driver stays on it,
