@@ -196,9 +196,10 @@ ECO_CROSSING_REACH ?= 25
 # a single-load buffer whose input comes over a longer wire than this is a repeater and stays
 ECO_CROSSING_REPEATER ?= 30
 # registers earlier than the other end by more than the aim get whole BUFx12f stages ahead of their clock
-# pins, each taken as ECO_CROSSING_STAGE ps at SS, at most ECO_CROSSING_STAGES
+# pins, each taken as ECO_CROSSING_STAGE ps at SS, at most ECO_CROSSING_STAGES (two left the decoder's
+# clk_ck registers on two leaves 36.5 and 36.9 ps short in a trial of the first round on run 12's route)
 ECO_CROSSING_STAGE ?= 18
-ECO_CROSSING_STAGES ?= 2
+ECO_CROSSING_STAGES ?= 3
 # a leaf move that does not cover the need is still made when it gains at least this
 ECO_CROSSING_GAIN ?= 10
 # signal pins over this slew at any corner have their net split (Liberty's limit is 320 ps), into groups of at
