@@ -50,6 +50,16 @@ set delay(slow) 22.0
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+# a listed endpoint can have no setup path in this session (round 2 of run 16 met one); it gets its buffers
+proc setup_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -corner slow]
+  if {$paths eq ""} {
+    utl::info FLW 977 "[get_full_name $pin]: no setup path at the slow corner in func mode"
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set plan {}
 set skipped 0
 foreach pin $pins {
@@ -60,7 +70,7 @@ foreach pin $pins {
       set count [expr {max($count, int(ceil($need($key) / $delay($corner))))}]
     }
   }
-  set setup [get_property [lindex [find_timing_paths -to [pin_of $pin] -path_delay max -corner slow] 0] slack]
+  set setup [setup_slack [pin_of $pin]]
   if {$setup ne "" && $setup < $count * $delay(slow) + 10.0} {
     utl::warn FLW 991 [format "%s: %d buffers needed, setup slack %.1f ps at the slow corner too small" $pin $count $setup]
     incr skipped
@@ -738,7 +748,7 @@ foreach name $resized {
     set lack [expr {$::env(ECO_HOLD_MARGIN) - [get_property $path slack]}]
     set count [expr {max(1, int(ceil($lack / $delay(fast))))}]
     set full [get_full_name $pin]
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+    set setup [setup_slack $pin]
     if {$setup ne "" && $setup < $count * $delay(slow) + 10.0} {
       utl::warn FLW 962 [format "%s: %d buffers needed after the sizing, setup slack %.1f ps at the slow corner too small" $full $count $setup]
       continue

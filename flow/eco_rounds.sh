@@ -11,6 +11,17 @@ input=$ECO_IN
 for round in $(seq 1 "$ECO_ROUNDS"); do
   prefix=$RESULTS/5_4_eco_r$round
   if [ "$round" -eq "$ECO_ROUNDS" ]; then output=$ECO_OUT; else output=$prefix.odb; fi
+  # restart after a failed round: the rounds before ECO_FROM_ROUND are taken from their saved databases,
+  # which only a run of the same inputs may have left
+  if [ "$round" -lt "${ECO_FROM_ROUND:-1}" ]; then
+    if [ ! -f "$output" ]; then
+      echo "eco: round $round has no saved database $output to restart from"
+      exit 1
+    fi
+    echo "eco: round $round taken from $(basename "$output")"
+    input=$output
+    continue
+  fi
   echo "eco: round $round of $ECO_ROUNDS on $(basename "$input")"
   rm -f "${prefix}_crossing.txt" "${prefix}_crossing.txt.buffers"
   # the last round's hold margin covers what its own route changes, since no round follows to time it

@@ -207,7 +207,8 @@ ECO_CROSSING_GAIN ?= 10
 ECO_SLEW_LIMIT ?= 272
 ECO_SLEW_LOADS ?= 24
 ECO_SLEW_SPAN ?= 20
-# with ECO_APPLY=0 the stage takes the detailed route's database as it is
+# with ECO_APPLY=0 the stage takes the detailed route's database as it is; ECO_FROM_ROUND=N in the environment
+# restarts it at round N from the saved databases of the rounds before (flow/eco_rounds.sh)
 ECO_APPLY ?= 1
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/eco_free_cells.txt flow/final_pre.tcl
