@@ -1,6 +1,7 @@
 # one round of the ECO on the routed database, from the lists of the one-corner sessions of eco_find.tcl:
 # sizing for setup, a twin for each clock driver that ECO_CLOCK_LISTS names, in the first round the clock
-# stages that ECO_CROSSING_LIST shows late at the crossings taken out or moved, the loads of each net in
+# stages that ECO_CROSSING_LIST shows late at the crossings taken out or moved and delay stages ahead of the
+# registers it shows early, the loads of each net in
 # ECO_SLEW_LISTS split by buffers, hold buffers at the endpoints of ECO_LISTS where the slow corner's setup
 # leaves room, then an incremental route and fill; the last round places hold buffers and sizes the drivers
 # of the nets still over the slew margin, and no twin or split; reads ECO_IN,
@@ -49,6 +50,16 @@ set delay(slow) 22.0
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+# a listed endpoint can have no setup path in this session (round 2 of run 16 met one); it gets its buffers
+proc setup_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -corner slow]
+  if {$paths eq ""} {
+    utl::info FLW 977 "[get_full_name $pin]: no setup path at the slow corner in func mode"
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set plan {}
 set skipped 0
 foreach pin $pins {
@@ -59,7 +70,7 @@ foreach pin $pins {
       set count [expr {max($count, int(ceil($need($key) / $delay($corner))))}]
     }
   }
-  set setup [get_property [lindex [find_timing_paths -to [pin_of $pin] -path_delay max -corner slow] 0] slack]
+  set setup [setup_slack [pin_of $pin]]
   if {$setup ne "" && $setup < $count * $delay(slow) + 10.0} {
     utl::warn FLW 991 [format "%s: %d buffers needed, setup slack %.1f ps at the slow corner too small" $pin $count $setup]
     incr skipped
@@ -234,6 +245,7 @@ utl::info FLW 983 "$twins clock drivers given a twin, for the slew at the typica
 # hold they lose is mended by the next round
 set crossing_removed 0
 set crossing_moved 0
+set crossing_delays 0
 if {$round == 1} {
   set aim [expr {$::env(ECO_CROSSING_SKEW) - $::env(ECO_CROSSING_MARGIN)}]
   set entries {}
@@ -243,10 +255,12 @@ if {$round == 1} {
   }
   close $in
   set arrival_in {}
+  set clock_in {}
   set in [open $::env(ECO_CROSSING_LIST).buffers]
   while {[gets $in line] >= 0} {
     lassign $line name clock arrival
     dict set arrival_in $name $arrival
+    dict set clock_in $name $clock
   }
   close $in
   if {![llength $entries] || ![dict size $arrival_in]} {
@@ -257,21 +271,30 @@ if {$round == 1} {
   set stage_of {}
   foreach entry $entries {
     lassign $entry name clock high low chain
+    if {$clock eq "clk_ck"} continue
     for {set i 1} {$i < [llength $chain]} {incr i} {
       lassign [lindex $chain $i] buffer master loads arrival
       if {$loads != 1 || ![string match BUF* $master]} continue
-      # a buffer fed from a buffer, so that no mux or gate is left driving its branch
+      # a buffer fed from a buffer, so that no mux or gate is left driving its branch, and from one within
+      # ECO_CROSSING_REPEATER um, since a buffer at the end of a long wire restores its slew: run 15 took out
+      # the one at the end of clk_fe's 82 um root wire, and its branch gained 2.9 ps instead of 28.6
       set input_driver ""
-      foreach iterm [[$block findInst $buffer] getITerms] {
+      set input_span 0
+      set buffer_inst [$block findInst $buffer]
+      if {$buffer_inst eq "NULL"} continue
+      lassign [$buffer_inst getLocation] bx by
+      foreach iterm [$buffer_inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
           foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal]} {
               set input_driver [[[$other getInst] getMaster] getName]
+              lassign [[$other getInst] getLocation] dx dy
+              set input_span [expr {abs($dx - $bx) + abs($dy - $by)}]
             }
           }
         }
       }
-      if {![string match BUF* $input_driver]} continue
+      if {![string match BUF* $input_driver] || $input_span > [ord::microns_to_dbu $::env(ECO_CROSSING_REPEATER)]} continue
       dict set stage_of $buffer [expr {[lindex [lindex $chain [expr {$i - 1}]] 3] - $arrival}]
       dict lappend behind $buffer [list $high $low]
     }
@@ -353,6 +376,7 @@ if {$round == 1} {
   set leaf_room {}
   foreach entry $entries {
     lassign $entry name clock high low chain
+    if {$clock eq "clk_ck"} continue
     set leaf [lindex [lindex $chain 0] 0]
     if {$leaf eq "" || ![string match BUF* [lindex [lindex $chain 0] 1]]} continue
     set gain [dict get $gain_of $name]
@@ -368,6 +392,7 @@ if {$round == 1} {
   set reach [ord::microns_to_dbu $::env(ECO_CROSSING_REACH)]
   set taken {}
   set moves {}
+  set moves_of {}
   dict for {leaf lack} $leaf_lack {
     if {$lack <= 0 || [dict exists $clock_drivers $leaf]} continue
     set room [dict get $leaf_room $leaf]
@@ -379,19 +404,26 @@ if {$round == 1} {
     set input [$inst findITerm A]
     set best ""
     dict for {candidate arrival} $arrival_in {
+      # a net of the leaf's own clock alone: a harness on run 15's first input at a reach of 25 um moved three
+      # clk_fe leaves onto clk_dfi nets before this test
       if {$candidate eq $leaf || [dict exists $removed $candidate] || [dict exists $clock_drivers $candidate] ||
-          ([dict exists $leaf_lack $candidate] && [dict get $leaf_lack $candidate] > 0)} continue
+          ([dict exists $leaf_lack $candidate] && [dict get $leaf_lack $candidate] > 0) ||
+          [dict get $clock_in $candidate] ne [dict get $clock_in $leaf]} continue
       set other [$block findInst $candidate]
-      if {![string match BUF* [[$other getMaster] getName]]} continue
+      if {$other eq "NULL" || ![string match BUF* [[$other getMaster] getName]]} continue
       lassign [$other getLocation] cx cy
       if {abs($cx - $lx) + abs($cy - $ly) > $reach} continue
-      set net [[$other findITerm A] getNet]
+      set other_input [$other findITerm A]
+      set other_output [$other findITerm Y]
+      if {$other_input eq "NULL" || $other_output eq "NULL" || [$other_input getNet] eq "NULL" ||
+          [$other_output getNet] eq "NULL"} continue
+      set net [$other_input getNet]
       if {$net eq [$input getNet] || [dict exists $taken [$net getName]]} continue
       # a leaf buffer, whose loads are registers alone, under the same clock gate: no macro, whose clock pins
       # have targets of their own, and no clock gate, since the nets above clk_fe's gates feed its latest
       # registers (run 14's six twins on one of them made its other leaves 48 ps later)
       set leaf_like 1
-      foreach iterm [[[$other findITerm Y] getNet] getITerms] {
+      foreach iterm [[$other_output getNet] getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && (![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]])} {
           set leaf_like 0
@@ -399,8 +431,10 @@ if {$round == 1} {
       }
       if {!$leaf_like || [first_gate [clock_ancestors $other]] ne $gate} continue
       set gain [expr {$own - [arrival_after $candidate]}]
-      if {$gain < $lack || $gain > $room} continue
-      if {$best eq "" || $gain < [lindex $best 1]} {
+      if {$gain > $room || $gain < $::env(ECO_CROSSING_GAIN)} continue
+      # the least gain that covers the need, or else the largest that does not
+      if {$best eq "" || ($gain >= $lack && ([lindex $best 1] < $lack || $gain < [lindex $best 1])) ||
+          ($gain < $lack && [lindex $best 1] < $lack && $gain > [lindex $best 1])} {
         set best [list $candidate $gain $net]
       }
     }
@@ -411,6 +445,7 @@ if {$round == 1} {
     lassign $best candidate gain net
     dict set taken [$net getName] 1
     lappend moves [list $leaf $net $candidate $gain $lack]
+    dict set moves_of $leaf 1
   }
   # the edits: each removed buffer's load moves to its input net, and each moved leaf's input to its new net
   dict for {buffer stage} $removed {
@@ -444,8 +479,61 @@ if {$round == 1} {
       $leaf [$net getName] $candidate $gain $lack]
     incr crossing_moved
   }
+  # last, the registers that come earlier than the other end by more than the aim, of any of the three
+  # clocks, and whose other pairs leave room: a delay of whole BUFx12f stages, taken as ECO_CROSSING_STAGE ps
+  # each at SS, between their leaf net and their clock pins, at most ECO_CROSSING_STAGES of them, one chain a
+  # leaf for those of its registers; run 15's worst pairs were clk_ck registers of the decoder's output
+  # 95.6 ps ahead of their clk_fe captures, with no clk_fe net within reach to move those captures to
+  set early {}
+  foreach entry $entries {
+    lassign $entry name clock high low chain
+    if {$low >= -$aim} continue
+    set leaf [lindex [lindex $chain 0] 0]
+    if {$leaf eq "" || [dict exists $moves_of $leaf]} continue
+    dict lappend early $leaf [list $name [expr {-$aim - $low}] [expr {$aim - $high}] $clock]
+  }
+  set stage $::env(ECO_CROSSING_STAGE)
+  dict for {leaf members} $early {
+    set lack [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+    set room [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
+    set stages [expr {int(ceil($lack / $stage))}]
+    if {$stages > $::env(ECO_CROSSING_STAGES) || $stages * $stage > $room} {
+      utl::info FLW 961 [format "crossing: %d registers on leaf %s need %.1f ps later, room %.1f ps; no delay" \
+        [llength $members] $leaf $lack $room]
+      continue
+    }
+    set pins [lmap member $members {pin_of [lindex $member 0]}]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    for {set k 0} {$k < $stages} {incr k} {
+      set name eco${round}_crossing_delay_${crossing_delays}
+      set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net]
+      if {[catch {$buffer getName}]} {
+        set buffer [sta::sta_to_db_inst $buffer]
+      }
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          $net setSigType CLOCK
+          dict set split_nets [$net getName] $net
+        }
+      }
+      incr crossing_delays
+    }
+    utl::info FLW 960 [format "crossing: %d %s registers on leaf %s %d stages later (%.1f ps needed, room %.1f ps)" \
+      [llength $members] [lindex [lindex $members 0] 3] $leaf $stages $lack $room]
+  }
 }
-utl::info FLW 967 "crossing: $crossing_removed buffers taken out, $crossing_moved leaves moved"
+utl::info FLW 967 "crossing: $crossing_removed buffers taken out, $crossing_moved leaves moved, $crossing_delays delay stages"
 
 # signal nets with a load pin over the slew margin at any corner: their loads are cut along the longer spread
 # into groups of at most ECO_SLEW_LOADS loads and ECO_SLEW_SPAN um; the group nearest the driver stays on it,
@@ -559,6 +647,8 @@ proc drive_of {master_name} {
   return [expr {double($units) + ($digits eq "" ? 0.0 : double("0.$digits"))}]
 }
 set sized 0
+set driven 0
+set resized {}
 if {$last} {
   set drivers {}
   foreach list $::env(ECO_SLEW_LISTS) {
@@ -610,14 +700,74 @@ if {$last} {
     if {$best eq ""} {
       set best $largest
     }
-    if {$best eq ""} continue
+    # a driver that is already the largest of its family gets a BUFx6f beside it for all its loads: run 15
+    # left eight pins over 320 ps on the nets of two OAI21x1, which have no larger size
+    if {$best eq ""} {
+      set output_iterm [driving_iterm $inst]
+      if {$output_iterm eq ""} continue
+      set loads {}
+      foreach load [[$output_iterm getNet] getITerms] {
+        if {$load ne $output_iterm && [$load isInputSignal]} {
+          lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+      if {![llength $loads]} continue
+      set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L \
+        -buffer_name eco${round}_drive_$driven -net_name eco${round}_drive_${driven}_net]
+      if {[catch {$buffer getName}]} {
+        set buffer [sta::sta_to_db_inst $buffer]
+      }
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend resized [$buffer getName]
+      utl::info FLW 964 "$name ($master, the largest of its family) given eco${round}_drive_$driven for its slew"
+      incr driven
+      continue
+    }
     # the database's names carry their brackets escaped already, as get_cells reads them
     replace_cell [get_cells $name] $best
+    lappend resized $name
     utl::info FLW 974 "$name sized from $master to $best for its slew"
     incr sized
   }
 }
-utl::info FLW 973 "$sized slew drivers sized"
+utl::info FLW 973 "$sized slew drivers sized, $driven given a buffer"
+
+# a sized driver or a new buffer speeds up the paths through it after the hold lists were drawn: run 15's
+# last round sized an INVx1 to INVx3 and left -16.9 ps of hold at a macro input that was not on its lists;
+# so the hold of every path through them is timed again at the fast corner with the find sessions'
+# parasitics, and each endpoint below the round's margin joins the plan
+set added 0
+foreach name $resized {
+  set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+  if {![llength $outputs]} continue
+  foreach path [find_timing_paths -through $outputs -path_delay min -corner fast -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    set lack [expr {$::env(ECO_HOLD_MARGIN) - [get_property $path slack]}]
+    set count [expr {max(1, int(ceil($lack / $delay(fast))))}]
+    set full [get_full_name $pin]
+    set setup [setup_slack $pin]
+    if {$setup ne "" && $setup < $count * $delay(slow) + 10.0} {
+      utl::warn FLW 962 [format "%s: %d buffers needed after the sizing, setup slack %.1f ps at the slow corner too small" $full $count $setup]
+      continue
+    }
+    set found 0
+    for {set k 0} {$k < [llength $plan]} {incr k} {
+      lassign [lindex $plan $k] planned planned_count
+      if {$planned eq $full} {
+        set plan [lreplace $plan $k $k [list $planned [expr {max($planned_count, $count)}]]]
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend plan [list $full $count]
+    }
+    incr added
+  }
+}
+utl::info FLW 963 "$added hold endpoints timed again after the slew drivers changed"
 
 set index 0
 foreach entry $plan {

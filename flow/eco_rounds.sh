@@ -11,6 +11,17 @@ input=$ECO_IN
 for round in $(seq 1 "$ECO_ROUNDS"); do
   prefix=$RESULTS/5_4_eco_r$round
   if [ "$round" -eq "$ECO_ROUNDS" ]; then output=$ECO_OUT; else output=$prefix.odb; fi
+  # restart after a failed round: the rounds before ECO_FROM_ROUND are taken from their saved databases,
+  # which only a run of the same inputs may have left
+  if [ "$round" -lt "${ECO_FROM_ROUND:-1}" ]; then
+    if [ ! -f "$output" ]; then
+      echo "eco: round $round has no saved database $output to restart from"
+      exit 1
+    fi
+    echo "eco: round $round taken from $(basename "$output")"
+    input=$output
+    continue
+  fi
   echo "eco: round $round of $ECO_ROUNDS on $(basename "$input")"
   rm -f "${prefix}_crossing.txt" "${prefix}_crossing.txt.buffers"
   # the last round's hold margin covers what its own route changes, since no round follows to time it
@@ -38,9 +49,11 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     case $session in typical-*|slow-func) clocks="$clocks ${prefix}_${session}_clock.txt" ;; esac
   done
   rm -f "${prefix}_free.txt"
+  # the first round frees the cells that earlier runs' first rounds met DRT-1231 on (flow/eco_free_cells.txt)
+  if [ "$round" -eq 1 ]; then grep -v '^#' flow/eco_free_cells.txt > "${prefix}_free.txt"; fi
   for attempt in 1 2 3 4 5; do
     if ECO_ROUND=$round ECO_IN=$input ECO_OUT=$output ECO_FREE=${prefix}_free.txt \
-        ECO_SPEF_SLOW=${prefix}_slow-func.spef ECO_SPEF_FAST=${prefix}_fast-func.spef \
+        ECO_SPEF_SLOW=${prefix}_slow-func.spef ECO_SPEF_FAST=${prefix}_fast-func.spef ECO_HOLD_MARGIN=$margin \
         ECO_LISTS="$lists" ECO_SLEW_LISTS="$slews" ECO_CLOCK_LISTS="$clocks" ECO_CROSSING_LIST=${prefix}_crossing.txt \
         $FIX_OPENROAD flow/eco_fix.tcl > "$LOGS/5_4_eco_r${round}_fix.log" 2>&1; then
       break

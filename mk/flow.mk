@@ -192,18 +192,28 @@ ECO_CLOCK_TWINS_PER_NET ?= 2
 # the input net of another leaf within ECO_CROSSING_REACH um
 ECO_CROSSING_SKEW ?= 80
 ECO_CROSSING_MARGIN ?= 15
-ECO_CROSSING_REACH ?= 15
+ECO_CROSSING_REACH ?= 25
+# a single-load buffer whose input comes over a longer wire than this is a repeater and stays
+ECO_CROSSING_REPEATER ?= 30
+# registers earlier than the other end by more than the aim get whole BUFx12f stages ahead of their clock
+# pins, each taken as ECO_CROSSING_STAGE ps at SS, at most ECO_CROSSING_STAGES (two left the decoder's
+# clk_ck registers on two leaves 36.5 and 36.9 ps short in a trial of the first round on run 12's route)
+ECO_CROSSING_STAGE ?= 18
+ECO_CROSSING_STAGES ?= 3
+# a leaf move that does not cover the need is still made when it gains at least this
+ECO_CROSSING_GAIN ?= 10
 # signal pins over this slew at any corner have their net split (Liberty's limit is 320 ps), into groups of at
 # most ECO_SLEW_LOADS loads and ECO_SLEW_SPAN um
 ECO_SLEW_LIMIT ?= 272
 ECO_SLEW_LOADS ?= 24
 ECO_SLEW_SPAN ?= 20
-# with ECO_APPLY=0 the stage takes the detailed route's database as it is
+# with ECO_APPLY=0 the stage takes the detailed route's database as it is; ECO_FROM_ROUND=N in the environment
+# restarts it at round N from the saved databases of the rounds before (flow/eco_rounds.sh)
 ECO_APPLY ?= 1
 eco: $(FLOW_STAMPS)/eco
-FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/final_pre.tcl
+FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/eco_free_cells.txt flow/final_pre.tcl
 FLOW_VARS_eco := ECO_APPLY ECO_ROUNDS ECO_SESSIONS ECO_HOLD_MARGIN ECO_HOLD_MARGIN_LAST ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_LATE_CK \
-	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_CLOCK_TWINS_PER_NET ECO_CROSSING_SKEW ECO_CROSSING_MARGIN ECO_CROSSING_REACH ECO_SLEW_LIMIT ECO_SLEW_LOADS \
+	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_CLOCK_TWINS_PER_NET ECO_CROSSING_SKEW ECO_CROSSING_MARGIN ECO_CROSSING_REACH ECO_CROSSING_REPEATER ECO_CROSSING_STAGE ECO_CROSSING_STAGES ECO_CROSSING_GAIN ECO_SLEW_LIMIT ECO_SLEW_LOADS \
 	ECO_SLEW_SPAN GRT_LAYER_ADJUSTMENT \
 	ROUTE_THREADS
 $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
@@ -215,7 +225,8 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_LAST=$(ECO_HOLD_MARGIN_LAST) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_LATE_CK=$(ECO_LATE_CK) ECO_LATE_DIVIDED=$(ECO_LATE_DIVIDED) ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) \
 	  ECO_CLOCK_STAGE=$(ECO_CLOCK_STAGE) ECO_CLOCK_TWINS_PER_NET=$(ECO_CLOCK_TWINS_PER_NET) \
-	  ECO_CROSSING_SKEW=$(ECO_CROSSING_SKEW) ECO_CROSSING_MARGIN=$(ECO_CROSSING_MARGIN) ECO_CROSSING_REACH=$(ECO_CROSSING_REACH) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_LOADS=$(ECO_SLEW_LOADS) \
+	  ECO_CROSSING_SKEW=$(ECO_CROSSING_SKEW) ECO_CROSSING_MARGIN=$(ECO_CROSSING_MARGIN) ECO_CROSSING_REACH=$(ECO_CROSSING_REACH) ECO_CROSSING_REPEATER=$(ECO_CROSSING_REPEATER) \
+	  ECO_CROSSING_STAGE=$(ECO_CROSSING_STAGE) ECO_CROSSING_STAGES=$(ECO_CROSSING_STAGES) ECO_CROSSING_GAIN=$(ECO_CROSSING_GAIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_LOADS=$(ECO_SLEW_LOADS) \
 	  ECO_SLEW_SPAN=$(ECO_SLEW_SPAN) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
 	  FIND_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD))" \
 	  FIX_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD))" \
