@@ -985,6 +985,116 @@ module anthem_wve_tb;
                                 host.responses_returned - responses, host.reads_returned - returned));
   endtask
 
+  // With no write response taken, at most eight lines retire, the rest keep their slots, and one complete line
+  // more can wait in staging. 80 lines are more than that, so the write port must stop, and fe_wr_ready must stay
+  // low while reads go on. Where it stops is not specified and is only printed.
+  localparam int WRITE_SLOTS = 64;
+  localparam int STALL_QUIET_CK = 1000;
+  localparam int STALL_HOLD_CK = 3000;
+
+  function automatic bit retired(logic [27:0] line);
+    foreach (scoreboard.expected_responses[k])
+      if (scoreboard.expected_responses[k].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic write_port_full();
+    logic [27:0] lines [$];
+    logic [27:0] live;
+    int offered;
+    int writes;
+    int responses;
+    int returned;
+    int accepted;
+    int beats;
+    int waiting;
+    bit others_returned;
+    bit ready_failed;
+    longint begun;
+    longint quiet;
+    offered = WRITE_SLOTS + RESPONSE_QUEUE + 8;
+    writes = host.writes_accepted;
+    responses = host.responses_returned;
+    returned = host.reads_returned;
+    host.response_ready_percent = 0;
+    held_verifies_failed = 0;
+    held_verifies_from = device.commands_verify;
+    for (int i = 0; i < offered; i++) begin
+      lines.push_back(random_line());
+      void'(host.write(lines[i], random_data(), random_meta()));
+    end
+
+    // acceptance stops
+    begun = cycle_ck;
+    quiet = cycle_ck;
+    beats = 0;
+    while (cycle_ck - quiet < STALL_QUIET_CK) begin
+      @(negedge clk_ck);
+      if (2 * host.writes_accepted + host.write_beat != beats) begin
+        beats = 2 * host.writes_accepted + host.write_beat;
+        quiet = cycle_ck;
+      end
+      if (host.writes_accepted - writes == offered)
+        give_up($sformatf("all %0d writes accepted with no write response taken", offered));
+      if (cycle_ck - begun > 20000)
+        give_up("write beats still taken 20000 clk_ck cycles after the host stopped taking write responses");
+    end
+    accepted = host.writes_accepted - writes;
+    if (accepted == 0)
+      give_up("no write accepted with the write response queue empty");
+    $display("write port full: %0d of %0d writes accepted with no write response taken", accepted, offered);
+
+    // reads during the stop
+    for (int i = 0; i < 8; i++)
+      host.read(pool_line());
+    waiting = 0;
+    others_returned = 0;
+    ready_failed = 0;
+    begun = cycle_ck;
+    while (cycle_ck - begun < STALL_HOLD_CK) begin
+      @(negedge clk_ck);
+      if (fe_wr_ready !== 1'b0 && !ready_failed) begin
+        ready_failed = 1;
+        scoreboard.fail($sformatf("fe_wr_ready %b with %0d of %0d writes accepted and no write response taken",
+                                  fe_wr_ready, host.writes_accepted - writes, offered));
+      end
+      if (!others_returned && host.reads_returned == returned + 8) begin
+        others_returned = 1;
+        for (int i = accepted - 1; i >= 0; i--)
+          if (!retired(lines[i])) begin
+            live = lines[i];
+            waiting = 1;
+          end
+        if (waiting)
+          host.read(live);
+      end
+    end
+    if (!others_returned)
+      scoreboard.fail($sformatf("with the write port stopped, %0d of 8 reads of other lines returned within %0d clk_ck cycles",
+                                host.reads_returned - returned, STALL_HOLD_CK));
+    else if (!waiting)
+      scoreboard.note("every accepted write retired, so no read of a live line was tried");
+    else if (host.reads_returned != returned + 8)
+      scoreboard.fail($sformatf("a read of line %07h returned while the write to it waited for a write response to be taken", live));
+
+    // responses taken again
+    host.response_ready_percent = 100;
+    held_verifies_from = -1;
+    wait_idle(16000, "the writes behind a full write port");
+    if (host.writes_accepted - writes != offered || host.responses_returned - responses != offered
+        || host.reads_returned - returned != 8 + waiting)
+      scoreboard.fail($sformatf("after the write port was full, %0d of %0d writes accepted, %0d write responses, %0d of %0d reads returned",
+                                host.writes_accepted - writes, offered, host.responses_returned - responses,
+                                host.reads_returned - returned, 8 + waiting));
+    foreach (lines[i])
+      host.read(lines[i]);
+    wait_idle(8000, "reading back the lines of a full write port");
+    if (host.reads_returned - returned != 8 + waiting + offered)
+      scoreboard.fail($sformatf("%0d of %0d lines of a full write port read back", host.reads_returned - returned - 8 - waiting,
+                                offered));
+  endtask
+
   task automatic test_ordering();
     longint begun;
     logic [27:0] line;
@@ -1089,6 +1199,7 @@ module anthem_wve_tb;
     end
     wait_idle(30000, "writes on four lines");
     response_queue_full();
+    write_port_full();
     check_counters("after the ordering cases");
   endtask
 
