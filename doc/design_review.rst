@@ -24,7 +24,7 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
      - A batch closes at once when a held write or the head read matches a live slot, or when a waiting
        write has seen eight reads pass. A head read waiting on a live slot counts as no read ready. A
        high-water rule adopted with these was removed, because allocation waits for room in the ready queue,
-       so at most about 16 slots are live and the mark is never reached.
+       so at most twelve slots are live and the mark is never reached.
      - Murphi message model (run with these rules removed), ``ordering`` (two writes to one line and a read
        stream, finished within a stated bound), ``batching`` (a second write to a line held behind a read of
        that line in each read-queue position, finished within 8,000 clk_ck of the read data's release)

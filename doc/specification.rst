@@ -124,8 +124,12 @@ at once when any of these holds:
 6. eight lines are ready.
 
 Rule 3 was removed because allocation waits for room in the ready queue, and the scheduler takes no more lines
-than its write queue holds, so at most about 16 slots are live at once and 48 is never reached. The other
-rules keep their numbers.
+than its write queue holds, so at most twelve slots are live at once (the scheduler's eight lines and the
+ready queue's four) and 48 is never reached. The other rules keep their numbers. Since the lowest free slot is
+always taken, slots 12 to 63 are never allocated: the write buffer has the 64 lines that the requirements ask
+for, but this flow control uses twelve of them. The bench's ordering run holds the write responses back and offers
+80 lines. 21 are accepted before fe_wr_ready stays low, which are the eight retired lines, twelve live ones
+and one line in staging.
 
 A batch takes the ready lines at the head of the write queue when it closes, up to the first that is not ready
 (a rewrite whose mask is not yet written), at most eight. Its writes go back to back, then its verify reads

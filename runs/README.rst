@@ -24,6 +24,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 13    sign-off run     -30.7       -0.03         -47.3       0         0      69,431 cells, 65.4%  `<13-eco-rounds.rst>`_
 14    sign-off run     -29.2       -0.03         -5.8        0         0      69,831 cells, 65.4%  `<14-eco-leaves.rst>`_
 15    sign-off run     -30.5       -0.03         -16.9       0         0      69,979 cells, 65.5%  `<15-eco-crossing.rst>`_
+16    sign-off run     -30.8       -0.03         +1.2        0         0      71,179 cells, 66.0%  `<16-eco-delay-stages.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -75,5 +76,12 @@ round (clk_fe's late clock stages moved for the crossing skew), driver sizing fo
 its last round, and at most two clock twins on a net; then the final database and the full sign-off run,
 whose columns these are. Against run 14 it misses one crossing group fewer and gains on clk_fe's insertion
 and skew, the front-end port window, the worst slew and hold at SS and TT, and loses on hold at FF, which
-the last round's sizing caused on one macro pin. Its databases are the current ones; its record is
-`<15-eco-crossing.rst>`_, and its crossing report is doc/crossing_report.rst.
+the last round's sizing caused on one macro pin; its record is `<15-eco-crossing.rst>`_.
+
+Run 16 takes run 12's detailed route through the ECO stage with delay stages ahead of crossing registers that
+come early, leaf moves held to their own clock at a wider reach, a buffer behind slew drivers with no larger
+size and the hold of sized paths timed again in the last round; then the final database and the full
+sign-off run, whose columns these are. Against run 15 it meets every crossing-report group, hold at every
+corner, signal slew and the front-end port window, and misses the clock-pin slew bar on one pin and clk_ck's
+insertion figure. It is release 1.2, its record is `<16-eco-delay-stages.rst>`_, and its crossing report is
+doc/crossing_report.rst.
