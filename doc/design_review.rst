@@ -163,13 +163,15 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
      - Registers behind a closed clock gate miss a synchronous reset.
      - low
      - Clock-gate enables are forced to 1 while their domain is in reset.
-     - ``resets`` and ``resets_together`` from random points of traffic; the four-state reset simulation is
-       not yet written
+     - ``resets`` and ``resets_together`` from random points of traffic; the four-state reset simulation
+       (``make reset-fourstate``)
    * - L-3
      - The macros' 50 ps clock lead would use most of the 80 ps crossing skew.
      - low
      - Lead limited to 30 ps, the rest of the macros' hold met by buffers in the spine.
-     - crossing report after clock tree synthesis, not yet made
+     - the crossing report, macro clock pins included (doc/crossing_report.rst: every group within 80 ps on
+       run 16's final database), and ``make clock-figures`` (14 of 20 macro clock pins within -30 to +5 ps
+       on run 16, the rest in signoff/pending)
    * - L-4
      - The read return buffer could be too shallow for one read per 16 clk_ck.
      - low

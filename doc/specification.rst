@@ -376,21 +376,22 @@ repair after the tree inserts about 4,400 buffers, most of them for the macros' 
 50 ps of hold at every corner in the macro's view, for the pass-through inputs, and for the crossings into
 clk_fe that the 80 ps skew allows.
 
-The routed trees come out later than the tree stage measured them. On the final databases of run 12 (flow
-at commit 0a980c5, one ECO round), run 14 (commit 8bc2016, two ECO rounds) and run 15 (commit 6ba4554, two
-ECO rounds with a crossing step), extracted parasitics, ``make clock-figures`` within ``make signoff``, at the
-slow corner, in ps:
+The routed trees come out later than the tree stage measured them. On the final databases of run 14 (flow
+at commit 8bc2016, two ECO rounds), run 15 (commit 6ba4554, two ECO rounds with a crossing step) and run 16
+(commit e08bfa6, two ECO rounds with a crossing step and delay stages), extracted parasitics,
+``make clock-figures`` within ``make signoff``, at the slow corner, in ps (run 12, one ECO round, gave
+304 to 356, 302 to 380 and 345 to 458 ps of insertion and 52, 78 and 113 ps of skew):
 
 =============================== ============== =============== ================ ================ ================
-figure                          target         tree stage      run 12, final    run 14, final    run 15, final
+figure                          target         tree stage      run 14, final    run 15, final    run 16, final
 =============================== ============== =============== ================ ================ ================
-clk_ck insertion                at most 350    301 to 341      304 to 356       304 to 356       304 to 356
-clk_dfi insertion               at most 420    310 to 362      302 to 380       302 to 379       302 to 379
-clk_fe insertion                at most 420    364 to 423      345 to 458       349 to 497       369 to 475
-skew clk_ck / clk_dfi / clk_fe  at most 80     40 / 52 / 59    52 / 78 / 113    52 / 77 / 147    52 / 77 / 107
-crossings with clk_fe           -80 to 80      -77 to 78       -130 to 83       -132 to 82       -96 to 80
-clk_fe at the port registers    380 +/- 40     370 to 396      372 to 444       372 to 446       371 to 421
-macro clock pins in window      -30 to +5      13 of 20        13 of 20         14 of 20         12 of 20
+clk_ck insertion                at most 350    301 to 341      304 to 356       304 to 356       304 to 376
+clk_dfi insertion               at most 420    310 to 362      302 to 379       302 to 379       302 to 383
+clk_fe insertion                at most 420    364 to 423      349 to 497       369 to 475       357 to 457
+skew clk_ck / clk_dfi / clk_fe  at most 80     40 / 52 / 59    52 / 77 / 147    52 / 77 / 107    72 / 81 / 101
+crossings with clk_fe           -80 to 80      -77 to 78       -132 to 82       -96 to 80        -74 to 67
+clk_fe at the port registers    380 +/- 40     370 to 396      372 to 446       371 to 421       371 to 419
+macro clock pins in window      -30 to +5      13 of 20        14 of 20         12 of 20         14 of 20
 =============================== ============== =============== ================ ================ ================
 
 The global route's parasitics already read clk_fe's latest register at 452 ps, so the tree stage's
@@ -406,8 +407,14 @@ crossing had come 22 to 132 ps after the register at its other end, all of them 
 tree. The latest leaf of that branch, wired to a parent 17 um away, moved to the input net of a nearer leaf
 (49 ps earlier); the buffer above the free branch, which drives only the branch's top buffer, was taken out,
 but it was the repeater of the root's 82 um wire, and the branch gained 3 ps instead of 29. clk_fe's crossing
-with clk_ck is still 16 ps over its target, worst at a register of clkbuf_leaf_17_clk_fe_regs, a leaf of that
-branch with no nearer parent within the step's reach (runs/15-eco-crossing.rst).
+with clk_ck was still 16 ps over its target, worst at a register of clkbuf_leaf_17_clk_fe_regs, a leaf of that
+branch with no nearer parent within the step's reach (runs/15-eco-crossing.rst). Run 16's first round moved
+three clk_fe leaves to nearer parents of their own clock within 25 um, and put one to three BUFx12f stages
+(about 18 ps each at SS) between the leaf net and the clock pins of 37 groups of registers that came more than
+65 ps ahead of their other end, 33 of the groups on clk_ck and four on clk_dfi. Every crossing
+then meets its target, and the port registers lie inside their window. The stages cost clk_ck's insertion
+target, whose latest register is now a decoder output behind three stages (376 ps), and clk_dfi's skew
+(80.7 ps) (runs/16-eco-delay-stages.rst).
 
 Port budgets
 ------------
@@ -614,7 +621,8 @@ no violation too, carries more over the columns: 1,173 wires on M6 at the busies
 1,060 of the east one (62% and 56% of the 1,880 free tracks), and 963 on M6 and 1,038 on M4 across the
 spine (``make wall-wires`` on the final database after the ECO). Run 14's, after two ECO rounds, carries
 1,197 and 1,071 on M6 over the west and east columns (64% and 57%), and 977 on M6 and 1,049 on M4 across the
-spine; run 15's 1,199 and 1,072 (64% and 57%), and 979 on M6 and 1,059 on M4.
+spine; run 15's 1,199 and 1,072 (64% and 57%), and 979 on M6 and 1,059 on M4; run 16's 1,205 and 1,081
+(64% and 57%), and 988 on M6 and 1,053 on M4.
 
 Pins. West edge: DFI (189 pins) and clk_ck, rst_n, phy_sync and test (37 pins). East edge: front end (661
 pins). North edge: AHB (84 pins) toward the west half and pt_out (288 pins) spread over the codec's width.

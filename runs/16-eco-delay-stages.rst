@@ -183,11 +183,25 @@ figures are coverage 99.7% lines and 99.8% branches, mutants 25 of 30 and 20 of 
 shift 16 of 16 chains, four-state reset pass, 0% SLVT, verify turnaround 5 clk_ck, and reads 16.0 and mix
 23.8 clk_ck a line.
 
+Release run
+-----------
+
+The release run, ``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+f83b85c (this record, the pending rows of run 16 and the bench's new write-port case, with every flow stage
+up to date by content), took 18 minutes and gave
+
+::
+
+    SIGNOFF OPEN anthem_wve (not signed off): 25 passed; open: mutants, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures as above and runs/signoff.csv unchanged. The bench's ordering run printed
+``write port full: 21 of 80 writes accepted with no write response taken``.
+
 Outcome
 -------
 
-Run 16 is the current database. The flow at commit e08bfa6 rebuilds it, and runs/signoff.csv holds its
-figures. Against run 15 it closes the crossing report, hold at every corner, signal slew and the front-end
+Run 16 is the current database and release 1.2. The flow at commit e08bfa6 rebuilds it, and
+runs/signoff.csv holds its figures. Against run 15 it closes the crossing report, hold at every corner, signal slew and the front-end
 port window, and it loses the clock-pin slew bar on one pin and clk_ck's insertion figure.
 
 Not checked or left open:

@@ -8,25 +8,39 @@ ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
 <img src="doc/images/final.png" alt="final layout" width="360">
 
-The final layout of run 15 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
+The final layout of run 16 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
 two columns with the spine between them in the center-east band, the routed clock nets in their layers'
 colors, and a ruler at each band edge (DFI and clocking, codec, write buffer, front end from west to east).
 DFI and the clock entry are on the west edge, the front end on the east, the pass-through rows along the north
 and south edges.
 
-## Current database: run 15, not released
+## Release 1.2: not signed off
 
-The flow at commit 6ba4554 makes run 15's database (runs/15-eco-crossing.rst): run 12's detailed route
-through the ECO stage of two rounds with a crossing step in the first (clk_fe's late clock stages moved for
-the crossing skew), driver sizing for slew and an 8 ps hold margin in the last. `make signoff` on a clean
-checkout of that commit gave
+Release 1.2 is the git tag `1.2`, made from run 16's database (runs/16-eco-delay-stages.rst): run 12's
+detailed route through the ECO stage of two rounds of commit e08bfa6. Its first round moves late clk_fe
+leaves to nearer parents of their own clock and puts one to three BUFx12f stages ahead of crossing registers
+that come early; its last round places hold buffers, sizes or buffers the slew drivers and times the hold of
+every sized path again. Its sign-off run is `make signoff` on a clean checkout of commit f83b85c, with
+every flow stage up to date by content, which gave
 
-    SIGNOFF OPEN anthem_wve (not signed off): 25 passed; open: mutants, slack, electrical
+    SIGNOFF OPEN anthem_wve (not signed off): 25 passed; open: mutants, slack, clocks
 
-Against release 1.1 it misses one crossing-report group fewer (2 of 8, by skew) and gains on clk_fe's
-insertion and skew, the front-end port window and the worst signal slew, and it loses on hold at FF
-(-16.9 ps on 2 endpoints against -5.8 ps on 7), where the last round's sizing sped up one macro input's
-path after its hold lists were drawn. It is not a release.
+so the block is **not signed off**, and `signoff run --release` was not run. The commits after f83b85c
+up to the tag change documents and records only. Every crossing-report group meets its targets, hold is met
+at every corner, signal slew is met, and the front-end port registers lie inside their window. What is open,
+each in signoff/pending with its figure, cause and attempts:
+
+- setup at SS, func: -30.8 ps at phy_sync's pin register alone, whose budget (0 to 667 ps on clk_ck's 833 ps
+  period) no buffer chain fits at SS and FF together (row `phy_sync_budget`);
+- clock-pin slew at TT: 63.5 ps against 60 on one register of 14,363, at the far end of a clock-gate twin's
+  net (row `anthem_wve:clocks`);
+- mutants: 25 of 30 caught, 26 needed;
+- own targets: 10 clock-tree figures at SS (clk_ck's latest register at 376 ps behind three delay stages,
+  clk_dfi's skew at 80.7 ps, clk_fe's insertion and skew, 6 of 20 macro clock pins).
+
+Against release 1.1 it closes hold at FF (-5.8 ps on 7 endpoints), signal slew (7 pins at SS), and the
+three crossing-report groups and the 25 port registers outside their window, and it opens the clock-pin slew
+bar on one pin.
 
 ## Release 1.1: not signed off
 
@@ -78,37 +92,37 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Run 15's figures are from its sign-off run and the own checks of `make signoff` on the final database after
-the two-round ECO with its crossing step (flow at commit 6ba4554, extracted parasitics); the bench figures
-from the same run.
+Run 16's figures are from its sign-off run and the own checks of `make signoff` on the final database after
+the two-round ECO with its crossing step and delay stages (flow at commit e08bfa6, extracted parasitics,
+release run at commit f83b85c); the bench figures from the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained reads | at most 16 clk_ck a line | 16.0 | run 15, `signoff run` (bench `sustained_reads`) |
-| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 15, `signoff run` (bench `workload`) |
-| verify turnaround | at most 8 clk_ck to the decision | 5 | run 15, `make verify-turnaround` |
-| cells | about 50,000 (ceiling 100,000) | 69,979 (6,196 hold buffers: 4,364 after the tree and 864 and 968 in the ECO's rounds; 129 slew buffers and 26 clock twins of the ECO) | run 15 final, `make vt-mix` |
-| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 65.5% of the core | run 15 final, `make utilization` |
-| clk_ck insertion, SS | at most 350 ps | 304 to 356 ps (missed by 6) | run 15 final, `make clock-figures` |
-| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 379 / 369 to 475 ps (clk_fe missed) | run 15 final |
-| skew within a domain, SS | at most 80 ps | 52 / 77 / 107 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 15 final |
-| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -25 to 28 ps; clk_ck to clk_fe -95.6 to -20.6 ps (missed); clk_fe to clk_ck 25.9 to 79.9 ps | run 15 final, doc/crossing_report.rst |
-| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 6 of 8 groups met; clk_ck to clk_fe and clk_dfi to clk_fe (-80.1 ps) missed on skew, every slack met | run 15 final, `make crossing-report` |
-| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 371 to 421 ps, mean 387, 3 of 1,083 outside (TT mean 290, FF 236) | run 15 final |
-| macro clock pins | up to 30 ps ahead of their registers | 12 of 20 within -30 to +5 ps (missed) | run 15 final |
-| setup | 0 ps at every corner | func SS -30.5 ps (phy_sync alone, TNS -0.031 ns), TT +16.1, FF +41.9 ps; shift met | run 15, `signoff run` |
-| hold | 0 ps at every corner | func SS +11.7, TT +4.5, FF -16.9 ps (2 endpoints at FF, TNS -0.018 ns); shift SS +5.1, TT +6.8, FF -16.9 ps (1 endpoint); output hold met | run 15, `signoff run` |
-| clock-pin slew at TT | at most 60 ps | met | run 15, `signoff run` |
-| signal slew | Liberty's 320 ps | 8 pins over at SS, 0 at TT, 0 at FF, worst 356.7 ps (missed) | run 15, `signoff run` |
-| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 15, `signoff run` |
-| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 15, `signoff run` |
-| scan shift | every chain | 16 of 16 chains shift on the final netlist, 2 lockup latches | run 15 final, `make scan-shift` |
+| sustained reads | at most 16 clk_ck a line | 16.0 | run 16, `signoff run` (bench `sustained_reads`) |
+| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 16, `signoff run` (bench `workload`) |
+| verify turnaround | at most 8 clk_ck to the decision | 5 | run 16, `make verify-turnaround` |
+| cells | about 50,000 (ceiling 100,000) | 71,179 (7,341 hold buffers: 4,364 after the tree and 864 and 2,113 in the ECO's rounds; 129 slew buffers, 5 drive buffers, 49 delay stages and 26 clock twins of the ECO) | run 16 final, `make vt-mix` |
+| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 66.0% of the core | run 16 final, `make utilization` |
+| clk_ck insertion, SS | at most 350 ps | 304 to 376 ps (missed, behind the ECO's delay stages) | run 16 final, `make clock-figures` |
+| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 383 / 357 to 457 ps (clk_fe missed) | run 16 final |
+| skew within a domain, SS | at most 80 ps | 72 / 80.7 / 101 ps (clk_ck / clk_dfi / clk_fe, clk_dfi and clk_fe missed) | run 16 final |
+| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -55.9 to 28.2 ps; clk_ck to clk_fe -74.1 to -11.2 ps; clk_fe to clk_ck 26.8 to 66.5 ps | run 16 final, doc/crossing_report.rst |
+| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 8 of 8 groups met | run 16 final, `make crossing-report` |
+| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 371 to 419 ps, mean 388, none of 1,083 outside (TT mean 287, FF 231) | run 16 final |
+| macro clock pins | up to 30 ps ahead of their registers | 14 of 20 within -30 to +5 ps (missed) | run 16 final |
+| setup | 0 ps at every corner | func SS -30.8 ps (phy_sync alone, TNS -0.031 ns), TT +16.5, FF +43.2 ps; shift met | run 16, `signoff run` |
+| hold | 0 ps at every corner | func SS +11.3, TT +5.0, FF +1.2 ps; shift SS +12.9, TT +9.2, FF +4.3 ps; output hold met | run 16, `signoff run` |
+| clock-pin slew at TT | at most 60 ps | 63.5 ps on 1 of 14,363 pins (missed) | run 16, `signoff run` |
+| signal slew | Liberty's 320 ps | met, worst 280.1 / 272.9 / 276.0 ps at SS / TT / FF | run 16, `signoff run` |
+| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 16, `signoff run` |
+| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 16, `signoff run` |
+| scan shift | every chain | 16 of 16 chains shift on the final netlist, 2 lockup latches | run 16 final, `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from clk_ck cycle 64 | synthesized netlist, `make reset-fourstate` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 15, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 15, `signoff run` |
-| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 15 final, `make vt-mix` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 16, `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 16, `signoff run` |
+| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 16 final, `make vt-mix` |
 
-runs/signoff.csv holds the main figures of run 15's sign-off run (`SIGNOFF_FLAGS=--record`), against which
+runs/signoff.csv holds the main figures of run 16's sign-off run (`SIGNOFF_FLAGS=--record`), against which
 later runs are compared. Timing rests on the macro's typical-only Liberty view with a 10% derate, so every
 figure that involves a macro pin is an estimate.
 
@@ -138,7 +152,9 @@ minutes for global routing at 7 threads, 74 for detailed routing and fill at 13,
 GDS, 55 for the ECO (its find sessions, a fix session that met DRT-1231 and the one that routed clean), and
 16 for `make signoff` at 12 cores (`signoff run` 12 of them). Run 14's ECO of two rounds took 2 h 26 min
 (38 minutes of it in two sessions that met DRT-1231), and its `make signoff` 19 minutes; run 15's ECO took
-2 h 46 min (about an hour of it in three sessions that met DRT-1231), and its `make signoff` 18 minutes.
+2 h 46 min (about an hour of it in three sessions that met DRT-1231), and its `make signoff` 18 minutes;
+run 16's ECO took 2 h 4 min (24 minutes of it in a session that met DRT-1231, not counting a stopped
+session and its restart with `ECO_FROM_ROUND=2`), and its `make signoff` 20 minutes.
 
 A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
@@ -162,14 +178,14 @@ grid, placement, clock trees, hold repair after the tree one corner and mode a s
 router violation, GDS, the hand-off views (the timing models' DFI and front-end arcs added against clk_ck),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
-Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 15 among
-them): hold at FF on 2 endpoints (one made by the last ECO round's slew sizing), the ECO's access-point
-restart, phy_sync's setup against its budget, signal slew on 8 pins at SS, the clk_fe clock-tree targets
-(insertion, skew, the crossing from clk_ck, the latest port registers) with 2 of 8 crossing-report groups
-missed on skew, the macro clock offsets, and the all-modules mutant bar. Closed by run 14: the clock-pin
-slew at TT and hold at SS and TT; by run 15: the crossing skew from clk_fe to clk_ck, and signal slew at FF;
-in the hand-off views on run 15: the timing models' DFI and front-end arcs, and the clock tree groups that a
-top read into every clk_ck arc a second time.
+Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 16 among
+them): phy_sync's setup against its budget, the clock-pin slew at TT on one register, the ECO's access-point
+restart, the clock-tree targets that are not crossings (clk_ck's insertion, clk_dfi's skew, clk_fe's
+insertion and skew, the macro clock offsets), and the all-modules mutant bar, whose last reachable-looking
+survivor (write-buffer slot 57) no traffic can reach, since at most twelve slots are live. Closed by run 14:
+hold at SS and TT; by run 15: signal slew at FF; by run 16: hold at FF, signal slew, every crossing-report
+group and the front-end port window; in the hand-off views on run 15: the timing models' DFI and front-end
+arcs, and the clock tree groups that a top read into every clk_ck arc a second time.
 
 ## Documents
 
