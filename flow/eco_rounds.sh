@@ -1,16 +1,23 @@
 #!/usr/bin/env bash
 # the ECO stage's rounds on the routed database (mk/flow.mk): each round times the database before it one
 # corner and one mode a session (flow/eco_find.tcl), then mends what those sessions list in one fix session
-# (flow/eco_fix.tcl); round 1 reads ECO_IN, each later round the one before it, and the last writes ECO_OUT;
-# a fix session that meets DRT-1231 ends, and the next starts again from the round's input with that cell's
-# nets rerouted too, up to five sessions a round
+# (flow/eco_fix.tcl); round 1 reads ECO_IN, each later round the one before it, and the last writes ECO_OUT,
+# unless flow/eco_clock_twins.txt lists clock pins, whose twins (flow/eco_twins.tcl) then write it; a fix
+# session that meets DRT-1231 ends, and the next starts again from the round's input with that cell's nets
+# rerouted too, up to five sessions a round
 # env: ECO_IN ECO_OUT ECO_SDC ECO_ROUNDS ECO_SESSIONS RESULTS LOGS FIND_OPENROAD FIX_OPENROAD and the ECO_*
 # settings that the two scripts read
 set -u
 input=$ECO_IN
+# clock pins that sign-off found over the slew bar after the last round get twins in a step of their own
+if [ ! -f flow/eco_clock_twins.txt ]; then
+  echo "eco: no flow/eco_clock_twins.txt"
+  exit 1
+fi
+twin_pins=$(grep -v '^#' flow/eco_clock_twins.txt | grep -c .)
 for round in $(seq 1 "$ECO_ROUNDS"); do
   prefix=$RESULTS/5_4_eco_r$round
-  if [ "$round" -eq "$ECO_ROUNDS" ]; then output=$ECO_OUT; else output=$prefix.odb; fi
+  if [ "$round" -eq "$ECO_ROUNDS" ] && [ "$twin_pins" -eq 0 ]; then output=$ECO_OUT; else output=$prefix.odb; fi
   # restart after a failed round: the rounds before ECO_FROM_ROUND are taken from their saved databases,
   # which only a run of the same inputs may have left
   if [ "$round" -lt "${ECO_FROM_ROUND:-1}" ]; then
@@ -72,3 +79,22 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   grep "FLW-09[789]" "$LOGS/5_4_eco_r${round}_fix.log"
   input=$output
 done
+
+if [ "$twin_pins" -gt 0 ]; then
+  echo "eco: clock twins for $twin_pins pins on $(basename "$input")"
+  free=$RESULTS/5_4_eco_twins_free.txt
+  rm -f "$free"
+  for attempt in 1 2 3 4 5; do
+    if ECO_IN=$input ECO_OUT=$ECO_OUT ECO_FREE=$free ECO_TWIN_LIST=flow/eco_clock_twins.txt \
+        $FIX_OPENROAD flow/eco_twins.tcl > "$LOGS/5_4_eco_twins.log" 2>&1; then
+      break
+    fi
+    cp "$LOGS/5_4_eco_twins.log" "$LOGS/5_4_eco_twins_$attempt.log"
+    if ! grep -q "FLW-0999" "$LOGS/5_4_eco_twins.log" || [ $attempt -eq 5 ]; then
+      tail -n 20 "$LOGS/5_4_eco_twins.log"
+      exit 1
+    fi
+    grep "FLW-0999" "$LOGS/5_4_eco_twins.log"
+  done
+  grep "FLW-0984\|FLW-0993" "$LOGS/5_4_eco_twins.log"
+fi

@@ -211,7 +211,8 @@ ECO_SLEW_SPAN ?= 20
 # restarts it at round N from the saved databases of the rounds before (flow/eco_rounds.sh)
 ECO_APPLY ?= 1
 eco: $(FLOW_STAMPS)/eco
-FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/eco_free_cells.txt flow/final_pre.tcl
+FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/eco_twins.tcl flow/eco_free_cells.txt \
+	flow/eco_clock_twins.txt flow/final_pre.tcl
 FLOW_VARS_eco := ECO_APPLY ECO_ROUNDS ECO_SESSIONS ECO_HOLD_MARGIN ECO_HOLD_MARGIN_LAST ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_LATE_CK \
 	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_CLOCK_TWINS_PER_NET ECO_CROSSING_SKEW ECO_CROSSING_MARGIN ECO_CROSSING_REACH ECO_CROSSING_REPEATER ECO_CROSSING_STAGE ECO_CROSSING_STAGES ECO_CROSSING_GAIN ECO_SLEW_LIMIT ECO_SLEW_LOADS \
 	ECO_SLEW_SPAN GRT_LAYER_ADJUSTMENT \
