@@ -162,9 +162,10 @@ proc net_loads {net output} {
   return $loads
 }
 
-# the last round mends hold alone, since every twin speeds paths up after the hold lists are drawn, and no
-# later round would time them (run 13: hold -47.3 ps at FF after a last round with twins)
-set last [expr {$round == $::env(ECO_ROUNDS)}]
+# the rounds from ECO_HOLD_ONLY_ROUND on (the last one always) mend hold alone, since every twin speeds paths
+# up after the hold lists are drawn, and no later round may time them (run 13: hold -47.3 ps at FF after a
+# last round with twins); the variable keeps its name 'last' for what such a round leaves out
+set last [expr {$round >= $::env(ECO_HOLD_ONLY_ROUND) || $round == $::env(ECO_ROUNDS)}]
 if {$last} {
   set clock_drivers {}
   utl::info FLW 976 "round $round of $::env(ECO_ROUNDS): hold buffers and slew drivers sized only"

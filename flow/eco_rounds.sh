@@ -1,23 +1,54 @@
 #!/usr/bin/env bash
 # the ECO stage's rounds on the routed database (mk/flow.mk): each round times the database before it one
 # corner and one mode a session (flow/eco_find.tcl), then mends what those sessions list in one fix session
-# (flow/eco_fix.tcl); round 1 reads ECO_IN, each later round the one before it, and the last writes ECO_OUT,
-# unless flow/eco_clock_twins.txt lists clock pins, whose twins (flow/eco_twins.tcl) then write it; a fix
-# session that meets DRT-1231 ends, and the next starts again from the round's input with that cell's nets
-# rerouted too, up to five sessions a round
-# env: ECO_IN ECO_OUT ECO_SDC ECO_ROUNDS ECO_SESSIONS RESULTS LOGS FIND_OPENROAD FIX_OPENROAD and the ECO_*
-# settings that the two scripts read
+# (flow/eco_fix.tcl); round 1 reads ECO_IN, each later round the one before it, and the last writes ECO_OUT;
+# the clock pins listed in flow/eco_clock_twins.txt get twins of their drivers (flow/eco_twins.tcl) in a step
+# of their own after round ECO_TWIN_ROUND, which the next round reads; round N's hold margin is the Nth word of
+# ECO_HOLD_MARGINS; a fix session that meets DRT-1231 ends, and the next starts again from the round's input
+# with that cell's nets rerouted too, up to five sessions a round
+# env: ECO_IN ECO_OUT ECO_SDC ECO_ROUNDS ECO_HOLD_MARGINS ECO_TWIN_ROUND ECO_SESSIONS RESULTS LOGS FIND_OPENROAD
+# FIX_OPENROAD and the ECO_* settings that the two scripts read
 set -u
 input=$ECO_IN
-# clock pins that sign-off found over the slew bar after the last round get twins in a step of their own
+# clock pins that sign-off found over the slew bar get twins in a step of their own
 if [ ! -f flow/eco_clock_twins.txt ]; then
   echo "eco: no flow/eco_clock_twins.txt"
   exit 1
 fi
 twin_pins=$(grep -v '^#' flow/eco_clock_twins.txt | grep -c .)
+if [ "$(echo $ECO_HOLD_MARGINS | wc -w)" -ne "$ECO_ROUNDS" ]; then
+  echo "eco: ECO_HOLD_MARGINS ($ECO_HOLD_MARGINS) needs one margin for each of the $ECO_ROUNDS rounds"
+  exit 1
+fi
+if [ "$twin_pins" -gt 0 ] && { [ "$ECO_TWIN_ROUND" -lt 1 ] || [ "$ECO_TWIN_ROUND" -gt "$ECO_ROUNDS" ]; }; then
+  echo "eco: ECO_TWIN_ROUND ($ECO_TWIN_ROUND) is not one of the $ECO_ROUNDS rounds"
+  exit 1
+fi
+
+# the twin step after round ECO_TWIN_ROUND: reads $1, writes $2
+twins() {
+  echo "eco: clock twins for $twin_pins pins on $(basename "$1")"
+  local free=$RESULTS/5_4_eco_twins_free.txt
+  rm -f "$free"
+  for attempt in 1 2 3 4 5; do
+    if ECO_IN=$1 ECO_OUT=$2 ECO_FREE=$free ECO_TWIN_LIST=flow/eco_clock_twins.txt \
+        $FIX_OPENROAD flow/eco_twins.tcl > "$LOGS/5_4_eco_twins.log" 2>&1; then
+      break
+    fi
+    cp "$LOGS/5_4_eco_twins.log" "$LOGS/5_4_eco_twins_$attempt.log"
+    if ! grep -q "FLW-0999" "$LOGS/5_4_eco_twins.log" || [ $attempt -eq 5 ]; then
+      tail -n 20 "$LOGS/5_4_eco_twins.log"
+      exit 1
+    fi
+    grep "FLW-0999" "$LOGS/5_4_eco_twins.log"
+  done
+  grep "FLW-0984\|FLW-0993" "$LOGS/5_4_eco_twins.log"
+}
 for round in $(seq 1 "$ECO_ROUNDS"); do
   prefix=$RESULTS/5_4_eco_r$round
-  if [ "$round" -eq "$ECO_ROUNDS" ] && [ "$twin_pins" -eq 0 ]; then output=$ECO_OUT; else output=$prefix.odb; fi
+  twin_after=0
+  if [ "$twin_pins" -gt 0 ] && [ "$round" -eq "$ECO_TWIN_ROUND" ]; then twin_after=1; fi
+  if [ "$round" -eq "$ECO_ROUNDS" ] && [ $twin_after -eq 0 ]; then output=$ECO_OUT; else output=$prefix.odb; fi
   # restart after a failed round: the rounds before ECO_FROM_ROUND are taken from their saved databases,
   # which only a run of the same inputs may have left
   if [ "$round" -lt "${ECO_FROM_ROUND:-1}" ]; then
@@ -27,13 +58,22 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     fi
     echo "eco: round $round taken from $(basename "$output")"
     input=$output
+    if [ $twin_after -eq 1 ]; then
+      twinned=$RESULTS/5_4_eco_twins.odb
+      if [ "$round" -eq "$ECO_ROUNDS" ]; then twinned=$ECO_OUT; fi
+      if [ ! -f "$twinned" ]; then
+        echo "eco: the twin step after round $round has no saved database $twinned to restart from"
+        exit 1
+      fi
+      echo "eco: twin step taken from $(basename "$twinned")"
+      input=$twinned
+    fi
     continue
   fi
   echo "eco: round $round of $ECO_ROUNDS on $(basename "$input")"
   rm -f "${prefix}_crossing.txt" "${prefix}_crossing.txt.buffers"
-  # the last round's hold margin covers what its own route changes, since no round follows to time it
-  margin=$ECO_HOLD_MARGIN
-  if [ "$round" -eq "$ECO_ROUNDS" ]; then margin=$ECO_HOLD_MARGIN_LAST; fi
+  # a hold-only round's margin covers what its own route changes, since no later round may time them
+  margin=$(echo $ECO_HOLD_MARGINS | cut -d' ' -f"$round")
   pids=()
   for session in $ECO_SESSIONS; do
     ECO_CORNER=${session%-*} ECO_MODE=${session#*-} ECO_IN=$input ECO_LIST=${prefix}_$session.txt ECO_HOLD_MARGIN=$margin \
@@ -78,23 +118,10 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   done
   grep "FLW-09[789]" "$LOGS/5_4_eco_r${round}_fix.log"
   input=$output
+  if [ $twin_after -eq 1 ]; then
+    twinned=$RESULTS/5_4_eco_twins.odb
+    if [ "$round" -eq "$ECO_ROUNDS" ]; then twinned=$ECO_OUT; fi
+    twins "$input" "$twinned"
+    input=$twinned
+  fi
 done
-
-if [ "$twin_pins" -gt 0 ]; then
-  echo "eco: clock twins for $twin_pins pins on $(basename "$input")"
-  free=$RESULTS/5_4_eco_twins_free.txt
-  rm -f "$free"
-  for attempt in 1 2 3 4 5; do
-    if ECO_IN=$input ECO_OUT=$ECO_OUT ECO_FREE=$free ECO_TWIN_LIST=flow/eco_clock_twins.txt \
-        $FIX_OPENROAD flow/eco_twins.tcl > "$LOGS/5_4_eco_twins.log" 2>&1; then
-      break
-    fi
-    cp "$LOGS/5_4_eco_twins.log" "$LOGS/5_4_eco_twins_$attempt.log"
-    if ! grep -q "FLW-0999" "$LOGS/5_4_eco_twins.log" || [ $attempt -eq 5 ]; then
-      tail -n 20 "$LOGS/5_4_eco_twins.log"
-      exit 1
-    fi
-    grep "FLW-0999" "$LOGS/5_4_eco_twins.log"
-  done
-  grep "FLW-0984\|FLW-0993" "$LOGS/5_4_eco_twins.log"
-fi

@@ -167,14 +167,18 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 # finds the misses one corner and one mode a session with extracted parasitics, then mends them in one
 # session by sizing, leaf clock-driver twins, in the first round clock stages moved for the crossing skew,
 # buffers against slew, hold buffers, an incremental route and
-# fill; the last round places hold buffers and sizes the drivers of the nets still over the slew margin, for
-# what the rounds before it leave or make (run 13's second round twinned and split too, and left hold at
-# -47.3 ps, runs/13-eco-rounds.rst)
-ECO_ROUNDS ?= 2
+# fill; the rounds from ECO_HOLD_ONLY_ROUND on place hold buffers and size the drivers of the nets still over
+# the slew margin, for what the rounds before them leave or make (run 13's second round twinned and split
+# too, and left hold at -47.3 ps, runs/13-eco-rounds.rst); the clock pins of flow/eco_clock_twins.txt get
+# their twins in a step after round ECO_TWIN_ROUND, and the round after it mends the hold that the twins'
+# route moves (run 17: -2.5 ps at FF on one register behind a clock gate on the twin's input net)
+ECO_ROUNDS ?= 3
+ECO_HOLD_ONLY_ROUND ?= 2
+ECO_TWIN_ROUND ?= 2
 ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift typical-shift
-ECO_HOLD_MARGIN ?= 5
-# the last round's margin: run 14's last round, at 5 ps, left 7 endpoints at -5.8 ps at FF once routed
-ECO_HOLD_MARGIN_LAST ?= 8
+# each round's hold margin in ps: run 14's last round, at 5 ps, left 7 endpoints at -5.8 ps at FF once routed,
+# so the round of 2,113 hold buffers takes 8; the round after the twins places few and takes 5
+ECO_HOLD_MARGINS ?= 5 8 5
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
@@ -213,7 +217,7 @@ ECO_APPLY ?= 1
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/eco_twins.tcl flow/eco_free_cells.txt \
 	flow/eco_clock_twins.txt flow/final_pre.tcl
-FLOW_VARS_eco := ECO_APPLY ECO_ROUNDS ECO_SESSIONS ECO_HOLD_MARGIN ECO_HOLD_MARGIN_LAST ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_LATE_CK \
+FLOW_VARS_eco := ECO_APPLY ECO_ROUNDS ECO_HOLD_ONLY_ROUND ECO_TWIN_ROUND ECO_SESSIONS ECO_HOLD_MARGINS ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_LATE_CK \
 	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_CLOCK_TWINS_PER_NET ECO_CROSSING_SKEW ECO_CROSSING_MARGIN ECO_CROSSING_REACH ECO_CROSSING_REPEATER ECO_CROSSING_STAGE ECO_CROSSING_STAGES ECO_CROSSING_GAIN ECO_SLEW_LIMIT ECO_SLEW_LOADS \
 	ECO_SLEW_SPAN GRT_LAYER_ADJUSTMENT \
 	ROUTE_THREADS
@@ -223,7 +227,7 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	fi; \
 	ECO_IN=$(abspath $<) ECO_OUT=$(abspath $@) ECO_SDC=$(abspath $(FLOW_RESULTS))/5_route.sdc \
 	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_SESSIONS="$(ECO_SESSIONS)" RESULTS=$(abspath $(FLOW_RESULTS)) LOGS=$(abspath $(FLOW_LOGS)) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_MARGIN_LAST=$(ECO_HOLD_MARGIN_LAST) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_HOLD_ONLY_ROUND=$(ECO_HOLD_ONLY_ROUND) ECO_TWIN_ROUND=$(ECO_TWIN_ROUND) ECO_HOLD_MARGINS="$(ECO_HOLD_MARGINS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_LATE_CK=$(ECO_LATE_CK) ECO_LATE_DIVIDED=$(ECO_LATE_DIVIDED) ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) \
 	  ECO_CLOCK_STAGE=$(ECO_CLOCK_STAGE) ECO_CLOCK_TWINS_PER_NET=$(ECO_CLOCK_TWINS_PER_NET) \
 	  ECO_CROSSING_SKEW=$(ECO_CROSSING_SKEW) ECO_CROSSING_MARGIN=$(ECO_CROSSING_MARGIN) ECO_CROSSING_REACH=$(ECO_CROSSING_REACH) ECO_CROSSING_REPEATER=$(ECO_CROSSING_REPEATER) \
