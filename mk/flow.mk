@@ -170,15 +170,16 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 # fill; the rounds from ECO_HOLD_ONLY_ROUND on place hold buffers and size the drivers of the nets still over
 # the slew margin, for what the rounds before them leave or make (run 13's second round twinned and split
 # too, and left hold at -47.3 ps, runs/13-eco-rounds.rst); the clock pins of flow/eco_clock_twins.txt get
-# their twins in a step after round ECO_TWIN_ROUND, and the round after it mends the hold that the twins'
-# route moves (run 17: -2.5 ps at FF on one register behind a clock gate on the twin's input net)
-ECO_ROUNDS ?= 3
+# their twins in a step after round ECO_TWIN_ROUND; a third round after the twins, hold only at 5 ps, was
+# tried in run 17 and taken out: its slew sizing left 9 pins over 320 ps and hold at -10.7 ps at FF
+# (runs/17-eco-clock-twin.rst)
+ECO_ROUNDS ?= 2
 ECO_HOLD_ONLY_ROUND ?= 2
 ECO_TWIN_ROUND ?= 2
 ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift typical-shift
 # each round's hold margin in ps: run 14's last round, at 5 ps, left 7 endpoints at -5.8 ps at FF once routed,
-# so the round of 2,113 hold buffers takes 8; the round after the twins places few and takes 5
-ECO_HOLD_MARGINS ?= 5 8 5
+# so the round of 2,113 hold buffers takes 8
+ECO_HOLD_MARGINS ?= 5 8
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
