@@ -25,6 +25,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 14    sign-off run     -29.2       -0.03         -5.8        0         0      69,831 cells, 65.4%  `<14-eco-leaves.rst>`_
 15    sign-off run     -30.5       -0.03         -16.9       0         0      69,979 cells, 65.5%  `<15-eco-crossing.rst>`_
 16    sign-off run     -30.8       -0.03         +1.2        0         0      71,179 cells, 66.0%  `<16-eco-delay-stages.rst>`_
+17    sign-off run     -31.7       -0.03         -2.5        0         0      71,180 cells, 66.0%  `<17-eco-clock-twin.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -83,5 +84,11 @@ come early, leaf moves held to their own clock at a wider reach, a buffer behind
 size and the hold of sized paths timed again in the last round; then the final database and the full
 sign-off run, whose columns these are. Against run 15 it meets every crossing-report group, hold at every
 corner, signal slew and the front-end port window, and misses the clock-pin slew bar on one pin and clk_ck's
-insertion figure. It is release 1.2, its record is `<16-eco-delay-stages.rst>`_, and its crossing report is
-doc/crossing_report.rst.
+insertion figure. It is release 1.2, and its record is `<16-eco-delay-stages.rst>`_.
+
+Run 17 reuses run 16's two ECO rounds and adds a clock-twin step for the one register over the clock-pin
+slew bar; then the final database and the full sign-off run, whose columns these are. Against run 16 it
+meets the clock-pin slew bar and misses hold at FF by 2.5 ps on one scan input behind a clock gate of the
+leaf net that the twin joined. A third round after the twin mended that endpoint but its slew sizing made new
+misses, and it was taken out. It is release 1.3, its record is `<17-eco-clock-twin.rst>`_, and its crossing
+report is doc/crossing_report.rst.
