@@ -377,22 +377,23 @@ repair after the tree inserts about 4,400 buffers, most of them for the macros' 
 clk_fe that the 80 ps skew allows.
 
 The routed trees come out later than the tree stage measured them. On the final databases of run 14 (flow
-at commit 8bc2016, two ECO rounds), run 15 (commit 6ba4554, two ECO rounds with a crossing step) and run 16
-(commit e08bfa6, two ECO rounds with a crossing step and delay stages), extracted parasitics,
+at commit 8bc2016, two ECO rounds), run 15 (commit 6ba4554, two ECO rounds with a crossing step), run 16
+(commit e08bfa6, two ECO rounds with a crossing step and delay stages) and run 17 (commit 9fd9c94, run 16's
+rounds and a clock twin for one register), extracted parasitics,
 ``make clock-figures`` within ``make signoff``, at the slow corner, in ps (run 12, one ECO round, gave
 304 to 356, 302 to 380 and 345 to 458 ps of insertion and 52, 78 and 113 ps of skew):
 
-=============================== ============== =============== ================ ================ ================
-figure                          target         tree stage      run 14, final    run 15, final    run 16, final
-=============================== ============== =============== ================ ================ ================
-clk_ck insertion                at most 350    301 to 341      304 to 356       304 to 356       304 to 376
-clk_dfi insertion               at most 420    310 to 362      302 to 379       302 to 379       302 to 383
-clk_fe insertion                at most 420    364 to 423      349 to 497       369 to 475       357 to 457
-skew clk_ck / clk_dfi / clk_fe  at most 80     40 / 52 / 59    52 / 77 / 147    52 / 77 / 107    72 / 81 / 101
-crossings with clk_fe           -80 to 80      -77 to 78       -132 to 82       -96 to 80        -74 to 67
-clk_fe at the port registers    380 +/- 40     370 to 396      372 to 446       371 to 421       371 to 419
-macro clock pins in window      -30 to +5      13 of 20        14 of 20         12 of 20         14 of 20
-=============================== ============== =============== ================ ================ ================
+=============================== ============== =============== ================ ================ ================ ================
+figure                          target         tree stage      run 14, final    run 15, final    run 16, final    run 17, final
+=============================== ============== =============== ================ ================ ================ ================
+clk_ck insertion                at most 350    301 to 341      304 to 356       304 to 356       304 to 376       304 to 376
+clk_dfi insertion               at most 420    310 to 362      302 to 379       302 to 379       302 to 383       302 to 383
+clk_fe insertion                at most 420    364 to 423      349 to 497       369 to 475       357 to 457       357 to 458
+skew clk_ck / clk_dfi / clk_fe  at most 80     40 / 52 / 59    52 / 77 / 147    52 / 77 / 107    72 / 81 / 101    72 / 81 / 101
+crossings with clk_fe           -80 to 80      -77 to 78       -132 to 82       -96 to 80        -74 to 67        -74 to 67
+clk_fe at the port registers    380 +/- 40     370 to 396      372 to 446       371 to 421       371 to 419       372 to 419
+macro clock pins in window      -30 to +5      13 of 20        14 of 20         12 of 20         14 of 20         14 of 20
+=============================== ============== =============== ================ ================ ================ ================
 
 The global route's parasitics already read clk_fe's latest register at 452 ps, so the tree stage's
 placement estimate was about 30 ps optimistic on the longest gated branches of clk_fe, and the trees are
@@ -414,7 +415,8 @@ three clk_fe leaves to nearer parents of their own clock within 25 um, and put o
 65 ps ahead of their other end, 33 of the groups on clk_ck and four on clk_dfi. Every crossing
 then meets its target, and the port registers lie inside their window. The stages cost clk_ck's insertion
 target, whose latest register is now a decoder output behind three stages (376 ps), and clk_dfi's skew
-(80.7 ps) (runs/16-eco-delay-stages.rst).
+(80.7 ps) (runs/16-eco-delay-stages.rst). Run 17 gave one register whose clock pin was over the slew bar
+a twin of its driver beside it, and its figures are run 16's within 1 ps (runs/17-eco-clock-twin.rst).
 
 Port budgets
 ------------
@@ -622,7 +624,8 @@ no violation too, carries more over the columns: 1,173 wires on M6 at the busies
 spine (``make wall-wires`` on the final database after the ECO). Run 14's, after two ECO rounds, carries
 1,197 and 1,071 on M6 over the west and east columns (64% and 57%), and 977 on M6 and 1,049 on M4 across the
 spine; run 15's 1,199 and 1,072 (64% and 57%), and 979 on M6 and 1,059 on M4; run 16's 1,205 and 1,081
-(64% and 57%), and 988 on M6 and 1,053 on M4.
+(64% and 57%), and 988 on M6 and 1,053 on M4; run 17's 1,205 and 1,083 (64% and 58%),
+and 988 on M6 and 1,053 on M4.
 
 Pins. West edge: DFI (189 pins) and clk_ck, rst_n, phy_sync and test (37 pins). East edge: front end (661
 pins). North edge: AHB (84 pins) toward the west half and pt_out (288 pins) spread over the codec's width.
