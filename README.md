@@ -8,11 +8,37 @@ ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
 <img src="doc/images/final.png" alt="final layout" width="360">
 
-The final layout of run 16 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
+The final layout of run 17 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
 two columns with the spine between them in the center-east band, the routed clock nets in their layers'
 colors, and a ruler at each band edge (DFI and clocking, codec, write buffer, front end from west to east).
 DFI and the clock entry are on the west edge, the front end on the east, the pass-through rows along the north
 and south edges.
+
+## Release 1.3: not signed off
+
+Release 1.3 is the git tag `1.3`, made from run 17's database (runs/17-eco-clock-twin.rst): release 1.2's
+two ECO rounds and, after them, a clock-twin step that gives the one register over the clock-pin slew bar a
+twin of its clock driver beside it (commit dbb928a). Its sign-off run is `make signoff` on a clean checkout
+of commit fbf72dc, with every flow stage up to date by content, which gave
+
+    SIGNOFF OPEN anthem_wve (not signed off): 26 passed; open: mutants, slack
+
+so the block is **not signed off**, and `signoff run --release` was not run. The commits after fbf72dc up
+to the tag change documents and records only. Every crossing-report group meets its targets, signal slew
+and clock-pin slew are met, and the front-end port registers lie inside their window. What is open, each
+in signoff/pending with its figure, cause and attempts:
+
+- setup at SS, func: -31.7 ps at phy_sync's pin register alone, whose budget (0 to 667 ps on clk_ck's 833 ps
+  period) no buffer chain fits at SS and FF together, nor a register clocked ahead of the mean within the
+  specification's port-register bar (row `phy_sync_budget`);
+- hold at FF: -2.5 ps on one endpoint in both modes, a scan input behind a clock gate on the leaf net that
+  the twin joined; a third ECO round mended it but its slew sizing made new misses, and it was taken out;
+- mutants: 25 of 30 caught, 26 needed;
+- own targets: 10 clock-tree figures at SS (clk_ck's latest register at 376 ps behind three delay stages,
+  clk_dfi's skew at 80.7 ps, clk_fe's insertion and skew, 6 of 20 macro clock pins).
+
+Against release 1.2 it closes the clock-pin slew bar (63.5 ps on one pin, now 56.9 ps at worst) and opens
+hold at FF on one endpoint (-2.5 ps).
 
 ## Release 1.2: not signed off
 
@@ -92,37 +118,37 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Run 16's figures are from its sign-off run and the own checks of `make signoff` on the final database after
-the two-round ECO with its crossing step and delay stages (flow at commit e08bfa6, extracted parasitics,
-release run at commit f83b85c); the bench figures from the same run.
+Run 17's figures are from its sign-off run and the own checks of `make signoff` on the final database after
+the two-round ECO and its clock-twin step (flow at commit dbb928a, extracted parasitics, release run at
+commit fbf72dc); the bench figures from the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained reads | at most 16 clk_ck a line | 16.0 | run 16, `signoff run` (bench `sustained_reads`) |
-| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 16, `signoff run` (bench `workload`) |
-| verify turnaround | at most 8 clk_ck to the decision | 5 | run 16, `make verify-turnaround` |
-| cells | about 50,000 (ceiling 100,000) | 71,179 (7,341 hold buffers: 4,364 after the tree and 864 and 2,113 in the ECO's rounds; 129 slew buffers, 5 drive buffers, 49 delay stages and 26 clock twins of the ECO) | run 16 final, `make vt-mix` |
-| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 66.0% of the core | run 16 final, `make utilization` |
-| clk_ck insertion, SS | at most 350 ps | 304 to 376 ps (missed, behind the ECO's delay stages) | run 16 final, `make clock-figures` |
-| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 383 / 357 to 457 ps (clk_fe missed) | run 16 final |
-| skew within a domain, SS | at most 80 ps | 72 / 80.7 / 101 ps (clk_ck / clk_dfi / clk_fe, clk_dfi and clk_fe missed) | run 16 final |
-| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -55.9 to 28.2 ps; clk_ck to clk_fe -74.1 to -11.2 ps; clk_fe to clk_ck 26.8 to 66.5 ps | run 16 final, doc/crossing_report.rst |
-| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 8 of 8 groups met | run 16 final, `make crossing-report` |
-| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 371 to 419 ps, mean 388, none of 1,083 outside (TT mean 287, FF 231) | run 16 final |
-| macro clock pins | up to 30 ps ahead of their registers | 14 of 20 within -30 to +5 ps (missed) | run 16 final |
-| setup | 0 ps at every corner | func SS -30.8 ps (phy_sync alone, TNS -0.031 ns), TT +16.5, FF +43.2 ps; shift met | run 16, `signoff run` |
-| hold | 0 ps at every corner | func SS +11.3, TT +5.0, FF +1.2 ps; shift SS +12.9, TT +9.2, FF +4.3 ps; output hold met | run 16, `signoff run` |
-| clock-pin slew at TT | at most 60 ps | 63.5 ps on 1 of 14,363 pins (missed) | run 16, `signoff run` |
-| signal slew | Liberty's 320 ps | met, worst 280.1 / 272.9 / 276.0 ps at SS / TT / FF | run 16, `signoff run` |
-| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 16, `signoff run` |
-| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 16, `signoff run` |
-| scan shift | every chain | 16 of 16 chains shift on the final netlist, 2 lockup latches | run 16 final, `make scan-shift` |
+| sustained reads | at most 16 clk_ck a line | 16.0 | run 17, `signoff run` (bench `sustained_reads`) |
+| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 17, `signoff run` (bench `workload`) |
+| verify turnaround | at most 8 clk_ck to the decision | 5 | run 17, `make verify-turnaround` |
+| cells | about 50,000 (ceiling 100,000) | 71,180 (7,341 hold buffers: 4,364 after the tree and 864 and 2,113 in the ECO's rounds; 129 slew buffers, 5 drive buffers, 49 delay stages and 27 clock twins of the ECO) | run 17 final, `make vt-mix` |
+| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 66.0% of the core | run 17 final, `make utilization` |
+| clk_ck insertion, SS | at most 350 ps | 304 to 376 ps (missed, behind the ECO's delay stages) | run 17 final, `make clock-figures` |
+| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 383 / 357 to 458 ps (clk_fe missed) | run 17 final |
+| skew within a domain, SS | at most 80 ps | 72 / 80.7 / 101 ps (clk_ck / clk_dfi / clk_fe, clk_dfi and clk_fe missed) | run 17 final |
+| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -55.7 to 28.3 ps; clk_ck to clk_fe -73.5 to -10.7 ps; clk_fe to clk_ck 27.1 to 66.8 ps | run 17 final, doc/crossing_report.rst |
+| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 8 of 8 groups met | run 17 final, `make crossing-report` |
+| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 372 to 419 ps, mean 388, none of 1,083 outside (TT mean 287, FF 231) | run 17 final |
+| macro clock pins | up to 30 ps ahead of their registers | 14 of 20 within -30 to +5 ps (missed) | run 17 final |
+| setup | 0 ps at every corner | func SS -31.7 ps (phy_sync alone, TNS -0.032 ns), TT +16.6, FF +42.4 ps; shift met | run 17, `signoff run` |
+| hold | 0 ps at every corner | func SS +10.0, TT +4.9, FF -2.5 ps (1 endpoint, missed); shift SS +15.7, TT +6.5, FF -2.5 ps (the same endpoint); output hold met | run 17, `signoff run` |
+| clock-pin slew at TT | at most 60 ps | met, worst 56.9 ps | run 17, `signoff run` |
+| signal slew | Liberty's 320 ps | met, worst 280.1 / 272.9 / 276.0 ps at SS / TT / FF | run 17, `signoff run` |
+| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 17, `signoff run` |
+| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 17, `signoff run` |
+| scan shift | every chain | 16 of 16 chains shift on the final netlist, 2 lockup latches | run 17 final, `make scan-shift` |
 | four-state reset | no control output unknown after reset | none unknown from clk_ck cycle 64 | synthesized netlist, `make reset-fourstate` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 16, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 16, `signoff run` |
-| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 16 final, `make vt-mix` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 17, `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 17, `signoff run` |
+| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 17 final, `make vt-mix` |
 
-runs/signoff.csv holds the main figures of run 16's sign-off run (`SIGNOFF_FLAGS=--record`), against which
+runs/signoff.csv holds the main figures of run 17's sign-off run (`SIGNOFF_FLAGS=--record`), against which
 later runs are compared. Timing rests on the macro's typical-only Liberty view with a 10% derate, so every
 figure that involves a macro pin is an estimate.
 
@@ -154,7 +180,8 @@ GDS, 55 for the ECO (its find sessions, a fix session that met DRT-1231 and the 
 (38 minutes of it in two sessions that met DRT-1231), and its `make signoff` 19 minutes; run 15's ECO took
 2 h 46 min (about an hour of it in three sessions that met DRT-1231), and its `make signoff` 18 minutes;
 run 16's ECO took 2 h 4 min (24 minutes of it in a session that met DRT-1231, not counting a stopped
-session and its restart with `ECO_FROM_ROUND=2`), and its `make signoff` 20 minutes.
+session and its restart with `ECO_FROM_ROUND=2`), and its `make signoff` 20 minutes. Run 17's clock-twin step
+took 66 minutes, nearly all of it the detailed route over the whole block, and its `make signoff` 21 minutes.
 
 A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
@@ -163,6 +190,10 @@ and the stamp of the stage before it (scripts/flow_stamp.py). The sources' dates
 checkout beside a kept build/ reruns nothing. The database before a stage is still an ordinary prerequisite,
 since recipes read it as `$<`, so build/ is copied with its dates (`cp -a`). Thread counts are left out,
 except `ROUTE_THREADS`, which the routing rule fixes so that a rerun repeats.
+
+The ECO's last step, after its two rounds, gives each register clock pin listed in
+flow/eco_clock_twins.txt a twin of its clock driver beside it (flow/eco_twins.tcl); the list names the pin
+and the sign-off figure that put it there.
 
 Own checks stand in where `signoff` measures nothing: scan shift through every chain, a four-state reset
 simulation, insertion delay, skew, clk_fe port latency, the macro clock offsets, the Vt mix, utilization,
@@ -178,13 +209,13 @@ grid, placement, clock trees, hold repair after the tree one corner and mode a s
 router violation, GDS, the hand-off views (the timing models' DFI and front-end arcs added against clk_ck),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
-Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 16 among
-them): phy_sync's setup against its budget, the clock-pin slew at TT on one register, the ECO's access-point
-restart, the clock-tree targets that are not crossings (clk_ck's insertion, clk_dfi's skew, clk_fe's
+Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 17 among
+them): phy_sync's setup against its budget, hold at FF on one scan input that run 17's clock twin moved
+(-2.5 ps), the ECO's access-point restart, the clock-tree targets that are not crossings (clk_ck's insertion, clk_dfi's skew, clk_fe's
 insertion and skew, the macro clock offsets), and the all-modules mutant bar, whose last reachable-looking
 survivor (write-buffer slot 57) no traffic can reach, since at most twelve slots are live. Closed by run 14:
 hold at SS and TT; by run 15: signal slew at FF; by run 16: hold at FF, signal slew, every crossing-report
-group and the front-end port window; in the hand-off views on run 15: the timing models' DFI and front-end
+group and the front-end port window; by run 17: the clock-pin slew at TT; in the hand-off views on run 15: the timing models' DFI and front-end
 arcs, and the clock tree groups that a top read into every clk_ck arc a second time.
 
 ## Documents
