@@ -170,7 +170,7 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
      - low
      - Lead limited to 30 ps, the rest of the macros' hold met by buffers in the spine.
      - the crossing report, macro clock pins included (doc/crossing_report.rst: every group within 80 ps on
-       run 16's final database), and ``make clock-figures`` (14 of 20 macro clock pins within -30 to +5 ps
+       run 17's final database), and ``make clock-figures`` (14 of 20 macro clock pins within -30 to +5 ps
        on run 17, the rest in signoff/pending)
    * - L-4
      - The read return buffer could be too shallow for one read per 16 clk_ck.
