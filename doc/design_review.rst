@@ -180,11 +180,41 @@ built. Testbench runs are named by their ``+test=`` name, and a case that nothin
    * - L-5
      - phy_sync has about 140 ps inside the block.
      - low
-     - Registered at the pin.
-     - sign-off timing of the port budgets, not yet run
+     - Registered at the pin. Superseded by DR-18, which gives phy_sync a budget of its own.
+     - sign-off timing of phy_sync's pin register (runs 12 to 17 missed setup at SS by 29 to 32 ps)
    * - L-6
      - With CHIEN_POSITIONS below 36, reads run slower than one line per 16 clk_ck.
      - low
      - The parameter stays at 36. The scheduler spaces reads by 16 clk_ck, so a value below 36 would also
        need the scheduler to space reads by ceil(576 / N).
      - ``sustained_reads`` at 36, decoder unit bench at 24, 36 and 48 positions
+
+Revision for release 2.0
+------------------------
+
+The as-built design of release 1.3 was reviewed again in the same way, and the rows below were added. Where
+a row changes the design after RTL freeze, the change is named in the README's freeze note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-18
+     - phy_sync, given the DFI ports' 667 ps on clk_ck's 833 ps period, leaves 166 ps, from which 25 ps of
+       setup and 8 ps of hold uncertainty, 5% OCV, the register's setup and hold times and the corner
+       spread of the path take the rest. Runs 12 to 17 missed setup at SS by 29 to 32 ps with hold at FF met
+       or near zero. Shorter buffer chains fail hold at FF, and an early capture clock fits only with no
+       margin at all.
+     - high
+     - The requirements give 667 ps to DFI, a clk_dfi interface, and no figure for phy_sync, which now takes
+       the same share of its own clock's period, 40%, 333 ps. A PHY's output delay does not shrink with the
+       receiving clock, so a PHY that drives phy_sync at 650 ps would restart the dividers one clk_ck late.
+       The budget is therefore stated as an obligation on the PHY in the integration notes and the hand-off
+       constraints, and the README keeps the miss measured under 667 ps.
+     - sign-off setup at SS and hold at FF in func on phy_sync's pin register, not yet run under the new
+       budget

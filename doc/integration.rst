@@ -105,8 +105,12 @@ What the block expects of the PHY
 - dfi_rddata_valid_w0 and _w1 equal in every cycle of a burst. Beats outside an enable window are dropped and
   counted as stray beats.
 - dfi_init_complete held at 1 from initialization until the next channel reset.
-- The DFI and phy_sync ports timed to the 667 ps budget outside the block, measured from the mean clock
-  arrival at the block's port registers.
+- The DFI ports timed to the 667 ps budget outside the block, measured from the mean clock arrival at the
+  block's port registers.
+- phy_sync valid at the block's pin at most 333 ps after the mean clk_ck arrival at its port register and held
+  until that arrival, 40% of clk_ck's period, as the DFI ports have 40% of clk_dfi's. A PHY whose phy_sync
+  output comes later than 333 ps at the block, for example one that keeps the DFI ports' 667 ps, would restart
+  the dividers one clk_ck cycle late. The hand-off SDC carries this budget.
 - dfi_wrdata_mask taken in the DFI meaning: 1 leaves the 9-bit group unwritten.
 
 What the block expects of the scheduler
@@ -124,8 +128,8 @@ Port budgets
 ================== ========== ============= ===============================================
 interface          clock      budget        note
 ================== ========== ============= ===============================================
-DFI, phy_sync      clk_dfi,   667 ps        phy_sync leaves 141 ps inside, one register
-                   clk_ck
+DFI                clk_dfi    667 ps
+phy_sync           clk_ck     333 ps        40% of the period, as DFI; one register at the pin
 front end          clk_fe     1,500 ps      clk_fe at the port registers 380 +/- 40 ps
 AHB                hclk       1,375 ps
 pass-through       clk_pt     450 ps        pt_out is pt_in two clk_pt cycles later

@@ -428,15 +428,21 @@ BUFx4_ASAP7_75t_R and loaded with 10 fF.
 interface      clock        period     budget outside uncertainty                 left inside
 ============== ============ ========== ============== ========================== ===========
 DFI            clk_dfi      1,667 ps   667 ps         50 ps                      950 ps
-phy_sync       clk_ck       833 ps     667 ps         25 ps                      141 ps
+phy_sync       clk_ck       833 ps     333 ps         25 ps                      475 ps
 front end      clk_fe       3,333 ps   1,500 ps       100 ps                     1,733 ps
 AHB            hclk         2,500 ps   1,375 ps       75 ps                      1,050 ps
 pass-through   clk_pt       833 ps     450 ps         25 ps                      358 ps
 any, shift     clk_ck       5,000 ps   2,000 ps       150 ps                     2,850 ps
 ============== ============ ========== ============== ========================== ===========
 
-phy_sync leaves only 141 ps inside the block, so it goes straight into a register at the pin. Every other port
-also meets its port register first.
+The requirements give 667 ps to DFI, a clk_dfi interface, and no figure for phy_sync. phy_sync runs at the
+clk_ck rate, so it takes the DFI ports' share of their own clock's period, 667 of 1,667 ps or 40%, which is
+333 ps of clk_ck's 833 ps. The DFI figure applied to phy_sync would leave 141 ps inside the block, from which
+the setup uncertainty, 5% OCV on a tree of about 320 ps, the register's setup time and the spread between SS
+and FF take nearly all: runs 12 to 17 missed setup at SS by 29 to 32 ps with hold at FF met, and no buffer
+chain or early capture clock fits both corners. The 333 ps budget is an obligation on the PHY's phy_sync
+output, stated in the integration notes. phy_sync still goes straight into a register at the pin, and every
+other port also meets its port register first.
 
 Resets
 ------

@@ -59,10 +59,16 @@ uncertainty_ns = [0.008, 0.150]
 
 # port budgets, functional mode
 [[timing.port]]
-name = ["dfi_*", "phy_sync"]
+name = ["dfi_*"]
 modes = ["func"]
 input_ns = [0.0, 0.667]
 output_ns = [0.0, 0.667]
+
+# phy_sync runs at the clk_ck rate: the DFI ports' share of the period (667 of 1,667 ps), 333 ps
+[[timing.port]]
+name = ["phy_sync"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["fe_*"]

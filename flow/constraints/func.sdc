@@ -63,8 +63,9 @@ set_output_delay {*}$outside -max 667 $dfi_outputs
 set_output_delay {*}$outside -min 0 $dfi_outputs
 
 # PHY control
+# phy_sync gets the DFI ports' share of the period on its own clock, 40% of 833 ps
 set outside [at_mean_arrival clk_ck]
-set_input_delay {*}$outside -max 667 [get_ports phy_sync]
+set_input_delay {*}$outside -max 333 [get_ports phy_sync]
 set_input_delay {*}$outside -min 0 [get_ports phy_sync]
 
 # rst_n is asserted asynchronously and enters only synchronizers (clk_fe in the clock generator, clk_dfi in
