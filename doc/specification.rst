@@ -338,8 +338,13 @@ hclk     about 320      in shift mode; two HB4xp67 delay cells after its mux
 clk_pt   about 320      in shift mode; one HB4xp67 after its mux
 ======== ============== ==============================================================================
 
-The trees are built by the flow's tree builder with BUFx12f buffers and clock wires estimated on M5, and are
-completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
+The trees are built by the flow's tree builder with BUFx12f buffers, and are completed by the flow's own steps
+(``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). The builder and every estimate of a tree before routing take
+clock wires at 31.4 ohm and 0.171 fF a micron, the layers' values weighted by where run 17's route put its
+clock wires (M2 19%, M3 42%, M4 22%, M5 13%, M6 4%, M7 1%). Only the trunks go on the clock layers M4 to M7,
+and the leaf and gate nets, four fifths of the clock wire, lie mostly on M2 and M3. M5 alone, as the builder
+took it before, read clk_fe's registers 23 ps earlier on average than the global route of the same
+database, and the layer mix reads them within 4 ps on average (runs/18-tree-stage.rst). The steps:
 
 - The two divider registers (SDFHx4), their next-state loops and the clk_dfi and clk_fe bypass muxes (AO22x2)
   sit beside the clk_ck pin on the west edge, each mux with an inverter of its own for its divided input, and
@@ -347,9 +352,10 @@ completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
   A BUFx16f at the pin drives the dividers and the muxes' clk_ck inputs, so that no register hangs on the
   port's net. The pass-through mux, 120 um from the pin, takes clk_ck through a BUFx12f of its own at the pin.
 - clk_fe's 92 clock gates drive registers spread over the front-end band (a line quarter's 144 registers
-  span up to 60 by 90 um). Before the tree each gate is cloned for about every 12 of its registers, which are
-  grouped by nearest centre so that a few outlying registers get a gate of their own (424 clones). The tree
-  builder then builds the gates' tree in clusters of up to 16 within 60 um, and after it each gate, now an
+  span up to 60 by 90 um). Before the tree each gate is cloned for about every 8 of its registers, which are
+  grouped by nearest centre so that a few outlying registers get a gate of their own (670 clones). The tree
+  builder then builds the gates' tree in clusters of up to 8 within 35 um, with its wires buffered every
+  40 um, and after it each gate, now an
   ICGx5, drives its registers directly; the builder's subtrees below the gates and the delay buffers it put
   on the free branch to match them are taken out. The gated registers then come one gate delay after the
   gates' clock pins, about where the free registers are.
@@ -362,7 +368,9 @@ completed by the flow's own steps (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
   drives leaf buffers; a read clock, whose pins lie 30 to 80 um from clk_dfi's sparse tree over the write
   buffer, by two BUFx12f from a net one level further up, the second beside the macro. Each feed is finally
   moved to the tree net whose arrival, with the feed's delay and about 0.3 ps a micron of wire, lands nearest
-  12 ps ahead of the mean arrival of the registers that the macro talks to.
+  12 ps ahead of the mean arrival of the registers that the macro talks to. An aim of 20 ps, for the
+  macros' inputs, which need about 50 ps of hold in their view, put four write clocks 31 to 48 ps ahead at
+  the tree stage, outside their window (runs/18-tree-stage.rst).
 - The scan chains are reordered by leaf net (Modes, above).
 - Timing is repaired for setup after the tree, both corners loaded, and then for hold in sessions of one
   corner and one mode each (``flow/cts_hold.tcl``), functional and shift at the slow and the fast corner.

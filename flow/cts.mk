@@ -1,4 +1,5 @@
-# clock trees: a BUFx12 tree estimated on M5, timing repaired after the tree with the constraints read again
+# clock trees: a BUFx12 tree estimated with the routed clock wires' layer mix (flow/setup.tcl), timing
+# repaired after the tree with the constraints read again
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
@@ -6,14 +7,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
-# clock tree targets (flow/cts_pre.tcl, flow/cts_post.tcl): clk_fe's gates cloned for about every 12 of
-# their registers and each driving its own directly; clk_ck and hclk delayed by whole buffer stages after
-# their roots, hclk and clk_pt by delay cells; the clock gates built in clusters of up to 16 within 60 um, which took a level off their
-# tree against the stock clusters of 4
+# clock tree targets (flow/cts_pre.tcl, flow/cts_post.tcl): clk_fe's gates cloned for about every 8 of their
+# registers and each driving its own directly; clk_ck and hclk delayed by whole buffer stages after their
+# roots, hclk and clk_pt by delay cells; the clock gates built in clusters of up to 8 within 35 um and the
+# tree's wires buffered every 40 um: at 12 registers a gate and clusters of 16 within 60 um, the leaf
+# buffer above a gate took 47 to 85 ps and the gate 34 to 69 ps at the tree stage, and 38 to 72 and 27 to
+# 50 ps so (runs/18-tree-stage.rst)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 60
+  -macro_clustering_size 8 -macro_clustering_max_diameter 35 -distance_between_buffers 40
 export CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
-export CLOCK_GATE_SINKS ?= 12
+export CLOCK_GATE_SINKS ?= 8
 export CLOCK_CK_STAGES ?= 2
 export CLOCK_HCLK_DELAYS ?= 2
 export CLOCK_PT_DELAYS ?= 1

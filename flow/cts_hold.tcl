@@ -17,12 +17,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_IN)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/constraints/$::env(HOLD_MODE).sdc
-if {$::env(HOLD_MODE) eq "func"} {
-  # as at the tree stage: scan_en freed, so that the shift paths are repaired under the functional clocks
-  unset_case_analysis [get_ports scan_en]
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+clock_wire_rc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

@@ -1,7 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-# clock wires are estimated as M5, which the tree is routed on, rather than the platform's 51 ohm/um
-set_wire_rc -clock -layer M5
+clock_wire_rc
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

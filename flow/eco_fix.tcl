@@ -634,10 +634,12 @@ dict for {name net} $slew_nets {
 }
 utl::info FLW 979 "[dict size $slew_nets] nets over the slew margin split by $slew_buffers buffers"
 
-# the last round sizes the driver of each signal net with a pin over the slew margin instead, to the least
+# the last round sizes the driver of each signal net with a pin over Liberty's 320 ps instead, to the least
 # master of its family with at least three times its drive (or the largest there is): run 14 left an INVx1
 # fed at 240 ps that drove two long wires after a split, and an SDFHx1 output register at 327 ps; sizing
-# speeds up only the paths through those few nets, so it may join the hold buffers of the last round
+# speeds up only the paths through those few nets, so it may join the hold buffers of the last round; run
+# 17's third round also sized nets between the margin and the bar, which sign-off passed, and made a hold
+# miss and new slew misses through them, so only pins over the bar count here
 proc drive_of {master_name} {
   if {![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7_75t_[A-Z]+$} $master_name whole point units fraction digits]} {
     return ""
@@ -655,6 +657,7 @@ if {$last} {
   foreach list $::env(ECO_SLEW_LISTS) {
     set in [open $list]
     while {[gets $in line] >= 0} {
+      if {[lindex $line 1] <= $::env(ECO_SLEW_BAR)} continue
       set iterm [sta::sta_to_db_pin [pin_of [lindex $line 0]]]
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
@@ -702,8 +705,14 @@ if {$last} {
       set best $largest
     }
     # a driver that is already the largest of its family gets a BUFx6f beside it for all its loads: run 15
-    # left eight pins over 320 ps on the nets of two OAI21x1, which have no larger size
+    # left eight pins over 320 ps on the nets of two OAI21x1, which have no larger size; a driver as strong
+    # as that buffer keeps its net, since the buffer would drive the loads more weakly (run 17's third round
+    # put one behind a BUFx24 and left 9 pins over the bar)
     if {$best eq ""} {
+      if {$drive >= [drive_of BUFx6f_ASAP7_75t_L]} {
+        utl::warn FLW 943 "$name ($master) is the largest of its family and at least as strong as a BUFx6f, so its net is left as it is"
+        continue
+      }
       set output_iterm [driving_iterm $inst]
       if {$output_iterm eq ""} continue
       set loads {}

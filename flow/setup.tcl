@@ -43,6 +43,16 @@ proc floorplan_macros {} {
   return [lmap pair [lsort -dictionary -index 0 $macros] {lindex $pair 1}]
 }
 
+# clock wires for the tree builder and every estimate of a tree before it is routed, in kohm and fF a micron:
+# the layers' resistance and capacitance weighted by the clock wire that run 17's route put on each (M2 19%,
+# M3 42%, M4 22%, M5 13%, M6 4%, M7 1%), since leaf and gate nets go on the signal layers and only the trunks
+# on M4 to M7; M5 alone, as before, read the global route's clk_fe registers 23 ps early on average
+set ::clock_wire_resistance 0.0314
+set ::clock_wire_capacitance 0.171
+proc clock_wire_rc {} {
+  set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
+}
+
 # a session of its own on a database of the flow, with the flow's settings, both corners and the mode's constraints
 proc flow_load {odb {sdc ""}} {
   foreach name {RESULTS_DIR REPORTS_DIR LOG_DIR OBJECTS_DIR} {

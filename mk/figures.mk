@@ -86,6 +86,35 @@ crossing-report-doc:
 	  echo "pairs. A group meets its targets with both slacks at least 0 and the skew at SS within 80 ps either way."; \
 	  echo; cat $(FIGURES_BUILD)/crossing_report.rst; } > doc/crossing_report.rst
 
+# hold misses before the hold repair after the tree, by cause, one corner and one mode a session, with the
+# buffers that the repair then inserted in each session (flow/cts_hold.tcl)
+HOLD_CAUSE_ODB ?= $(FLOW_RESULTS)/4_1_setup.odb
+HOLD_CAUSE_MARGIN ?= 5
+HOLD_CAUSE_SESSIONS := slow-func slow-shift fast-func fast-shift
+.PHONY: hold-causes
+hold-causes:
+	@test -f $(HOLD_CAUSE_ODB) || { echo "hold causes: no database $(HOLD_CAUSE_ODB)"; exit 1; }
+	@mkdir -p $(FIGURES_BUILD)
+	@status=0; \
+	for session in $(HOLD_CAUSE_SESSIONS); do \
+	  corner=$${session%-*}; mode=$${session#*-}; \
+	  mkdir -p $(FIGURES_BUILD)/$$session; \
+	  { cat $(FLOW_BUILD)/objects/vars.tcl && echo "set env(CORNERS) $$corner"; } > $(FIGURES_BUILD)/$$session/vars.tcl || exit 1; \
+	  rm -f $(FIGURES_BUILD)/hold_causes_$${corner}_$$mode.txt; \
+	  FIGURES_CORNER=$$corner HOLD_CAUSE_MODE=$$mode HOLD_CAUSE_MARGIN=$(HOLD_CAUSE_MARGIN) \
+	    OBJECTS_DIR=$(abspath $(FIGURES_BUILD))/$$session FIGURES_ODB=$(abspath $(HOLD_CAUSE_ODB)) \
+	    $(FIGURES_OPENROAD) scripts/hold_causes.tcl > $(FIGURES_BUILD)/hold_causes_$$session.log 2>&1 & \
+	  eval pid_$${corner}_$$mode=$$!; \
+	done; \
+	for session in $(HOLD_CAUSE_SESSIONS); do \
+	  corner=$${session%-*}; mode=$${session#*-}; \
+	  eval wait \$$pid_$${corner}_$$mode || status=1; \
+	  echo; cat $(FIGURES_BUILD)/hold_causes_$${corner}_$$mode.txt 2> /dev/null || \
+	    { echo "hold causes: no table from the $$session session"; tail -n 5 $(FIGURES_BUILD)/hold_causes_$$session.log; status=1; }; \
+	  grep -h "RSZ-0032\|RSZ-0046" $(FLOW_LOGS)/4_2_hold_$$session.log 2> /dev/null | sed "s/^/$$session: /"; \
+	done; \
+	exit $$status
+
 vt-mix:
 	@mkdir -p $(FIGURES_BUILD)
 	@test -f $(FIGURES_ODB) || { echo "vt mix: no database $(FIGURES_ODB)"; exit 1; }

@@ -26,6 +26,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 15    sign-off run     -30.5       -0.03         -16.9       0         0      69,979 cells, 65.5%  `<15-eco-crossing.rst>`_
 16    sign-off run     -30.8       -0.03         +1.2        0         0      71,179 cells, 66.0%  `<16-eco-delay-stages.rst>`_
 17    sign-off run     -31.7       -0.03         -2.5        0         0      71,180 cells, 66.0%  `<17-eco-clock-twin.rst>`_
+18    clock tree       --          --            --          0         --     --                   `<18-tree-stage.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -92,3 +93,7 @@ meets the clock-pin slew bar and misses hold at FF by 2.5 ps on one scan input b
 leaf net that the twin joined. A third round after the twin mended that endpoint but its slew sizing made new
 misses, and it was taken out. It is release 1.3, its record is `<17-eco-clock-twin.rst>`_, and its crossing
 report is doc/crossing_report.rst.
+
+Run 18 is a set of tree trials on run 17's placed database, each tree built alone and routed globally
+without repair, with the clock figures at both points in its record; its overflow is that of those global
+routes. It also gives run 17's hold repair after the tree by cause.

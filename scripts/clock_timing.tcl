@@ -41,9 +41,8 @@ if {$routed} {
   set parasitics "global route"
   estimate_parasitics -global_routing
 } else {
-  # clock wires as M5, which the tree is built for, rather than the platform's 51 ohm/um
-  set parasitics "placement, clock wires as M5"
-  set_wire_rc -clock -layer M5
+  set parasitics "placement, clock wires as the tree builder estimates them"
+  clock_wire_rc
   estimate_parasitics -placement
 }
 report_worst_slack -max -digits 1
