@@ -1,9 +1,12 @@
 # floorplan figures shared by the flow hooks and the floorplan check
 
-# outline: a die 1.3 times taller than wide, at this starting utilization of cells and macros
+# outline: a die 1.3 times taller than wide, sized at RTL freeze for this starting utilization of cells and
+# macros and kept since
 set ::floorplan_aspect 1.3
 set ::floorplan_utilization 0.54
 set ::floorplan_margin 2.16
+set ::floorplan_die_width 129.20
+set ::floorplan_die_height 167.96
 
 # bands from west to east: DFI, clocking and scheduler; codec; write buffer; front end
 set ::floorplan_band_widths {18 40 32 25}
