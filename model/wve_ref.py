@@ -320,6 +320,381 @@ def self_test(lines, seed, broken):
     return not failures
 
 
+# write buffer flow control, in clk_dfi cycles
+
+FLOW_SLOTS = 64
+FLOW_HIGH_WATER = 48
+FLOW_QUEUE = 8
+FLOW_VERIFY_QUEUE = 4
+FLOW_PASS_LIMIT = 8
+FLOW_IDLE_LIMIT = 16
+FLOW_RETURN_LINES = 7
+FLOW_READ_QUEUE = 6
+
+# dfi timing between command registers
+FLOW_SAME_GAP = 8
+FLOW_WRITE_TO_READ = 18
+FLOW_READ_TO_WRITE = 12
+
+# fixed delays of the design
+FLOW_ACCEPT_GAP = 4
+FLOW_CHECK = 4
+FLOW_ENCODER_BUSY = 12
+FLOW_ALLOC_TO_READY = 20
+FLOW_TAKE = 6
+FLOW_READ_TO_SCHEDULER = 8
+FLOW_DECIDE = 23
+FLOW_SLOT_FREE = 6
+FLOW_RESPONSE = 8
+FLOW_MASK_READY = 10
+FLOW_READ_DATA = 48
+FLOW_CREDIT_BACK = 50
+
+
+
+class WriteBufferFlow:
+    def __init__(self, writes, reads, read_pass_limit=FLOW_PASS_LIMIT, fail=None):
+        self.host_writes = list(writes)
+        self.host_reads = list(reads)
+        self.read_pass_limit = read_pass_limit
+        self.fail = fail or (lambda line, retries: False)
+        self.t = 0
+        self.live = {}
+        self.ready = []
+        self.staged = None
+        self.next_accept = 0
+        self.next_alloc = 0
+        self.encoding = []
+        self.reads = []
+        self.queue = []
+        self.batch = 0
+        self.written = 0
+        self.verifies = []
+        self.next_take = 0
+        self.last_write = -100
+        self.last_read = -100
+        self.idle = 0
+        self.credits = []
+        self.read_turn = False
+        self.turn_reads = 0
+        self.events = []
+        self.write_latency = []
+        self.held_latency = []
+        self.read_latency = []
+        self.batches = []
+        self.commands = []
+
+    # front end
+    def accept_write(self):
+        if self.staged is None and self.host_writes and self.t >= self.next_accept \
+                and self.host_writes[0][0] <= self.t:
+            start, line = self.host_writes.pop(0)
+            older = [id(r) for r in self.reads if r["line"] == line]
+            self.staged = {"line": line, "accepted": self.t, "checked": self.t + FLOW_CHECK,
+                           "older_reads": older, "held_since": None}
+
+    def accept_read(self):
+        while self.host_reads and self.host_reads[0][0] <= self.t and len(self.reads) < FLOW_READ_QUEUE:
+            start, line = self.host_reads.pop(0)
+            after_write = self.staged is not None and self.staged["line"] == line
+            self.reads.append({"line": line, "accepted": self.t, "arrives": self.t + FLOW_READ_TO_SCHEDULER,
+                               "after_write": after_write})
+
+    def read_blocked(self, read):
+        if read["line"] in self.live:
+            return self.live[read["line"]]["slot"]
+        if read["after_write"] and self.staged is not None and self.staged["line"] == read["line"]:
+            return -1
+        return None
+
+    def allocate(self):
+        s = self.staged
+        if s is None or self.t < s["checked"]:
+            return
+        if s["line"] in self.live:
+            if s["held_since"] is None:
+                s["held_since"] = self.t
+            return
+        if any(id(r) in s["older_reads"] for r in self.reads):
+            return
+        used = {entry["slot"] for entry in self.live.values()}
+        if len(used) == FLOW_SLOTS or self.t < self.next_alloc:
+            return
+        slot = min(set(range(FLOW_SLOTS)) - used)
+        self.live[s["line"]] = {"slot": slot, "line": s["line"], "accepted": s["accepted"],
+                                "released": s.get("released")}
+        self.encoding.append((self.t + FLOW_ALLOC_TO_READY, s["line"]))
+        self.next_alloc = self.t + FLOW_ENCODER_BUSY
+        self.next_accept = self.t + FLOW_ACCEPT_GAP
+        self.staged = None
+
+    def blocking_slots(self):
+        slots = []
+        if self.staged is not None and self.t >= self.staged["checked"] and self.staged["line"] in self.live:
+            slots.append(self.live[self.staged["line"]]["slot"])
+        if self.reads and self.reads[0]["line"] in self.live:
+            slots.append(self.live[self.reads[0]["line"]]["slot"])
+        return slots
+
+    # scheduler
+    def in_queue(self, slot):
+        return [i for i, e in enumerate(self.queue) if e["slot"] == slot]
+
+    def ready_prefix(self):
+        count = 0
+        for entry in self.queue:
+            if not entry["ready"] or count == FLOW_QUEUE:
+                break
+            count += 1
+        return count
+
+    def take(self):
+        room = len(self.queue) + len(self.verifies) < FLOW_QUEUE
+        if not room or not self.ready or self.t < self.next_take:
+            return
+        line = self.ready[0]
+        waiting = [slot for slot in self.blocking_slots()
+                   if not self.in_queue(slot) and not any(v["slot"] == slot for v in self.verifies)]
+        if waiting and not any(self.live[c]["slot"] in waiting for c in self.ready):
+            return
+        for slot in self.blocking_slots():
+            for candidate in self.ready:
+                if self.live[candidate]["slot"] == slot:
+                    line = candidate
+                    break
+            else:
+                continue
+            break
+        self.ready.remove(line)
+        entry = self.live[line]
+        self.queue.append({"slot": entry["slot"], "line": line, "ready": True, "rewrite": False,
+                           "retries": 0, "passed": 0})
+        self.next_take = self.t + FLOW_TAKE
+
+    def close_rules(self):
+        prefix = self.ready_prefix()
+        if self.batch or prefix == 0:
+            return set()
+        room = len(self.queue) + len(self.verifies) < FLOW_QUEUE
+        rules = set()
+        for slot in self.blocking_slots():
+            where = self.in_queue(slot)
+            in_flight = any(v["slot"] == slot for v in self.verifies)
+            if where and where[0] < prefix:
+                rules.add(1)
+            elif where or (not in_flight and room):
+                return set()
+            elif not in_flight:
+                rules.add(1)
+        if len(self.live) >= FLOW_HIGH_WATER and not self.read_turn:
+            rules.add(3)
+        if any(e["passed"] >= FLOW_PASS_LIMIT or (e["rewrite"] and e["passed"] >= self.read_pass_limit)
+               for e in self.queue):
+            rules.add(4)
+        if self.idle >= FLOW_IDLE_LIMIT:
+            rules.add(5)
+        if prefix == FLOW_QUEUE and not self.read_turn:
+            rules.add(6)
+        return rules
+
+    def holds_read(self):
+        return bool(self.reads) and self.read_blocked(self.reads[0]) is None and self.reads[0]["arrives"] <= self.t
+
+    def read_ready(self):
+        if not self.reads or self.read_blocked(self.reads[0]) is not None:
+            return False
+        return self.reads[0]["arrives"] <= self.t and len(self.credits) < FLOW_RETURN_LINES
+
+    def pass_blocked(self):
+        return any(v["passed"] >= self.read_pass_limit for v in self.verifies) or \
+            any(e["rewrite"] and e["passed"] >= self.read_pass_limit for e in self.queue[self.batch:])
+
+    def issue(self):
+        write_ok = self.t - self.last_write >= FLOW_SAME_GAP and self.t - self.last_read >= FLOW_READ_TO_WRITE
+        read_ok = self.t - self.last_read >= FLOW_SAME_GAP and self.t - self.last_write >= FLOW_WRITE_TO_READ
+        if self.written < self.batch:
+            if write_ok:
+                self.last_write = self.t
+                self.commands.append((self.t, "write", self.queue[self.written]["line"]))
+                self.written += 1
+            return
+        if self.batch:
+            if read_ok and len(self.verifies) < FLOW_VERIFY_QUEUE:
+                entry = self.queue.pop(0)
+                entry["verified"] = self.t
+                entry["passed"] = 0
+                self.verifies.append(entry)
+                self.batch -= 1
+                self.written -= 1
+                self.last_read = self.t
+                self.idle = 0
+                self.commands.append((self.t, "verify", entry["line"]))
+            return
+        if read_ok and self.read_ready() and not self.pass_blocked():
+            read = self.reads.pop(0)
+            self.last_read = self.t
+            self.idle = 0
+            self.credits.append(self.t + FLOW_CREDIT_BACK)
+            self.read_latency.append((self.t + FLOW_READ_DATA - read["accepted"], read["line"]))
+            self.commands.append((self.t, "read", read["line"]))
+            for entry in self.queue + self.verifies:
+                entry["passed"] += 1
+            if self.read_turn:
+                self.turn_reads += 1
+
+    def decide(self):
+        while self.verifies and self.verifies[0]["verified"] + FLOW_DECIDE <= self.t:
+            entry = self.verifies.pop(0)
+            if self.fail(entry["line"], entry["retries"]) and entry["retries"] < 3:
+                entry.update(rewrite=True, ready=False, retries=entry["retries"] + 1)
+                self.queue.append(entry)
+                self.events.append((self.t + FLOW_MASK_READY, "mask", entry))
+            else:
+                self.events.append((self.t + FLOW_SLOT_FREE, "free", entry["line"]))
+                live = self.live[entry["line"]]
+                done = self.t + FLOW_RESPONSE
+                if live.get("released") is not None:
+                    self.held_latency.append((done - live["released"], entry["line"]))
+                else:
+                    self.write_latency.append((done - live["accepted"], entry["line"]))
+
+    def step(self):
+        for due, kind, item in [e for e in self.events if e[0] <= self.t]:
+            self.events.remove((due, kind, item))
+            if kind == "mask":
+                item["ready"] = True
+            else:
+                del self.live[item]
+                if self.staged is not None and self.staged["line"] == item and self.staged["held_since"] is not None:
+                    self.staged["released"] = self.t + FLOW_RESPONSE - FLOW_SLOT_FREE
+        self.credits = [c for c in self.credits if c > self.t]
+        for due, line in [e for e in self.encoding if e[0] <= self.t]:
+            self.encoding.remove((due, line))
+            self.ready.append(line)
+        self.accept_read()
+        self.accept_write()
+        self.allocate()
+        self.decide()
+        self.take()
+        if self.read_turn and (self.turn_reads >= FLOW_PASS_LIMIT
+                               or (self.batch == 0 and not self.holds_read())):
+            self.read_turn = False
+        rules = self.close_rules()
+        if rules:
+            self.batch = self.ready_prefix()
+            self.batches.append((self.t, min(rules), self.batch))
+            self.read_turn = True
+            self.turn_reads = 0
+        self.issue()
+        # the idle timer holds while the head read waits only for a verify decision
+        waits_on_verify = self.batch == 0 and self.holds_read() and \
+            any(v["passed"] >= self.read_pass_limit for v in self.verifies)
+        if not waits_on_verify:
+            self.idle += 1
+        self.t += 1
+
+    def run(self, cycles):
+        while self.t < cycles:
+            self.step()
+        return self
+
+
+# bounds of the interface document, in clk_dfi cycles, by READ_PASS_LIMIT
+def flow_period(read_pass_limit):
+    wait = {0: 15, 1: 7}.get(read_pass_limit, 0)
+    return 16 * 8 + 8 * 8 + 14 + wait, wait
+
+
+def flow_bounds(read_pass_limit):
+    period, wait = flow_period(read_pass_limit)
+    return {"write": 8 * period + 148, "held write": 8 * period, "read": 238 + wait,
+            "read behind a waiting read": 581 + wait}
+
+
+def flow_stream(count, base):
+    return [(0, base + i) for i in range(count)]
+
+
+def flow_full(read_pass_limit, cycles):
+    model = WriteBufferFlow(flow_stream(4000, 1000), flow_stream(4000, 100000), read_pass_limit)
+    return model.run(cycles)
+
+
+def flow_youngest(read_pass_limit, position, write_first):
+    # a write to line 7 becomes the youngest live line, a second write to it is held, and a read of it
+    # waits with a read of an untouched line (50) behind
+    writes = flow_stream(4000, 1000)
+    writes[position:position] = [(0, 7), (0, 7)]
+    model = WriteBufferFlow(writes, [], read_pass_limit)
+    while not (7 in model.live and model.staged is not None and model.staged["line"] == 7):
+        model.step()
+    start = model.t
+    later = [(start + 1 + i, 200000 + i) for i in range(4000)]
+    if write_first:
+        model.host_reads = [(start, 7), (start, 50)] + later
+    else:
+        model.reads.append({"line": 7, "accepted": start, "arrives": start + FLOW_READ_TO_SCHEDULER,
+                            "after_write": False})
+        model.staged["older_reads"] = [id(model.reads[-1])]
+        model.host_reads = [(start, 50)] + later
+    return model.run(start + 3000)
+
+
+def flow_held(read_pass_limit, position):
+    writes = flow_stream(4000, 1000)
+    writes[position:position] = [(0, 7), (0, 7)]
+    return WriteBufferFlow(writes, flow_stream(4000, 100000), read_pass_limit).run(position * 40 + 4000)
+
+
+def flow_mix(lines, seed):
+    # two reads to one write, random lines, 1% of writes failing their first verify
+    rng = random.Random(seed)
+    writes = flow_stream(lines, 10 ** 6)
+    reads = flow_stream(2 * lines, 2 * 10 ** 6)
+    failing = set(rng.sample(range(10 ** 6, 10 ** 6 + lines), lines // 100))
+    model = WriteBufferFlow(writes, reads, fail=lambda line, retries: line in failing and retries == 0)
+    accept_write = model.accept_write
+
+    # the host offers a write only after two reads per write have been accepted
+    def paced():
+        if 2 * (lines - len(model.host_writes)) <= 2 * lines - len(model.host_reads):
+            accept_write()
+
+    model.accept_write = paced
+    while len(model.read_latency) < 2 * lines or len(model.write_latency) < lines:
+        model.step()
+    return model
+
+
+def flow_check(cycles, positions):
+    failures = 0
+    for limit in (8, 1, 0):
+        bounds = flow_bounds(limit)
+        worst = dict.fromkeys(bounds, 0)
+        full = flow_full(limit, cycles)
+        worst["write"] = max(latency for latency, line in full.write_latency)
+        worst["read"] = max(latency for latency, line in full.read_latency)
+        for position in positions:
+            held = flow_held(limit, position)
+            worst["held write"] = max([worst["held write"]] + [l for l, line in held.held_latency])
+            for write_first in (True, False):
+                young = flow_youngest(limit, position, write_first)
+                behind = [l for l, line in young.read_latency if line == 50]
+                worst["read behind a waiting read"] = max([worst["read behind a waiting read"]] + behind)
+        print("READ_PASS_LIMIT %d" % limit)
+        for name in bounds:
+            over = worst[name] > bounds[name]
+            failures += over
+            print("  %-28s worst %5d  bound %5d%s" % (name, worst[name], bounds[name], "  OVER" if over else ""))
+    mix = flow_mix(3000, 1)
+    sizes = [size for time, rule, size in mix.batches]
+    cycles_per_line = 2.0 * mix.t / 9000
+    print("2:1 mix: %.2f clk_ck a line, %.2f writes a batch" % (cycles_per_line, sum(sizes) / len(sizes)))
+    failures += cycles_per_line > 25
+    print("%d over" % failures)
+    return failures == 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
@@ -327,7 +702,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-generator", action="store_true",
                         help="flip one generator coefficient to show that the self-test fails")
+    commands = parser.add_subparsers(dest="command")
+    flow = commands.add_parser("flow", help="write buffer flow control against the interface's latency bounds")
+    flow.add_argument("--cycles", type=int, default=30000, help="clk_dfi cycles of the full-buffer runs")
+    flow.add_argument("--positions", type=int, default=12,
+                      help="places in the write stream tried for the same-line cases")
     args = parser.parse_args()
+    if args.command == "flow":
+        return 0 if flow_check(args.cycles, range(150, 150 + args.positions)) else 1
     if not args.self_test:
         parser.print_help()
         return 2
