@@ -19,8 +19,9 @@ unit            module                       clock             job
 front end       ``wve_frontend``             clk_fe            valid/ready ports, write staging, ready queue,
                                                                read queue, read return buffer, write responses
 encoder         ``wve_encoder``              clk_ck            parallel BCH encoder beside the staging registers
-write buffer    ``wve_wbuf``                 clk_fe write,     64 slots in ten macros, 64 x 28-bit address
-                                             clk_dfi read      match, live flags, write gearbox in the spine
+write buffer    ``wve_wbuf``                 clk_fe write,     64 slots in ten macros, 64 x 36-bit address and
+                                             clk_dfi read      tag table with address match, live flags and
+                                                               count, write gearbox in the spine
 scheduler       ``wve_sched``                clk_dfi           write queue, batches, verify reads, rewrites,
                                                                reads, DFI command timing
 DFI gearing     ``wve_dfi_gear``             clk_dfi, clk_ck   DFI port registers, 72-bit write and read
@@ -59,13 +60,15 @@ Data flow
 ---------
 
 Write. The front end takes a line in two 256-bit beats into its staging registers and compares its address
-with the 64 live slots and with the reads it holds. It then allocates a free slot and writes beat 0 into macros
-0 to 3 and beat 1 into macros 4 to 7 in the next two clk_fe cycles. The staged line crosses to clk_ck, the
-encoder computes the 40 parity bits in seven 77-bit steps, and parity with metadata is written into macro 8.
-One clk_fe cycle after that write the line is pushed into the front end's four-entry ready queue, because the
-macro has no timing arc from wclk to rclk and a read in the same cycle would return the old word. Allocation
-waits for the encoder to be free and for room in the ready queue, counting a line about to be pushed. The
-head of the ready queue is offered to the scheduler with its slot, line address and tag.
+with the 64 live slots and with the reads it holds. It then allocates the lowest free slot, which stores the
+line address and the tag in the write buffer's table, and writes beat 0 into macros 0 to 3 and beat 1 into
+macros 4 to 7 in the next two clk_fe cycles. The staged line crosses to clk_ck, the encoder computes the 40
+parity bits in seven 77-bit steps, and parity with metadata is written into macro 8. One clk_fe cycle after
+that write the slot number is pushed into the front end's ready queue, because the macro has no timing arc from
+wclk to rclk and a read in the same cycle would return the old word. Allocation waits only for a free slot and
+for the encoder, so every slot can be live. The ready queue holds 64 slot numbers, one for each slot, so it
+never fills. The front end loads one of them into its offer register with the line address and tag read from
+the table by slot, and offers it to the scheduler.
 
 The scheduler starts a burst by reading the slot from all ten macros in one clk_dfi cycle. There is no slot
 register: the macros hold the words on their read ports while the write gearbox in the spine, an 8:1
@@ -80,8 +83,9 @@ group into the rewrite mask. A line passes with at most one failed bit. Otherwis
 mask crosses to clk_fe and is written into macro 9, and one clk_fe cycle later a clk_fe event marks the line
 ready again as a rewrite. A rewrite sends the buffered codeword again with dfi_wrdata_mask set to the inverse
 of the stored mask, so only failed groups are written. A retired slot returns a write response and becomes
-free. Tags, line addresses and retry counts travel with each line through the ready queue and the scheduler's
-queues, so no unit looks them up by slot.
+free. A line's address and tag are held in the write buffer's table until it is offered, and from then on they
+travel with the line through the scheduler's write and verify queues, as does its retry count, which starts at
+0 when the scheduler takes the line. A rewrite stays in the scheduler and never returns to the ready queue.
 
 Read. A read whose line matches no live slot is issued from the head of the read queue when a return-buffer
 line is reserved for it by a scheduler credit, so DFI read data is never stalled. The decoder takes the burst at
@@ -110,33 +114,84 @@ Batching and ordering
 A slot is live from allocation until retirement. In between, the line is filled and encoded in the front end,
 waits in the ready queue, is taken into the scheduler's eight-entry write queue, is written and verified, and
 is then retired or queued again as a rewrite. The scheduler takes a line only while its write queue and its
-verify reads in flight together hold fewer than eight lines.
+verify reads in flight together hold fewer than eight lines. The write queue is full when they hold eight.
+
+Ready queue. The front end keeps the slot numbers of encoded lines in a 64-entry queue on clk_fe, in the order
+in which they became ready. Because the encoder takes one line at a time, that is also the order of
+allocation, so the queue is in age order. Entries move up toward the head, so that an entry can be removed
+from any position in one clk_fe cycle. The front end's offer register holds one line, and it is loaded from
+the head unless a blocking slot is waiting (below). A line is offered once, and the scheduler takes one line
+about every three clk_fe cycles.
+
+================================ ============================= ======== ====================================
+item                             width                         clock    held in
+================================ ============================= ======== ====================================
+ready queue                      64 x 6-bit slot, 7-bit count  clk_fe   front end
+line address and tag             64 x (28 + 8) bits            clk_fe   write buffer table, written at
+                                                                        allocation
+live count and high-water flag   7 bits and 1 bit              clk_fe   write buffer
+blocking slots (write_held,      2 x (1 + 6) bits              clk_fe   front end, sampled by the scheduler
+head_blocked)                                                           at the start of dfi_phase 1
+retry count                      2 bits a line                 clk_dfi  scheduler's write and verify queues
+read turn                        1 bit and a 4-bit read count  clk_dfi  scheduler
+================================ ============================= ======== ====================================
+
+Every signal in the table that crosses between clk_fe and clk_dfi follows the crossing rule under Clocking,
+like the offer it joins.
+
+Blocking slots. The address match of the write buffer returns the matching slot with the hit. A staged write
+that matches a live slot is held, and that slot is the held write's blocking slot. A read at the head of the
+read queue that matches a live slot waits, and that slot is the head read's blocking slot. A head read that
+waits on a write still in staging has no blocking slot.
 
 Lines in the write queue, first writes and rewrites alike, are issued in batches. A batch closes and is issued
 at once when any of these holds:
 
-1. the front end holds a write on a live line;
-2. the head read waits on a live slot, which counts as no read ready;
-3. removed: a high-water mark of 48 occupied slots, which cannot fire (below);
+1. a held write's blocking slot is in the write queue and every line ahead of it there is ready, or the write
+   queue is full and the blocking slot is neither in it nor among the verify reads in flight;
+2. the same, for the head read's blocking slot, and such a head read counts as no read ready;
+3. 48 slots are live, outside a read turn;
 4. a line waiting in the write queue has seen eight reads issue since the scheduler took it, or a rewrite has
    seen READ_PASS_LIMIT reads issue since its verify read command;
 5. no read or verify read has issued for 16 clk_dfi cycles while a line is ready;
-6. eight lines are ready.
-
-Rule 3 was removed because allocation waits for room in the ready queue, and the scheduler takes no more lines
-than its write queue holds, so at most twelve slots are live at once (the scheduler's eight lines and the
-ready queue's four) and 48 is never reached. The other rules keep their numbers. Since the lowest free slot is
-always taken, slots 12 to 63 are never allocated: the write buffer has the 64 lines that the requirements ask
-for, but this flow control uses twelve of them. The bench's ordering run holds the write responses back and offers
-80 lines. 21 are accepted before fe_wr_ready stays low, which are the eight retired lines, twelve live ones
-and one line in staging.
+6. eight lines are ready, outside a read turn.
 
 A batch takes the ready lines at the head of the write queue when it closes, up to the first that is not ready
 (a rewrite whose mask is not yet written), at most eight. Its writes go back to back, then its verify reads
 back to back, and then reads resume. A verify read is issued only while the front end's eight-entry response
-queue has room for its outcome, so a retirement never waits. A slot is never in two batches. Rule 5 keeps a
-ready write from waiting on a channel whose reads have stopped, whether the queue is empty, the head read is
-blocked or the return buffer is full.
+queue has room for its outcome, so a retirement never waits. A slot is never in two batches.
+
+Take-ahead. Writes to different lines have no order between them, so the line that blocks a held write or a
+waiting head read is taken out of the age order and into the next batch:
+
+- The front end loads a blocking slot into the offer register next, ahead of the head of the ready queue, and
+  removes it from the queue. A line already in the offer register is taken first. While a blocking slot is
+  still being encoded, the front end loads no other line, so the scheduler keeps room for it.
+- While a blocking slot is neither in the write queue nor among the verify reads and the write queue has room,
+  no batch closes. The blocking line reaches the write queue within two offers of its encoding.
+- When the write queue is full without it, rules 1 and 2 close a batch of the ready lines at the head to make
+  room, and the blocking line is taken at the first verify decision that frees a place.
+- While a blocking slot is in the write queue behind a line that is not ready, or is itself a rewrite whose
+  mask is not yet written, no batch closes. The mask event marks a rewrite ready at most 10 clk_dfi cycles
+  after its decision, and the batch that closes then holds the blocking line.
+- While the blocking slot is among the verify reads in flight, rules 1 and 2 do not apply, because the line is
+  retired or queued as a rewrite at its decision.
+
+Read turn. A read turn begins when a batch closes. Until eight reads have issued after it, or until the
+scheduler holds no read once the batch's verify reads have issued, rules 3 and 6 do not close a batch. Rules
+1, 2, 4 and 5 still do. The turn counts to eight, the figure of rule 4, and not to READ_PASS_LIMIT, because a
+lower limit already holds reads behind verify reads in flight and would otherwise cut the turn to a read or
+two. Without the turn, a sustained stream of writes to distinct lines keeps 48 slots live, rule 3 closes a
+batch as soon as the last one has issued its verify reads, and no read issues.
+
+Idle timer. The idle timer of rule 5 does not advance while the scheduler's head read waits only on a verify
+read in flight that READ_PASS_LIMIT reads have passed. The decision comes at most 23 clk_dfi cycles after the
+verify read command, so the hold is bounded. Without it, with READ_PASS_LIMIT at 0 and a sustained write
+stream, rule 5 closes each batch before the decisions free the reads.
+
+Rule 5 keeps a ready write from waiting on a channel whose reads have stopped, whether the queue is empty, the
+head read is blocked or the return buffer is full. Rule 6 and rule 3 are the only rules that depend on
+occupancy alone, and the read turn keeps both from cutting a run of reads short.
 
 Read passing is counted from the verify read command. Once READ_PASS_LIMIT reads have issued after a line's
 verify read, no further read issues until that line is retired or its rewrite's write command is issued.
@@ -151,8 +206,14 @@ Ordering follows acceptance for each line, and a write is accepted with its seco
   first.
 - A write's beat 1 and a read to the same line in the same clk_fe cycle count as write first.
 
-These rules, with the host obligations of the interface document, bound every wait, so neither channel can
-hang the other.
+Every wait is bounded. A held write or a waiting head read waits for its blocking line, which the take-ahead
+puts into the next batch or, when the write queue is full, the one after it. A write that is not held waits
+for a free slot and then behind at most 63 older lines, which leave in batches of up to eight. A read waits
+for at most five reads ahead of it and one batch, because of the read turn. The figures are derived under
+Throughput and stated in the interface document. Release 1.3 allocated a slot only while its four-entry ready
+queue had room, so at most twelve slots were live and rule 3 could never fire. The bench's ordering run, which
+holds write responses back and counts the lines accepted before fe_wr_ready stays low, will be measured again
+on the revised design.
 
 Throughput
 ----------
@@ -186,6 +247,84 @@ A rewrite adds one write and one verify read, 32 cycles, to a later batch. With 
 that is 0.01 x 32 / 3 = 0.11 cycles a line. The batches formed by rule 4 in a 2:1 mix hold about four writes,
 because eight reads pass while four writes arrive, so the mix runs at about 23.8 cycles a line against the 25
 required. The workload run measures 23.8.
+
+Below 48 live slots rule 3 does not fire, and the read turn only holds rule 6 back, so the mix batches are those
+of rule 4. The reference model's 2:1 run (``model/wve_ref.py flow``) forms batches of 4.04 writes and runs at
+23.8 cycles a line.
+
+Latency bounds. The bounds of the interface document follow from the DFI timing and these fixed delays of the
+design, in clk_dfi cycles, with every verify passing and the host taking responses and read data at once:
+
+=============================================================== ========
+step                                                            clk_dfi
+=============================================================== ========
+verify read command register to decision                        23
+decision to slot free for allocation                            6
+decision to fe_wrsp_valid                                       8
+allocation to the line's first possible take                    20
+takes, one line every                                           6
+rewrite decision to its mask event                              10
+read command register to fe_rdata_valid with beat 0             48
+=============================================================== ========
+
+From a batch's first write command to the next batch's first write command, a batch of k writes followed by
+r reads takes
+
+    P(k, r) = 8(k - 1) + 18 + 8(k - 1) + 8r + 12 = 16k + 8r + 14 clk_dfi.
+
+With the buffer full and reads waiting, every batch holds eight lines and every turn eight reads, so
+P = P(8, 8) = 206. With READ_PASS_LIMIT at 1 or 0 the second or the first read of a turn waits for the last
+verify decision, 7 or 15 cycles more, and P is 213 or 221.
+
+Write. Let c be the first write command of batch n + 1. Batch n's last verify read is at c - 76, its decision
+at c - 53, and the staged write before W takes that slot at c - 47, so W's second beat is accepted at c - 43
+at the earliest. The next slot frees at batch n + 1's first decision, c + 74 + 23 + 6. W then has 63 older
+lines: seven of batch n + 1 still in verify and 56 waiting, which fill batches n + 2 to n + 8. W is the first
+line of batch n + 9, which starts at c + 8P. Its verify read is 74 cycles later, and its response 23 + 8 after
+that. The bound is 8P + 148, which is 1,796 cycles. The model's worst case is 1,768, because the encoder
+allocates at most one line every 12 cycles while batch n's decisions free one every 8, so the last of them is
+allocated 28 cycles later than assumed here.
+
+Held write. The held write takes its blocking line's slot 6 cycles after that line's decision, 2 before its
+response. Of the 63 other live lines, seven share the blocking line's batch m and 56 fill batches m + 1 to
+m + 7, so the held write is the first line of batch m + 8. Its response comes at most 8P, 1,648 cycles, after
+the response that it waits for. The model's worst case is 1,442, because no write is accepted while the held
+write occupies staging, so the buffer is no longer full when it takes its slot.
+
+Read. A read is accepted when the read queue has room, so at most five reads are ahead of it, three in the
+front end and two in the scheduler. In the worst case it is accepted just after the read that ends a turn, at
+cycle a. The next batch's writes start at a + 12, its verify reads end at a + 142, and the sixth read of the
+next turn issues at a + 190, with beat 0 at a + 238. With READ_PASS_LIMIT at 1 or 0 the turn starts 7 or 15
+cycles later. The model's worst case is 237.
+
+Read behind a waiting read. While the head read waits on a live slot no read issues, so each read turn ends at
+once, and rule 3 closes the next batch as soon as the last one has issued its verify reads. That batch holds
+the lines that the scheduler could take by then: the 8 - k places that the last batch of k left free and the
+k - 3 freed by its first decisions, five lines, which take P(5, 0) = 94. The worst order is a write to the
+youngest live line Y, a second write to Y (held), a read of Y and a read R of another line. R is accepted just
+after batch B1 closed without Y, at most 11 cycles before B1's first write and 142 cycles before B2's. Y is
+taken ahead into B2. The held write takes Y's slot after Y's decision, too late for B3, and is taken ahead into
+B4. The read of Y reaches the scheduler only after B5 has closed and issues after B5's verify reads, 82
+cycles after B5's first write, and R issues 8 cycles later. The bound is 11 + 142 + 3 x 94 + 82 + 8 + 8 + 48,
+which is 581 cycles, plus 7 or 15 at READ_PASS_LIMIT 1 or 0. The model's worst case is 507, with Y and the held
+write in the middle of their batches and B1 of five lines.
+
+Every one of these bounds assumes that, while the request waits, no other write is held and no other read
+waits on a live slot. Each such case takes one more line ahead of the waiting request.
+
+The reference model runs these cases at clk_dfi granularity with the delays above: a full buffer under a
+sustained write stream to distinct lines with a read stream, the held write with and without a read of its
+line, and both orders of a held write and a read to the youngest live line with a read of an untouched line
+behind. It prints the worst latencies against the bounds at READ_PASS_LIMIT 8, 1 and 0:
+
+=========================== ============== =========== =========== ===========
+case                        bound (8)      model (8)   model (1)   model (0)
+=========================== ============== =========== =========== ===========
+write                       1,796          1,768       1,831       1,903
+held write                  1,648          1,442       1,491       1,547
+read                        238            237         244         252
+read behind a waiting read  581            507         514         522
+=========================== ============== =========== =========== ===========
 
 Read return buffer. A line of the buffer is reserved when the scheduler registers the read command, by taking
 one of its seven credits, and the credit returns when the front end frees the line. At N = 36:
@@ -544,6 +683,36 @@ read return buffer, the address table and the pass-through) and their multiplexe
 at 36 is 10,952 um2, of which 2,293 um2 is the macros' Liberty area. These are figures from the first
 synthesis.
 
+Revision for release 2.0. Making every slot reachable changes these registers, counted from the RTL of release
+1.3 and the revision above:
+
+=============================================================== ========= =========
+registers                                                       removed   added
+=============================================================== ========= =========
+four-entry ready queue of slot, address and tag, with pointers  173
+encoder-side copies of address and tag                          36
+64-entry ready queue of slot numbers, with its count                      391
+tags in the write buffer's table, 64 x 8                                  512
+live count and high-water flag                                            8
+matched slot of the write buffer, staged write, four read                 48
+queue entries and the two blocking-slot registers
+scheduler samples of the blocking slots and high-water flag,              20
+read turn and its count, registered take-ahead terms
+total                                                           209       979
+=============================================================== ========= =========
+
+The block gains 770 flip-flops. At 0.36 um2 for each scan flop, with the ready queue's shift multiplexers,
+the 36-bit read of the table by slot and the 64 slot comparators, that is about 550 um2 of cells, an estimate
+until the revised RTL is synthesized. A, the area that the floorplan counts, rises from 11,000 to about 11,550
+um2. On the unchanged die of 129.20 x 167.96 um, whose core is 20,435 um2, the starting utilization becomes
+56.5%, against the 54% of the requirements and the 53.8% of release 1.3. Sized for 54% by the rule under
+Floorplan, the die would be 132.4 x 172.12 um.
+
+A ready structure of per-slot flags was also counted. Flags with a rotating priority need only 70 registers,
+but the order is not age: a line allocated later into a slot between the pointer and a waiting line goes
+first, which puts up to eight more lines ahead of a write, one more batch of 206 clk_dfi. Flags with a true
+age order need an age matrix of 2,016 registers, or 64 seven-bit stamps with a 64-way search for the least.
+
 Floorplan
 ---------
 
@@ -650,8 +819,9 @@ brought to the scheduler as built. They are in ``model/murphi``, and ``make mode
 compiling each verifier with ``cc -O2 -mcx16``. A run fails on any error or a five-minute time-out. Idle fields
 are undefined when a slot or entry is freed, which keeps the state count down.
 
-Both models close batches by rules 1, 2, 4, 5 and 6 above, with no high-water rule, and hold writes and reads by
-the ordering rules. A head read that waits on a write still in staging is held, but it is not a blocked head for
+Both models close batches by rules 1, 2, 4, 5 and 6 of release 1.3, with no high-water rule, and hold writes
+and reads by the ordering rules. They do not yet hold rule 3, the read turn, the take-ahead of a blocking slot
+or the hold of the idle timer of release 2.0, and they will be brought to them before the revised RTL. A head read that waits on a write still in staging is held, but it is not a blocked head for
 rule 2, so rule 5 issues the ready lines in that case. Reads passing a line are counted from its verify read
 command, and no read issues once READ_PASS_LIMIT have passed, until the decision retires the line or its
 rewrite's write command is issued. A verify read is issued only while the response queue has room for its
@@ -701,8 +871,8 @@ read queue             4 in the front end, 2 in the   2                         
                        scheduler
 return buffer          7 lines                        1                           1
 response queue         8                              2                           2
-scheduler queues       ready queue 4, write queue 8,  slot states, no order       write queue 2, verify
-                       verify reads 4                                             reads 2, no ready queue
+scheduler queues       ready queue 4 (64 in 2.0),     slot states, no order       write queue 2, verify
+                       write queue 8, verify reads 4                              reads 2, no ready queue
 line contents          576 bits, 64 rewrite groups    write number, pass or fail  write number, pass or
                                                                                   fail, mask as a rewrite
                                                                                   count
@@ -816,7 +986,7 @@ timing, stores groups whose mask bit is 0, injects write and read errors, and ch
 with 1% of writes failing verify once, and the second run gives the activity for power. The macro has only a
 typical timing view, so it takes a 10% derate, and every figure that rests on it is an estimate.
 
-The runs are selected with ``+test=``:
+The runs are selected with ``+test=``. The four runs marked release 2.0 are not yet written:
 
 ================= ===================================================================================
 run               contents
@@ -832,6 +1002,13 @@ phy_sync          phy_sync outside reset, before its window and inside it
 ahb_registers     registers, errors, first transfer after ahb_hresetn, AHB reset in each transfer cycle
 reset_limits      limits written twice, each domain reset alone, limits checked by behavior
 resets_together   both resets from traffic, rst_n falling in each clk_ck cycle of a clk_fe cycle
+full_buffer       release 2.0: write responses held back until 64 lines are live, fe_wr_ready low with
+                  one line in staging, then the write and read bounds under a full buffer
+high_slots        release 2.0: held writes, waiting reads and rewrites on lines in slots 48 to 63
+write_stream      release 2.0: sustained writes to distinct lines with a read stream, the read bound, rule
+                  3 at 48 live slots and the read turn after it
+blocked_youngest  release 2.0: a held write and a read to the youngest live line in a full buffer, with a
+                  read of an untouched line behind, in both orders
 ================= ===================================================================================
 
 Unit benches cover the codec (``make codec-test``, the decoder at 24, 36 and 48 positions), the clock
