@@ -250,13 +250,31 @@ Host obligations. fe_wrsp_ready must not wait for read data. The host may withho
 response arrives only when that write was accepted before the read. Any other wait of one channel on another
 can hang the channels.
 
-Latency bounds. With the host taking responses and read data at once, and with every verify passing:
+Latency bounds. The bounds below hold with the host taking responses and read data at once, with every verify
+passing, with dfi_init_complete = 1, and while the request waits, with no write held and no read waiting on a
+live line other than those the row names. They are counted in clk_dfi cycles, two to a clk_fe cycle:
 
-- a write that is not held gets its response within 1,024 clk_dfi cycles of being accepted, and a held write
-  within 1,024 clk_dfi cycles of the retirement it waits for;
-- a read that waits on no write returns its first data beat within 512 clk_dfi cycles of being accepted;
-- a write whose slot is ready is issued within 16 clk_dfi cycles, plus the DFI timing above, of the last read
-  command, when no read can be issued.
+=========================== ============================= ============================= ========
+request                     from the clk_fe edge at which to the clk_fe edge at which   clk_dfi
+=========================== ============================= ============================= ========
+write, not held             its beat 1 transfers          fe_wrsp_valid rises with its  1,796
+                                                          tag
+held write                  fe_wrsp_valid rises for the   fe_wrsp_valid rises with its  1,648
+                            write it waits for            own tag
+read of a line with no      the read transfers            fe_rdata_valid rises with     238
+live slot, with no read                                   its beat 0
+ahead of it waiting
+read behind a read that     the read transfers            fe_rdata_valid rises with     581
+waits on a live line                                      its beat 0
+=========================== ============================= ============================= ========
+
+The figures are for READ_PASS_LIMIT from 2 to 8. At 1 the write bounds are 56 cycles longer and the read
+bounds 7, and at 0 they are 120 and 15 cycles longer.
+
+A write at the head of the scheduler's write queue, with its line ready, is issued within 16 clk_dfi cycles,
+plus the DFI timing above, of the last read or verify read command, when no read can be issued, no read waits
+for a verify decision and no line that blocks a held write or a waiting read is on its way to the scheduler. A
+write further back waits for the lines ahead of it, which the bounds above cover.
 
 Throughput. A stream of reads to lines with no write live runs at one line per 16 clk_ck cycles. A mix of two
 reads to one write, to random lines, with 1% of writes failing their first verify once, runs at one line per
@@ -289,8 +307,19 @@ read passing a pending rewrite          reads to other lines may be issued while
                                         READ_PASS_LIMIT read commands are issued until the line is
                                         retired, or, when it is rewritten, until the rewrite's write
                                         command
-write buffer or its ready queue full    a complete line waits in staging with fe_wr_ready at 0 until it
-                                        takes a slot; reads continue
+all 64 slots live                       a complete line waits in staging with fe_wr_ready at 0 until a
+                                        slot retires, and the next line is accepted after it takes that
+                                        slot; reads continue
+high-water batch (48 or more slots      after each batch, up to eight waiting reads issue before the
+live) while a read waits                next batch that the occupancy closes; a read of a line with no
+                                        live slot meets the read bound above
+held write on a line in any slot,       the line in that slot is written and verified in the next batch,
+0 to 63                                 ahead of older lines, or in the batch after when eight lines are
+                                        already in the scheduler; the held write then takes a slot
+read waiting on a line in any slot,     the line in that slot is taken ahead in the same way, and the
+0 to 63                                 read issues after it retires, ahead of the reads behind it
+held write or waiting read on a line    the rewrite is issued in the first batch that closes after its
+whose rewrite is pending, in any slot   mask is written, ahead of older lines
 read queue full                         fe_rd_ready is 0
 read return buffer full                 no read command is issued until a return-buffer entry is free,
                                         so DFI read data is never stalled; ready writes are issued
