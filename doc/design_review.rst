@@ -204,6 +204,17 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - severity
      - fix, or reason for none
      - covered by
+   * - DR-17
+     - The host holds write responses back and offers writes to distinct lines. The front end allocates a
+       slot only while its four-entry ready queue has room, and the scheduler takes at most eight lines, so
+       at most twelve slots are live. The lowest free slot is always taken, so slots 12 to 63 are never
+       allocated, and the 64-line write buffer of the requirements works as a twelve-line one.
+     - high
+     - Allocation waits only for a free slot and the encoder. Encoded lines wait in a 64-entry ready queue
+       of slot numbers on clk_fe, in age order, and their address and tag in the write buffer's table,
+       widened to 36 bits. The high-water rule (rule 3, 48 live slots) returns.
+     - ``full_buffer`` (64 lines live before fe_wr_ready stays low), ``high_slots`` (address matches,
+       reads and rewrites on lines in slots 48 to 63), not yet run
    * - DR-18
      - phy_sync, given the DFI ports' 667 ps on clk_ck's 833 ps period, leaves 166 ps, from which 25 ps of
        setup and 8 ps of hold uncertainty, 5% OCV, the register's setup and hold times and the corner
@@ -218,3 +229,37 @@ a row changes the design after RTL freeze, the change is named in the README's f
        constraints, and the README keeps the miss measured under 667 ps.
      - sign-off setup at SS and hold at FF in func on phy_sync's pin register, not yet run under the new
        budget
+   * - DR-19
+     - A sustained stream of writes to distinct lines fills the buffer faster than batches drain it, so 48
+       slots stay live. Rule 3 then closes a batch as soon as the previous one has issued its verify reads,
+       and a read of an untouched line never issues.
+     - high
+     - A read turn begins at every batch close. Until eight reads have issued, or the scheduler holds no
+       read, rules 3 and 6 close no batch. The idle timer of rule 5 holds while the head read waits only
+       for a verify decision, so that at READ_PASS_LIMIT 0 rule 5 does not cut the turn either.
+     - ``write_stream`` (read bound under a full buffer, rule 3 at the 48th live slot), reference model
+       (``flow``), not yet run on the RTL
+   * - DR-20
+     - With 64 live slots, a write held on the youngest live line, or a read waiting on it, keeps rules 1
+       and 2 closing batches, but the write queue takes lines oldest first, so the blocking line is written
+       after 63 older ones, about 2,300 clk_ck later. A read of another line behind the waiting read misses
+       its bound.
+     - medium
+     - Take-ahead. The blocking slot is sent to the scheduler ahead of the age order, no batch closes while
+       it is on its way and the write queue has room, and the batch that closes then holds it. When the write
+       queue is full, rules 1 and 2 close a batch to make room, and a rewrite is awaited until its mask is
+       written.
+     - ``blocked_youngest`` (held write and read to the youngest live line, in both orders, with a read of
+       an untouched line behind), reference model (``flow``), not yet run on the RTL
+   * - DR-21
+     - The interface bounds of 1,024 clk_dfi for a write and 512 for a read assume twelve live lines. A
+       write accepted into a full buffer has 63 older lines ahead of it, each needing a write and a verify
+       read, and its response comes after about 1,220 clk_dfi with no reads and 1,770 with reads taking
+       their turns. The 16 clk_dfi bound for a ready write holds only for the head of the write queue.
+     - medium
+     - The bounds are derived again for 64 live lines with the read turn and the take-ahead: 1,796 clk_dfi
+       for a write, 1,648 for a held write after the response it waits for, 238 for a read and 581 for a
+       read behind a waiting read, at READ_PASS_LIMIT 2 to 8. The 16 clk_dfi bound is stated for the head of
+       the write queue.
+     - ``full_buffer``, ``write_stream`` and ``blocked_youngest`` with the derived figures, not yet run;
+       reference model (``flow``) within every bound
