@@ -263,3 +263,51 @@ a row changes the design after RTL freeze, the change is named in the README's f
        the write queue.
      - ``full_buffer``, ``write_stream`` and ``blocked_youngest`` with the derived figures, not yet run;
        reference model (``flow``) within every bound
+   * - DR-22
+     - The buffer is full under a write stream with a read stream, and one to five reads to distinct live
+       lines that are not yet in the scheduler are accepted together, followed by a read R of an untouched
+       line. Only the head read has a blocking slot, so each waiting read has its line taken ahead only
+       after the one before it has issued. In the reference model R returns beat 0 after 473, 677, 865,
+       1,053 and 1,147 clk_dfi at READ_PASS_LIMIT 8 (503 to 1,350 at 0), about one batch cycle more for each
+       waiting read, where the specification says that each takes one more line ahead of R. The interface
+       gives no bound for this case, although the six-entry read queue allows it.
+     - medium
+     - The specification's sentence under Throughput is replaced by a derivation of the added wait for
+       each further read that waits on a distinct live line (the model gives up to 204 clk_dfi at
+       READ_PASS_LIMIT 8 and 251 at 0), and the interface's latency table gets a row for a read behind
+       n such reads, n from 1 to 5. Left to the specification's author.
+     - ``blocked_youngest`` with five reads to distinct live lines ahead of a read of an untouched line, and
+       the same case in the reference model (``flow``) against the new row, not yet run
+   * - DR-23
+     - At READ_PASS_LIMIT 0 a batch of lines A and B issues B's verify read 8 clk_dfi after A's, 15 before
+       A's decision, and at 1 a batch of three lines issues two. A verify read is an ordinary read command
+       at the DFI, and the interface limited the read commands after a line's verify read without
+       excepting verify reads, so a testbench that counts DFI read commands fails every such batch. The
+       derivation of P(k, r) and the reference model count only reads from the read queue.
+     - low
+     - Fixed in the interface's table of outcomes, where the limit now counts read commands other than
+       verify reads.
+     - ``ordering`` at READ_PASS_LIMIT 0 and 1 with batches of two and three lines, not yet run
+   * - DR-24
+     - Sizing gives 56.5% utilization on the unchanged die of 129.20 x 167.96 um and, beside it, 132.4 x
+       172.12 um by the rule under Floorplan, without choosing. The flow computes the die from the
+       netlist's area by that rule, so the revised RTL gets the larger die, while Floorplan still gives the
+       old die, core and band widths. Keeping the old die fails the 54% starting utilization, which the
+       floorplan check holds.
+     - medium
+     - The die follows the rule at 132.4 x 172.12 um, with a core of 128.08 x 167.80 um (21,492 um2, 53.7% at
+       A of 11,550 um2) and bands of 20.05, 44.55, 35.64 and 27.84 um. Floorplan is updated with these figures,
+       and the clock tree and port figures of runs 12 to 17 are marked as measured on the old die. Left to
+       the specification's author.
+     - the floorplan check of utilization and die on the revised RTL's first placement, not yet run
+   * - DR-25
+     - A read of line A waits behind five reads, and a write to A is then accepted and held until the
+       read's command issues, up to 190 clk_dfi later. It is a held write, but the held write row of the
+       interface's latency table starts at the response of the write it waits for, which does not exist
+       here, and the row for a write that is not held excludes it. Its response time has no bound.
+     - low
+     - The interface's latency table gets a row for a write held behind an earlier read of its line, from
+       the clk_fe edge of its beat 1 to its fe_wrsp_valid, with the bound derived under Throughput (at most
+       190 plus 1,796 clk_dfi, less if the wait for the read's command is shown to overlap the wait for a
+       free slot). Left to the specification's author.
+     - ``ordering`` with a write to a line whose read waits behind five reads in a full buffer, not yet run

@@ -304,9 +304,9 @@ reads and writes to different lines     the order of their commands on the DFI i
                                         follow retirement, read data follows acceptance
 read passing a pending rewrite          reads to other lines may be issued while a rewrite is pending;
                                         counting from a line's verify read command, at most
-                                        READ_PASS_LIMIT read commands are issued until the line is
-                                        retired, or, when it is rewritten, until the rewrite's write
-                                        command
+                                        READ_PASS_LIMIT read commands other than verify reads are
+                                        issued until the line is retired, or, when it is rewritten,
+                                        until the rewrite's write command
 all 64 slots live                       a complete line waits in staging with fe_wr_ready at 0 until a
                                         slot retires, and the next line is accepted after it takes that
                                         slot; reads continue
