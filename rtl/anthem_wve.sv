@@ -147,6 +147,7 @@ module anthem_wve (
   logic [5:0]   free_slot;
   logic         alloc;
   logic [27:0]  alloc_addr;
+  logic [7:0]   alloc_tag;
   logic         data_wen_low;
   logic         data_wen_high;
   logic [5:0]   data_slot;
@@ -156,6 +157,11 @@ module anthem_wve (
   logic [63:0]  code_word;
   logic [27:0]  query_addr;
   logic         query_hit;
+  logic [5:0]   query_slot;
+  logic         high_water;
+  logic [5:0]   table_slot;
+  logic [27:0]  table_addr;
+  logic [7:0]   table_tag;
   logic         retire_valid;
   logic         retire_fail;
   logic [7:0]   retire_tag;
@@ -192,7 +198,9 @@ module anthem_wve (
   logic         read_take;
   logic         read_issued;
   logic         write_held;
+  logic [5:0]   write_held_slot;
   logic         head_blocked;
+  logic [5:0]   head_blocked_slot;
   logic         response_pop;
   logic         return_free;
 
@@ -257,6 +265,7 @@ module anthem_wve (
     .free_slot           (free_slot),
     .alloc               (alloc),
     .alloc_addr          (alloc_addr),
+    .alloc_tag           (alloc_tag),
     .data_wen_low        (data_wen_low),
     .data_wen_high       (data_wen_high),
     .data_slot           (data_slot),
@@ -266,6 +275,10 @@ module anthem_wve (
     .code_word           (code_word),
     .query_addr          (query_addr),
     .query_hit           (query_hit),
+    .query_slot          (query_slot),
+    .table_slot          (table_slot),
+    .table_addr          (table_addr),
+    .table_tag           (table_tag),
     .retire_valid        (retire_valid),
     .retire_fail         (retire_fail),
     .retire_tag          (retire_tag),
@@ -290,7 +303,9 @@ module anthem_wve (
     .read_take           (read_take),
     .read_issued         (read_issued),
     .write_held          (write_held),
+    .write_held_slot     (write_held_slot),
     .head_blocked        (head_blocked),
+    .head_blocked_slot   (head_blocked_slot),
     .response_pop        (response_pop),
     .return_free         (return_free),
     .event_corrected     (event_corrected),
@@ -321,6 +336,7 @@ module anthem_wve (
     .free_slot       (free_slot),
     .alloc           (alloc),
     .alloc_addr      (alloc_addr),
+    .alloc_tag       (alloc_tag),
     .data_wen_low    (data_wen_low),
     .data_wen_high   (data_wen_high),
     .data_slot       (data_slot),
@@ -330,6 +346,11 @@ module anthem_wve (
     .code_word       (code_word),
     .query_addr      (query_addr),
     .query_hit       (query_hit),
+    .query_slot      (query_slot),
+    .high_water      (high_water),
+    .table_slot      (table_slot),
+    .table_addr      (table_addr),
+    .table_tag       (table_tag),
     .retire_valid    (retire_valid),
     .retire_fail     (retire_fail),
     .retire_tag      (retire_tag),
@@ -371,7 +392,10 @@ module anthem_wve (
     .read_take        (read_take),
     .read_issued      (read_issued),
     .write_held       (write_held),
+    .write_held_slot  (write_held_slot),
     .head_blocked     (head_blocked),
+    .head_blocked_slot(head_blocked_slot),
+    .high_water       (high_water),
     .response_pop     (response_pop),
     .return_free      (return_free),
     .verify_done      (verify_done),

@@ -33,6 +33,7 @@ module wve_frontend (
   input  logic [5:0]     free_slot,
   output logic           alloc,
   output logic [27:0]    alloc_addr,
+  output logic [7:0]     alloc_tag,
   output logic           data_wen_low,
   output logic           data_wen_high,
   output logic [5:0]     data_slot,
@@ -42,6 +43,10 @@ module wve_frontend (
   output logic [63:0]    code_word,
   output logic [27:0]    query_addr,
   input  logic           query_hit,
+  input  logic [5:0]     query_slot,
+  output logic [5:0]     table_slot,
+  input  logic [27:0]    table_addr,
+  input  logic [7:0]     table_tag,
   input  logic           retire_valid,
   input  logic           retire_fail,
   input  logic [7:0]     retire_tag,
@@ -72,7 +77,9 @@ module wve_frontend (
   input  logic           read_take,
   input  logic           read_issued,
   output logic           write_held,
+  output logic [5:0]     write_held_slot,
   output logic           head_blocked,
+  output logic [5:0]     head_blocked_slot,
   output logic           response_pop,
   output logic           return_free,
 
@@ -87,7 +94,7 @@ module wve_frontend (
   localparam int RETURN_LINES = 7;
   localparam int TAG_DEPTH = 12;
   localparam int RESPONSE_DEPTH = 8;
-  localparam int READY_DEPTH = 4;
+  localparam int READY_DEPTH = 64;
 
   typedef enum logic [2:0] {
     STAGE_EMPTY,
@@ -128,9 +135,9 @@ module wve_frontend (
   logic         stage_waiting;
   logic         write_checked;
   logic         write_hit;
+  logic [5:0]   write_slot;
   logic         older_read_same_line;
   logic         encode_busy;
-  logic [2:0]   ready_count;
   logic         code_written;
 
   assign fe_wr_ready = write_ready && free_valid && !chan_stop;
@@ -144,9 +151,9 @@ module wve_frontend (
               && !write_hit
               && !older_read_same_line
               && free_valid
-              && !encode_busy
-              && ready_count + 3'(code_written) < 3'(READY_DEPTH);
+              && !encode_busy;
   assign alloc_addr = stage_addr;
+  assign alloc_tag = stage_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -202,8 +209,6 @@ module wve_frontend (
 
   // data words into macros 0 to 7, then the encoder
   logic [23:0] encode_meta;
-  logic [27:0] encode_addr;
-  logic [7:0]  encode_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,8 +226,6 @@ module wve_frontend (
     if (alloc) begin
       data_slot <= free_slot;
       encode_meta <= stage_meta;
-      encode_addr <= stage_addr;
-      encode_tag <= stage_tag;
     end
   end
 
@@ -254,31 +257,92 @@ module wve_frontend (
   assign code_slot = data_slot;
   assign code_word = {parity_held, encode_meta};
 
-  // the macro has no write-to-read arc, so a line is offered one clk_fe cycle after its code word is written
-  logic [5:0]  ready_slot [READY_DEPTH];
-  logic [27:0] ready_addr [READY_DEPTH];
-  logic [7:0]  ready_tag [READY_DEPTH];
-  logic [1:0]  ready_head;
-  logic        ready_pop;
+  // the macro has no write-to-read arc, so a slot joins the ready queue one clk_fe cycle after its code word
+  // is written. entries move up toward the head, so that one can leave from any position.
+  logic [5:0] ready_slot [READY_DEPTH];
+  logic [6:0] ready_count;
+  logic       ready_pop;
+  logic       offer_load;
 
   assign ready_pop = offer_taken && offer_valid;
+  assign offer_load = ready_pop || !offer_valid;
+
+  // take-ahead of a blocking slot: from the queue, or nothing while it is still being encoded
+  logic [READY_DEPTH-1:0] held_match;
+  logic [READY_DEPTH-1:0] head_match;
+  logic                   held_queued;
+  logic                   head_queued;
+  logic                   blocking_encoded;
+  logic [READY_DEPTH-1:0] remove_at;
+  logic [READY_DEPTH-1:0] shift;
+  logic                   shift_run;
+  logic                   remove;
+  logic [6:0]             push_index;
+
+  always_comb begin
+    for (int i = 0; i < READY_DEPTH; i++) begin
+      held_match[i] = 7'(i) < ready_count && ready_slot[i] == write_held_slot;
+      head_match[i] = 7'(i) < ready_count && ready_slot[i] == head_blocked_slot;
+    end
+  end
+
+  assign held_queued = write_held && |held_match;
+  assign head_queued = head_blocked && |head_match;
+  assign blocking_encoded = (encode_busy || code_written)
+                         && ((write_held && data_slot == write_held_slot)
+                             || (head_blocked && data_slot == head_blocked_slot));
+
+  always_comb begin
+    if (held_queued) begin
+      remove_at = held_match;
+      table_slot = write_held_slot;
+    end else if (head_queued) begin
+      remove_at = head_match;
+      table_slot = head_blocked_slot;
+    end else begin
+      remove_at = READY_DEPTH'(1);
+      table_slot = ready_slot[0];
+    end
+  end
+
+  assign remove = offer_load
+               && (held_queued || head_queued || (!blocking_encoded && ready_count != 7'd0));
+
+  always_comb begin
+    shift_run = 1'b0;
+    for (int i = 0; i < READY_DEPTH; i++) begin
+      shift_run = shift_run || (remove && remove_at[i]);
+      shift[i] = shift_run;
+    end
+  end
+
+  assign push_index = ready_count - 7'(remove);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < READY_DEPTH - 1; i++) begin
+      if (shift[i]) begin
+        ready_slot[i] <= ready_slot[i + 1];
+      end
+    end
+    for (int i = 0; i < READY_DEPTH; i++) begin
+      if (code_written && push_index == 7'(i)) begin
+        ready_slot[i] <= data_slot;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       code_written <= 1'b0;
-      ready_head <= '0;
       ready_count <= '0;
       offer_valid <= 1'b0;
       offer_seq <= 1'b0;
     end else begin
       code_written <= code_wen;
-      if (ready_pop) begin
-        ready_head <= ready_head + 2'd1;
-      end
-      ready_count <= ready_count + 3'(code_written) - 3'(ready_pop);
-      if (ready_pop || !offer_valid) begin
-        offer_valid <= ready_count > 3'(ready_pop);
-        if (ready_count > 3'(ready_pop)) begin
+      ready_count <= push_index + 7'(code_written);
+      if (offer_load) begin
+        offer_valid <= remove;
+        if (remove) begin
           offer_seq <= ~offer_seq;
         end
       end
@@ -286,15 +350,10 @@ module wve_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (code_written) begin
-      ready_slot[2'(ready_head + 2'(ready_count))] <= data_slot;
-      ready_addr[2'(ready_head + 2'(ready_count))] <= encode_addr;
-      ready_tag[2'(ready_head + 2'(ready_count))] <= encode_tag;
-    end
-    if (ready_pop || !offer_valid) begin
-      offer_slot <= ready_slot[2'(ready_head + 2'(ready_pop))];
-      offer_addr <= ready_addr[2'(ready_head + 2'(ready_pop))];
-      offer_tag <= ready_tag[2'(ready_head + 2'(ready_pop))];
+    if (remove) begin
+      offer_slot <= table_slot;
+      offer_addr <= table_addr;
+      offer_tag <= table_tag;
     end
   end
 
@@ -308,6 +367,7 @@ module wve_frontend (
   logic [QUEUE_DEPTH-1:0] entry_stage_match;
   logic [27:0]            entry_addr [QUEUE_DEPTH];
   logic [7:0]             entry_tag [QUEUE_DEPTH];
+  logic [5:0]             entry_slot [QUEUE_DEPTH];
   logic [1:0]             head;
   logic [1:0]             tail;
   logic                   read_ready;
@@ -445,6 +505,12 @@ module wve_frontend (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (result_valid && !result_is_read) begin
+      write_slot <= query_slot;
+    end
+  end
+
   // read queue entries
   logic result_read_fresh;
 
@@ -504,6 +570,21 @@ module wve_frontend (
     end
   end
 
+  // blocking slot of each read that matches a live line
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (alloc && entry_stage_match[i]) begin
+        entry_slot[i] <= free_slot;
+      end
+    end
+    if (result_read_fresh) begin
+      entry_slot[result_entry] <= query_slot;
+    end
+    if (read_accept && alloc) begin
+      entry_slot[tail] <= free_slot;
+    end
+  end
+
   // offer of the oldest eligible read
   logic [3:0] tags_held;
   logic       room;
@@ -547,6 +628,11 @@ module wve_frontend (
       write_held <= stage_state == STAGE_FULL && write_checked && write_hit;
       head_blocked <= entry_valid[head] && entry_checked[head] && entry_hit[head];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_held_slot <= write_slot;
+    head_blocked_slot <= entry_slot[head];
   end
 
   // decoder stream capture

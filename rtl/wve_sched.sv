@@ -29,7 +29,10 @@ module wve_sched (
 
   // batch closing conditions and credits (clk_fe registers)
   input  logic        write_held,
+  input  logic [5:0]  write_held_slot,
   input  logic        head_blocked,
+  input  logic [5:0]  head_blocked_slot,
+  input  logic        high_water,
   input  logic        response_pop,
   input  logic        return_free,
 
@@ -92,7 +95,10 @@ module wve_sched (
   logic        read_offered_seq;
   logic [27:0] read_offered_addr;
   logic        held_write;
+  logic [5:0]  held_slot;
   logic        blocked_head;
+  logic [5:0]  blocking_slot;
+  logic        high_sampled;
   logic        pop_sampled;
   logic        free_sampled;
   logic        popped;
@@ -107,6 +113,7 @@ module wve_sched (
       read_offered <= 1'b0;
       held_write <= 1'b0;
       blocked_head <= 1'b0;
+      high_sampled <= 1'b0;
       mask_sampled <= 1'b0;
       pop_sampled <= 1'b0;
       free_sampled <= 1'b0;
@@ -120,6 +127,7 @@ module wve_sched (
         read_offered <= read_offer_valid;
         held_write <= write_held;
         blocked_head <= head_blocked;
+        high_sampled <= high_water;
       end
     end
   end
@@ -138,6 +146,8 @@ module wve_sched (
       mask_ready_slot <= rewrite_slot;
       read_offered_seq <= read_offer_seq;
       read_offered_addr <= read_offer_addr;
+      held_slot <= write_held_slot;
+      blocking_slot <= head_blocked_slot;
     end
   end
 
@@ -224,10 +234,13 @@ module wve_sched (
   // batch closing rules, registered a cycle ahead; reads count from the verify read of a line that may
   // need a rewrite
   logic       pass_limit_hit;
-  logic       reads_blocked;
+  logic       rewrite_limit_hit;
+  logic       verify_limit_hit;
   logic [3:0] ready_prefix;
   logic       ready_run;
   logic       limit_reached;
+  logic       rewrite_blocked;
+  logic       verify_blocked;
   logic       blocked;
   logic [3:0] ready_lines;
   logic       head_moved;
@@ -235,14 +248,15 @@ module wve_sched (
 
   always_comb begin
     pass_limit_hit = 1'b0;
-    reads_blocked = 1'b0;
+    rewrite_limit_hit = 1'b0;
+    verify_limit_hit = 1'b0;
     ready_prefix = '0;
     ready_run = 1'b1;
     for (int i = 0; i < QUEUE; i++) begin
       if (4'(i) < queue_count && 4'(i) >= write_index) begin
         if (queue_rewrite[queue_index(4'(i))] && queue_passed[queue_index(4'(i))] >= read_pass_limit) begin
           pass_limit_hit = 1'b1;
-          reads_blocked = 1'b1;
+          rewrite_limit_hit = 1'b1;
         end
         if (queue_passed[queue_index(4'(i))] >= 4'(PASS_LIMIT)) begin
           pass_limit_hit = 1'b1;
@@ -256,22 +270,81 @@ module wve_sched (
     end
     for (int i = 0; i < VERIFY_QUEUE; i++) begin
       if (3'(i) < verify_count && verify_passed[verify_index(3'(i))] >= read_pass_limit) begin
-        reads_blocked = 1'b1;
+        verify_limit_hit = 1'b1;
       end
     end
   end
 
+  assign blocked = rewrite_blocked || verify_blocked;
+
+  // blocking slots of the held write and the head read, against the write queue and the verify reads
+  logic held_queued;
+  logic held_ready;
+  logic held_verifying;
+  logic head_queued;
+  logic head_ready;
+  logic head_verifying;
+  logic ready_through;
+  logic queue_room;
+  logic held_close;
+  logic held_wait;
+  logic head_close;
+  logic head_wait;
+  logic block_close;
+  logic block_wait;
+
+  always_comb begin
+    held_queued = 1'b0;
+    held_ready = 1'b0;
+    head_queued = 1'b0;
+    head_ready = 1'b0;
+    ready_through = 1'b1;
+    for (int i = 0; i < QUEUE; i++) begin
+      ready_through = ready_through && 4'(i) < queue_count && queue_ready[queue_index(4'(i))];
+      if (4'(i) < queue_count && queue_slot[queue_index(4'(i))] == held_slot) begin
+        held_queued = 1'b1;
+        held_ready = ready_through;
+      end
+      if (4'(i) < queue_count && queue_slot[queue_index(4'(i))] == blocking_slot) begin
+        head_queued = 1'b1;
+        head_ready = ready_through;
+      end
+    end
+    held_verifying = 1'b0;
+    head_verifying = 1'b0;
+    for (int i = 0; i < VERIFY_QUEUE; i++) begin
+      if (3'(i) < verify_count && verify_slot[verify_index(3'(i))] == held_slot) begin
+        held_verifying = 1'b1;
+      end
+      if (3'(i) < verify_count && verify_slot[verify_index(3'(i))] == blocking_slot) begin
+        head_verifying = 1'b1;
+      end
+    end
+  end
+
+  assign queue_room = queue_count + 4'(verify_count) < 4'(QUEUE);
+  assign held_close = held_write && (held_ready || (!held_queued && !held_verifying && !queue_room));
+  assign held_wait = held_write && ((held_queued && !held_ready) || (!held_queued && !held_verifying && queue_room));
+  assign head_close = blocked_head && (head_ready || (!head_queued && !head_verifying && !queue_room));
+  assign head_wait = blocked_head && ((head_queued && !head_ready) || (!head_queued && !head_verifying && queue_room));
+
+  // read turn after each batch
+  logic       read_turn;
+  logic [3:0] turn_reads;
+  logic       reads_held;
+
+  assign reads_held = read_count != 2'd0 || (read_offered && read_offered_seq != read_taken_seq);
+
   // close waits a cycle after a pop, so the registered count never includes a line that has left the queue.
-  // no high-water rule is needed, because allocation waits for room in the front end's ready queue and no
-  // more than about sixteen slots are ever live.
+  // a blocking line on its way to the write queue, or behind a line that is not ready, holds every rule.
   assign close = batch_count == 4'd0
               && !head_moved
               && ready_lines != 4'd0
-              && (held_write
-                  || blocked_head
+              && !block_wait
+              && (block_close
                   || limit_reached
                   || idle >= 5'(IDLE_LIMIT)
-                  || ready_lines == 4'(QUEUE));
+                  || (!read_turn && (high_sampled || ready_lines == 4'(QUEUE))));
 
   // command choice: the batch's writes, then its verify reads, with reads between batches
   logic issue_write;
@@ -294,6 +367,32 @@ module wve_sched (
                    && read_count != 2'd0
                    && return_credits != 3'd0
                    && !blocked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_turn <= 1'b0;
+      turn_reads <= '0;
+    end else if (close) begin
+      read_turn <= 1'b1;
+      turn_reads <= '0;
+    end else begin
+      if (turn_reads == 4'(PASS_LIMIT) || (batch_count == 4'd0 && !reads_held)) begin
+        read_turn <= 1'b0;
+      end
+      if (issue_read && read_turn) begin
+        turn_reads <= turn_reads + 4'd1;
+      end
+    end
+  end
+
+  // the idle timer holds while the head read waits only for a verify decision
+  logic idle_hold;
+
+  assign idle_hold = batch_count == 4'd0
+                  && read_count != 2'd0
+                  && verify_blocked
+                  && !rewrite_blocked
+                  && return_credits != 3'd0;
 
   // verify decision
   logic       decision_rewrite;
@@ -346,12 +445,18 @@ module wve_sched (
   always_ff @(posedge clk) begin
     if (rst) begin
       limit_reached <= 1'b0;
-      blocked <= 1'b0;
+      rewrite_blocked <= 1'b0;
+      verify_blocked <= 1'b0;
+      block_close <= 1'b0;
+      block_wait <= 1'b0;
       ready_lines <= '0;
       head_moved <= 1'b0;
     end else begin
       limit_reached <= pass_limit_hit;
-      blocked <= reads_blocked;
+      rewrite_blocked <= rewrite_limit_hit;
+      verify_blocked <= verify_limit_hit;
+      block_close <= held_close || head_close;
+      block_wait <= held_wait || head_wait;
       ready_lines <= ready_prefix;
       head_moved <= issue_verify;
     end
@@ -471,7 +576,7 @@ module wve_sched (
       return_credits <= return_credits - 3'(issue_read) + 3'(freed);
       since_write <= issue_write ? 5'd1 : (since_write == '1 ? since_write : since_write + 5'd1);
       since_read <= issue_verify || issue_read ? 5'd1 : (since_read == '1 ? since_read : since_read + 5'd1);
-      idle <= issue_verify || issue_read ? 5'd0 : (idle == '1 ? idle : idle + 5'd1);
+      idle <= issue_verify || issue_read ? 5'd0 : (idle == '1 || idle_hold ? idle : idle + 5'd1);
     end
   end
 

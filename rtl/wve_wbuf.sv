@@ -10,8 +10,16 @@ module wve_wbuf (
   output logic [5:0]   free_slot,
   input  logic         alloc,
   input  logic [27:0]  alloc_addr,
+  input  logic [7:0]   alloc_tag,
   input  logic [27:0]  query_addr,
   output logic         query_hit,
+  output logic [5:0]   query_slot,
+  output logic         high_water,
+
+  // table read by slot for the offer register (clk_fe)
+  input  logic [5:0]   table_slot,
+  output logic [27:0]  table_addr,
+  output logic [7:0]   table_tag,
 
   // line writes from the front end (clk_fe)
   input  logic         data_wen_low,
@@ -101,10 +109,13 @@ module wve_wbuf (
     end
   end
 
-  // live slots and their line addresses
+  // live slots with their line addresses and tags
   logic [63:0] live;
   logic [63:0] live_next;
+  logic [6:0]  live_count;
+  logic [6:0]  live_count_next;
   logic [27:0] address [64];
+  logic [7:0]  tag [64];
 
   always_comb begin
     live_next = live;
@@ -116,17 +127,24 @@ module wve_wbuf (
     end
   end
 
+  assign live_count_next = live_count + 7'(alloc) - 7'(retire);
+
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
       live <= '0;
+      live_count <= '0;
+      high_water <= 1'b0;
     end else begin
       live <= live_next;
+      live_count <= live_count_next;
+      high_water <= live_count_next >= 7'd48;
     end
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_address
     logic        address_clk;
     logic [27:0] stored;
+    logic [7:0]  stored_tag;
 
     wve_clock_gate u_gate (
       .clk     (clk_fe),
@@ -137,10 +155,15 @@ module wve_wbuf (
 
     always_ff @(posedge address_clk) begin
       stored <= alloc_addr;
+      stored_tag <= alloc_tag;
     end
 
     assign address[i] = stored;
+    assign tag[i] = stored_tag;
   end
+
+  assign table_addr = address[table_slot];
+  assign table_tag = tag[table_slot];
 
   // lowest free slot, from the next state so that it never repeats
   always_ff @(posedge clk_fe) begin
@@ -158,20 +181,27 @@ module wve_wbuf (
     end
   end
 
-  // address match against the live slots
+  // address match against the live slots; a line is live in one slot at most
   logic [63:0] match;
+  logic [5:0]  match_slot;
 
   always_comb begin
+    match_slot = '0;
     for (int i = 0; i < 64; i++) begin
       match[i] = live[i] && address[i] == query_addr;
+      if (match[i]) begin
+        match_slot = match_slot | 6'(i);
+      end
     end
   end
 
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
       query_hit <= 1'b0;
+      query_slot <= '0;
     end else begin
       query_hit <= |match;
+      query_slot <= match_slot;
     end
   end
 
