@@ -204,6 +204,17 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - severity
      - fix, or reason for none
      - covered by
+   * - DR-17
+     - The host holds write responses back and offers writes to distinct lines. The front end allocates a
+       slot only while its four-entry ready queue has room, and the scheduler takes at most eight lines, so
+       at most twelve slots are live. The lowest free slot is always taken, so slots 12 to 63 are never
+       allocated, and the 64-line write buffer of the requirements works as a twelve-line one.
+     - high
+     - Allocation waits only for a free slot and the encoder. Encoded lines wait in a 64-entry ready queue
+       of slot numbers on clk_fe, in age order, and their address and tag in the write buffer's table,
+       widened to 36 bits. The high-water rule (rule 3, 48 live slots) returns.
+     - ``full_buffer`` (64 lines live before fe_wr_ready stays low), ``high_slots`` (address matches,
+       reads and rewrites on lines in slots 48 to 63), not yet run
    * - DR-18
      - phy_sync, given the DFI ports' 667 ps on clk_ck's 833 ps period, leaves 166 ps, from which 25 ps of
        setup and 8 ps of hold uncertainty, 5% OCV, the register's setup and hold times and the corner
@@ -218,3 +229,85 @@ a row changes the design after RTL freeze, the change is named in the README's f
        constraints, and the README keeps the miss measured under 667 ps.
      - sign-off setup at SS and hold at FF in func on phy_sync's pin register, not yet run under the new
        budget
+   * - DR-19
+     - A sustained stream of writes to distinct lines fills the buffer faster than batches drain it, so 48
+       slots stay live. Rule 3 then closes a batch as soon as the previous one has issued its verify reads,
+       and a read of an untouched line never issues.
+     - high
+     - A read turn begins at every batch close. Until eight reads have issued, or the scheduler holds no
+       read, rules 3 and 6 close no batch. The idle timer of rule 5 holds while the head read waits only
+       for a verify decision, so that at READ_PASS_LIMIT 0 rule 5 does not cut the turn either.
+     - ``write_stream`` (read bound under a full buffer, rule 3 at the 48th live slot), reference model
+       (``flow``), not yet run on the RTL
+   * - DR-20
+     - With 64 live slots, a write held on the youngest live line, or a read waiting on it, keeps rules 1
+       and 2 closing batches, but the write queue takes lines oldest first, so the blocking line is written
+       after 63 older ones, about 2,300 clk_ck later. A read of another line behind the waiting read misses
+       its bound.
+     - medium
+     - Take-ahead. The blocking slot is sent to the scheduler ahead of the age order, no batch closes while
+       it is on its way and the write queue has room, and the batch that closes then holds it. When the write
+       queue is full, rules 1 and 2 close a batch to make room, and a rewrite is awaited until its mask is
+       written.
+     - ``blocked_youngest`` (held write and read to the youngest live line, in both orders, with a read of
+       an untouched line behind), reference model (``flow``), not yet run on the RTL
+   * - DR-21
+     - The interface bounds of 1,024 clk_dfi for a write and 512 for a read assume twelve live lines. A
+       write accepted into a full buffer has 63 older lines ahead of it, each needing a write and a verify
+       read, and its response comes after about 1,220 clk_dfi with no reads and 1,770 with reads taking
+       their turns. The 16 clk_dfi bound for a ready write holds only for the head of the write queue.
+     - medium
+     - The bounds are derived again for 64 live lines with the read turn and the take-ahead: 1,796 clk_dfi
+       for a write, 1,648 for a held write after the response it waits for, 238 for a read and 581 for a
+       read behind a waiting read, at READ_PASS_LIMIT 2 to 8. The 16 clk_dfi bound is stated for the head of
+       the write queue.
+     - ``full_buffer``, ``write_stream`` and ``blocked_youngest`` with the derived figures, not yet run;
+       reference model (``flow``) within every bound
+   * - DR-22
+     - The buffer is full under a write stream with a read stream, and one to five reads to distinct live
+       lines that are not yet in the scheduler are accepted together, followed by a read R of an untouched
+       line. Only the head read has a blocking slot, so each waiting read has its line taken ahead only
+       after the one before it has issued. In the reference model R returns beat 0 after 473, 677, 865,
+       1,053 and 1,147 clk_dfi at READ_PASS_LIMIT 8 (503 to 1,350 at 0), about one batch cycle more for each
+       waiting read, where the specification says that each takes one more line ahead of R. The interface
+       gives no bound for this case, although the six-entry read queue allows it.
+     - medium
+     - The specification's sentence under Throughput is replaced by a derivation of the added wait for
+       each further read that waits on a distinct live line (the model gives up to 204 clk_dfi at
+       READ_PASS_LIMIT 8 and 251 at 0), and the interface's latency table gets a row for a read behind
+       n such reads, n from 1 to 5. Left to the specification's author.
+     - ``blocked_youngest`` with five reads to distinct live lines ahead of a read of an untouched line, and
+       the same case in the reference model (``flow``) against the new row, not yet run
+   * - DR-23
+     - At READ_PASS_LIMIT 0 a batch of lines A and B issues B's verify read 8 clk_dfi after A's, 15 before
+       A's decision, and at 1 a batch of three lines issues two. A verify read is an ordinary read command
+       at the DFI, and the interface limited the read commands after a line's verify read without
+       excepting verify reads, so a testbench that counts DFI read commands fails every such batch. The
+       derivation of P(k, r) and the reference model count only reads from the read queue.
+     - low
+     - Fixed in the interface's table of outcomes, where the limit now counts read commands other than
+       verify reads.
+     - ``ordering`` at READ_PASS_LIMIT 0 and 1 with batches of two and three lines, not yet run
+   * - DR-24
+     - Sizing gives 56.5% utilization on the unchanged die of 129.20 x 167.96 um and, beside it, 132.4 x
+       172.12 um by the rule under Floorplan, without choosing. The flow computes the die from the
+       netlist's area by that rule, so the revised RTL gets the larger die, while Floorplan still gives the
+       old die, core and band widths. Keeping the old die fails the 54% starting utilization, which the
+       floorplan check holds.
+     - medium
+     - The die follows the rule at 132.4 x 172.12 um, with a core of 128.08 x 167.80 um (21,492 um2, 53.7% at
+       A of 11,550 um2) and bands of 20.05, 44.55, 35.64 and 27.84 um. Floorplan is updated with these figures,
+       and the clock tree and port figures of runs 12 to 17 are marked as measured on the old die. Left to
+       the specification's author.
+     - the floorplan check of utilization and die on the revised RTL's first placement, not yet run
+   * - DR-25
+     - A read of line A waits behind five reads, and a write to A is then accepted and held until the
+       read's command issues, up to 190 clk_dfi later. It is a held write, but the held write row of the
+       interface's latency table starts at the response of the write it waits for, which does not exist
+       here, and the row for a write that is not held excludes it. Its response time has no bound.
+     - low
+     - The interface's latency table gets a row for a write held behind an earlier read of its line, from
+       the clk_fe edge of its beat 1 to its fe_wrsp_valid, with the bound derived under Throughput (at most
+       190 plus 1,796 clk_dfi, less if the wait for the read's command is shown to overlap the wait for a
+       free slot). Left to the specification's author.
+     - ``ordering`` with a write to a line whose read waits behind five reads in a full buffer, not yet run
