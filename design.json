@@ -37,10 +37,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=sustained_reads", "+test=workload", "+test=mixed_traffic", "+test=error_counts",
-                 "+test=verify_fail", "+test=ordering", "+test=resets", "+test=phy_sync", "+test=ahb_registers",
-                 "+test=reset_limits", "+test=resets_together",
-                 "+test=batching"]
+    "plusargs": ["+test=sustained_reads,error_counts", "+test=workload", "+test=mixed_traffic", "+test=verify_fail",
+                 "+test=ordering", "+test=resets,phy_sync", "+test=ahb_registers", "+test=reset_limits,resets_together",
+                 "+test=batching", "+test=full_buffer", "+test=write_stream", "+test=blocked_youngest"]
   },
   "spec": "doc/specification.rst",
   "model": "model/wve_ref.py",

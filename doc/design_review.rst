@@ -213,8 +213,9 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - Allocation waits only for a free slot and the encoder. Encoded lines wait in a 64-entry ready queue
        of slot numbers on clk_fe, in age order, and their address and tag in the write buffer's table,
        widened to 36 bits. The high-water rule (rule 3, 48 live slots) returns.
-     - ``full_buffer`` (64 lines live before fe_wr_ready stays low), ``high_slots`` (address matches,
-       reads and rewrites on lines in slots 48 to 63), not yet run
+     - ``full_buffer`` (64 lines live before fe_wr_ready stays low, then a waiting read, a held write and a
+       rewrite on lines in slots 61 to 63, and the batch that the 48th live slot closes), fails on the
+       release 1.3 RTL, which accepts 13 lines
    * - DR-18
      - phy_sync, given the DFI ports' 667 ps on clk_ck's 833 ps period, leaves 166 ps, from which 25 ps of
        setup and 8 ps of hold uncertainty, 5% OCV, the register's setup and hold times and the corner

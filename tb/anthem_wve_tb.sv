@@ -374,6 +374,8 @@ module anthem_wve_tb;
              scoreboard.longest_write, scoreboard.longest_read);
     $display("summary: %0d clk_ck cycles, %0d phase restarts, %0d channel resets, %0d dfi rewrites, most reads passing a pending rewrite %0d, %0d writes and reads of one line taken together",
              cycle_ck, phase_restarts, channel_resets, device.commands_rewrite, device.most_reads_passed, host.same_cycle_pairs);
+    if (scoreboard.table_bounds)
+      scoreboard.table_report();
     if (scoreboard.failures == 0 && run_done)
       $display("BENCH PASS");
     else
@@ -686,9 +688,17 @@ module anthem_wve_tb;
     end
   endtask
 
+  // a run that lists several tests powers up once, and each later test adds its own time to the watchdog
+  bit powered = 0;
+
   task automatic start(longint limit_ck, int init_delay = 30);
+    if (powered) begin
+      watchdog_ck = cycle_ck + limit_ck;
+      return;
+    end
     watchdog_ck = limit_ck;
     power_up(1, init_delay);
+    powered = 1;
   endtask
 
   task automatic test_sustained_reads();
@@ -1581,6 +1591,312 @@ module anthem_wve_tb;
              device.read_pass_observed[passed_before:device.read_pass_observed.size() - 1]);
   endtask
 
+  // release 2.0: a full write buffer, the high-water rule, and requests blocked on the youngest line
+
+  localparam int HIGH_WATER = 48;
+  localparam int IDLE_CLOSE_DFI = 16;
+  localparam int READ_TURN = 8;
+
+  bit used_line [logic [27:0]];
+
+  function automatic logic [27:0] fresh_line();
+    logic [27:0] line;
+    do
+      line = random_line();
+    while (used_line.exists(line));
+    used_line[line] = 1;
+    return line;
+  endfunction
+
+  // Lines accepted and not yet retired. The bench retires a line at its verify read command and the block
+  // some 30 clk_dfi later, and one accepted line may still wait in staging, so the block has at least this
+  // many live slots less one.
+  function automatic int live_lines();
+    return host.writes_accepted - scoreboard.responses_checked - scoreboard.expected_responses.size();
+  endfunction
+
+  always @(negedge clk_ck)
+    if (scoreboard.table_bounds && phase == 2'd0)
+      scoreboard.table_overdue();
+
+  // batches as the device model sees them begin
+  bit watch_high_water = 0;
+  bit watch_read_turn = 0;
+  int high_water_batches = 0;
+  int read_turns = 0;
+  int fewest_turn_reads = 1000;
+  int most_turn_reads = 0;
+  int most_live_at_batch = 0;
+
+  function automatic void batch_begins(int gap, int reads);
+    int live;
+    live = live_lines();
+    if (live > most_live_at_batch)
+      most_live_at_batch = live;
+    // with no read at all, only the high-water rule closes a batch before the idle rule's 16 cycles
+    if (watch_high_water && live > HIGH_WATER) begin
+      high_water_batches++;
+      if (high_water_batches == 1)
+        $display("high water: first batch with %0d lines live began %0d clk_dfi cycles after the last read command", live, gap);
+      if (gap >= IDLE_CLOSE_DFI)
+        scoreboard.fail($sformatf("a batch with %0d lines live and no read waiting began %0d clk_dfi cycles after the last read command; at 48 live slots it closes once the verify reads have issued",
+                                  live, gap));
+    end
+    // reads waiting: every batch at the high-water mark follows a read turn of one to eight reads
+    if (watch_read_turn && live > HIGH_WATER && host.read_queue.size() > 4) begin
+      read_turns++;
+      if (reads < fewest_turn_reads)
+        fewest_turn_reads = reads;
+      if (reads > most_turn_reads)
+        most_turn_reads = reads;
+      if (reads < 1 || reads > READ_TURN)
+        scoreboard.fail($sformatf("a batch with %0d lines live began after %0d reads with reads waiting, expected a read turn of 1 to %0d",
+                                  live, reads, READ_TURN));
+    end
+  endfunction
+
+  task automatic wait_write_stop(int quiet_ck, longint limit_ck, string what);
+    longint begun;
+    longint quiet;
+    int beats;
+    begun = cycle_ck;
+    quiet = cycle_ck;
+    beats = 2 * host.writes_accepted + host.write_beat;
+    while (cycle_ck - quiet < quiet_ck) begin
+      @(negedge clk_ck);
+      if (2 * host.writes_accepted + host.write_beat != beats) begin
+        beats = 2 * host.writes_accepted + host.write_beat;
+        quiet = cycle_ck;
+      end
+      if (cycle_ck - begun > limit_ck)
+        give_up($sformatf("%s: write beats still taken after %0d clk_ck cycles", what, limit_ck));
+    end
+  endtask
+
+  task automatic wait_dfi_quiet(int quiet_dfi, longint limit_ck, string what);
+    longint begun;
+    begun = cycle_ck;
+    while (device.cycle - device.last_command < quiet_dfi || device.write_bursts.size() > 0 || device.read_bursts.size() > 0) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > limit_ck)
+        give_up($sformatf("%s: dfi commands still issued after %0d clk_ck cycles", what, limit_ck));
+    end
+  endtask
+
+  task automatic expect_write_ready_low(int count_ck, string what);
+    repeat (count_ck) begin
+      @(negedge clk_ck);
+      if (fe_wr_ready !== 1'b0) begin
+        scoreboard.fail($sformatf("fe_wr_ready %b %s", fe_wr_ready, what));
+        break;
+      end
+    end
+  endtask
+
+  // The next batch that closes, or the one after when eight lines are already in the scheduler. A batch that
+  // closed just before the request can still begin at the dfi after it, so up to three may begin.
+  function automatic void expect_taken_ahead(logic [27:0] line, int batches_before, int most, bit rewrite, string what);
+    int batch;
+    if (rewrite ? !device.rewrite_batch_of.exists(line) : !device.first_batch_of.exists(line)) begin
+      scoreboard.fail($sformatf("%s: line %07h was never %0s", what, line, rewrite ? "rewritten" : "written"));
+      return;
+    end
+    batch = (rewrite ? device.rewrite_batch_of[line] : device.first_batch_of[line]) - batches_before;
+    if (batch >= 1)
+      $display("%s: line %07h %0s in batch %0d after the request", what, line, rewrite ? "rewritten" : "written", batch);
+    if (batch < 1)
+      scoreboard.note($sformatf("%s: line %07h was already %0s before the request", what, line, rewrite ? "rewritten" : "written"));
+    else if (batch > most)
+      scoreboard.fail($sformatf("%s: line %07h %0s in batch %0d after the request, expected within %0d", what, line,
+                                rewrite ? "rewritten" : "written", batch, most));
+  endfunction
+
+  task automatic wait_rewrite_due(logic [27:0] line, longint limit_ck, string what);
+    longint begun;
+    begun = cycle_ck;
+    while (!device.rewrite_due(line)) begin
+      @(negedge clk_ck);
+      if (cycle_ck - begun > limit_ck)
+        give_up($sformatf("%s: line %07h did not fail its verify read within %0d clk_ck cycles", what, line, limit_ck));
+    end
+  endtask
+
+  // With dfi_init_complete low no line is written or retired while the buffer fills, and the lowest free slot
+  // is taken, so the k-th line accepted holds slot k. Lines 61, 62 and 63 then meet a waiting read, a held
+  // write and a rewrite. Interface, where requests meet: with all 64 slots live, one complete line waits in
+  // staging, so 65 lines are accepted before fe_wr_ready stays low.
+  task automatic test_full_buffer();
+    logic [27:0] lines [$];
+    logic [27:0] untouched [$];
+    int accepted;
+    int retired;
+    int batches;
+    int writes;
+    int reads;
+    start(150000, 1 << 30);
+    scoreboard.table_bounds = 1;
+    host.response_ready_percent = 0;
+    for (int i = 0; i < WRITE_SLOTS + RESPONSE_QUEUE + 1; i++)
+      lines.push_back(fresh_line());
+    for (int i = 0; i < 3; i++)
+      untouched.push_back(fresh_line());
+    foreach (lines[i])
+      if (i == WRITE_SLOTS - 1)
+        host.write_failing(lines[i], random_data(), random_meta(), failing_pattern());
+      else
+        void'(host.write(lines[i], random_data(), random_meta()));
+
+    // every slot live before initialization
+    wait_write_stop(1000, 20000, "filling the write buffer before initialization");
+    accepted = host.writes_accepted;
+    $display("full buffer: %0d of %0d writes to distinct lines accepted before dfi_init_complete", accepted, lines.size());
+    if (accepted != WRITE_SLOTS + 1)
+      give_up($sformatf("%0d writes to distinct lines accepted with nothing retired before fe_wr_ready stayed low, expected %0d: %0d live slots and one line in staging",
+                        accepted, WRITE_SLOTS + 1, WRITE_SLOTS));
+    expect_write_ready_low(1000, "with every slot live and a line in staging");
+
+    // a read returns, a read of slot 61's line waits with a read behind it, and responses stay held
+    host.read(untouched[0]);
+    host.read(lines[WRITE_SLOTS - 3]);
+    host.read(untouched[1]);
+    wait_accepted(accepted, 3);
+    batches = device.batch_count;
+    device.init_delay = device.cycle + 1;
+    wait_write_stop(1000, 30000, "the full buffer with write responses held back");
+    wait_dfi_quiet(500, 30000, "the full buffer with write responses held back");
+    retired = scoreboard.expected_responses.size();
+    $display("full buffer with responses held back: %0d writes accepted, %0d retired, %0d live or in staging",
+             host.writes_accepted, retired, host.writes_accepted - retired);
+    if (host.writes_accepted - retired != WRITE_SLOTS + 1)
+      scoreboard.fail($sformatf("with write responses held back, %0d writes accepted and %0d retired before fe_wr_ready stayed low, expected %0d live slots and one line in staging",
+                                host.writes_accepted, retired, WRITE_SLOTS));
+    expect_write_ready_low(1000, "with write responses held back and every slot live");
+    if (host.reads_returned != 1)
+      scoreboard.fail($sformatf("with every slot live, %0d reads returned, expected the read of an untouched line alone",
+                                host.reads_returned));
+    expect_taken_ahead(lines[WRITE_SLOTS - 3], batches, 2, 0, $sformatf("slot %0d, a read waiting on it", WRITE_SLOTS - 3));
+
+    // a held write on slot 62's line, accepted once a slot frees, and responses taken again
+    writes = host.writes_accepted;
+    reads = host.reads_accepted;
+    void'(host.write(lines[WRITE_SLOTS - 2], random_data(), random_meta()));
+    host.response_ready_percent = 100;
+    wait_accepted(writes + 1, reads);
+    batches = device.batch_count;
+
+    // a held write and a read on slot 63's line while its rewrite is pending
+    wait_rewrite_due(lines[WRITE_SLOTS - 1], 40000, $sformatf("slot %0d", WRITE_SLOTS - 1));
+    void'(host.write(lines[WRITE_SLOTS - 1], random_data(), random_meta()));
+    host.read(lines[WRITE_SLOTS - 1]);
+    expect_taken_ahead(lines[WRITE_SLOTS - 2], batches, 3, 0, $sformatf("slot %0d, a held write on it", WRITE_SLOTS - 2));
+    batches = device.batch_count;
+    wait_idle(40000, "the full buffer after write responses were taken again");
+    expect_taken_ahead(lines[WRITE_SLOTS - 1], batches, 3, 1, $sformatf("slot %0d, a held write and a read on its pending rewrite", WRITE_SLOTS - 1));
+    if (host.responses_returned != host.writes_accepted)
+      scoreboard.fail($sformatf("%0d write responses for %0d writes", host.responses_returned, host.writes_accepted));
+    reads = host.reads_returned;
+    foreach (lines[i])
+      host.read(lines[i]);
+    wait_idle(20000, "reading back the full buffer");
+    if (host.reads_returned - reads != lines.size())
+      scoreboard.fail($sformatf("%0d of %0d lines of the full buffer read back", host.reads_returned - reads, lines.size()));
+
+    // the high-water rule from idle, with no read, then the bounds under a full buffer; the failing line has
+    // retired, so every verify passes from here
+    scoreboard.write_errors_used = 0;
+    watch_high_water = 1;
+    for (int i = 0; i < 100; i++)
+      void'(host.write(fresh_line(), random_data(), random_meta()));
+    while (host.write_queue.size() > 20)
+      @(negedge clk_ck);
+    watch_high_water = 0;
+    if (high_water_batches == 0)
+      scoreboard.fail($sformatf("a write stream with no read never began a batch with more than %0d lines live (at most %0d)",
+                                HIGH_WATER, most_live_at_batch));
+    for (int i = 0; i < 16; i++)
+      host.read(fresh_line());
+    wait_idle(30000, "the write stream after the full buffer");
+    check_counters("after the full buffer");
+  endtask
+
+  // review row DR-19: writes to distinct lines at the front end's full rate with reads of untouched lines
+  task automatic test_write_stream();
+    start(100000);
+    scoreboard.table_bounds = 1;
+    watch_read_turn = 1;
+    for (int i = 0; i < 200; i++) begin
+      void'(host.write(fresh_line(), random_data(), random_meta()));
+      host.read(fresh_line());
+    end
+    wait_idle(80000, "the write stream with reads beside it");
+    $display("write stream: most lines live at a batch %0d, %0d read turns at the high-water mark of %0d to %0d reads",
+             most_live_at_batch, read_turns, fewest_turn_reads, most_turn_reads);
+    if (read_turns == 0)
+      scoreboard.fail($sformatf("the write stream never began a batch with more than %0d lines live while reads waited (at most %0d)",
+                                HIGH_WATER, most_live_at_batch));
+    check_counters("after the write stream");
+  endtask
+
+  // writes to distinct lines with no read until the buffer is full; the last of them is the youngest live line
+  task automatic fill_buffer(output logic [27:0] youngest);
+    longint begun;
+    begun = cycle_ck;
+    while (live_lines() < WRITE_SLOTS - 2) begin
+      if (host.write_queue.size() < 2) begin
+        youngest = fresh_line();
+        void'(host.write(youngest, random_data(), random_meta()));
+      end
+      @(negedge clk_ck);
+      if (cycle_ck - begun > 30000)
+        give_up($sformatf("a write stream with no read brought at most %0d lines live in %0d clk_ck cycles, the buffer holds %0d",
+                          most_live_at_batch, cycle_ck - begun, WRITE_SLOTS));
+    end
+    while (host.write_queue.size() > 0)
+      @(negedge clk_ck);
+  endtask
+
+  // review row DR-20: a held write and a read on the youngest live line of a full buffer, in either order, then
+  // reads of untouched lines behind them while writes keep the buffer full
+  task automatic blocked_youngest_case(bit read_first);
+    logic [27:0] youngest;
+    int writes;
+    int reads;
+    int batches;
+    fill_buffer(youngest);
+    writes = host.writes_accepted;
+    reads = host.reads_accepted;
+    batches = device.batch_count;
+    if (read_first) begin
+      host.read(youngest);
+      wait_accepted(writes, reads + 1);
+      void'(host.write(youngest, random_data(), random_meta()));
+      wait_accepted(writes + 1, reads + 1);
+    end
+    else begin
+      void'(host.write(youngest, random_data(), random_meta()));
+      wait_accepted(writes + 1, reads);
+      host.read(youngest);
+      wait_accepted(writes + 1, reads + 1);
+    end
+    for (int i = 0; i < 4; i++)
+      host.read(fresh_line());
+    for (int i = 0; i < 24; i++)
+      void'(host.write(fresh_line(), random_data(), random_meta()));
+    wait_idle(40000, $sformatf("a held write and a read on the youngest live line, %0s first", read_first ? "read" : "write"));
+    expect_taken_ahead(youngest, batches, 3, 0, $sformatf("youngest live line, %0s first", read_first ? "read" : "write"));
+  endtask
+
+  task automatic test_blocked_youngest();
+    start(150000);
+    scoreboard.table_bounds = 1;
+    blocked_youngest_case(0);
+    blocked_youngest_case(1);
+    if (scoreboard.table_count[scoreboard.ROW_HELD_WRITE] < 2 || scoreboard.table_count[scoreboard.ROW_READ_BEHIND] < 2)
+      scoreboard.fail($sformatf("%0d held writes and %0d reads behind a waiting read measured, expected 2 and at least 2",
+                                scoreboard.table_count[scoreboard.ROW_HELD_WRITE], scoreboard.table_count[scoreboard.ROW_READ_BEHIND]));
+    check_counters("after the blocked requests");
+  endtask
+
   task automatic test_batching();
     start(100000, 600);
     make_pool(64);
@@ -1603,6 +1919,8 @@ module anthem_wve_tb;
     check_counters("after the batching cases");
   endtask
 
+  string tests [$];
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1611,7 +1929,30 @@ module anthem_wve_tb;
     code_setup();
     code_self_test();
     $display("test %s seed %0d clk_ck period %0d ps", test_name, seed, $rtoi(period_ck * 1000.0));
-    case (test_name)
+    // +test= takes one name or several separated by commas, run in turn after one power-up, because sign-off
+    // runs at most twelve entries
+    tests.delete();
+    begin
+      string rest;
+      int comma;
+      rest = test_name;
+      do begin
+        comma = -1;
+        for (int k = 0; k < rest.len(); k++)
+          if (comma < 0 && rest[k] == ",")
+            comma = k;
+        tests.push_back(comma < 0 ? rest : rest.substr(0, comma - 1));
+        if (comma >= 0)
+          rest = rest.substr(comma + 1, rest.len() - 1);
+      end while (comma >= 0);
+    end
+    foreach (tests[i])
+      run_test(tests[i]);
+    run_done = 1;
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "sustained_reads": test_sustained_reads();
       "workload": test_workload();
       "mixed_traffic": test_mixed_traffic();
@@ -1624,9 +1965,11 @@ module anthem_wve_tb;
       "reset_limits": test_reset_limits();
       "resets_together": test_resets_together();
       "batching": test_batching();
-      default: scoreboard.fail({"unknown test ", test_name});
+      "full_buffer": test_full_buffer();
+      "write_stream": test_write_stream();
+      "blocked_youngest": test_blocked_youngest();
+      default: scoreboard.fail({"unknown test ", name});
     endcase
-    run_done = 1;
-  end
+  endtask
 
 endmodule

@@ -87,6 +87,11 @@ module wve_tb_device (
   int batch_writes = 0;
   int largest_batch = 0;
   int batch_sizes [$];
+  int batch_count = 0;
+  int plain_reads = 0;
+  int plain_reads_at_batch = 0;
+  int first_batch_of [logic [27:0]];
+  int rewrite_batch_of [logic [27:0]];
 
   // a missing key is never read: the simulator may add it, with a random default, before exists() is seen
   function automatic line_t read_value(logic [27:0] line);
@@ -123,6 +128,10 @@ module wve_tb_device (
     if (state.exists(line))
       return state[line];
     return IDLE;
+  endfunction
+
+  function automatic bit rewrite_due(logic [27:0] line);
+    return state_of(line) == REWRITE_DUE;
   endfunction
 
   function automatic void set_read_error(logic [27:0] line, line_t pattern);
@@ -185,6 +194,11 @@ module wve_tb_device (
       if (n + WRITE_DATA_FIRST < last_read + READ_DATA_FIRST + BURST + READ_TO_WRITE_IDLE)
         anthem_wve_tb.scoreboard.fail($sformatf("write data %0d cycles after read command, bus gap too short",
                                                 n + WRITE_DATA_FIRST - last_read));
+      if (batch_writes == 0) begin
+        batch_count++;
+        anthem_wve_tb.batch_begins(n - last_read, plain_reads - plain_reads_at_batch);
+        plain_reads_at_batch = plain_reads;
+      end
       commands_write++;
       batch_writes++;
       if (batch_writes > 8)
@@ -230,10 +244,12 @@ module wve_tb_device (
         end
         current[line] = w;
         attempts[line] = 0;
+        first_batch_of[line] = batch_count;
       end
       REWRITE_DUE: begin
         burst.rewrite = 1;
         commands_rewrite++;
+        rewrite_batch_of[line] = batch_count;
         anthem_wve_tb.scoreboard.count_rewrites++;
         attempts[line] = attempts[line] + 1;
         if (reads_passed.exists(line)) begin
@@ -360,6 +376,7 @@ module wve_tb_device (
         burst.data = d.received;
         anthem_wve_tb.scoreboard.read_issued(d);
         count_passing_read(n);
+        plain_reads++;
       end
       default: begin
         line_state_t now;

@@ -34,6 +34,8 @@ package wve_tb_pkg;
     int          accepted_id;
     longint      accepted_cycle;
     bit          waits;
+    bit          on_live;
+    int          row;
   } read_t;
 
   // a plain read as issued on the dfi

@@ -32,6 +32,31 @@ module wve_tb_scoreboard;
   longint longest_write = 0;
   longint longest_read = 0;
 
+  // the interface's latency bounds table, in clk_dfi cycles between clk_fe edges, at READ_PASS_LIMIT 2 to 8;
+  // a run that sets table_bounds checks these in place of the two figures above
+  localparam int ROW_WRITE = 0;
+  localparam int ROW_HELD_WRITE = 1;
+  localparam int ROW_READ = 2;
+  localparam int ROW_READ_BEHIND = 3;
+  // the host takes at once, so a response or read beat first offered at one clk_fe edge transfers at the next
+  localparam longint OFFER_CK = 4;
+
+  typedef struct {
+    logic [7:0] tag;
+    logic [7:0] after;
+  } held_write_t;
+
+  bit          table_bounds = 0;
+  longint      table_limit [4] = '{1796, 1648, 238, 581};
+  string       table_name [4] = '{"write", "held_write", "read", "read_behind_waiting_read"};
+  longint      table_worst [4] = '{default: -1};
+  int          table_count [4] = '{default: 0};
+  int          write_row [logic [7:0]];
+  longint      write_start [logic [7:0]];
+  held_write_t held_writes [$];
+  bit          write_late [logic [7:0]];
+  bit          read_late [logic [7:0]];
+
   int reads_checked = 0;
   int responses_checked = 0;
   int miscorrected = 0;
@@ -88,6 +113,24 @@ module wve_tb_scoreboard;
       w.due_cycle = anthem_wve_tb.cycle_ck + WRITE_BOUND_CK;
     if (outstanding(w.line) > 0)
       w.due_cycle = -1;
+    // a held write counts from the response of the write accepted before it on its line, also when a read of
+    // the line was accepted between them
+    if (table_bounds) begin
+      w.due_cycle = 0;
+      if (bounds_apply() && outstanding(w.line) > 0) begin
+        held_write_t held;
+        held.tag = w.tag;
+        held.after = 8'(last_accepted[w.line]);
+        held_writes.push_back(held);
+        table_blocked();
+        write_row[w.tag] = ROW_HELD_WRITE;
+        write_start[w.tag] = -1;
+      end
+      else if (bounds_apply() && !read_queued(w.line) && !blocking_pending()) begin
+        write_row[w.tag] = ROW_WRITE;
+        write_start[w.tag] = anthem_wve_tb.cycle_ck;
+      end
+    end
     writes_outstanding[w.line] = outstanding(w.line) + 1;
     w.codeword = encode(w.data, w.meta);
     pending_writes.push_back(w);
@@ -106,6 +149,19 @@ module wve_tb_scoreboard;
     r.accepted_cycle = anthem_wve_tb.cycle_ck;
     r.waits = !bounds_apply() || outstanding(line) > 0
               || (expected_reads.size() > 0 && expected_reads[$].waits);
+    r.on_live = outstanding(line) > 0;
+    r.row = -1;
+    if (table_bounds) begin
+      r.waits = 1;
+      if (r.on_live)
+        table_blocked();
+      else if (bounds_apply()) begin
+        r.row = blocking_pending() ? -1 : ROW_READ;
+        for (int i = issued_reads.size(); i < expected_reads.size(); i++)
+          if (expected_reads[i].on_live)
+            r.row = ROW_READ_BEHIND;
+      end
+    end
     expected_reads.push_back(r);
     if (anthem_wve_tb.device.verbose)
       $display("host: read tag %02h line %07h accepted", tag, line);
@@ -149,6 +205,8 @@ module wve_tb_scoreboard;
       if (anthem_wve_tb.cycle_ck - (r.due_cycle - WRITE_BOUND_CK) > longest_write)
         longest_write = anthem_wve_tb.cycle_ck - (r.due_cycle - WRITE_BOUND_CK);
     end
+    if (table_bounds)
+      table_response(r);
     last_response_cycle[r.line] = anthem_wve_tb.cycle_ck;
     if (tag !== r.tag || fail_flag !== r.fail)
       fail($sformatf("write response tag %02h fail %0d, expected tag %02h fail %0d (line %07h)",
@@ -172,6 +230,11 @@ module wve_tb_scoreboard;
     end
     d = issued_reads.pop_front();
     reads_checked++;
+    if (table_bounds && r.row >= 0 && bounds_apply())
+      table_measure(r.row, r.accepted_cycle, first_beat_cycle - OFFER_CK, read_late.exists(r.tag),
+                    $sformatf("read tag %02h of line %07h", r.tag, r.line));
+    if (read_late.exists(r.tag))
+      read_late.delete(r.tag);
     if (!r.waits && bounds_apply()) begin
       if (first_beat_cycle - r.accepted_cycle > READ_BOUND_CK)
         fail($sformatf("read tag %02h (line %07h) returned its first beat %0d clk_ck cycles after acceptance", tag, r.line,
@@ -231,6 +294,101 @@ module wve_tb_scoreboard;
     end
     else
       fail($sformatf("read tag %02h line %07h with %0d errors returned status %b", tag, r.line, errors, status));
+  endfunction
+
+  // a held write waiting for the response it counts from, or a read waiting on a live line
+  function automatic bit blocking_pending();
+    foreach (write_row[tag])
+      if (write_row[tag] == ROW_HELD_WRITE && write_start[tag] < 0)
+        return 1;
+    for (int i = issued_reads.size(); i < expected_reads.size(); i++)
+      if (expected_reads[i].on_live)
+        return 1;
+    return 0;
+  endfunction
+
+  // The table's rows hold while no other write is held and no other read waits on a live line, so a new
+  // blocked request takes the bound from every write and read already waiting, except the reads behind a
+  // waiting read, which that row names.
+  function automatic void table_blocked();
+    logic [7:0] waiting [$];
+    foreach (write_row[tag])
+      if (write_row[tag] == ROW_WRITE)
+        waiting.push_back(tag);
+    foreach (waiting[i]) begin
+      write_row.delete(waiting[i]);
+      write_start.delete(waiting[i]);
+    end
+    foreach (expected_reads[i])
+      if (expected_reads[i].row == ROW_READ) begin
+        read_t r;
+        r = expected_reads[i];
+        r.row = -1;
+        expected_reads[i] = r;
+      end
+  endfunction
+
+  function automatic void table_measure(int row, longint start_ck, longint rise_ck, bit reported, string what);
+    longint cycles;
+    cycles = (rise_ck - start_ck) / 2;
+    table_count[row]++;
+    if (cycles > table_worst[row])
+      table_worst[row] = cycles;
+    if (cycles > table_limit[row] && !reported)
+      fail($sformatf("%s: %0d clk_dfi cycles, the interface bounds a %s at %0d", what, cycles, table_name[row],
+                     table_limit[row]));
+  endfunction
+
+  function automatic void table_response(response_t r);
+    longint rise;
+    rise = anthem_wve_tb.cycle_ck - OFFER_CK;
+    if (write_row.exists(r.tag)) begin
+      if (write_start[r.tag] >= 0 && bounds_apply())
+        table_measure(write_row[r.tag], write_start[r.tag], rise, write_late.exists(r.tag),
+                      $sformatf("write response tag %02h of line %07h", r.tag, r.line));
+      write_row.delete(r.tag);
+      write_start.delete(r.tag);
+    end
+    if (write_late.exists(r.tag))
+      write_late.delete(r.tag);
+    // the held write behind this one starts its count
+    foreach (held_writes[i])
+      if (held_writes[i].after == r.tag) begin
+        if (write_start.exists(held_writes[i].tag))
+          write_start[held_writes[i].tag] = rise;
+        held_writes.delete(i);
+        break;
+      end
+  endfunction
+
+  // a request well past its bound fails at once, rather than when the run gives up; the exact check is made
+  // when it completes, so this one leaves two clk_fe cycles for the completion to be taken
+  function automatic void table_overdue();
+    longint now;
+    now = anthem_wve_tb.cycle_ck - 3 * OFFER_CK;
+    foreach (write_start[tag])
+      if (write_start[tag] >= 0 && !write_late.exists(tag) && now - write_start[tag] > 2 * table_limit[write_row[tag]]) begin
+        write_late[tag] = 1;
+        fail($sformatf("write tag %02h: no response %0d clk_dfi cycles after its start, the interface bounds a %s at %0d",
+                       tag, (now - write_start[tag]) / 2, table_name[write_row[tag]], table_limit[write_row[tag]]));
+      end
+    foreach (expected_reads[i])
+      if (expected_reads[i].row >= 0 && !read_late.exists(expected_reads[i].tag)
+          && now - expected_reads[i].accepted_cycle > 2 * table_limit[expected_reads[i].row]) begin
+        read_late[expected_reads[i].tag] = 1;
+        fail($sformatf("read tag %02h of line %07h: no data %0d clk_dfi cycles after it transferred, the interface bounds a %s at %0d",
+                       expected_reads[i].tag, expected_reads[i].line, (now - expected_reads[i].accepted_cycle) / 2,
+                       table_name[expected_reads[i].row], table_limit[expected_reads[i].row]));
+      end
+  endfunction
+
+  function automatic void table_report();
+    for (int row = 0; row < 4; row++)
+      if (table_count[row] > 0)
+        $display("BOUND %s worst %0d of %0d clk_dfi over %0d", table_name[row], table_worst[row], table_limit[row],
+                 table_count[row]);
+      else
+        $display("BOUND %s none measured, bound %0d clk_dfi", table_name[row], table_limit[row]);
   endfunction
 
   // transfers caught by a channel reset are lost; the memory keeps what reached the dfi
