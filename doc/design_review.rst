@@ -263,3 +263,17 @@ a row changes the design after RTL freeze, the change is named in the README's f
        the write queue.
      - ``full_buffer``, ``write_stream`` and ``blocked_youngest`` with the derived figures, not yet run;
        reference model (``flow``) within every bound
+   * - DR-30
+     - A read waits on the youngest live line C while eight older lines fill the scheduler and C is still
+       encoded, so rule 2 closes a batch of them. The first two lines of that batch fail verify. Each
+       rewrite keeps its place in the write queue, and the first one's mask is written 10 clk_dfi cycles
+       after its decision, before the third decision frees a place 16 cycles after the first. The scheduler
+       is full without C again, and rule 2 closes a batch of that rewrite alone. C is written in the third
+       batch, where the interface document's outcome for a read or a held write on a line in any slot allows
+       the next batch or the one after. The latency bounds assume every verify passing and are not affected.
+     - low
+     - The outcome is to read that, when eight lines are already in the scheduler, the line is taken at the
+       first verify decision that frees a place, and each rewrite decided there before that delays it by one
+       batch. No change to the design.
+     - Murphi message model (``messages-rewrite-in-scheduler``), ``blocked_youngest`` with the first two
+       lines of the batch ahead of the blocking line failing their first verify, not yet run

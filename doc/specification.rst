@@ -819,26 +819,41 @@ brought to the scheduler as built. They are in ``model/murphi``, and ``make mode
 compiling each verifier with ``cc -O2 -mcx16``. A run fails on any error or a five-minute time-out. Idle fields
 are undefined when a slot or entry is freed, which keeps the state count down.
 
-Both models close batches by rules 1, 2, 4, 5 and 6 of release 1.3, with no high-water rule, and hold writes
-and reads by the ordering rules. They do not yet hold rule 3, the read turn, the take-ahead of a blocking slot
-or the hold of the idle timer of release 2.0, and they will be brought to them before the revised RTL. A head read that waits on a write still in staging is held, but it is not a blocked head for
-rule 2, so rule 5 issues the ready lines in that case. Reads passing a line are counted from its verify read
-command, and no read issues once READ_PASS_LIMIT have passed, until the decision retires the line or its
-rewrite's write command is issued. A verify read is issued only while the response queue has room for its
-outcome.
+Both models close batches by the six rules of release 2.0 and hold writes and reads by the ordering rules.
+A batch closed by any rule starts a read turn, and rules 3 and 6 wait for its end. A head read that waits on
+a write still in staging is held, but it is not a blocked head for rule 2, so rule 5 issues the ready lines
+in that case. Reads passing a line are counted from its verify read command, and no read issues once
+READ_PASS_LIMIT have passed, until the decision retires the line or its rewrite's write command is issued. A
+verify read is issued only while the response queue has room for its outcome.
+
+The models are scaled down together, so that requests still collide. The message model has 3 slots and 3
+lines, a high-water mark of 2 live slots, 2 places in the scheduler for the write queue and the verify reads
+in flight, batches of up to 2 lines, and a read turn of 1 read, the figure that also stands for the eight
+reads of rule 4. The ready queue holds one entry a slot, as in the RTL. The pipeline model keeps 2 slots,
+with the high-water mark at 2 and a read turn of 1. With a third slot and the writes to fill it, its state
+space does not fit in five minutes.
 
 Message model (``wve_messages.m``). Front end, write buffer, scheduler and device exchange messages through
 in-order queues, and each request is one whole-line step. A message that its receiver's state does not expect is
-an error. The model checks ownership (a slot has one owner, a line at most one live slot), data (a read returns
-the value of the last write accepted before it, as left by that write's last verify), order (read data in
-request order, write responses in order for each line), read passing (at most READ_PASS_LIMIT reads after a
-line's verify read, counted apart from the scheduler's own count), the response queue (a retirement never finds
-it full) and deadlock (every request completes, checked as a liveness property and by stuck states). The model
-has no time, so the idle timer of rule 5 may run out between any two steps, and a batch may close in any state
-in which a line is ready. Rules 1, 2, 4 and 6 add nothing to that and matter only in the runs without rule 5.
-The model covers two writes to one line followed by reads, the release of a held write and a waiting read at one
-retirement, a full return buffer with the host withholding read data until a write response, reads passing a
-verify read in flight, and a channel that goes idle with a ready write.
+an error. The model holds the ready queue in age order, the offer register, and the scheduler's write queue
+with the batch at its head. A slot is allocated when it is free and the encoder is idle. The front end loads
+a blocking slot into the offer register ahead of the age order and loads nothing while that slot is encoded,
+and no batch closes while the blocking slot is on its way and the scheduler has room, or waits in the write
+queue behind a line that is not ready. A rewrite keeps its place in the write queue from its decision and is
+ready at its mask write. The model checks ownership (a slot has one owner, a line at most one live slot),
+data (a read returns the value of the last write accepted before it, as left by that write's last verify),
+order (read data in request order, write responses in order for each line), read passing (at most
+READ_PASS_LIMIT reads after a line's verify read, counted apart from the scheduler's own count), the response
+queue (a retirement never finds it full) and deadlock (every request completes, checked as a liveness
+property and by stuck states). It also checks two outcomes of the interface document. A read that could issue
+is passed over by at most one batch closed by rules 3, 5 or 6 alone, and a line that blocks a held write or
+the head read is passed over by at most one batch before it is written, unless a rewrite holds a place in
+the scheduler. The model has no time, so the idle timer of rule 5 may run out in any state in which no read
+can issue, except while the head read waits only on verify reads at the pass limit. The model covers two
+writes to one line followed by reads, the release of a held write and a waiting read at one retirement, a
+full return buffer with the host withholding read data until a write response, reads passing a verify read
+in flight, a channel that goes idle with a ready write, all three slots live with a write waiting in staging,
+and a line blocking a read while older lines fill the scheduler.
 
 Pipeline model (``wve_pipeline.m``). One rule firing is one clk_dfi edge, and the clk_fe registers change on every
 second edge. The model holds the scheduler's write queue with the batch at its head, its verify reads in flight,
@@ -849,6 +864,10 @@ clk_fe event that follows its mask write. The idle timer counts clk_dfi cycles s
 read command, whether a line is ready or not, as the RTL's does. The model uses the DFI timing above in clk_dfi
 cycles. The scheduler sees front-end tables one cycle late through its crossing registers, and its pulses to the
 front end are held for a whole clk_fe cycle. It has only the stalls and bypasses stated in this specification.
+Rule 3 counts the live slots in the scheduler's copy of the slot table, a batch close starts a read turn, and
+the idle timer holds while the head read waits only on a verify read at the pass limit. With two slots both
+lines are always in the scheduler's reach, so the model has no ready queue order and no take-ahead, and runs
+without the read turn or the idle-timer hold do not fail at this size. The message model covers those.
 Besides the message model's checks, it checks that a slot read for a write or verify returns the codeword and
 mask in force, and that it comes at least a clk_fe cycle after the last macro write, because the macro has no
 write-to-read timing arc. It reads the macros one edge after the command, several cycles earlier than the write
@@ -859,8 +878,10 @@ Both models are cut down from the RTL as follows:
 ====================== ============================== =========================== ===========================
 item                   RTL                            message model               pipeline model
 ====================== ============================== =========================== ===========================
-lines, slots           2^28 lines, 64 slots           2 lines, 2 slots            2 lines, 2 slots
-requests               unbounded                      3 writes, 3 reads           2 writes, 2 reads
+lines, slots           2^28 lines, 64 slots           3 lines, 3 slots            2 lines, 2 slots
+requests               unbounded                      3 writes, 2 reads           2 writes, 2 reads
+high-water mark        48 live slots                  2                           2
+read turn              8 reads                        1                           1
 writes storing errors  any                            2                           1
 RETRY_LIMIT            0 to 3                         1                           1
 reads passing a line   8 for a waiting first write,   READ_PASS_LIMIT 1, first    FIRST_PASS_LIMIT 1,
@@ -871,8 +892,9 @@ read queue             4 in the front end, 2 in the   2                         
                        scheduler
 return buffer          7 lines                        1                           1
 response queue         8                              2                           2
-scheduler queues       ready queue 4 (64 in 2.0),     slot states, no order       write queue 2, verify
-                       write queue 8, verify reads 4                              reads 2, no ready queue
+scheduler queues       ready queue 64, write queue    ready queue 3, offer 1,     write queue 2, verify
+                       and verify reads 8 together,   write queue and verify      reads 2, no ready queue
+                       verify reads 4                 reads 2 together            or take-ahead
 line contents          576 bits, 64 rewrite groups    write number, pass or fail  write number, pass or
                                                                                   fail, mask as a rewrite
                                                                                   count
@@ -889,7 +911,7 @@ left out                                              resets, AHB, decoder,     
                                                       crossings                   crossing, decoder
 ====================== ============================== =========================== ===========================
 
-With ``make model`` at commit c27d5ee, on two threads:
+With ``make model`` at commit COMMIT_ID, on two threads:
 
 =========== ============ =======
 run         states       time
@@ -932,6 +954,22 @@ messages, verify read   Write A, then a second write A, held. The host takes no 
 without room for its    first write retires, and the second write A and a write B take the two slots
 outcome                 and pass their verify reads together. The third retirement finds both entries
                         of the response queue full.
+messages, no read turn  Write A, read C, write B. Two slots are live, so rule 3 closes a batch of A
+                        while the read of C could issue. A's write stores an error and its decision
+                        asks for a rewrite, and rule 3 closes the rewrite's batch before the read
+                        issues. Under a sustained write stream this repeats and the read never issues.
+messages, no idle-timer Write A, read C, write B, with READ_PASS_LIMIT 0. Rule 3 closes a batch of A,
+hold                    whose verify read then holds the read of C back. The read turn stops rule 3,
+                        but rule 5 closes a batch of B before A's decision, and the read is passed over
+                        a second time.
+messages, no take-ahead Writes A, B and C, then a read of C, which waits on C's slot, the youngest.
+                        In age order B is offered after A, so a batch of A closes while C is on its way
+                        and the scheduler has room, then a batch of B, and C is passed over twice.
+messages, rewrite in    Writes A, B and C, then a read of C. A and B fill the scheduler while C is
+the scheduler (DR-30)   encoded, so rule 2 closes a batch of both. A's write stores an error, and its
+                        rewrite keeps A's place, so the scheduler is full without C again and rule 2
+                        closes a batch of A before B's decision frees a place. C is passed over twice,
+                        which the interface document's outcome for a waiting read does not allow.
 pipeline, rewrite       Write A, whose first write stores an error, then read A. At cycle 59 the verify
 ready at its decision   decision asks for a rewrite, which joins the write queue ready. The head read
 (DR-4)                  waits on the live slot, so a batch closes at 61, and the rewrite is issued at
@@ -950,7 +988,10 @@ read                    the second read waits on it, issues only after the write
 ======================= =============================================================================
 
 Every one of these runs is part of ``make model``, which requires each to fail with its own message, so the
-models are seen to fail when a rule is broken. With every rule in place both models pass. The pipeline model
+models are seen to fail when a rule is broken. With every rule in place both models pass. The message model
+also passes with READ_PASS_LIMIT 0. Allocation that waits for room in a short ready queue, as in release 1.3,
+is not a run: at this size the scheduler holds two of the three lines, so every slot is still reached, and
+the fault of release 1.3 shows only at the full size. The pipeline model
 run with read passing counted from the decision passes, because its one return entry keeps the second read
 waiting until the rewrite has been issued, and it is not part of ``make model``.
 
@@ -976,6 +1017,14 @@ Decisions. Writing the models required these decisions, which the interface docu
 - Read passing is counted from the verify read command. Counted from the decision, reads that issue while the
   verify read is in flight are not counted, and more than READ_PASS_LIMIT reads can pass a line before its
   rewrite.
+- A read turn ends when its reads have issued, or when, after the batch's verify reads, the scheduler holds no
+  read that waits on nothing but its turn. A read waiting on a live slot ends the turn, because rule 2 takes
+  that case. A read that waits on the pass limit or on a return-buffer credit keeps the turn open.
+- The take-ahead's inhibition stops every closing rule, rules 4 and 5 included, while the blocking slot is on
+  its way. It is bounded by the encoder, two offers or a mask write.
+- A rewrite keeps its place among the scheduler's lines from its decision. A line that blocks a request and
+  waits outside a full scheduler is therefore passed over once more for each rewrite decided there before a
+  place frees (DR-30).
 
 Verification
 ------------

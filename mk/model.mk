@@ -19,6 +19,14 @@ model:
 	    "more reads passed a line after its verify read than the limit" COUNT_FROM_VERIFY=false
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-verify-without-room "retirement found the response queue full" \
 	    VERIFY_NEEDS_ROOM=false
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-no-read-turn "a waiting read was passed over by two batches" \
+	    READ_TURN=false
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-no-idle-hold "a waiting read was passed over by two batches" \
+	    IDLE_HOLD=false READ_PASS_LIMIT=0
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-no-take-ahead "a blocking line was passed over by two batches" \
+	    TAKE_AHEAD=false
+	$(MODEL_CHECK) $(MESSAGES) $(MODEL_DIR) messages-rewrite-in-scheduler "a blocking line was passed over by two batches" \
+	    REWRITE_DELAYS_TAKE_AHEAD=false
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline pass
 	$(MODEL_CHECK) $(PIPELINE) $(MODEL_DIR) pipeline-no-flag "slot read within a clk_fe cycle of its macro write" \
 	    READY_FROM_FLAG=false

@@ -1,15 +1,18 @@
 const
-  LINES: 2;
-  SLOTS: 2;
+  LINES: 3;
+  SLOTS: 3;
   QUEUE: 2;
   RETURN_ENTRIES: 1;
   RESPONSES: 2;
   WRITES: 3;
-  READS: 3;
+  READS: 2;
   ERRORS: 2;
   RETRY_LIMIT: 1;
   READ_PASS_LIMIT: 1;
   BATCH_MAX: 2;
+  SCHEDULER_LINES: 2;
+  HIGH_WATER: 2;
+  TURN_READS: 1;
   IN_FLIGHT: 3;
 
   -- switches for the runs that must fail
@@ -21,6 +24,10 @@ const
   HOST_WAITS_ANY_WRITE: false;
   COUNT_FROM_VERIFY: true;
   VERIFY_NEEDS_ROOM: true;
+  READ_TURN: true;
+  TAKE_AHEAD: true;
+  IDLE_HOLD: true;
+  REWRITE_DELAYS_TAKE_AHEAD: true;
 
 type
   Line: scalarset(LINES);
@@ -31,7 +38,7 @@ type
   Passed: 0..READ_PASS_LIMIT;
   Index: 0..7;
 
-  SlotState: enum {FREE, ENCODING, READY, BATCHED, WRITTEN, VERIFYING, DECIDED, RETIRING};
+  SlotState: enum {FREE, ENCODING, READY, OFFERED, QUEUED, WRITTEN, VERIFYING, DECIDED, RETIRING};
   Phase: enum {OPEN, WRITING, VERIFYING_BATCH};
   WriteState: enum {UNSENT, ACCEPTED, RETIRED, RESPONDED};
 
@@ -50,6 +57,12 @@ type
     passed: Passed;
     since_verify: Passed;
     fail: boolean;
+    skipped: 0..1;
+  end;
+
+  QueuedWrite: record
+    slot: Slot;
+    ready: boolean;
   end;
 
   QueuedRead: record
@@ -109,11 +122,24 @@ var
 
   -- write buffer and scheduler
   slots: array [Slot] of SlotEntry;
+  ready_queue: array [0..SLOTS-1] of Slot;
+  ready_queue_count: 0..SLOTS;
+  offer_full: boolean;
+  offer: Slot;
+  writes: array [0..SCHEDULER_LINES-1] of QueuedWrite;
+  write_count: 0..SCHEDULER_LINES;
+  batch_count: 0..BATCH_MAX;
+  write_index: 0..BATCH_MAX;
+  turn: boolean;
+  turn_reads: 0..TURN_READS;
   phase: Phase;
   sc_to_wb: array [0..SLOTS-1] of ScMessage;
   sc_to_wb_count: 0..SLOTS;
   wb_to_fe: array [0..SLOTS-1] of Slot;
   wb_to_fe_count: 0..SLOTS;
+
+  -- ghost: batches closed by rules 3, 5 or 6 alone while the head read could issue
+  read_skipped: 0..1;
 
   -- device and read data in flight
   memory: array [Line] of Content;
@@ -142,16 +168,58 @@ begin
   return n;
 end;
 
-function ready_count(): 0..SLOTS;
+function in_scheduler(s: Slot): boolean;
+begin
+  for i := 0 to SCHEDULER_LINES-1 do
+    if i < write_count then
+      if writes[i].slot = s then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function verifying_count(): 0..SLOTS;
 var n: 0..SLOTS;
 begin
   n := 0;
   for s: Slot do
-    if slots[s].state = READY then
+    if slots[s].state = VERIFYING then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+-- the write queue and the verify reads in flight share the scheduler's places
+function scheduler_full(): boolean;
+begin
+  return write_count + verifying_count() >= SCHEDULER_LINES;
+end;
+
+function ready_prefix(): 0..BATCH_MAX;
+var n: 0..BATCH_MAX;
+begin
+  n := 0;
+  for i := 0 to SCHEDULER_LINES-1 do
+    if i < write_count & n = i & n < BATCH_MAX then
+      if writes[i].ready then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function slot_of(l: Line): Slot;
+begin
+  for s: Slot do
+    if slots[s].state != FREE & slots[s].line = l then
+      return s;
+    end;
+  end;
+  error "no live slot for the line";
 end;
 
 function staging_held(): boolean;
@@ -219,27 +287,128 @@ begin
   return n < RESPONSES;
 end;
 
--- untimed, so the idle timer of rule 5 may run out in any state with a line ready
-function batch_must_close(): boolean;
+-- the head read is passed over only by the pass limit of verify reads in flight
+function head_waits_on_verify(): boolean;
+var on_verify: boolean;
 begin
-  if ready_count() = 0 then
+  if queue_count = 0 | head_waits() | return_count = RETURN_ENTRIES then
     return false;
   end;
-  if CLOSE_ON_HELD_WRITE & staging_full & live(staging_line) then
-    return true;
+  on_verify := false;
+  for s: Slot do
+    if slots[s].state != FREE & counted(s) & slots[s].passed = READ_PASS_LIMIT then
+      if slots[s].rewrite_pending then
+        return false;
+      end;
+      on_verify := true;
+    end;
   end;
-  if CLOSE_ON_HEAD_READ & head_blocked() then
-    return true;
+  return on_verify;
+end;
+
+function read_held(): boolean;
+begin
+  return queue_count > 0 & !head_waits();
+end;
+
+function in_turn(): boolean;
+begin
+  return READ_TURN & turn;
+end;
+
+function held_write_blocked(): boolean;
+begin
+  return staging_full & live(staging_line);
+end;
+
+-- take-ahead: 0 no batch may close, 1 rules 1 and 2 close a batch, 2 no say
+function blocking_rule(b: Slot): 0..2;
+begin
+  if !TAKE_AHEAD then
+    return 1;
   end;
+  for i := 0 to SCHEDULER_LINES-1 do
+    if i < write_count then
+      if writes[i].slot = b then
+        if i < ready_prefix() then
+          return 1;
+        end;
+        return 0;
+      end;
+    end;
+  end;
+  if slots[b].state = VERIFYING then
+    return 2;
+  end;
+  if scheduler_full() then
+    return 1;
+  end;
+  return 0;
+end;
+
+function close_held(): boolean;
+begin
+  return CLOSE_ON_HELD_WRITE & held_write_blocked() & blocking_rule(slot_of(staging_line)) = 1;
+end;
+
+function close_head(): boolean;
+begin
+  return CLOSE_ON_HEAD_READ & head_blocked() & blocking_rule(slot_of(queue[0].line)) = 1;
+end;
+
+function close_passed(): boolean;
+begin
   for s: Slot do
     if CLOSE_ON_PASSED & slots[s].state != FREE & slots[s].rewrite_pending & slots[s].passed = READ_PASS_LIMIT then
       return true;
     end;
   end;
-  if CLOSE_ON_IDLE then
-    return true;
+  return false;
+end;
+
+-- untimed, so the idle timer of rule 5 may run out whenever no read can issue
+function close_idle(): boolean;
+begin
+  return CLOSE_ON_IDLE & !read_can_issue() & !(IDLE_HOLD & head_waits_on_verify());
+end;
+
+function close_high_water(): boolean;
+begin
+  return occupied() >= HIGH_WATER & !in_turn();
+end;
+
+function close_full(): boolean;
+begin
+  return ready_prefix() >= BATCH_MAX & !in_turn();
+end;
+
+-- a rewrite keeps its place in the scheduler, so a blocking line outside may wait a batch more
+function rewrite_in_scheduler(): boolean;
+begin
+  for s: Slot do
+    if slots[s].state != FREE & slots[s].rewrite_pending then
+      return true;
+    end;
   end;
-  return ready_count() >= BATCH_MAX;
+  return false;
+end;
+
+function close_allowed(): boolean;
+begin
+  if phase != OPEN | ready_prefix() = 0 then
+    return false;
+  end;
+  if held_write_blocked() then
+    if blocking_rule(slot_of(staging_line)) = 0 then
+      return false;
+    end;
+  end;
+  if head_blocked() then
+    if blocking_rule(slot_of(queue[0].line)) = 0 then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 function all_done(): boolean;
@@ -318,6 +487,17 @@ begin
   for s: Slot do
     free_slot(s);
   end;
+  undefine ready_queue;
+  ready_queue_count := 0;
+  offer_full := false;
+  undefine offer;
+  undefine writes;
+  write_count := 0;
+  batch_count := 0;
+  write_index := 0;
+  turn := false;
+  turn_reads := 0;
+  read_skipped := 0;
   phase := OPEN;
   undefine sc_to_wb;
   sc_to_wb_count := 0;
@@ -331,7 +511,7 @@ end;
 
 ruleset l: Line do
   rule "host sends a write"
-    writes_sent < WRITES & !staging_full & occupied() < SLOTS
+    writes_sent < WRITES & !staging_full
   ==>
   begin
     writes_sent := writes_sent + 1;
@@ -430,6 +610,7 @@ end;
 ruleset s: Slot do
   rule "front end writes the staged line into a free slot"
     staging_full & slots[s].state = FREE & !staging_held()
+    & forall t: Slot do slots[t].state != ENCODING endforall
   ==>
   begin
     slots[s].state := ENCODING;
@@ -441,6 +622,7 @@ ruleset s: Slot do
     slots[s].passed := 0;
     slots[s].since_verify := 0;
     slots[s].fail := false;
+    slots[s].skipped := 0;
     staging_full := false;
     undefine staging_wid;
     undefine staging_line;
@@ -484,12 +666,74 @@ end;
 -- write buffer
 
 ruleset s: Slot do
-  rule "encoder or mask write done, ready flag set"
+  rule "encoder done, slot joins the ready queue"
     slots[s].state = ENCODING
   ==>
   begin
+    assert ready_queue_count < SLOTS "ready queue overflows";
     slots[s].state := READY;
+    ready_queue[ready_queue_count] := s;
+    ready_queue_count := ready_queue_count + 1;
   end;
+end;
+
+-- a blocking slot goes ahead of the age order, and nothing else is loaded while it is encoded
+function offer_choice(): 0..SLOTS;
+var b: Slot;
+begin
+  if TAKE_AHEAD then
+    for k := 0 to 1 do
+      if (k = 0 & held_write_blocked()) | (k = 1 & head_blocked()) then
+        if k = 0 then
+          b := slot_of(staging_line);
+        else
+          b := slot_of(queue[0].line);
+        end;
+        if slots[b].state = ENCODING then
+          return SLOTS;
+        end;
+        for i := 0 to SLOTS-1 do
+          if i < ready_queue_count then
+            if ready_queue[i] = b then
+              return i;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+rule "front end loads the offer register"
+  !offer_full & ready_queue_count > 0 & offer_choice() < SLOTS
+==>
+var c: 0..SLOTS;
+var i: Index;
+begin
+  c := offer_choice();
+  offer := ready_queue[c];
+  offer_full := true;
+  slots[offer].state := OFFERED;
+  i := c;
+  while i + 1 < ready_queue_count do
+    ready_queue[i] := ready_queue[i+1];
+    i := i + 1;
+  end;
+  undefine ready_queue[ready_queue_count-1];
+  ready_queue_count := ready_queue_count - 1;
+end;
+
+rule "scheduler takes the offer"
+  offer_full & !scheduler_full()
+==>
+begin
+  slots[offer].state := QUEUED;
+  writes[write_count].slot := offer;
+  writes[write_count].ready := true;
+  write_count := write_count + 1;
+  offer_full := false;
+  undefine offer;
 end;
 
 rule "write buffer takes a scheduler message"
@@ -499,16 +743,22 @@ var s: Slot;
 var i: Index;
 begin
   s := sc_to_wb[0].slot;
-  assert slots[s].state = DECIDED "scheduler message for a slot with no decision";
   if sc_to_wb[0].retire then
+    assert slots[s].state = DECIDED "scheduler message for a slot with no decision";
     slots[s].state := RETIRING;
     slots[s].fail := sc_to_wb[0].fail;
     assert wb_to_fe_count < SLOTS "write buffer to front end overflows";
     wb_to_fe[wb_to_fe_count] := s;
     wb_to_fe_count := wb_to_fe_count + 1;
   else
-    slots[s].state := ENCODING;
-    slots[s].rewrite := true;
+    assert slots[s].state = QUEUED "mask write for a slot the scheduler does not hold";
+    for j := 0 to SCHEDULER_LINES-1 do
+      if j < write_count then
+        if writes[j].slot = s then
+          writes[j].ready := true;
+        end;
+      end;
+    end;
   end;
   i := 0;
   while i + 1 < sc_to_wb_count do
@@ -522,25 +772,62 @@ end;
 -- scheduler
 
 rule "scheduler closes a batch"
-  phase = OPEN & batch_must_close()
+  close_allowed()
+  & (close_held() | close_head() | close_passed() | close_idle() | close_high_water() | close_full())
 ==>
-var n: 0..SLOTS;
+var n: 0..BATCH_MAX;
+var b: Slot;
+var counted_now: array [Slot] of boolean;
 begin
-  n := 0;
-  for s: Slot do
-    if slots[s].state = READY & n < BATCH_MAX then
-      slots[s].state := BATCHED;
-      n := n + 1;
+  n := ready_prefix();
+  for t: Slot do
+    counted_now[t] := false;
+  end;
+  if !(close_held() | close_head() | close_passed()) & read_held() & return_count < RETURN_ENTRIES then
+    assert read_skipped = 0 "a waiting read was passed over by two batches";
+    read_skipped := 1;
+  end;
+  for k := 0 to 1 do
+    if (k = 0 & held_write_blocked()) | (k = 1 & head_blocked()) then
+      if k = 0 then
+        b := slot_of(staging_line);
+      else
+        b := slot_of(queue[0].line);
+      end;
+      if slots[b].state != WRITTEN & slots[b].state != VERIFYING & slots[b].state != DECIDED
+         & slots[b].state != RETIRING
+         & !exists i: 0..BATCH_MAX-1 do i < n & writes[i].slot = b endexists
+         & !(REWRITE_DELAYS_TAKE_AHEAD & rewrite_in_scheduler()) & !counted_now[b] then
+        assert slots[b].skipped = 0 "a blocking line was passed over by two batches";
+        slots[b].skipped := 1;
+        counted_now[b] := true;
+      end;
     end;
+  end;
+  batch_count := n;
+  write_index := 0;
+  if READ_TURN then
+    turn := true;
+    turn_reads := 0;
   end;
   phase := WRITING;
 end;
 
-ruleset s: Slot; bad: boolean do
+rule "read turn ends with no read held"
+  turn & phase = OPEN & !read_held()
+==>
+begin
+  turn := false;
+  turn_reads := 0;
+end;
+
+ruleset bad: boolean do
   rule "scheduler issues a write"
-    phase = WRITING & slots[s].state = BATCHED & (!bad | errors_left > 0)
+    phase = WRITING & write_index < batch_count & (!bad | errors_left > 0)
   ==>
+  var s: Slot;
   begin
+    s := writes[write_index].slot;
     memory[slots[s].line].wid := slots[s].wid;
     memory[slots[s].line].bad := bad;
     if bad then
@@ -550,31 +837,44 @@ ruleset s: Slot; bad: boolean do
     slots[s].rewrite_pending := false;
     slots[s].passed := 0;
     slots[s].since_verify := 0;
+    slots[s].skipped := 0;
+    write_index := write_index + 1;
   end;
 end;
 
 rule "scheduler ends the write part of a batch"
-  phase = WRITING & forall s: Slot do slots[s].state != BATCHED endforall
+  phase = WRITING & write_index = batch_count
 ==>
 begin
   phase := VERIFYING_BATCH;
 end;
 
-ruleset s: Slot do
-  rule "scheduler issues a verify read"
-    phase = VERIFYING_BATCH & slots[s].state = WRITTEN & (response_room() | !VERIFY_NEEDS_ROOM)
-  ==>
-  begin
-    slots[s].state := VERIFYING;
-    slots[s].passed := 0;
-    slots[s].since_verify := 0;
-    push_dfi(true, slots[s].line);
-    dfi[dfi_count-1].slot := s;
+rule "scheduler issues a verify read"
+  phase = VERIFYING_BATCH & batch_count > 0 & (response_room() | !VERIFY_NEEDS_ROOM)
+==>
+var s: Slot;
+var i: Index;
+begin
+  s := writes[0].slot;
+  assert slots[s].state = WRITTEN "verify read of a line that was not written";
+  slots[s].state := VERIFYING;
+  slots[s].passed := 0;
+  slots[s].since_verify := 0;
+  push_dfi(true, slots[s].line);
+  dfi[dfi_count-1].slot := s;
+  i := 0;
+  while i + 1 < write_count do
+    writes[i] := writes[i+1];
+    i := i + 1;
   end;
+  undefine writes[write_count-1];
+  write_count := write_count - 1;
+  batch_count := batch_count - 1;
+  write_index := write_index - 1;
 end;
 
 rule "scheduler ends a batch"
-  phase = VERIFYING_BATCH & forall s: Slot do slots[s].state != WRITTEN endforall
+  phase = VERIFYING_BATCH & batch_count = 0
 ==>
 begin
   phase := OPEN;
@@ -594,6 +894,15 @@ begin
       if counted(s) & slots[s].passed < READ_PASS_LIMIT then
         slots[s].passed := slots[s].passed + 1;
       end;
+    end;
+  end;
+  read_skipped := 0;
+  if turn then
+    if turn_reads + 1 = TURN_READS then
+      turn := false;
+      turn_reads := 0;
+    else
+      turn_reads := turn_reads + 1;
     end;
   end;
   returns[return_count].rid := queue[0].rid;
@@ -627,6 +936,11 @@ begin
     elsif slots[s].attempts < RETRY_LIMIT then
       slots[s].attempts := slots[s].attempts + 1;
       slots[s].rewrite_pending := true;
+      slots[s].state := QUEUED;
+      assert write_count < SCHEDULER_LINES "rewrite finds the write queue full";
+      writes[write_count].slot := s;
+      writes[write_count].ready := false;
+      write_count := write_count + 1;
       if !COUNT_FROM_VERIFY then
         slots[s].passed := 0;
       end;
@@ -665,8 +979,8 @@ invariant "a line has at most one live slot"
     (s != t & slots[s].state != FREE & slots[t].state != FREE) -> slots[s].line != slots[t].line
   endforall endforall;
 
-invariant "slots wait in a batch only while it writes"
-  (phase = WRITING) | forall s: Slot do slots[s].state != BATCHED endforall;
+invariant "the batch is at the head of the write queue"
+  write_index <= batch_count & batch_count <= write_count & (phase = OPEN -> batch_count = 0);
 
 liveness "every request completes"
   all_done();

@@ -10,6 +10,8 @@ const
   RETRY_LIMIT: 1;
   FIRST_PASS_LIMIT: 1;
   READ_PASS_LIMIT: 1;
+  HIGH_WATER: 2;
+  TURN_READS: 1;
 
   -- DFI timing in clk_dfi cycles, as specified
   WRITE_SPACING: 8;
@@ -28,6 +30,8 @@ const
   CLOSE_ON_IDLE: true;
   HOLD_AFTER_READ: true;
   COUNT_FROM_VERIFY: true;
+  READ_TURN: true;
+  IDLE_HOLD: true;
 
 type
   Line: scalarset(LINES);
@@ -157,6 +161,9 @@ type
     since_write: WriteTimer;
     since_read: ReadTimer;
     since_issue: IdleTimer;
+    turn: boolean;
+    turn_reads: 0..TURN_READS;
+    read_skipped: 0..1;
     read_pending: boolean;
     read_slot: Slot;
     read_mask: Attempts;
@@ -310,18 +317,68 @@ begin
 end;
 
 -- closing rules are registered a cycle ahead, and wait a cycle after a verify read leaves the queue
+function live_count(s: State): Count;
+var n: Count;
+begin
+  n := 0;
+  for t: Slot do
+    if s.copy_live[t] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function head_can_issue(s: State): boolean;
+begin
+  return s.copy_head & !head_waits(s) & s.copy_return_room;
+end;
+
+function close_by_request(s: State): boolean;
+begin
+  return s.copy_held_on_live | head_on_live(s) | s.limit_reached;
+end;
+
 function batch_must_close(s: State): boolean;
 begin
   if s.batch_count != 0 | s.head_moved | s.ready_lines = 0 then
     return false;
   end;
-  if s.copy_held_on_live | head_on_live(s) | s.limit_reached then
+  if close_by_request(s) then
     return true;
   end;
   if CLOSE_ON_IDLE & s.since_issue >= IDLE_LIMIT then
     return true;
   end;
-  return s.ready_lines = QUEUE;
+  if READ_TURN & s.turn then
+    return false;
+  end;
+  return s.ready_lines = QUEUE | live_count(s) >= HIGH_WATER;
+end;
+
+-- the head read is held back only by verify reads in flight at the pass limit
+function head_waits_on_verify(s: State): boolean;
+var on_verify: boolean;
+begin
+  if !head_can_issue(s) then
+    return false;
+  end;
+  for i := 0 to QUEUE-1 do
+    if i < s.write_count & i >= s.write_index then
+      if s.writes[i].rewrite & s.writes[i].passed >= READ_PASS_LIMIT then
+        return false;
+      end;
+    end;
+  end;
+  on_verify := false;
+  for i := 0 to VERIFIES_IN_FLIGHT-1 do
+    if i < s.verify_count then
+      if s.verifies[i].passed >= READ_PASS_LIMIT then
+        on_verify := true;
+      end;
+    end;
+  end;
+  return on_verify;
 end;
 
 function staging_held(s: State): boolean;
@@ -419,6 +476,9 @@ begin
   st.since_write := WRITE_TO_READ;
   st.since_read := READ_TO_WRITE;
   st.since_issue := 0;
+  st.turn := false;
+  st.turn_reads := 0;
+  st.read_skipped := 0;
   st.read_pending := false;
   st.verify_count := 0;
   st.read_count := 0;
@@ -796,6 +856,17 @@ begin
   verified := false;
   if batch_must_close(st) then
     n.batch_count := st.ready_lines;
+    if !close_by_request(st) & head_can_issue(st) then
+      assert st.read_skipped = 0 "a waiting read was passed over by two batches";
+      n.read_skipped := 1;
+    end;
+    if READ_TURN then
+      n.turn := true;
+      n.turn_reads := 0;
+    end;
+  elsif st.turn & st.batch_count = 0 & !(st.copy_head & !head_waits(st)) then
+    n.turn := false;
+    n.turn_reads := 0;
   end;
   if st.write_index != st.batch_count then
     if write_allowed(st) then
@@ -846,6 +917,15 @@ begin
     n.issued_pending := true;
     n.issued_rid := st.copy_head_rid;
     issued := true;
+    n.read_skipped := 0;
+    if st.turn then
+      if st.turn_reads + 1 = TURN_READS then
+        n.turn := false;
+        n.turn_reads := 0;
+      else
+        n.turn_reads := st.turn_reads + 1;
+      end;
+    end;
 
     -- every queued line and verify read counts the read, a rewrite decided on this edge too
     for j := 0 to QUEUE-1 do
@@ -879,6 +959,8 @@ begin
   n.head_moved := verified;
   if issued | verified then
     n.since_issue := 0;
+  elsif IDLE_HOLD & head_waits_on_verify(st) then
+    n.since_issue := st.since_issue;
   elsif st.since_issue < IDLE_LIMIT then
     n.since_issue := st.since_issue + 1;
   end;
