@@ -911,17 +911,17 @@ left out                                              resets, AHB, decoder,     
                                                       crossings                   crossing, decoder
 ====================== ============================== =========================== ===========================
 
-With ``make model`` at commit COMMIT_ID, on two threads:
+With ``make model`` at commit 336cb64, on two threads:
 
 =========== ============ =======
 run         states       time
 =========== ============ =======
-messages    2,497,757    43 s
-pipeline    314,169      138 s
+messages    3,649,504    132 s
+pipeline    320,656      203 s
 =========== ============ =======
 
 Most of the pipeline model's time goes to proving liveness. The whole of ``make model``, with the runs below,
-takes six and a half minutes.
+takes 13 minutes, of which the pipeline run without rule 5 takes 177 s.
 
 Counterexamples. Each of these was found by a run with a rule removed or changed, and each is a testbench
 case. The verify read without room for its outcome is covered by the ``ordering`` run, which holds write
