@@ -102,7 +102,7 @@ hold-causes:
 	  { cat $(FLOW_BUILD)/objects/vars.tcl && echo "set env(CORNERS) $$corner"; } > $(FIGURES_BUILD)/$$session/vars.tcl || exit 1; \
 	  rm -f $(FIGURES_BUILD)/hold_causes_$${corner}_$$mode.txt; \
 	  FIGURES_CORNER=$$corner HOLD_CAUSE_MODE=$$mode HOLD_CAUSE_MARGIN=$(HOLD_CAUSE_MARGIN) \
-	    OBJECTS_DIR=$(abspath $(FIGURES_BUILD))/$$session FIGURES_ODB=$(abspath $(HOLD_CAUSE_ODB)) \
+	    OBJECTS_DIR=$(abspath $(FIGURES_BUILD))/$$session HOLD_CAUSE_ODB=$(abspath $(HOLD_CAUSE_ODB)) \
 	    $(FIGURES_OPENROAD) scripts/hold_causes.tcl > $(FIGURES_BUILD)/hold_causes_$$session.log 2>&1 & \
 	  eval pid_$${corner}_$$mode=$$!; \
 	done; \

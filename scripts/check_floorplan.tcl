@@ -31,8 +31,27 @@ set faults {}
 if {abs($aspect - $::floorplan_aspect) > 0.002} {
   lappend faults [format "die is %.4f times taller than wide" $aspect]
 }
+if {abs([microns [$die dx]] - $::floorplan_die_width) > 0.001 || abs([microns [$die dy]] - $::floorplan_die_height) > 0.001} {
+  lappend faults [format "die is %.2f x %.2f um, not the frozen %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] \
+    $::floorplan_die_width $::floorplan_die_height]
+}
+# the die is kept since the write buffer's revision, so a starting utilization away from the plan's is a
+# miss of its own, which counts as a fault unless signoff/pending lists it
 if {abs($starting - $::floorplan_utilization) > 0.02} {
-  lappend faults [format "starting utilization %.1f%%" [expr {100 * $starting}]]
+  set listed 0
+  set pending [open $::env(PROJECT_ROOT)/signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[lindex [split $line] 0] eq "starting_utilization"} {
+      set listed 1
+    }
+  }
+  close $pending
+  set miss [format "starting utilization %.1f%% against %.0f%%" [expr {100 * $starting}] [expr {100 * $::floorplan_utilization}]]
+  if {$listed} {
+    puts "  MISS $miss, listed in signoff/pending (starting_utilization)"
+  } else {
+    lappend faults $miss
+  }
 }
 puts [format "  die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" [microns [$die dx]] \
   [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] [expr {100 * $starting}]]

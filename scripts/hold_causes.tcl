@@ -5,7 +5,7 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 
 set corner $::env(FIGURES_CORNER)
 set mode $::env(HOLD_CAUSE_MODE)
-set odb $::env(FIGURES_ODB)
+set odb $::env(HOLD_CAUSE_ODB)
 if {![file exists $odb]} {
   puts "FAIL no database $odb"
   exit 1

@@ -14,6 +14,24 @@ colors, and a ruler at each band edge (DFI and clocking, codec, write buffer, fr
 DFI and the clock entry are on the west edge, the front end on the east, the pass-through rows along the north
 and south edges.
 
+## Toward release 2.0
+
+Release 2.0 is a new pass of the whole flow on a revised RTL. It is not yet through the flow, so the figures
+below are release 1.3's. What has changed so far:
+
+- The locked limits give phy_sync 333 ps outside the block, 40% of clk_ck's period, the share that the DFI
+  ports have of clk_dfi's. The earlier 667 ps, the DFI figure, left 166 ps of clk_ck's 833 ps period and no
+  buffer chain that met setup at SS and hold at FF (the miss of -31.7 ps below was measured under it). The
+  specification's port budgets and the integration notes carry the derivation, and the integration notes
+  state the budget as an obligation on the PHY.
+- The write buffer's flow control is revised after RTL freeze (the freeze note below), so that every one of
+  its 64 slots can be live (review rows DR-17 to DR-25 and DR-30, doc/design_review.rst).
+- The tree stage estimates clock wires from the layers that the routed trees lie on, and the clock gates'
+  trees are built finer (runs/18-tree-stage.rst). The global route still reads clk_fe later than the tree
+  stage where a clock net crosses a macro column, which the record names as the next step.
+- The ECO's last round sizes drivers only for pins over 320 ps, and gives no drive buffer weaker than its
+  driver.
+
 ## Release 1.3: not signed off
 
 Release 1.3 is the git tag `1.3`, made from run 17's database (runs/17-eco-clock-twin.rst): release 1.2's
@@ -116,7 +134,11 @@ for a reason from sign-off: commit 630da56 registers the key-equation solver's m
 ahead, since selecting it by update_phase in the same cycle left the discrepancy path 112 ps short of the
 period at the slow corner on run 10's routed database (4 ps short already at placement with ideal clocks).
 The solver still takes the same cycles, and reads stay at 16.0 clk_ck a line. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The second change, for release 2.0, is the write buffer's
+flow control (review row DR-17): allocation waited for room in a four-entry ready queue, so at most twelve of
+the 64 slots were ever live. Allocation now waits only for a free slot and the encoder, ready lines wait in a
+64-entry queue of slot numbers, and the high-water rule is back (the specification, Batching and ordering).
+The die stays at 129.20 x 167.96 um, the locked die_area_um2 goal.
 
 ## Targets and results
 
@@ -128,7 +150,7 @@ commit fbf72dc); the bench figures from the same run.
 |---|---|---|---|
 | sustained reads | at most 16 clk_ck a line | 16.0 | run 17, `signoff run` (bench `sustained_reads`) |
 | 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 17, `signoff run` (bench `workload`) |
-| verify turnaround | at most 8 clk_ck to the decision | 5 | run 17, `make verify-turnaround` |
+| verify turnaround | at most 12 clk_ck from the last read-back beat to the rewrite decision (requirement); the specification's own bound is 8 | 5 | run 17, `make verify-turnaround` |
 | cells | about 50,000 (ceiling 100,000) | 71,180 (7,341 hold buffers: 4,364 after the tree and 864 and 2,113 in the ECO's rounds; 129 slew buffers, 5 drive buffers, 49 delay stages and 27 clock twins of the ECO) | run 17 final, `make vt-mix` |
 | outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 66.0% of the core | run 17 final, `make utilization` |
 | clk_ck insertion, SS | at most 350 ps | 304 to 376 ps (missed, behind the ECO's delay stages) | run 17 final, `make clock-figures` |
