@@ -389,7 +389,8 @@ class WriteBufferFlow:
         if self.staged is None and self.host_writes and self.t >= self.next_accept \
                 and self.host_writes[0][0] <= self.t:
             start, line = self.host_writes.pop(0)
-            older = [id(r) for r in self.reads if r["line"] == line]
+            # held reads by reference, since the id of a read that has issued can be reused
+            older = [r for r in self.reads if r["line"] == line]
             self.staged = {"line": line, "accepted": self.t, "checked": self.t + FLOW_CHECK,
                            "older_reads": older, "held_since": None}
 
@@ -415,7 +416,7 @@ class WriteBufferFlow:
             if s["held_since"] is None:
                 s["held_since"] = self.t
             return
-        if any(id(r) in s["older_reads"] for r in self.reads):
+        if any(r is older for r in self.reads for older in s["older_reads"]):
             return
         used = {entry["slot"] for entry in self.live.values()}
         if len(used) == FLOW_SLOTS or self.t < self.next_alloc:
@@ -607,8 +608,13 @@ def flow_period(read_pass_limit):
 
 def flow_bounds(read_pass_limit):
     period, wait = flow_period(read_pass_limit)
+    # each further read waiting on a distinct live line adds two batches of at most six and five lines, or
+    # eight and five at READ_PASS_LIMIT 0
+    further = 259 if read_pass_limit == 0 else 212
     return {"write": 8 * period + 148, "held write": 8 * period, "read": 238 + wait,
-            "read behind a waiting read": 581 + wait}
+            "read behind a waiting read": 581 + wait,
+            "read behind three waiting reads": 581 + wait + 2 * further,
+            "write held behind a read": 190 + wait + 8 * period + 148}
 
 
 def flow_stream(count, base):
@@ -635,7 +641,7 @@ def flow_youngest(read_pass_limit, position, write_first):
     else:
         model.reads.append({"line": 7, "accepted": start, "arrives": start + FLOW_READ_TO_SCHEDULER,
                             "after_write": False})
-        model.staged["older_reads"] = [id(model.reads[-1])]
+        model.staged["older_reads"] = [model.reads[-1]]
         model.host_reads = [(start, 50)] + later
     return model.run(start + 3000)
 
@@ -644,6 +650,37 @@ def flow_held(read_pass_limit, position):
     writes = flow_stream(4000, 1000)
     writes[position:position] = [(0, 7), (0, 7)]
     return WriteBufferFlow(writes, flow_stream(4000, 100000), read_pass_limit).run(position * 40 + 4000)
+
+
+def flow_waiting_reads(read_pass_limit, position, count):
+    # under both streams, count reads of the youngest live lines not yet taken by the scheduler are accepted
+    # together, then a read of an untouched line (50)
+    model = WriteBufferFlow(flow_stream(4000, 1000), flow_stream(4000, 100000), read_pass_limit)
+    model.run(position * 40)
+    model.host_reads = []
+    while len(model.reads) > FLOW_READ_QUEUE - count - 1 or len(model.ready) < count:
+        model.step()
+    start = model.t
+    model.host_reads = [(start, line) for line in model.ready[-count:]] + [(start, 50)] + \
+        [(start + 1 + i, 300000 + i) for i in range(4000)]
+    model.run(start + 4000)
+    return [latency for latency, line in model.read_latency if line == 50]
+
+
+def flow_write_behind_read(read_pass_limit, position):
+    # under both streams, a read of an untouched line (60) is accepted behind five reads, and a write to that
+    # line right after it, held until the read issues
+    model = WriteBufferFlow(flow_stream(4000, 1000), flow_stream(4000, 100000), read_pass_limit)
+    model.run(position * 40)
+    model.host_reads = []
+    while len(model.reads) > FLOW_READ_QUEUE - 1:
+        model.step()
+    start = model.t
+    model.host_reads = [(start, 60)] + [(start + 1 + i, 300000 + i) for i in range(4000)]
+    model.step()
+    model.host_writes.insert(0, (model.t, 60))
+    model.run(start + 5000)
+    return [latency for latency, line in model.write_latency if line == 60]
 
 
 def flow_mix(lines, seed):
@@ -681,11 +718,15 @@ def flow_check(cycles, positions):
                 young = flow_youngest(limit, position, write_first)
                 behind = [l for l, line in young.read_latency if line == 50]
                 worst["read behind a waiting read"] = max([worst["read behind a waiting read"]] + behind)
+            behind = flow_waiting_reads(limit, position, 3)
+            worst["read behind three waiting reads"] = max([worst["read behind three waiting reads"]] + behind)
+            held = flow_write_behind_read(limit, position)
+            worst["write held behind a read"] = max([worst["write held behind a read"]] + held)
         print("READ_PASS_LIMIT %d" % limit)
         for name in bounds:
             over = worst[name] > bounds[name]
             failures += over
-            print("  %-28s worst %5d  bound %5d%s" % (name, worst[name], bounds[name], "  OVER" if over else ""))
+            print("  %-32s worst %5d  bound %5d%s" % (name, worst[name], bounds[name], "  OVER" if over else ""))
     mix = flow_mix(3000, 1)
     sizes = [size for time, rule, size in mix.batches]
     cycles_per_line = 2.0 * mix.t / 9000
