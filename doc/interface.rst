@@ -254,22 +254,27 @@ Latency bounds. The bounds below hold with the host taking responses and read da
 passing, with dfi_init_complete = 1, and while the request waits, with no write held and no read waiting on a
 live line other than those the row names. They are counted in clk_dfi cycles, two to a clk_fe cycle:
 
-=========================== ============================= ============================= ========
+=========================== ============================= ============================= =================
 request                     from the clk_fe edge at which to the clk_fe edge at which   clk_dfi
-=========================== ============================= ============================= ========
+=========================== ============================= ============================= =================
 write, not held             its beat 1 transfers          fe_wrsp_valid rises with its  1,796
                                                           tag
 held write                  fe_wrsp_valid rises for the   fe_wrsp_valid rises with its  1,648
                             write it waits for            own tag
+write held behind an        its beat 1 transfers          fe_wrsp_valid rises with its  1,986
+earlier read of its line                                  tag
 read of a line with no      the read transfers            fe_rdata_valid rises with     238
 live slot, with no read                                   its beat 0
 ahead of it waiting
-read behind a read that     the read transfers            fe_rdata_valid rises with     581
-waits on a live line                                      its beat 0
-=========================== ============================= ============================= ========
+read behind n reads that    the read transfers            fe_rdata_valid rises with     581 + 212 (n - 1)
+wait on distinct live                                     its beat 0
+lines, n from 1 to 3
+=========================== ============================= ============================= =================
 
-The figures are for READ_PASS_LIMIT from 2 to 8. At 1 the write bounds are 56 cycles longer and the read
-bounds 7, and at 0 they are 120 and 15 cycles longer.
+The figures are for READ_PASS_LIMIT from 2 to 8. At 1 the write bounds are 56 cycles longer, the write held
+behind a read 63 and the read bounds 7. At 0 they are 120, 135 and 15 cycles longer, and each waiting read
+after the first adds 259 cycles instead of 212. At most three reads that wait on live lines can be queued
+ahead of a read.
 
 A write at the head of the scheduler's write queue, with its line ready, is issued within 16 clk_dfi cycles,
 plus the DFI timing above, of the last read or verify read command, when no read can be issued, no read waits

@@ -121,7 +121,10 @@ in which they became ready. Because the encoder takes one line at a time, that i
 allocation, so the queue is in age order. Entries move up toward the head, so that an entry can be removed
 from any position in one clk_fe cycle. The front end's offer register holds one line, and it is loaded from
 the head unless a blocking slot is waiting (below). A line is offered once, and the scheduler takes one line
-about every three clk_fe cycles.
+about every three clk_fe cycles. The choice of a line and the load of the offer register take one clk_fe cycle
+from registers to registers: each registered blocking slot is compared with the 64 entries, an OR over the
+entries up to the match marks those that move up, and the chosen slot reads the line address and tag from the
+table, a 64-way multiplexer of 36 bits, into the offer register.
 
 ================================ ============================= ======== ====================================
 item                             width                         clock    held in
@@ -129,7 +132,9 @@ item                             width                         clock    held in
 ready queue                      64 x 6-bit slot, 7-bit count  clk_fe   front end
 line address and tag             64 x (28 + 8) bits            clk_fe   write buffer table, written at
                                                                         allocation
-live count and high-water flag   7 bits and 1 bit              clk_fe   write buffer
+live count and high-water flag   7 bits and 1 bit              clk_fe   write buffer, the flag sampled by
+                                                                        the scheduler at the start of
+                                                                        dfi_phase 1
 blocking slots (write_held,      2 x (1 + 6) bits              clk_fe   front end, sampled by the scheduler
 head_blocked)                                                           at the start of dfi_phase 1
 retry count                      2 bits a line                 clk_dfi  scheduler's write and verify queues
@@ -139,10 +144,14 @@ read turn                        1 bit and a 4-bit read count  clk_dfi  schedule
 Every signal in the table that crosses between clk_fe and clk_dfi follows the crossing rule under Clocking,
 like the offer it joins.
 
-Blocking slots. The address match of the write buffer returns the matching slot with the hit. A staged write
-that matches a live slot is held, and that slot is the held write's blocking slot. A read at the head of the
-read queue that matches a live slot waits, and that slot is the head read's blocking slot. A head read that
-waits on a write still in staging has no blocking slot.
+Blocking slots. The address match of the write buffer returns the matching slot with the hit. The query
+address is registered, and the 64 comparators and the encoding of the matching slot fit one clk_fe cycle into
+the hit and slot registers. A staged write that matches a live slot is held, and that slot is the held
+write's blocking slot. A read at the head of the read queue that matches a live slot waits, and that slot is
+the head read's blocking slot. A head read that waits on a write still in staging has no blocking slot. A
+staged write and each queued read keep the slot of their last match and are checked again until they miss,
+so for a few clk_fe cycles after a retirement a blocking slot can name a slot that is already free. The
+scheduler then holds its batches as for a line on its way, until the check misses.
 
 Lines in the write queue, first writes and rewrites alike, are issued in batches. A batch closes and is issued
 at once when any of these holds:
@@ -165,27 +174,36 @@ Take-ahead. Writes to different lines have no order between them, so the line th
 waiting head read is taken out of the age order and into the next batch:
 
 - The front end loads a blocking slot into the offer register next, ahead of the head of the ready queue, and
-  removes it from the queue. A line already in the offer register is taken first. While a blocking slot is
-  still being encoded, the front end loads no other line, so the scheduler keeps room for it.
+  removes it from the queue. A line already in the offer register is taken first. When both blocking slots
+  wait in the queue, the held write's goes first. While a blocking slot is still being encoded, the front end
+  loads no line other than the other blocking slot, so the scheduler keeps room for it.
 - While a blocking slot is neither in the write queue nor among the verify reads and the write queue has room,
   no batch closes. The blocking line reaches the write queue within two offers of its encoding.
 - When the write queue is full without it, rules 1 and 2 close a batch of the ready lines at the head to make
-  room, and the blocking line is taken at the first verify decision that frees a place.
+  room, and the blocking line is taken at the first verify decision that frees a place, or at the second when
+  another line was already waiting in the offer register.
 - While a blocking slot is in the write queue behind a line that is not ready, or is itself a rewrite whose
   mask is not yet written, no batch closes. The mask event marks a rewrite ready at most 10 clk_dfi cycles
   after its decision, and the batch that closes then holds the blocking line.
 - While the blocking slot is among the verify reads in flight, rules 1 and 2 do not apply, because the line is
   retired or queued as a rewrite at its decision.
 
+The scheduler compares each sampled blocking slot with the eight entries of its write queue and the four
+verify reads in flight and registers the outcome, so rules 1 and 2, and the hold of every rule above, act one
+clk_dfi cycle after the state that they test, as the other closing terms do.
+
 Read turn. A read turn begins when a batch closes. Until eight reads have issued after it, or until the
 scheduler holds no read once the batch's verify reads have issued, rules 3 and 6 do not close a batch. Rules
-1, 2, 4 and 5 still do. The turn counts to eight, the figure of rule 4, and not to READ_PASS_LIMIT, because a
-lower limit already holds reads behind verify reads in flight and would otherwise cut the turn to a read or
-two. Without the turn, a sustained stream of writes to distinct lines keeps 48 slots live, rule 3 closes a
-batch as soon as the last one has issued its verify reads, and no read issues.
+1, 2, 4 and 5 still do. A read is held when it is in the scheduler's read queue, or offered by the front end
+and not yet taken, so a head read that waits on a live slot ends the turn. The turn counts to eight, the
+figure of rule 4, and not to READ_PASS_LIMIT, because a lower limit already holds reads behind verify reads in
+flight and would otherwise cut the turn to a read or two. Without the turn, a sustained stream of writes to
+distinct lines keeps 48 slots live, rule 3 closes a batch as soon as the last one has issued its verify reads,
+and no read issues.
 
 Idle timer. The idle timer of rule 5 does not advance while the scheduler's head read waits only on a verify
-read in flight that READ_PASS_LIMIT reads have passed. The decision comes at most 23 clk_dfi cycles after the
+read in flight that READ_PASS_LIMIT reads have passed: no batch is open, a return-buffer credit is free and no
+rewrite in the write queue has reached the limit. The decision comes at most 23 clk_dfi cycles after the
 verify read command, so the hold is bounded. Without it, with READ_PASS_LIMIT at 0 and a sustained write
 stream, rule 5 closes each batch before the decisions free the reads.
 
@@ -211,9 +229,9 @@ puts into the next batch or, when the write queue is full, the one after it. A w
 for a free slot and then behind at most 63 older lines, which leave in batches of up to eight. A read waits
 for at most five reads ahead of it and one batch, because of the read turn. The figures are derived under
 Throughput and stated in the interface document. Release 1.3 allocated a slot only while its four-entry ready
-queue had room, so at most twelve slots were live and rule 3 could never fire. The bench's ordering run, which
-holds write responses back and counts the lines accepted before fe_wr_ready stays low, will be measured again
-on the revised design.
+queue had room, so at most twelve slots were live and rule 3 could never fire. The bench's ordering run holds
+write responses back and counts the lines accepted before fe_wr_ready stays low. It counted 21 of 80 on
+release 1.3 and counts 72 on the revised design, the eight lines whose responses wait and 64 live ones.
 
 Throughput
 ----------
@@ -309,22 +327,52 @@ cycles after B5's first write, and R issues 8 cycles later. The bound is 11 + 14
 which is 581 cycles, plus 7 or 15 at READ_PASS_LIMIT 1 or 0. The model's worst case is 507, with Y and the held
 write in the middle of their batches and B1 of five lines.
 
-Every one of these bounds assumes that, while the request waits, no other write is held and no other read
-waits on a live slot. Each such case takes one more line ahead of the waiting request.
+Reads behind several waiting reads. Only the head read has a blocking slot, so the line of a second waiting
+read is taken ahead only once the read before it has left the front end's queue, after its own line has
+retired. By then the next batch has closed, because a head read that waits ends the read turn, so the read
+ahead issues only after that batch's verify reads, and the second read's line goes into the batch after. Each
+further read that waits on a distinct live line therefore adds two batches. The first closes one read after
+the verify reads of the batch before, when at most two of them are undecided, so it holds at most six lines.
+The second closes as soon as the first has issued its verify reads, with three undecided, so it holds at most
+five. From the command of one such read to the next, the wait is
+
+    12 + P(6, 0) + 16 x 5 + 2 + 8 = 212 clk_dfi.
+
+With READ_PASS_LIMIT at 0 the read ahead issues only after the last decision of its batch, so the first batch
+finds every place free and holds eight lines, and the wait is 12 + P(8, 0) + 16 x 5 + 2 + 8 + 15 = 259. A read
+behind n reads that wait on distinct live lines is therefore issued within 581 + 212 (n - 1) cycles, and
+within 596 + 259 (n - 1) at READ_PASS_LIMIT 0. n is at most 3, because only the front end's four-entry read
+queue holds reads that wait on live lines: a read that the scheduler has taken matched no live slot, and a
+later write to its line is held until it issues. The reference model, whose one read queue of six lets n reach
+5, gives at most 204 cycles for each further read at READ_PASS_LIMIT 8 and 251 at 0.
+
+Write held behind a read. A write to a line whose earlier read is still queued is held in staging until that
+read's command issues, at most 190 cycles after the read was accepted (the read bound less the 48 cycles to
+beat 0), so at most 190 cycles after the write. It then waits as a write that is not held, and its response
+comes within 190 + 1,796 = 1,986 cycles of its beat 1, 63 more at READ_PASS_LIMIT 1 and 135 more at 0. No
+other write is accepted while it is held, so the buffer drains meanwhile, and the model's worst case is that
+of a write that is not held.
+
+Apart from these cases, every bound assumes that, while the request waits, no other write is held and no
+other read waits on a live slot.
 
 The reference model runs these cases at clk_dfi granularity with the delays above: a full buffer under a
 sustained write stream to distinct lines with a read stream, the held write with and without a read of its
-line, and both orders of a held write and a read to the youngest live line with a read of an untouched line
-behind. It prints the worst latencies against the bounds at READ_PASS_LIMIT 8, 1 and 0:
+line, both orders of a held write and a read to the youngest live line with a read of an untouched line
+behind, three reads of the youngest lines not yet in the scheduler with a read of an untouched line behind,
+and a write to a line whose read waits behind five reads. It prints the worst latencies against the bounds at
+READ_PASS_LIMIT 8, 1 and 0:
 
-=========================== ============== =========== =========== ===========
-case                        bound (8)      model (8)   model (1)   model (0)
-=========================== ============== =========== =========== ===========
-write                       1,796          1,768       1,831       1,903
-held write                  1,648          1,442       1,491       1,547
-read                        238            237         244         252
-read behind a waiting read  581            507         514         522
-=========================== ============== =========== =========== ===========
+=============================== ============== =========== =========== ===========
+case                            bound (8)      model (8)   model (1)   model (0)
+=============================== ============== =========== =========== ===========
+write                           1,796          1,768       1,831       1,903
+held write                      1,648          1,442       1,491       1,547
+read                            238            237         244         252
+read behind a waiting read      581            507         514         522
+read behind three waiting reads 1,005          739         753         848
+write held behind a read        1,986          1,768       1,831       1,774
+=============================== ============== =========== =========== ===========
 
 Read return buffer. A line of the buffer is reserved when the scheduler registers the read command, by taking
 one of its seven credits, and the credit returns when the front end frees the line. At N = 36:
@@ -696,17 +744,31 @@ tags in the write buffer's table, 64 x 8                                  512
 live count and high-water flag                                            8
 matched slot of the write buffer, staged write, four read                 48
 queue entries and the two blocking-slot registers
-scheduler samples of the blocking slots and high-water flag,              20
-read turn and its count, registered take-ahead terms
-total                                                           209       979
+scheduler samples of the blocking slots and high-water flag,              21
+read turn and its count, registered take-ahead terms, the
+idle timer's hold term
+total                                                           209       980
 =============================================================== ========= =========
 
-The block gains 770 flip-flops. At 0.36 um2 for each scan flop, with the ready queue's shift multiplexers,
-the 36-bit read of the table by slot and the 64 slot comparators, that is about 550 um2 of cells, an estimate
-until the revised RTL is synthesized. A, the area that the floorplan counts, rises from 11,000 to about 11,550
-um2. On the unchanged die of 129.20 x 167.96 um, whose core is 20,435 um2, the starting utilization becomes
-56.5%, against the 54% of the requirements and the 53.8% of release 1.3. Sized for 54% by the rule under
-Floorplan, the die would be 132.4 x 172.12 um.
+The block gains 771 flip-flops. Before synthesis the revision was estimated at about 550 um2 of cells. The
+flow's synthesis of the revised RTL gives:
+
+=============================== ================ ================
+figure                          release 1.3      revised RTL
+=============================== ================ ================
+cells, with the ten macros      59,615           67,962
+flip-flops                      14,361           15,132
+chip area                       10,969 um2       11,984 um2
+A, cells and macros             11,016 um2       12,031 um2
+=============================== ================ ================
+
+The flip-flops rise by the 771 counted, so no register was optimized away. The other 7,600 cells are mostly the
+36-bit read of the table by slot, a 64-way multiplexer for each bit, the comparison of both blocking slots
+with the 64 entries of the ready queue, and the queue's shift multiplexers, so the area grows by about twice
+the estimate. The die stays at 129.20 x 167.96 um (design review row DR-24), whose core is 20,435 um2, so the
+starting utilization from this first synthesis of the revised RTL is 58.9%, against the 54% of the
+requirements and the 53.9% of release 1.3 in the same flow. The rule under Floorplan would give 134.8 x
+175.24 um.
 
 A ready structure of per-slot flags was also counted. Flags with a rotating priority need only 70 registers,
 but the order is not age: a line allocated later into a slot between the pointer and a waiting line goes
