@@ -272,12 +272,15 @@ a row changes the design after RTL freeze, the change is named in the README's f
        waiting read, where the specification says that each takes one more line ahead of R. The interface
        gives no bound for this case, although the six-entry read queue allows it.
      - medium
-     - The specification's sentence under Throughput is replaced by a derivation of the added wait for
-       each further read that waits on a distinct live line (the model gives up to 204 clk_dfi at
-       READ_PASS_LIMIT 8 and 251 at 0), and the interface's latency table gets a row for a read behind
-       n such reads, n from 1 to 5. Left to the specification's author.
-     - ``blocked_youngest`` with five reads to distinct live lines ahead of a read of an untouched line, and
-       the same case in the reference model (``flow``) against the new row, not yet run
+     - The sentence under Throughput is replaced by a derivation: each further read that waits on a
+       distinct live line adds two batches of at most six and five lines, 212 clk_dfi (259 at
+       READ_PASS_LIMIT 0, with eight lines in the first), against the model's 204 and 251. The interface's
+       latency table gives 581 + 212 (n - 1) for a read behind n such reads. n is at most 3 in the design,
+       not 5, because only the front end's four-entry read queue holds reads that wait on live lines; the
+       model's one queue of six is what let it reach 5.
+     - ``blocked_youngest`` with three reads to distinct live lines ahead of a read of an untouched line,
+       not yet run; reference model (``flow``, three waiting reads) within the new row at READ_PASS_LIMIT
+       8, 1 and 0
    * - DR-23
      - At READ_PASS_LIMIT 0 a batch of lines A and B issues B's verify read 8 clk_dfi after A's, 15 before
        A's decision, and at 1 a batch of three lines issues two. A verify read is an ordinary read command
@@ -295,10 +298,9 @@ a row changes the design after RTL freeze, the change is named in the README's f
        old die, core and band widths. Keeping the old die fails the 54% starting utilization, which the
        floorplan check holds.
      - medium
-     - The die follows the rule at 132.4 x 172.12 um, with a core of 128.08 x 167.80 um (21,492 um2, 53.7% at
-       A of 11,550 um2) and bands of 20.05, 44.55, 35.64 and 27.84 um. Floorplan is updated with these figures,
-       and the clock tree and port figures of runs 12 to 17 are marked as measured on the old die. Left to
-       the specification's author.
+     - The die stays at 129.20 x 167.96 um, a locked goal, and the floorplan is unchanged. Sizing says so
+       and reports the starting utilization from the first synthesis of the revised RTL: 58.9%, with A of
+       12,031 um2 on the core of 20,435 um2, against the 54% of the requirements.
      - the floorplan check of utilization and die on the revised RTL's first placement, not yet run
    * - DR-25
      - A read of line A waits behind five reads, and a write to A is then accepted and held until the
@@ -306,8 +308,9 @@ a row changes the design after RTL freeze, the change is named in the README's f
        interface's latency table starts at the response of the write it waits for, which does not exist
        here, and the row for a write that is not held excludes it. Its response time has no bound.
      - low
-     - The interface's latency table gets a row for a write held behind an earlier read of its line, from
-       the clk_fe edge of its beat 1 to its fe_wrsp_valid, with the bound derived under Throughput (at most
-       190 plus 1,796 clk_dfi, less if the wait for the read's command is shown to overlap the wait for a
-       free slot). Left to the specification's author.
-     - ``ordering`` with a write to a line whose read waits behind five reads in a full buffer, not yet run
+     - The interface's latency table has a row for a write held behind an earlier read of its line, from
+       the clk_fe edge of its beat 1 to its fe_wrsp_valid: 1,986 clk_dfi, the 190 to the read's command
+       and the 1,796 of a write that is not held, derived under Throughput with no overlap claimed. The
+       reference model's worst case is 1,768, that of a write that is not held.
+     - ``ordering`` with a write to a line whose read waits behind five reads in a full buffer, not yet run;
+       reference model (``flow``) within the row at READ_PASS_LIMIT 8, 1 and 0

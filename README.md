@@ -116,7 +116,9 @@ for a reason from sign-off: commit 630da56 registers the key-equation solver's m
 ahead, since selecting it by update_phase in the same cycle left the discrepancy path 112 ps short of the
 period at the slow corner on run 10's routed database (4 ps short already at placement with ideal clocks).
 The solver still takes the same cycles, and reads stay at 16.0 clk_ck a line. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 2.0 changes the write buffer's flow control in the front
+end, the write buffer and the scheduler (commit 9c39b25) for design review row DR-17, so that all 64 slots
+can be live.
 
 ## Targets and results
 
