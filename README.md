@@ -135,7 +135,7 @@ ahead, since selecting it by update_phase in the same cycle left the discrepancy
 period at the slow corner on run 10's routed database (4 ps short already at placement with ideal clocks).
 The solver still takes the same cycles, and reads stay at 16.0 clk_ck a line. Later RTL changes need a
 reason from a report, a review or a failing test. The second change, for release 2.0, is the write buffer's
-flow control (review row DR-17): allocation waited for room in a four-entry ready queue, so at most twelve of
+flow control (commit 9c39b25, review row DR-17): allocation waited for room in a four-entry ready queue, so at most twelve of
 the 64 slots were ever live. Allocation now waits only for a free slot and the encoder, ready lines wait in a
 64-entry queue of slot numbers, and the high-water rule is back (the specification, Batching and ordering).
 The die stays at 129.20 x 167.96 um, the locked die_area_um2 goal.
