@@ -101,6 +101,29 @@ on both sides of a column. They exist because 2,100 clk_fe registers lie west of
 front-end line registers, 632 of the write buffer's address registers and 152 staging registers, placed
 beside the codec logic that they exchange data with.
 
+The revised RTL
+---------------
+
+The revised RTL's first placement (the flow of the pass at commit 9c39b25's RTL, ``make place``, ``make cts``
+and ``make grt``) took t3's settings. Its tree stage put clk_ck 25 ps earlier than on run 17's placement
+(279 to 317 ps), since the builder made one level fewer there, and clk_fe at 357 to 441 ps. The flow's global
+route, with its repair, read clk_fe at 389 to 521 ps (mean 453 against 409 at the tree stage): the free
+branch 33 ps later on average and the gated one 48 ps later. The largest single stage is the trunk from
+clk_fe's root buffer beside the mux at the west edge to the builder's first buffer at x = 81 um, 59 ps at
+the tree stage and 92 ps on the route, which ran it over the codec band on M4 and over the west column on M6.
+21 figures miss there, among them every crossing with clk_fe (clk_ck to clk_fe -157 to -114 ps).
+
+Two tree trials on that placement tried repeating the trunk:
+
+=====  =====================================  =================  =================  ==========
+trial  trunk                                  tree, clk_fe       route, clk_fe      misses
+=====  =====================================  =================  =================  ==========
+t7     unrepeated, 80 um                      357-441 (84)       399-551 (152)      16 / 17
+t6     three BUFx16f, one every 25 um         400-480 (80)       433-591 (158)      18 / 20
+=====  =====================================  =================  =================  ==========
+
+The repeaters added their own delay at both points and gained nothing on the route, so they were not kept.
+
 What was not done
 -----------------
 
