@@ -566,10 +566,15 @@ database, and the layer mix reads them within 4 ps on average (runs/18-tree-stag
 
 The figures against the targets are in runs/11-clock-trees.rst (run 11, with the trials that led to the
 present scripts) and the README. At the tree stage of run 11 every target but two is met: clk_fe's latest
-register is 3 ps over 420 ps, and 7 of the 20 macro clock pins lie up to 32 ps early or 18 ps late. The hold
-repair after the tree inserts about 4,400 buffers, most of them for the macros' write pins, which need about
-50 ps of hold at every corner in the macro's view, for the pass-through inputs, and for the crossings into
-clk_fe that the 80 ps skew allows.
+register is 3 ps over 420 ps, and 7 of the 20 macro clock pins lie up to 32 ps early or 18 ps late. Those
+figures were read with clock wires as M5, which the tree stage no longer uses. The hold repair after the
+tree inserts about 4,400 buffers (4,364 in run 17, 4,274 on the revised RTL's first placement).
+``make hold-causes`` sorts what each repair session finds by cause. In run 17 the largest causes at FF were
+the pass-through inputs (288 inputs, up to 37 ps short), scan inputs within a tree, the front-end inputs,
+the macros' inputs, which need about 50 ps of hold in their view, and the crossings into clk_fe that the
+80 ps skew allows (runs/18-tree-stage.rst). The port inputs lack their delay because the minimum input
+delay is zero from a reference register at the mean arrival and the derates apply to that register's clock
+and the capturing one apart, which no clock change removes.
 
 The routed trees come out later than the tree stage measured them. On the final databases of run 14 (flow
 at commit 8bc2016, two ECO rounds), run 15 (commit 6ba4554, two ECO rounds with a crossing step), run 16
