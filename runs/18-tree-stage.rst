@@ -124,6 +124,27 @@ t6     three BUFx16f, one every 25 um         400-480 (80)       433-591 (158)  
 
 The repeaters added their own delay at both points and gained nothing on the route, so they were not kept.
 
+Floorplan check and utilization
+-------------------------------
+
+The die is now the frozen 129.20 x 167.96 um rather than sized from the netlist (``flow/outline.tcl``). The
+revised RTL synthesizes to 11,984 um2 of cells against release 1.3's 10,969, so the starting utilization
+is 58.7% against the specification's 54%. The floorplan check holds the die to the frozen outline and counts
+a starting utilization more than two points away as a fault unless signoff/pending lists it
+(``starting_utilization``). On the revised RTL's placement, with the row:
+
+::
+
+    MISS starting utilization 58.7% against 54%, listed in signoff/pending (starting_utilization)
+    pass outline and utilization
+
+and on a copy of the checkout without the row:
+
+::
+
+    starting utilization 58.7% against 54%
+    FAIL outline and utilization (1)
+
 What was not done
 -----------------
 

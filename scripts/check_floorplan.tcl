@@ -1,4 +1,5 @@
 # holds a placed database and the flow's settings to the floorplan and scan targets
+set ::pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set odb $::env(FLOW_ODB)
 flow_load $odb [file rootname $odb].sdc
@@ -39,7 +40,7 @@ if {abs([microns [$die dx]] - $::floorplan_die_width) > 0.001 || abs([microns [$
 # miss of its own, which counts as a fault unless signoff/pending lists it
 if {abs($starting - $::floorplan_utilization) > 0.02} {
   set listed 0
-  set pending [open $::env(PROJECT_ROOT)/signoff/pending]
+  set pending [open $::pending_file]
   foreach line [split [read $pending] "\n"] {
     if {[lindex [split $line] 0] eq "starting_utilization"} {
       set listed 1
