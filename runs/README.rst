@@ -27,6 +27,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 16    sign-off run     -30.8       -0.03         +1.2        0         0      71,179 cells, 66.0%  `<16-eco-delay-stages.rst>`_
 17    sign-off run     -31.7       -0.03         -2.5        0         0      71,180 cells, 66.0%  `<17-eco-clock-twin.rst>`_
 18    clock tree       --          --            --          0         --     --                   `<18-tree-stage.rst>`_
+19    global route     -26.6       -1.70         --          0         --     76,283 cells, 70.5%  `<18-tree-stage.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -97,3 +98,8 @@ report is doc/crossing_report.rst.
 Run 18 is a set of tree trials on run 17's placed database, each tree built alone and routed globally
 without repair, with the clock figures at both points in its record; its overflow is that of those global
 routes. It also gives run 17's hold repair after the tree by cause.
+
+Run 19 is the revised RTL's first pass (release 2.0's write buffer, the pass at commit 9c39b25's RTL) through
+synthesis, placement, the tree with the settings of run 18 and the global route with its repair. Its WNS and
+TNS are the global route's repair figures at the slow corner (worst at scan_out[6]), and its clock figures
+are in run 18's record. It was not routed further.
