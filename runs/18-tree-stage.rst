@@ -124,6 +124,13 @@ t6     three BUFx16f, one every 25 um         400-480 (80)       433-591 (158)  
 
 The repeaters added their own delay at both points and gained nothing on the route, so they were not kept.
 
+A third trial, t8, routed t7's trees with the clock layers raised from M4 to M7 to M6 and M7 alone (the
+platform's MIN_CLK_ROUTING_LAYER), so that every trunk lies on the two layers of least resistance. clk_fe
+came out at 352 to 485 ps (mean 415, against t7's 471 and the tree stage's 409), the nearest of any trial to
+the tree stage, but clk_ck's latest register moved from 323 to 358 ps, its skew to 80 ps and clk_dfi's to
+87 ps, and 21 figures miss against t7's 17. The layer setting is not kept in the flow; it is the most
+promising lead for the trunks, together with the column crossings below.
+
 Floorplan check and utilization
 -------------------------------
 
