@@ -25,7 +25,13 @@ below are release 1.3's. What has changed so far:
   specification's port budgets and the integration notes carry the derivation, and the integration notes
   state the budget as an obligation on the PHY.
 - The write buffer's flow control is revised after RTL freeze (the freeze note below), so that every one of
-  its 64 slots can be live (review rows DR-17 to DR-25 and DR-30, doc/design_review.rst).
+  its 64 slots can be live (review rows DR-17 to DR-25 and DR-30, doc/design_review.rst). The specification,
+  the interface document, the reference model (`model/wve_ref.py flow`) and both Murphi models (`make
+  model`) were brought to the new rules before the RTL. The bench has three new runs for it (`full_buffer`,
+  `write_stream`, `blocked_youngest`), which check the interface's latency bounds for 64 live lines.
+- The revised RTL synthesizes to 67,962 cells and 11,984 um2 (release 1.3: 59,605 cells, 10,969 um2). The die
+  stays at 129.20 x 167.96 um, so the starting utilization is 58.7% against 54% (pending row
+  `starting_utilization`); 54% would need a die of about 134.8 x 175.2 um.
 - The tree stage estimates clock wires from the layers that the routed trees lie on, and the clock gates'
   trees are built finer (runs/18-tree-stage.rst). The global route still reads clk_fe later than the tree
   stage where a clock net crosses a macro column, which the record names as the next step.
@@ -234,11 +240,15 @@ grid, placement, clock trees, hold repair after the tree one corner and mode a s
 router violation, GDS, the hand-off views (the timing models' DFI and front-end arcs added against clk_ck),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
+Release 2.0's revised RTL has been through synthesis, placement, the tree and the global route once (run
+19) and has not been routed, so no sign-off run covers it yet; its clock figures at the global route miss
+21 of the specification's targets, clk_fe's most of all (runs/18-tree-stage.rst).
+
 Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 17 among
-them): hold at FF on one scan input that run 17's clock twin moved
+them): the starting utilization of the revised RTL, hold at FF on one scan input that run 17's clock twin moved
 (-2.5 ps), the ECO's access-point restart, the clock-tree targets that are not crossings (clk_ck's insertion, clk_dfi's skew, clk_fe's
-insertion and skew, the macro clock offsets), and the all-modules mutant bar, whose last reachable-looking
-survivor (write-buffer slot 57) no traffic can reach, since at most twelve slots are live. Closed by run 14:
+insertion and skew, the macro clock offsets), and the all-modules mutant bar (on the revised RTL slot 57's
+survivor is gone, since every slot is allocated). Closed by run 14:
 hold at SS and TT; by run 15: signal slew at FF; by run 16: hold at FF, signal slew, every crossing-report
 group and the front-end port window; by run 17: the clock-pin slew at TT; in the hand-off views on run 15: the timing models' DFI and front-end
 arcs, and the clock tree groups that a top read into every clk_ck arc a second time.
