@@ -234,7 +234,7 @@ Write channel. A line is two beats: beat 0 with fe_wr_last = 0, then beat 1 with
 metadata are taken with beat 0. fe_wr_ready can fall between the two beats. A write is accepted when its beat 1
 transfers. The block counts beats itself: a beat whose fe_wr_last disagrees with its position is taken at its
 position and counted in FRAME_ERRORS. fe_wr_ready is 0 while the block holds a complete line that has not yet
-taken a slot in the write buffer, and while every slot is in use.
+taken a slot in the write buffer. With every slot in use, one more line is accepted and waits for a slot.
 
 Write response channel. One response is returned for every accepted write, when its line is retired: after its
 last verify read has passed, or after the last allowed rewrite has failed. Responses come in the order of

@@ -231,7 +231,8 @@ for at most five reads ahead of it and one batch, because of the read turn. The 
 Throughput and stated in the interface document. Release 1.3 allocated a slot only while its four-entry ready
 queue had room, so at most twelve slots were live and rule 3 could never fire. The bench's ordering run holds
 write responses back and counts the lines accepted before fe_wr_ready stays low. It counted 21 of 80 on
-release 1.3 and counts 72 on the revised design, the eight lines whose responses wait and 64 live ones.
+release 1.3 and counts 73 on the revised design, the eight lines whose responses wait, 64 live ones and one
+in staging.
 
 Throughput
 ----------

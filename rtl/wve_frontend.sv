@@ -140,7 +140,7 @@ module wve_frontend (
   logic         encode_busy;
   logic         code_written;
 
-  assign fe_wr_ready = write_ready && free_valid && !chan_stop;
+  assign fe_wr_ready = write_ready && !chan_stop;
   assign write_accept = fe_wr_valid && fe_wr_ready;
   assign first_accept = write_accept && stage_state != STAGE_LOW;
   assign last_accept = write_accept && stage_state == STAGE_LOW;
