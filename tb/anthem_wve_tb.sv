@@ -1694,14 +1694,21 @@ module anthem_wve_tb;
   endtask
 
   // The next batch that closes, or the one after when eight lines are already in the scheduler. A batch that
-  // closed just before the request can still begin at the dfi after it, so up to three may begin.
+  // closed just before the request can still begin at the dfi after it, so up to three may begin. The line
+  // in the slot at the request is counted, by its first write from that batch on, and not the held write to
+  // the same line, which is written later.
   function automatic void expect_taken_ahead(logic [27:0] line, int batches_before, int most, bit rewrite, string what);
+    int batches [$];
     int batch;
-    if (rewrite ? !device.rewrite_batch_of.exists(line) : !device.first_batch_of.exists(line)) begin
+    if (rewrite ? !device.rewrite_batches_of.exists(line) : !device.first_batches_of.exists(line)) begin
       scoreboard.fail($sformatf("%s: line %07h was never %0s", what, line, rewrite ? "rewritten" : "written"));
       return;
     end
-    batch = (rewrite ? device.rewrite_batch_of[line] : device.first_batch_of[line]) - batches_before;
+    batches = rewrite ? device.rewrite_batches_of[line] : device.first_batches_of[line];
+    batch = batches[$] - batches_before;
+    foreach (batches[k])
+      if (batches[k] >= batches_before && batches[k] - batches_before < batch)
+        batch = batches[k] - batches_before;
     if (batch >= 1)
       $display("%s: line %07h %0s in batch %0d after the request", what, line, rewrite ? "rewritten" : "written", batch);
     if (batch < 1)

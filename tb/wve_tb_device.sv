@@ -90,8 +90,8 @@ module wve_tb_device (
   int batch_count = 0;
   int plain_reads = 0;
   int plain_reads_at_batch = 0;
-  int first_batch_of [logic [27:0]];
-  int rewrite_batch_of [logic [27:0]];
+  int first_batches_of [logic [27:0]][$];
+  int rewrite_batches_of [logic [27:0]][$];
 
   // a missing key is never read: the simulator may add it, with a random default, before exists() is seen
   function automatic line_t read_value(logic [27:0] line);
@@ -244,12 +244,12 @@ module wve_tb_device (
         end
         current[line] = w;
         attempts[line] = 0;
-        first_batch_of[line] = batch_count;
+        first_batches_of[line].push_back(batch_count);
       end
       REWRITE_DUE: begin
         burst.rewrite = 1;
         commands_rewrite++;
-        rewrite_batch_of[line] = batch_count;
+        rewrite_batches_of[line].push_back(batch_count);
         anthem_wve_tb.scoreboard.count_rewrites++;
         attempts[line] = attempts[line] + 1;
         if (reads_passed.exists(line)) begin
