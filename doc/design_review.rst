@@ -238,8 +238,8 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - A read turn begins at every batch close. Until eight reads have issued, or the scheduler holds no
        read, rules 3 and 6 close no batch. The idle timer of rule 5 holds while the head read waits only
        for a verify decision, so that at READ_PASS_LIMIT 0 rule 5 does not cut the turn either.
-     - ``write_stream`` (read bound under a full buffer, rule 3 at the 48th live slot), reference model
-       (``flow``), not yet run on the RTL
+     - ``write_stream`` (read bound under a full buffer, rule 3 at the 48th live slot), passes: 14 read turns
+       of eight reads at the high-water mark, reads within 230 of 238 clk_dfi; reference model (``flow``)
    * - DR-20
      - With 64 live slots, a write held on the youngest live line, or a read waiting on it, keeps rules 1
        and 2 closing batches, but the write queue takes lines oldest first, so the blocking line is written
@@ -251,7 +251,8 @@ a row changes the design after RTL freeze, the change is named in the README's f
        queue is full, rules 1 and 2 close a batch to make room, and a rewrite is awaited until its mask is
        written.
      - ``blocked_youngest`` (held write and read to the youngest live line, in both orders, with a read of
-       an untouched line behind), reference model (``flow``), not yet run on the RTL
+       an untouched line behind), passes: the line is written in the second batch after the request with
+       the write first and in the first with the read first; reference model (``flow``)
    * - DR-21
      - The interface bounds of 1,024 clk_dfi for a write and 512 for a read assume twelve live lines. A
        write accepted into a full buffer has 63 older lines ahead of it, each needing a write and a verify
@@ -262,8 +263,9 @@ a row changes the design after RTL freeze, the change is named in the README's f
        for a write, 1,648 for a held write after the response it waits for, 238 for a read and 581 for a
        read behind a waiting read, at READ_PASS_LIMIT 2 to 8. The 16 clk_dfi bound is stated for the head of
        the write queue.
-     - ``full_buffer``, ``write_stream`` and ``blocked_youngest`` with the derived figures, not yet run;
-       reference model (``flow``) within every bound
+     - ``write_stream`` and ``blocked_youngest`` pass within the derived figures (write 1,766 of 1,796,
+       held write 1,102 of 1,648, read 230 of 238, read behind a waiting read 562 of 581 clk_dfi);
+       ``full_buffer`` does not pass yet; reference model (``flow``) within every bound
    * - DR-22
      - The buffer is full under a write stream with a read stream, and one to five reads to distinct live
        lines that are not yet in the scheduler are accepted together, followed by a read R of an untouched
