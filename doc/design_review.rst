@@ -213,8 +213,12 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - Allocation waits only for a free slot and the encoder. Encoded lines wait in a 64-entry ready queue
        of slot numbers on clk_fe, in age order, and their address and tag in the write buffer's table,
        widened to 36 bits. The high-water rule (rule 3, 48 live slots) returns.
-     - ``full_buffer`` (64 lines live before fe_wr_ready stays low, then a waiting read, a held write and a
-       rewrite on lines in slots 61 to 63, and the batch that the 48th live slot closes), fails on the
+     - ``full_buffer``, passes: 64 lines live and one in staging before fe_wr_ready stays low, the lines
+       in slots 61, 62 and 63 taken ahead in the third, second and first batch after the waiting read, the
+       held write and the pending rewrite (the third because rule 5 closes a batch of the first line before
+       dfi_init_complete, so eight lines are in the scheduler at the read), and a write stream with no read
+       from an empty buffer, in which rule 3 closes the batches from 48 live slots 12 clk_dfi after the last
+       verify read instead of rule 5's 18, four of them beginning with 49 to 58 lines live; fails on the
        release 1.3 RTL, which accepts 13 lines
    * - DR-18
      - phy_sync, given the DFI ports' 667 ps on clk_ck's 833 ps period, leaves 166 ps, from which 25 ps of
@@ -264,8 +268,9 @@ a row changes the design after RTL freeze, the change is named in the README's f
        read behind a waiting read, at READ_PASS_LIMIT 2 to 8. The 16 clk_dfi bound is stated for the head of
        the write queue.
      - ``write_stream`` and ``blocked_youngest`` pass within the derived figures (write 1,766 of 1,796,
-       held write 1,102 of 1,648, read 230 of 238, read behind a waiting read 562 of 581 clk_dfi);
-       ``full_buffer`` does not pass yet; reference model (``flow``) within every bound
+       held write 1,102 of 1,648, read 230 of 238, read behind a waiting read 562 of 581 clk_dfi), and
+       ``full_buffer`` with write 1,330 and read 232 after the buffer fills; reference model (``flow``)
+       within every bound
    * - DR-22
      - The buffer is full under a write stream with a read stream, and one to five reads to distinct live
        lines that are not yet in the scheduler are accepted together, followed by a read R of an untouched

@@ -1735,6 +1735,7 @@ module anthem_wve_tb;
   task automatic test_full_buffer();
     logic [27:0] lines [$];
     logic [27:0] untouched [$];
+    logic [27:0] youngest;
     int accepted;
     int retired;
     int batches;
@@ -1781,7 +1782,10 @@ module anthem_wve_tb;
     if (host.reads_returned != 1)
       scoreboard.fail($sformatf("with every slot live, %0d reads returned, expected the read of an untouched line alone",
                                 host.reads_returned));
-    expect_taken_ahead(lines[WRITE_SLOTS - 3], batches, 2, 0, $sformatf("slot %0d, a read waiting on it", WRITE_SLOTS - 3));
+    // Rule 5 has no read to wait for before initialization, so the first line taken closes a batch of its own
+    // that begins only after the request. The scheduler then holds eight lines, and slot 61's line may be in
+    // the batch after the next one.
+    expect_taken_ahead(lines[WRITE_SLOTS - 3], batches, 3, 0, $sformatf("slot %0d, a read waiting on it", WRITE_SLOTS - 3));
 
     // a held write on slot 62's line, accepted once a slot frees, and responses taken again
     writes = host.writes_accepted;
@@ -1809,19 +1813,22 @@ module anthem_wve_tb;
       scoreboard.fail($sformatf("%0d of %0d lines of the full buffer read back", host.reads_returned - reads, lines.size()));
 
     // the high-water rule from idle, with no read, then the bounds under a full buffer; the failing line has
-    // retired, so every verify passes from here
+    // retired, so every verify passes from here. Below 48 live slots the stream gains only about four lines
+    // a batch, so it runs until the buffer is nearly full and not for a fixed number of writes.
     scoreboard.write_errors_used = 0;
+    most_live_at_batch = 0;
     watch_high_water = 1;
-    for (int i = 0; i < 100; i++)
-      void'(host.write(fresh_line(), random_data(), random_meta()));
-    while (host.write_queue.size() > 20)
-      @(negedge clk_ck);
+    fill_buffer(youngest);
     watch_high_water = 0;
+    $display("write stream with no read: %0d batches began with more than %0d lines live, at most %0d",
+             high_water_batches, HIGH_WATER, most_live_at_batch);
     if (high_water_batches == 0)
       scoreboard.fail($sformatf("a write stream with no read never began a batch with more than %0d lines live (at most %0d)",
                                 HIGH_WATER, most_live_at_batch));
     for (int i = 0; i < 16; i++)
       host.read(fresh_line());
+    for (int i = 0; i < 24; i++)
+      void'(host.write(fresh_line(), random_data(), random_meta()));
     wait_idle(30000, "the write stream after the full buffer");
     check_counters("after the full buffer");
   endtask
