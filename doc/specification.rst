@@ -1111,7 +1111,9 @@ timing, stores groups whose mask bit is 0, injects write and read errors, and ch
 with 1% of writes failing verify once, and the second run gives the activity for power. The macro has only a
 typical timing view, so it takes a 10% derate, and every figure that rests on it is an estimate.
 
-The runs are selected with ``+test=``. The four runs marked release 2.0 are not yet written:
+The runs are selected with ``+test=``, one name or several separated by commas, which run in turn after
+one power-up; sign-off takes at most twelve runs, so six of them go in pairs. The runs marked release 2.0
+check the revised write buffer and the interface's latency bounds for 64 live lines:
 
 ================= ===================================================================================
 run               contents
@@ -1128,8 +1130,8 @@ ahb_registers     registers, errors, first transfer after ahb_hresetn, AHB reset
 reset_limits      limits written twice, each domain reset alone, limits checked by behavior
 resets_together   both resets from traffic, rst_n falling in each clk_ck cycle of a clk_fe cycle
 full_buffer       release 2.0: write responses held back until 64 lines are live, fe_wr_ready low with
-                  one line in staging, then the write and read bounds under a full buffer
-high_slots        release 2.0: held writes, waiting reads and rewrites on lines in slots 48 to 63
+                  one line in staging; a waiting read, a held write and a rewrite on lines in slots 61 to
+                  63; batches begun at 48 live slots or more; the write and read bounds under a full buffer
 write_stream      release 2.0: sustained writes to distinct lines with a read stream, the read bound, rule
                   3 at 48 live slots and the read turn after it
 blocked_youngest  release 2.0: a held write and a read to the youngest live line in a full buffer, with a
