@@ -113,6 +113,23 @@ clk_fe's root buffer beside the mux at the west edge to the builder's first buff
 the tree stage and 92 ps on the route, which ran it over the codec band on M4 and over the west column on M6.
 21 figures miss there, among them every crossing with clk_fe (clk_ck to clk_fe -157 to -114 ps).
 
+Its hold repair after the tree inserted 4,274 buffers (2,266, 44, 1,886 and 78 in the slow-func, slow-shift,
+fast-func and fast-shift sessions). ``make hold-causes`` on its 4_1_setup.odb, at FF, the largest causes:
+
+=====================================  ==============  ==========  ==========  ===========
+cause                                  session         endpoints   worst (ps)  buffers
+=====================================  ==============  ==========  ==========  ===========
+scan inputs within clk_ck              FF, shift       779         104.0       1,025
+pass-through inputs (pt_in)            FF, func        288         36.5        869
+scan inputs within clk_fe              FF, func        564         33.7        771
+front-end inputs                       FF, func        480         30.9        725
+crossing clk_ck to clk_fe              FF, func        179         71.2        546
+crossing clk_dfi to clk_fe             FF, func        61          58.5        194
+macro inputs                           FF, func        126         20.8        148
+=====================================  ==============  ==========  ==========  ===========
+
+The crossings into clk_fe grew with clk_fe's lateness, and the macro inputs fell from 363 to 126.
+
 Two tree trials on that placement tried repeating the trunk:
 
 =====  =====================================  =================  =================  ==========

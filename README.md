@@ -234,7 +234,7 @@ the verify turnaround and the crossing report. Each is shown failing on a bad in
 ## Status
 
 Closed: the specification, interface and review documents (doc/), the protocol models, the reference model
-and its vectors, the whole RTL at full size (frozen), the self-checking testbench with seventeen runs, the
+and its vectors, the whole RTL at full size (frozen, with the write buffer revised for release 2.0), the self-checking testbench with fifteen runs in twelve entries, the
 constraints of both modes, scan insertion with 16 chains reordered after the clock tree, the floorplan, power
 grid, placement, clock trees, hold repair after the tree one corner and mode a session, routing with no
 router violation, GDS, the hand-off views (the timing models' DFI and front-end arcs added against clk_ck),
