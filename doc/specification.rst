@@ -148,10 +148,12 @@ Blocking slots. The address match of the write buffer returns the matching slot 
 address is registered, and the 64 comparators and the encoding of the matching slot fit one clk_fe cycle into
 the hit and slot registers. A staged write that matches a live slot is held, and that slot is the held
 write's blocking slot. A read at the head of the read queue that matches a live slot waits, and that slot is
-the head read's blocking slot. A head read that waits on a write still in staging has no blocking slot. A
-staged write and each queued read keep the slot of their last match and are checked again until they miss,
-so for a few clk_fe cycles after a retirement a blocking slot can name a slot that is already free. The
-scheduler then holds its batches as for a line on its way, until the check misses.
+the head read's blocking slot. The head read is the oldest read not yet issued, so the front end's head is
+the head read only while the scheduler's read queue is empty, and until then rule 2 and its hold below do not
+apply. A head read that waits on a write still in staging has no blocking slot. A staged write and each
+queued read keep the slot of their last match and are checked again until they miss, so for a few clk_fe
+cycles after a retirement a blocking slot can name a slot that is already free. The scheduler then holds its
+batches as for a line on its way, or closes one when the write queue is full, until the check misses.
 
 Lines in the write queue, first writes and rewrites alike, are issued in batches. A batch closes and is issued
 at once when any of these holds:

@@ -288,6 +288,7 @@ module wve_sched (
   logic queue_room;
   logic held_close;
   logic held_wait;
+  logic head_waits;
   logic head_close;
   logic head_wait;
   logic block_close;
@@ -325,8 +326,10 @@ module wve_sched (
   assign queue_room = queue_count + 4'(verify_count) < 4'(QUEUE);
   assign held_close = held_write && (held_ready || (!held_queued && !held_verifying && !queue_room));
   assign held_wait = held_write && ((held_queued && !held_ready) || (!held_queued && !held_verifying && queue_room));
-  assign head_close = blocked_head && (head_ready || (!head_queued && !head_verifying && !queue_room));
-  assign head_wait = blocked_head && ((head_queued && !head_ready) || (!head_queued && !head_verifying && queue_room));
+  // the front end's head is the head read only once the reads taken here have issued
+  assign head_waits = blocked_head && read_count == 2'd0;
+  assign head_close = head_waits && (head_ready || (!head_queued && !head_verifying && !queue_room));
+  assign head_wait = head_waits && ((head_queued && !head_ready) || (!head_queued && !head_verifying && queue_room));
 
   // read turn after each batch
   logic       read_turn;
