@@ -300,7 +300,7 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - medium
      - The die stays at 129.20 x 167.96 um, a locked goal, and the floorplan is unchanged. Sizing says so
        and reports the starting utilization from the first synthesis of the revised RTL: 58.9%, with A of
-       12,031 um2 on the core of 20,435 um2, against the 54% of the requirements.
+       12,025 um2 on the core of 20,435 um2, against the 54% of the requirements.
      - the floorplan check of utilization and die on the revised RTL's first placement, not yet run
    * - DR-25
      - A read of line A waits behind five reads, and a write to A is then accepted and held until the

@@ -758,13 +758,13 @@ flow's synthesis of the revised RTL gives:
 =============================== ================ ================
 figure                          release 1.3      revised RTL
 =============================== ================ ================
-cells, with the ten macros      59,615           67,962
+cells, with the ten macros      59,615           67,938
 flip-flops                      14,361           15,132
-chip area                       10,969 um2       11,984 um2
-A, cells and macros             11,016 um2       12,031 um2
+chip area                       10,969 um2       11,978 um2
+A, cells and macros             11,016 um2       12,025 um2
 =============================== ================ ================
 
-The flip-flops rise by the 771 counted, so no register was optimized away. The other 7,600 cells are mostly the
+The flip-flops rise by the 771 counted, so no register was optimized away. The other 7,550 cells are mostly the
 36-bit read of the table by slot, a 64-way multiplexer for each bit, the comparison of both blocking slots
 with the 64 entries of the ready queue, and the queue's shift multiplexers, so the area grows by about twice
 the estimate. The die stays at 129.20 x 167.96 um (design review row DR-24), whose core is 20,435 um2, so the
