@@ -148,10 +148,12 @@ Blocking slots. The address match of the write buffer returns the matching slot 
 address is registered, and the 64 comparators and the encoding of the matching slot fit one clk_fe cycle into
 the hit and slot registers. A staged write that matches a live slot is held, and that slot is the held
 write's blocking slot. A read at the head of the read queue that matches a live slot waits, and that slot is
-the head read's blocking slot. A head read that waits on a write still in staging has no blocking slot. A
-staged write and each queued read keep the slot of their last match and are checked again until they miss,
-so for a few clk_fe cycles after a retirement a blocking slot can name a slot that is already free. The
-scheduler then holds its batches as for a line on its way, until the check misses.
+the head read's blocking slot. The head read is the oldest read not yet issued, so the front end's head is
+the head read only while the scheduler's read queue is empty, and until then rule 2 and its hold below do not
+apply. A head read that waits on a write still in staging has no blocking slot. A staged write and each
+queued read keep the slot of their last match and are checked again until they miss, so for a few clk_fe
+cycles after a retirement a blocking slot can name a slot that is already free. The scheduler then holds its
+batches as for a line on its way, or closes one when the write queue is full, until the check misses.
 
 Lines in the write queue, first writes and rewrites alike, are issued in batches. A batch closes and is issued
 at once when any of these holds:
@@ -770,13 +772,13 @@ flow's synthesis of the revised RTL gives:
 =============================== ================ ================
 figure                          release 1.3      revised RTL
 =============================== ================ ================
-cells, with the ten macros      59,615           67,962
+cells, with the ten macros      59,615           67,938
 flip-flops                      14,361           15,132
-chip area                       10,969 um2       11,984 um2
-A, cells and macros             11,016 um2       12,031 um2
+chip area                       10,969 um2       11,978 um2
+A, cells and macros             11,016 um2       12,025 um2
 =============================== ================ ================
 
-The flip-flops rise by the 771 counted, so no register was optimized away. The other 7,600 cells are mostly the
+The flip-flops rise by the 771 counted, so no register was optimized away. The other 7,550 cells are mostly the
 36-bit read of the table by slot, a 64-way multiplexer for each bit, the comparison of both blocking slots
 with the 64 entries of the ready queue, and the queue's shift multiplexers, so the area grows by about twice
 the estimate. The die stays at 129.20 x 167.96 um (design review row DR-24), whose core is 20,435 um2, so the
