@@ -309,7 +309,8 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - The die stays at 129.20 x 167.96 um, a locked goal, and the floorplan is unchanged. Sizing says so
        and reports the starting utilization from the first synthesis of the revised RTL: 58.9%, with A of
        12,025 um2 on the core of 20,435 um2, against the 54% of the requirements.
-     - the floorplan check of utilization and die on the revised RTL's first placement, not yet run
+     - the floorplan check on run 19's placement, which holds the die to the frozen outline and gives 58.7%
+       of synthesized cell area, listed in signoff/pending as starting_utilization (runs/18-tree-stage.rst)
    * - DR-25
      - A read of line A waits behind five reads, and a write to A is then accepted and held until the
        read's command issues, up to 190 clk_dfi later. It is a held write, but the held write row of the
