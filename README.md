@@ -33,7 +33,11 @@ below are release 1.3's. What has changed so far:
   and the 2:1 mix at 23.78 clk_ck a line, coverage is 99.7% of lines and 99.8% of branches, and mutants are
   caught 23 of 30 (26 needed, pending row) and 17 of 20 in control logic. `make delayed-clock` gives 24 of 24
   delayed runs equal to their reference, and the four-state reset simulation of the synthesized netlist
-  passes. Equivalence needs the final database and has not been run on the revised RTL.
+  passes. Equivalence needs the final database and has not been run on the revised RTL. The runs of
+  release 1.3 still check its latency bounds of 1,024 clk_dfi for a write and 512 for a read, which they
+  meet; a copy of the bench that filled the buffer under them failed that write bound, so they are not
+  moved to the revised figures yet, and the resets run's longest read (248 clk_dfi) has not been sorted
+  into the revised table's cases.
 - The revised RTL synthesizes to 67,962 cells and 11,984 um2 (release 1.3: 59,605 cells, 10,969 um2). The die
   stays at 129.20 x 167.96 um, so the starting utilization is 58.7% against 54% (pending row
   `starting_utilization`); 54% would need a die of about 134.8 x 175.2 um.
