@@ -147,7 +147,8 @@ $(FLOW_RESULTS)/4_cts.odb: $$(call flow_stage,cts)
 # estimates read about 35 ps better than the extraction on run 10's worst path
 GRT_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=-200
 # the share of each routing layer held back, for the global route and the ECO's incremental route alike
-GRT_LAYER_ADJUSTMENT ?= 0.20
+# (flow/grt_pre.tcl)
+GRT_LAYER_ADJUSTMENT ?= 0.15
 FLOW_INPUTS_grt := flow/grt_pre.tcl
 FLOW_VARS_grt := GRT_MARGINS GRT_LAYER_ADJUSTMENT
 $(FLOW_RESULTS)/5_1_grt.odb: $$(call flow_stage,grt)
