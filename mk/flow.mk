@@ -149,10 +149,14 @@ GRT_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MAR
 # the share of each routing layer held back, for the global route and the ECO's incremental route alike
 # (flow/grt_pre.tcl)
 GRT_LAYER_ADJUSTMENT ?= 0.15
+# run 20 still left 30 edges one track over at 15%, all on one column of routing cells over the north end of the
+# west macro column (x = 72.4 to 73.5 um, y = 147 to 166 um), so the stage goes on past them and leaves them to
+# the detailed route, whose report lists whatever stays
+GRT_ARGS := -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 FLOW_INPUTS_grt := flow/grt_pre.tcl
-FLOW_VARS_grt := GRT_MARGINS GRT_LAYER_ADJUSTMENT
+FLOW_VARS_grt := GRT_MARGINS GRT_LAYER_ADJUSTMENT GRT_ARGS
 $(FLOW_RESULTS)/5_1_grt.odb: $$(call flow_stage,grt)
-	$(ORFS) do-5_1_grt $(GRT_MARGINS) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT)
+	$(ORFS) do-5_1_grt $(GRT_MARGINS) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)"
 
 # detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
 # passes, since run 8 spent its last hour and a half on four violations, and what is left is listed in
