@@ -8,11 +8,12 @@ ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
 <img src="doc/images/final.png" alt="final layout" width="360">
 
-The final layout of run 17 (`make picture-final` on 6_final.odb): standard cells in grey, the ten macros in
-two columns with the spine between them in the center-east band, the routed clock nets in their layers'
-colors, and a ruler at each band edge (DFI and clocking, codec, write buffer, front end from west to east).
-DFI and the clock entry are on the west edge, the front end on the east, the pass-through rows along the north
-and south edges.
+The final layout of run 17 (release 1.3; `make picture-final` on its 6_final.odb): standard cells in grey, the
+ten macros in purple in two columns with the spine between them, and the clock trunks (nets that drive clock
+buffers or gates; the leaf nets are left out) of clk_ck in green, clk_dfi in yellow and clk_fe in red. The
+bands are named at the foot, with a ruler at each band edge. DFI and the clock entry are on the west edge,
+the front end on the east, the pass-through rows along the north and south edges. doc/images/placed.png is
+the revised RTL's placement (run 20).
 
 ## Toward release 2.0
 
