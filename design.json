@@ -39,7 +39,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=sustained_reads,error_counts", "+test=workload", "+test=mixed_traffic", "+test=verify_fail",
                  "+test=ordering", "+test=resets,phy_sync", "+test=ahb_registers", "+test=reset_limits,resets_together",
-                 "+test=batching", "+test=full_buffer", "+test=write_stream", "+test=blocked_youngest"]
+                 "+test=batching", "+test=full_buffer", "+test=write_stream", "+test=blocked_youngest,held_on_verify"]
   },
   "spec": "doc/specification.rst",
   "model": "model/wve_ref.py",

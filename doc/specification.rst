@@ -1114,7 +1114,7 @@ with 1% of writes failing verify once, and the second run gives the activity for
 typical timing view, so it takes a 10% derate, and every figure that rests on it is an estimate.
 
 The runs are selected with ``+test=``, one name or several separated by commas, which run in turn after
-one power-up; sign-off takes at most twelve runs, so six of them go in pairs. The runs marked release 2.0
+one power-up; sign-off takes at most twelve runs, so eight of them go in pairs. The runs marked release 2.0
 check the revised write buffer and the interface's latency bounds for 64 live lines:
 
 ================= ===================================================================================
@@ -1138,6 +1138,9 @@ write_stream      release 2.0: sustained writes to distinct lines with a read st
                   3 at 48 live slots and the read turn after it
 blocked_youngest  release 2.0: a held write and a read to the youngest live line in a full buffer, with a
                   read of an untouched line behind, in both orders
+held_on_verify    a write held on a line whose verify read is in flight, with a ready write of another line
+                  behind it and no read: the interface's 16 clk_dfi for a ready write at the head of the
+                  write queue, since a blocking line among the verify reads holds no batch
 ================= ===================================================================================
 
 Unit benches cover the codec (``make codec-test``, the decoder at 24, 36 and 48 positions), the clock

@@ -1911,6 +1911,46 @@ module anthem_wve_tb;
     check_counters("after the blocked requests");
   endtask
 
+  // Interface, latency bounds: a ready write at the head of the write queue is issued within 16 clk_dfi of the
+  // last read or verify read command while no read can issue and no blocking line is on its way. A blocking
+  // line among the verify reads is not on its way, since its decision retires it or queues its rewrite. The
+  // closing rule acts a cycle after the state it tests and the command register is a cycle ahead of the port,
+  // so the write may come 18 cycles after that command.
+  localparam int READY_WRITE_DFI = IDLE_CLOSE_DFI + 2;
+
+  // write A, write B, then a second write A held on A's slot, with no read; B is taken after A's batch closed
+  task automatic held_on_verify_case(int spacing_ck);
+    logic [27:0] line;
+    logic [27:0] other;
+    int gap;
+    line = fresh_line();
+    other = fresh_line();
+    void'(host.write(line, random_data(), random_meta()));
+    void'(host.write(other, random_data(), random_meta()));
+    void'(host.write(line, random_data(), random_meta()));
+    wait_idle(8000, "a write held on a line in verify");
+    if (!device.first_batches_of.exists(other) || device.first_batches_of[line].size() < 2)
+      give_up($sformatf("lines %07h and %07h not both written", line, other));
+    if (device.first_batches_of[other][0] <= device.first_batches_of[line][0])
+      scoreboard.fail($sformatf("line %07h written in the batch of line %07h, so no write waited behind its verify read",
+                                other, line));
+    else begin
+      gap = device.first_write_at[other] - device.read_before_write[other];
+      $display("held write on a line in verify: write of another line %0d clk_dfi after the verify read", gap);
+      if (gap > READY_WRITE_DFI)
+        scoreboard.fail($sformatf("a ready write %0d clk_dfi cycles after the last verify read, with no read and the held write's line among the verify reads, expected at most %0d",
+                                  gap, READY_WRITE_DFI));
+    end
+    wait_ck(spacing_ck);
+  endtask
+
+  task automatic test_held_on_verify();
+    start(40000);
+    for (int i = 0; i < 8; i++)
+      held_on_verify_case(i);
+    check_counters("after the writes held on lines in verify");
+  endtask
+
   task automatic test_batching();
     start(100000, 600);
     make_pool(64);
@@ -1982,6 +2022,7 @@ module anthem_wve_tb;
       "full_buffer": test_full_buffer();
       "write_stream": test_write_stream();
       "blocked_youngest": test_blocked_youngest();
+      "held_on_verify": test_held_on_verify();
       default: scoreboard.fail({"unknown test ", name});
     endcase
   endtask

@@ -93,6 +93,10 @@ module wve_tb_device (
   int first_batches_of [logic [27:0]][$];
   int rewrite_batches_of [logic [27:0]][$];
 
+  // cycle of each line's latest first write command, and of the read or verify read command before it
+  int first_write_at [logic [27:0]];
+  int read_before_write [logic [27:0]];
+
   // a missing key is never read: the simulator may add it, with a random default, before exists() is seen
   function automatic line_t read_value(logic [27:0] line);
     if (stored.exists(line))
@@ -245,6 +249,8 @@ module wve_tb_device (
         current[line] = w;
         attempts[line] = 0;
         first_batches_of[line].push_back(batch_count);
+        first_write_at[line] = n;
+        read_before_write[line] = last_read;
       end
       REWRITE_DUE: begin
         burst.rewrite = 1;
