@@ -1114,8 +1114,11 @@ with 1% of writes failing verify once, and the second run gives the activity for
 typical timing view, so it takes a 10% derate, and every figure that rests on it is an estimate.
 
 The runs are selected with ``+test=``, one name or several separated by commas, which run in turn after
-one power-up; sign-off takes at most twelve runs, so eight of them go in pairs. The runs marked release 2.0
-check the revised write buffer and the interface's latency bounds for 64 live lines:
+one power-up; sign-off takes at most twelve runs, so eight of them go in pairs. Every run checks the
+interface's latency bounds, at the READ_PASS_LIMIT in force, for each request that meets their conditions:
+the host taking everything at once, no verify failing and dfi_init_complete high from its acceptance on, and
+no other write held or read waiting on a live line. The runs marked release 2.0 check the revised write
+buffer and those bounds for 64 live lines:
 
 ================= ===================================================================================
 run               contents

@@ -370,12 +370,9 @@ module anthem_wve_tb;
     $display("summary: %0d reads checked (clean %0d, corrected %0d, uncorrectable %0d), %0d write responses, %0d decoded beyond four errors",
              scoreboard.reads_checked, scoreboard.status_seen[0], scoreboard.status_seen[1], scoreboard.status_seen[2],
              scoreboard.responses_checked, scoreboard.miscorrected);
-    $display("summary: longest write response %0d and first read beat %0d clk_ck cycles after acceptance, where the bounds apply",
-             scoreboard.longest_write, scoreboard.longest_read);
     $display("summary: %0d clk_ck cycles, %0d phase restarts, %0d channel resets, %0d dfi rewrites, most reads passing a pending rewrite %0d, %0d writes and reads of one line taken together",
              cycle_ck, phase_restarts, channel_resets, device.commands_rewrite, device.most_reads_passed, host.same_cycle_pairs);
-    if (scoreboard.table_bounds)
-      scoreboard.table_report();
+    scoreboard.table_report();
     if (scoreboard.failures == 0 && run_done)
       $display("BENCH PASS");
     else
@@ -1616,7 +1613,7 @@ module anthem_wve_tb;
   endfunction
 
   always @(negedge clk_ck)
-    if (scoreboard.table_bounds && phase == 2'd0)
+    if (phase == 2'd0)
       scoreboard.table_overdue();
 
   // batches as the device model sees them begin
@@ -1742,7 +1739,6 @@ module anthem_wve_tb;
     int writes;
     int reads;
     start(150000, 1 << 30);
-    scoreboard.table_bounds = 1;
     host.response_ready_percent = 0;
     for (int i = 0; i < WRITE_SLOTS + RESPONSE_QUEUE + 1; i++)
       lines.push_back(fresh_line());
@@ -1836,7 +1832,6 @@ module anthem_wve_tb;
   // review row DR-19: writes to distinct lines at the front end's full rate with reads of untouched lines
   task automatic test_write_stream();
     start(100000);
-    scoreboard.table_bounds = 1;
     watch_read_turn = 1;
     for (int i = 0; i < 200; i++) begin
       void'(host.write(fresh_line(), random_data(), random_meta()));
@@ -1902,7 +1897,6 @@ module anthem_wve_tb;
 
   task automatic test_blocked_youngest();
     start(150000);
-    scoreboard.table_bounds = 1;
     blocked_youngest_case(0);
     blocked_youngest_case(1);
     if (scoreboard.table_count[scoreboard.ROW_HELD_WRITE] < 2 || scoreboard.table_count[scoreboard.ROW_READ_BEHIND] < 2)

@@ -355,7 +355,6 @@ module wve_tb_device (
         difference = burst.data ^ target_value(line);
         response.tag = current[line].tag;
         response.line = line;
-        response.due_cycle = current[line].due_cycle;
         if (ones(difference) <= 1) begin
           response.fail = 0;
           anthem_wve_tb.scoreboard.expect_response(response);

@@ -25,7 +25,6 @@ package wve_tb_pkg;
     logic [23:0] meta;
     line_t       codeword;
     bit          unchecked;
-    longint      due_cycle;
   } write_t;
 
   typedef struct {
@@ -33,9 +32,10 @@ package wve_tb_pkg;
     logic [7:0]  tag;
     int          accepted_id;
     longint      accepted_cycle;
-    bit          waits;
     bit          on_live;
     int          row;
+    int          behind;
+    int          limit;
   } read_t;
 
   // a plain read as issued on the dfi
@@ -51,7 +51,6 @@ package wve_tb_pkg;
     logic [7:0] tag;
     bit         fail;
     logic [27:0] line;
-    longint     due_cycle;
   } response_t;
 
   function automatic int gf_mul(int a, int b);

@@ -23,21 +23,17 @@ module wve_tb_scoreboard;
   int count_stray = 0;
   int count_frame_errors = 0;
 
-  // latency bounds of the interface, which hold with the host taking everything at once and every verify passing
-  localparam longint WRITE_BOUND_CK = 2 * 1024;
-  localparam longint READ_BOUND_CK = 2 * 512;
   bit     write_errors_used = 0;
   int     writes_outstanding [logic [27:0]];
-  longint last_response_cycle [logic [27:0]];
-  longint longest_write = 0;
-  longint longest_read = 0;
 
-  // the interface's latency bounds table, in clk_dfi cycles between clk_fe edges, at READ_PASS_LIMIT 2 to 8;
-  // a run that sets table_bounds checks these in place of the two figures above
+  // the interface's latency bounds table, in clk_dfi cycles between clk_fe edges, at READ_PASS_LIMIT 2 to 8,
+  // with what READ_PASS_LIMIT 1 and 0 add
   localparam int ROW_WRITE = 0;
   localparam int ROW_HELD_WRITE = 1;
   localparam int ROW_READ = 2;
   localparam int ROW_READ_BEHIND = 3;
+  localparam int ROW_HELD_BEHIND_READ = 4;
+  localparam int ROWS = 5;
   // the host takes at once, so a response or read beat first offered at one clk_fe edge transfers at the next
   localparam longint OFFER_CK = 4;
 
@@ -46,16 +42,22 @@ module wve_tb_scoreboard;
     logic [7:0] after;
   } held_write_t;
 
-  bit          table_bounds = 0;
-  longint      table_limit [4] = '{1796, 1648, 238, 581};
-  string       table_name [4] = '{"write", "held_write", "read", "read_behind_waiting_read"};
-  longint      table_worst [4] = '{default: -1};
-  int          table_count [4] = '{default: 0};
+  longint      table_limit [ROWS] = '{1796, 1648, 238, 581, 1986};
+  longint      table_limit_1 [ROWS] = '{56, 56, 7, 7, 63};
+  longint      table_limit_0 [ROWS] = '{120, 120, 15, 15, 135};
+  string       table_name [ROWS] = '{"write", "held_write", "read", "read_behind_waiting_read", "write_held_behind_read"};
+  longint      table_worst [ROWS] = '{default: -1};
+  int          table_count [ROWS] = '{default: 0};
   int          write_row [logic [7:0]];
   longint      write_start [logic [7:0]];
+  longint      write_accepted_ck [logic [7:0]];
+  int          write_limit [logic [7:0]];
+  logic [27:0] write_line [logic [7:0]];
   held_write_t held_writes [$];
   bit          write_late [logic [7:0]];
   bit          read_late [logic [7:0]];
+  // the last clk_fe edge at which the table's conditions did not hold; only a request accepted after it counts
+  longint      bounds_off_ck = 0;
 
   int reads_checked = 0;
   int responses_checked = 0;
@@ -84,7 +86,6 @@ module wve_tb_scoreboard;
     w.meta = meta;
     w.codeword = '0;
     w.unchecked = 0;
-    w.due_cycle = 0;
     return w;
   endfunction
 
@@ -107,30 +108,23 @@ module wve_tb_scoreboard;
   endfunction
 
   function automatic void write_accepted(write_t w);
-    // a write held behind an earlier write is bounded from that write's response, one held behind a read is not
-    w.due_cycle = 0;
-    if (bounds_apply() && !read_queued(w.line))
-      w.due_cycle = anthem_wve_tb.cycle_ck + WRITE_BOUND_CK;
-    if (outstanding(w.line) > 0)
-      w.due_cycle = -1;
     // a held write counts from the response of the write accepted before it on its line, also when a read of
     // the line was accepted between them
-    if (table_bounds) begin
-      w.due_cycle = 0;
-      if (bounds_apply() && outstanding(w.line) > 0) begin
-        held_write_t held;
-        held.tag = w.tag;
-        held.after = 8'(last_accepted[w.line]);
-        held_writes.push_back(held);
-        table_blocked();
-        write_row[w.tag] = ROW_HELD_WRITE;
-        write_start[w.tag] = -1;
-      end
-      else if (bounds_apply() && !read_queued(w.line) && !blocking_pending()) begin
-        write_row[w.tag] = ROW_WRITE;
-        write_start[w.tag] = anthem_wve_tb.cycle_ck;
-      end
+    if (bounds_apply() && outstanding(w.line) > 0) begin
+      held_write_t held;
+      held.tag = w.tag;
+      held.after = 8'(last_accepted[w.line]);
+      held_writes.push_back(held);
+      table_blocked();
+      table_start(w, ROW_HELD_WRITE, -1);
     end
+    else if (read_queued(w.line)) begin
+      if (bounds_apply() && !blocking_pending())
+        table_start(w, ROW_HELD_BEHIND_READ, anthem_wve_tb.cycle_ck);
+      table_blocked();
+    end
+    else if (bounds_apply() && !blocking_pending())
+      table_start(w, ROW_WRITE, anthem_wve_tb.cycle_ck);
     writes_outstanding[w.line] = outstanding(w.line) + 1;
     w.codeword = encode(w.data, w.meta);
     pending_writes.push_back(w);
@@ -147,19 +141,27 @@ module wve_tb_scoreboard;
     if (last_accepted.exists(line))
       r.accepted_id = last_accepted[line];
     r.accepted_cycle = anthem_wve_tb.cycle_ck;
-    r.waits = !bounds_apply() || outstanding(line) > 0
-              || (expected_reads.size() > 0 && expected_reads[$].waits);
     r.on_live = outstanding(line) > 0;
     r.row = -1;
-    if (table_bounds) begin
-      r.waits = 1;
-      if (r.on_live)
-        table_blocked();
-      else if (bounds_apply()) begin
-        r.row = blocking_pending() ? -1 : ROW_READ;
-        for (int i = issued_reads.size(); i < expected_reads.size(); i++)
-          if (expected_reads[i].on_live)
-            r.row = ROW_READ_BEHIND;
+    r.behind = 0;
+    r.limit = anthem_wve_tb.expected_read_pass_limit;
+    if (r.on_live)
+      table_blocked();
+    else if (bounds_apply()) begin
+      logic [27:0] waiting [$];
+      r.row = blocking_pending() ? -1 : ROW_READ;
+      for (int i = issued_reads.size(); i < expected_reads.size(); i++)
+        if (expected_reads[i].on_live) begin
+          bit seen;
+          seen = 0;
+          foreach (waiting[k])
+            seen |= waiting[k] == expected_reads[i].line;
+          if (!seen)
+            waiting.push_back(expected_reads[i].line);
+        end
+      if (waiting.size() > 0) begin
+        r.row = ROW_READ_BEHIND;
+        r.behind = waiting.size();
       end
     end
     expected_reads.push_back(r);
@@ -198,16 +200,7 @@ module wve_tb_scoreboard;
     responses_checked++;
     if (outstanding(r.line) > 0)
       writes_outstanding[r.line] = outstanding(r.line) - 1;
-    if (r.due_cycle > 0 && bounds_apply()) begin
-      if (anthem_wve_tb.cycle_ck > r.due_cycle)
-        fail($sformatf("write response tag %02h (line %07h) %0d clk_ck cycles after its bound", tag, r.line,
-                       anthem_wve_tb.cycle_ck - r.due_cycle));
-      if (anthem_wve_tb.cycle_ck - (r.due_cycle - WRITE_BOUND_CK) > longest_write)
-        longest_write = anthem_wve_tb.cycle_ck - (r.due_cycle - WRITE_BOUND_CK);
-    end
-    if (table_bounds)
-      table_response(r);
-    last_response_cycle[r.line] = anthem_wve_tb.cycle_ck;
+    table_response(r);
     if (tag !== r.tag || fail_flag !== r.fail)
       fail($sformatf("write response tag %02h fail %0d, expected tag %02h fail %0d (line %07h)",
                      tag, fail_flag, r.tag, r.fail, r.line));
@@ -230,18 +223,11 @@ module wve_tb_scoreboard;
     end
     d = issued_reads.pop_front();
     reads_checked++;
-    if (table_bounds && r.row >= 0 && bounds_apply())
+    if (r.row >= 0 && r.accepted_cycle > bounds_off_ck)
       table_measure(r.row, r.accepted_cycle, first_beat_cycle - OFFER_CK, read_late.exists(r.tag),
-                    $sformatf("read tag %02h of line %07h", r.tag, r.line));
+                    $sformatf("read tag %02h of line %07h", r.tag, r.line), r.limit, r.behind);
     if (read_late.exists(r.tag))
       read_late.delete(r.tag);
-    if (!r.waits && bounds_apply()) begin
-      if (first_beat_cycle - r.accepted_cycle > READ_BOUND_CK)
-        fail($sformatf("read tag %02h (line %07h) returned its first beat %0d clk_ck cycles after acceptance", tag, r.line,
-                       first_beat_cycle - r.accepted_cycle));
-      if (first_beat_cycle - r.accepted_cycle > longest_read)
-        longest_read = first_beat_cycle - r.accepted_cycle;
-    end
     status_seen[status]++;
     if (status == 2'b01)
       count_corrected++;
@@ -299,7 +285,8 @@ module wve_tb_scoreboard;
   // a held write waiting for the response it counts from, or a read waiting on a live line
   function automatic bit blocking_pending();
     foreach (write_row[tag])
-      if (write_row[tag] == ROW_HELD_WRITE && write_start[tag] < 0)
+      if ((write_row[tag] == ROW_HELD_WRITE && write_start[tag] < 0)
+          || (write_row[tag] == ROW_HELD_BEHIND_READ && read_queued(write_line[tag])))
         return 1;
     for (int i = issued_reads.size(); i < expected_reads.size(); i++)
       if (expected_reads[i].on_live)
@@ -316,8 +303,7 @@ module wve_tb_scoreboard;
       if (write_row[tag] == ROW_WRITE)
         waiting.push_back(tag);
     foreach (waiting[i]) begin
-      write_row.delete(waiting[i]);
-      write_start.delete(waiting[i]);
+      table_forget(waiting[i]);
     end
     foreach (expected_reads[i])
       if (expected_reads[i].row == ROW_READ) begin
@@ -328,26 +314,58 @@ module wve_tb_scoreboard;
       end
   endfunction
 
-  function automatic void table_measure(int row, longint start_ck, longint rise_ck, bit reported, string what);
+  function automatic void table_start(write_t w, int row, longint start_ck);
+    write_row[w.tag] = row;
+    write_start[w.tag] = start_ck;
+    write_accepted_ck[w.tag] = anthem_wve_tb.cycle_ck;
+    write_limit[w.tag] = anthem_wve_tb.expected_read_pass_limit;
+    write_line[w.tag] = w.line;
+  endfunction
+
+  function automatic void table_forget(logic [7:0] tag);
+    write_row.delete(tag);
+    write_start.delete(tag);
+    write_accepted_ck.delete(tag);
+    write_limit.delete(tag);
+    write_line.delete(tag);
+  endfunction
+
+  // the bound at the lower of the limits in force at acceptance and now; behind is the last row's n
+  function automatic longint table_bound(int row, int limit, int behind);
+    longint bound;
+    if (anthem_wve_tb.expected_read_pass_limit < limit)
+      limit = anthem_wve_tb.expected_read_pass_limit;
+    bound = table_limit[row];
+    if (limit == 1)
+      bound += table_limit_1[row];
+    if (limit == 0)
+      bound += table_limit_0[row];
+    if (behind > 1)
+      bound += (limit == 0 ? 259 : 212) * (behind - 1);
+    return bound;
+  endfunction
+
+  function automatic void table_measure(int row, longint start_ck, longint rise_ck, bit reported, string what, int limit,
+                                        int behind);
     longint cycles;
+    longint bound;
     cycles = (rise_ck - start_ck) / 2;
+    bound = table_bound(row, limit, behind);
     table_count[row]++;
     if (cycles > table_worst[row])
       table_worst[row] = cycles;
-    if (cycles > table_limit[row] && !reported)
-      fail($sformatf("%s: %0d clk_dfi cycles, the interface bounds a %s at %0d", what, cycles, table_name[row],
-                     table_limit[row]));
+    if (cycles > bound && !reported)
+      fail($sformatf("%s: %0d clk_dfi cycles, the interface bounds a %s at %0d", what, cycles, table_name[row], bound));
   endfunction
 
   function automatic void table_response(response_t r);
     longint rise;
     rise = anthem_wve_tb.cycle_ck - OFFER_CK;
     if (write_row.exists(r.tag)) begin
-      if (write_start[r.tag] >= 0 && bounds_apply())
+      if (write_start[r.tag] >= 0 && write_accepted_ck[r.tag] > bounds_off_ck)
         table_measure(write_row[r.tag], write_start[r.tag], rise, write_late.exists(r.tag),
-                      $sformatf("write response tag %02h of line %07h", r.tag, r.line));
-      write_row.delete(r.tag);
-      write_start.delete(r.tag);
+                      $sformatf("write response tag %02h of line %07h", r.tag, r.line), write_limit[r.tag], 0);
+      table_forget(r.tag);
     end
     if (write_late.exists(r.tag))
       write_late.delete(r.tag);
@@ -365,25 +383,34 @@ module wve_tb_scoreboard;
   // when it completes, so this one leaves two clk_fe cycles for the completion to be taken
   function automatic void table_overdue();
     longint now;
+    longint bound;
+    if (!bounds_apply())
+      bounds_off_ck = anthem_wve_tb.cycle_ck;
     now = anthem_wve_tb.cycle_ck - 3 * OFFER_CK;
     foreach (write_start[tag])
-      if (write_start[tag] >= 0 && !write_late.exists(tag) && now - write_start[tag] > 2 * table_limit[write_row[tag]]) begin
-        write_late[tag] = 1;
-        fail($sformatf("write tag %02h: no response %0d clk_dfi cycles after its start, the interface bounds a %s at %0d",
-                       tag, (now - write_start[tag]) / 2, table_name[write_row[tag]], table_limit[write_row[tag]]));
+      if (write_start[tag] >= 0 && write_accepted_ck[tag] > bounds_off_ck && !write_late.exists(tag)) begin
+        bound = table_bound(write_row[tag], write_limit[tag], 0);
+        if (now - write_start[tag] > 2 * bound) begin
+          write_late[tag] = 1;
+          fail($sformatf("write tag %02h: no response %0d clk_dfi cycles after its start, the interface bounds a %s at %0d",
+                         tag, (now - write_start[tag]) / 2, table_name[write_row[tag]], bound));
+        end
       end
     foreach (expected_reads[i])
-      if (expected_reads[i].row >= 0 && !read_late.exists(expected_reads[i].tag)
-          && now - expected_reads[i].accepted_cycle > 2 * table_limit[expected_reads[i].row]) begin
-        read_late[expected_reads[i].tag] = 1;
-        fail($sformatf("read tag %02h of line %07h: no data %0d clk_dfi cycles after it transferred, the interface bounds a %s at %0d",
-                       expected_reads[i].tag, expected_reads[i].line, (now - expected_reads[i].accepted_cycle) / 2,
-                       table_name[expected_reads[i].row], table_limit[expected_reads[i].row]));
+      if (expected_reads[i].row >= 0 && expected_reads[i].accepted_cycle > bounds_off_ck
+          && !read_late.exists(expected_reads[i].tag)) begin
+        bound = table_bound(expected_reads[i].row, expected_reads[i].limit, expected_reads[i].behind);
+        if (now - expected_reads[i].accepted_cycle > 2 * bound) begin
+          read_late[expected_reads[i].tag] = 1;
+          fail($sformatf("read tag %02h of line %07h: no data %0d clk_dfi cycles after it transferred, the interface bounds a %s at %0d",
+                         expected_reads[i].tag, expected_reads[i].line, (now - expected_reads[i].accepted_cycle) / 2,
+                         table_name[expected_reads[i].row], bound));
+        end
       end
   endfunction
 
   function automatic void table_report();
-    for (int row = 0; row < 4; row++)
+    for (int row = 0; row < ROWS; row++)
       if (table_count[row] > 0)
         $display("BOUND %s worst %0d of %0d clk_dfi over %0d", table_name[row], table_worst[row], table_limit[row],
                  table_count[row]);
@@ -398,7 +425,12 @@ module wve_tb_scoreboard;
     issued_reads.delete();
     expected_responses.delete();
     writes_outstanding.delete();
-    last_response_cycle.delete();
+    foreach (write_row[tag])
+      table_forget(tag);
+    held_writes.delete();
+    write_late.delete();
+    read_late.delete();
+    bounds_off_ck = anthem_wve_tb.cycle_ck;
     foreach (last_accepted[line])
       last_accepted[line] = anthem_wve_tb.device.write_id_of(line);
     count_corrected = 0;

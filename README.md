@@ -27,17 +27,19 @@ below are release 1.3's. What has changed so far:
 - The write buffer's flow control is revised after RTL freeze (the freeze note below), so that every one of
   its 64 slots can be live (review rows DR-17 to DR-25 and DR-30, doc/design_review.rst). The specification,
   the interface document, the reference model (`model/wve_ref.py flow`) and both Murphi models (`make
-  model`) were brought to the new rules before the RTL. The bench has three new runs for it (`full_buffer`,
-  `write_stream`, `blocked_youngest`), which check the interface's latency bounds for 64 live lines. On the
+  model`) were brought to the new rules before the RTL. The bench has four new runs for it (`full_buffer`,
+  `write_stream`, `blocked_youngest`, `held_on_verify`), which check the interface's latency bounds for 64
+  live lines and its 16 clk_dfi for a ready write while a held write's line is in verify. On the
   revised RTL (`make test` by .ci/run at commits ab54660 and 450c3a0, the second with the scheduler's last fix) the bench passes 17 of 17 items, with reads at 16.0
   and the 2:1 mix at 23.78 clk_ck a line, coverage is 99.7% of lines and 99.8% of branches, and mutants are
   caught 23 of 30 (26 needed, pending row) and 17 of 20 in control logic. `make delayed-clock` gives 24 of 24
   delayed runs equal to their reference, and the four-state reset simulation of the synthesized netlist
   passes. Equivalence needs the final database and has not been run on the revised RTL. The runs of
-  release 1.3 still check its latency bounds of 1,024 clk_dfi for a write and 512 for a read, which they
-  meet; a copy of the bench that filled the buffer under them failed that write bound, so they are not
-  moved to the revised figures yet, and the resets run's longest read (248 clk_dfi) has not been sorted
-  into the revised table's cases.
+  release 1.3 now check the revised bounds wherever their conditions hold, with the figures for
+  READ_PASS_LIMIT 1 and 0 and the rows for a write held behind a read and for a read behind two or three
+  waiting reads, and they meet them (on the RTL of commit 450c3a0: write 544 of 1,796 clk_dfi, read 228 of
+  238 and a read behind a waiting read 308 of 581 in the resets run, which also holds the longest reads of
+  those runs, 314 and 318 clk_dfi, accepted while a write was held in staging, a case with no bound).
 - The revised RTL synthesizes to 67,962 cells and 11,984 um2 (release 1.3: 59,605 cells, 10,969 um2). The die
   stays at 129.20 x 167.96 um, so the starting utilization is 58.7% against 54% (pending row
   `starting_utilization`); 54% would need a die of about 134.8 x 175.2 um.
