@@ -370,12 +370,9 @@ module anthem_wve_tb;
     $display("summary: %0d reads checked (clean %0d, corrected %0d, uncorrectable %0d), %0d write responses, %0d decoded beyond four errors",
              scoreboard.reads_checked, scoreboard.status_seen[0], scoreboard.status_seen[1], scoreboard.status_seen[2],
              scoreboard.responses_checked, scoreboard.miscorrected);
-    $display("summary: longest write response %0d and first read beat %0d clk_ck cycles after acceptance, where the bounds apply",
-             scoreboard.longest_write, scoreboard.longest_read);
     $display("summary: %0d clk_ck cycles, %0d phase restarts, %0d channel resets, %0d dfi rewrites, most reads passing a pending rewrite %0d, %0d writes and reads of one line taken together",
              cycle_ck, phase_restarts, channel_resets, device.commands_rewrite, device.most_reads_passed, host.same_cycle_pairs);
-    if (scoreboard.table_bounds)
-      scoreboard.table_report();
+    scoreboard.table_report();
     if (scoreboard.failures == 0 && run_done)
       $display("BENCH PASS");
     else
@@ -1616,7 +1613,7 @@ module anthem_wve_tb;
   endfunction
 
   always @(negedge clk_ck)
-    if (scoreboard.table_bounds && phase == 2'd0)
+    if (phase == 2'd0)
       scoreboard.table_overdue();
 
   // batches as the device model sees them begin
@@ -1742,7 +1739,6 @@ module anthem_wve_tb;
     int writes;
     int reads;
     start(150000, 1 << 30);
-    scoreboard.table_bounds = 1;
     host.response_ready_percent = 0;
     for (int i = 0; i < WRITE_SLOTS + RESPONSE_QUEUE + 1; i++)
       lines.push_back(fresh_line());
@@ -1836,7 +1832,6 @@ module anthem_wve_tb;
   // review row DR-19: writes to distinct lines at the front end's full rate with reads of untouched lines
   task automatic test_write_stream();
     start(100000);
-    scoreboard.table_bounds = 1;
     watch_read_turn = 1;
     for (int i = 0; i < 200; i++) begin
       void'(host.write(fresh_line(), random_data(), random_meta()));
@@ -1902,13 +1897,52 @@ module anthem_wve_tb;
 
   task automatic test_blocked_youngest();
     start(150000);
-    scoreboard.table_bounds = 1;
     blocked_youngest_case(0);
     blocked_youngest_case(1);
     if (scoreboard.table_count[scoreboard.ROW_HELD_WRITE] < 2 || scoreboard.table_count[scoreboard.ROW_READ_BEHIND] < 2)
       scoreboard.fail($sformatf("%0d held writes and %0d reads behind a waiting read measured, expected 2 and at least 2",
                                 scoreboard.table_count[scoreboard.ROW_HELD_WRITE], scoreboard.table_count[scoreboard.ROW_READ_BEHIND]));
     check_counters("after the blocked requests");
+  endtask
+
+  // Interface, latency bounds: a ready write at the head of the write queue is issued within 16 clk_dfi of the
+  // last read or verify read command while no read can issue and no blocking line is on its way. A blocking
+  // line among the verify reads is not on its way, since its decision retires it or queues its rewrite. The
+  // closing rule acts a cycle after the state it tests and the command register is a cycle ahead of the port,
+  // so the write may come 18 cycles after that command.
+  localparam int READY_WRITE_DFI = IDLE_CLOSE_DFI + 2;
+
+  // write A, write B, then a second write A held on A's slot, with no read; B is taken after A's batch closed
+  task automatic held_on_verify_case(int spacing_ck);
+    logic [27:0] line;
+    logic [27:0] other;
+    int gap;
+    line = fresh_line();
+    other = fresh_line();
+    void'(host.write(line, random_data(), random_meta()));
+    void'(host.write(other, random_data(), random_meta()));
+    void'(host.write(line, random_data(), random_meta()));
+    wait_idle(8000, "a write held on a line in verify");
+    if (!device.first_batches_of.exists(other) || device.first_batches_of[line].size() < 2)
+      give_up($sformatf("lines %07h and %07h not both written", line, other));
+    if (device.first_batches_of[other][0] <= device.first_batches_of[line][0])
+      scoreboard.fail($sformatf("line %07h written in the batch of line %07h, so no write waited behind its verify read",
+                                other, line));
+    else begin
+      gap = device.first_write_at[other] - device.read_before_write[other];
+      $display("held write on a line in verify: write of another line %0d clk_dfi after the verify read", gap);
+      if (gap > READY_WRITE_DFI)
+        scoreboard.fail($sformatf("a ready write %0d clk_dfi cycles after the last verify read, with no read and the held write's line among the verify reads, expected at most %0d",
+                                  gap, READY_WRITE_DFI));
+    end
+    wait_ck(spacing_ck);
+  endtask
+
+  task automatic test_held_on_verify();
+    start(40000);
+    for (int i = 0; i < 8; i++)
+      held_on_verify_case(i);
+    check_counters("after the writes held on lines in verify");
   endtask
 
   task automatic test_batching();
@@ -1982,6 +2016,7 @@ module anthem_wve_tb;
       "full_buffer": test_full_buffer();
       "write_stream": test_write_stream();
       "blocked_youngest": test_blocked_youngest();
+      "held_on_verify": test_held_on_verify();
       default: scoreboard.fail({"unknown test ", name});
     endcase
   endtask
