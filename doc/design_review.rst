@@ -337,3 +337,16 @@ a row changes the design after RTL freeze, the change is named in the README's f
        batch. No change to the design.
      - Murphi message model (``messages-rewrite-in-scheduler``), ``blocked_youngest`` with the first two
        lines of the batch ahead of the blocking line failing their first verify, not yet run
+   * - DR-31
+     - The front end's ready queue has 64 entries, but at most 55 lines are ever in it: the scheduler holds
+       eight and the offer one, and the scheduler takes a line about every three clk_fe cycles while the
+       encoder allocates one every six. Likewise the scheduler's four verify-read entries never hold more
+       than three, since verify reads are at least 8 clk_dfi apart and each is decided 23 cycles after its
+       command. Entries 56 to 63 of the ready queue and the fourth verify entry, with the logic that reads
+       them, serve no case, which the requirement that every cell serve the function does not allow.
+     - low
+     - No change in release 2.0, whose RTL was frozen for this pass. Sizing the ready queue to 56 entries
+       and the verify queue to three removes them. The two mutants drawn there (head_match at ready entry 59,
+       bit 2 of a pass count in verify_limit_hit) survive for this reason (signoff/pending).
+     - a probe in a copy of the RTL over every bench run: at most 55 ready lines and three verify reads in
+       flight
