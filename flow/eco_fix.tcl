@@ -855,7 +855,9 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 993 "[llength $changed] cells new, resized or moved, $freed_cells cells of earlier attempts freed; [dict size $nets] nets rerouted"
-global_route -end_incremental
+# the global route of run 20 kept 30 edges one track over at the north end of the west macro column, which an
+# incremental route without the flag stops on (GRT-0116); the detailed route below is judged instead
+global_route -end_incremental -allow_congestion
 
 # at most eight passes, as the main route is capped too; what is left stands in the DRC report; a pin that
 # the router finds no access to (DRT-1231, on an untouched register beside a new buffer in runs 10 and 12)

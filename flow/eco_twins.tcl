@@ -134,7 +134,7 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 993 "[llength $twins] clock twins; [dict size $nets] nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 set route_log $::env(LOG_DIR)/5_4_eco_twins_route.log
 utl::teeFileBegin $route_log
