@@ -10,6 +10,16 @@ proc detailed_placement {args} {
   return [flow_detailed_placement {*}$args]
 }
 
+# every global route of this stage goes on past congestion: the incremental routes after each repair do not
+# inherit the first route's -allow_congestion and stop on the 30 edges that it kept (GRT-0116)
+rename global_route flow_global_route
+proc global_route {args} {
+  if {[lsearch -exact $args -allow_congestion] < 0} {
+    lappend args -allow_congestion
+  }
+  return [flow_global_route {*}$args]
+}
+
 # the platform holds back 25% of every routing layer; run 11's trees and hold buffers left 41 overflowing
 # edges after 60 passes at that (M4 19, M6 14, M2 6, GRT-0116), and 20% cleared them; the revised write
 # buffer's netlist (run 20) left 61 at 20% (M6 34, M4 21, most at the mouths of the macro columns), so 15% is
