@@ -22,8 +22,8 @@ proc global_route {args} {
 
 # the platform holds back 25% of every routing layer; run 11's trees and hold buffers left 41 overflowing
 # edges after 60 passes at that (M4 19, M6 14, M2 6, GRT-0116), and 20% cleared them; the revised write
-# buffer's netlist (run 20) left 61 at 20% (M6 34, M4 21, most at the mouths of the macro columns), so 15% is
-# held back
+# buffer's netlist (run 20) left 61 at 20% (M6 34, M4 21, most at the mouths of the macro columns) and 30 at
+# 15%, so 10% is held back
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 
 # the tree builder gives every clock net it roots the double-spacing rule, and each clock gate roots one, so

@@ -148,10 +148,11 @@ $(FLOW_RESULTS)/4_cts.odb: $$(call flow_stage,cts)
 GRT_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=-200
 # the share of each routing layer held back, for the global route and the ECO's incremental route alike
 # (flow/grt_pre.tcl)
-GRT_LAYER_ADJUSTMENT ?= 0.15
+GRT_LAYER_ADJUSTMENT ?= 0.10
 # run 20 still left 30 edges one track over at 15%, all on one column of routing cells over the north end of the
-# west macro column (x = 72.4 to 73.5 um, y = 147 to 166 um), so the stage goes on past them and leaves them to
-# the detailed route, whose report lists whatever stays
+# west macro column (x = 72.4 to 73.5 um, y = 147 to 166 um), and each route of the stage then spent its 30
+# extra passes on them, so 10% is held back; the stage goes on past any edge still over and leaves it to the
+# detailed route, whose report lists whatever stays
 GRT_ARGS := -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 FLOW_INPUTS_grt := flow/grt_pre.tcl
 FLOW_VARS_grt := GRT_MARGINS GRT_LAYER_ADJUSTMENT GRT_ARGS
