@@ -127,10 +127,20 @@ global route          321-361 (40)        346-437 (91)        433-587 (154)     
 
 At the tree stage the two stages put clk_ck within 1 ps of its limit and every clk_dfi crossing and nearly
 every clk_fe crossing inside 80 ps. The global route moved clk_fe 72 ps later on average and spread it to
-154 ps, so the trial gains nothing there, and the flow keeps two stages. The trial's global route ended
-with overflow of its own, and clock nets detoured round it. As in runs 18 and 19, the difference between
-the tree stage and the route lies in clk_fe's nets that cross the macro columns, and no setting of the tree
-builder reaches it.
+154 ps, so the trial gains nothing there. That route, at 20% as the trials ran, ended with overflow of its
+own, so t9's trees were routed again at 10% (t11), as the flow now routes, with no overflow:
+
+====================  ==================  ==================  ==================  ================  ================  ===========  ======
+stage                 clk_ck              clk_dfi             clk_fe              clk_ck to clk_fe  clk_fe to clk_ck  port regs    misses
+====================  ==================  ==================  ==================  ================  ================  ===========  ======
+global route, 10%     321-367 (46)        343-399 (55)        415-500 (86)        -132.3 to -64.4   80.9 to 132.2     417-479      13
+====================  ==================  ==================  ==================  ================  ================  ===========  ======
+
+clk_fe still came 46 ps later on average than at the tree stage, and clk_ck over its limit, so the flow
+keeps two stages. Run 20's own global route at 10% read clk_fe's mean within 1 ps of its tree stage. The two
+differ in what the database carries: run 20's has the tree stage's setup repair and 4,652 hold buffers and
+went through the global route's repair, the trial's has the trees alone. Which of these moves clk_fe's
+arrival on the route was not found in this run.
 
 A second trial, t10, routed t9's trees with the clock layers limited to M6 and M7 (the lead of run 19's t8)
 at 15% held back. Its global route was still in its 15th of 50 extra passes after two hours, one core, and

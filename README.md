@@ -17,8 +17,10 @@ the revised RTL's placement (run 20).
 
 ## Toward release 2.0
 
-Release 2.0 is a new pass of the whole flow on a revised RTL. It is not yet through the flow, so the figures
-below are release 1.3's. What has changed so far:
+Release 2.0 is a new pass of the whole flow on a revised RTL. It is not yet signed off or tagged, so the
+figures further below are release 1.3's. Run 20 (runs/20-revised-rtl.rst) takes the revised RTL from an
+empty build folder by `make signoff SIGNOFF_FLAGS=--record`, and has reached STAGE_REACHED. What has changed
+so far:
 
 - The locked limits give phy_sync 333 ps outside the block, 40% of clk_ck's period, the share that the DFI
   ports have of clk_dfi's. The earlier 667 ps, the DFI figure, left 166 ps of clk_ck's 833 ps period and no
@@ -30,25 +32,36 @@ below are release 1.3's. What has changed so far:
   the interface document, the reference model (`model/wve_ref.py flow`) and both Murphi models (`make
   model`) were brought to the new rules before the RTL. The bench has four new runs for it (`full_buffer`,
   `write_stream`, `blocked_youngest`, `held_on_verify`), which check the interface's latency bounds for 64
-  live lines and its 16 clk_dfi for a ready write while a held write's line is in verify. On the
-  revised RTL (`make test` by .ci/run at commits ab54660 and 450c3a0, the second with the scheduler's last fix) the bench passes 17 of 17 items, with reads at 16.0
-  and the 2:1 mix at 23.78 clk_ck a line, coverage is 99.7% of lines and 99.8% of branches, and mutants are
-  caught 23 of 30 (26 needed, pending row) and 17 of 20 in control logic. `make delayed-clock` gives 24 of 24
-  delayed runs equal to their reference, and the four-state reset simulation of the synthesized netlist
-  passes. Equivalence needs the final database and has not been run on the revised RTL. The runs of
-  release 1.3 now check the revised bounds wherever their conditions hold, with the figures for
-  READ_PASS_LIMIT 1 and 0 and the rows for a write held behind a read and for a read behind two or three
-  waiting reads, and they meet them (on the RTL of commit 450c3a0: write 544 of 1,796 clk_dfi, read 228 of
-  238 and a read behind a waiting read 308 of 581 in the resets run, which also holds the longest reads of
-  those runs, 314 and 318 clk_dfi, accepted while a write was held in staging, a case with no bound).
-- The revised RTL synthesizes to 67,962 cells and 11,984 um2 (release 1.3: 59,605 cells, 10,969 um2). The die
-  stays at 129.20 x 167.96 um, so the starting utilization is 58.7% against 54% (pending row
-  `starting_utilization`); 54% would need a die of about 134.8 x 175.2 um.
+  live lines and its 16 clk_dfi for a ready write while a held write's line is in verify. The check of that
+  last figure allows 18 clk_dfi, two cycles for the closing rule's register and the command register, and
+  the RTL takes 18 in all eight cases. Every earlier run now checks the revised bounds wherever their
+  conditions hold, with the figures for READ_PASS_LIMIT 1 and 0 and the rows for a write held behind a read
+  and a read behind two or three waiting reads, and meets them (resets run: write 544 of 1,796 clk_dfi, read
+  228 of 238, a read behind a waiting read 308 of 581). Its longest reads, 314 and 318 clk_dfi, were accepted
+  while a write was held in staging, a case for which the interface gives no bound.
+- On the revised RTL (`make test` by .ci/run on a clean clone of commit 12fc249, 897 s) the bench passes 17
+  of 17 items, with reads at 16.0 and the 2:1 mix at 23.78 clk_ck a line, and coverage is 99.7% of lines and
+  99.8% of branches. Mutants are caught 23 of 30 (26 needed, pending row) and 17 of 20 in control logic
+  (signoff's mutant check on commit 1a7cfc7). Two of the survivors sit in logic that no case reaches: the
+  ready queue never holds more than 55 lines and the scheduler never has a fourth verify read in flight
+  (review row DR-31), so ready entries 56 to 63 and the fourth verify entry serve nothing. That is a
+  weakness of the revised RTL, not fixed in this pass. `make delayed-clock` gives 24 of 24 delayed runs
+  equal to their reference (commit 450c3a0), and the four-state reset simulation of the synthesized netlist
+  passes. Equivalence needs the final database and has not been run on the revised RTL.
+- The revised RTL synthesizes to 67,984 cells and 11,991 um2 in run 20 (release 1.3: 59,605 cells,
+  10,969 um2). The die stays at 129.20 x 167.96 um, so the starting utilization is 58.7% against 54%
+  (pending row `starting_utilization`); 54% would need a die of about 134.8 x 175.2 um.
 - The tree stage estimates clock wires from the layers that the routed trees lie on, and the clock gates'
-  trees are built finer (runs/18-tree-stage.rst). The global route still reads clk_fe later than the tree
-  stage where a clock net crosses a macro column, which the record names as the next step.
+  trees are built finer (runs/18-tree-stage.rst). On run 20's placement the tree stage misses 11 of the
+  clock figures, and a trial with clk_ck two stages later meets nearly every crossing there but loses it
+  all on the global route, which puts clk_fe 72 ps later (runs/20-revised-rtl.rst). The hold repair after
+  the tree inserted 4,652 buffers, mostly for the pass-through inputs, scan paths within clk_fe and clk_ck,
+  the crossing from clk_ck to clk_fe, the macros' inputs and the front-end inputs. No cause was fixed at
+  the clock.
+- The global route holds back 10% of each layer, not 20%, and goes on past any edge still over capacity:
+  the revised netlist left 61 edges over at 20% and 30 at 15%, all at the north end of the west macro column.
 - The ECO's last round sizes drivers only for pins over 320 ps, and gives no drive buffer weaker than its
-  driver.
+  driver. Its rounds run in one pass of make and route incrementally past congestion.
 
 ## Release 1.3: not signed off
 
@@ -252,9 +265,10 @@ grid, placement, clock trees, hold repair after the tree one corner and mode a s
 router violation, GDS, the hand-off views (the timing models' DFI and front-end arcs added against clk_ck),
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
-Release 2.0's revised RTL has been through synthesis, placement, the tree and the global route once (run
-19) and has not been routed, so no sign-off run covers it yet; its clock figures at the global route miss
-21 of the specification's targets, clk_fe's most of all (runs/18-tree-stage.rst).
+Release 2.0's revised RTL has been through synthesis, placement, the tree and the global route from an empty
+build (run 20), ROUTE_STATUS No sign-off run covers it yet. Its clock figures miss 11 of the specification's
+targets at the tree stage and at the global route, clk_fe's insertion and its crossings most of all
+(runs/20-revised-rtl.rst).
 
 Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 17 among
 them): the starting utilization of the revised RTL, hold at FF on one scan input that run 17's clock twin moved
