@@ -111,6 +111,35 @@ margin), and 75,966 cells. The ECO's incremental routes
 take the same share and the same flag. The cause, the wires that pass the west column's north end, stays;
 a placement blockage there would need a new placement.
 
+The detailed route
+------------------
+
+The route from the 10% global route ran at 13 threads and was stopped at the session's end in its fourth
+pass, so the stage has no database and no stamp. Its passes were slower and cleared less than run 17's,
+whose global route held back 20%:
+
+=========  =================  ==========  ==================
+pass       run 20 violations  minutes     run 17 violations
+=========  =================  ==========  ==================
+0          68,403             22.1        36,890
+1          23,297             26.3        7,777
+2          21,336             23.0        6,484
+=========  =================  ==========  ==================
+
+The router's peak memory was 33 GB. The 10% that cleared the global route leaves the detailed route less
+room, and the third pass barely gained on the second. The cause lies at the west column's north end, which
+a placement blockage there would relieve so that the global route clears at 20% again; that needs a new
+placement and was not tried.
+
+Where the next start resumes
+----------------------------
+
+The build folder of this run (a clone of commit 40367f5, with the first start's folder copied up to the
+tree) holds stamped databases from synthesis to the global route. ``make signoff`` on a checkout whose flow
+inputs equal that commit's, with that folder as build/, resumes at the detailed route; from an empty folder
+it starts at synthesis. No ECO, final database, sign-off run, hand-off view or release exists for the
+revised RTL.
+
 A tree trial on this placement
 ------------------------------
 

@@ -28,6 +28,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 17    sign-off run     -31.7       -0.03         -2.5        0         0      71,180 cells, 66.0%  `<17-eco-clock-twin.rst>`_
 18    clock tree       --          --            --          0         --     --                   `<18-tree-stage.rst>`_
 19    global route     -26.6       -1.70         --          0         --     76,283 cells, 70.5%  `<18-tree-stage.rst>`_
+20    global route     -16.9       -1.72         --          0         --     75,966 cells, 70.7%  `<20-revised-rtl.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -103,3 +104,9 @@ Run 19 is the revised RTL's first pass (release 2.0's write buffer, the pass at 
 synthesis, placement, the tree with the settings of run 18 and the global route with its repair. Its WNS and
 TNS are the global route's repair figures at the slow corner (worst at scan_out[6]), and its clock figures
 are in run 18's record. It was not routed further.
+
+Run 20 takes the revised RTL from an empty build folder by ``make signoff``. Its global route holds back 10%
+of each layer, after 20% and 15% overflowed at the west macro column's north end, and its WNS and TNS are
+the global route's repair figures at the slow corner (worst at u_decoder.u_chien.flags[8]). Its detailed
+route was stopped in its fourth pass. Its record gives the clock figures at the tree stage and the global
+route and the tree trials on its placement.

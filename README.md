@@ -18,9 +18,10 @@ the revised RTL's placement (run 20).
 ## Toward release 2.0
 
 Release 2.0 is a new pass of the whole flow on a revised RTL. It is not yet signed off or tagged, so the
-figures further below are release 1.3's. Run 20 (runs/20-revised-rtl.rst) takes the revised RTL from an
-empty build folder by `make signoff SIGNOFF_FLAGS=--record`, and has reached STAGE_REACHED. What has changed
-so far:
+figures further below are release 1.3's. Run 20 (runs/20-revised-rtl.rst) takes the revised RTL from an empty
+build folder by `make signoff SIGNOFF_FLAGS=--record`, and has stamped every stage up to the global route. Its
+detailed route was stopped at the session's end in its fourth pass, with 21,336 violations after its third,
+against run 17's 6,484. What has changed so far:
 
 - The locked limits give phy_sync 333 ps outside the block, 40% of clk_ck's period, the share that the DFI
   ports have of clk_dfi's. The earlier 667 ps, the DFI figure, left 166 ps of clk_ck's 833 ps period and no
@@ -266,7 +267,7 @@ router violation, GDS, the hand-off views (the timing models' DFI and front-end 
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
 Release 2.0's revised RTL has been through synthesis, placement, the tree and the global route from an empty
-build (run 20), ROUTE_STATUS No sign-off run covers it yet. Its clock figures miss 11 of the specification's
+build (run 20), and its detailed route was stopped unfinished. No sign-off run covers it yet. Its clock figures miss 11 of the specification's
 targets at the tree stage and at the global route, clk_fe's insertion and its crossings most of all
 (runs/20-revised-rtl.rst).
 
