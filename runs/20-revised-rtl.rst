@@ -114,8 +114,8 @@ a placement blockage there would need a new placement.
 The detailed route
 ------------------
 
-The route from the 10% global route ran at 13 threads and was stopped at the session's end in its fourth
-pass, so the stage has no database and no stamp. Its passes were slower and cleared less than run 17's,
+The route from the 10% global route ran at 13 threads and was stopped at the session's end, 29 minutes into
+its fourth pass, so the stage has no database and no stamp. Its passes were slower and cleared less than run 17's,
 whose global route held back 20%:
 
 =========  =================  ==========  ==================
