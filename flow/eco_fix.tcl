@@ -82,7 +82,9 @@ foreach pin $pins {
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 # as at the global-route stage (flow/grt_pre.tcl)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+foreach {layer share} $::env(GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {

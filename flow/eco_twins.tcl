@@ -8,7 +8,10 @@ set block [ord::get_db_block]
 
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+# as at the global-route stage (flow/grt_pre.tcl)
+foreach {layer share} $::env(GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -start_incremental
 
 # listed pins

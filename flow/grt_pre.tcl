@@ -20,11 +20,10 @@ proc global_route {args} {
   return [flow_global_route {*}$args]
 }
 
-# the platform holds back 25% of every routing layer; run 11's trees and hold buffers left 41 overflowing
-# edges after 60 passes at that (M4 19, M6 14, M2 6, GRT-0116), and 20% cleared them; the revised write
-# buffer's netlist (run 20) left 61 at 20% (M6 34, M4 21, most at the mouths of the macro columns) and 30 at
-# 15%, so 10% is held back
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+# the share of each routing layer held back, as layer and share pairs (GRT_LAYER_ADJUSTMENT, mk/flow.mk)
+foreach {layer share} $::env(GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 # the tree builder gives every clock net it roots the double-spacing rule, and each clock gate roots one, so
 # after cloning (flow/cts_pre.tcl) 565 gate outputs carry it straight to their 12 or so registers in the

@@ -146,18 +146,22 @@ $(FLOW_RESULTS)/4_cts.odb: $$(call flow_stage,cts)
 # slew and capacitance are repaired with a margin of 20%, and setup with 40 ps, since the global route's
 # estimates read about 35 ps better than the extraction on run 10's worst path
 GRT_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=-200
-# the share of each routing layer held back, for the global route and the ECO's incremental route alike
-# (flow/grt_pre.tcl)
-GRT_LAYER_ADJUSTMENT ?= 0.10
-# run 20 still left 30 edges one track over at 15%, all on one column of routing cells over the north end of the
-# west macro column (x = 72.4 to 73.5 um, y = 147 to 166 um), and each route of the stage then spent its 30
-# extra passes on them, so 10% is held back; the stage goes on past any edge still over and leaves it to the
-# detailed route, whose report lists whatever stays
+# the share of each routing layer held back, as layer and share pairs, for the global route and the ECO's
+# incremental route alike (flow/grt_pre.tcl); the platform holds back 25%; run 11 left 41 edges over at that
+# and 20% cleared them; run 20's netlist left 61 edges over at 20% on every layer (M6 34, M4 21, M2, M5 and
+# M7 2 each) and 30 at 15%, all on one column of routing cells over the north end of the west macro column
+# (x = 72.4 to 73.5 um, y = 147 to 166 um), and 0 at 10%; but its detailed route from the 10% guides cleared
+# far less a pass than run 17's from 20% (68,403, 23,297 and 21,336 violations after passes 0 to 2, most of
+# them end-of-line keep-out, shorts and spacing on M2 to M4), so M2 and M3, where the pins are reached and
+# the detailed router's misses lie, keep 20%, and the layers above, which carry the wires past the column,
+# hold back less (runs/20-revised-rtl.rst, runs/22-layer-shares.rst); the stage goes on past any edge still
+# over and leaves it to the detailed route, whose report lists whatever stays
+GRT_LAYER_ADJUSTMENT ?= M2 0.20 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.10
 GRT_ARGS := -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 FLOW_INPUTS_grt := flow/grt_pre.tcl
 FLOW_VARS_grt := GRT_MARGINS GRT_LAYER_ADJUSTMENT GRT_ARGS
 $(FLOW_RESULTS)/5_1_grt.odb: $$(call flow_stage,grt)
-	$(ORFS) do-5_1_grt $(GRT_MARGINS) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) GLOBAL_ROUTE_ARGS="$(GRT_ARGS)"
+	$(ORFS) do-5_1_grt $(GRT_MARGINS) GRT_LAYER_ADJUSTMENT="$(GRT_LAYER_ADJUSTMENT)" GLOBAL_ROUTE_ARGS="$(GRT_ARGS)"
 
 # detailed routing on a fixed thread count, so that a rerun repeats; it stops after ROUTE_END_ITERATION
 # passes, since run 8 spent its last hour and a half on four violations, and what is left is listed in
@@ -241,7 +245,7 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	  ECO_CLOCK_STAGE=$(ECO_CLOCK_STAGE) ECO_CLOCK_TWINS_PER_NET=$(ECO_CLOCK_TWINS_PER_NET) \
 	  ECO_CROSSING_SKEW=$(ECO_CROSSING_SKEW) ECO_CROSSING_MARGIN=$(ECO_CROSSING_MARGIN) ECO_CROSSING_REACH=$(ECO_CROSSING_REACH) ECO_CROSSING_REPEATER=$(ECO_CROSSING_REPEATER) \
 	  ECO_CROSSING_STAGE=$(ECO_CROSSING_STAGE) ECO_CROSSING_STAGES=$(ECO_CROSSING_STAGES) ECO_CROSSING_GAIN=$(ECO_CROSSING_GAIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BAR=$(ECO_SLEW_BAR) ECO_SLEW_LOADS=$(ECO_SLEW_LOADS) \
-	  ECO_SLEW_SPAN=$(ECO_SLEW_SPAN) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) \
+	  ECO_SLEW_SPAN=$(ECO_SLEW_SPAN) GRT_LAYER_ADJUSTMENT="$(GRT_LAYER_ADJUSTMENT)" \
 	  FIND_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD))" \
 	  FIX_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD))" \
 	  bash flow/eco_rounds.sh
