@@ -154,7 +154,7 @@ GRT_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MAR
 # far less a pass than run 17's from 20% (68,403, 23,297 and 21,336 violations after passes 0 to 2, most of
 # them end-of-line keep-out, shorts and spacing on M2 to M4), so M2 and M3, where the pins are reached and
 # the detailed router's misses lie, keep 20%, and the layers above, which carry the wires past the column,
-# hold back less (runs/20-revised-rtl.rst, runs/22-layer-shares.rst); the stage goes on past any edge still
+# hold back less (runs/20-revised-rtl.rst, runs/21-layer-shares.rst); the stage goes on past any edge still
 # over and leaves it to the detailed route, whose report lists whatever stays
 GRT_LAYER_ADJUSTMENT ?= M2 0.20 M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.10
 GRT_ARGS := -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
@@ -182,14 +182,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 # too, and left hold at -47.3 ps, runs/13-eco-rounds.rst); the clock pins of flow/eco_clock_twins.txt get
 # their twins in a step after round ECO_TWIN_ROUND; a third round after the twins, hold only at 5 ps, was
 # tried in run 17 and taken out: its slew sizing left 9 pins over 320 ps and hold at -10.7 ps at FF
-# (runs/17-eco-clock-twin.rst)
-ECO_ROUNDS ?= 2
+# (runs/17-eco-clock-twin.rst); run 21 takes one round, hold buffers and slew drivers only: its global route's
+# repair left setup at SS met (worst 28.8 ps, at u_encoder.u_landing_gate), its
+# crossings are 100 ps past what the first round's three stages can move, and each round's detailed route at
+# this density takes about an hour (runs/21-layer-shares.rst)
+ECO_ROUNDS ?= 1
 ECO_HOLD_ONLY_ROUND ?= 2
 ECO_TWIN_ROUND ?= 2
 ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift typical-shift
 # each round's hold margin in ps: run 14's last round, at 5 ps, left 7 endpoints at -5.8 ps at FF once routed,
-# so the round of 2,113 hold buffers takes 8
-ECO_HOLD_MARGINS ?= 5 8
+# so the round of 2,113 hold buffers takes 8; one word a round
+ECO_HOLD_MARGINS ?= 8
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
