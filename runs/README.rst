@@ -29,6 +29,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 18    clock tree       --          --            --          0         --     --                   `<18-tree-stage.rst>`_
 19    global route     -26.6       -1.70         --          0         --     76,283 cells, 70.5%  `<18-tree-stage.rst>`_
 20    global route     -16.9       -1.72         --          0         --     75,966 cells, 70.7%  `<20-revised-rtl.rst>`_
+21    sign-off run     -18.3       -0.02         -98.7       0         205    76,680 cells, 71.4%  `<21-layer-shares.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -110,3 +111,9 @@ of each layer, after 20% and 15% overflowed at the west macro column's north end
 the global route's repair figures at the slow corner (worst at u_decoder.u_chien.flags[8]). Its detailed
 route was stopped in its fourth pass. Its record gives the clock figures at the tree stage and the global
 route and the tree trials on its placement.
+
+Run 21 routes run 20's tree-stage database again with the global route's shares set by layer (20% on M2
+and M3), through the detailed route, which ended at its cap with 256 violations. Its ECO was not run; its
+columns are those of a trial sign-off run on the routed database taken as it is to a final database, so
+hold is unrepaired and DRC counts the router's leftovers. Its record also holds trial t12, a trunk of
+repeaters for clk_fe.

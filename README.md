@@ -8,20 +8,32 @@ ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
 <img src="doc/images/final.png" alt="final layout" width="360">
 
-The final layout of run 17 (release 1.3; `make picture-final` on its 6_final.odb): standard cells in grey, the
+The final layout of run 21, the revised RTL routed (`make picture-final` on the final database that its
+trial took from the routed database without the ECO, runs/21-layer-shares.rst): standard cells in grey, the
 ten macros in purple in two columns with the spine between them, and the clock trunks (nets that drive clock
 buffers or gates; the leaf nets are left out) of clk_ck in green, clk_dfi in yellow and clk_fe in red. The
 bands are named at the foot, with a ruler at each band edge. DFI and the clock entry are on the west edge,
 the front end on the east, the pass-through rows along the north and south edges. doc/images/placed.png is
-the revised RTL's placement (run 20).
+the revised RTL's placement (run 20); release 1.3's final layout is doc/images/final.png at tag 1.3.
 
 ## Toward release 2.0
 
 Release 2.0 is a new pass of the whole flow on a revised RTL. It is not yet signed off or tagged, so the
-figures further below are release 1.3's. Run 20 (runs/20-revised-rtl.rst) takes the revised RTL from an empty
-build folder by `make signoff SIGNOFF_FLAGS=--record`, and has stamped every stage up to the global route. Its
-detailed route was stopped at the session's end in its fourth pass, with 21,336 violations after its third,
-against run 17's 6,484. What has changed so far:
+figures further below are release 1.3's. Run 20 (runs/20-revised-rtl.rst) took the revised RTL from an empty
+build folder by `make signoff SIGNOFF_FLAGS=--record` up to the global route; its detailed route, from a
+global route that held back 10% of every layer, cleared too little a pass and was stopped. Run 21
+(runs/21-layer-shares.rst) routes run 20's tree-stage database again with shares set by layer (20% on M2
+and M3), and its detailed route ran to its cap of thirteen passes in 3 h 51 min, leaving 256 violations. Its ECO
+was not run. A trial took that routed database as it is to a final database and a full sign-off run, which
+ended SIGNOFF FAIL: setup at SS -18.3 ps on one endpoint, hold missed at every corner (worst -98.7 ps at FF,
+no hold repair after the tree's), the route's leftovers (205 router violations, 25 shorts, 2 DRC markers),
+171 pins over the slew limit at SS, one clock pin's slew at TT, 16 clock figures and a register-pairing
+failure of the RTL check in the ready queue's slot array (runs/21-layer-shares.rst). Equivalence, the bench
+(17 of 17), the gate-level runs (24 of 24), coverage, power and IR drop passed on it. The global route's
+shares put clk_fe's registers about 70 ps later than the 10% route, 45 ps of it on one unbuffered net from
+clk_fe's root at the west edge across the west macro column to its tree's top; a trunk of repeaters on that
+net (trial t12) did not help, since the segment across the column still took the long way.
+What has changed so far:
 
 - The locked limits give phy_sync 333 ps outside the block, 40% of clk_ck's period, the share that the DFI
   ports have of clk_dfi's. The earlier 667 ps, the DFI figure, left 166 ps of clk_ck's 833 ps period and no
@@ -59,8 +71,10 @@ against run 17's 6,484. What has changed so far:
   the tree inserted 4,652 buffers, mostly for the pass-through inputs, scan paths within clk_fe and clk_ck,
   the crossing from clk_ck to clk_fe, the macros' inputs and the front-end inputs. No cause was fixed at
   the clock.
-- The global route holds back 10% of each layer, not 20%, and goes on past any edge still over capacity:
-  the revised netlist left 61 edges over at 20% and 30 at 15%, all at the north end of the west macro column.
+- The global route holds back 20% of M2 and M3, 15% of M5 and 10% of M4, M6 and M7, and goes on past any
+  edge still over capacity: the revised netlist left 61 edges over at 20% on every layer and 30 at 15%, all
+  at the north end of the west macro column and mostly on M4 and M6, and 10% on every layer left the
+  detailed route too little room (run 20). The ECO stage takes one round, hold buffers and slew drivers only.
 - The ECO's last round sizes drivers only for pins over 320 ps, and gives no drive buffer weaker than its
   driver. Its rounds run in one pass of make and route incrementally past congestion.
 
@@ -267,9 +281,10 @@ router violation, GDS, the hand-off views (the timing models' DFI and front-end 
 the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
 
 Release 2.0's revised RTL has been through synthesis, placement, the tree and the global route from an empty
-build (run 20), and its detailed route was stopped unfinished. No sign-off run covers it yet. Its clock figures miss 11 of the specification's
-targets at the tree stage and at the global route, clk_fe's insertion and its crossings most of all
-(runs/20-revised-rtl.rst).
+build (run 20), and through the detailed route (run 21, 256 violations left at the cap). Its ECO has not
+run, and the only sign-off run on it is run 21's trial on the routed database without the ECO (SIGNOFF FAIL).
+Its clock figures miss 11 of the specification's targets at the tree stage and 16 on that final database,
+clk_fe's insertion and its crossings most of all (runs/20-revised-rtl.rst, runs/21-layer-shares.rst).
 
 Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 17 among
 them): the starting utilization of the revised RTL, hold at FF on one scan input that run 17's clock twin moved
