@@ -14,6 +14,7 @@ export ASAP7_USE_VT = LVT
 export CORNER = WC
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 
 # the register-file macro, and the RVT buffer that the constraints name as the port driver
 LIB_NLDM = $(PLATFORM_DIR)/lib/NLDM

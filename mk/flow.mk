@@ -96,7 +96,7 @@ final: $(FLOW_STAMPS)/final
 congestion: $(FLOW_RESULTS)/3_grt.odb
 
 FLOW_INPUTS_synth := design.json $(FLOW_SOURCES) flow/config.mk flow/constraints/func.sdc flow/constraints/shift.sdc \
-	flow/check_constraints.tcl flow/setup.tcl
+	flow/check_constraints.tcl flow/setup.tcl flow/synth_canonicalize.tcl
 FLOW_VARS_synth := FLOW_DONT_USE
 FLOW_TOOLS_synth := yosys openroad flow-scripts
 $(FLOW_RESULTS)/1_synth.odb: $$(call flow_stage,synth)
