@@ -17,7 +17,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
   -macro_clustering_size 8 -macro_clustering_max_diameter 35 -distance_between_buffers 40
 export CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
 export CLOCK_GATE_SINKS ?= 8
-export CLOCK_CK_STAGES ?= 2
+# clk_ck takes four delay stages after its root, not two: on run 22's placement two left every crossing with
+# the divided clocks over 80 ps on the global route (clk_dfi to clk_ck up to 86.7 ps, clk_fe to clk_ck up to
+# 115.2 ps) with clk_ck's latest register at 309 ps; four (trial t13) put clk_ck at 343 ps, inside its 350,
+# met the clk_dfi crossings and clk_fe to clk_ck, and took 473 fewer hold buffers after the tree
+export CLOCK_CK_STAGES ?= 4
 export CLOCK_HCLK_DELAYS ?= 2
 export CLOCK_PT_DELAYS ?= 1
 
