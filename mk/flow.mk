@@ -185,14 +185,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 # (runs/17-eco-clock-twin.rst); run 21 takes one round, hold buffers and slew drivers only: its global route's
 # repair left setup at SS met (worst 28.8 ps, at u_encoder.u_landing_gate), its
 # crossings are 100 ps past what the first round's three stages can move, and each round's detailed route at
-# this density takes about an hour (runs/21-layer-shares.rst)
-ECO_ROUNDS ?= 1
+# this density takes about an hour (runs/21-layer-shares.rst); run 22 takes two rounds again, since its global
+# route leaves 13 clock pins over 55 ps at the typical corner (worst 80.6 ps, behind clock-gate clones of the
+# address match), which only the first round's twins mend, and one crossing 15 ps past 80 ps, within the
+# first round's three stages (runs/22-empty-build.rst)
+ECO_ROUNDS ?= 2
 ECO_HOLD_ONLY_ROUND ?= 2
 ECO_TWIN_ROUND ?= 2
 ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift typical-shift
 # each round's hold margin in ps: run 14's last round, at 5 ps, left 7 endpoints at -5.8 ps at FF once routed,
 # so the round of 2,113 hold buffers takes 8; one word a round
-ECO_HOLD_MARGINS ?= 8
+ECO_HOLD_MARGINS ?= 5 8
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
