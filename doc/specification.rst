@@ -521,12 +521,17 @@ dividers, the mean of all registers lies near 320 ps:
 ======== ============== ==============================================================================
 tree     target (ps)    how it is reached
 ======== ============== ==============================================================================
-clk_ck   300 to 340     the tree builder's tree with two BUFx12f stages after its root buffer
+clk_ck   305 to 345     the tree builder's tree with four BUFx12f stages after its root buffer
 clk_dfi  about 350      its divider, mux and the tree builder's tree, with no padding
 clk_fe   360 to 400     gates cloned and driving their registers, no padding on the free branch
 hclk     about 320      in shift mode; two HB4xp67 delay cells after its mux
 clk_pt   about 320      in shift mode; one HB4xp67 after its mux
 ======== ============== ==============================================================================
+
+clk_ck took two stages up to run 21. On the revised RTL's placement of run 22 two stages put clk_ck about
+70 ps ahead of clk_dfi and 100 ps ahead of clk_fe at the crossing registers, all four crossings outside 80 ps
+on the global route; four put its latest register at 343 ps there and meet three of them
+(runs/22-empty-build.rst).
 
 The trees are built by the flow's tree builder with BUFx12f buffers, and are completed by the flow's own steps
 (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). The builder and every estimate of a tree before routing take

@@ -257,3 +257,33 @@ misses                                       15                         16
 The extraction reads the trees within a few ps of the global route's estimate, except clk_fe's latest
 register (+15 ps) and clk_dfi's skew, now 2 ps over. clk_fe at the 1,106 front-end port registers on this
 database: SS 413 to 487 ps (mean 434), TT 311 to 384 ps (mean 331), FF 256 to 327 ps (mean 274).
+
+The ECO, resumed and stopped
+----------------------------
+
+In the next session ``make signoff SIGNOFF_FLAGS=--record`` was started again in this run's clone (commit
+35105f6) and resumed at the ECO, one round of hold buffers and slew drivers as commit 5b0fa3c set it. Its
+find sessions, extracted parasitics, one corner and one mode each (hold margin 8 ps):
+
+==============  ===============  ===============  ==============================  ===========================
+session         setup WNS (ps)   hold WNS (ps)    hold endpoints below 8 ps       pins over 272 ps of slew
+==============  ===============  ===============  ==============================  ===========================
+func, slow      -18.25           -95.73           338                             1,046
+func, typical   +133.50          -93.95           576                             260
+func, fast      +190.07          -98.66           1,363                           281
+shift, slow     +863.86          -95.73           254                             1,046
+shift, typical  +1,305.15        -93.95           448                             260
+shift, fast     +1,520.27        -98.66           1,297                           281
+==============  ===============  ===============  ==============================  ===========================
+
+16 clock pins were over 55 ps at the typical corner; a hold-only round gives no driver a twin. The fix
+session sized 3 cells for the 4 setup endpoints, sized 24 slew drivers and placed 2,876 hold buffers at
+1,428 endpoints, none left for lack of setup slack (2,930 cells new, resized or moved, 4,227 nets to
+reroute). Its first route stopped on DRT-1231 at u_decoder.u_correct.mask[670]/SE, a register that the ECO
+had not touched, after about 25 minutes; the stage's retry started again from the routed database with that
+cell's nets rerouted too. The second route's passes left 17,128 violations after pass 0 and 4,537 after pass
+1, about 10 minutes a pass at 13 threads and a peak of 35.8 GB.
+
+It was stopped in pass 2, since run 22 (runs/22-empty-build.rst), with the synthesis and tree changes that
+make this database stale, needed the machine's memory for its own detailed route, and a route of each does
+not fit beside the other. This run has no ECO database, final database after an ECO, or recorded sign-off run.

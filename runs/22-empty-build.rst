@@ -1,0 +1,126 @@
+Release 2.0's pass from an empty build folder
+=============================================
+
+Run 22 takes the revised RTL from an empty build folder again, with two changes against run 21: synthesis
+keeps the ready queue's slot array as one register per entry (commit 6c10b39), and the clk_ck tree takes four
+delay stages after its root in place of two (commit d97a222, from trial t13 below). Its ECO takes two rounds
+(commit 4b1ab14). This record covers synthesis to the global route; the detailed route was started in this
+session (below), and the ECO, final database and sign-off run follow it in the same ``make`` chain.
+
+Synthesis: the ready queue's registers
+--------------------------------------
+
+Run 21's trial sign-off run failed the rtl check on 63 of 14,771 registers, all in ``u_frontend.ready_slot``
+(runs/21-layer-shares.rst). The RTL declares it as ``logic [5:0] ready_slot [READY_DEPTH]``, 64 entries, which
+the front end reads as a memory (``memory width 6 size 64`` in the canonical RTLIL, beside 20 smaller arrays
+of the front end and the scheduler). Only this array has enough write ports for the coarse passes to merge
+them into wide ones, so it came out as two words of 192 bits, ready_slot[0] and ready_slot[1], whose bit
+indices are neither the RTL's entry nor its bit. The rtl check pairs registers by name, so the RTL's
+ready_slot[1][0..5] met bits of another entry and 372 RTL registers had none.
+
+flow/synth_canonicalize.tcl, which the flow's synthesis sources ahead of its coarse passes
+(``SYNTH_CANONICALIZE_TCL``), now collects and maps that one array to registers, so each entry becomes
+ready_slot[ENTRY][BIT] as every other array's does. It asserts that the array is found before and gone after,
+so a renamed array stops synthesis. Its assertion was seen to fail once, on a selection that was
+asserted present after the mapping.
+
+The check was run on the synthesized netlist before any layout: ``signoff run --only rtl`` in a scratch
+clone with a configuration whose database is ``1_synth.odb`` gave
+
+::
+
+    PASS  rtl          7 of 7 items passed, 240 s
+            note: not a full proof: 83 of 47591 compare points rest on 20000 random cycles
+            (u_decoder.u_kes.delta[3], u_decoder.u_kes.locator[33], u_decoder.u_kes.locator[43] and 80 more)
+
+That is a check of the synthesized netlist, not of the layout; the sign-off run of this pass repeats it on the
+final database. Synthesis gives 68,016 cells and 11,991.6 um2 (run 20: 67,984 cells, 11,991.4 um2). The
+floorplan check reports 12,039.2 um2 of cells and macros, a starting utilization of 58.9% on the frozen die
+(run 20: 58.7%).
+
+Tree stage and global route, two and four clk_ck stages
+-------------------------------------------------------
+
+``make grt`` in a clone of commit 6c10b39 with an empty build folder ran synthesis, floorplan, placement
+(69,011 cells, 65.7% of the core, counted on 3_place.odb without taps), the tree stage and the global
+route. The global route took 9 min 14 s at 8 threads with no overflow; its repair found no setup violation
+at its 40 ps margin.
+
+Trial t13 built the tree stage again on that placement with ``CLOCK_CK_STAGES=4`` (flow/cts.mk edited in a
+clone of its own, the build folder copied up to the placement) and routed it globally, each with ``make``.
+``make clock-figures`` at the slow corner, ps (placement parasitics at the tree stage, global-route
+parasitics after it):
+
+==========================  ============  ==================  ==================  ==================  ==================
+figure                      target        two, tree stage     two, global route   four, tree stage    four, global route
+==========================  ============  ==================  ==================  ==================  ==================
+clk_ck insertion            at most 350   268 to 305 (37)     272 to 309 (37)     302 to 339 (37)     307 to 343 (36)
+clk_dfi insertion           at most 420   308 to 377 (69)     307 to 379 (72)     308 to 378 (69)     306 to 379 (73)
+clk_fe insertion            at most 420   354 to 447 (93)     340 to 481 (141)    354 to 447 (93)     336 to 461 (125)
+clk_ck to clk_dfi           -80 to 80     -82.1 to -42.9      -83.8 to -50.5      -48.4 to -5.4       -49.0 to -12.2
+clk_dfi to clk_ck           -80 to 80     66.8 to 90.3        66.3 to 86.7        33.1 to 56.8        30.3 to 51.6
+clk_ck to clk_fe            -80 to 80     -149.1 to -86.5     -126.7 to -77.3     -115.2 to -52.6     -95.0 to -39.9
+clk_fe to clk_ck            -80 to 80     72.1 to 130.8       65.2 to 115.2       38.3 to 97.0        26.7 to 78.3
+clk_fe at port registers    380 +/- 40    369 to 421, 396     368 to 418, 388     369 to 421, 396     364 to 407, 385
+macro clock pins in window  -30 to +5     12 of 20            10 of 20            12 of 20            8 of 20
+misses                                    15                  16                  13                  15
+==========================  ============  ==================  ==================  ==================  ==================
+
+(insertion as earliest to latest register with the skew in brackets; port registers as earliest to latest
+and the mean.) With two stages clk_ck comes about 70 ps ahead of clk_dfi and 100 ps ahead of clk_fe at
+their crossing registers, so all four crossings miss. Two more BUFx12f stages move clk_ck 34 ps later: on
+the global route three crossings meet, clk_ck to clk_fe misses by 15 ps, and clk_ck's latest register is
+343 ps of its 350. On this placement the global route did not take clk_fe's trunk the long way round the west
+column as run 21's did: its mean is within 7 ps of the tree stage's. clk_fe's latest register (461 ps, a
+write-buffer tag register behind a clock-gate clone) and its skew still miss, and 12 macro clock pins lie
+outside their window, the read clocks 6 to 16 ps late and four write clocks up to 47 ps early or 37 ps late.
+
+The four stages also take fewer hold buffers after the tree: 4,295 against 4,768 (by session: slow-func
+1,783 against 2,142, slow-shift 159 and 149, fast-func 2,221 and 2,228, fast-shift 132 and 249).
+``make hold-causes`` on t13's database before that repair, fast corner, functional mode, by cause:
+
+======================================  ==========  ========  ========
+cause                                   endpoints   worst ps  buffers
+======================================  ==========  ========  ========
+pass-through inputs (pt to clk_pt)      288         36.6      867
+scan inputs within clk_fe               552         39.7      787
+crossing clk_ck to clk_fe               167         84.3      445
+front-end inputs (fe to clk_fe)         312         22.4      405
+macro inputs                            209         53.5      383
+scan inputs within clk_ck               207         113.4     253
+DFI inputs                              73          23.4      140
+crossing clk_dfi to clk_fe              63          48.1      140
+======================================  ==========  ========  ========
+
+(smaller causes left out; the buffer column is the tool's estimate at 12 ps a buffer.) The pass-through
+and port inputs lack their delay for the reason the specification gives (Clock trees as built): a zero
+minimum input delay from a reference register at the mean arrival. The crossing from clk_ck to clk_fe is the
+one crossing that still misses on the global route. None of these causes was fixed at the clock in this run.
+
+Setup on t13's global route, in a session of its own (global-route parasitics, propagated clocks, both
+corners loaded, functional mode): worst slack at SS +75.5 ps, at u_decoder.u_correct.out_data[43], and no
+negative slack (run 21's global route: +28.8 ps). Cells after the global route: 76,077, 70.4% of the core
+with the macros, counted on 5_1_grt.odb without taps (run 22 with two stages: 76,613, 70.6%).
+
+Commit d97a222 makes four stages the flow's setting. Its edit of flow/cts.mk differs from t13's by the comment
+lines alone, so t13's build folder, rebased onto that commit in its clone, became run 22's: the stamps of the
+tree stage and the global route were written again for that edit, with no new run. Run 22's two-stage
+databases stay in their own build folder and are not taken further.
+
+The ECO's rounds
+----------------
+
+t13's global route, timed at the typical corner with global-route parasitics in a session of its own, has
+13 clock pins over 55 ps of slew (the specification's bar is 60 ps), worst 80.6 ps at
+u_wbuf.g_address[9].stored_tag[6]: eleven of them behind two clock-gate clones of the address match with 4
+and 8 registers, two behind a leaf buffer of clk_fe. Run 21's single hold-only round gives no clock driver
+a twin, so commit 4b1ab14 goes back to two rounds, the first with twins, late-stage splits and up to three
+delay stages for the crossings, the second hold buffers and slew drivers only (hold margins 5 and 8 ps).
+
+The detailed route
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in t13's clone at commit 4b1ab14, every stage up to the global route
+up to date by its stamp, started the detailed route at 13 threads. Run 21's ECO, which had been resumed in
+its own clone, was stopped for it in the third pass of its round's route, since the two routes together
+would not fit in memory (runs/21-layer-shares.rst).

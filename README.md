@@ -32,7 +32,18 @@ failure of the RTL check in the ready queue's slot array (runs/21-layer-shares.r
 (17 of 17), the gate-level runs (24 of 24), coverage, power and IR drop passed on it. The global route's
 shares put clk_fe's registers about 70 ps later than the 10% route, 45 ps of it on one unbuffered net from
 clk_fe's root at the west edge across the west macro column to its tree's top; a trunk of repeaters on that
-net (trial t12) did not help, since the segment across the column still took the long way.
+net (trial t12) did not help, since the segment across the column still took the long way. Its ECO, resumed
+later, placed 2,876 hold buffers and was stopped in its route's third pass for run 22, so run 21
+has no final database after an ECO.
+
+Run 22 (runs/22-empty-build.rst) takes the revised RTL from an empty build folder again, with synthesis keeping
+the ready queue's slot array as one register per entry, which the rtl check on the synthesized netlist alone
+then passes, and four clk_ck delay stages in place of two. On its global route (no overflow, setup at SS
++75.5 ps) three of the four crossings meet, clk_ck's latest register is at 343 ps, and 15 clock figures miss
+(clk_fe's latest register at 461 ps and its skew of 125 ps, clk_ck to clk_fe by 15 ps, 12 macro clock pins).
+Its detailed route, a two-round ECO, the final database and the sign-off run follow in one `make signoff`
+chain from commit 4b1ab14, which has no result in this commit.
+
 What has changed so far:
 
 - The locked limits give phy_sync 333 ps outside the block, 40% of clk_ck's period, the share that the DFI
@@ -77,6 +88,12 @@ What has changed so far:
   detailed route too little room (run 20). The ECO stage takes one round, hold buffers and slew drivers only.
 - The ECO's last round sizes drivers only for pins over 320 ps, and gives no drive buffer weaker than its
   driver. Its rounds run in one pass of make and route incrementally past congestion.
+- Synthesis maps the ready queue's slot array (`logic [5:0] ready_slot [READY_DEPTH]`) to registers ahead of
+  its coarse passes (flow/synth_canonicalize.tcl), which had merged its write ports into two 192-bit words
+  whose bits the rtl check paired with the wrong RTL registers.
+- The clk_ck tree takes four BUFx12f delay stages after its root (two up to run 21), and the ECO takes two
+  rounds again, the first with clock-driver twins for the clock-pin slew bar and delay stages for the
+  crossings, the second hold buffers and slew drivers only.
 
 ## Release 1.3: not signed off
 
