@@ -275,10 +275,13 @@ if {$::env(ECO_CORNER) eq "slow" && $::env(ECO_MODE) eq "func"} {
       }
     }
   }
+  # each line ends with the register's own insertion, its clock arrival less its clock's edge, which the fix
+  # session, with both corners loaded, cannot read for a divided clock
   set out [open $::env(ECO_CROSSING_LIST) w]
   dict for {name entry} $skews {
     lassign $entry clock high low pin
-    puts $out [list $name $clock [format %.1f $high] [format %.1f $low] [clock_chain $pin]]
+    set insertion [expr {[arrival_of $pin] - 1e12 * [[get_clocks $clock] time rise]}]
+    puts $out [list $name $clock [format %.1f $high] [format %.1f $low] [clock_chain $pin] [format %.1f $insertion]]
   }
   close $out
   utl::info FLW 965 "$pairs register pairs across clk_ck, clk_dfi and clk_fe, [dict size $skews] registers on them"

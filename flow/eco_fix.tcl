@@ -493,9 +493,14 @@ if {$round == 1} {
     if {$low >= -$aim} continue
     set leaf [lindex [lindex $chain 0] 0]
     if {$leaf eq "" || [dict exists $moves_of $leaf]} continue
-    dict lappend early $leaf [list $name [expr {-$aim - $low}] [expr {$aim - $high}] $clock]
+    dict lappend early $leaf [list $name [expr {-$aim - $low}] [expr {$aim - $high}] $clock [lindex $entry 5]]
   }
   set stage $::env(ECO_CROSSING_STAGE)
+  # no stage may make a register later than its own clock's late figure, ECO_LATE_CK for clk_ck and
+  # ECO_LATE_DIVIDED for the divided clocks, inside the specification's 350 and 420 ps: run 16's stages put
+  # clk_ck's latest register at 376 ps; a leaf gets as many stages as fit under that figure, and none if
+  # not one fits
+  set late_of [dict create clk_ck $::env(ECO_LATE_CK) clk_dfi $::env(ECO_LATE_DIVIDED) clk_fe $::env(ECO_LATE_DIVIDED)]
   dict for {leaf members} $early {
     set lack [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
     set room [tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]]
@@ -506,6 +511,27 @@ if {$round == 1} {
       continue
     }
     set pins [lmap member $members {pin_of [lindex $member 0]}]
+    set latest ""
+    foreach member $members {
+      lassign $member register member_lack member_room clock insertion
+      if {![dict exists $late_of $clock]} {
+        utl::error FLW 946 "crossing: register $register on leaf $leaf is of clock $clock, which has no late figure"
+      }
+      if {![string is double -strict $insertion]} {
+        utl::error FLW 947 "crossing: no insertion for $register in $::env(ECO_CROSSING_LIST)"
+      }
+      set headroom [expr {[dict get $late_of $clock] - $insertion}]
+      if {$latest eq "" || $headroom < $latest} {
+        set latest $headroom
+      }
+    }
+    set fit [expr {int(floor($latest / $stage))}]
+    if {$fit < $stages} {
+      utl::info FLW 945 [format "crossing: %d registers on leaf %s need %d stages, %d fit under the clock's late figure (%.1f ps left)" \
+        [llength $members] $leaf $stages [expr {max($fit, 0)}] $latest]
+      if {$fit < 1} continue
+      set stages $fit
+    }
     set xs {}
     set ys {}
     foreach pin $pins {
