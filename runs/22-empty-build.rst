@@ -117,6 +117,17 @@ and 8 registers, two behind a leaf buffer of clk_fe. Run 21's single hold-only r
 a twin, so commit 4b1ab14 goes back to two rounds, the first with twins, late-stage splits and up to three
 delay stages for the crossings, the second hold buffers and slew drivers only (hold margins 5 and 8 ps).
 
+The first round's crossing step had no bound on the stages it puts ahead of early crossing registers, and
+run 16's put clk_ck's latest register at 376 ps. With four tree stages clk_ck already reaches 343 ps, so commit
+a63fb0f gives a leaf only as many stages as keep each of its registers under its clock's late figure (345 ps
+for clk_ck, 410 ps for the divided clocks, the figures that the find session already flags as late). The find
+session, one corner at a time, now writes each crossing register's own insertion into the crossing list,
+since the fix session has both corners loaded and reads a divided clock's insertion without its source
+latency (about 150 ps low in a trial on t13's global route). On run 21's routed database, with the list of a
+find session of this commit (slow corner, functional mode) and the fix session's code for the step run alone
+in tclsh, 15 leaves got stages at the flow's figures, four of them were held back at a clk_ck figure of 300 ps,
+and a list without the insertion stopped the step (FLW-0947).
+
 The detailed route
 ------------------
 
