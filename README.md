@@ -95,6 +95,12 @@ What has changed so far:
   rounds again, the first with clock-driver twins for the clock-pin slew bar and delay stages for the
   crossings, the second hold buffers and slew drivers only.
 
+## Releases
+
+Each release is a git tag on the last commit of its documents: 1.0 at 3c5bce3, 1.1 at 0663de0, 1.2 at
+606f86d and 1.3 at a66f75c. Every commit from a release's sign-off run to its tag changes documents and
+records only, so the tag rebuilds the release's database.
+
 ## Release 1.3: not signed off
 
 Release 1.3 is the git tag `1.3`, made from run 17's database (runs/17-eco-clock-twin.rst): release 1.2's
