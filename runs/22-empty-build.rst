@@ -135,3 +135,30 @@ The detailed route
 up to date by its stamp, started the detailed route at 13 threads. Run 21's ECO, which had been resumed in
 its own clone, was stopped for it in the third pass of its round's route, since the two routes together
 would not fit in memory (runs/21-layer-shares.rst).
+
+It cleared every violation in its thirteen passes, the cap, in 1 h 18 min at a peak of 31.6 GB (run 21: 256
+left after 3 h 51 min):
+
+=========  =================  ==========  =================
+pass       run 22 violations  minutes     run 21 violations
+=========  =================  ==========  =================
+0          47,971             14.1        55,938
+1          12,625             15.7        17,493
+2          10,866             13.0        15,595
+3          1,295              10.4        4,227
+4          469                6.3         2,283
+5          255                4.2         1,572
+6          125                3.1         1,375
+7          100                2.3         1,061
+8          62                 2.6         857
+9          39                 1.4         718
+10         7                  0.7         407
+11         7                  0.7         322
+12         0                  --          256
+=========  =================  ==========  =================
+
+The routed wire is 794,223 um with 1,033,576 vias, and the router's antenna check found no violation. The
+two runs share the layer shares and the detailed route's settings; they differ in synthesis's register
+names, the placement that followed from them, and the clk_ck stages, and the global route of this one carried
+less demand (1,352,402 against 1,400,097: 64.9% of M3 against 66.6%, 16.0% of M7 against 21.7%). Which of these made the difference
+was not isolated.
