@@ -162,3 +162,52 @@ two runs share the layer shares and the detailed route's settings; they differ i
 names, the placement that followed from them, and the clk_ck stages, and the global route of this one carried
 less demand (1,352,402 against 1,400,097: 64.9% of M3 against 66.6%, 16.0% of M7 against 21.7%). Which of these made the difference
 was not isolated.
+
+The ECO's first round
+---------------------
+
+The same ``make`` chain went on into the ECO stage (flow at commit 823be42 by then: the crossing stages
+bounded, and the cell that run 21's round met DRT-1231 on freed from the start). The first round's find
+sessions, on the routed database with extracted parasitics, one corner and one mode each (hold margin 5 ps):
+
+==============  ===============  ===============  =====================  ========================
+session         setup WNS (ps)   hold WNS (ps)    hold endpoints < 5 ps  pins over 272 ps of slew
+==============  ===============  ===============  =====================  ========================
+func, slow      +26.20           -45.60           40                     974
+func, typical   +173.16          -53.18           270                    394
+func, fast      +243.99          -62.04           709                    444
+shift, slow     +960.27          -45.60           35                     974
+shift, typical  +1,257.32        -53.18           266                    394
+shift, fast     +1,444.03        -62.04           715                    444
+==============  ===============  ===============  =====================  ========================
+
+15 clock pins were over 55 ps at the typical corner, and 2,858 clock sinks later than their clock's late
+figure at the slow corner. The fix session gave 7 clock drivers a twin, moved 4 clk_fe leaves to nearer
+parents (10.8 to 37.2 ps needed, 12.8 to 24.5 ps gained), put 57 delay stages ahead of early crossing
+registers, held back stages on 23 leaves under the new bound (8 clk_ck leaves got fewer stages than they
+needed, 15 leaves of the encoder's gated clk_ck tree none, with 13.6 to 17.9 ps left under 345 ps), split
+114 nets over the slew margin with 188 buffers and placed 1,413 hold buffers at 735 endpoints (1,665 cells
+new, resized or moved; 2,456 nets rerouted).
+
+Its route met DRT-1231 twice on untouched registers next to new cells: u_wbuf.g_address[19].stored[2]/D four
+minutes into the first attempt, and u_frontend.ready_slot[36][0]/SE in the second attempt's second pass, 13
+minutes in; each retry starts again from the routed database with those cells' nets rerouted too. With the
+two attempts and their fix sessions, about 35 minutes went to them. The third attempt's route ran its nine
+passes in 50.5 min at a peak of 33.4 GB: 16,316, 2,699, 2,011, 414, 173, 107, 67, 67 and 8 violations.
+
+The second round's find sessions on that database (hold margin 8 ps):
+
+==============  ===============  ===============  =====================  ========================
+session         setup WNS (ps)   hold WNS (ps)    hold endpoints < 8 ps  pins over 272 ps of slew
+==============  ===============  ===============  =====================  ========================
+func, slow      -5.52            -7.01            15                     140
+func, typical   +200.00          -12.36           44                     23
+func, fast      +250.52          -21.54           580                    20
+shift, slow     +1,077.19        -16.60           178                    140
+shift, typical  +1,444.81        -12.36           69                     23
+shift, fast     +1,664.78        -21.54           942                    20
+==============  ===============  ===============  =====================  ========================
+
+The first round's stages and buffers cost setup at SS 31.7 ps (+26.2 to -5.5 ps); 3 clock pins remain over
+55 ps at the typical corner, and 2,881 sinks over their late figure, almost all of them clk_fe registers
+between 410 and 461 ps, which no round's step moves earlier by enough.
