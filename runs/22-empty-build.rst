@@ -209,5 +209,6 @@ shift, fast     +1,664.78        -21.54           942                    20
 ==============  ===============  ===============  =====================  ========================
 
 The first round's stages and buffers cost setup at SS 31.7 ps (+26.2 to -5.5 ps); 3 clock pins remain over
-55 ps at the typical corner, and 2,881 sinks over their late figure, almost all of them clk_fe registers
-between 410 and 461 ps, which no round's step moves earlier by enough.
+55 ps at the typical corner, and 2,881 sinks are over their clock's late figure (345 ps for clk_ck, 410 ps
+for the divided clocks; on the global route only clk_fe's registers, up to 461 ps, lay over theirs). The second
+round mends hold and sizes slew drivers only.
