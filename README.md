@@ -42,7 +42,10 @@ then passes, and four clk_ck delay stages in place of two. On its global route (
 +75.5 ps) three of the four crossings meet, clk_ck's latest register is at 343 ps, and 15 clock figures miss
 (clk_fe's latest register at 461 ps and its skew of 125 ps, clk_ck to clk_fe by 15 ps, 12 macro clock pins).
 Its detailed route, a two-round ECO, the final database and the sign-off run follow in one `make signoff`
-chain from commit 4b1ab14, which has no result in this commit.
+chain. The detailed route cleared every violation in 1 h 18 min (run 21: 256 left after 3 h 51 min). The
+ECO's first round, whose crossing stages now stop at each clock's own late figure, ended with 8 router
+violations, setup at SS -5.5 ps and hold at FF -21.5 ps before the second round, which mends hold alone.
+No final database or sign-off run of run 22 is in this commit.
 
 What has changed so far:
 
