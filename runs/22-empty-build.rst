@@ -212,3 +212,16 @@ The first round's stages and buffers cost setup at SS 31.7 ps (+26.2 to -5.5 ps)
 55 ps at the typical corner, and 2,881 sinks are over their clock's late figure (345 ps for clk_ck, 410 ps
 for the divided clocks; on the global route only clk_fe's registers, up to 461 ps, lay over theirs). The second
 round mends hold and sizes slew drivers only.
+
+The ECO's second round
+----------------------
+
+The fix session sized 2 cells for setup (func SS from -5.5 to +11.5 ps at its 5 ps margin), sized 9 slew
+drivers and gave one a buffer, and placed 1,023 hold buffers at 961 endpoints (1,034 cells new, resized or
+moved; 1,993 nets rerouted). Its route met DRT-1231 twice as well: on u_wbuf.live[9]/SE in the first pass of
+the first attempt, and in the second attempt's third pass on u_frontend.ready_slot[36][0]/SE, the register
+that the first round had already met. Each round's free list starts from flow/eco_free_cells.txt alone, so a
+cell freed in round 1 is not freed in round 2; carrying the earlier rounds' cells forward, and rerouting the
+nets of the cells beside each new cell from the first attempt, are the changes these retries call for. They
+were not made while this run's ECO stage was running, since the stage's stamp records its scripts. The third
+attempt's route left 6,766, 1,641 and 1,449 violations after its first three passes, about 9 minutes a pass.
