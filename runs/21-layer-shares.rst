@@ -261,7 +261,7 @@ database: SS 413 to 487 ps (mean 434), TT 311 to 384 ps (mean 331), FF 256 to 32
 The ECO, resumed and stopped
 ----------------------------
 
-In the next session ``make signoff SIGNOFF_FLAGS=--record`` was started again in this run's clone (commit
+Later ``make signoff SIGNOFF_FLAGS=--record`` was started again in this run's clone (commit
 35105f6) and resumed at the ECO, one round of hold buffers and slew drivers as commit 5b0fa3c set it. Its
 find sessions, extracted parasitics, one corner and one mode each (hold margin 8 ps):
 
