@@ -124,4 +124,4 @@ register per entry in synthesis (the rtl check's pairing) and, from trial t13 on
 delay stages in place of two. Its WNS is that of a session of its own on the global route (slow corner,
 functional mode, global-route parasitics), and its cells are counted on that database without taps. Its
 detailed route ended with no violation after its thirteen passes (the DRC column is the router's count);
-its ECO and sign-off run follow in the same ``make`` chain.
+its two ECO rounds left 37, and its final database and sign-off run follow in the same ``make`` chain.
