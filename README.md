@@ -44,8 +44,8 @@ then passes, and four clk_ck delay stages in place of two. On its global route (
 Its detailed route, a two-round ECO, the final database and the sign-off run follow in one `make signoff`
 chain. The detailed route cleared every violation in 1 h 18 min (run 21: 256 left after 3 h 51 min). The
 ECO's first round, whose crossing stages now stop at each clock's own late figure, ended with 8 router
-violations, setup at SS -5.5 ps and hold at FF -21.5 ps before the second round, which mended setup and
-hold in its fix session and left 37 router violations. No final database or sign-off run of run 22 is in
+violations, setup at SS -5.5 ps and hold at FF -21.5 ps before the second round, which sized for setup,
+placed 1,023 hold buffers and left 37 router violations. No final database or sign-off run of run 22 is in
 this commit.
 
 What has changed so far:
