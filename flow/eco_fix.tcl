@@ -877,6 +877,47 @@ if {[file exists $::env(ECO_FREE)]} {
   }
   close $in
 }
+# the nets of the violations that the route before this round left, from its report (ECO_PREVIOUS_DRC): a
+# region that no changed net crosses would not be routed again, so run 22's second round's 37 violations
+# (three of them shorts) would stand; each 'srcs:' line names nets or instances, and any other source, or a
+# name the database lacks, stops the session; the supply nets are the grid's and stay
+set drc_nets 0
+set drc_violations 0
+set in [open $::env(ECO_PREVIOUS_DRC)]
+while {[gets $in line] >= 0} {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
+    incr drc_violations
+    continue
+  }
+  if {![string match "srcs:*" $line]} continue
+  foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {![regexp {^(net|inst):(.+)$} $source whole kind name]} {
+      utl::error FLW 937 "ECO: source $source in $::env(ECO_PREVIOUS_DRC) is neither a net nor an instance"
+    }
+    if {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 938 "ECO: no net $name of $::env(ECO_PREVIOUS_DRC)"
+      }
+      set candidates [list $net]
+    } else {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 938 "ECO: no instance $name of $::env(ECO_PREVIOUS_DRC)"
+      }
+      set candidates [lmap iterm [$inst getITerms] {$iterm getNet}]
+    }
+    foreach net $candidates {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr drc_nets
+      }
+    }
+  }
+}
+close $in
+utl::info FLW 936 "$drc_violations violations left by the route before this round; $drc_nets more nets of theirs rerouted"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -887,7 +928,8 @@ utl::info FLW 993 "[llength $changed] cells new, resized or moved, $freed_cells 
 # incremental route without the flag stops on (GRT-0116); the detailed route below is judged instead
 global_route -end_incremental -allow_congestion
 
-# at most eight passes, as the main route is capped too; what is left stands in the DRC report; a pin that
+# at most ECO_ROUTE_END_ITER + 1 passes; what is left stands in the DRC report (run 22's second round left 37
+# violations after nine, with 60 and 37 in its last two, so the cap is 16); a pin that
 # the router finds no access to (DRT-1231, on an untouched register beside a new buffer in runs 10 and 12)
 # ends the session with its cell added to ECO_FREE, and make starts the session again, which then routes
 # that cell's nets too: run 12's retry within one session routed on the failed attempt's wires and ended
@@ -895,7 +937,7 @@ global_route -end_incremental -allow_congestion
 # names only its number
 set route_log $::env(LOG_DIR)/5_4_eco_r${round}_route.log
 utl::teeFileBegin $route_log
-set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_r${round}_drc.rpt -droute_end_iter 8 -verbose 1} message]
+set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_r${round}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1} message]
 utl::teeFileEnd
 if {$failed} {
   set in [open $route_log]

@@ -6,7 +6,8 @@
 # of their own after round ECO_TWIN_ROUND, which the next round reads; round N's hold margin is the Nth word of
 # ECO_HOLD_MARGINS; a fix session that meets DRT-1231 ends, and the next starts again from the round's input
 # with that cell's nets rerouted too, up to five sessions a round
-# env: ECO_IN ECO_OUT ECO_SDC ECO_ROUNDS ECO_HOLD_MARGINS ECO_TWIN_ROUND ECO_SESSIONS RESULTS LOGS FIND_OPENROAD
+# env: ECO_IN ECO_OUT ECO_SDC ECO_ROUNDS ECO_HOLD_MARGINS ECO_TWIN_ROUND ECO_SESSIONS RESULTS REPORTS LOGS
+# ECO_ROUTE_DRC FIND_OPENROAD
 # FIX_OPENROAD and the ECO_* settings that the two scripts read
 set -u
 input=$ECO_IN
@@ -96,12 +97,31 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     case $session in typical-*|slow-func) clocks="$clocks ${prefix}_${session}_clock.txt" ;; esac
   done
   rm -f "${prefix}_free.txt"
-  # the first round frees the cells that earlier runs' first rounds met DRT-1231 on (flow/eco_free_cells.txt)
-  if [ "$round" -eq 1 ]; then grep -v '^#' flow/eco_free_cells.txt > "${prefix}_free.txt"; fi
+  # the first round frees the cells that earlier runs' first rounds met DRT-1231 on (flow/eco_free_cells.txt);
+  # each later round starts from the list that the round before it ended with, since a register met in one
+  # round can lose its access point again in the next (run 22: u_frontend.ready_slot[36][0] in both rounds)
+  if [ "$round" -eq 1 ]; then
+    grep -v '^#' flow/eco_free_cells.txt > "${prefix}_free.txt"
+  else
+    earlier=$RESULTS/5_4_eco_r$((round - 1))_free.txt
+    if [ ! -f "$earlier" ]; then
+      echo "eco: round $round has no free list $earlier from the round before"
+      exit 1
+    fi
+    sort -u "$earlier" > "${prefix}_free.txt"
+  fi
+  # the nets of the violations that the route before this round left (the detailed route's report for round
+  # 1, the round before's otherwise) are routed again as well
+  if [ "$round" -eq 1 ]; then previous_drc=$ECO_ROUTE_DRC; else previous_drc=$REPORTS/5_4_eco_r$((round - 1))_drc.rpt; fi
+  if [ ! -f "$previous_drc" ]; then
+    echo "eco: round $round has no report $previous_drc of the route before it"
+    exit 1
+  fi
   for attempt in 1 2 3 4 5; do
     if ECO_ROUND=$round ECO_IN=$input ECO_OUT=$output ECO_FREE=${prefix}_free.txt \
         ECO_SPEF_SLOW=${prefix}_slow-func.spef ECO_SPEF_FAST=${prefix}_fast-func.spef ECO_HOLD_MARGIN=$margin \
         ECO_LISTS="$lists" ECO_SLEW_LISTS="$slews" ECO_CLOCK_LISTS="$clocks" ECO_CROSSING_LIST=${prefix}_crossing.txt \
+        ECO_PREVIOUS_DRC=$previous_drc \
         $FIX_OPENROAD flow/eco_fix.tcl > "$LOGS/5_4_eco_r${round}_fix.log" 2>&1; then
       break
     fi
@@ -116,7 +136,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
       exit 1
     fi
   done
-  grep "FLW-09[789]" "$LOGS/5_4_eco_r${round}_fix.log"
+  grep "FLW-09[789]\|FLW-0936" "$LOGS/5_4_eco_r${round}_fix.log"
   input=$output
   if [ $twin_after -eq 1 ]; then
     twinned=$RESULTS/5_4_eco_twins.odb
