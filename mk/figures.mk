@@ -115,6 +115,19 @@ hold-causes:
 	done; \
 	exit $$status
 
+# the ECO's hold buffers by round and by the end of their chains (scripts/eco_hold_ends.tcl), on the ECO's
+# database by default
+ECO_HOLD_ODB ?= $(FLOW_RESULTS)/5_route.odb
+.PHONY: eco-hold-ends
+eco-hold-ends:
+	@test -f $(ECO_HOLD_ODB) || { echo "eco hold ends: no database $(ECO_HOLD_ODB)"; exit 1; }
+	@mkdir -p $(FIGURES_BUILD)
+	@rm -f $(FIGURES_BUILD)/eco_hold_ends.txt
+	@ECO_HOLD_ODB=$(abspath $(ECO_HOLD_ODB)) ECO_HOLD_TABLE=$(abspath $(FIGURES_BUILD))/eco_hold_ends.txt \
+	  $(FIGURES_OPENROAD) scripts/eco_hold_ends.tcl > $(FIGURES_BUILD)/eco_hold_ends.log 2>&1 || \
+	  { tail -n 5 $(FIGURES_BUILD)/eco_hold_ends.log; exit 1; }
+	@cat $(FIGURES_BUILD)/eco_hold_ends.txt
+
 vt-mix:
 	@mkdir -p $(FIGURES_BUILD)
 	@test -f $(FIGURES_ODB) || { echo "vt mix: no database $(FIGURES_ODB)"; exit 1; }

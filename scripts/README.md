@@ -21,6 +21,7 @@ fails.
 | `make vt-mix` | vt_mix.tcl | SLVT share of the standard cells | 28% by count |
 | `make utilization` | utilization.tcl | cells, taps, fill and macros over the core | reported only |
 | `make verify-turnaround` | verify_turnaround.py | clk_ck cycles from the last read-back beat to the decision | 8 |
+| `make eco-hold-ends` | eco_hold_ends.tcl | the ECO's hold buffers by round and by the end of their chains (`ECO_HOLD_ODB`, default the ECO's 5_route.odb) | reported only |
 
 The limits are the specification's, from its sections Clock tree targets, Floorplan and Throughput, and can
 be overridden on the make command line (`CLOCK_SKEW`, `VT_LIMIT` and so on in mk/figures.mk). The
