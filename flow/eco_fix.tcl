@@ -880,26 +880,14 @@ if {[file exists $::env(ECO_FREE)]} {
 # the nets of the violations that the route before this round left, from its report (ECO_PREVIOUS_DRC): a
 # region that no changed net crosses would not be routed again, so run 22's second round's 37 violations
 # (three of them shorts) would stand; each 'srcs:' line names nets or instances, and any other source, or a
-# name the database lacks, stops the session; the supply nets are the grid's and stay; so are the nets of
-# every cell within ECO_DRC_REACH um of a violation's box, since run 22's third round, with only the
-# violating nets free, left one short after 16 passes at (115.9, 148.95) um, in a cluster of AO221, OA211 and
-# AND3 cells where its second round had left six of its 37 violations; each violation must have one box;
-# macros' nets and clock nets are not taken by reach, so that the trees keep the wires they were timed with
+# name the database lacks, stops the session; the supply nets are the grid's and stay
 set drc_nets 0
 set drc_violations 0
-set drc_boxes {}
 set in [open $::env(ECO_PREVIOUS_DRC)]
 while {[gets $in line] >= 0} {
   set line [string trim $line]
   if {[string match "violation type:*" $line]} {
     incr drc_violations
-    continue
-  }
-  if {[string match "bbox =*" $line]} {
-    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer \S+$} $line whole x0 y0 x1 y1]} {
-      utl::error FLW 935 "ECO: box '$line' in $::env(ECO_PREVIOUS_DRC) not read"
-    }
-    lappend drc_boxes [list $x0 $y0 $x1 $y1]
     continue
   }
   if {![string match "srcs:*" $line]} continue
@@ -929,36 +917,7 @@ while {[gets $in line] >= 0} {
   }
 }
 close $in
-if {[llength $drc_boxes] != $drc_violations} {
-  utl::error FLW 935 "ECO: [llength $drc_boxes] boxes for $drc_violations violations in $::env(ECO_PREVIOUS_DRC)"
-}
-set drc_reach $::env(ECO_DRC_REACH)
-set drc_unit [$block getDbUnitsPerMicron]
-set drc_cells 0
-if {[llength $drc_boxes]} {
-  foreach inst [$block getInsts] {
-    set bbox [$inst getBBox]
-    set near 0
-    foreach box $drc_boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$bbox xMax] >= ($x0 - $drc_reach) * $drc_unit && [$bbox xMin] <= ($x1 + $drc_reach) * $drc_unit &&
-          [$bbox yMax] >= ($y0 - $drc_reach) * $drc_unit && [$bbox yMin] <= ($y1 + $drc_reach) * $drc_unit} {
-        set near 1
-        break
-      }
-    }
-    if {!$near || [[$inst getMaster] isBlock]} continue
-    incr drc_cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
-        dict set nets [$net getName] $net
-        incr drc_nets
-      }
-    }
-  }
-}
-utl::info FLW 936 "$drc_violations violations left by the route before this round, $drc_cells cells within $drc_reach um of them; $drc_nets more nets of theirs rerouted"
+utl::info FLW 936 "$drc_violations violations left by the route before this round; $drc_nets more nets of theirs rerouted"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

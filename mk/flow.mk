@@ -192,18 +192,16 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $$(call flow_stage,route)
 # follows, since run 22's second route left 37 violations (three shorts) and its sign-off run read four pins over
 # Liberty's 320 ps at SS, a hold buffer's input the worst at 367.9 ps; it routes again the nets of the
 # violations the round before it left too, and every round after the first frees the cells the round before it
-# met DRT-1231 on; the third round left one short after 16 passes, in a cluster of cells where the second had
-# left six of its violations, so a fourth round, like the third, also routes again the nets of every cell within
-# ECO_DRC_REACH um of each violation left
-ECO_ROUNDS ?= 4
+# met DRT-1231 on
+ECO_ROUNDS ?= 3
 ECO_HOLD_ONLY_ROUND ?= 2
 ECO_TWIN_ROUND ?= 2
 ECO_SESSIONS := fast-func slow-func typical-func fast-shift slow-shift typical-shift
 # each round's hold margin in ps: run 14's last round, at 5 ps, left 7 endpoints at -5.8 ps at FF once routed,
 # so the round of 2,113 hold buffers takes 8; run 22's second round at 8 ps left hold at FF +3.3 ps in sign-off,
 # so the third, which changes few nets, takes 3 ps and mends what its find sessions read below that, not the
-# hundreds of endpoints between 3 and 8 ps, and so does the fourth; one word a round
-ECO_HOLD_MARGINS ?= 5 8 3 3
+# hundreds of endpoints between 3 and 8 ps; one word a round
+ECO_HOLD_MARGINS ?= 5 8 3
 ECO_SETUP_MARGIN ?= 5
 # clock pins over this slew at the typical corner have their driver split (the specification's bar is 60 ps)
 ECO_CLOCK_SLEW ?= 55
@@ -244,13 +242,12 @@ ECO_APPLY ?= 1
 # each round's detailed route stops after this pass at the latest, or once it is clean (run 22's second round
 # left 37 violations after its ninth pass, with 123, 60 and 37 in the last three)
 ECO_ROUTE_END_ITER ?= 15
-ECO_DRC_REACH ?= 1.5
 eco: $(FLOW_STAMPS)/eco
 FLOW_INPUTS_eco := flow/eco_rounds.sh flow/eco_find.tcl flow/eco_fix.tcl flow/eco_twins.tcl flow/eco_free_cells.txt \
 	flow/eco_clock_twins.txt flow/final_pre.tcl
 FLOW_VARS_eco := ECO_APPLY ECO_ROUNDS ECO_HOLD_ONLY_ROUND ECO_TWIN_ROUND ECO_SESSIONS ECO_HOLD_MARGINS ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_LATE_CK \
 	ECO_LATE_DIVIDED ECO_CLOCK_FANOUT ECO_CLOCK_STAGE ECO_CLOCK_TWINS_PER_NET ECO_CROSSING_SKEW ECO_CROSSING_MARGIN ECO_CROSSING_REACH ECO_CROSSING_REPEATER ECO_CROSSING_STAGE ECO_CROSSING_STAGES ECO_CROSSING_GAIN ECO_SLEW_LIMIT ECO_SLEW_BAR ECO_SLEW_LOADS \
-	ECO_SLEW_SPAN ECO_ROUTE_END_ITER ECO_DRC_REACH GRT_LAYER_ADJUSTMENT \
+	ECO_SLEW_SPAN ECO_ROUTE_END_ITER GRT_LAYER_ADJUSTMENT \
 	ROUTE_THREADS
 $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	if [ "$(ECO_APPLY)" = 0 ]; then \
@@ -263,7 +260,7 @@ $(FLOW_RESULTS)/5_route.odb: $$(call flow_stage,eco)
 	  ECO_CLOCK_STAGE=$(ECO_CLOCK_STAGE) ECO_CLOCK_TWINS_PER_NET=$(ECO_CLOCK_TWINS_PER_NET) \
 	  ECO_CROSSING_SKEW=$(ECO_CROSSING_SKEW) ECO_CROSSING_MARGIN=$(ECO_CROSSING_MARGIN) ECO_CROSSING_REACH=$(ECO_CROSSING_REACH) ECO_CROSSING_REPEATER=$(ECO_CROSSING_REPEATER) \
 	  ECO_CROSSING_STAGE=$(ECO_CROSSING_STAGE) ECO_CROSSING_STAGES=$(ECO_CROSSING_STAGES) ECO_CROSSING_GAIN=$(ECO_CROSSING_GAIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_BAR=$(ECO_SLEW_BAR) ECO_SLEW_LOADS=$(ECO_SLEW_LOADS) \
-	  ECO_SLEW_SPAN=$(ECO_SLEW_SPAN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_DRC_REACH=$(ECO_DRC_REACH) GRT_LAYER_ADJUSTMENT="$(GRT_LAYER_ADJUSTMENT)" \
+	  ECO_SLEW_SPAN=$(ECO_SLEW_SPAN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) GRT_LAYER_ADJUSTMENT="$(GRT_LAYER_ADJUSTMENT)" \
 	  REPORTS=$(abspath $(FLOW_REPORTS)) ECO_ROUTE_DRC=$(abspath $(FLOW_REPORTS))/5_route_drc.rpt \
 	  FIND_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads 2,$(FLOW_OPENROAD))" \
 	  FIX_OPENROAD="$(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(FLOW_OPENROAD))" \
