@@ -232,5 +232,90 @@ ECO's database (5_route.odb) carries 37 router violations into the final stage.
 a63fb0f and 823be42 were pulled into the clone during the detailed route, and found them changed at the
 stage's end. The ECO itself began after that pull and ran those scripts, so its stamp was written by the
 stage's own ``flow_stamp.py write`` line, with no new run, and ``make signoff SIGNOFF_FLAGS=--record`` was
-started again from the final stage. This record has no final database, clock figures after the ECO or
-sign-off run of run 22.
+started again from the final stage.
+
+The sign-off run after two rounds
+---------------------------------
+
+The final stage, cut off by the end of a session during its extraction, ran again from its stamp, and
+``make signoff SIGNOFF_FLAGS=--record`` (commit b1f73cc in the run's clone, whose flow files are those of
+823be42) judged its database: **SIGNOFF FAIL**, with 20 checks passed. The lock check was not applicable in
+that clone (no locked limits beside it). What failed:
+
+- routing: the ECO's 37 router violations (end-of-line keep-out and spacing on M2 to M5, metal spacing to VSS
+  on M3, one short on M2), at four sites: around (116.5, 155.4), (115.3, 149.0), (113.4, 147.9) and (55.9, 79.0) um;
+- lvs: three shorts among them (_030969_ to alloc_addr[18], net7511 to net7556, _037228_ to
+  eco1_slew_buffer_3_net16475);
+- drc: 4 markers (M4.S.2 and M5.S.2, two each) at two of those sites; 44,820 markers in 16 rules that stock
+  blocks also break are not judged; the deck ran on 45 of the die's 221 windows;
+- electrical: 4 pins over Liberty's 320 ps of slew at SS in each mode, worst eco2_hold_79118884/A at 367.9 ps
+  and _094756_/A1 at 332.4 ps;
+- slack and rtl: each item met; each check failed only because its pending row (anthem_wve:slack,
+  anthem_wve:rtl:registers) had nothing left under it, and commit cb51063 removes both rows;
+- mutants (open): 23 of 30 caught, 17 of 20 in control logic, as on the pending row.
+
+Slack from that run (ps; the sign-off run reports the worst slack of each mode and corner, and no
+endpoint failed, so each TNS is 0):
+
+==============  ==========  =========
+mode, corner    setup WNS   hold WNS
+==============  ==========  =========
+func, SS        +9.8        +17.5
+func, TT        +197.3      +12.8
+func, FF        +249.9      +3.3
+shift, SS       +1,051.6    +11.9
+shift, TT       +1,448.1    +11.8
+shift, FF       +1,661.2    +3.3
+==============  ==========  =========
+
+Passed among the rest: bench 17 of 17 (reads 16.0 clk_ck a line, the 2:1 mix 23.78), equiv 6 of 6, gatesim 24
+of 24, crossings 9 of 9, clocks 22 of 22, sdc 22 of 22, coverage (lines 99.7%, branches 99.8%), power
+60.4 mW and IR drop 1.16% (8.1 mV; both estimates, since the macro's model is typical only). Placed cells
+78,766, 12,251 um2 of cells, 72.0% of the core with the macros by the sign-off run's count.
+
+The project's own checks on that database: scan shift passed on all 16 chains (1,095 shift cycles), the
+four-state reset simulation passed, the crossing report met all 8 groups, the cells are 100% LVT (the
+specification's limit is 28% SLVT), utilization 71.4% of the core with the macros, verify turnaround 5 clk_ck
+(the specification's bound is 8, the requirement's 12). The clock figures at SS missed 14:
+
+=============================================  ===============  ========================
+figure (target)                                final, 2 rounds  global route (t13)
+=============================================  ===============  ========================
+clk_ck insertion (<= 350), skew (<= 80)        293-348, 55.2    307-343, 36
+clk_dfi insertion (<= 420), skew (<= 80)       300-368, 67.7    306-379, 73
+clk_fe insertion (<= 420), skew (<= 80)        334-473, 139.1   336-461, 125
+clk_ck to clk_dfi (within 80)                  -52.7..-15.3     -49.0..-12.2
+clk_dfi to clk_ck                              28.1..52.4       30.3..51.6
+clk_ck to clk_fe                               -69.5..-15.6     -95.0..-39.9
+clk_fe to clk_ck                               29.5..73.9       26.7..78.3
+fe port registers (380 +/- 40), mean           361-409, 382.5   364-407, 385
+macro clock pins in -30..+5 ps (of 20)         8                8
+misses                                         14               15
+=============================================  ===============  ========================
+
+The first round's delay stages brought clk_ck to clk_fe within 80 ps and kept clk_ck under 350 ps; clk_fe's
+latest register (u_wbuf.g_address[49].stored_tag[6]) and the write clocks of data macros 1 and 7 (61.6 and
+68.3 ps after their registers) are where clk_fe's tree misses.
+
+The ECO's third round
+---------------------
+
+Commit 44a2e7f adds a third round, hold buffers at a 3 ps margin and slew drivers only, which also routes
+again the nets of the violations that the round before it left, frees in each round the cells that the
+round before it met DRT-1231 on, and lets each route take up to 16 passes. It ran in the same clone
+(commit cb51063) from the second round's database by ``ECO_FROM_ROUND=3 make signoff
+SIGNOFF_FLAGS=--record``: the ECO stage's stamp was stale for the changed scripts, so make ran the stage
+again, which took rounds 1 and 2 from their saved databases (5_4_eco_r1.odb, and 5_4_eco_r2.odb, a copy of
+the second round's 5_route.odb, since the second round had been the last) and ran round 3 alone. A run from
+an empty build folder at this commit would run all three rounds with these scripts.
+
+Its six find sessions read the same worst slacks as the sign-off run above (setup func SS +9.77 ps, hold FF
++3.27 ps), no hold endpoint under 3 ps, and 136 pins over 272 ps of slew at SS. The fix session sized two
+slew drivers (_065882_ INVx1 to INVx3, place8262 BUFx6f to BUFx24), timed hold again through them and put 3
+hold buffers at the one endpoint that fell under 3 ps, and rerouted 44 nets: those of the 5 changed cells,
+of the 3 freed cells and of the 37 violations. Its first attempt met DRT-1231 on
+u_frontend.entry_addr[3][20]/D, an untouched register, four minutes into the route; the second ran all 16
+passes in 40.1 min at a peak of 34.0 GB, leaving 1,503, 475, 407, 150, 114, 94, 93, 22, 18, 18, 12, 11, 11, 1,
+1 and 1 violations. The one left is a short on M2 between _037223_ (a net of 35 loads) and _039633_ at
+(115.9, 148.95) um, in a cluster of AO221, OA211 and AND3 cells where the second round had left six of its 37
+violations. The round took 61 minutes, 8 of them in the find sessions.
