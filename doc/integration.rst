@@ -42,20 +42,23 @@ scheduler's own clock. The measured clk_fe port latency at the slow and fast cor
 scheduler's owner after clock tree synthesis. The scheduler's clk_fe at its registers facing the block must
 match it, because both sides count their 1,500 ps front-end budgets from the same clock arrival.
 
-Measured at the 1,083 front-end port registers on run 17's final database after the two-round ECO and its
-clock-twin step (``make clock-figures`` within ``make signoff`` on a clean checkout of commit 9fd9c94,
-extracted parasitics, one corner a session):
+Measured at the 1,106 front-end port registers on run 22's final database, release 2.0, after the ECO's
+three rounds (``make clock-figures`` within ``make signoff`` on the flow of commit 44a2e7f, extracted
+parasitics, one corner a session):
 
 ======== ========= ========= =========
 corner   least     mean      greatest
 ======== ========= ========= =========
-SS       372 ps    388 ps    419 ps
-TT       274 ps    287 ps    316 ps
-FF       219 ps    231 ps    258 ps
+SS       361 ps    382 ps    409 ps
+TT       264 ps    283 ps    309 ps
+FF       210 ps    228 ps    253 ps
 ======== ========= ========= =========
 
-At the slow corner every one of the 1,083 lies inside the 380 +/- 40 ps target. Run 16's final database gave
-the same figures within 0.3 ps (371 to 419 ps, mean 388). Run 15's final database had
+At the slow corner every one of the 1,106 lies inside the 380 +/- 40 ps target (run 22's global route: 364 to
+407 ps, mean 385). Release 1.3 (run 17's final database, 1,083 registers) gave 372 to 419 ps, mean 388, at SS,
+287 ps mean at TT and 231 ps at FF.
+
+Run 16's final database gave run 17's figures within 0.3 ps (371 to 419 ps, mean 388). Run 15's final database had
 given 371 to 421 ps (mean 387, 3 outside), run 14's final database had given 372 to 446 ps at SS (mean 388,
 25 outside, on the longest gated branches of clk_fe), and run 12's 372 to 444 ps (mean 388, 21 outside). The scheduler matches the mean, and
 its port budget covers the spread. Run 11's tree stage, with placement parasitics, had measured 370 to 396 ps
@@ -176,9 +179,9 @@ crossing report              every clk_ck to divided-clock path, launch and capt
 
 ``make handoff`` builds these views from the final database in build/handoff (the Liberty and SPEF of each
 corner in a session of its own), and the crossing report is made by ``make crossing-report``; its table
-on run 17's final database is doc/crossing_report.rst, where all eight groups meet their targets: the worst
-skews are into clk_fe from clk_ck (-73.5 ps) and from clk_dfi (-69.5 ps), and every group's slack is met at
-SS and FF. The SDCs source
+on run 22's final database (release 2.0) is doc/crossing_report.rst, where all eight groups meet their
+targets: the worst skews are clk_fe to clk_ck (+73.9 ps) and clk_ck to clk_fe (-69.4 ps), and every group's
+slack is met at SS and FF (the least hold slack 8.4 ps at FF). The SDCs source
 the sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``), which the channel top needs as well.
 
 The scheduler's owner receives the measured clk_fe port latency. Figures that rest on the macro's typical-only
@@ -191,8 +194,9 @@ Pin order
 port: name, direction, edge, layer, the pin's center in um, its bus and bit, and its rank along the edge within
 the bus, counted from the south end of the west and east edges and from the west end of the north and south
 edges. ``make handoff`` runs it first. The table is checked against the flow's DEF and netlist, so every port
-of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 17's final
-database is doc/pin_order.csv (the same as runs 12, 14, 15 and 16's, since the ECO moves no pin) (``make pin-order-doc``), 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test
+of the netlist appears exactly once, on the layer, edge and position of its pin. Its copy from run 22's final
+database (release 2.0) is doc/pin_order.csv (``make pin-order-doc``); run 22 placed the pins anew on the revised
+RTL, so the positions differ from release 1.3's. 1,548 ports: DFI, clk_ck, rst_n, phy_sync and test
 on M4 along the west edge, the front end on M4 along the east edge, AHB and pt_out on M5 along the north edge,
 clk_pt and pt_in on M5 along the south edge.
 
@@ -212,39 +216,42 @@ The divided clocks keep their path from clk_ck through the dividers, so every fi
 of the block. An input's setup is the data delay from its pin less the capture clock's delay from the clock
 pin, plus the register's setup time, over every register it reaches, and its hold the reverse with the
 earliest data. An output's figure is the latest arrival at the pin after the launching edge at the
-constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 17's
-final database after the two-round ECO and its clock-twin step, with the views of ``make handoff`` on a clean
-checkout of commit fbf72dc:
+constraints' 10 fF load. Times are in ps, and the difference is the model less the flat block, on run 22's
+final database (release 2.0), with the views of ``make handoff`` at commit 881244d:
 
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 port                clock   arc      slow     slow     slow     fast     fast     fast
                                      model    flat     diff.    model    flat     diff.
 =================== ======= ======== ======== ======== ======== ======== ======== ========
-dfi_rddata_w0[5]    clk_dfi setup    -152.7   -152.7   0.0      -105.2   -105.2   0.0
-dfi_rddata_w0[5]    clk_dfi hold     211.6    211.6    0.0      138.1    138.1    0.0
-fe_wr_data[0]       clk_fe  setup    -172.1   -172.1   0.0      -116.0   -116.0   0.0
-fe_wr_data[0]       clk_fe  hold     222.5    222.5    0.0      144.1    144.1    0.0
-ahb_hwdata[0]       hclk    setup    6.6      6.6      0.0      -6.1     -6.1     0.0
-ahb_hwdata[0]       hclk    hold     127.0    127.0    0.0      72.1     72.1     0.0
-phy_sync            clk_ck  setup    -174.3   -174.3   0.0      -109.5   -109.5   0.0
-phy_sync            clk_ck  hold     213.8    213.8    0.0      135.6    135.6    0.0
-pt_in[0]            clk_pt  setup    -107.2   -107.2   0.0      -78.8    -78.8    0.0
-pt_in[0]            clk_pt  hold     151.2    151.2    0.0      105.2    105.2    0.0
-dfi_wrdata_p0[3]    clk_dfi output   460.2    461.8    -1.6     257.8    258.9    -1.1
-fe_rdata_data[0]    clk_fe  output   580.9    584.0    -3.1     333.9    336.2    -2.3
-ahb_hrdata[0]       hclk    output   662.7    664.3    -1.6     358.1    359.1    -1.0
-ahb_hreadyout       hclk    output   361.5    365.7    -4.2     195.0    197.4    -2.5
-pt_out[0]           clk_pt  output   395.4    396.8    -1.4     227.8    228.8    -0.9
+dfi_rddata_w0[5]    clk_dfi setup    -167.6   -167.6   0.0      -111.2   -111.2   0.0
+dfi_rddata_w0[5]    clk_dfi hold     222.6    222.6    0.0      143.7    143.7    0.0
+fe_wr_data[0]       clk_fe  setup    -200.9   -200.9   0.0      -128.1   -128.1   0.0
+fe_wr_data[0]       clk_fe  hold     270.0    270.0    0.0      168.0    168.0    0.0
+ahb_hwdata[0]       hclk    setup    -58.3    -58.3    0.0      -37.9    -37.9    0.0
+ahb_hwdata[0]       hclk    hold     174.6    174.6    0.0      98.8     98.8     0.0
+phy_sync            clk_ck  setup    -141.7   -141.7   0.0      -99.0    -99.0    0.0
+phy_sync            clk_ck  hold     197.0    197.0    0.0      125.6    125.6    0.0
+pt_in[0]            clk_pt  setup    -127.2   -127.2   0.0      -89.2    -89.2    0.0
+pt_in[0]            clk_pt  hold     171.8    171.8    0.0      115.0    115.0    0.0
+dfi_wrdata_p0[3]    clk_dfi output   422.2    428.5    -6.3     241.5    245.2    -3.6
+fe_rdata_data[0]    clk_fe  output   528.6    531.0    -2.4     297.6    299.1    -1.5
+ahb_hrdata[0]       hclk    output   670.7    695.4    -24.7    362.4    376.3    -13.9
+ahb_hreadyout       hclk    output   382.3    410.4    -28.1    207.7    225.5    -17.8
+pt_out[0]           clk_pt  output   412.0    415.1    -3.2     235.3    237.3    -2.0
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
-Every input arc of the model equals the flat figure, and every output arc is within 4.2 ps of it, inside
-the check's 5 ps tolerance, so ``make abstract-check`` passes. On run 10's database the AHB outputs had been
-25 and 32 ps early; on runs 12, 14, 15, 16 and 17 they are within it, and the cause of the earlier difference was not
-traced. The typical corner's model is written the same way and is not part of the check.
+Every input arc of the model equals the flat figure. Three output arcs differ by more than the check's 5 ps
+tolerance, so ``make abstract-check`` **fails** on this database: the model has the two AHB outputs 24.7 and
+28.1 ps early at SS (13.9 and 17.8 ps at FF) and dfi_wrdata_p0[3] 6.3 ps early at SS, so it is optimistic for
+the channel top's setup at those outputs. On run 10's database the AHB outputs had also been 25 and 32 ps
+early; on runs 12 to 17 they were within the tolerance. The cause was not traced: the flat figure of
+ahb_hreadyout comes from its own output register (u_ahb.hreadyout) alone, so the difference lies in the
+clock or output path that write_timing_model takes, not in the logic. Until it is traced, the channel top
+should time the AHB outputs and dfi_wrdata_p0 from the flat block or add 30 ps to the model's clock-to-output
+of those ports at SS. The typical corner's model is written the same way and is not part of the check.
 
 The models hold only the port arcs. The block's own register-to-register hold is not in them, and it has no
-margin left at FF: run 17's sign-off gives -2.5 ps on one scan input (signoff/pending) and at most a few
-picoseconds elsewhere at FF. A top that times the block flat, with both netlists and their extractions,
+little margin at FF: run 22's sign-off gives +3.3 ps at worst there, in both modes. A top that times the block flat, with both netlists and their extractions,
 may read hold inside it differently from the block's own run, with its own clock and derates. That was not
 measured here, so hold inside the block is judged by the block's sign-off alone.
 

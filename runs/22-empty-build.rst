@@ -319,3 +319,57 @@ passes in 40.1 min at a peak of 34.0 GB, leaving 1,503, 475, 407, 150, 114, 94, 
 1 and 1 violations. The one left is a short on M2 between _037223_ (a net of 35 loads) and _039633_ at
 (115.9, 148.95) um, in a cluster of AO221, OA211 and AND3 cells where the second round had left six of its 37
 violations. The round took 61 minutes, 8 of them in the find sessions.
+
+The sign-off run after three rounds
+-----------------------------------
+
+The same ``make`` chain took the third round's database to a final database and ``signoff run --record``:
+**SIGNOFF FAIL**, 24 checks passed, failed only routing and lvs on the one short, and mutants open (23 of
+30). The slew misses and the DRC markers of the run after two rounds are gone, and every slack item is met:
+
+==============  ==========  =========
+mode, corner    setup WNS   hold WNS
+==============  ==========  =========
+func, SS        +9.7        +17.4
+func, TT        +197.2      +12.7
+func, FF        +249.8      +3.3
+shift, SS       +1,054.2    +11.7
+shift, TT       +1,450.8    +11.7
+shift, FF       +1,664.9    +3.3
+==============  ==========  =========
+
+No endpoint fails, so each TNS is 0. Worst signal slew 319.9 ps at SS (Liberty's 320), clock-pin slew at TT
+58.3 ps (60), IR drop 1.16%, power 60.4 mW (both estimates), DRC 0 markers in the deck's 45 windows, 78,769
+cells, 12,252 um2, 72.0% of the core with the macros by the sign-off run's count. That run's figures are
+runs/signoff.csv (commit 881244d).
+
+The own checks on that database: scan shift passed on all 16 chains, the four-state reset passed, the
+crossing report met all 8 groups, 100% LVT, utilization 71.4% with the macros, verify turnaround 5 clk_ck.
+The clock figures at SS missed 14, as after two rounds within 0.4 ps: clk_ck 293.3 to 348.5 ps (skew 55.2),
+clk_dfi 300.3 to 368.0 ps (skew 67.7), clk_fe 333.4 to 472.4 ps (skew 138.9), the crossings clk_ck to clk_dfi
+-52.7 to -15.4 ps, clk_dfi to clk_ck 28.2 to 52.5 ps, clk_ck to clk_fe -69.4 to -15.4 ps and clk_fe to clk_ck
+29.3 to 73.9 ps, the front-end port registers 361.3 to 409.2 ps (mean 382.4; TT 264.2 to 308.6, mean 282.8;
+FF 210.3 to 253.0, mean 227.5), and 8 of 20 macro clock pins in their window.
+
+The ECO's hold buffers on that database (``make eco-hold-ends``, commit a8dfbae): 2,439, of which round 1's
+1,413 end at 725 macro inputs, 341 scan inputs and 347 register data inputs (289 in the front end), round 2's
+1,023 at 385 scan inputs, 374 front-end data inputs, 155 macro inputs and 109 other data inputs, and round
+3's 3 at one write-buffer register. With the 4,295 of the hold repair after the tree, the block carries 6,734
+hold buffers, 8.5% of its cells.
+
+A fourth round, taken out
+-------------------------
+
+Commit 2bec66f added a fourth round, hold at 3 ps and slew drivers as in the third, whose route would also
+take again the nets of every cell within 1.5 um of each violation left (macros' and clock nets excepted), to
+give the router room around the short. It ran from the third round's database by ``ECO_FROM_ROUND=4``. Its
+first start stopped in its find sessions when the machine's disk filled (``no space left on device``; old
+build folders were removed), and the second ran: no hold endpoint under 3 ps, no slew driver to size, and the
+nets of the 72 cells within reach (183 nets) and of the freed cells, 198 nets in all, routed again. Its
+route met no DRT-1231 and ran its 16 passes in 61.1 minutes: 3,705, 1,030, 827, 399, 338, 217, 132, 98, 92,
+57, 53, 42, 28, 21, 21 and 21 violations. Freeing the neighbourhood gave the router more to mend than the
+third round's reroute and left more behind, so the chain was stopped before its final stage, commit 34438a0
+takes the round out, and the third round's database stands: it was copied back to 5_route.odb and the ECO
+stage's stamp written again by its own stamp line (the stage's inputs are again those of commit 44a2e7f).
+The stopped final stage had emptied 6_1_fill.odb; its ORFS step (``do-6_1_fill``) wrote it again from the
+restored database, and the final database, GDS and SPEF are those that the third round's chain wrote.

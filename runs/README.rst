@@ -30,7 +30,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 19    global route     -26.6       -1.70         --          0         --     76,283 cells, 70.5%  `<18-tree-stage.rst>`_
 20    global route     -16.9       -1.72         --          0         --     75,966 cells, 70.7%  `<20-revised-rtl.rst>`_
 21    sign-off run     -18.3       -0.02         -98.7       0         205    76,680 cells, 71.4%  `<21-layer-shares.rst>`_
-22    detailed route   +75.5       0             --          0         0      76,077 cells, 70.4%  `<22-empty-build.rst>`_
+22    sign-off run     +9.7        0             +3.3        0         1      78,769 cells, 72.0%  `<22-empty-build.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -121,7 +121,7 @@ repeaters for clk_fe.
 
 Run 22 takes the revised RTL from an empty build folder again, with the ready queue's slot array kept as one
 register per entry in synthesis (the rtl check's pairing) and, from trial t13 on its placement, four clk_ck
-delay stages in place of two. Its WNS is that of a session of its own on the global route (slow corner,
-functional mode, global-route parasitics), and its cells are counted on that database without taps. Its
-detailed route ended with no violation after its thirteen passes (the DRC column is the router's count);
-its two ECO rounds left 37, and its final database and sign-off run follow in the same ``make`` chain.
+delay stages in place of two. Its columns are those of its sign-off run after the ECO's three rounds
+(release 2.0): setup at SS, hold at FF, and DRC the router's count (one short, which LVS finds too; the deck
+itself found none). On its global route it had setup at +75.5 ps and 76,077 cells (70.4%), and its detailed
+route ended with no violation after thirteen passes; the ECO's rounds left 8, 37 and 1.

@@ -8,47 +8,63 @@ ASAP7 at 1.2 GHz, with ten `fakeregfile_64x64` macros as a 64-line write buffer.
 
 <img src="doc/images/final.png" alt="final layout" width="360">
 
-The final layout of run 21, the revised RTL routed (`make picture-final` on the final database that its
-trial took from the routed database without the ECO, runs/21-layer-shares.rst): standard cells in grey, the
-ten macros in purple in two columns with the spine between them, and the clock trunks (nets that drive clock
-buffers or gates; the leaf nets are left out) of clk_ck in green, clk_dfi in yellow and clk_fe in red. The
-bands are named at the foot, with a ruler at each band edge. DFI and the clock entry are on the west edge,
-the front end on the east, the pass-through rows along the north and south edges. doc/images/placed.png is
-the revised RTL's placement (run 20); release 1.3's final layout is doc/images/final.png at tag 1.3.
+Release 2.0's final layout, run 22 after the ECO's three rounds (`make picture-final` on its final
+database, runs/22-empty-build.rst): standard cells in grey, the ten macros in purple in two columns with the
+spine between them, and the clock trunks (nets that drive clock buffers or gates; the leaf nets are left out)
+of clk_ck in green, clk_dfi in yellow and clk_fe in red. The bands are named at the foot, with a ruler at
+each band edge. DFI and the clock entry are on the west edge, the front end on the east, the pass-through
+rows along the north and south edges. doc/images/placed.png is the revised RTL's placement (run 20); release
+1.3's final layout is doc/images/final.png at tag 1.3.
 
-## Toward release 2.0
+## Release 2.0: not signed off
 
-Release 2.0 is a new pass of the whole flow on a revised RTL. It is not yet signed off or tagged, so the
-figures further below are release 1.3's. Run 20 (runs/20-revised-rtl.rst) took the revised RTL from an empty
-build folder by `make signoff SIGNOFF_FLAGS=--record` up to the global route; its detailed route, from a
-global route that held back 10% of every layer, cleared too little a pass and was stopped. Run 21
-(runs/21-layer-shares.rst) routes run 20's tree-stage database again with shares set by layer (20% on M2
-and M3), and its detailed route ran to its cap of thirteen passes in 3 h 51 min, leaving 256 violations. Its ECO
-was not run. A trial took that routed database as it is to a final database and a full sign-off run, which
-ended SIGNOFF FAIL: setup at SS -18.3 ps on one endpoint, hold missed at every corner (worst -98.7 ps at FF,
-no hold repair after the tree's), the route's leftovers (205 router violations, 25 shorts, 2 DRC markers),
-171 pins over the slew limit at SS, one clock pin's slew at TT, 16 clock figures and a register-pairing
-failure of the RTL check in the ready queue's slot array (runs/21-layer-shares.rst). Equivalence, the bench
-(17 of 17), the gate-level runs (24 of 24), coverage, power and IR drop passed on it. The global route's
-shares put clk_fe's registers about 70 ps later than the 10% route, 45 ps of it on one unbuffered net from
-clk_fe's root at the west edge across the west macro column to its tree's top; a trunk of repeaters on that
-net (trial t12) did not help, since the segment across the column still took the long way. Its ECO, resumed
-later, placed 2,876 hold buffers and was stopped in its route's third pass for run 22, so run 21
-has no final database after an ECO.
+Release 2.0 is the git tag `2.0`, made from run 22's database (runs/22-empty-build.rst): the revised RTL
+taken from an empty build folder through synthesis, the tree stage, the global and detailed routes and the
+ECO's three rounds. Its release run is `make signoff SIGNOFF_FLAGS=--release` on that database at commit
+881244d, which gave
 
-Run 22 (runs/22-empty-build.rst) takes the revised RTL from an empty build folder again, with synthesis keeping
-the ready queue's slot array as one register per entry, which the rtl check on the synthesized netlist alone
-then passes, and four clk_ck delay stages in place of two. On its global route (no overflow, setup at SS
-+75.5 ps) three of the four crossings meet, clk_ck's latest register is at 343 ps, and 15 clock figures miss
-(clk_fe's latest register at 461 ps and its skew of 125 ps, clk_ck to clk_fe by 15 ps, 12 macro clock pins).
-Its detailed route, a two-round ECO, the final database and the sign-off run follow in one `make signoff`
-chain. The detailed route cleared every violation in 1 h 18 min (run 21: 256 left after 3 h 51 min). The
-ECO's first round, whose crossing stages now stop at each clock's own late figure, ended with 8 router
-violations, setup at SS -5.5 ps and hold at FF -21.5 ps before the second round, which sized for setup,
-placed 1,023 hold buffers and left 37 router violations. No final database or sign-off run of run 22 is in
-this commit.
+    SIGNOFF FAIL anthem_wve (not signed off): 26 passed; failed: mutants, routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
 
-What has changed so far:
+so the block is **not signed off**: with --release an open item fails, and the three failed checks are the
+pending rows below. The lock and the record (runs/signoff.csv, 17 of 17 figures) passed. Setup and hold
+are met in both modes at SS, TT and FF (setup func SS +9.7 ps, hold FF +3.3 ps), and so are signal and
+clock-pin slew, equivalence, the RTL check, the bench (17 of 17), the gate-level runs (24 of 24), coverage,
+DRC, IR drop, every crossing and the front-end port window. What is open, each a row of signoff/pending with
+its figure, cause and attempts:
+
+- routing and LVS: one short on M2 between _037223_ and _039633_ at (115.93, 148.96) um, in a dense cluster
+  of cells where the ECO's second round had left six of its 37 violations; the third round's reroute of those
+  nets left this one, and a fourth round that also rerouted the nets of every cell within 1.5 um left 21 and
+  was taken out;
+- mutants: 23 of 30 caught, 26 needed (17 of 20 in control logic, met);
+- own targets: 14 clock figures at SS (clk_fe's latest register at 472 ps and its skew of 139 ps, and 12 of
+  20 macro clock pins outside -30 to +5 ps of their registers);
+- the starting utilization: 58.9% on the frozen die, against 54%;
+- the hand-off abstract check: the slow timing model has the two AHB outputs 24.7 and 28.1 ps earlier than
+  the flat block, against a 5 ps tolerance (doc/integration.rst, Timing abstract).
+
+`make handoff` on that database (commit 881244d) wrote the GDS, the LEF abstract, the scan netlist, both
+modes' SDCs and, for SS, TT and FF each in a session of its own, the Liberty model and the SPEF; the pin order
+is doc/pin_order.csv (`make pin-order-doc`, 1,548 ports, checked against the DEF and netlist), the crossing
+report doc/crossing_report.rst (`make crossing-report-doc`, 8 of 8 groups met), and clk_fe's port latency at
+SS, TT and FF is in doc/integration.rst (mean 382, 283 and 228 ps). `make abstract-check` fails, as above.
+
+How the database was made, stage by stage, with where each resumed (runs/22-empty-build.rst): synthesis to
+the global route ran from an empty build folder by `make grt` at commit 6c10b39 with two clk_ck stages, trial
+t13 built the tree stage and the global route again on that placement with four stages; commit d97a222,
+whose flow/cts.mk differs from t13's edit in comments alone, made them the flow's, and t13's build became run
+22's with the stamps of those two stages written again. The detailed route and the
+ECO's first two rounds ran in one `make signoff` chain at commit 823be42, and the ECO stage's stamp was
+written by its own stamp line, since commits a63fb0f and 823be42 had been pulled during the detailed route.
+The third round (commit 44a2e7f) ran by `ECO_FROM_ROUND=3 make signoff SIGNOFF_FLAGS=--record`, taking rounds 1
+and 2 from their saved databases. A fourth round (commit 2bec66f) was tried and taken out (commit 34438a0);
+the third round's database and the stage's stamp were put back, the final stage's 6_1_fill.odb, emptied when
+the fourth round's chain was stopped, was written again by its ORFS step, and the final database is the one
+that the third round's chain wrote. A build of the tag from an empty folder runs all three rounds with the
+tag's scripts, whose rounds 1 and 2 then also free the cells of earlier rounds and reroute the nets of
+earlier violations, so it gives a database close to this one but not the same.
+
+What changed against release 1.3:
 
 - The locked limits give phy_sync 333 ps outside the block, 40% of clk_ck's period, the share that the DFI
   ports have of clk_dfi's. The earlier 667 ps, the DFI figure, left 166 ps of clk_ck's 833 ps period and no
@@ -95,15 +111,19 @@ What has changed so far:
 - Synthesis maps the ready queue's slot array (`logic [5:0] ready_slot [READY_DEPTH]`) to registers ahead of
   its coarse passes (flow/synth_canonicalize.tcl), which had merged its write ports into two 192-bit words
   whose bits the rtl check paired with the wrong RTL registers.
-- The clk_ck tree takes four BUFx12f delay stages after its root (two up to run 21), and the ECO takes two
-  rounds again, the first with clock-driver twins for the clock-pin slew bar and delay stages for the
-  crossings, the second hold buffers and slew drivers only.
+- The clk_ck tree takes four BUFx12f delay stages after its root (two up to run 21), and the ECO takes three
+  rounds: the first with clock-driver twins for the clock-pin slew bar and delay stages for the crossings,
+  bounded by each clock's own late figure, the second and third hold buffers (margins 8 and 3 ps) and slew
+  drivers only. Each round also routes again the nets of the violations that the route before it left, frees
+  the cells that the round before it met DRT-1231 on, and routes up to 16 passes.
 
 ## Releases
 
 Each release is a git tag on the last commit of its documents: 1.0 at 3c5bce3, 1.1 at 0663de0, 1.2 at
-606f86d and 1.3 at a66f75c. Every commit from a release's sign-off run to its tag changes documents and
-records only, so the tag rebuilds the release's database.
+606f86d, 1.3 at a66f75c, and 2.0 on the commit that completes its documents. Every commit from a release's
+sign-off run to its tag changes documents and records only. For 1.0 to 1.3 the tag rebuilds the release's
+database; for 2.0 it rebuilds a database close to it but not the same, since its ECO resumed at round 3
+after the scripts changed (above).
 
 ## Release 1.3: not signed off
 
@@ -215,37 +235,37 @@ The die stays at 129.20 x 167.96 um, the locked die_area_um2 goal.
 
 ## Targets and results
 
-Run 17's figures are from its sign-off run and the own checks of `make signoff` on the final database after
-the two-round ECO and its clock-twin step (flow at commit dbb928a, extracted parasitics, release run at
-commit fbf72dc); the bench figures from the same run.
+Release 2.0's figures are from run 22's sign-off run and the own checks of `make signoff` on its final
+database after the ECO's three rounds (flow of commit 44a2e7f, extracted parasitics, runs/22-empty-build.rst);
+the release run at commit 881244d judged the same database. Release 1.3's figures are in the README at tag 1.3.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained reads | at most 16 clk_ck a line | 16.0 | run 17, `signoff run` (bench `sustained_reads`) |
-| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.8 | run 17, `signoff run` (bench `workload`) |
-| verify turnaround | at most 12 clk_ck from the last read-back beat to the rewrite decision (requirement); the specification's own bound is 8 | 5 | run 17, `make verify-turnaround` |
-| cells | about 50,000 (ceiling 100,000) | 71,180 (7,341 hold buffers: 4,364 after the tree and 864 and 2,113 in the ECO's rounds; 129 slew buffers, 5 drive buffers, 49 delay stages and 27 clock twins of the ECO) | run 17 final, `make vt-mix` |
-| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; cells and macros 66.0% of the core | run 17 final, `make utilization` |
-| clk_ck insertion, SS | at most 350 ps | 304 to 376 ps (missed, behind the ECO's delay stages) | run 17 final, `make clock-figures` |
-| clk_dfi / clk_fe insertion, SS | at most 420 ps | 302 to 383 / 357 to 458 ps (clk_fe missed) | run 17 final |
-| skew within a domain, SS | at most 80 ps | 72 / 80.7 / 101 ps (clk_ck / clk_dfi / clk_fe, clk_dfi and clk_fe missed) | run 17 final |
-| skew at crossing registers, SS | at most 80 ps | clk_dfi with clk_ck -55.7 to 28.3 ps; clk_ck to clk_fe -73.5 to -10.7 ps; clk_fe to clk_ck 27.1 to 66.8 ps | run 17 final, doc/crossing_report.rst |
-| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 8 of 8 groups met | run 17 final, `make crossing-report` |
-| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 372 to 419 ps, mean 388, none of 1,083 outside (TT mean 287, FF 231) | run 17 final |
-| macro clock pins | up to 30 ps ahead of their registers | 14 of 20 within -30 to +5 ps (missed) | run 17 final |
-| setup | 0 ps at every corner | func SS -31.7 ps (phy_sync alone, TNS -0.032 ns), TT +16.6, FF +42.4 ps; shift met | run 17, `signoff run` |
-| hold | 0 ps at every corner | func SS +10.0, TT +4.9, FF -2.5 ps (1 endpoint, missed); shift SS +15.7, TT +6.5, FF -2.5 ps (the same endpoint); output hold met | run 17, `signoff run` |
-| clock-pin slew at TT | at most 60 ps | met, worst 56.9 ps | run 17, `signoff run` |
-| signal slew | Liberty's 320 ps | met, worst 280.1 / 272.9 / 276.0 ps at SS / TT / FF | run 17, `signoff run` |
-| routing and DRC | clean | 0 router violations; DRC 0 violations in the deck's 45 windows; LVS pass | run 17, `signoff run` |
-| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 17, `signoff run` |
-| scan shift | every chain | 16 of 16 chains shift on the final netlist, 2 lockup latches | run 17 final, `make scan-shift` |
-| four-state reset | no control output unknown after reset | none unknown from clk_ck cycle 64 | synthesized netlist, `make reset-fourstate` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 17, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 (missed, listed), 20 of 20 | run 17, `signoff run` |
-| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 17 final, `make vt-mix` |
+| sustained reads | at most 16 clk_ck a line | 16.0 | run 22, `signoff run` (bench `sustained_reads`) |
+| 2:1 mix, 1% rewrites | at most 25 clk_ck a line | 23.78 | run 22, `signoff run` (bench `workload`) |
+| verify turnaround | at most 12 clk_ck from the last read-back beat to the rewrite decision (requirement); the specification's own bound is 8 | 5 | run 22, `make verify-turnaround` |
+| cells | about 50,000 (ceiling 100,000) | 68,006 synthesized; 78,769 placed, 12,252 um2 (6,734 hold buffers: 4,295 after the tree and 1,413, 1,023 and 3 in the ECO's rounds, `make eco-hold-ends`) | run 22 final, `make vt-mix` |
+| outline | 1.3:1, 54% starting utilization | 129.20 x 167.96 um die; 58.9% at the start (missed, listed); cells and macros 71.4% of the core at the end | run 22, `make check-floorplan`, `make utilization` |
+| clk_ck insertion, SS | at most 350 ps | 293.3 to 348.5 ps | run 22 final, `make clock-figures` |
+| clk_dfi / clk_fe insertion, SS | at most 420 ps | 300 to 368 / 333 to 472 ps (clk_fe missed) | run 22 final |
+| skew within a domain, SS | at most 80 ps | 55.2 / 67.7 / 138.9 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 22 final |
+| skew at crossing registers, SS | at most 80 ps | clk_ck to clk_dfi -52.7 to -15.4, clk_dfi to clk_ck 28.2 to 52.5, clk_ck to clk_fe -69.4 to -15.4, clk_fe to clk_ck 29.3 to 73.9 ps | run 22 final, doc/crossing_report.rst |
+| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 8 of 8 groups met | run 22 final, `make crossing-report` |
+| clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 361 to 409 ps, mean 382, none of 1,106 outside (TT mean 283, FF 228) | run 22 final |
+| macro clock pins | up to 30 ps ahead of their registers | 8 of 20 within -30 to +5 ps (missed) | run 22 final |
+| setup | 0 ps at every corner | func SS +9.7, TT +197.2, FF +249.8 ps; shift SS +1,054.2, TT +1,450.8, FF +1,664.9 ps; TNS 0 | run 22, `signoff run` |
+| hold | 0 ps at every corner | func SS +17.4, TT +12.7, FF +3.3 ps; shift SS +11.7, TT +11.7, FF +3.3 ps; TNS 0 | run 22, `signoff run` |
+| clock-pin slew at TT | at most 60 ps | met, worst 58.3 ps | run 22, `signoff run` |
+| signal slew | Liberty's 320 ps | met, worst 319.9 / 273.6 / 277.9 ps at SS / TT / FF | release run, `signoff run` |
+| routing and DRC | clean | 1 router violation, a short on M2 (missed, listed); DRC 0 in the deck's 45 windows; LVS: that short | run 22, `signoff run` |
+| static IR drop | at most 2% on each rail | 1.16% (8.1 mV), an estimate: the macro's power is its Liberty's | run 22, `signoff run` |
+| scan shift | every chain | 16 of 16 chains shift on the final netlist, 2 lockup latches | run 22 final, `make scan-shift` |
+| four-state reset | no control output unknown after reset | none unknown from clk_ck cycle 64 | run 22 synthesized netlist, `make reset-fourstate` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | run 22, `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | 23 of 30 (missed, listed), 17 of 20 | run 22, `signoff run` |
+| Vt mix | SLVT at most 28% | 0% SLVT (LVT only) | run 22 final, `make vt-mix` |
 
-runs/signoff.csv holds the main figures of run 17's sign-off run (`SIGNOFF_FLAGS=--record`), against which
+runs/signoff.csv holds the main figures of run 22's sign-off run (`SIGNOFF_FLAGS=--record`), against which
 later runs are compared. Timing rests on the macro's typical-only Liberty view with a 10% derate, so every
 figure that involves a macro pin is an estimate.
 
@@ -280,6 +300,9 @@ GDS, 55 for the ECO (its find sessions, a fix session that met DRT-1231 and the 
 run 16's ECO took 2 h 4 min (24 minutes of it in a session that met DRT-1231, not counting a stopped
 session and its restart with `ECO_FROM_ROUND=2`), and its `make signoff` 20 minutes. Run 17's clock-twin step
 took 66 minutes, nearly all of it the detailed route over the whole block, and its `make signoff` 21 minutes.
+Run 22's detailed route took 1 h 18 min at 13 threads (peak 31.6 GB); the last attempts of its ECO rounds'
+routes took 50.5, 55.7 and 40.1 minutes (peak 34.0 GB), each round losing one or two earlier attempts to
+DRT-1231; its third round took 61 minutes in all, and its `make signoff` about half an hour.
 
 A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
@@ -289,9 +312,9 @@ checkout beside a kept build/ reruns nothing. The database before a stage is sti
 since recipes read it as `$<`, so build/ is copied with its dates (`cp -a`). Thread counts are left out,
 except `ROUTE_THREADS`, which the routing rule fixes so that a rerun repeats.
 
-The ECO's last step, after its two rounds, gives each register clock pin listed in
-flow/eco_clock_twins.txt a twin of its clock driver beside it (flow/eco_twins.tcl); the list names the pin
-and the sign-off figure that put it there.
+The ECO can give each register clock pin listed in flow/eco_clock_twins.txt a twin of its clock driver
+beside it, in a step after round `ECO_TWIN_ROUND` (flow/eco_twins.tcl); the list names the pin and the
+sign-off figure that put it there, and it is empty since run 17's one entry went with its tree.
 
 Own checks stand in where `signoff` measures nothing: scan shift through every chain, a four-state reset
 simulation, insertion delay, skew, clk_fe port latency, the macro clock offsets, the Vt mix, utilization,
@@ -303,24 +326,22 @@ the verify turnaround and the crossing report. Each is shown failing on a bad in
 Closed: the specification, interface and review documents (doc/), the protocol models, the reference model
 and its vectors, the whole RTL at full size (frozen, with the write buffer revised for release 2.0), the self-checking testbench with fifteen runs in twelve entries, the
 constraints of both modes, scan insertion with 16 chains reordered after the clock tree, the floorplan, power
-grid, placement, clock trees, hold repair after the tree one corner and mode a session, routing with no
-router violation, GDS, the hand-off views (the timing models' DFI and front-end arcs added against clk_ck),
-the crossing report and a full sign-off run in both modes, made from a clean checkout as the release run.
+grid, placement, clock trees, hold repair after the tree one corner and mode a session, routing, GDS, the
+hand-off views (the timing models' DFI and front-end arcs added against clk_ck), the crossing report and a
+full sign-off run in both modes with its release run.
 
-Release 2.0's revised RTL has been through synthesis, placement, the tree and the global route from an empty
-build (run 20), and through the detailed route (run 21, 256 violations left at the cap). Its ECO has not
-run, and the only sign-off run on it is run 21's trial on the routed database without the ECO (SIGNOFF FAIL).
-Its clock figures miss 11 of the specification's targets at the tree stage and 16 on that final database,
-clk_fe's insertion and its crossings most of all (runs/20-revised-rtl.rst, runs/21-layer-shares.rst).
+Release 2.0's revised RTL went from an empty build folder through every stage to a final database (run 22),
+and its release run met setup and hold in both modes at every corner, slew, DRC, IR drop, equivalence, the
+RTL check, the bench and the gate-level runs, every crossing and the front-end port window.
 
-Open, each a row of signoff/pending with its figure and the attempts made (the ECOs of runs 12 to 17 among
-them): the starting utilization of the revised RTL, hold at FF on one scan input that run 17's clock twin moved
-(-2.5 ps), the ECO's access-point restart, the clock-tree targets that are not crossings (clk_ck's insertion, clk_dfi's skew, clk_fe's
-insertion and skew, the macro clock offsets), and the all-modules mutant bar (on the revised RTL slot 57's
-survivor is gone, since every slot is allocated). Closed by run 14:
-hold at SS and TT; by run 15: signal slew at FF; by run 16: hold at FF, signal slew, every crossing-report
-group and the front-end port window; by run 17: the clock-pin slew at TT; in the hand-off views on run 15: the timing models' DFI and front-end
-arcs, and the clock tree groups that a top read into every clk_ck arc a second time.
+Open, each a row of signoff/pending with its figure and the attempts made: one short on M2 after the ECO's
+three rounds (routing and LVS), the all-modules mutant bar (23 of 30), the clock-tree targets that the trees
+still miss (clk_fe's insertion and skew, 12 of 20 macro clock offsets), the starting utilization of the
+revised RTL (58.9%), and the ECO's access-point restarts (DRT-1231 in every round of run 22). Closed by run 22:
+setup at SS (phy_sync's budget revised in the locked limits), hold at FF, clk_ck's insertion, clk_dfi's skew,
+the RTL check's register pairing in the ready queue. Earlier: hold at SS and TT (run 14), signal slew at FF
+(run 15), every crossing-report group and the front-end port window (run 16), the clock-pin slew at TT (run 17),
+and in the hand-off views on run 15 the timing models' DFI and front-end arcs.
 
 ## Documents
 
