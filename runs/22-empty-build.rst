@@ -373,3 +373,22 @@ takes the round out, and the third round's database stands: it was copied back t
 stage's stamp written again by its own stamp line (the stage's inputs are again those of commit 44a2e7f).
 The stopped final stage had emptied 6_1_fill.odb; its ORFS step (``do-6_1_fill``) wrote it again from the
 restored database, and the final database, GDS and SPEF are those that the third round's chain wrote.
+
+Release run and hand-off
+------------------------
+
+Pending rows for the short (routing and LVS) were added with its three attempts, and runs/signoff.csv was
+taken from the run after three rounds (commit 881244d). ``make signoff SIGNOFF_FLAGS=--release`` at that
+commit, in a checkout beside the locked limits with this run's build folder, every stage up to date by its
+stamp, judged the same final database:
+
+::
+
+    SIGNOFF FAIL anthem_wve (not signed off): 26 passed; failed: mutants, routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock (2 of 2) and the record (17 of 17 figures) passed; with ``--release`` the open rows fail, and the
+three failed checks are exactly those rows. Its own checks repeated the figures above to the 0.1 ps. The
+signoff run took 18.5 minutes at 8 cores, beside ``make handoff``, which wrote every view in 4 minutes.
+``make abstract-check`` on those views failed on three output arcs (the AHB outputs 24.7 and 28.1 ps early at
+SS, dfi_wrdata_p0[3] 6.3 ps), listed in signoff/pending and the integration notes. The picture, the pin order
+and the crossing report's table were written from the same database.

@@ -302,7 +302,7 @@ session and its restart with `ECO_FROM_ROUND=2`), and its `make signoff` 20 minu
 took 66 minutes, nearly all of it the detailed route over the whole block, and its `make signoff` 21 minutes.
 Run 22's detailed route took 1 h 18 min at 13 threads (peak 31.6 GB); the last attempts of its ECO rounds'
 routes took 50.5, 55.7 and 40.1 minutes (peak 34.0 GB), each round losing one or two earlier attempts to
-DRT-1231; its third round took 61 minutes in all, and its `make signoff` about half an hour.
+DRT-1231; its third round took 61 minutes in all, and its `make signoff` about 25 minutes.
 
 A flow stage reruns only when the content of its inputs changes or a stage before it reruns. Each stage that
 succeeds writes a stamp under build/flow/stamps with the digests of the RTL sources, design.json, its scripts
