@@ -218,7 +218,7 @@ The ECO's second round
 
 The fix session sized 2 cells for setup (func SS from -5.5 to +11.5 ps at its 5 ps margin), sized 9 slew
 drivers and gave one a buffer, and placed 1,023 hold buffers at 961 endpoints (1,034 cells new, resized or
-moved; 1,993 nets rerouted). Its route met DRT-1231 twice as well: on u_wbuf.live[9]/SE in the first pass of
+moved; 1,993 nets rerouted in its first attempt, 2,003 in its third with the two freed cells). Its route met DRT-1231 twice as well: on u_wbuf.live[9]/SE in the first pass of
 the first attempt, and in the second attempt's third pass on u_frontend.ready_slot[36][0]/SE, the register
 that the first round had already met. Each round's free list starts from flow/eco_free_cells.txt alone, so a
 cell freed in round 1 is not freed in round 2; carrying the earlier rounds' cells forward, and rerouting the
@@ -392,3 +392,12 @@ signoff run took 18.5 minutes at 8 cores, beside ``make handoff``, which wrote e
 ``make abstract-check`` on those views failed on three output arcs (the AHB outputs 24.7 and 28.1 ps early at
 SS, dfi_wrdata_p0[3] 6.3 ps), listed in signoff/pending and the integration notes. The picture, the pin order
 and the crossing report's table were written from the same database.
+
+Share of wires kept
+-------------------
+
+Each round keeps the wires of every net whose pins did not change and routes the rest again (flow/eco_fix.tcl).
+Counted from the fix sessions' FLW-0993 lines of the attempts that routed, against the signal and clock nets of
+each round's database (read from 5_4_eco_r1.odb and 5_4_eco_r2.odb): round 1 routed 2,456 of 78,656 nets again
+and kept 96.9% of them as they were, round 2 2,003 of 79,680 (97.5% kept) and round 3 44 (99.9% kept). New
+nets, which had no wires before, are among those routed.

@@ -115,7 +115,8 @@ What changed against release 1.3:
   rounds: the first with clock-driver twins for the clock-pin slew bar and delay stages for the crossings,
   bounded by each clock's own late figure, the second and third hold buffers (margins 8 and 3 ps) and slew
   drivers only. Each round also routes again the nets of the violations that the route before it left, frees
-  the cells that the round before it met DRT-1231 on, and routes up to 16 passes.
+  the cells that the round before it met DRT-1231 on, and routes up to 16 passes. Run 22's rounds kept the
+  wires of 96.9%, 97.5% and 99.9% of the nets (runs/22-empty-build.rst, Share of wires kept).
 
 ## Releases
 
