@@ -233,22 +233,27 @@ phy_sync            clk_ck  setup    -141.7   -141.7   0.0      -99.0    -99.0  
 phy_sync            clk_ck  hold     197.0    197.0    0.0      125.6    125.6    0.0
 pt_in[0]            clk_pt  setup    -127.2   -127.2   0.0      -89.2    -89.2    0.0
 pt_in[0]            clk_pt  hold     171.8    171.8    0.0      115.0    115.0    0.0
-dfi_wrdata_p0[3]    clk_dfi output   422.2    428.5    -6.3     241.5    245.2    -3.6
-fe_rdata_data[0]    clk_fe  output   528.6    531.0    -2.4     297.6    299.1    -1.5
-ahb_hrdata[0]       hclk    output   670.7    695.4    -24.7    362.4    376.3    -13.9
-ahb_hreadyout       hclk    output   382.3    410.4    -28.1    207.7    225.5    -17.8
-pt_out[0]           clk_pt  output   412.0    415.1    -3.2     235.3    237.3    -2.0
+dfi_wrdata_p0[3]    clk_dfi output   426.9    428.5    -1.6     243.7    245.2    -1.5
+fe_rdata_data[0]    clk_fe  output   530.2    531.0    -0.8     298.2    299.1    -0.8
+ahb_hrdata[0]       hclk    output   690.7    695.4    -4.6     370.5    376.3    -5.8
+ahb_hreadyout       hclk    output   404.2    410.4    -6.1     217.7    225.5    -7.8
+pt_out[0]           clk_pt  output   414.1    415.1    -1.0     236.3    237.3    -1.0
 =================== ======= ======== ======== ======== ======== ======== ======== ========
 
-Every input arc of the model equals the flat figure. Three output arcs differ by more than the check's 5 ps
-tolerance, so ``make abstract-check`` **fails** on this database: the model has the two AHB outputs 24.7 and
-28.1 ps early at SS (13.9 and 17.8 ps at FF) and dfi_wrdata_p0[3] 6.3 ps early at SS, so it is optimistic for
-the channel top's setup at those outputs. On run 10's database the AHB outputs had also been 25 and 32 ps
-early; on runs 12 to 17 they were within the tolerance. The cause was not traced: the flat figure of
-ahb_hreadyout comes from its own output register (u_ahb.hreadyout) alone, so the difference lies in the
-clock or output path that write_timing_model takes, not in the logic. Until it is traced, the channel top
-should time the AHB outputs and dfi_wrdata_p0 from the flat block or add 30 ps to the model's clock-to-output
-of those ports at SS. The typical corner's model is written the same way and is not part of the check.
+An output's model figure is the model's table at the 10 fF outside plus the pin's own capacitance, since a
+timer that reads the model loads the pin with both: OpenSTA under a one-instance top, with 10 fF on
+ahb_hreadyout, put 18.59 fF on the pin and gave 404.2 ps at SS, the figure in the table. The check read the
+tables at 10 fF alone up to commit 98a0ad9, which was short by each pin's capacitance: run 22's AHB output
+pins carry 7.9 and 8.6 fF of their own (run 17's 0.4 and 1.2 fF), so that reading had them 24.7 and 28.1 ps
+early.
+
+Every input arc of the model equals the flat figure. Read so, the check still **fails** on three output arcs,
+by 0.8 to 2.8 ps over its 5 ps tolerance: ahb_hreadyout is 6.1 ps early at SS and 7.8 ps at FF, and
+ahb_hrdata[0] 5.8 ps at FF; the other outputs are within 1.6 ps. Those two ports' nets carry the largest
+capacitance of the outputs checked, which the model holds as one lumped pin capacitance where the flat block
+has the wire's resistance too; that explanation was not tested. The channel top may add 10 ps to the model's
+clock-to-output of the AHB outputs, or time them from the flat block. The typical corner's model is written
+the same way and is not part of the check.
 
 The models hold only the port arcs. The block's own register-to-register hold is not in them, and it has no
 little margin at FF: run 22's sign-off gives +3.3 ps at worst there, in both modes. A top that times the block flat, with both netlists and their extractions,

@@ -389,8 +389,13 @@ stamp, judged the same final database:
 The lock (2 of 2) and the record (17 of 17 figures) passed; with ``--release`` the open rows fail, and the
 three failed checks are exactly those rows. Its own checks repeated the figures above to the 0.1 ps. The
 signoff run took 18.5 minutes at 8 cores, beside ``make handoff``, which wrote every view in 4 minutes.
-``make abstract-check`` on those views failed on three output arcs (the AHB outputs 24.7 and 28.1 ps early at
-SS, dfi_wrdata_p0[3] 6.3 ps), listed in signoff/pending and the integration notes. The picture, the pin order
+``make abstract-check`` on those views first failed on three output arcs (the AHB outputs 24.7 and 28.1 ps
+early at SS, dfi_wrdata_p0[3] 6.3 ps). The check had read each output's table at the 10 fF outside alone;
+OpenSTA, reading the slow model under a one-instance top, adds the pin's own capacitance (8.6 fF on
+ahb_hreadyout, 404.2 ps), so the check now does too (scripts/abstract_check.tcl), its selftest still failing
+on crossed corners and on a model with a clock tree group. Read so, ahb_hreadyout is 6.1 ps early at SS and
+7.8 ps at FF and ahb_hrdata[0] 5.8 ps at FF, still over the 5 ps tolerance, listed in signoff/pending and the
+integration notes. The picture, the pin order
 and the crossing report's table were written from the same database.
 
 Share of wires kept

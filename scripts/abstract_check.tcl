@@ -35,6 +35,14 @@ proc library_pins {path names} {
   close $file
   set pins {}
   dict for {name text} $found {
+    # the pin's own capacitance, ahead of its timing groups: a timer that reads the model adds it to the load
+    # that the top puts on an output (OpenSTA under a one-instance top gave ahb_hreadyout 404.2 ps at 10 fF
+    # outside, with 18.59 fF on the pin, on release 2.0's slow model), so outputs are read at both together
+    set head [lindex [split [string map {"timing()" \x01} $text] \x01] 0]
+    set ::pin_capacitance($name) 0.0
+    if {[regexp {\n\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $head -> capacitance]} {
+      set ::pin_capacitance($name) $capacitance
+    }
     set arcs {}
     foreach group [lrange [split [string map {"timing()" \x01} $text] \x01] 1 end] {
       regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $group -> related
@@ -103,7 +111,8 @@ foreach {flat_path library_path} $pairs {
       foreach group $arcs {
         lassign $group related group_type values
         if {$group_type ne $type} continue
-        set edges [lmap edge {rise fall} {expr {[dict exists $values $edge] ? [at_load [dict get $values $edge] $load] : [continue]}}]
+        set pin_load [expr {$load + $::pin_capacitance($port)}]
+        set edges [lmap edge {rise fall} {expr {[dict exists $values $edge] ? [at_load [dict get $values $edge] $pin_load] : [continue]}}]
         if {[llength $edges]} {
           set modeled [list [tcl::mathfunc::max {*}$edges] $related]
         }
@@ -133,7 +142,7 @@ foreach {flat_path library_path} $pairs {
     }
   }
 }
-puts "abstract against flat, ps: setup and hold of inputs, clock-to-output of outputs at $load fF; tolerance $tolerance ps"
+puts "abstract against flat, ps: setup and hold of inputs, clock-to-output of outputs at $load fF (the model's at that load plus the pin's own capacitance); tolerance $tolerance ps"
 if {$faults} {
   puts "FAIL abstract check: $faults faults"
   exit 1

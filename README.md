@@ -40,8 +40,9 @@ its figure, cause and attempts:
 - own targets: 14 clock figures at SS (clk_fe's latest register at 472 ps and its skew of 139 ps, and 12 of
   20 macro clock pins outside -30 to +5 ps of their registers);
 - the starting utilization: 58.9% on the frozen die, against 54%;
-- the hand-off abstract check: the slow timing model has the two AHB outputs 24.7 and 28.1 ps earlier than
-  the flat block, against a 5 ps tolerance (doc/integration.rst, Timing abstract).
+- the hand-off abstract check: the timing models have ahb_hreadyout 6.1 ps (SS) and 7.8 ps (FF) and
+  ahb_hrdata[0] 5.8 ps (FF) earlier than the flat block, against a 5 ps tolerance (doc/integration.rst,
+  Timing abstract).
 
 `make handoff` on that database (commit 881244d) wrote the GDS, the LEF abstract, the scan netlist, both
 modes' SDCs and, for SS, TT and FF each in a session of its own, the Liberty model and the SPEF; the pin order
