@@ -123,7 +123,8 @@ What changed against release 1.3:
 
 Each release is a git tag on the last commit of its documents: 1.0 at 3c5bce3, 1.1 at 0663de0, 1.2 at
 606f86d, 1.3 at a66f75c, and 2.0 on the commit that completes its documents. Every commit from a release's
-sign-off run to its tag changes documents and records only. For 1.0 to 1.3 the tag rebuilds the release's
+sign-off run to its tag changes documents and records only, and for 2.0 also the abstract check's script
+(scripts/abstract_check.tcl), which reads the hand-off views and changes no database. For 1.0 to 1.3 the tag rebuilds the release's
 database; for 2.0 it rebuilds a database close to it but not the same, since its ECO resumed at round 3
 after the scripts changed (above).
 
