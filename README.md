@@ -288,6 +288,7 @@ protocol models.
 | `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, netlist, the constraints of both modes, per corner (slow, typical and fast, a session each) the extracted SPEF and a Liberty timing model (with the DFI and front-end ports' arcs against clk_ck added by flow/model_arcs.tcl), and the pin order; `make abstract-check` compares the timing models with the flat block at ten ports (doc/integration.rst) |
 | `make signoff` | the full `signoff run` on the final database (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the own checks (`make crossing-report-doc` then copies the crossing report's table to doc/crossing_report.rst): `scan-shift`, `reset-fourstate`, `clock-figures`, `crossing-report`, `vt-mix`, `utilization`, `verify-turnaround` (scripts/README.md, tests/gates/README.md) |
 | `make hold-causes` | the hold misses of the database before the hold repair after the tree (4_1_setup.odb), by cause, one corner and mode a session, with the buffers that each repair session inserted (runs/18-tree-stage.rst) |
+| `make eco-hold-ends` | the ECO's hold buffers by round and by the end of their chains (macro input, scan input, a unit's register data input), from the ECO's database (scripts/README.md) |
 | `make congestion`, `make wall-wires` | the wires over each macro column, counted on a global route of the placed database and on the routed final database |
 | `make delayed-clock` | every bench run with the clk_fe or clk_dfi root delayed 30 ps, compared line by line with the undelayed run (runs/11-delayed-clock.rst) |
 | `make model` | the Murphi protocol models (outside CI, about 6.5 minutes) |
