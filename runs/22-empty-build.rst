@@ -3,9 +3,9 @@ Release 2.0's pass from an empty build folder
 
 Run 22 takes the revised RTL from an empty build folder again, with two changes against run 21: synthesis
 keeps the ready queue's slot array as one register per entry (commit 6c10b39), and the clk_ck tree takes four
-delay stages after its root in place of two (commit d97a222, from trial t13 below). Its ECO takes two rounds
-(commit 4b1ab14). This record covers synthesis to the global route; the detailed route was started in this
-session (below), and the ECO, final database and sign-off run follow it in the same ``make`` chain.
+delay stages after its root in place of two (commit d97a222, from trial t13 below). Its ECO took two rounds
+(commit 4b1ab14) and then a third (commit 44a2e7f); a fourth was tried and taken out. This record covers the
+whole pass, from synthesis to the final database, its sign-off runs and the release run of release 2.0.
 
 Synthesis: the ready queue's registers
 --------------------------------------
