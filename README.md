@@ -280,7 +280,7 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 8 min 48 s on a clean clone of commit d0b7ab1 by .ci/run, 552 s within 9 min 12 s of .ci/run at commit e603122 (release 1.2), 584 s within 9 min 44 s at commit 39316d3 (release 1.3's documents), 918 s within 15 min 18 s at commit ab54660 and 792 s within 13 min 11 s at commit 450c3a0 (the revised RTL, beside other runs), and 11 min 39 s and 12 min 46 s for all of .ci/run at commits e58b007 and 0663de0, each beside other runs on the machine (10 min 53 s at commit 770664e beside an ECO run of the flow, against 23 min 40 s for the same parts one after another at commit 78cbdd6); the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build |
+| `make test` | the test command of continuous integration, its parts side by side (`TEST_JOBS`, default 8): `signoff run --only lock,design,bench,mutants,coverage`, the codec and infrastructure unit benches, the flow through placement with its stage checks, the four-state reset simulation and its selftest once synthesis is done, then on the placed database `signoff run --early`, the floorplan check, the scan shift simulation and the selftests that show each own check failing on a bad input. It took 8 min 48 s on a clean clone of commit d0b7ab1 by .ci/run, 552 s within 9 min 12 s of .ci/run at commit e603122 (release 1.2), 584 s within 9 min 44 s at commit 39316d3 (release 1.3's documents), 575 s within 9 min 35 s at commit c29f396 (release 2.0's documents), 918 s within 15 min 18 s at commit ab54660 and 792 s within 13 min 11 s at commit 450c3a0 (the revised RTL, beside other runs), and 11 min 39 s and 12 min 46 s for all of .ci/run at commits e58b007 and 0663de0, each beside other runs on the machine (10 min 53 s at commit 770664e beside an ECO run of the flow, against 23 min 40 s for the same parts one after another at commit 78cbdd6); the longest chain is synthesis, floorplan, placement and then the early run or the scan shift build |
 | `make bench` | the testbench, coverage and mutants through `signoff` |
 | `make codec-test`, `make infra-test`, `make smoke` | unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages, each saving its database under build/flow/results and rerun only when the content of its inputs changes; `route` writes 5_3_fillcell.odb, `eco` 5_route.odb, the routed database after the ECO (with `ECO_APPLY=0` the routed database unchanged), and `final` 6_final.odb and 6_final.gds |
