@@ -261,12 +261,12 @@ a row changes the design after RTL freeze, the change is named in the README's f
      - The interface bounds of 1,024 clk_dfi for a write and 512 for a read assume twelve live lines. A
        write accepted into a full buffer has 63 older lines ahead of it, each needing a write and a verify
        read, and its response comes after about 1,220 clk_dfi with no reads and 1,770 with reads taking
-       their turns. The 16 clk_dfi bound for a ready write holds only for the head of the write queue.
+       their turns. The ready-write bound holds only for the head of the write queue.
      - medium
      - The bounds are derived again for 64 live lines with the read turn and the take-ahead: 1,796 clk_dfi
        for a write, 1,648 for a held write after the response it waits for, 238 for a read and 581 for a
-       read behind a waiting read, at READ_PASS_LIMIT 2 to 8. The 16 clk_dfi bound is stated for the head of
-       the write queue.
+       read behind a waiting read, at READ_PASS_LIMIT 2 to 8. The ready-write bound, 18 clk_dfi, is stated
+       for the head of the write queue.
      - ``write_stream`` and ``blocked_youngest`` pass within the derived figures (write 1,766 of 1,796,
        held write 1,102 of 1,648, read 230 of 238, read behind a waiting read 562 of 581 clk_dfi), and
        ``full_buffer`` with write 1,330 and read 232 after the buffer fills; reference model (``flow``)

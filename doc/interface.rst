@@ -276,10 +276,10 @@ behind a read 63 and the read bounds 7. At 0 they are 120, 135 and 15 cycles lon
 after the first adds 259 cycles instead of 212. At most three reads that wait on live lines can be queued
 ahead of a read.
 
-A write at the head of the scheduler's write queue, with its line ready, is issued within 16 clk_dfi cycles,
-plus the DFI timing above, of the last read or verify read command, when no read can be issued, no read waits
-for a verify decision and no line that blocks a held write or a waiting read is on its way to the scheduler. A
-write further back waits for the lines ahead of it, which the bounds above cover.
+A write at the head of the scheduler's write queue, with its line ready, is issued within 18 clk_dfi cycles
+of the last read or verify read command, when no read can be issued, no read waits for a verify decision and
+no line that blocks a held write or a waiting read is on its way to the scheduler. A write further back waits
+for the lines ahead of it, which the bounds above cover.
 
 Throughput. A stream of reads to lines with no write live runs at one line per 16 clk_ck cycles. A mix of two
 reads to one write, to random lines, with 1% of writes failing their first verify once, runs at one line per

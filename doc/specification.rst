@@ -1147,7 +1147,7 @@ write_stream      release 2.0: sustained writes to distinct lines with a read st
 blocked_youngest  release 2.0: a held write and a read to the youngest live line in a full buffer, with a
                   read of an untouched line behind, in both orders
 held_on_verify    a write held on a line whose verify read is in flight, with a ready write of another line
-                  behind it and no read: the interface's 16 clk_dfi for a ready write at the head of the
+                  behind it and no read: the interface's 18 clk_dfi for a ready write at the head of the
                   write queue, since a blocking line among the verify reads holds no batch
 ================= ===================================================================================
 

@@ -1905,11 +1905,8 @@ module anthem_wve_tb;
     check_counters("after the blocked requests");
   endtask
 
-  // Interface, latency bounds: a ready write at the head of the write queue is issued within 16 clk_dfi of the
-  // last read or verify read command while no read can issue and no blocking line is on its way. A blocking
-  // line among the verify reads is not on its way, since its decision retires it or queues its rewrite. The
-  // closing rule acts a cycle after the state it tests and the command register is a cycle ahead of the port,
-  // so the write may come 18 cycles after that command.
+  // a blocking line among the verify reads is not on its way, since its decision retires it or queues its
+  // rewrite; closing rule 5 acts a cycle after its idle count reaches 16 and the command register adds one
   localparam int READY_WRITE_DFI = IDLE_CLOSE_DFI + 2;
 
   // write A, write B, then a second write A held on A's slot, with no read; B is taken after A's batch closed

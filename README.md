@@ -74,16 +74,15 @@ What changed against release 1.3:
   state the budget as an obligation on the PHY.
 - The write buffer's flow control is revised after RTL freeze (the freeze note below), so that every one of
   its 64 slots can be live (review rows DR-17 to DR-25 and DR-30, doc/design_review.rst). The specification,
-  the interface document, the reference model (`model/wve_ref.py flow`) and both Murphi models (`make
-  model`) were brought to the new rules before the RTL. The bench has four new runs for it (`full_buffer`,
+  the interface document, the reference model (`model/wve_ref.py flow`) and both Murphi models (`make model`)
+  were brought to the new rules before the RTL. The bench has four new runs for it (`full_buffer`,
   `write_stream`, `blocked_youngest`, `held_on_verify`), which check the interface's latency bounds for 64
-  live lines and its 16 clk_dfi for a ready write while a held write's line is in verify. The check of that
-  last figure allows 18 clk_dfi, two cycles for the closing rule's register and the command register, and
-  the RTL takes 18 in all eight cases. Every earlier run now checks the revised bounds wherever their
-  conditions hold, with the figures for READ_PASS_LIMIT 1 and 0 and the rows for a write held behind a read
-  and a read behind two or three waiting reads, and meets them (resets run: write 544 of 1,796 clk_dfi, read
-  228 of 238, a read behind a waiting read 308 of 581). Its longest reads, 314 and 318 clk_dfi, were accepted
-  while a write was held in staging, a case for which the interface gives no bound.
+  live lines and its 18 clk_dfi for a ready write while a held write's line is in verify. The RTL takes 18 in
+  all eight cases. Every earlier run now checks the revised bounds wherever their conditions hold, with the
+  figures for READ_PASS_LIMIT 1 and 0 and the rows for a write held behind a read and a read behind two or
+  three waiting reads, and meets them (resets run: write 544 of 1,796 clk_dfi, read 228 of 238, a read behind
+  a waiting read 308 of 581). Its longest reads, 314 and 318 clk_dfi, were accepted while a write was held in
+  staging, a case for which the interface gives no bound.
 - On the revised RTL (`make test` by .ci/run on a clean clone of commit 12fc249, 897 s) the bench passes 17
   of 17 items, with reads at 16.0 and the 2:1 mix at 23.78 clk_ck a line, and coverage is 99.7% of lines and
   99.8% of branches. Mutants are caught 23 of 30 (26 needed, pending row) and 17 of 20 in control logic
