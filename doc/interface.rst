@@ -241,7 +241,8 @@ last verify read has passed, or after the last allowed rewrite has failed. Respo
 retirement. The block does not interpret tags, so the host should keep the tags of its outstanding writes
 distinct.
 
-Read request channel. One beat per request. The block holds up to four requests in order.
+Read request channel. One beat per request. The block holds up to six requests not yet issued, in order:
+four in the front end, where fe_rd_ready is 0 while it holds four, and two in the scheduler.
 
 Read data channel. Each read returns two beats, beat 0 then beat 1 (fe_rdata_last = 1), with the read's tag,
 metadata and status on both. Read data returns in the order the requests were accepted.
