@@ -390,8 +390,10 @@ address name             access reset bits
 0x00    RETRY_LIMIT      rw     3     [1:0] rewrites allowed per line; a written value above 3 stores 3
 0x04    READ_PASS_LIMIT  rw     8     [3:0] reads that may pass a pending rewrite; a value above 8 stores 8
 0x08    STATUS           ro     0     [0] channel in reset, [1] limit update not yet taken by the channel
-0x10    CORRECTED        ro     0     [15:0] lines returned with status corrected
-0x14    UNCORRECTABLE    ro     0     [15:0] lines returned with status uncorrectable
+0x10    CORRECTED        ro     0     [15:0] lines decoded with status corrected, counted when the decoder
+                                      delivers the line
+0x14    UNCORRECTABLE    ro     0     [15:0] lines decoded with status uncorrectable, counted when the
+                                      decoder delivers the line
 0x18    REWRITES         ro     0     [15:0] rewrite commands issued
 0x1C    VERIFY_FAILS     ro     0     [15:0] writes retired as failed
 0x20    STRAY_BEATS      ro     0     [15:0] stray DFI read beats dropped
