@@ -411,7 +411,8 @@ ahb_hreadyout = 1 and ahb_hresp = 1) and has no effect. ahb_hreadyout is 1 durin
 Crossing to the channel. After a write to a limit, STATUS[1] is 1 until the channel has taken the new value,
 which takes at most 16 hclk cycles while the channel is out of reset. The channel uses the new value at most
 4 hclk plus 8 clk_dfi cycles after the write's data phase. While the channel is in reset, STATUS[1]
-stays 1 and the update is taken when the channel leaves reset. A counter shows an event at most 32 hclk cycles
+stays 1 and the update is taken when the channel leaves reset. It is also 1 from a channel reset or an AHB
+reset until the channel has taken the register values sent after it. A counter shows an event at most 32 hclk cycles
 after it.
 
 Scan
