@@ -107,7 +107,7 @@ What the block expects of the PHY
   write command.
 - dfi_rddata_valid_w0 and _w1 equal in every cycle of a burst. Beats outside an enable window are dropped and
   counted as stray beats.
-- dfi_init_complete held at 1 from initialization until the next channel reset.
+- dfi_init_complete held at 1 from initialization until at least 3 clk_fe cycles after rst_n falls.
 - The DFI ports timed to the 667 ps budget outside the block, measured from the mean clock arrival at the
   block's port registers.
 - phy_sync valid at the block's pin at most 333 ps after the mean clk_ck arrival at its port register and held
