@@ -160,7 +160,8 @@ verify-turnaround: $(VERIFY_TURNAROUND_LOG)
 	  --report $(FIGURES_BUILD)/verify_turnaround.txt
 
 # each script run once where it must fail: limits tightened past any layout, a flavor held to the
-# SLVT limit, a bound of one cycle, a log without its figure, and a crossing that the design lacks;
+# SLVT limit, a bound of one cycle, a log without its figure, a crossing that the design lacks, and a
+# crossing group 1 ps over its skew limit beside the same group at the limit, which must pass;
 # each run must end in its own failure line, so a crash does not count
 SELFTEST_BUILD := $(FIGURES_BUILD)/selftest
 
@@ -192,4 +193,24 @@ figures-selftest: $(VERIFY_TURNAROUND_LOG)
 	  no verify turnaround line) \
 	$(call expect_failure,crossing-report,$(SELFTEST_MAKE) crossing-report \
 	  CROSSING_DIRECTIONS="$(CROSSING_DIRECTIONS) clk_pt:clk_ck",FAIL no paths from clk_pt to clk_ck) \
+	$(call crossing_group,skew_81,81.0) \
+	$(call expect_failure,crossing-report-skew,FIGURES_BUILD=$(SELFTEST_BUILD)/skew_81 CROSSING_DIRECTIONS=clk_ck:clk_dfi \
+	  tclsh scripts/crossing_report.tcl,^FAIL missed clk_ck rise to clk_dfi rise) \
+	$(call crossing_group,skew_80,80.0) \
+	if FIGURES_BUILD=$(SELFTEST_BUILD)/skew_80 CROSSING_DIRECTIONS=clk_ck:clk_dfi tclsh scripts/crossing_report.tcl \
+	  > $(SELFTEST_BUILD)/crossing-report-control.log 2>&1; then \
+	  echo "figures selftest: crossing-report passes the same group at a skew of 80 ps"; \
+	else \
+	  echo "figures selftest: crossing-report failed the group at a skew of 80 ps"; status=1; \
+	fi; \
 	exit $$status
+
+# one crossing group at both corners, slacks met, with the given latest skew
+define crossing_group
+	mkdir -p $(SELFTEST_BUILD)/$(1); \
+	for corner in slow fast; do \
+	  { echo "set parasitics {none}"; echo "set database none"; \
+	    echo "dict set groups {clk_ck clk_dfi rise rise} {paths 1 macro_pairs 0 endpoints 1 slack 0.0 skew_min -40.0 \
+	      skew_max $(2) launch_time 0.00 capture_time 1666.00}"; } > $(SELFTEST_BUILD)/$(1)/crossing_$$corner.tcl; \
+	done;
+endef

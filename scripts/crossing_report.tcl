@@ -84,6 +84,7 @@ set header [list launch edge capture edge "setup edges SS" "hold edges FF" paths
   "skew SS" "skew FF" targets]
 set rows {}
 set missed 0
+set misses {}
 foreach key [lsort -unique [concat [dict keys $found(slow)] [dict keys $found(fast)]]] {
   lassign $key launch capture launch_edge capture_edge
   if {![dict exists $found(slow) $key] || ![dict exists $found(fast) $key]} {
@@ -96,6 +97,8 @@ foreach key [lsort -unique [concat [dict keys $found(slow)] [dict keys $found(fa
     max(abs([dict get $setup skew_min]), abs([dict get $setup skew_max])) <= $skew_limit}]
   if {!$met} {
     incr missed
+    lappend misses "$launch $launch_edge to $capture $capture_edge: setup [ps [dict get $setup slack]] at SS,\
+      hold [ps [dict get $hold slack]] at FF, skew [ps [dict get $setup skew_min]]..[ps [dict get $setup skew_max]] at SS"
   }
   set paths [dict get $setup paths]
   if {[dict get $hold paths] != $paths} {
@@ -156,7 +159,10 @@ close $file
 foreach line $missing {
   puts "FAIL $line"
 }
+foreach line $misses {
+  puts "FAIL missed $line"
+}
 puts "crossing report: [llength $rows] groups, $missed missing their targets, [llength $missing] sections missing"
-if {[llength $missing] || ![llength $rows]} {
+if {[llength $missing] || $missed || ![llength $rows]} {
   exit 1
 }

@@ -17,7 +17,7 @@ fails.
 | | | skew at the registers between clk_ck and clk_dfi or clk_fe | 80 ps either way |
 | | | clk_fe at the front-end port registers | 380 +/- 40 ps |
 | | | each macro clock pin against its registers' mean | 30 ps early to 5 ps late |
-| `make crossing-report` | crossing_report.tcl | paths, edges, slack and skew between clk_ck, clk_dfi and clk_fe | every direction found |
+| `make crossing-report` | crossing_report.tcl | paths, edges, slack and skew between clk_ck, clk_dfi and clk_fe | every direction found, every group met |
 | `make vt-mix` | vt_mix.tcl | SLVT share of the standard cells | 28% by count |
 | `make utilization` | utilization.tcl | cells, taps, fill and macros over the core | reported only |
 | `make verify-turnaround` | verify_turnaround.py | clk_ck cycles from the last read-back beat to the decision | 8 |
@@ -48,12 +48,15 @@ The crossing report groups every path between clk_ck, clk_dfi and clk_fe in eith
 clock, capture clock and their edges. For each group it gives the edge times that the timer pairs, the
 number of element pairs (with those at a macro clock pin counted apart) and endpoints, the worst setup slack at the slow corner, the worst hold slack at the
 fast corner and the skew range at both. It writes build/figures/crossing_report.txt and the same table as a
-reStructuredText fragment, crossing_report.rst. A direction with no paths at either corner fails the report.
+reStructuredText fragment, crossing_report.rst. A group meets its targets with setup slack at SS and hold
+slack at FF of at least 0 and the skew at SS within 80 ps either way. The report fails on any group that
+misses them, printing a FAIL line for each, and on a direction with no paths at either corner.
 
 `make figures-selftest` runs each script once where it must fail: every clock limit tightened to a few ps,
 LVT held to the SLVT limit, a utilization limit of 10%, a turnaround bound of one cycle, a bench log
-without its figure, and a crossing from clk_pt that the design does not have. Each run must end in its
-own failure line, so a crash does not count, and the selftest fails if any of them passes.
+without its figure, a crossing from clk_pt that the design does not have, and a crossing group with both
+slacks met and a skew of 81 ps. Each run must end in its own failure line, so a crash does not count, and the
+selftest fails if any of them passes. The same group at 80 ps must pass.
 
 ## Hand-off
 
