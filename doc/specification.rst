@@ -99,14 +99,39 @@ Codec latencies, in clk_ck cycles, as seen by the receiving clock:
 step                                                           clk_ck
 ============================================================== ==============================
 encoder, start to done seen by clk_fe                          12
-decoder, first beat in to first quarter seen by clk_fe         48 for a line starting at
-(N = 36)                                                       ck_phase 0, 50 at ck_phase 2
+decoder (N = 36), from the clk_ck edge that starts the cycle    48 for a line starting at
+of the first piece to the clk_fe edge that takes quarter 0     ck_phase 0, 50 at ck_phase 2
 decoder at N = 24 and N = 48                                   56 or 58, and 44 or 46
 key-equation solver                                            8
 verify, last beat in to done seen by clk_dfi                   2, or 3 for a line that ends
                                                                in ck_phase 1 or 3
 read command at the DFI port to fe_rdata beat 0                92 or 94
 ============================================================== ==============================
+
+The block builds the decoder at N = 36, so the figures at 24 and 48 are those of the decoder unit alone
+(``wve_decoder``), whose ports are:
+
+=========== === ===== ===========================================================================
+port        dir width meaning
+=========== === ===== ===========================================================================
+clk         in  1     clk_ck
+rst         in  1     synchronous reset, active high (rst_ck in the block); a line in progress is lost
+phase       in  2     ck_phase
+scan_en     in  1     test enable of the line buffer's clock gates, 0 in functional operation
+in_valid    in  1     a piece on in_data, in 16 consecutive cycles for each line
+in_first    in  1     with the first piece of a line only
+in_data     in  36    piece j, 0 to 15, holds codeword bits 36j + 35 to 36j, bit 36j on in_data[0]
+out_valid   out 1     a quarter on out_data
+out_quarter out 2     the quarter q, 0 to 3 in turn
+out_data    out 144   quarter q holds codeword bits 144q + 143 to 144q, bit 144q on out_data[0]
+out_status  out 2     the line's status, the same with all four quarters
+=========== === ===== ===========================================================================
+
+The outputs change at the clk_ck edge that starts ck_phase 1 and hold for one clk_fe cycle. A corrected line
+comes out with every flipped bit corrected, parity bits included, and an uncorrectable line comes out as
+received. The unit takes a line in any ck_phase, but the block starts lines only at ck_phase 0 or 2, because
+the DFI gearing passes each clk_dfi beat from an even ck_phase. The front end keeps bits 0 to 535 of the line
+and takes the status with quarter 3.
 
 Batching and ordering
 ---------------------
