@@ -75,11 +75,10 @@ only while the channel reset is asserted inside the block. The channel top must 
 - in the channel reset after every scan operation, because scan leaves the dividers in any state;
 - only inside the legal window, from 60 clk_ck cycles after rst_n falls until rst_n rises.
 
-The block acts on a pulse from 42 to 45 clk_ck cycles after rst_n falls until 10 to 13 cycles after it
-rises, which covers the window, and ignores one outside that span (the interface document gives the figures).
-clk_dfi and clk_fe rise together on the second clk_ck edge after the
-last edge that samples phy_sync high, and the PHY and the scheduler must restart their dividers on the same
-edge.
+Counted in clk_ck edges from the rst_n edge, the block acts on a pulse from 42 to 45 cycles after rst_n falls
+until 9 to 12 cycles after it rises, which covers the window, and ignores one outside that span (the interface
+document gives the figures). clk_dfi and clk_fe rise together on the second clk_ck edge after the last edge
+that samples phy_sync high, and the PHY and the scheduler must restart their dividers on the same edge.
 
 Resets
 ------

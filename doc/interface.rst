@@ -122,10 +122,13 @@ clk_dfi rises on every second clk_ck rising edge and clk_fe on every fourth, and
 also a clk_dfi rising edge. phy_sync is sampled on every clk_ck rising edge. When e is the last clk_ck edge of
 a pulse at which phy_sync is sampled 1, clk_dfi and clk_fe rise together at edge e + 2 and run from there. A
 pulse must lie inside its legal window, which opens 60 clk_ck cycles after rst_n falls and closes when rst_n
-rises. The block acts on phy_sync while its clk_ck-domain reset is asserted, which begins 42 to 45 clk_ck cycles
-after rst_n falls and ends 10 to 13 cycles after it rises. A pulse from 15 cycles ahead of the window to 10
-cycles after it therefore also restarts the dividers, and one more than 18 cycles ahead of it or more than 13
-cycles after it is ignored, with the divided clocks keeping their period and phase.
+rises. In this section cycles are clk_ck rising edges counted from the rst_n edge, the first edge after it
+being 1. The block acts on a pulse sampled at an edge when its clk_ck-domain reset is still asserted at the
+next edge, which holds for samples from 42 to 45 cycles after rst_n falls until 9 to 12 cycles after it rises.
+A pulse from 15 cycles ahead of the window to 9 cycles after it therefore also restarts the dividers, and one
+more than 18 cycles ahead of it or 13 or more cycles after it is ignored, with the divided clocks keeping
+their period and phase. These figures are for a clean first sample of rst_n, and a metastable one moves both
+ends of the span up to 4 cycles later.
 
 A phy_sync pulse is required in the channel reset after power-up and after every scan operation, because the
 dividers have no reset. Before it the phase of the divided clocks is undefined.
