@@ -369,7 +369,10 @@ channel (rst_n low) 96 clk_ck      fe_wr_ready and fe_rd_ready fall, fe_wrsp_val
 AHB (ahb_hresetn    8 hclk         the registers read their reset values; a transfer in progress is
 low)                               abandoned; the channel keeps running with the limits it had and is sent
                                    the reset values after the reset; the counters read 0 until the
-                                   channel's next update
+                                   first snapshot after the reset, at most 3 hclk cycles after
+                                   ahb_hresetn rises, which holds the counts from the start of the
+                                   reset, and every event up to the reset's end shows within 8 hclk
+                                   cycles of it
 =================== ============== ========================================================================
 
 After a channel reset, fe_wr_ready and fe_rd_ready rise at most 6 clk_fe cycles after rst_n rises. A request
@@ -412,11 +415,13 @@ read-only register, gets a two-cycle ERROR response (ahb_hreadyout = 0 and ahb_h
 ahb_hreadyout = 1 and ahb_hresp = 1) and has no effect. ahb_hreadyout is 1 during reset.
 
 Crossing to the channel. After a write to a limit, STATUS[1] is 1 until the channel has taken the new value,
-which takes at most 16 hclk cycles while the channel is out of reset. The channel uses the new value at most
-4 hclk plus 8 clk_dfi cycles after the write's data phase. While the channel is in reset, STATUS[1]
-stays 1 and the update is taken when the channel leaves reset. It is also 1 from a channel reset or an AHB
-reset until the channel has taken the register values sent after it. A counter shows an event at most 32 hclk cycles
-after it.
+which takes at most 16 hclk cycles while the channel is out of reset. The channel uses the new value at most 4
+hclk plus 8 clk_dfi cycles after the write's data phase. While the channel is in reset, STATUS[1] stays 1 and
+the update is taken when the channel leaves reset. It is also 1 from a channel reset or an AHB reset until the
+channel has taken the register values sent after it. STATUS[0] rises 43 to 46 clk_ck plus at most 3 hclk
+cycles after rst_n falls and falls 11 to 14 clk_ck plus at most 3 hclk cycles after rst_n rises (4 clk_ck
+later after a metastable first sample). A counter shows an event at most 32 hclk cycles after it, and an event
+during an AHB reset at most 8 hclk cycles after the reset.
 
 Scan
 ----

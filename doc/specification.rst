@@ -751,7 +751,9 @@ A reset of one domain alone:
   side, seeing the channel leave reset, sends the register values again, so the limits in use equal the
   registers whatever happened before. The counters restart at 0. The AHB port keeps working.
 - AHB reset alone. The registers read their reset values. The channel keeps running with the limits it had,
-  and is then sent the reset values. The counters read 0 until the channel's next snapshot.
+  and is then sent the reset values. The counters read 0 until the first snapshot after the reset, which
+  arrives at the third hclk edge after ahb_hresetn rises with the counts from the start of the reset. A
+  snapshot taken after the reset follows within eight hclk edges.
 
 No port takes a transfer while the logic behind it is in reset.
 
