@@ -38,7 +38,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=sustained_reads,error_counts", "+test=workload", "+test=mixed_traffic", "+test=verify_fail",
-                 "+test=ordering", "+test=resets,phy_sync", "+test=ahb_registers", "+test=reset_limits,resets_together",
+                 "+test=ordering", "+test=resets,resets_spaced,phy_sync", "+test=ahb_registers", "+test=reset_limits,resets_together",
                  "+test=batching", "+test=full_buffer", "+test=write_stream", "+test=blocked_youngest,held_on_verify"]
   },
   "spec": "doc/specification.rst",

@@ -269,8 +269,9 @@ a row changes the design after RTL freeze, the change is named in the README's f
        for the head of the write queue.
      - ``write_stream`` and ``blocked_youngest`` pass within the derived figures (write 1,766 of 1,796,
        held write 1,102 of 1,648, read 230 of 238, read behind a waiting read 562 of 581 clk_dfi), and
-       ``full_buffer`` with write 1,330 and read 232 after the buffer fills; reference model (``flow``)
-       within every bound
+       ``full_buffer`` with write 1,330 and read 232 after the buffer fills; ``resets_spaced`` (channel
+       resets of up to 300 clk_ck among reads spaced 24 clk_dfi) within every bound at READ_PASS_LIMIT 8,
+       1 and 0; reference model (``flow``) within every bound
    * - DR-22
      - The buffer is full under a write stream with a read stream, and one to five reads to distinct live
        lines that are not yet in the scheduler are accepted together, followed by a read R of an untouched

@@ -1146,11 +1146,12 @@ with 1% of writes failing verify once, and the second run gives the activity for
 typical timing view, so it takes a 10% derate, and every figure that rests on it is an estimate.
 
 The runs are selected with ``+test=``, one name or several separated by commas, which run in turn after
-one power-up; sign-off takes at most twelve runs, so eight of them go in pairs. Every run checks the
-interface's latency bounds, at the READ_PASS_LIMIT in force, for each request that meets their conditions:
-the host taking everything at once, no verify failing and dfi_init_complete high from its acceptance on, and
-no other write held or read waiting on a live line. The runs marked release 2.0 check the revised write
-buffer and those bounds for 64 live lines:
+one power-up; sign-off takes at most twelve entries, so nine runs share one, in three pairs and one group of
+three. Every run checks the interface's latency bounds, at the READ_PASS_LIMIT in force, for each request that
+meets their conditions: the host taking everything at once, no verify failing and dfi_init_complete high from
+its acceptance on, and no other write held or read waiting on a live line. A request still open when rst_n
+falls is lost and is not counted. The runs marked release 2.0 check the revised write buffer and those
+bounds for 64 live lines:
 
 ================= ===================================================================================
 run               contents
@@ -1162,6 +1163,9 @@ error_counts      read errors in data, metadata and parity, uncorrectable lines,
 verify_fail       a single write on an idle channel, rewrites of changing groups, RETRY_LIMIT 0 to 3
 ordering          same-line cases, held writes, read data withheld by the host, latency bounds
 resets            channel reset during a read burst and in each write-burst cycle, stray beats
+resets_spaced     ten channel resets of 96 to 300 clk_ck in traffic with reads spaced 24 clk_dfi and
+                  writes to untouched lines or to a pool of 64, the latency bounds at READ_PASS_LIMIT 8,
+                  1 and 0
 phy_sync          phy_sync outside reset, before its window and inside it
 ahb_registers     registers, errors, first transfer after ahb_hresetn, AHB reset in each transfer cycle
 reset_limits      limits written twice, each domain reset alone, limits checked by behavior

@@ -424,14 +424,15 @@ module anthem_wve_tb;
     return 24'($urandom());
   endfunction
 
-  // channel reset: rst_n low for the minimum time from an arbitrary point of the clk_ck cycle, with an optional
-  // phy_sync pulse the given number of clk_ck cycles into it or after it
+  // channel reset: rst_n low for the minimum time, or for the length a test sets, from an arbitrary point of the
+  // clk_ck cycle, with an optional phy_sync pulse the given number of clk_ck cycles into it or after it
   bit channel_reset_request = 0;
   bit channel_reset_busy = 0;
   bit channel_reset_random_start = 1;
   int channel_reset_sync_ck = -1;
   int channel_reset_sync_length = 1;
   int channel_reset_sync_after_ck = -1;
+  int channel_reset_length_ck = CHANNEL_RESET_CK;
   int channel_resets = 0;
 
   initial begin
@@ -449,7 +450,7 @@ module anthem_wve_tb;
       rst_n = 0;
       ck = 0;
       sync_left = 0;
-      while ($realtime + period_ck < begun + CHANNEL_RESET_CK * period_ck) begin
+      while ($realtime + period_ck < begun + channel_reset_length_ck * period_ck) begin
         @(negedge clk_ck);
         ck++;
         // the pulse starts where a restart moves the phase, as in pulse_phy_sync
@@ -462,7 +463,7 @@ module anthem_wve_tb;
           sync_left--;
       end
       phy_sync = 0;
-      #(begun + CHANNEL_RESET_CK * period_ck - $realtime);
+      #(begun + channel_reset_length_ck * period_ck - $realtime);
       rst_n = 1;
       if (channel_reset_sync_after_ck >= 0) begin
         wait_ck(channel_reset_sync_after_ck);
@@ -472,6 +473,7 @@ module anthem_wve_tb;
       channel_reset_sync_ck = -1;
       channel_reset_sync_length = 1;
       channel_reset_sync_after_ck = -1;
+      channel_reset_length_ck = CHANNEL_RESET_CK;
       channel_reset_random_start = 1;
       channel_reset_busy = 0;
     end
@@ -1301,6 +1303,40 @@ module anthem_wve_tb;
     check_counters("after the channel resets");
   endtask
 
+  // channel resets of 96 to 300 clk_ck in traffic, with reads spaced 24 clk_dfi, half of them of untouched lines,
+  // and writes at the full rate to untouched lines or, in alternate cases, to a pool of 64 lines, so that reads
+  // and writes meet live lines
+  localparam int SPACED_READ_FE = 12;
+
+  task automatic spaced_reset_case(bit pool_writes);
+    for (int i = 0; i < 60; i++)
+      host.read($urandom_range(1, 0) ? pool_line() : fresh_line());
+    for (int i = 0; i < 60; i++)
+      void'(host.write(pool_writes ? pool_line() : fresh_line(), random_data(), random_meta()));
+    wait_ck($urandom_range(3000, 300));
+    channel_reset_length_ck = $urandom_range(300, CHANNEL_RESET_CK);
+    channel_reset();
+    wait_idle(40000, "spaced reads after a channel reset");
+  endtask
+
+  task automatic test_resets_spaced();
+    int limits [3] = '{8, 1, 0};
+    start(250000);
+    make_pool(64);
+    host.read_spacing_fe = SPACED_READ_FE;
+    for (int i = 0; i < 10; i++) begin
+      if (i % 4 == 0) begin
+        scoreboard.window_report(i > 0 ? $sformatf("at READ_PASS_LIMIT %0d:", expected_read_pass_limit) : "");
+        set_limits(3, limits[i / 4]);
+      end
+      spaced_reset_case(i % 2);
+    end
+    scoreboard.window_report($sformatf("at READ_PASS_LIMIT %0d:", expected_read_pass_limit));
+    host.read_spacing_fe = 0;
+    set_limits(3, 8);
+    check_counters("after the spaced resets");
+  endtask
+
   // A phy_sync pulse well clear of the span in which the block acts leaves the divider phase as it was, and one
   // inside the legal window restarts the dividers. So does one between the start of the span and the window, or
   // just after rst_n rises.
@@ -2005,6 +2041,7 @@ module anthem_wve_tb;
       "verify_fail": test_verify_fail();
       "ordering": test_ordering();
       "resets": test_resets();
+      "resets_spaced": test_resets_spaced();
       "phy_sync": test_phy_sync();
       "ahb_registers": test_ahb_registers();
       "reset_limits": test_reset_limits();

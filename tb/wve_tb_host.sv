@@ -48,6 +48,9 @@ module wve_tb_host (
   bit  hold_second_beat = 0;
   int  same_cycle_pairs = 0;
   int  mix_window = 16;
+  // clk_fe cycles from one read's transfer to the next read's first presentation
+  int  read_spacing_fe = 0;
+  int  since_read_fe = 0;
 
   int  writes_accepted = 0;
   int  reads_accepted = 0;
@@ -230,7 +233,9 @@ module wve_tb_host (
         write_beat = 0;
       end
     end
+    since_read_fe++;
     if (rd_fire) begin
+      since_read_fe = 1;
       anthem_wve_tb.scoreboard.read_accepted(read_queue[0], fe_rd_tag);
       void'(read_queue.pop_front());
       reads_accepted++;
@@ -285,6 +290,8 @@ module wve_tb_host (
       if (mix_gate && reads_accepted - 2 * writes_accepted > mix_window)
         present = 0;
       if (read_with_write_last && !(fe_wr_valid && write_beat == 1))
+        present = 0;
+      if (since_read_fe < read_spacing_fe)
         present = 0;
     end
     if (in_reset && !hold_valid_in_reset)

@@ -47,6 +47,9 @@ module wve_tb_scoreboard;
   longint      table_limit_0 [ROWS] = '{120, 120, 15, 15, 135};
   string       table_name [ROWS] = '{"write", "held_write", "read", "read_behind_waiting_read", "write_held_behind_read"};
   longint      table_worst [ROWS] = '{default: -1};
+  // the worst since a test last asked, for a test that runs at several limits
+  longint      window_worst [ROWS] = '{default: -1};
+  int          window_count [ROWS] = '{default: 0};
   int          table_count [ROWS] = '{default: 0};
   int          write_row [logic [7:0]];
   longint      write_start [logic [7:0]];
@@ -95,9 +98,12 @@ module wve_tb_scoreboard;
     return 0;
   endfunction
 
+  // A request still open when rst_n falls is lost, so its bound ends there and not when the reset ends
+  // (Anthem-WVE interface, Resets: every accepted write, read, response and read data not yet taken is lost).
   function automatic bit bounds_apply();
-    return anthem_wve_tb.dfi_init_complete === 1'b1 && !write_errors_used && anthem_wve_tb.host.response_ready_percent == 100
-           && anthem_wve_tb.host.rdata_ready_percent == 100 && anthem_wve_tb.host.rdata_hold_until == 0;
+    return anthem_wve_tb.dfi_init_complete === 1'b1 && anthem_wve_tb.rst_n === 1'b1 && !write_errors_used
+           && anthem_wve_tb.host.response_ready_percent == 100 && anthem_wve_tb.host.rdata_ready_percent == 100
+           && anthem_wve_tb.host.rdata_hold_until == 0;
   endfunction
 
   function automatic bit read_queued(logic [27:0] line);
@@ -354,6 +360,9 @@ module wve_tb_scoreboard;
     table_count[row]++;
     if (cycles > table_worst[row])
       table_worst[row] = cycles;
+    window_count[row]++;
+    if (cycles > window_worst[row])
+      window_worst[row] = cycles;
     if (cycles > bound && !reported)
       fail($sformatf("%s: %0d clk_dfi cycles, the interface bounds a %s at %0d", what, cycles, table_name[row], bound));
   endfunction
@@ -418,6 +427,16 @@ module wve_tb_scoreboard;
         $display("BOUND %s none measured, bound %0d clk_dfi", table_name[row], table_limit[row]);
   endfunction
 
+  function automatic void window_report(string what);
+    for (int row = 0; row < ROWS; row++) begin
+      if (what != "" && window_count[row] > 0)
+        $display("BOUND %s %s worst %0d of %0d clk_dfi over %0d", what, table_name[row], window_worst[row],
+                 table_bound(row, anthem_wve_tb.expected_read_pass_limit, 1), window_count[row]);
+      window_worst[row] = -1;
+      window_count[row] = 0;
+    end
+  endfunction
+
   // transfers caught by a channel reset are lost; the memory keeps what reached the dfi
   function automatic void channel_reset();
     pending_writes.delete();
@@ -425,8 +444,12 @@ module wve_tb_scoreboard;
     issued_reads.delete();
     expected_responses.delete();
     writes_outstanding.delete();
-    foreach (write_row[tag])
-      table_forget(tag);
+    // whole arrays: deleting the current entry ends Verilator's foreach there and leaves the rest standing
+    write_row.delete();
+    write_start.delete();
+    write_accepted_ck.delete();
+    write_limit.delete();
+    write_line.delete();
     held_writes.delete();
     write_late.delete();
     read_late.delete();
