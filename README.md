@@ -82,7 +82,11 @@ What changed against release 1.3:
   figures for READ_PASS_LIMIT 1 and 0 and the rows for a write held behind a read and a read behind two or
   three waiting reads, and meets them (resets run: write 544 of 1,796 clk_dfi, read 228 of 238, a read behind
   a waiting read 308 of 581). Its longest reads, 314 and 318 clk_dfi, were accepted while a write was held in
-  staging, a case for which the interface gives no bound.
+  staging, a case for which the interface gives no bound. The run `resets_spaced` adds channel resets of up to
+  300 clk_ck among reads spaced 24 clk_dfi and meets every bound at READ_PASS_LIMIT 8, 1 and 0 (read 198, 206
+  and 214 clk_dfi over 20 seeds), once two faults of the bench's own check were mended: reads lost to a reset
+  were timed until the reset ended, and a reset left stale rows that kept later requests from being checked
+  (runs/23-resets-variant.rst).
 - On the revised RTL (`make test` by .ci/run on a clean clone of commit 12fc249, 897 s) the bench passes 17
   of 17 items, with reads at 16.0 and the 2:1 mix at 23.78 clk_ck a line, and coverage is 99.7% of lines and
   99.8% of branches. Mutants are caught 23 of 30 (26 needed, pending row) and 17 of 20 in control logic
