@@ -280,6 +280,11 @@ behind a read 63 and the read bounds 7. At 0 they are 120, 135 and 15 cycles lon
 after the first adds 259 cycles instead of 212. At most three reads that wait on live lines can be queued
 ahead of a read.
 
+A write or read accepted before the response of an earlier write to its line is offered counts as held or
+waiting: a write until fe_wr_ready rises again, a read until 4 clk_fe cycles after that response. The front
+end checks its reads again one at a time in queue order, so a read behind other reads that waited on live
+lines counts as waiting until 4 clk_fe cycles for it and for each of them after the last of those responses.
+
 A write at the head of the scheduler's write queue, with its line ready, is issued within 18 clk_dfi cycles
 of the last read or verify read command, when no read can be issued, no read waits for a verify decision and
 no line that blocks a held write or a waiting read is on its way to the scheduler. A write further back waits

@@ -82,7 +82,9 @@ that still waited on another line. The bench was also run with the
 table's conditions read that way: a read that matched a live line waits until 4 clk_fe cycles after that
 line's response, and a held write until fe_wr_ready rises again. Every entry and all 20 seeds still passed,
 with more reads under the read bound (763 against 744 in the entry) and fewer under the row for a read
-behind a waiting read (76 against 123). The bench keeps the conditions as the interface states them.
+behind a waiting read (76 against 123). The bench keeps the stricter reading, in which such a request
+counts under its row as soon as the line's response is offered; the interface's Latency bounds give the
+allowance for the check.
 
 Not checked
 -----------
