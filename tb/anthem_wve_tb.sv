@@ -253,8 +253,9 @@ module anthem_wve_tb;
   longint     cycle_ck = 0;
   int         phase_restarts = 0;
 
-  // The block acts on phy_sync from 42 to 45 clk_ck after rst_n falls until 10 to 13 after it rises. A sample
-  // within one edge of either span edge may go both ways, so the test keeps its pulses clear of them.
+  // rst_ck is asserted 42 to 45 clk_ck after rst_n falls until 10 to 13 after it rises, and a sample acts
+  // only while it is. A sample within one edge of either end may go both ways, so the test keeps its pulses
+  // clear of them.
   localparam int SYNC_SPAN_OPENS_CK = 42;
   localparam int SYNC_SPAN_OPEN_CK = 45;
   localparam int SYNC_SPAN_CLOSES_CK = 10;
