@@ -6,7 +6,7 @@ ideal clocks and placement parasitics: setup at the slow corner and hold at the 
 any timing repair. Overflow is that of the global route of the placed design, and the area is the placed
 cell and macro area with its share of the core. Runs that decided something have a record, and so does the test of the floorplan check (`<06-floorplan-check.rst>`_).
 The bench's run of channel resets among spaced reads, which is no run of the flow, has its record in
-`<23-resets-variant.rst>`_.
+`<bench-resets-spaced.rst>`_.
 
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    area                 record

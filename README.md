@@ -86,7 +86,7 @@ What changed against release 1.3:
   300 clk_ck among reads spaced 24 clk_dfi and meets every bound at READ_PASS_LIMIT 8, 1 and 0 (read 198, 206
   and 214 clk_dfi over 20 seeds), once two faults of the bench's own check were mended: reads lost to a reset
   were timed until the reset ended, and a reset left stale rows that kept later requests from being checked
-  (runs/23-resets-variant.rst).
+  (runs/bench-resets-spaced.rst).
 - On the revised RTL (`make test` by .ci/run on a clean clone of commit 12fc249, 897 s) the bench passes 17
   of 17 items, with reads at 16.0 and the 2:1 mix at 23.78 clk_ck a line, and coverage is 99.7% of lines and
   99.8% of branches. Mutants are caught 23 of 30 (26 needed, pending row) and 17 of 20 in control logic
