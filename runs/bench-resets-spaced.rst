@@ -86,11 +86,16 @@ behind a waiting read (76 against 123). The bench keeps the stricter reading, in
 counts under its row as soon as the line's response is offered; the interface's Latency bounds give the
 allowance for the check.
 
+Other checks
+------------
+
+``make bench`` (signoff's lock, design, bench, mutants and coverage checks) on commit 3e1499a, which carries
+the variant, gave bench 17 of 17, coverage 99.7% of lines and 99.8% of branches, and mutants 23 of 30 with 17
+of 20 in control logic, the same survivors as before. ``make delayed-clock``, which runs the same entries,
+gave 24 of 24 delayed runs agreeing with their reference.
+
 Not checked
 -----------
 
-Mutants, coverage, the gate-level runs and ``make delayed-clock``, which runs the same entries, were not run
-on this bench. Their figures can move, since the entry runs longer and checks the bounds for more requests,
-and a mutant that was caught only by the overdue check during a reset would now survive. Sign-off runs one
-seed, and the 20 seeds were run here alone. Resets longer than 300 clk_ck and failing verifies among spaced
-reads were not run.
+The gate-level runs were not run on this bench. Sign-off runs one seed, and the 20 seeds were run here alone.
+Resets longer than 300 clk_ck and failing verifies among spaced reads were not run.
