@@ -49,3 +49,39 @@ group (commit 3717eda):
 It exits 1, where the report before that commit would have printed the same table and exited 0. In run 22
 the crossing from clk_ck to clk_fe also missed at the global route, and the ECO's first round, with its delay
 stages ahead of early crossing registers and its hold buffers, is the step that mends such misses.
+
+The ECO's first round
+---------------------
+
+The first round's find sessions, on the routed database with extracted parasitics, one corner and one mode
+each (hold margin 5 ps):
+
+==============  ===============  ===============  =====================
+session         setup WNS (ps)   hold WNS (ps)    hold endpoints < 5 ps
+==============  ===============  ===============  =====================
+func, slow      -7.64            -71.28           183
+func, typical   +149.32          -68.37           472
+func, fast      +220.67          -85.72           908
+shift, slow     +1,038.15        -71.28           186
+shift, typical  +1,359.70        -68.37           475
+shift, fast     +1,530.33        -85.72           950
+==============  ===============  ===============  =====================
+
+Run 22's same sessions read setup +26.2 ps at SS and hold -62.0 ps at FF. 14 clock pins were over 55 ps at
+the typical corner and 1,008 pins over 272 ps of slew at SS. The fix session gave 7 clock drivers a twin,
+moved 5 clk_fe leaves and put 52 delay stages ahead of early crossing registers, split 107 nets over the
+slew margin with 181 buffers and placed 2,204 hold buffers at 963 endpoints (run 22: 1,413 at 735), 2,445
+cells new, resized or moved and 3,307 nets rerouted. Its route met DRT-1231 in three attempts, on
+u_frontend.fe_rdata_data[147]/SE, u_wbuf.g_address[59].stored_tag[1]/SE and
+u_frontend.g_line[5].stored3[59]/SE, each about 20 minutes in; the round frees those cells and starts again
+from its input. The fourth attempt's route left 21,752, 5,171, 4,165, 1,365, 672,
+473, 354, 272, 270 and 244 violations after its first ten passes, about 10 minutes a pass at first.
+
+Not run
+-------
+
+This record was written while the first round's route was in its eleventh pass, so rounds 2 and 3, the
+final stage, the sign-off run and the crossing report on a rebuilt final database were not run. The crossing
+report's new limit was therefore judged on the routed database before the ECO only, where it failed as
+above. Release 2.0's own final database, on which its crossing report met all eight groups
+(doc/crossing_report.rst), was not kept, so the new limit was not run on it.

@@ -33,6 +33,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 20    global route     -16.9       -1.72         --          0         --     75,966 cells, 70.7%  `<20-revised-rtl.rst>`_
 21    sign-off run     -18.3       -0.02         -98.7       0         205    76,680 cells, 71.4%  `<21-layer-shares.rst>`_
 22    sign-off run     +9.7        0             +3.3        0         1      78,769 cells, 72.0%  `<22-empty-build.rst>`_
+23    detailed route   -7.6        --            -85.7       0         1      --                   `<23-tag-rebuild.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -127,3 +128,8 @@ delay stages in place of two. Its columns are those of its sign-off run after th
 (release 2.0): setup at SS, hold at FF, and DRC the router's count (one short, which LVS finds too; the deck
 itself found none). On its global route it had setup at +75.5 ps and 76,077 cells (70.4%), and its detailed
 route ended with no violation after thirteen passes; the ECO's rounds left 8, 37 and 1.
+
+Run 23 builds the tag 2.0 from an empty build folder, since release 2.0's database was not kept. Its timing
+columns are those of the ECO's first find sessions on the routed database (extracted parasitics, setup at
+SS and hold at FF, before any ECO repair), and its DRC column the detailed route's count, one short on M3.
+Its ECO was still in the first round when its record was written.

@@ -65,6 +65,13 @@ that the third round's chain wrote. A build of the tag from an empty folder runs
 tag's scripts, whose rounds 1 and 2 then also free the cells of earlier rounds and reroute the nets of
 earlier violations, so it gives a database close to this one but not the same.
 
+Release 2.0's database was not kept. Run 23 (runs/23-tag-rebuild.rst) builds the tag from an empty folder:
+synthesis matches run 22's, the hold repair after the tree inserts 4,465 buffers (run 22: 4,295), and the
+detailed route leaves one short on M3 at (116.0, 150.9) um, 2 um from release 2.0's. The crossing report,
+which now fails on any group that misses its targets, fails on that routed database before the ECO
+(clk_ck to clk_fe and clk_dfi to clk_fe). The run's ECO was in its first round's route when these documents
+were written, so the report has not been run on a rebuilt final database.
+
 What changed against release 1.3:
 
 - The locked limits give phy_sync 333 ps outside the block, 40% of clk_ck's period, the share that the DFI
