@@ -34,6 +34,7 @@ run   stage reached    WNS (ps)    TNS (ns)      hold (ps)   overflow  DRC    ar
 21    sign-off run     -18.3       -0.02         -98.7       0         205    76,680 cells, 71.4%  `<21-layer-shares.rst>`_
 22    sign-off run     +9.7        0             +3.3        0         1      78,769 cells, 72.0%  `<22-empty-build.rst>`_
 23    detailed route   -7.6        --            -85.7       0         1      --                   `<23-tag-rebuild.rst>`_
+24    detailed route   -9.6        --            -54.9       0         58     --                   `<24-tag-rebuild-second.rst>`_
 ====  ===============  ==========  ============  ==========  ========  =====  ===================  =============================
 
 Runs 5 to 8 start from the placement of the current RTL (rst_ck and rst_dfi captured at unshared edges) and
@@ -133,3 +134,7 @@ Run 23 builds the tag 2.0 from an empty build folder, since release 2.0's databa
 columns are those of the ECO's first find sessions on the routed database (extracted parasitics, setup at
 SS and hold at FF, before any ECO repair), and its DRC column the detailed route's count, one short on M3.
 Its ECO was still in the first round when its record was written.
+
+Run 24 builds the tag 2.0 from an empty build folder a second time, on a new machine, and its columns are
+read the same way as run 23's. It did not repeat run 23 from the hold repair after the tree on, and its
+detailed route left 58 violations. Its ECO's first round met DRT-1231 once and did not end.

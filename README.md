@@ -65,12 +65,14 @@ that the third round's chain wrote. A build of the tag from an empty folder runs
 tag's scripts, whose rounds 1 and 2 then also free the cells of earlier rounds and reroute the nets of
 earlier violations, so it gives a database close to this one but not the same.
 
-Release 2.0's database was not kept. Run 23 (runs/23-tag-rebuild.rst) builds the tag from an empty folder:
-synthesis matches run 22's, the hold repair after the tree inserts 4,465 buffers (run 22: 4,295), and the
-detailed route leaves one short on M3 at (116.0, 150.9) um, 2 um from release 2.0's. The crossing report,
-which now fails on any group that misses its targets, fails on that routed database before the ECO
-(clk_ck to clk_fe and clk_dfi to clk_fe). The run's ECO was in its first round's route when these documents
-were written, so the report has not been run on a rebuilt final database.
+Release 2.0's database was not kept, and the crossing report that now fails on any group that misses its
+targets has not been run on it or on any final database of the tag. Runs 23 and 24 (runs/23-tag-rebuild.rst,
+runs/24-tag-rebuild-second.rst) build the tag from an empty folder. Synthesis matches run 22's in both; the
+hold repair after the tree inserts 4,465 and 4,469 buffers (run 22: 4,295), and the detailed route leaves 1
+and 58 violations, all but one in the cluster of release 2.0's short. On each routed database, before the
+ECO, the report fails: on clk_ck to clk_fe and clk_dfi to clk_fe in both, and on clk_fe to clk_ck in run 24
+too. The ECO's first round, which is to mend these, did not end in either run, so whether a rebuilt final
+database meets all eight groups is not known.
 
 What changed against release 1.3:
 
@@ -263,7 +265,7 @@ the release run at commit 881244d judged the same database. Release 1.3's figure
 | clk_dfi / clk_fe insertion, SS | at most 420 ps | 300 to 368 / 333 to 472 ps (clk_fe missed) | run 22 final |
 | skew within a domain, SS | at most 80 ps | 55.2 / 67.7 / 138.9 ps (clk_ck / clk_dfi / clk_fe, clk_fe missed) | run 22 final |
 | skew at crossing registers, SS | at most 80 ps | clk_ck to clk_dfi -52.7 to -15.4, clk_dfi to clk_ck 28.2 to 52.5, clk_ck to clk_fe -69.4 to -15.4, clk_fe to clk_ck 29.3 to 73.9 ps | run 22 final, doc/crossing_report.rst |
-| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 8 of 8 groups met | run 22 final, `make crossing-report` |
+| crossing report | every group: slack at least 0 at SS and FF, skew within 80 ps | 8 of 8 groups met | run 22 final, `make crossing-report` as it stood before commit 3717eda (the table's targets are the limit that the script now enforces; the script itself was not run again on that database) |
 | clk_fe at the front-end port registers, SS | 380 +/- 40 ps | 361 to 409 ps, mean 382, none of 1,106 outside (TT mean 283, FF 228) | run 22 final |
 | macro clock pins | up to 30 ps ahead of their registers | 8 of 20 within -30 to +5 ps (missed) | run 22 final |
 | setup | 0 ps at every corner | func SS +9.7, TT +197.2, FF +249.8 ps; shift SS +1,054.2, TT +1,450.8, FF +1,664.9 ps; TNS 0 | run 22, `signoff run` |
@@ -324,7 +326,10 @@ and settings files, its own rule in mk/flow.mk, the make variables that its reci
 and the stamp of the stage before it (scripts/flow_stamp.py). The sources' dates are not read, so a fresh
 checkout beside a kept build/ reruns nothing. The database before a stage is still an ordinary prerequisite,
 since recipes read it as `$<`, so build/ is copied with its dates (`cp -a`). Thread counts are left out,
-except `ROUTE_THREADS`, which the routing rule fixes so that a rerun repeats.
+except `ROUTE_THREADS`, which the routing rule fixes so that a rerun of the route from the same database
+repeats. A build of the same commit from an empty folder does not repeat: runs 23 and 24 of the tag 2.0, at
+the same thread counts, parted from the hold repair after the tree on (4,465 and 4,469 buffers) and their
+detailed routes left 1 and 58 violations (runs/24-tag-rebuild-second.rst).
 
 The ECO can give each register clock pin listed in flow/eco_clock_twins.txt a twin of its clock driver
 beside it, in a step after round `ECO_TWIN_ROUND` (flow/eco_twins.tcl); the list names the pin and the
