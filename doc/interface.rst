@@ -400,7 +400,7 @@ address name             access reset bits
 ======= ================ ====== ===== ==========================================================================
 0x00    RETRY_LIMIT      rw     3     [1:0] rewrites allowed per line; a written value above 3 stores 3
 0x04    READ_PASS_LIMIT  rw     8     [3:0] reads that may pass a pending rewrite; a value above 8 stores 8
-0x08    STATUS           ro     0     [0] channel in reset, [1] limit update not yet taken by the channel
+0x08    STATUS           ro     2     [0] channel in reset, [1] limit update not yet taken by the channel
 0x10    CORRECTED        ro     0     [15:0] lines decoded with status corrected, counted when the decoder
                                       delivers the line
 0x14    UNCORRECTABLE    ro     0     [15:0] lines decoded with status uncorrectable, counted when the
